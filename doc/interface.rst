@@ -219,7 +219,8 @@ The row total, first moment and feed currents are::
 The right feed's share is the first moment over the row length, as for a load at
 position ``n`` on a rail of 1,024 segments fed at pixel 0 and one segment beyond
 pixel 1,023. For the trunk the chip stores each feed in units of two estimate
-steps, ``F_L[r] = I_L >> 1`` and ``F_R[r] = I_R >> 1``, at most 65,280.
+steps, ``F_L[r] = I_L >> 1`` and ``F_R[r] = I_R >> 1``. An all-white row gives the
+largest feeds, 65,344 on the left and 65,216 on the right.
 
 Trunk drop
 ~~~~~~~~~~

@@ -50,7 +50,8 @@ module decoupage (
   // video input pads, flex edge
   sg13g2_IOPadIn u_pad_vin_clk (.pad(VIN_CLK), .p2c(vin_clk));
   sg13g2_IOPadIn u_pad_vin_de (.pad(VIN_DE), .p2c(vin_de));
-  sg13g2_IOPadIn u_pad_vin_hs (.pad(VIN_HS), .p2c(vin_hs));
+  // keep the unused sync input pad, whose output nothing reads
+  (* keep *) sg13g2_IOPadIn u_pad_vin_hs (.pad(VIN_HS), .p2c(vin_hs));
   sg13g2_IOPadIn u_pad_vin_vs (.pad(VIN_VS), .p2c(vin_vs));
 
   genvar bit_index;

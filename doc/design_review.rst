@@ -1,0 +1,155 @@
+Design review
+=============
+
+Before any design work, the plan was given with the requirements alone to reviewers
+who had no part in it. They worked concrete cases through it, recomputed its budgets
+and reported only faults that they could show with a failing case. Rows R1 to R10 are
+their findings. Rows S1 and S2 come from a second reading of the plan. The plan and
+"Decoupage-IRC interface" were fixed before the RTL was written, and "Decoupage-IRC
+design plan" is the fixed version.
+
+In the last column, lower-case run names (workload, reset_pin and so on) are runs of
+the top-level testbench. Sign-off checks are named by the sign-off command's check
+names, and the floorplan check is the script in CI that holds the placed design to the
+floorplan and scan targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Packets were told apart from rows by the line count and VS. A packet after a
+       short frame was taken for a short line and dropped. A packet in the back porch
+       became row 0 and shifted every row of the frame. A packet in the front porch
+       fell under both the 769th-row rule and the packet rule.
+     - High
+     - A burst is classified when it ends. Exactly 1,024 words is a row, at most 768
+       in a frame, and a header burst of 4 to 19 words is a packet. Anything else is
+       an error. Packets are accepted anywhere outside a row, and the active
+       registers load at the next frame's first row.
+     - packets sends packets in the front porch, in the back porch and after a short
+       frame, and checks the row from which each takes effect. It also sends a 769th
+       row and a 700-word burst and checks FORMAT_ERROR through IRQ.
+   * - R2
+     - The row-total word kept 16 bits a feed, but a white row feeds about 130,600
+       estimate steps from each side. A uniform grey of estimate 129 (66,048 steps)
+       wrapped to 512, so the next frame saw almost no trunk drop.
+     - High
+     - Each feed is stored in units of two estimate steps, at most 65,344, which
+       fits 16 bits. The scaling is part of the specified arithmetic.
+     - extremes corrects an all-white frame and then a checked frame, and compares
+       every pixel with the reference model.
+   * - R3
+     - The self-clearing reset bits sat in a double-buffered register and were
+       reloaded from the shadow copy at every frame. One write reset the core every
+       frame, and VOUT never carried a row. A write-one-to-clear status bit had the
+       same fault.
+     - High
+     - Action bits (the two datapath resets, the status clear and the bank
+       invalidate) bypass the double buffer and act once, when their packet is
+       accepted.
+     - reset_core writes CORE_RESET once and checks that the second frame after it
+       is corrected in full. bank_invalidate does the same for BANK_INVALIDATE.
+   * - R4
+     - A reset of one clock domain reset only its own side of each FIFO. With the
+       write pointer at 13 and the read pointer at 11, a reset of the reader let the
+       writer go on pushing, and the released reader saw 15 words, 7 of them stale.
+       The send FIFO had the mirror fault and put garbage on VOUT with DE high.
+     - High
+     - Either domain's reset asserts at once on both sides of both FIFOs,
+       synchronizers included. Each side is released through its own reset
+       synchronizer, and a writer pushes nothing until it has seen its reader out of
+       reset.
+     - reset_core and reset_pixel reset one domain in mid-row, send a word in the
+       first cycle after the release, and check that no stale or repeated pixel
+       reaches VOUT and that correction restarts at the next VS. reset_pin does the
+       same with RESET_N. The crossings check covers the reset synchronizers.
+   * - R5
+     - After a 600-row frame the trunk engine walked all 768 rows of a bank whose
+       rows 600 to 767 still held totals from two frames earlier. Rows of the next
+       frame saw current that did not exist, or a drop of the wrong sign.
+     - Medium
+     - The engine keeps the previous frame's row count and takes rows beyond it as
+       zero current.
+     - extremes sends a white full frame, then a short frame, then a checked frame,
+       and compares it with the reference model.
+   * - R6
+     - The send FIFO held single pixels while the lanes wrote two a cycle, so its
+       write pointer stepped by two and its Gray code changed two bits at once. A
+       synchronizer could sample a pointer that never existed and release a stale
+       entry.
+     - Medium-high
+     - Each send FIFO entry is one pixel pair, so the pointer moves by one for each
+       write.
+     - crossings checks that every crossing has a listed scheme and its structure.
+       fifo_full runs at the full pixel rate with the send FIFO kept full.
+   * - R7
+     - The VOUT window assumed equal pad delays for clock and data. Into 10 pF at
+       the fast corner a falling data bit takes 1.49 ns and the rising clock 1.81 ns,
+       so with 5% on-chip variation a delay sized for 1.05 ns left the panel's 1.0 ns
+       hold about 0.5 ns short.
+     - Medium-high
+     - The data side gets at least 1.5 ns of delay at the fast corner, about 3.5 ns
+       at the slow one. The worst setup case is then 4.6 ns against 7.1 ns.
+     - slack times output setup and hold on the VOUT ports in func and mbist at both
+       corners. clocks checks the built trees. The board-level I/O timing table in the
+       hand-off gives the window.
+   * - R8
+     - The die length was a round figure, not derived from the flex edge, so nothing
+       tied the long side to the pads. At the length that the pads give, the macro
+       strip with 40 um channels everywhere left at most 47 um to the pad ring.
+     - Medium
+     - The die length is derived from the pads, corners, bond pads and seal ring.
+       Channels are 20 um, and only the channel for the north signals is 40 um.
+     - The floorplan check in CI holds pad order, die length, macro positions and
+       orientation, and utilization. macros checks that every macro lies inside the
+       die and overlaps nothing.
+   * - R9
+     - The 10 pF panel load is above the output pad's Liberty limit (2.1 pF at the
+       slow corner), so every VOUT pin would fail its capacitance and slew limits.
+     - Medium
+     - Each output pad's outside pin is declared as a board load inside the pad's
+       delay tables (to 15 pF), with a written reason.
+     - electrical checks slew and capacitance at every corner. exceptions checks the
+       written reason.
+   * - R10
+     - The cell budget summed to 29,000 instead of 32,000 and left out the hold
+       buffers at about 1,670 SRAM input pins, which need 1.05 ns of hold on A_DIN
+       and A_BM at the slow corner.
+     - Low
+     - The budget counts 29,000 cells from synthesis and about 3,000 for hold
+       buffers and clock trees.
+     - size checks the synthesized cell count against the plan. The cell count at
+       first synthesis and after placement is kept in the table of runs.
+   * - S1
+     - A packet sent right after another could arrive while the first one's table
+       writes were still pending. The second packet's payload then overwrote them,
+       and every CRC matched.
+     - High
+     - The specification requires 32 VIN_CLK cycles with DE low after a packet and
+       completes every write within that gap. A burst that starts earlier sets
+       PACKET_OVERRUN, the pending writes still complete, and a packet in that burst
+       is dropped.
+     - overrun sends a burst inside the 32-cycle gap and checks PACKET_OVERRUN
+       through IRQ, the first packet's writes and the dropped second packet.
+   * - S2
+     - Scan capture was timed in no mode. Func and mbist hold TEST_MODE low and shift
+       held SCAN_EN high, so hold between the core and pixel clock trees in the
+       capture cycle, both on CLK_CORE, was never checked.
+     - Medium
+     - The shift-mode constraints leave SCAN_EN free, so capture paths are timed at
+       25 MHz. The scan shift simulation includes a capture cycle.
+     - slack times shift mode, capture included, at both corners. The scan shift
+       simulation is not built yet.
+
+The reviewers also checked these and found that they close: the 512x64 and 256x16
+read paths, SRAM address setup, the VIN input window with both pad edges, the rail
+recursion in one cycle, latency, MBIST length, the reuse of the row window at minimum
+blanking, the depths of both FIFOs, scan balance, the crossing bound, and static IR
+drop with no core supply on the flex edge. The figures are in "Decoupage-IRC design
+plan", section Budgets.

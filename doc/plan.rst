@@ -1,0 +1,815 @@
+Decoupage-IRC design plan
+=========================
+
+Design
+------
+
+Decoupage-IRC corrects every pixel of an XGA micro-OLED stream for the sag of the
+panel's supply rails and for the drive threshold of each row. Pixels arrive on the VIN
+bus with the source's pixel clock, are measured and corrected in the core clock domain
+at 118 MHz, and leave on the VOUT bus with a forwarded copy of the pixel clock. What
+you see at the ports, including the arithmetic of the correction, is specified in
+"Decoupage-IRC interface". This plan describes how the chip implements it, so that you
+can integrate or modify it.
+
+The chip is one level, ``decoupage``, on IHP SG13G2: a ring of 81 pads around one flat
+core, ``decoupage_core``, with eight single-port SRAMs. At about 32,000 cells a
+partition would only add a boundary to budget, so there is none.
+
+A row travels through the chip in these steps:
+
+#. The video receiver registers VIN_D, VIN_DE, VIN_HS and VIN_VS on VIN_CLK and pushes
+   each word, tagged as first or last of its burst and with any VS edge, into the
+   receive FIFO.
+#. In the core, the stream classifier reads one entry per cycle and decides at the
+   end of each burst whether it was a row, a packet or an error. The configuration
+   unit buffers every short burst, checks its CRC and address range, and only then
+   writes registers and tables.
+#. The current estimator reads the three code-to-current tables for each pixel,
+   accumulates the row total and first moment, and writes pixel pairs with their 8-bit
+   estimates into the row window bank of that row. At the end of the row it computes
+   the two feed currents and stores them in the row-total bank of the current frame.
+#. The trunk-drop engine walks the previous frame's row totals and has the left and
+   right trunk voltages of each row ready before that row's correction starts.
+#. The correction lanes start as soon as the row's feeds are known. They read the
+   row window one word (two pixels) per cycle, carry the running rail current and drop
+   along the row, and correct each subpixel with its piecewise-linear gain, the local
+   drop and the row's threshold offset.
+#. The send FIFO carries corrected pixel pairs back to the pixel clock, and the panel
+   transmitter sends each row as 1,024 consecutive VOUT_CLK cycles with VOUT_DE high.
+
+The output is one row behind the input, because the feed currents of a row are known
+only at its end. One MBIST controller tests all eight SRAMs at once through their BIST
+ports.
+
+Units and interfaces
+--------------------
+
+Every unit is one module in ``rtl/``, with the file named after the module. SRAMs,
+clock gates, synchronizers and the clock mux sit behind wrappers (``sram_256x16``,
+``sram_512x64``, ``clock_gate``, ``sync_cell``, ``reset_sync``, ``clock_mux``). The
+floorplan finds units by the instance names below, so keep them when you change a unit.
+
+==========================  =================  ======  ================  ====================================
+Instance                    Module             Clock   Reset             Function
+==========================  =================  ======  ================  ====================================
+u_video_rx                  video_rx           pixel   pixel_dp_rst_n    Input registers, burst tags, push
+u_rx_fifo                   async_fifo         both    both datapath     Pixel to core, 8 entries of 28 bits
+u_classifier                stream_classifier  core    core_dp_rst_n     Burst classes, row count, frames
+u_config                    config_unit        core    core_por_rst_n    Packets, registers, status, IRQ
+u_estimator                 current_estimator  core    core_dp_rst_n     Tables, T, M, feeds, window writes
+u_trunk                     trunk_engine       core    core_dp_rst_n     Row totals, trunk voltages
+u_lanes                     correction_lanes   core    core_dp_rst_n     Rail recursion, window, offsets
+u_lanes.gen_lane[i].u_lane  correction_lane    core    core_dp_rst_n     Correction of one pixel per cycle
+u_tx_fifo                   async_fifo         both    both datapath     Core to pixel, 16 entries of 50 bits
+u_panel_tx                  panel_tx           pixel   pixel_dp_rst_n,   Output registers, MBIST flag display
+                                                       pixel_por_rst_n
+u_mbist                     mbist_controller   core    core_por_rst_n    March C- on all eight SRAMs
+u_pixel_clock_mux           clock_mux          pixel   none              Pixel clock source, test clock
+==========================  =================  ======  ================  ====================================
+
+The SRAM wrappers are ``u_estimator.u_lut_r``, ``u_lut_g`` and ``u_lut_b``
+(``sram_256x16``), ``u_lanes.u_win0``, ``u_win1`` and ``u_ofs``, and ``u_trunk.u_tot0``
+and ``u_tot1`` (``sram_512x64``). ``LANES`` sets the number of ``correction_lane``
+instances. Two are built, and one is accepted if the cell count must shrink. With one
+lane a pair is written into the send FIFO every second cycle, which is still faster
+than the panel drains it.
+
+Every register has an asynchronous active-low reset from its domain, and every clock
+is used on its rising edge only. An SRAM's read data goes straight into a register
+below the macro, and its address, data and enables come straight from registers.
+
+Receive FIFO entry
+~~~~~~~~~~~~~~~~~~
+
+``u_video_rx`` pushes an entry one VIN_CLK cycle after it samples the word, so that the
+last-word tag is known. It pushes nothing until the FIFO reports its reader out of
+reset, and it flips ``overflow_toggle`` for every entry that it has to drop.
+
+=======  =====  ===================================================================
+Bits     Name   Meaning
+=======  =====  ===================================================================
+[27]     vs     A rising edge of VIN_VS follows this entry's word, or the entry
+                carries only the edge
+[26]     word   The entry carries a word
+[25]     first  First word of a burst
+[24]     last   Last word of a burst
+[23:0]   data   VIN_D as sampled
+=======  =====  ===================================================================
+
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+``async_fifo`` has parameters ``WIDTH`` and ``ADDRESS_BITS``. Its pointers are Gray
+coded with one bit more than the address, and each bit crosses through a two-stage
+``sync_cell``. The storage is a register array written in the write domain.
+
+==================  =====  ==========  ===========================================
+Port                Dir    Domain      Meaning
+==================  =====  ==========  ===========================================
+write_valid         in     write       Push the entry on write_data
+write_data          in     write       Entry, WIDTH bits
+write_full          out    write       No free entry
+write_reader_ready  out    write       Reader out of reset, seen through a sync_cell
+read_valid          out    read        Not empty
+read_data           out    read        Head entry, from the storage without a register
+read_take           in     read        Pop the head entry
+==================  =====  ==========  ===========================================
+
+Each side has its own clock and reset input. ``write_reader_ready`` comes from a
+``sync_cell`` in the write domain with its input tied high and its reset driven by
+both resets, so it falls at once with either reset and rises two write clocks after
+both have ended.
+
+Burst stream
+~~~~~~~~~~~~
+
+``u_classifier`` drives this stream to ``u_config``, ``u_estimator`` and ``u_trunk``.
+
+==============  ======  ===================================================================
+Signal          Bits    Meaning
+==============  ======  ===================================================================
+word_valid      1       A word this cycle
+word_data       24      The word
+word_first      1       First word of a burst
+word_last       1       Last word of a burst
+word_index      11      Position in the burst, saturating
+burst_end       1       Pulse when the burst's class is known
+burst_class     2       0 dropped, 1 row, 2 packet, valid with burst_end
+row_index       10      Row number of an accepted row, valid with burst_end
+frame_start     1       Pulse for each VS marker, after the entry's word if any
+row_count       10      Rows accepted so far in the current frame
+frame_active    1       A VS edge has been seen since the last datapath reset
+format_error    1       Pulse for a burst that is neither row nor packet, or a 769th row
+length_error    1       Pulse for a header burst of the wrong length
+==============  ======  ===================================================================
+
+Configuration outputs
+~~~~~~~~~~~~~~~~~~~~~
+
+``u_config`` writes tables through ports that give way to the datapath. A table read
+in the same cycle wins, and the write waits for ``ready``.
+
+=======================  ======  =====================  ======================================
+Signal                   Bits    To                     Meaning
+=======================  ======  =====================  ======================================
+lut_write_valid          1       u_estimator            Table write request
+lut_write_select         2       u_estimator            0 red, 1 green, 2 blue
+lut_write_address        8       u_estimator            Code
+lut_write_data           16      u_estimator            Current entry
+lut_write_ready          1       from u_estimator       Write taken this cycle
+offset_write_valid       1       u_lanes                Offset write request
+offset_write_row         10      u_lanes                Row
+offset_write_data        24      u_lanes                R [23:16], G [15:8], B [7:0], signed
+offset_write_ready       1       from u_lanes           Write taken this cycle
+correct_enable           1       u_lanes                Active CORRECT_EN
+rail_gain, trunk_gain    16      u_lanes, u_trunk       Active K_rail and K_trunk
+gain_red, gain_green,    320     u_lanes                Segment s in [20s+19:20s], base
+gain_blue                                               [11:0], slope [19:12]
+datapath_reset           1       reset logic            High for 4 cycles after CORE_RESET
+                                                        or PIXEL_RESET
+bank_invalidate          1       u_trunk                Pulse for BANK_INVALIDATE
+irq                      1       IRQ pad                Registered interrupt
+=======================  ======  =====================  ======================================
+
+The active register copy is loaded from the shadow copy at every ``word_first`` while
+``row_count`` is zero. ``u_config`` also takes ``overflow_toggle`` from the pixel
+domain through its own ``sync_cell``.
+
+Estimator outputs
+~~~~~~~~~~~~~~~~~
+
+==================  ======  ===========  ==================================================
+Signal              Bits    To           Meaning
+==================  ======  ===========  ==================================================
+window_write        1       u_lanes      Write one row-window word
+window_bank         1       u_lanes      Bank, row_count[0] of the burst
+window_address      9       u_lanes      Pair index k
+window_data         64      u_lanes      [63:56] e and [55:32] pixel 2k+1, [31:24] e and
+                                         [23:0] pixel 2k
+row_ready           1       u_lanes      Pulse, row accepted and its feeds known
+row_ready_index     10      u_lanes      Row number
+row_ready_bank      1       u_lanes      Window bank of the row, row_index[0]
+row_feed_left       18      u_lanes      I_L
+feed_write          1       u_trunk      Pulse, store the row's feeds
+feed_row            10      u_trunk      Row number
+feed_left           16      u_trunk      F_L = I_L >> 1
+feed_right          16      u_trunk      F_R = I_R >> 1
+==================  ======  ===========  ==================================================
+
+The window is written for every burst. A burst that turns out not to be a row leaves
+data in a bank that no row uses, which is harmless.
+
+Trunk outputs
+~~~~~~~~~~~~~
+
+``u_trunk`` drives ``trunk_left`` and ``trunk_right`` (16 bits each, V_L and V_R of the
+row that the current burst would become) and ``trunk_ready``. It keeps the bank
+parity, which toggles at each ``frame_start``, the previous frame's row count ``P`` and
+the frame sums of both feeds. Feeds of row r are stored at word r >> 1 of the current
+bank with the write mask: F_L in [15:0] and F_R in [31:16] for even rows, [47:32] and
+[63:48] for odd rows. The multiplication by K_trunk may run sequentially, because the
+result is needed about 900 core cycles after the row's first word.
+
+Send FIFO entry
+~~~~~~~~~~~~~~~
+
+=======  =============  ====================================================
+Bits     Name           Meaning
+=======  =============  ====================================================
+[49]     frame start    First pair of the first row of a frame
+[48]     line start     First pair of a row
+[47:24]  pixel 2k+1     Corrected pixel
+[23:0]   pixel 2k       Corrected pixel
+=======  =============  ====================================================
+
+The lanes write one pair per cycle and stall while the FIFO is full. ``u_panel_tx``
+starts a row when the head pair carries the line start, then holds VOUT_DE high for
+1,024 clocks and takes one pair every two clocks. If the FIFO is empty when a pair is
+due, the row ends at once and pairs are discarded up to the next line start.
+
+MBIST bus
+~~~~~~~~~
+
+``u_mbist`` drives one registered bus to all eight SRAM wrappers. Each wrapper's
+``mbist_port`` registers it once more beside its macro, drives the macro's BIST port,
+captures the read data the cycle after a read and sets a sticky fail flag on a
+mismatch.
+
+=============  =====  ==============================================================
+Signal         Bits   Meaning
+=============  =====  ==============================================================
+mbist_enable   1      BIST port selected, from the request to the end of the pass
+mbist_access   1      An access this cycle
+mbist_write    1      1 write, 0 read and compare
+mbist_pattern  1      All zeros or all ones, and the expected value of a read
+mbist_address  9      Word address. The 256-word tables take part when bit 8 is 0
+mbist_compare  1      Compare the read data
+mbist_fail     1      Sticky fail flag of one wrapper, back to u_mbist
+=============  =====  ==============================================================
+
+``u_mbist`` also drives ``datapath_hold``, ``show_flags``, ``bist_done`` and
+``bist_fail`` from registers. ``u_panel_tx`` brings ``show_flags`` and the eight fail
+flags into the pixel domain through ``sync_cell`` instances.
+
+SRAM wrappers
+~~~~~~~~~~~~~
+
+``sram_512x64`` has the ports ``clock``, ``rst_n``, ``enable``, ``write``,
+``address[8:0]``, ``write_data[63:0]``, ``write_mask[63:0]`` and ``read_data[63:0]``
+(the macro's A_DOUT without a register), the six MBIST bus inputs and ``mbist_fail``.
+``sram_256x16`` has the same ports with 8 address bits and 16 data bits. Each wrapper
+ties A_CLK and A_BIST_CLK to its one clock net, because the kit's Liberty times A_DOUT
+from A_CLK alone, and ties A_DLY high. Its ``rst_n`` is ``core_por_rst_n`` and resets
+only the MBIST port.
+
+Number formats
+--------------
+
+The widths follow from the arithmetic in "Decoupage-IRC interface", section
+Correction. The worst case for every accumulated quantity is a white row (every
+estimate at 255) or a frame of 768 white rows.
+
+=======================  =========  ==============================================
+Quantity                 Width      Worst case that sets it
+=======================  =========  ==============================================
+Table entry lut_c        16 u       Register format
+Pixel current i[n]       18 u       3 x 65,535 = 196,605
+Estimate e[n]            8 u        Clamped to 255
+Row total T              18 u       1,024 x 255 = 261,120
+First moment M           27 u       255 x 523,776 = 133,562,880
+Right feed I_R           17 u       M >> 10 = 130,432
+Left feed I_L            17 u       261,120 - 130,432 = 130,688
+Stored feeds F_L, F_R    16 u       65,344 and 65,216 (I >> 1)
+Frame sum FT, rem[r]     26 u       768 x 65,344 = 50,184,192
+Trunk sum DT[r]          35 u       65,344 x 295,296 = 19,295,821,824 at row 767
+Trunk voltage V          16 u       Clamped to 65,535
+Running current S        18 u       At most T
+Running drop D           28 s       -130,688 before pixel 0, 33,423,616 at pixel
+                                    512. 27 bits would do
+rail[n]                  17 u       (33,423,616 x 65,535) >> 24 = 130,559
+lin[n], drop[n]          16 u       Between V_L and V_R, drop clamped to 65,535
+Gain g before clamp      14 s       -120 to 4,214, then clamped to 0..4,095
+Correction k             12 u       (4,095 x 65,535) >> 16 = 4,094
+Output before clamp      14 s       -128 to 4,476, then clamped to 0..255
+=======================  =========  ==============================================
+
+Here u is unsigned and s is two's complement. D is never negative from pixel 0 on,
+because I_L is rounded up. The loop keeps D in 28 bits so that the four-operand sum
+D + 2·I_L - 2·S - e stays in range without a check.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+==========  =========================  ================  =================  ======================
+Clock       Source                     Period            Setup uncertainty  Domain
+==========  =========================  ================  =================  ======================
+CLK_CORE    Pad, north edge            8.474 ns          0.255 ns           Core, SRAMs, MBIST
+VIN_CLK     Pad, flex edge             12.5 ns at most   0.375 ns           Receiver, transmitter,
+                                                                            FIFO pixel sides
+VOUT_CLK    Output port, from VIN_CLK  As VIN_CLK        0.375 ns           Panel
+==========  =========================  ================  =================  ======================
+
+Hold uncertainty is 0.05 ns for every clock. CLK_CORE and VIN_CLK are asynchronous.
+The constraints create only these three clocks. The pixel clock ``pix_clk`` is the
+output of ``u_pixel_clock_mux``, which passes VIN_CLK, or CLK_CORE when TEST_MODE is
+high. TEST_MODE is a case constant in every mode, so the mux needs no clock of its own.
+The core's ``vout_clk`` output is ``pix_clk`` itself.
+
+Resets
+~~~~~~
+
+Four ``reset_sync`` instances assert their output at once and release it after two
+clock edges of their domain. In test mode they pass RESET_N straight through, so that
+the tester controls every register's reset.
+
+=================  =========  ==================  ================  ==========================
+Instance           Clock      Input               Output            Resets
+=================  =========  ==================  ================  ==========================
+u_core_por_reset   CLK_CORE   RESET_N             core_por_rst_n    u_config, u_mbist, MBIST
+                                                                    ports of the wrappers
+u_pixel_por_reset  pix_clk    RESET_N             pixel_por_rst_n   MBIST display in u_panel_tx
+u_core_dp_reset    CLK_CORE   datapath_reset_n    core_dp_rst_n     u_classifier, u_estimator,
+                                                                    u_trunk, u_lanes, core
+                                                                    sides of both FIFOs
+u_pixel_dp_reset   pix_clk    datapath_reset_n    pixel_dp_rst_n    u_video_rx, u_panel_tx,
+                                                                    pixel sides of both FIFOs
+=================  =========  ==================  ================  ==========================
+
+``datapath_reset_n`` is low while RESET_N is low, while ``u_config`` holds
+``datapath_reset`` high, or while ``u_mbist`` holds ``datapath_hold`` high. Both of
+those come from registers. It feeds both datapath synchronizers, so CORE_RESET and
+PIXEL_RESET have the same effect: both domains' datapaths go to reset together, and
+both FIFOs are emptied.
+
+Both domains must be reset together because the FIFOs join them. A reset of one side
+alone leaves the other side's pointer and synchronizers holding words. With the write pointer at 13
+and the read pointer at 11, a reset of the reader alone would let the released reader
+see 15 words, 7 of them stale, and the send FIFO would put garbage on VOUT with DE
+high. So each side of each FIFO, synchronizers included, is reset asynchronously by
+either domain's reset and released through its own ``reset_sync``, and a writer pushes
+nothing until ``write_reader_ready`` shows that its reader is out of reset. Registers,
+tables and status flags are on the power-on resets and survive a datapath reset.
+
+Modes
+~~~~~
+
+=======  =========  =======  =============================================================
+Mode     TEST_MODE  SCAN_EN  Clocks and behaviour
+=======  =========  =======  =============================================================
+func     0          0        CLK_CORE at 118 MHz, VIN_CLK up to 80 MHz
+mbist    0          1        As func. One MBIST pass, then the result is held
+shift    1          1        CLK_CORE at 25 MHz clocks every register, scan chains shift
+capture  1          0        As shift, one capture cycle
+=======  =========  =======  =============================================================
+
+Sign-off times func, mbist and shift. The shift constraints leave SCAN_EN free, so the
+capture paths, including those between the core and pixel clock trees, are timed in
+that mode at 25 MHz. The internal scan enable is ``scan_en & test_mode``, and it also
+drives the test enable of every clock gate.
+
+**MBIST.** SCAN_EN high with TEST_MODE low requests MBIST. ``u_mbist`` synchronizes the
+request, holds the datapath in reset and runs one March C- pass over addresses 0 to 511
+on all eight SRAMs at once, one access per cycle. It then holds BIST_DONE high and
+BIST_FAIL at the result until RESET_N. From the request until SCAN_EN falls,
+``u_panel_tx`` shows the eight fail flags on VOUT_D[7:0] in the order given in
+"Decoupage-IRC interface", section MBIST. The tables hold no data afterwards and must
+be loaded again.
+
+**Scan.** Four chains run from VIN_D[i] to VOUT_D[i], i = 0 to 3. In test mode the
+pixel tree runs from CLK_CORE through the mux, so every register shifts on one clock.
+The chains are stitched by location after the first global placement. The core's
+``scan_out`` wires are placeholders that the flow connects to the chain ends, and
+VOUT_D[3:0] selects them when TEST_MODE is high.
+
+Pads
+----
+
+The top module ``decoupage`` instantiates the pads and ``u_core``. Signal inputs use
+``sg13g2_IOPadIn``. All signal outputs use ``sg13g2_IOPadOut16mA``, so that the forwarded
+clock and the data it clocks leave through the same cell. The flex edge is the south
+edge. Its order is inherited from the previous part and must not change. Pads are
+numbered from the west end of the flex edge, then along the north edge from the west,
+then the west and east edges from the south.
+
+====  ======  ===========  ====================  ========================
+No.   Edge    Port         Cell                  Instance
+====  ======  ===========  ====================  ========================
+1     South   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_flex_west
+2     South   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_flex_west
+3     South   VIN_D[0]     sg13g2_IOPadIn        gen_vin_d[0].u_pad
+4     South   VIN_D[1]     sg13g2_IOPadIn        gen_vin_d[1].u_pad
+5     South   VIN_D[2]     sg13g2_IOPadIn        gen_vin_d[2].u_pad
+6     South   VIN_D[3]     sg13g2_IOPadIn        gen_vin_d[3].u_pad
+7     South   VIN_D[4]     sg13g2_IOPadIn        gen_vin_d[4].u_pad
+8     South   VIN_D[5]     sg13g2_IOPadIn        gen_vin_d[5].u_pad
+9     South   VIN_D[6]     sg13g2_IOPadIn        gen_vin_d[6].u_pad
+10    South   VIN_D[7]     sg13g2_IOPadIn        gen_vin_d[7].u_pad
+11    South   VIN_D[8]     sg13g2_IOPadIn        gen_vin_d[8].u_pad
+12    South   VIN_D[9]     sg13g2_IOPadIn        gen_vin_d[9].u_pad
+13    South   VIN_D[10]    sg13g2_IOPadIn        gen_vin_d[10].u_pad
+14    South   VIN_D[11]    sg13g2_IOPadIn        gen_vin_d[11].u_pad
+15    South   VIN_D[12]    sg13g2_IOPadIn        gen_vin_d[12].u_pad
+16    South   VIN_D[13]    sg13g2_IOPadIn        gen_vin_d[13].u_pad
+17    South   VIN_D[14]    sg13g2_IOPadIn        gen_vin_d[14].u_pad
+18    South   VIN_D[15]    sg13g2_IOPadIn        gen_vin_d[15].u_pad
+19    South   VIN_D[16]    sg13g2_IOPadIn        gen_vin_d[16].u_pad
+20    South   VIN_D[17]    sg13g2_IOPadIn        gen_vin_d[17].u_pad
+21    South   VIN_D[18]    sg13g2_IOPadIn        gen_vin_d[18].u_pad
+22    South   VIN_D[19]    sg13g2_IOPadIn        gen_vin_d[19].u_pad
+23    South   VIN_D[20]    sg13g2_IOPadIn        gen_vin_d[20].u_pad
+24    South   VIN_D[21]    sg13g2_IOPadIn        gen_vin_d[21].u_pad
+25    South   VIN_D[22]    sg13g2_IOPadIn        gen_vin_d[22].u_pad
+26    South   VIN_D[23]    sg13g2_IOPadIn        gen_vin_d[23].u_pad
+27    South   VIN_CLK      sg13g2_IOPadIn        u_pad_vin_clk
+28    South   VIN_DE       sg13g2_IOPadIn        u_pad_vin_de
+29    South   VIN_HS       sg13g2_IOPadIn        u_pad_vin_hs
+30    South   VIN_VS       sg13g2_IOPadIn        u_pad_vin_vs
+31    South   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_flex_middle
+32    South   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_flex_middle
+33    South   VOUT_D[0]    sg13g2_IOPadOut16mA   gen_vout_d[0].u_pad
+34    South   VOUT_D[1]    sg13g2_IOPadOut16mA   gen_vout_d[1].u_pad
+35    South   VOUT_D[2]    sg13g2_IOPadOut16mA   gen_vout_d[2].u_pad
+36    South   VOUT_D[3]    sg13g2_IOPadOut16mA   gen_vout_d[3].u_pad
+37    South   VOUT_D[4]    sg13g2_IOPadOut16mA   gen_vout_d[4].u_pad
+38    South   VOUT_D[5]    sg13g2_IOPadOut16mA   gen_vout_d[5].u_pad
+39    South   VOUT_D[6]    sg13g2_IOPadOut16mA   gen_vout_d[6].u_pad
+40    South   VOUT_D[7]    sg13g2_IOPadOut16mA   gen_vout_d[7].u_pad
+41    South   VOUT_D[8]    sg13g2_IOPadOut16mA   gen_vout_d[8].u_pad
+42    South   VOUT_D[9]    sg13g2_IOPadOut16mA   gen_vout_d[9].u_pad
+43    South   VOUT_D[10]   sg13g2_IOPadOut16mA   gen_vout_d[10].u_pad
+44    South   VOUT_D[11]   sg13g2_IOPadOut16mA   gen_vout_d[11].u_pad
+45    South   VOUT_D[12]   sg13g2_IOPadOut16mA   gen_vout_d[12].u_pad
+46    South   VOUT_D[13]   sg13g2_IOPadOut16mA   gen_vout_d[13].u_pad
+47    South   VOUT_D[14]   sg13g2_IOPadOut16mA   gen_vout_d[14].u_pad
+48    South   VOUT_D[15]   sg13g2_IOPadOut16mA   gen_vout_d[15].u_pad
+49    South   VOUT_D[16]   sg13g2_IOPadOut16mA   gen_vout_d[16].u_pad
+50    South   VOUT_D[17]   sg13g2_IOPadOut16mA   gen_vout_d[17].u_pad
+51    South   VOUT_D[18]   sg13g2_IOPadOut16mA   gen_vout_d[18].u_pad
+52    South   VOUT_D[19]   sg13g2_IOPadOut16mA   gen_vout_d[19].u_pad
+53    South   VOUT_D[20]   sg13g2_IOPadOut16mA   gen_vout_d[20].u_pad
+54    South   VOUT_D[21]   sg13g2_IOPadOut16mA   gen_vout_d[21].u_pad
+55    South   VOUT_D[22]   sg13g2_IOPadOut16mA   gen_vout_d[22].u_pad
+56    South   VOUT_D[23]   sg13g2_IOPadOut16mA   gen_vout_d[23].u_pad
+57    South   VOUT_CLK     sg13g2_IOPadOut16mA   u_pad_vout_clk
+58    South   VOUT_DE      sg13g2_IOPadOut16mA   u_pad_vout_de
+59    South   VOUT_LS      sg13g2_IOPadOut16mA   u_pad_vout_ls
+60    South   VOUT_FS      sg13g2_IOPadOut16mA   u_pad_vout_fs
+61    South   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_flex_east
+62    South   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_flex_east
+63    North   VDD          sg13g2_IOPadVdd       u_pad_vdd_north_west
+64    North   VSS          sg13g2_IOPadVss       u_pad_vss_north_west
+65    North   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_north
+66    North   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_north
+67    North   CLK_CORE     sg13g2_IOPadIn        u_pad_clk_core
+68    North   RESET_N      sg13g2_IOPadIn        u_pad_reset_n
+69    North   TEST_MODE    sg13g2_IOPadIn        u_pad_test_mode
+70    North   SCAN_EN      sg13g2_IOPadIn        u_pad_scan_en
+71    North   BIST_DONE    sg13g2_IOPadOut16mA   u_pad_bist_done
+72    North   BIST_FAIL    sg13g2_IOPadOut16mA   u_pad_bist_fail
+73    North   IRQ          sg13g2_IOPadOut16mA   u_pad_irq
+74    North   VDD          sg13g2_IOPadVdd       u_pad_vdd_north_middle
+75    North   VSS          sg13g2_IOPadVss       u_pad_vss_north_middle
+76    North   VDD          sg13g2_IOPadVdd       u_pad_vdd_north_east
+77    North   VSS          sg13g2_IOPadVss       u_pad_vss_north_east
+78    West    VDD          sg13g2_IOPadVdd       u_pad_vdd_west
+79    West    VSS          sg13g2_IOPadVss       u_pad_vss_west
+80    East    VDD          sg13g2_IOPadVdd       u_pad_vdd_east
+81    East    VSS          sg13g2_IOPadVss       u_pad_vss_east
+====  ======  ===========  ====================  ========================
+
+IRQ is an active-high level. BIST_DONE and BIST_FAIL are static once set. VIN_HS is
+sampled and ignored, but its pad belongs to the inherited pinout and must be kept
+through synthesis. In shift mode VIN_D[3:0] are the scan inputs and VOUT_D[3:0] the
+scan outputs.
+
+Floorplan
+---------
+
+The die is a sliver about 4.4 times as long as it is wide, with the flex edge along
+its south side. Coordinates below are in micrometres from the die's south-west
+corner. Figures that rest on the planned cell count are estimates until the first
+placement, and are marked as such.
+
+Die length
+~~~~~~~~~~
+
+The 62 flex pads set the length. They abut from corner to corner, so the flex edge
+needs no filler.
+
+==========================================  ========  =======================================
+Item                                        Length    Source
+==========================================  ========  =======================================
+62 flex pads                                4,960     80 um each
+Two corner cells                            360       sg13g2_Corner, 180 x 180
+Bond pads outside the west and east pads    140       70 um each. The pad cells have no
+                                                      pad opening of their own
+Seal ring and its spacing, at both ends     124       25 um edge box, 11.4 um of ring and
+                                                      25 um from the ring to a pad opening,
+                                                      rounded up to 62 um a side
+Die length                                  5,584
+==========================================  ========  =======================================
+
+The same 312 um from the die edge to the inner edge of the pad ring (62 + 70 + 180)
+holds on all four sides. The other three edges are filled with the kit's I/O fillers
+(``sg13g2_Filler10000`` down to ``sg13g2_Filler200``), because the ring's supply rails
+run through every pad, filler and corner by abutment. The north edge has 47 empty
+slots (3,760 um), and each short edge has 487 um of filler.
+
+Core size
+~~~~~~~~~
+
+A 40 um margin between the pad ring and the core holds the core power ring, so the
+core is 4,960 - 80 = 4,880 um long. Utilization is 52%, counted as standard cells and
+macros over the core area, and it is fixed at RTL freeze. The core height follows
+from it.
+
+=======================================  ==============  ==========================================
+Item                                     Area (um²)      Basis
+=======================================  ==============  ==========================================
+Macros                                   834,893         3 x 236.8 x 118.78 + 5 x 784.48 x 191.34
+Standard cells (estimate)                600,000         32,000 cells: 5,200 scan registers of
+                                                         63.5 um² and about 10 um² for the rest
+Core area at 52% (estimate)              2,759,000
+Core height (estimate)                   567.0           2,759,000 / 4,880 = 565, rounded up to
+                                                         150 rows of 3.78 um
+=======================================  ==============  ==========================================
+
+When the first placement reports the standard-cell area ``A``, the core gets
+(``A`` + 834,893) / (0.52 x 4,880 x 3.78) rows, rounded up, and this table takes the
+measured figures. The first placement has not been run yet.
+
+From south to north the core holds the logic band (355.7 um, 94 rows), a 10 um halo,
+the macro strip (191.34 um) and a 10 um margin to the core's north edge. The die is
+then 567 + 2 x (40 + 312) = 1,271 um wide (estimate).
+
+==================  =====================================
+Edge                Die coordinates
+==================  =====================================
+Die                 (0, 0) to (5,584, 1,271)
+Pad ring, inner     (312, 312) to (5,272, 959)
+Core                (352, 352) to (5,232, 919)
+==================  =====================================
+
+Macro strip
+~~~~~~~~~~~
+
+The eight macros form one strip along the north side of the core, in data-flow order
+from west to east. All their signal pins lie on Metal2 along their bottom edge, so
+they are placed in R0 and the pins face the logic band. Their tops are at y = 909.
+Channels are 20 um, which is the 10 um halo of each neighbour. The channel between
+``u_win1`` and ``u_tot0`` is 40 um, because it carries CLK_CORE and the other north
+signals down to the logic band. The strip is 4,633 um of macro plus 160 um of channel,
+4,793 um in all, centred in the core with 43.6 um to spare at each end.
+
+===================  ===============================  =================  ========  ========
+Instance             Cell                             Size (um)          x         y
+===================  ===============================  =================  ========  ========
+u_estimator.u_lut_r  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     395.60    790.22
+u_estimator.u_lut_g  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     652.40    790.22
+u_estimator.u_lut_b  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     909.20    790.22
+u_lanes.u_win0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,166.00  717.66
+u_lanes.u_win1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,970.48  717.66
+u_trunk.u_tot0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    2,794.96  717.66
+u_trunk.u_tot1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    3,599.44  717.66
+u_lanes.u_ofs        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    4,403.92  717.66
+===================  ===============================  =================  ========  ========
+
+The macro cells named here are inside the wrappers (``.u_macro``). The wide channel
+runs from x = 2,754.96 to 2,794.96. The north middle group of pads is placed so that
+CLK_CORE sits over it: its pads start at x = 2,575 and run IOVDD, IOVSS, CLK_CORE,
+RESET_N, TEST_MODE, SCAN_EN, BIST_DONE, BIST_FAIL, IRQ, VDD and VSS, 80 um each. The
+other north supply pairs start at x = 1,059 and 4,365, at one sixth and five sixths of
+the edge, and the west and east pairs start at y = 556.
+
+Logic band
+~~~~~~~~~~
+
+From west to east the band holds the receive FIFO and the estimator under the tables
+and window bank 0, the lanes under the window, ``u_config`` and ``u_mbist`` below the
+wide channel, the trunk engine under the row totals, and the send FIFO toward the
+VOUT pads. The receiver's capture registers sit in a row beside the VIN pads
+(x = 472 to 2,712), and the transmitter's output registers beside the VOUT pads
+(x = 2,872 to 5,112). Each macro's read-data register and ``mbist_port`` sit directly
+below its pins.
+
+``u_ofs`` lies at the east end of the strip, 1.6 to 3.2 mm from the lanes. It is read
+once per row, and the offset is added last, so if its paths are long you can give the
+address and the read data one more register stage each without a loss of throughput.
+
+Power grid
+~~~~~~~~~~
+
+The core grid uses Metal1 rails, Metal5, TopMetal1 and TopMetal2. Signals use Metal1 to
+Metal5 and never the top metals.
+
+=========  ===========  ============================================================
+Layer      Direction    Use
+=========  ===========  ============================================================
+Metal1     east-west    Standard-cell rails on every row
+Metal5     east-west    Straps over the macro strip only, crossing the macros' Metal4
+                        VDD!, VDDARRAY! and VSS! stripes. Over the logic band Metal5
+                        is left to signals
+TopMetal1  north-south  Straps over the whole core, 5 um a net every 150 um, with via
+                        stacks down to the rails and the Metal5 straps. West and east
+                        sides of the core ring
+TopMetal2  east-west    Straps over the whole core, 5 um a net every 150 um. North and
+                        south sides of the core ring
+=========  ===========  ============================================================
+
+TopMetal1 runs north to south for two reasons. It is the kit's vertical top layer, and
+the core supply enters only from the north and the two short edges. No core supply
+pad stands on the flex edge, so the current for the southern half of the logic band
+must cross the core's 567 um height, and the thick TopMetal1 straps carry it there.
+TopMetal2, the thickest layer, spreads current along the 4.9 mm length between the
+five supply pairs. VDDARRAY! of every macro joins VDD.
+
+Clock trees
+-----------
+
+Core tree
+~~~~~~~~~
+
+CLK_CORE enters at the north middle pad group and runs south through the 40 um
+channel to the root of the core tree in the middle of the logic band, near x = 2,775.
+From there the tree branches east and west over about 2.4 mm each way. Its sinks are
+about 5,000 registers (estimate), the clock gates of ``u_config`` and the eight macro
+clock pins. The macro clock pins may arrive up to 0.5 ns before the registers, which
+gives the 512x64 read path more time and costs the SRAM input paths nothing that they
+need.
+
+Pixel clock spine
+~~~~~~~~~~~~~~~~~
+
+VIN_CLK enters at flex pad 27 (x = 2,392). ``u_pixel_clock_mux`` sits beside that pad,
+and a balanced spine runs from it along the flex edge, west to the receiver's capture
+row and the receive FIFO's write side, and east to the send FIFO's read side, the
+transmitter's output row and the VOUT_CLK pad (pad 57, x = 4,792). The spine must
+reach the VOUT_CLK pad's input and the 27 VOUT output registers at the same time, to
+within about 0.1 ns, because any difference adds directly to the VOUT window. Its
+latency at the fast corner must stay under about 1.3 ns for the VIN hold window (see
+Budgets).
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+VOUT_CLK is ``pix_clk`` driven out through an ``sg13g2_IOPadOut16mA``, and the data
+bits leave through the same cell from registers on the rising edge of the same clock.
+The panel needs 5.0 ns of setup and 1.0 ns of hold against VOUT_CLK at its pins. With
+the 0.375 ns setup and 0.05 ns hold uncertainty, each data bit must therefore reach
+its pad 1.05 to 7.1 ns (12.5 - 5.0 - 0.375) after the clock, at every corner, into
+10 pF.
+
+The pad's delays into 10 pF are 4.24 ns rising at the slow corner, and 1.81 ns rising
+and 1.49 ns falling at the fast corner. At the fast corner a falling data bit through
+an output register alone would reach the pad before the clock, so the data side needs
+at least 1.5 ns of extra delay at the fast corner. That is about five
+``sg13g2_dlygate4sd3_1`` cells, and about 3.5 ns at the slow corner. The hold repair
+adds them between each output register and its pad, driven by the output hold
+constraint. With 5% on-chip variation, the late side 1.05 and the early side 0.95, the
+window closes as follows.
+
+==========================  ===================  ===================
+Path after the spine        Fast, hold (ns)      Slow, setup (ns)
+==========================  ===================  ===================
+Clock pad                   1.81 x 1.05 = 1.90   4.24 x 0.95 = 4.03
+Register clock to output    0.20                 0.44
+Delay cells                 1.50                 3.50
+Data pad                    1.49 (falling)       4.24 (rising)
+Data path                   3.19 x 0.95 = 3.03   8.18 x 1.05 = 8.59
+Data after clock            1.13, at least 1.05  4.56, at most 7.1
+==========================  ===================  ===================
+
+The hold side has the smaller margin, so the delay is sized at the fast corner and
+checked at the slow one. The pad figures come from the kit's I/O Liberty, and the
+register and delay-cell figures are read from the kit's tables at a light load, so the table is an estimate
+until sign-off times the routed design. The 10 pF board load is above the output
+pad's Liberty limit of 2.1 pF at the slow corner but inside its delay tables (to
+15 pF), so each output pad's outside pin is declared as a board load in the
+constraints, with that reason.
+
+Budgets
+-------
+
+The SRAM figures come from the kit's Liberty and LEF abstracts of the macros, which
+the flow cannot check against the macros' layout, so every SRAM figure below is an
+estimate. Note also that the kit's fast SRAM model is at -55 °C, against -40 °C for
+the standard cells.
+
+Timing
+~~~~~~
+
+===========================  ==================================================================
+Path                         Budget
+===========================  ==================================================================
+512x64 read                  6.42 ns from clock to A_DOUT at the slow corner, 6.74 ns with 5%
+                             derate, of 8.219 ns (8.474 - 0.255). About 1.3 ns is left for
+                             wire, setup and skew, plus up to 0.5 ns of early macro clock
+                             (estimate)
+256x16 read                  5.0 ns, 5.24 ns with derate. 2.9 ns left (estimate)
+SRAM inputs                  Setup is small. Hold is 1.05 ns on A_DIN and A_BM and 0.85 ns on
+                             A_ADDR at the slow corner, so about 1,670 macro input pins get
+                             hold buffers (estimate)
+Rail recursion               One core cycle for two pixels. About 7.3 ns of logic after register
+                             overhead, uncertainty and derate. Two carry-save levels and a
+                             28-bit adder need about 4.5 ns (estimate)
+VIN inputs                   5.6 ns max and 1.5 ns min against VIN_CLK at the pads. The input
+                             pad adds 0.13 ns rising to 2.65 ns falling with a slow input slew
+                             at the slow corner, so setup needs at most 8.4 ns of 12.1 ns. Hold
+                             needs the spine's fast-corner latency below about 1.3 ns
+VOUT outputs                 Data 1.05 to 7.1 ns after VOUT_CLK at the pads, into 10 pF. See
+                             Forwarded clock
+Crossings                    FIFO words, Gray pointers and asynchronous inputs bounded by
+                             8.0 ns, less than one core period, so that every bit of a pointer
+                             settles within one cycle of the faster clock
+===========================  ==================================================================
+
+Latency
+~~~~~~~
+
+The limit is 20 core cycles plus 8 pixel clocks, 269.4 ns at 118 MHz and 80 MHz, from
+the VIN_CLK edge that samples a row's last pixel to its first corrected pixel at the
+VOUT pads. The budget by unit leaves one core cycle and two pixel clocks in hand.
+
+=============================================  ===================  ==========================
+Step                                           Unit                 Budget
+=============================================  ===================  ==========================
+Capture, tag and push the last word            u_video_rx           2 pixel clocks
+Pointer synchronization and read               u_rx_fifo            3 core cycles
+Burst end, table read and accumulation         u_classifier,        5 core cycles
+                                               u_estimator
+Feed currents I_R and I_L, row_ready           u_estimator          3 core cycles
+Window read, rail recursion, first pair        u_lanes              7 core cycles
+Write into the send FIFO                       u_lanes              1 core cycle
+Pointer synchronization, read, output          u_tx_fifo,           4 pixel clocks
+register                                       u_panel_tx
+Total                                                               19 core cycles and 6
+                                                                    pixel clocks, 236 ns
+=============================================  ===================  ==========================
+
+The trunk voltages are not on this path. ``u_trunk`` computes them during the row's
+own burst, from the previous frame's totals.
+
+The row window is reused safely at the minimum blanking. The lanes read the last word
+of row N at most about 1,050 pixel clocks after the row's last input pixel, because
+the send FIFO keeps them no more than 16 pairs ahead of the panel. Row N+2 starts
+writing the same bank 1,024 + 2 x 32 = 1,088 pixel clocks after it.
+
+Test
+~~~~
+
+**MBIST length.** March C- has 10 operations a word, and all eight macros run at once
+over 512 addresses, so a pass is 5,120 accesses plus about 10 cycles for the request
+synchronizer and the pipeline, about 5,130 core cycles against the limit of 19,999.
+The 256-word tables take part only when address bit 8 is zero.
+
+**Scan balance.** The design has about 5,200 registers (estimate), so each of the four
+chains holds about 1,300. Stitching by location keeps them equal to within one
+register, well inside the 5% limit (65 registers). A lockup latch is inserted wherever
+a chain passes between the core tree and the pixel tree, whose latencies differ. One
+load takes 1,300 shifts, 52 us at 25 MHz.
+
+Power
+~~~~~
+
+The static drop limit is 36 mV (3% of 1.2 V) on each of VDD and VSS at the typical
+corner under the sustained workload. The chip has one level, so the whole limit
+applies to it. Core power is expected near 50 mW, about 42 mA (estimate, with the
+SRAMs' share from their Liberty power tables).
+
+============================================  ==============  ======================================
+Part of the grid                              Drop (mV)       Basis
+============================================  ==============  ======================================
+TopMetal1 straps, fed from the north only     1.5             1.3 mA a strap, 2.4 ohm over 567 um,
+                                                              load spread along it
+TopMetal2 straps and ring, along the length   2.7             2,236 um between the VDD pads of the
+                                                              1/6 pair and the middle group, about
+                                                              29 um of TopMetal2 a net
+Metal1 rails and via stacks                   under 1
+Total (estimate)                              about 5         Limit 36
+============================================  ==============  ======================================
+
+Cells
+~~~~~
+
+=====================================  =========
+Part                                   Cells
+=====================================  =========
+Correction lanes, two                  12,000
+Configuration unit                     5,000
+MBIST controller and ports             3,000
+FIFOs                                  2,500
+Current estimator                      2,500
+Trunk-drop engine                      1,500
+Receiver and classifier                1,500
+Resets, clock mux, transmitter         1,000
+Synthesis total                        29,000
+Hold buffers and clock trees           3,000
+Layout total (estimate)                32,000
+=====================================  =========
+
+The specification sets a ceiling of 64,000 cells. Dropping to one lane saves about
+6,000 cells and halves the lanes' rate, which still keeps ahead of the panel.
