@@ -145,10 +145,13 @@ Registers
 ---------
 
 Registers marked *frame* are double-buffered. A packet writes the shadow copy. The
-active copy, which the datapath uses, is loaded from the shadow copy at the first
-word of every burst of a frame until the frame's first row has been accepted. So a
-packet sent at any time outside a row takes effect from the first row of the next
-frame, or of the current frame if no row of it has been accepted yet. Registers
+active copy, which the datapath uses, is loaded from the shadow copy when the first
+row of a frame has been accepted, before its correction starts. Because no packet
+can arrive inside a row, this is the shadow copy as it stood at the first word of
+that row. So a packet sent at any time outside a row takes effect from the first
+row of the next frame, or of the current frame if no row of it has been accepted
+yet. The last row of a frame is corrected with the copy of its own frame, even
+when a packet after VS arrives while that row is still being corrected. Registers
 marked *now* take effect when the packet is accepted. Action bits act once, when
 the packet is accepted, and read as nothing afterwards.
 
