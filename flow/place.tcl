@@ -1,0 +1,35 @@
+# Decoupage placement
+
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(REPORTS)
+file mkdir $reports
+
+# Place cells by timing
+# The density leaves room in the logic band for the clock trees and the hold buffers at the macro inputs.
+puts "placement: global placement"
+global_placement -timing_driven -density 0.62 -random_seed 1
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report placed timing
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
+check_setup -verbose > $reports/place_check_setup.rpt
+report_design_area > $reports/place_area.rpt
+puts [format "placement: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_design_area
+
+# Save the placement
+write_db $::env(RESULTS)/place.odb
+write_def $::env(RESULTS)/place.def
+puts "placement: wrote $::env(RESULTS)/place.odb"
