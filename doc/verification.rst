@@ -1,0 +1,246 @@
+Verification
+============
+
+This page describes the reference model of Decoupage-IRC, the test cases that it
+writes for the top-level testbench, the format of those case files and the runs
+that they hold. The model is written from "Decoupage-IRC interface" alone, so a
+difference between the chip and the model is a question about that document
+before it is a question about either of them.
+
+Reference model
+---------------
+
+The model is ``model/decoupage_model.py``, in Python 3.11 with the standard library
+only. It works at the level of bursts and frames, not of clock cycles. You give it
+a list of stimulus items, the same items that a case file holds, and it gives you
+every row expected at VOUT with its frame-start flag, and after each item the
+status flags and the IRQ level.
+
+It follows "Decoupage-IRC interface" throughout. It classifies each burst when it
+ends, checks packets (CRC, target, index range) and writes their payload in order,
+keeps the shadow and active register copies, and acts on action bits when they are
+written. For each accepted row it computes the current estimates, the row total
+and moment, the stored feeds, the trunk voltages from the previous frame's feeds,
+the rail drop, the 16-segment gain and the clamped output, exactly in integer
+arithmetic. It applies the zero-drop rules, ignores rows until the first VS after a
+datapath reset and drops the rows that a reset cuts.
+
+The model keeps a coarse time in VIN_CLK cycles, which it needs for three things.
+It marks a row optional when a reset acts within 1,048 cycles of the row's last
+input word, since the row may then still be in correction or on VOUT. It treats
+every burst that starts within 64 cycles of a reset's end as uncertain, because
+words there can be dropped, and refuses such a burst unless it is a row that would
+be ignored anyway. It checks that a stimulus keeps the minimum blanking, which is
+32 cycles between bursts and 2,144 cycles (32 plus 2 rows of 1,056) from the last
+row of a frame to the first row of the next.
+
+The model also knows what it cannot predict. RX_OVERFLOW becomes unknown at every
+reset, FORMAT_ERROR becomes unknown when a burst meets a reset, and a table entry
+is unknown until it is loaded. The generator refuses to write an IRQ check or a
+row whose expected value depends on something unknown.
+
+The functions below are the parts that the unit tests check one by one.
+
+=====================  ==============================================================
+Function               Computes
+=====================  ==============================================================
+``crc16``              CRC-16/CCITT-FALSE over 24-bit words, [23:16] first
+``classify``           row, packet, length error or format error from length and
+                       first word
+``estimates``          ``e[n]`` from the three code-to-current tables
+``row_feeds``          ``I_L`` and ``I_R`` of a row
+``stored_feeds``       ``F_L`` and ``F_R``, in units of two estimate steps
+``trunk_voltages``     ``V[r]`` of every row from the previous frame's feeds
+``pixel_drops``        ``drop[n]`` from the rail recursion and the linear term
+``correct_row``        the corrected row, or the row unchanged with CORRECT_EN at 0
+=====================  ==============================================================
+
+Running
+-------
+
+``model.mk`` at the top of the repository holds two targets.
+
+==============================================  ======================================
+Command                                         Result
+==============================================  ======================================
+``make -f model.mk model-test``                 Runs the unit tests in
+                                                ``model/test_model.py``
+``make -f model.mk cases``                      Writes ``tests/cases/`` again and fails
+                                                if any file differs from the committed
+                                                one
+``python3 model/gen_cases.py``                  Writes every run into ``tests/cases/``
+``python3 model/gen_cases.py --out DIR RUN``    Writes the named runs into ``DIR``
+==============================================  ======================================
+
+The generator uses a fixed seed for each run, so it always writes the same files.
+It prints each run's size, its share of changed and clamped subpixels and the
+largest trunk voltage, which tells you whether a run still exercises what it
+should after you change it.
+
+Case files
+----------
+
+Each run ``NAME`` has two files in ``tests/cases/``, ``NAME.stim.hex`` and
+``NAME.expect.hex``. Both can be read with ``$readmemh``. They hold one 32-bit word
+in hex on each line, after two comment lines that start with ``//``. The first
+comment line names the command that wrote the file, and the second names the run.
+
+The stimulus file is a list of items. Each item is a command word, with the opcode
+in [31:24] and the argument in [23:0], followed by the item's data words.
+
+======  ===============  ==========  ==================================================
+Opcode  Item             Argument    Action of the testbench
+======  ===============  ==========  ==================================================
+0x01    BURST            ``L``       Drives VIN_DE high for ``L`` cycles with the next
+                                     ``L`` words on VIN_D ([23:0] of each word)
+0x02    GAP              cycles      Holds VIN_DE low for that many cycles
+0x03    VSYNC            cycles      Holds VIN_VS high for that many cycles, with
+                                     VIN_DE low
+0x04    RESET_PIN        core        Pulls RESET_N low for that many CLK_CORE
+                         cycles      cycles, and starts the next item in the first
+                                     VIN_CLK cycle after the release
+0x05    RESET_PIN_CUT    offset      Arms a RESET_N pulse of 20 CLK_CORE cycles that
+                                     starts when the next burst has sent that many
+                                     words
+0x06    STOP_CLOCK       cycles      Stops VIN_CLK for that many periods and pulses
+                                     RESET_N for 20 CLK_CORE cycles in the middle
+0x07    EXPECT_IRQ       0 or 1      Checks the IRQ level
+0x08    WAIT_IDLE        none        Waits until every expected row so far has left
+                                     VOUT
+0xFF    END              none        Waits for the remaining rows, then ends the run
+======  ===============  ==========  ==================================================
+
+Every stimulus file starts with a GAP of 64 cycles after the power-on reset, and
+every EXPECT_IRQ follows at least 64 cycles with VIN_DE low.
+
+The expected file is a list of rows in the order in which they leave VOUT. Each
+row is a command word followed by the 1,024 expected values of VOUT_D in [23:0].
+The file ends with the word 0xFF000000.
+
+================  =============================================================
+Command word      Meaning
+================  =============================================================
+0x10000000        A required row
+0x10000001        A required row that is the first of its frame (VOUT_FS)
+0x11000000        An optional row, which may be missing or cut short by a reset
+0x11000001        An optional row that is the first of its frame
+================  =============================================================
+
+Runs
+----
+
+Every run starts from RESET_N, loads all three code-to-current tables, the
+threshold offsets of the rows that it uses and all registers by packet, and checks
+every pixel of every row. The tables follow a gamma curve with noise, and the gain
+segments, rail and trunk gains and offsets are random within ranges that keep most
+outputs off the clamps. Unused payload bits and bits [23:16] of the CRC word carry
+random values, which the chip must ignore.
+
+=================  =======  =======  =====================================================
+Run                Words    Rows     Covers
+=================  =======  =======  =====================================================
+workload           32,081   30       Five frames of six random rows at full rate with
+                                     minimum blanking. Packets in the front porch change
+                                     gain segments and offsets, and packets in the back
+                                     porch change the rail and trunk gains of the frame
+                                     that follows. IRQ stays low with every flag enabled.
+reset_pin          23,959   19       RESET_N 400 words into a row (the previous row is
+                                     optional and the cut row is lost), RESET_N with a row
+                                     in the first cycle after the release, and RESET_N
+                                     with VIN_CLK stopped. After each, IRQ is low, the next
+                                     frame passes unchanged because every register is
+                                     zero, and the frames after new packets are corrected.
+                                     After the first, a frame with only CORRECT_EN set
+                                     shows zero gains and the threshold offsets kept
+                                     through RESET_N.
+reset_core         20,622   17       CORE_RESET by packet right after a row. The row before
+                                     it is optional, two rows after it are ignored, flags
+                                     and registers are kept, the next frame has zero trunk
+                                     drop and the two frames after it are corrected in
+                                     full.
+reset_pixel        19,598   17       PIXEL_RESET by packet right after the last row of a
+                                     frame, in a packet that also writes CONTROL before it
+                                     and IRQ_ENABLE after it. Otherwise as reset_core.
+packets            16,468   11       A row before the first VS (ignored), register packets
+                                     in the front porch, in the back porch, between rows
+                                     and after a short frame, each checked from the row at
+                                     which it takes effect, and table and offset writes
+                                     between rows that take effect at once. A row whose
+                                     first word is the header code. Each error flag with
+                                     only its IRQ_ENABLE bit set and STATUS_CLEAR between:
+                                     a bad CRC, 20-word, 3-word and 1,023-word header
+                                     bursts, an unknown target, a table, register and
+                                     offset index out of range, and 700-word, 5-word and
+                                     1,025-word bursts. A last frame shows that no
+                                     rejected packet wrote anything.
+overrun            6,330    5        A 16-word table packet followed after one cycle with
+                                     DE low by another (PACKET_OVERRUN, the first lands
+                                     and the second is dropped), and two such packets 32
+                                     cycles apart (both land, no flag). Rows then use
+                                     codes 0 to 47, which read the written entries.
+extremes           37,046   35       Black, white and clamping rows with the rail gain at
+                                     0xFFFF, a table value of 0xFFFF, gain segments that
+                                     clamp at 0 and 4,095 and offsets of -128 and +127.
+                                     Then two white frames (the second with rows of
+                                     estimate 129) of ten rows, a frame of three rows, and
+                                     a checked frame of eight rows whose rows 3 to 7 see
+                                     no current from the short frame.
+fifo_full          17,518   16       Two frames of eight rows back to back at minimum
+                                     blanking, with rows whose codes follow the pixel
+                                     position, so that a lost or repeated pixel pair
+                                     shows.
+bank_invalidate    26,777   25       BANK_INVALIDATE in the front porch (the next frame
+                                     has zero trunk drop and the one after it uses that
+                                     frame's feeds), an empty frame (the next frame has
+                                     zero drop), and CORRECT_EN cleared for one frame and
+                                     set again between its rows, so that the whole frame
+                                     passes unchanged and the next frame is corrected
+                                     with its feeds.
+mbist              none     none     Run by the testbench without case files.
+=================  =======  =======  =====================================================
+
+The words column counts the stimulus file. The expected files hold 1,025 words for
+each row, and all files together take 3.4 MB.
+
+Readings of the specification
+-----------------------------
+
+Where "Decoupage-IRC interface" leaves a choice open, the model takes the reading
+below. A chip that takes another reading fails the runs named.
+
+* A packet with a wrong CRC sets CRC_ERROR alone, even if its address is also
+  invalid. No run combines the two.
+* The current estimator and the stored feeds do not depend on CORRECT_EN. A frame
+  sent with CORRECT_EN at 0 gives the next frame its trunk drop (bank_invalidate).
+* BANK_INVALIDATE zeroes the trunk drop of the frame that starts at the next VS
+  edge. Sent in the back porch, it leaves the current frame alone. The runs send it
+  only in the front porch.
+* The active register copy takes the shadow copy at the first word of every burst,
+  packets and error bursts included, until the frame's first row is accepted. A row
+  ignored before the first VS does not count as accepted.
+* Every row after the 768th of a frame is dropped with FORMAT_ERROR, not only the
+  769th.
+* Writes are pending after a packet that passed its CRC and address checks, and
+  only then. A burst that starts one cycle after such a packet always meets
+  pending writes. The model refuses gaps of 5 to 31 cycles after a packet, where
+  the outcome depends on the design.
+* A row takes its code-to-current values when it is received and its threshold
+  offsets when it ends. The runs never write a table entry while a row that reads it
+  is in flight, so the "old or new" rule is never exercised.
+* A word sent in the first VIN_CLK cycle after RESET_N rises may be dropped, because
+  the pixel domain leaves reset two of its own cycles later. The runs put a row there,
+  before the first VS, so that its loss changes no expected row.
+* A feed stored from a white row is 65,344 on the left and 65,216 on the right,
+  from the formulas, which fits 16 bits.
+
+Limits
+------
+
+A frame of 769 rows needs about 788,000 stimulus words, more than ten times the
+size that a run may have, so no run sends a 769th row. The unit tests check it in
+the model only.
+
+In frames of a few rows the trunk voltage stays small, at most 54 in extremes and
+below 15 in the other runs. A wrong trunk voltage still changes many output codes
+through rounding, but the clamp of ``V[r]`` at 65,535 and the full range of the
+trunk sums are checked only by the unit tests.

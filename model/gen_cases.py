@@ -1,0 +1,611 @@
+# Decoupage-IRC test case generator
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from decoupage_model import (  # noqa: E402
+    ACTION, ACTION_BANK_INVALIDATE, ACTION_CORE_RESET, ACTION_PIXEL_RESET,
+    ACTION_STATUS_CLEAR, ADDRESS_ERROR, CONTROL, CRC_ERROR, FORMAT_ERROR,
+    GAIN_BLUE, GAIN_GREEN, GAIN_RED, HEADER, LENGTH_ERROR,
+    MIN_GAP, PACKET_OVERRUN, RAIL_GAIN, ROW_WORDS, TARGET_LUT_BLUE,
+    TARGET_LUT_GREEN, TARGET_LUT_RED, TARGET_OFFSETS, TARGET_REGISTERS,
+    TRUNK_GAIN, VERTICAL_BLANKING, Burst, DecoupageModel, End, ExpectIrq, Gap,
+    ResetPin, ResetPinCut, StopClock, VSync, WaitIdle, encode_expected,
+    crc16, encode_stimulus, gain_word, offset_word, packet)
+
+COMMAND = "python3 model/gen_cases.py"
+STIMULUS_LIMIT = 60000
+VS_CYCLES = 32
+SETTLE = 64
+ALL_FLAGS = 0x3F
+
+
+# Case builder
+
+class Case:
+
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.title = title
+        self.rng = random.Random(seed)
+        self.model = DecoupageModel()
+        self.items = []
+        self.last_row_end = None
+        self.gap(SETTLE)
+
+    def add(self, item):
+        self.model.apply(item)
+        self.items.append(item)
+
+    def gap(self, cycles):
+        if cycles > 0:
+            self.add(Gap(cycles))
+
+    def burst(self, words, gap_after=MIN_GAP):
+        self.add(Burst(list(words)))
+        self.gap(gap_after)
+
+    def send(self, target, start, payload, gap_after=MIN_GAP, **options):
+        self.burst(packet(target, start, payload, **options), gap_after)
+
+    def row(self, pixels, gap_after=MIN_GAP):
+        if len(pixels) != ROW_WORDS:
+            raise ValueError("a row has 1,024 pixels")
+        self.add(Burst(list(pixels)))
+        self.last_row_end = self.model.now
+        self.gap(gap_after)
+
+    def rows(self, pixel_rows):
+        for pixels in pixel_rows:
+            self.row(pixels)
+
+    def vsync(self):
+        self.add(VSync(VS_CYCLES))
+
+    def settle_frame(self):
+        if self.last_row_end is not None:
+            self.gap(self.last_row_end + VERTICAL_BLANKING - self.model.now)
+
+    def frame(self, pixel_rows, back_porch=None):
+        self.vsync()
+        if back_porch:
+            back_porch()
+        self.settle_frame()
+        self.rows(pixel_rows)
+
+    def expect_irq(self, level):
+        self.gap(SETTLE)
+        self.add(ExpectIrq(level))
+
+    def irq_select(self, enable, clear=True):
+        action = ACTION_STATUS_CLEAR if clear else 0
+        self.send(TARGET_REGISTERS, ACTION, [action, enable])
+        self.expect_irq(0 if clear else self.model.irq())
+
+    def action(self, bits):
+        self.send(TARGET_REGISTERS, ACTION, [bits])
+
+    def garbage(self, bits_used):
+        return self.rng.getrandbits(24) & ~((1 << bits_used) - 1) & 0xFFFFFF
+
+    # Table and register loading
+
+    def load_luts(self, luts, colors=(0, 1, 2)):
+        targets = (TARGET_LUT_RED, TARGET_LUT_GREEN, TARGET_LUT_BLUE)
+        for color in colors:
+            for start in range(0, 256, 16):
+                payload = [value | self.garbage(16)
+                           for value in luts[color][start:start + 16]]
+                self.send(targets[color], start, payload,
+                          crc_upper=self.rng.getrandbits(8))
+
+    def load_offsets(self, offsets, first=0):
+        for start in range(0, len(offsets), 16):
+            payload = [offset_word(*value)
+                       for value in offsets[start:start + 16]]
+            self.send(TARGET_OFFSETS, first + start, payload)
+
+    def load_registers(self, registers, irq_enable=0):
+        self.send(TARGET_REGISTERS, CONTROL,
+                  [registers[CONTROL] | self.garbage(1), 0,
+                   irq_enable | self.garbage(6),
+                   registers[RAIL_GAIN] | self.garbage(16),
+                   registers[TRUNK_GAIN] | self.garbage(16)])
+        self.load_gains(registers)
+
+    def load_gains(self, registers, colors=(0, 1, 2)):
+        for color in colors:
+            base = (GAIN_RED, GAIN_GREEN, GAIN_BLUE)[color]
+            self.send(TARGET_REGISTERS, base,
+                      [registers[base + s] | self.garbage(20)
+                       for s in range(16)])
+
+    def set_register(self, index, value):
+        self.send(TARGET_REGISTERS, index, [value])
+
+    # Output
+
+    def finish(self):
+        self.gap(SETTLE)
+        self.add(End())
+        stimulus = encode_stimulus(self.items)
+        expected = encode_expected(self.model.rows)
+        return stimulus, expected
+
+
+# Table, register and row makers
+
+def make_luts(rng, scale=(28000, 30000, 12000), gamma=(2.2, 2.0, 2.4)):
+    luts = []
+    for amplitude, power in zip(scale, gamma):
+        table = []
+        for code in range(256):
+            value = int(amplitude * (code / 255.0) ** power)
+            table.append(min(0xFFFF, value + rng.randrange(0, 256)))
+        luts.append(table)
+    return luts
+
+
+def make_registers(rng, rail=(800, 2000), trunk=0xFFFF, base=(1200, 3600),
+                   correct=1):
+    registers = {CONTROL: correct, RAIL_GAIN: rng.randint(*rail),
+                 TRUNK_GAIN: trunk}
+    for color_base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE):
+        for s in range(16):
+            registers[color_base + s] = gain_word(rng.randint(*base),
+                                                  rng.randint(-128, 127))
+    return registers
+
+
+def make_offsets(rng, rows, low=-24, high=24):
+    return [tuple(rng.randint(low, high) for _ in range(3))
+            for _ in range(rows)]
+
+
+def pixel(red, green, blue):
+    value = ((red & 0xFF) << 16) | ((green & 0xFF) << 8) | (blue & 0xFF)
+    if value == HEADER:
+        value ^= 1
+    return value
+
+
+def random_row(rng, low=0, high=255):
+    return [pixel(rng.randint(low, high), rng.randint(low, high),
+                  rng.randint(low, high)) for _ in range(ROW_WORDS)]
+
+
+def gradient_row(rng, reverse=False):
+    noise = rng.randint(4, 40)
+    result = []
+    for n in range(ROW_WORDS):
+        level = (n if not reverse else ROW_WORDS - 1 - n) >> 2
+        result.append(pixel(*(clamp8(level + rng.randint(-noise, noise))
+                              for _ in range(3))))
+    return result
+
+
+def block_row(rng, bright_left):
+    split = rng.randint(200, 824)
+    result = []
+    for n in range(ROW_WORDS):
+        bright = (n < split) == bright_left
+        low, high = (170, 255) if bright else (0, 90)
+        result.append(pixel(rng.randint(low, high), rng.randint(low, high),
+                            rng.randint(low, high)))
+    return result
+
+
+def position_row(r):
+    return [pixel(n & 0xFF, ((n >> 2) ^ (r * 37)) & 0xFF,
+                  (n * 7 + r * 13) & 0xFF) for n in range(ROW_WORDS)]
+
+
+def uniform_row(code):
+    return [pixel(code, code, code)] * ROW_WORDS
+
+
+def mixed_rows(rng, count):
+    makers = [lambda: random_row(rng), lambda: gradient_row(rng),
+              lambda: gradient_row(rng, True), lambda: block_row(rng, True),
+              lambda: block_row(rng, False), lambda: random_row(rng, 96, 255)]
+    return [makers[rng.randrange(len(makers))]() for _ in range(count)]
+
+
+def clamp8(value):
+    return max(0, min(255, value))
+
+
+def setup(case, rows, registers=None, luts=None, offsets=None, irq_enable=0):
+    rng = case.rng
+    case.luts = luts or make_luts(rng)
+    case.registers = registers or make_registers(rng)
+    case.offsets = offsets or make_offsets(rng, rows)
+    case.load_luts(case.luts)
+    case.load_offsets(case.offsets)
+    case.load_registers(case.registers, irq_enable)
+
+
+# Runs
+
+def run_workload():
+    case = Case("workload", 101, "full-rate frames with packets in both "
+                "porches, every pixel checked")
+    rng = case.rng
+    setup(case, 6, irq_enable=ALL_FLAGS)
+    for frame in range(5):
+        case.frame(mixed_rows(rng, 6),
+                   back_porch=lambda: case.send(
+                       TARGET_REGISTERS, RAIL_GAIN,
+                       [rng.randint(800, 2000), rng.choice((0xFFFF, 0xC000))]))
+        next_registers = make_registers(rng)
+        case.load_gains(next_registers, colors=(frame % 3,))
+        case.load_offsets(make_offsets(rng, 6))
+    case.expect_irq(0)
+    return case
+
+
+def run_reset_pin():
+    case = Case("reset_pin", 102, "RESET_N in mid-row, with a transfer right "
+                "after release and with VIN_CLK stopped")
+    rng = case.rng
+    setup(case, 4, irq_enable=1 << FORMAT_ERROR)
+    case.frame(mixed_rows(rng, 3))
+    case.burst([pixel(1, 2, 3)] * 5, gap_after=0)
+    case.expect_irq(1)
+    case.frame(mixed_rows(rng, 2))
+
+    # Cut a row by RESET_N
+    case.add(ResetPinCut(400))
+    case.row(random_row(rng))
+    case.row(random_row(rng))
+    case.expect_irq(0)
+    case.frame(mixed_rows(rng, 2))
+    case.set_register(CONTROL, 1)
+    case.frame(mixed_rows(rng, 2))
+    case.load_registers(case.registers)
+    case.frame(mixed_rows(rng, 2))
+    case.irq_select(ALL_FLAGS)
+    case.burst(short_packet(), gap_after=0)
+    case.expect_irq(1)
+
+    # Pulse RESET_N with a row in the first cycle after release
+    case.add(WaitIdle())
+    case.add(ResetPin(20))
+    case.row(random_row(rng))
+    case.expect_irq(0)
+    case.frame(mixed_rows(rng, 2))
+    case.load_registers(make_registers(rng), 1 << LENGTH_ERROR)
+    case.frame(mixed_rows(rng, 2))
+    case.burst(short_packet(), gap_after=0)
+    case.expect_irq(1)
+
+    # Pulse RESET_N with VIN_CLK stopped
+    case.add(WaitIdle())
+    case.add(StopClock(200))
+    case.gap(SETTLE)
+    case.expect_irq(0)
+    case.frame(mixed_rows(rng, 2))
+    case.load_registers(make_registers(rng))
+    case.irq_select(ALL_FLAGS)
+    case.frame(mixed_rows(rng, 2))
+    case.expect_irq(0)
+    return case
+
+
+def run_datapath_reset(name, seed, bits, mid_frame):
+    case = Case(name, seed, "%s written by packet right after a row, then "
+                "the next frames checked" % name.upper())
+    rng = case.rng
+    setup(case, 4, irq_enable=1 << CRC_ERROR)
+    case.frame(mixed_rows(rng, 3))
+    case.send(TARGET_REGISTERS, CONTROL, [0], bad_crc=True, gap_after=0)
+    case.expect_irq(1)
+    case.frame([random_row(rng, 100, 255) for _ in range(4)])
+
+    # Reset the datapath right after a row
+    if mid_frame:
+        case.action(bits)
+        case.row(random_row(rng))
+        case.row(random_row(rng))
+    else:
+        case.send(TARGET_REGISTERS, CONTROL,
+                  [1, bits, (1 << CRC_ERROR) | (1 << ADDRESS_ERROR)])
+        case.row(random_row(rng))
+    case.expect_irq(1)
+    case.irq_select(ALL_FLAGS)
+
+    # Check the next frames
+    case.frame(mixed_rows(rng, 4))
+    case.frame(mixed_rows(rng, 4))
+    case.frame(mixed_rows(rng, 2))
+    case.expect_irq(0)
+    return case
+
+
+def run_reset_core():
+    return run_datapath_reset("reset_core", 103, ACTION_CORE_RESET, True)
+
+
+def run_reset_pixel():
+    return run_datapath_reset("reset_pixel", 104, ACTION_PIXEL_RESET, False)
+
+
+def run_packets():
+    case = Case("packets", 105, "packets in both porches and after a short "
+                "frame, packet and burst errors with IRQ")
+    rng = case.rng
+    case.row(random_row(rng))
+    setup(case, 4)
+    case.frame(mixed_rows(rng, 3))
+
+    # Take effect at the next frame from the front porch
+    front = make_registers(rng)
+    case.load_gains(front, colors=(0,))
+    back = rng.randint(2500, 4000)
+    case.frame([random_row(rng)],
+               back_porch=lambda: case.set_register(RAIL_GAIN, back))
+
+    # Take effect at once for tables, at the next frame for registers
+    case.load_gains(make_registers(rng), colors=(1,))
+    case.load_offsets(make_offsets(rng, 1, -60, 60), first=1)
+    case.send(TARGET_LUT_GREEN, 0x40,
+              [rng.randint(20000, 60000) for _ in range(16)])
+    case.row(random_row(rng))
+
+    # Follow a short frame by a packet
+    case.set_register(TRUNK_GAIN, 0x8000)
+    case.frame([random_row(rng), pixel_header_row(rng), random_row(rng)])
+
+    # Check each error flag alone
+    case.irq_select(1 << CRC_ERROR)
+    case.send(TARGET_REGISTERS, CONTROL, [0], bad_crc=True, gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << LENGTH_ERROR, clear=False)
+    case.irq_select(1 << CRC_ERROR, clear=False)
+    case.irq_select(1 << LENGTH_ERROR)
+    case.burst(long_packet(rng), gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << LENGTH_ERROR)
+    case.burst(short_packet(), gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << LENGTH_ERROR)
+    case.burst([HEADER] + [rng.getrandbits(24) for _ in range(1022)],
+               gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << ADDRESS_ERROR)
+    case.send(0x13, 0, [0] * 4, gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << ADDRESS_ERROR)
+    case.send(TARGET_LUT_RED, 250, [0xFFFF] * 8, gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << ADDRESS_ERROR)
+    case.send(TARGET_REGISTERS, RAIL_GAIN, [0xFFFF, 0, 0], gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << ADDRESS_ERROR)
+    case.send(TARGET_OFFSETS, 761, [offset_word(127, 127, 127)] * 8,
+              gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << FORMAT_ERROR)
+    case.burst(random_row(rng)[:700], gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << FORMAT_ERROR)
+    case.burst(random_row(rng)[:5], gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(1 << FORMAT_ERROR)
+    case.burst([HEADER] + random_row(rng), gap_after=0)
+    case.expect_irq(1)
+    case.irq_select(ALL_FLAGS)
+
+    # Check that no rejected packet wrote anything
+    case.frame([random_row(rng), random_row(rng, 200, 255),
+                random_row(rng)])
+    case.expect_irq(0)
+    return case
+
+
+def pixel_header_row(rng):
+    pixels = random_row(rng)
+    pixels[0] = HEADER
+    return pixels
+
+
+def long_packet(rng):
+    words = [HEADER, GAIN_RED] + [gain_word(4095, 127)] * 17
+    return words + [crc16(words)]
+
+
+def short_packet():
+    words = [HEADER, CONTROL]
+    return words + [crc16(words)]
+
+
+def run_overrun():
+    case = Case("overrun", 106, "a packet one clock after another, and one "
+                "at the minimum gap")
+    rng = case.rng
+    setup(case, 4)
+    case.frame([random_row(rng, 0, 47), random_row(rng)])
+
+    # Overrun one clock after a table packet
+    case.irq_select(1 << PACKET_OVERRUN)
+    case.send(TARGET_LUT_RED, 0, [rng.randint(30000, 50000)
+                                  for _ in range(16)], gap_after=1)
+    case.send(TARGET_LUT_RED, 16, [rng.randint(30000, 50000)
+                                   for _ in range(16)], gap_after=0)
+    case.expect_irq(1)
+
+    # Land both at the minimum gap
+    case.irq_select(1 << PACKET_OVERRUN)
+    case.send(TARGET_LUT_GREEN, 0, [rng.randint(20000, 40000)
+                                    for _ in range(16)])
+    case.send(TARGET_LUT_GREEN, 16, [rng.randint(20000, 40000)
+                                     for _ in range(16)], gap_after=0)
+    case.expect_irq(0)
+    case.frame([random_row(rng, 0, 31), random_row(rng, 0, 47),
+                random_row(rng, 0, 31)])
+    return case
+
+
+def run_extremes():
+    case = Case("extremes", 107, "white, black and clamping rows, a white "
+                "frame, a short frame, then a checked frame")
+    rng = case.rng
+    luts = make_luts(rng)
+    for table in luts:
+        table[0] = 0
+        table[255] = 0xFFFF
+        table[0x80] = 11008
+    registers = make_registers(rng, rail=(0xFFFF, 0xFFFF))
+    for color_base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE):
+        registers[color_base] = gain_word(0, -128)
+        registers[color_base + 15] = gain_word(4095, 127)
+    offsets = [(-128, -128, -128), (127, 127, 127), (127, 100, -128),
+               (-128, -90, 127)]
+    setup(case, 4, registers=registers, luts=luts, offsets=offsets)
+
+    # Frame of extreme rows
+    case.frame([uniform_row(0), uniform_row(255), clamp_row(rng, True),
+                clamp_row(rng, False)])
+
+    # Two white frames
+    case.set_register(RAIL_GAIN, 400)
+    case.load_offsets(make_offsets(rng, 10, -128, -60))
+    case.frame([uniform_row(255)] * 10)
+    case.frame([uniform_row(255 if r % 2 else 0x80) for r in range(10)])
+
+    # Short frame, then a longer checked frame
+    case.load_offsets(make_offsets(rng, 8, -40, 10))
+    case.frame([random_row(rng, 128, 255) for _ in range(3)])
+    case.frame(mixed_rows(rng, 8))
+    return case
+
+
+def clamp_row(rng, high):
+    result = []
+    for n in range(ROW_WORDS):
+        if high:
+            codes = [rng.randint(224, 255) for _ in range(3)]
+        else:
+            codes = [rng.randint(0, 31) for _ in range(3)]
+        if n % 64 < 8:
+            codes = [255 - code for code in codes]
+        result.append(pixel(*codes))
+    return result
+
+
+def run_fifo_full():
+    case = Case("fifo_full", 108, "back-to-back rows at minimum blanking "
+                "with the send FIFO kept full")
+    rng = case.rng
+    setup(case, 8, irq_enable=ALL_FLAGS)
+    case.frame([position_row(r) for r in range(8)])
+    case.frame([position_row(r + 8) if r % 2 else random_row(rng)
+                for r in range(8)])
+    case.expect_irq(0)
+    return case
+
+
+def run_bank_invalidate():
+    case = Case("bank_invalidate", 109, "BANK_INVALIDATE, an empty frame "
+                "and CORRECT_EN off")
+    rng = case.rng
+    setup(case, 4, irq_enable=ALL_FLAGS)
+    case.frame([random_row(rng, 100, 255) for _ in range(4)])
+    case.frame([random_row(rng, 100, 255) for _ in range(4)])
+
+    # Invalidate the bank in the front porch
+    case.action(ACTION_BANK_INVALIDATE)
+    case.frame([random_row(rng, 100, 255) for _ in range(4)])
+    case.frame([block_row(rng, r % 2 == 0) for r in range(4)])
+
+    # Follow an empty frame
+    case.vsync()
+    case.gap(VERTICAL_BLANKING)
+    case.frame([random_row(rng, 100, 255) for _ in range(3)])
+
+    # Switch the correction off for one frame
+    case.set_register(CONTROL, 0)
+    case.frame([random_row(rng, 100, 255)])
+    case.set_register(CONTROL, 1)
+    case.rows([random_row(rng, 100, 255) for _ in range(2)])
+    case.frame([random_row(rng, 100, 255) for _ in range(3)])
+    case.expect_irq(0)
+    return case
+
+
+RUNS = [run_workload, run_reset_pin, run_reset_core, run_reset_pixel,
+        run_packets, run_overrun, run_extremes, run_fifo_full,
+        run_bank_invalidate]
+
+
+# File output
+
+def write_hex(path, words, comment):
+    with open(path, "w") as handle:
+        handle.write("// %s\n" % COMMAND)
+        handle.write("// %s\n" % comment)
+        for word in words:
+            handle.write("%08x\n" % word)
+
+
+def summary(case, stimulus, expected):
+    rows = case.model.rows
+    changed = clamped = total = 0
+    for row, item in zip(rows, accepted_inputs(case)):
+        for out, original in zip(row.pixels, item):
+            for shift in (16, 8, 0):
+                code = (out >> shift) & 0xFF
+                total += 1
+                changed += code != (original >> shift) & 0xFF
+                clamped += code in (0, 255)
+    optional = sum(row.optional for row in rows)
+    voltage = max([max(entry[2], entry[3]) for entry in case.model.log] or [0])
+    return ("%-16s %6d stim words  %6d expect words  %3d rows (%d optional)"
+            "  %5.1f%% changed  %5.1f%% at 0 or 255  max V %d"
+            % (case.name, len(stimulus), len(expected), len(rows), optional,
+               100.0 * changed / max(total, 1), 100.0 * clamped / max(total, 1),
+               voltage))
+
+
+def accepted_inputs(case):
+    replay = DecoupageModel()
+    inputs = []
+    for item in case.items:
+        before = len(replay.rows)
+        replay.apply(item)
+        if len(replay.rows) > before:
+            inputs.append(item.words)
+    return inputs
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases")
+    default = os.path.join(os.path.dirname(os.path.dirname(
+        os.path.abspath(__file__))), "tests", "cases")
+    parser.add_argument("--out", default=default)
+    parser.add_argument("runs", nargs="*")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    for maker in RUNS:
+        name = maker.__name__[len("run_"):]
+        if arguments.runs and name not in arguments.runs:
+            continue
+        print("generating %s" % name, flush=True)
+        case = maker()
+        stimulus, expected = case.finish()
+        if len(stimulus) > STIMULUS_LIMIT:
+            raise SystemExit("%s: %d stimulus words, over the limit"
+                             % (name, len(stimulus)))
+        write_hex(os.path.join(arguments.out, name + ".stim.hex"), stimulus,
+                  "run %s: %s" % (name, case.title))
+        write_hex(os.path.join(arguments.out, name + ".expect.hex"), expected,
+                  "run %s: rows expected at VOUT" % name)
+        print("  " + summary(case, stimulus, expected), flush=True)
+
+
+if __name__ == "__main__":
+    main()
