@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clock,
+  input  logic reset_n,
+  input  logic test_mode,
+  output logic reset_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert at once, release on the second clock edge
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Pass the reset pin straight through in scan test so that the tester controls every register
+  assign reset_out_n = test_mode ? reset_n : stage2;
+
+endmodule
