@@ -36,6 +36,7 @@ module config_unit (
   output logic         irq
 );
 
+  localparam logic [1:0]  CLASS_ROW = 2'd1;
   localparam logic [1:0]  CLASS_PACKET = 2'd2;
   localparam int          BUFFER_WORDS = 17;
   localparam logic [1:0]  TARGET_REGISTERS = 2'd0;
@@ -116,6 +117,7 @@ module config_unit (
   logic        shadow_correct_enable;
   logic [15:0] shadow_rail_gain;
   logic [15:0] shadow_trunk_gain;
+  logic [15:0] active_trunk_gain;
   logic [19:0] shadow_gain [48];
   logic [19:0] active_gain [48];
 
@@ -422,8 +424,10 @@ module config_unit (
     end
   endgenerate
 
-  // Load the active copy at each burst's first word until the frame's first row is accepted
-  assign load_active = word_valid & word_first & (row_count == 10'd0);
+  // Load the active copy once the frame's first row is accepted
+  // The load waits for the row's end because the previous frame's last row may still be in
+  // correction when a packet after VS writes the shadow copy.
+  assign load_active = burst_end & (burst_class == CLASS_ROW) & (row_count == 10'd1);
 
   clock_gate u_active_gate (
     .clock       (clock),
@@ -436,15 +440,20 @@ module config_unit (
     if (!rst_n) begin
       correct_enable <= 1'b0;
       rail_gain <= '0;
-      trunk_gain <= '0;
+      active_trunk_gain <= '0;
       active_gain <= '{default: '0};
     end else begin
       correct_enable <= shadow_correct_enable;
       rail_gain <= shadow_rail_gain;
-      trunk_gain <= shadow_trunk_gain;
+      active_trunk_gain <= shadow_trunk_gain;
       active_gain <= shadow_gain;
     end
   end
+
+  // Give the trunk engine the copy that the frame's first row will load
+  // The engine multiplies at each burst's first word, before the row that loads the active copy
+  // has ended. No packet can arrive inside that row, so the shadow copy is final by then.
+  assign trunk_gain = (row_count == 10'd0) ? shadow_trunk_gain : active_trunk_gain;
 
   // Pack the gains by color
   genvar segment;
