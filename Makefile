@@ -1,0 +1,42 @@
+# Decoupage-IRC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow.mk
+include model.mk
+include bench.mk
+
+SIGNOFF_CONFIG := signoff/decoupage.toml
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: help ci ci-model ci-function ci-flow ci-early signoff
+
+help:
+	@echo "make ci         checks that run on every landing"
+	@echo "make bench      every testbench run in both simulators"
+	@echo "make place      the layout through global placement"
+	@echo "make signoff    the whole chip to GDS, then the sign-off command"
+
+# Model and generated cases
+ci-model: model-test cases
+
+# Testbench, mutants and the lock, by the sign-off command
+ci-function:
+	@echo "ci: sign-off checks $(CI_CHECKS)"
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
+
+# Layout through global placement with its own checks
+ci-flow: flow-ci
+
+# Constraints and placement by the sign-off command before routing
+ci-early: place
+	@echo "ci: early sign-off on the placed layout"
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
+
+ci: ci-model ci-function ci-flow ci-early
+	@echo "ci: 4 passed, 0 failed"
+
+# Whole chip and sign-off
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/decoupage
