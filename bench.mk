@@ -5,19 +5,23 @@ BENCH_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_TOP := decoupage_tb
 BENCH_PERIOD_NS := 8.474
 BENCH_THREADS := 2
-BENCH_TESTS := workload reset_pin reset_core reset_pixel packets overrun extremes fifo_full bank_invalidate mbist
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB := tb/decoupage_tb.sv
 
+# Runs, one for each plusargs entry of design.json, with @ in place of spaces
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", "@") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+bench_run_args = $$(echo $(1) | tr '@' ' ')
+bench_run_name = $$(echo $(1) | sed 's/^+//; s/@+/,/g')
+
 # Kit models
 # The pad models declare their pad pin inout, which Verilator refuses on an input port, so the bench reads a copy with the direction of each signal pad.
+# The SRAMs use the bench's own models, which behave as the kit's and add a stuck cell on request.
 BENCH_PADS := $(BENCH_DIR)/kit/sg13g2_io.v
+BENCH_SRAM_MODELS := tb/sram_256x16_model.sv tb/sram_512x64_model.sv
 BENCH_MODELS := $(BENCH_PADS) \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(BENCH_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
-  $(BENCH_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+  $(BENCH_SRAM_MODELS)
 BENCH_SOURCES := $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 # Simulator command line
@@ -49,14 +53,15 @@ $(BENCH_VERILATOR_BIN): $(BENCH_SOURCES) design.json
 bench-verilator: $(BENCH_VERILATOR_BIN)
 	@mkdir -p $(BENCH_DIR)/verilator/logs
 	@: > $(BENCH_DIR)/verilator/summary.txt
-	@for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_DIR)/verilator/logs/$$test.log; \
+	@for run in $(BENCH_RUNS); do \
+	  name=$(call bench_run_name,$$run); \
+	  log=$(BENCH_DIR)/verilator/logs/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_VERILATOR_BIN) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_VERILATOR_BIN) $(call bench_run_args,$$run) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk "BEGIN {print $$(date +%s.%N) - $$start}"); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
-	  printf "bench: verilator %-16s %s %6.1f s\n" $$test $$verdict $$seconds | tee -a $(BENCH_DIR)/verilator/summary.txt; \
+	  printf "bench: verilator %-34s %s %6.1f s\n" $$name $$verdict $$seconds | tee -a $(BENCH_DIR)/verilator/summary.txt; \
 	done
 
 $(BENCH_DIR)/simulator/files.f: $(BENCH_SOURCES) design.json
@@ -67,12 +72,24 @@ bench-simulator: $(BENCH_DIR)/simulator/files.f
 	@test -n '$(value simulate)' || (echo "bench: the simulator's command line, simulate, is missing from tools/tools.mk"; exit 1)
 	@mkdir -p $(BENCH_DIR)/simulator/logs
 	@: > $(BENCH_DIR)/simulator/summary.txt
-	@for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_DIR)/simulator/logs/$$test.log; \
+	@for run in $(BENCH_RUNS); do \
+	  name=$(call bench_run_name,$$run); \
+	  log=$(BENCH_DIR)/simulator/logs/$$name.log; \
 	  start=$$(date +%s.%N); \
-	  $(call simulate,$(BENCH_DIR)/simulator/files.f,$(BENCH_TOP),$(BENCH_DIR)/simulator/work,+test=$$test +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
+	  $(call simulate,$(BENCH_DIR)/simulator/files.f,$(BENCH_TOP),$(BENCH_DIR)/simulator/work,$(call bench_run_args,$$run) +period_ns=$(BENCH_PERIOD_NS)) > $$log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(awk "BEGIN {print $$(date +%s.%N) - $$start}"); \
 	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
-	  printf "bench: simulator %-16s %s %6.1f s\n" $$test $$verdict $$seconds | tee -a $(BENCH_DIR)/simulator/summary.txt; \
+	  printf "bench: simulator %-34s %s %6.1f s\n" $$name $$verdict $$seconds | tee -a $(BENCH_DIR)/simulator/summary.txt; \
 	done
+
+# Reset X check
+# check_reset_x.py writes the file list and runs reset-x-sim once for the RTL and once for the netlist.
+.PHONY: reset-x reset-x-sim
+
+reset-x:
+	python3 scripts/check_reset_x.py
+
+reset-x-sim:
+	@test -n '$(value simulate)' || (echo "reset-x: the simulator's command line, simulate, is missing from tools/tools.mk"; exit 1)
+	$(call simulate,$(RESET_X_LIST),reset_x_tb,$(RESET_X_WORK),)

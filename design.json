@@ -44,7 +44,9 @@
       "+test=extremes",
       "+test=fifo_full",
       "+test=bank_invalidate",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist +sram_fault=u_lut_b",
+      "+test=mbist +sram_fault=u_tot1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,7 +58,8 @@ Function               Computes
 Running
 -------
 
-``model.mk`` at the top of the repository holds two targets.
+``model.mk`` at the top of the repository holds the model's two targets, and
+``bench.mk`` those of the testbench.
 
 ==============================================  ======================================
 Command                                         Result
@@ -70,6 +71,11 @@ Command                                         Result
                                                 one
 ``python3 model/gen_cases.py``                  Writes every run into ``tests/cases/``
 ``python3 model/gen_cases.py --out DIR RUN``    Writes the named runs into ``DIR``
+``make -f bench.mk bench``                      Runs every bench run of ``design.json``
+                                                in Verilator and in the simulator, and
+                                                prints each run's verdict and time
+``make -f bench.mk reset-x``                    Runs the reset X check on the RTL and
+                                                the synthesized netlist
 ==============================================  ======================================
 
 The generator uses a fixed seed for each run, so it always writes the same files.
@@ -196,8 +202,98 @@ bank_invalidate    26,777   25       BANK_INVALIDATE in the front porch (the nex
                                      set again between its rows, so that the whole frame
                                      passes unchanged and the next frame is corrected
                                      with its feeds.
-mbist              none     none     Run by the testbench without case files.
+mbist              none     none     Run by the testbench without case files. Two MBIST
+                                     passes with a RESET_N between them, each with
+                                     BIST_DONE, a low BIST_FAIL and fail flags of zero on
+                                     VOUT_D.
 =================  =======  =======  =====================================================
+
+The bench runs are listed in the bench section of ``design.json``, one entry of
+plusargs each, and ``bench.mk`` runs the same list. Two entries add a stuck SRAM cell
+to the ``mbist`` run.
+
+======================================  =================================================
+Plusargs                                Covers
+======================================  =================================================
+``+test=mbist +sram_fault=u_lut_b``     A stuck cell in the blue code-to-current table.
+                                        Both passes must end with BIST_FAIL high and
+                                        VOUT_D at 0x000004, and BIST_FAIL must be low
+                                        again after RESET_N
+``+test=mbist +sram_fault=u_tot1``      The same with a stuck cell in row totals bank 1,
+                                        and VOUT_D at 0x000040
+======================================  =================================================
+
+During MBIST the bench lets only the expected flag rise on VOUT_D[7:0], and once
+SCAN_EN has been low for 256 VIN_CLK cycles it expects VOUT_D low again.
+
+SRAM models
+-----------
+
+The bench, sign-off's bench, its gate simulation and its mutant runs all model the
+two SRAM macros with ``tb/sram_256x16_model.sv`` and ``tb/sram_512x64_model.sv``.
+The ``[[macro]]`` entries of ``signoff/decoupage.toml`` name them. Each model behaves
+as the kit's functional model, with the same port multiplexing, bit mask and
+write-through read, and adds one optional fault. The plusarg ``+sram_fault=NAME``
+sticks bit 5 of word 37 at 1 in every instance whose hierarchical name contains
+``NAME``. A read of that word returns the stuck bit, and a write-through read returns
+the word as written. ``NAME`` is the SRAM wrapper's instance name, which the
+synthesized netlist keeps, so the same plusarg works in gate simulation.
+
+=========  ========================  ========
+Instance   SRAM                      Flag bit
+=========  ========================  ========
+u_lut_r    red code-to-current       0
+u_lut_g    green code-to-current     1
+u_lut_b    blue code-to-current      2
+u_win0     row window, bank 0        3
+u_win1     row window, bank 1        4
+u_tot0     row totals, bank 0        5
+u_tot1     row totals, bank 1        6
+u_ofs      threshold offsets         7
+=========  ========================  ========
+
+The models were compared with the kit's, built with ``FUNCTIONAL``, in a scratch
+bench that drives both ports of one instance of each size with 200,000 cycles of
+random enables, addresses, data and masks, and switches A_BIST_EN every 2,500 cycles.
+Read data matched in every cycle in the simulator, in four states from unknown
+memory, and in Verilator. With the fault on, the same bench shows the differences.
+
+Reset X check
+-------------
+
+``scripts/check_reset_x.py`` checks that the control outputs leave the unknown
+state at RESET_N. It simulates in four states, with no timing checks, first the RTL
+and then the synthesized netlist ``build/synth/decoupage.v``, with the kit's cell,
+pad and SRAM models (the pads with the direction fix of the bench, the SRAMs with
+``FUNCTIONAL``). Every register and every input starts unknown. The bench holds
+RESET_N low for 200 CLK_CORE cycles with both clocks running and TEST_MODE and
+SCAN_EN low, releases it, and runs 400 more cycles. It samples VOUT_DE, VOUT_LS,
+VOUT_FS, VOUT_CLK, BIST_DONE, BIST_FAIL and IRQ on every falling CLK_CORE edge from
+16 cycles into the reset and from 16 cycles after the release.
+
+============================================================  ===========================
+Command                                                       Result
+============================================================  ===========================
+``make -f bench.mk reset-x``                                  RTL and netlist
+``python3 scripts/check_reset_x.py --netlist FILE``           RTL and another netlist
+``python3 scripts/check_reset_x.py --skip-rtl --netlist F``   That netlist only
+============================================================  ===========================
+
+The script prints the value of each output, its unknown samples in reset and after
+the release, and ends with ``reset_x: PASS`` or ``reset_x: FAIL`` (exit status 1). It
+takes the simulator's command line from ``tools/tools.mk`` through the
+``reset-x-sim`` target of ``bench.mk``. Synthesize first with ``make synth`` if the
+netlist is missing.
+
+On the RTL and on the netlist all seven outputs read unknown before RESET_N and are
+known in every sample from then on. VOUT_CLK follows VIN_CLK, and the others are 0.
+
+To see the check fail, make a copy of the netlist in ``build/verif/`` whose
+``u_core.u_mbist.bist_done`` flip-flop has its RESET_B pin tied to ``1'b1``, and run
+the script on it with ``--skip-rtl --netlist``. BIST_DONE then stays unknown in all
+184 samples in reset and all 384 after the release, and the script ends with
+``reset_x: FAIL``. The IRQ flip-flop is a poor choice for this, because its input is
+known once the flags are reset, so it recovers at the first clock.
 
 The words column counts the stimulus file. The expected files hold 1,025 words for
 each row, and all files together take 3.4 MB.
@@ -235,6 +331,40 @@ below. A chip that takes another reading fails the runs named.
 
 Limits
 ------
+
+Some mutants of the RTL survive every run because no input within "Decoupage-IRC
+interface" reaches them. The trunk-drop mutants below were also run against a scratch
+case of two frames of 40 heavy rows, with the trunk voltage up to 689 and threshold
+offsets written to rows 512 to 527 and 600 to 615, and they still passed.
+
+==================================================  ====================================
+Mutant                                              Why no input reaches it
+==================================================  ====================================
+``trunk_engine.sv:147``, bit 1 of the row-total     The bit is inverted for the write
+address inverted                                    and for the read of the same row in
+                                                    both banks, so the feeds are stored
+                                                    in another order and read back
+                                                    unchanged
+``trunk_engine.sv:331``, bit 24 of the product      It changes the product only after
+stuck at 1 after the right side's multiply          the right side's result has been
+                                                    taken, and the next restart clears
+                                                    the product
+``correction_lanes.sv:150``, the trunk value of a   A row's correction is paced by VOUT
+pending row                                         at the pixel rate, so it ends before
+                                                    the next row, at least 32 pixel
+                                                    clocks later, is ready. No row
+                                                    waits, and the line is never covered
+``config_unit.sv:252``, index bit 9 stuck at 0      The index holds only while an offset
+while a write waits                                 write waits for a read of the
+                                                    offsets, which never meets a write,
+                                                    as the next row explains
+``config_unit.sv:235``, offset write ready stuck    The offsets are read when a row's
+at 1                                                correction starts, within 20 core
+                                                    cycles and 8 pixel clocks of its
+                                                    last word, and an offset packet
+                                                    can only end at least 36 pixel
+                                                    clocks after that word
+==================================================  ====================================
 
 A frame of 769 rows needs about 788,000 stimulus words, more than ten times the
 size that a run may have, so no run sends a 769th row. The unit tests check it in

@@ -7,6 +7,8 @@ patience = 3
 synth = "build/synth/decoupage.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
+# OpenROAD's database of final.def, with the pads' LEF, which sign-off reads with a routed DEF only in an early run
+odb = "build/flow/final.odb"
 
 # pad cells take their timing from the I/O library of each corner
 [[corner]]
@@ -35,6 +37,8 @@ sdc = ["constraints/decoupage_mbist.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/sram_256x16_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_512x64_model.sv"]

@@ -88,6 +88,9 @@ module decoupage_tb;
   bit    clocks_ready = 1'b0;
   bit    is_workload = 1'b0;
   bit    is_mbist = 1'b0;
+  string fault_name = "";
+  logic [7:0] expected_flags = 8'd0;
+  bit    mbist_view = 1'b0;
 
   // Run state
   int  error_count = 0;
@@ -588,9 +591,9 @@ module decoupage_tb;
       return;
     end
 
-    // Check blanking
+    // Check blanking, where MBIST mode shows the expected fail flags as they rise
     if (!de) begin
-      if (data != 24'd0 || ls || fs)
+      if ((data & ~{16'd0, mbist_view ? expected_flags : 8'd0}) != 24'd0 || ls || fs)
         report_error($sformatf("VOUT not low outside a row: D %06h LS %b FS %b", data, ls, fs));
       if (out_pixels > 0 && out_pixels < ROW_PIXELS) begin
         accept_cut_row();
@@ -643,14 +646,11 @@ module decoupage_tb;
     mbist_pass(cycles);
     $display("[%0.3f us] MBIST done after %0d core cycles, BIST_FAIL %b", $realtime / 1000.0, cycles, BIST_FAIL);
     $display("FIGURE mbist_cycles %0d", cycles);
-    if (BIST_FAIL !== 1'b0)
-      report_error($sformatf("BIST_FAIL is %b", BIST_FAIL));
-    drive_blank(MBIST_HOLD_CYCLES);
+    check_mbist_result("the first pass");
 
     // Lower SCAN_EN and check that the results hold
-    SCAN_EN = 1'b0;
-    drive_blank(MBIST_HOLD_CYCLES);
-    if (BIST_DONE !== 1'b1 || BIST_FAIL !== 1'b0)
+    lower_scan_enable();
+    if (BIST_DONE !== 1'b1 || BIST_FAIL !== (expected_flags != 8'd0))
       report_error($sformatf("after SCAN_EN fell BIST_DONE is %b and BIST_FAIL %b", BIST_DONE, BIST_FAIL));
 
     // Clear the results with RESET_N and run a second pass
@@ -662,9 +662,27 @@ module decoupage_tb;
     $display("[%0.3f us] second MBIST pass done after %0d core cycles", $realtime / 1000.0, second_cycles);
     if (second_cycles != cycles)
       report_error($sformatf("second MBIST pass took %0d core cycles, the first %0d", second_cycles, cycles));
-    if (BIST_FAIL !== 1'b0)
-      report_error($sformatf("BIST_FAIL is %b after the second pass", BIST_FAIL));
+    check_mbist_result("the second pass");
+    lower_scan_enable();
+  endtask
+
+  // Check BIST_FAIL and the fail flags on VOUT_D at the end of a pass
+  task automatic check_mbist_result(string pass_name);
+    drive_blank(MBIST_HOLD_CYCLES);
+    if (BIST_FAIL !== (expected_flags != 8'd0))
+      report_error($sformatf("BIST_FAIL is %b after %s", BIST_FAIL, pass_name));
+    if (VOUT_D !== {16'd0, expected_flags} || VOUT_DE !== 1'b0 || VOUT_LS !== 1'b0 || VOUT_FS !== 1'b0)
+      report_error($sformatf("after %s VOUT_D is %06h, expected %06h, with DE %b LS %b FS %b", pass_name, VOUT_D,
+                             {16'd0, expected_flags}, VOUT_DE, VOUT_LS, VOUT_FS));
+    else
+      $display("[%0.3f us] fail flags %08b after %s", $realtime / 1000.0, VOUT_D[7:0], pass_name);
+  endtask
+
+  // Lower SCAN_EN, then expect VOUT_D low again
+  task automatic lower_scan_enable();
     SCAN_EN = 1'b0;
+    drive_blank(MBIST_HOLD_CYCLES);
+    mbist_view = 1'b0;
     drive_blank(MBIST_HOLD_CYCLES);
   endtask
 
@@ -674,6 +692,7 @@ module decoupage_tb;
     @(negedge CLK_CORE);
     $display("[%0.3f us] MBIST requested", $realtime / 1000.0);
     SCAN_EN = 1'b1;
+    mbist_view = 1'b1;
     while (cycles < MBIST_LIMIT_CYCLES) begin
       @(posedge CLK_CORE);
       cycles++;
@@ -686,6 +705,23 @@ module decoupage_tb;
     if (VIN_CLK)
       @(negedge VIN_CLK);
   endtask
+
+  // Find the fail flag of the SRAM that the fault plusarg names
+  function automatic bit select_fault();
+    string names [8] = '{"u_lut_r", "u_lut_g", "u_lut_b", "u_win0", "u_win1", "u_tot0", "u_tot1", "u_ofs"};
+    expected_flags = 8'd0;
+    if (!$value$plusargs("sram_fault=%s", fault_name))
+      return 1'b1;
+    foreach (names[flag])
+      if (fault_name == names[flag])
+        expected_flags[flag] = 1'b1;
+    if (expected_flags == 8'd0) begin
+      report_error({"+sram_fault names no SRAM: ", fault_name});
+      return 1'b0;
+    end
+    $display("[0.000 us] SRAM %s has a stuck cell, fail flags %08b expected", fault_name, expected_flags);
+    return 1'b1;
+  endfunction
 
   // Load the case files
   task automatic load_cases(output bit loaded);
@@ -742,7 +778,9 @@ module decoupage_tb;
 
     // Load the stimulus unless the run needs none
     loaded = 1'b1;
-    if (!is_mbist)
+    if (is_mbist)
+      loaded = select_fault();
+    else
       load_cases(loaded);
     if (!loaded)
       finish_run();
