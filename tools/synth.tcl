@@ -39,8 +39,9 @@ puts "synthesis: reading $::env(SYNTH_SDC)"
 read_sdc -read_dir [file dirname $::env(SYNTH_SDC)] $::env(SYNTH_SDC)
 
 # Synthesize
+# Keep the inner stages beside the netlist, which guide the equivalence check
 puts "synthesis: mapping"
-synthesize -effort medium
+synthesize -effort medium -stages [file join [file dirname $::env(SYNTH_NETLIST)] stages]
 report_results
 report_results > $reports/results.txt
 report_cell_usage > $reports/cells.txt
