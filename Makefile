@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow.mk
 include model.mk
 include bench.mk
+include tools/equivalence.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants
@@ -27,7 +28,7 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 
 # Layout through global placement with its own checks
-ci-flow: flow-ci
+ci-flow: flow-ci equiv-ci
 
 # Constraints and placement by the sign-off command before routing
 ci-early: place
