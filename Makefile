@@ -9,7 +9,7 @@ include bench.mk
 include tools/equivalence.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: help ci ci-model ci-function ci-flow ci-early signoff
 
@@ -22,7 +22,7 @@ help:
 # Model and generated cases
 ci-model: model-test cases
 
-# Testbench, mutants and the lock, by the sign-off command
+# Testbench, mutants, coverage and the lock, by the sign-off command
 ci-function:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
