@@ -7,6 +7,7 @@ include flow.mk
 include model.mk
 include bench.mk
 include tools/equivalence.mk
+include scan.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
