@@ -32,9 +32,9 @@ module async_fifo #(
   logic                  push;
   logic                  pop;
 
-  // Combine both resets
-  // Either side's reset clears both sides, synchronizers included, so that neither keeps a stale pointer.
-  // Each release is safe in the other domain because nothing moves until the reader-ready flag returns.
+  // Combine both resets for the reader-ready flag
+  // Both sides' resets come from one request, so they assert together and each side clears its own
+  // pointers. Only the reader-ready flag sees the other side's reset, through its own two stages.
   assign both_rst_n = write_rst_n & read_rst_n;
 
   // Reader ready
@@ -50,8 +50,8 @@ module async_fifo #(
   assign push = write_valid & ~write_full & write_reader_ready;
   assign write_binary_next = write_binary + (ADDRESS_BITS + 1)'(push);
 
-  always_ff @(posedge write_clock or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  always_ff @(posedge write_clock or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
     end else begin
@@ -60,8 +60,8 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clock or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  always_ff @(posedge write_clock or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       storage <= '{default: '0};
     end else if (push) begin
       storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
@@ -75,8 +75,8 @@ module async_fifo #(
   assign pop = read_take & read_valid;
   assign read_binary_next = read_binary + (ADDRESS_BITS + 1)'(pop);
 
-  always_ff @(posedge read_clock or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  always_ff @(posedge read_clock or negedge read_rst_n) begin
+    if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
     end else begin
@@ -94,14 +94,14 @@ module async_fifo #(
     for (bit_index = 0; bit_index <= ADDRESS_BITS; bit_index = bit_index + 1) begin : gen_pointer_sync
       sync_cell u_read_to_write (
         .clock (write_clock),
-        .rst_n (both_rst_n),
+        .rst_n (write_rst_n),
         .d     (read_gray[bit_index]),
         .q     (read_gray_synced[bit_index])
       );
 
       sync_cell u_write_to_read (
         .clock (read_clock),
-        .rst_n (both_rst_n),
+        .rst_n (read_rst_n),
         .d     (write_gray[bit_index]),
         .q     (write_gray_synced[bit_index])
       );
