@@ -22,6 +22,12 @@ module reset_sync (
   end
 
   // Pass the reset pin straight through in scan test so that the tester controls every register
-  assign reset_out_n = test_mode ? reset_n : stage2;
+  // The bypass is a kit cell, so that synthesis cannot merge the raw reset into the released one.
+  sg13g2_mux2_2 u_bypass (
+    .A0 (stage2),
+    .A1 (reset_n),
+    .S  (test_mode),
+    .X  (reset_out_n)
+  );
 
 endmodule
