@@ -3,12 +3,17 @@ include = "signoff/decoupage.limits.toml"
 design = "design.json"
 patience = 3
 
+# folders of the netlist and the layout; a run on a saved copy gives -D layout=DIR -D synthesis=DIR
+[vars]
+synthesis = "build/synth"
+layout = "build/flow"
+
 [files]
-synth = "build/synth/decoupage.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$synthesis/decoupage.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 # OpenROAD's database of final.def, with the pads' LEF, which sign-off reads with a routed DEF only in an early run
-odb = "build/flow/final.odb"
+odb = "$layout/final.odb"
 
 # pad cells take their timing from the I/O library of each corner
 [[corner]]
@@ -42,3 +47,61 @@ model = ["tb/sram_256x16_model.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/sram_512x64_model.sv"]
+
+# The board's 10 pF lies above the output pads' Liberty limits of 2.1 to 6.5 pF and 1.2 ns, but inside their delay tables, which reach 15 pF
+[[timing.macro_pin]]
+name = ["gen_vout_d*.u_pad/pad", "u_pad_vout_clk/pad", "u_pad_vout_de/pad", "u_pad_vout_ls/pad", "u_pad_vout_fs/pad",
+        "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_irq/pad"]
+reason = "output pads drive the board's 10 pF, inside the pad's delay tables but above its Liberty limits"
+
+# The layout stitches four scan chains and puts a lockup latch wherever a chain passes between the core and pixel clock trees
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan bit for half a cycle where a chain changes clock tree"
+
+# The inherited pinout keeps VIN_HS, but rows are delimited by DE alone
+[[allow]]
+what = "unread_input"
+names = ["VIN_HS"]
+reason = "horizontal sync is kept for the previous part's pinout, and rows are told by VIN_DE alone"
+
+[[inserted]]
+hold = { SCAN_EN = 0, TEST_MODE = 0 }
+stage = "layout"
+reason = "the scan chains and the test mode muxes that put their ends on VOUT_D[3:0] are stitched after placement"
+
+# The I/O supplies reach only the pad ring, so they are fed where their pads meet the bond pads
+[power]
+sources.IOVDD = [["TopMetal2", 270.0, 51.5], ["TopMetal2", 2671.0, 51.5], ["TopMetal2", 5072.0, 51.5], ["TopMetal2", 2534.0, 1085.5]]
+sources.IOVSS = [["TopMetal2", 351.0, 51.5], ["TopMetal2", 2752.0, 51.5], ["TopMetal2", 5153.0, 51.5], ["TopMetal2", 2615.0, 1085.5]]
+
+# In test mode RESET_N bypasses the reset synchronizers and reaches every register, which the tester holds static
+[[crossing]]
+scheme = "other"
+from = ["RESET_N"]
+modes = ["shift"]
+reason = "in test mode RESET_N clears every register directly and is held static by the tester during shift and capture"
+
+# Resets: the pad, the action-bit and MBIST requests, and each domain's synchronized reset where it reaches the other domain
+[[crossing]]
+scheme = "reset"
+from = ["RESET_N", "u_core.u_config.datapath_reset", "u_core.u_mbist.datapath_hold", "u_core.u_core_dp_reset.stage2", "u_core.u_pixel_dp_reset.stage2"]
+modes = ["func", "mbist"]
+reason = "each reset reaches only the two-stage reset synchronizers of the other domain and the FIFOs' reader-ready flags"
+
+# Gray pointers, the overflow toggle and the MBIST flags each pass a two-stage synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rx_fifo.write_gray", "u_core.u_rx_fifo.read_gray", "u_core.u_tx_fifo.write_gray", "u_core.u_tx_fifo.read_gray",
+        "u_core.u_video_rx.overflow_toggle", "u_core.u_mbist.show_flags",
+        "u_core.u_estimator.u_lut_r.u_mbist_port.fail", "u_core.u_estimator.u_lut_g.u_mbist_port.fail", "u_core.u_estimator.u_lut_b.u_mbist_port.fail",
+        "u_core.u_lanes.u_win0.u_mbist_port.fail", "u_core.u_lanes.u_win1.u_mbist_port.fail", "u_core.u_trunk.u_tot0.u_mbist_port.fail",
+        "u_core.u_trunk.u_tot1.u_mbist_port.fail", "u_core.u_lanes.u_ofs.u_mbist_port.fail"]
+reason = "Gray-coded FIFO pointers change one bit a step, the overflow toggle flips once for each dropped word, and the MBIST flags are sticky"
+
+# FIFO words are read only behind the synchronized write pointer
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_fifo.storage", "u_core.u_tx_fifo.storage"]
+reason = "a FIFO entry is written before the write pointer that covers it passes its synchronizer, and holds until the read pointer returns"
