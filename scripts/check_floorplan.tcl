@@ -136,6 +136,7 @@ set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[regexp {^sg13g2_(fill|decap)_} [$master getName]]} continue
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } elseif {[$master isCore]} { set cell_area [expr {$cell_area + $area}] }
 }
 set utilization [expr {($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
@@ -202,24 +203,62 @@ foreach flop $scan_flops {
 if {$looped == [llength $scan_flops]} {
   puts "check: note scan chains: not stitched yet, every scan input takes its own flop's output"
 } else {
+  # Follow each chain from its input pad through buffers and lockup latches to its output pad
+  # Repair may have buffered or delayed a chain net together with functional loads, so each step searches the buffer tree for the one scan load.
+  proc scan_loads {net} {
+    set found {}
+    set pending [list $net 0]
+    while {[llength $pending]} {
+      set pending [lassign $pending net inverted]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^sg13g2_(buf|inv|dlygate)} $master -> kind]} {
+          set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+          if {$output ne "NULL"} { lappend pending $output [expr {$kind eq "inv" ? !$inverted : $inverted}] }
+        } elseif {!$inverted && ($pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* $master]))} {
+          lappend found $inst $pin
+        } elseif {!$inverted && $pin eq "A1" && [string match sg13g2_mux2* $master]} {
+          foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load getInst] eq $::output_pad} { lappend found $inst $pin }
+          }
+        }
+      }
+    }
+    return $found
+  }
   set lengths {}
+  set ends {}
+  set lockups 0
   for {set chain 0} {$chain < 4} {incr chain} {
     set net [[[port_pad "VIN_D\[$chain\]"] findITerm p2c] getNet]
+    set ::output_pad [port_pad "VOUT_D\[$chain\]"]
     set length 0
-    while {1} {
-      set next NULL
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { set next [$iterm getInst] }
+    set reached 0
+    for {set steps 0} {$steps < 100000} {incr steps} {
+      set stage [scan_loads $net]
+      if {[llength $stage] != 2} {
+        puts "check: note chain $chain stops after $length flops at net [$net getName] with [expr {[llength $stage] / 2}] scan loads"
+        break
       }
-      if {$next eq "NULL" || $length > 100000} break
-      incr length
-      set net [[$next findITerm Q] getNet]
+      lassign $stage inst pin
+      if {$pin eq "A1"} {
+        set reached 1
+        break
+      }
+      if {$pin eq "SCD"} { incr length } else { incr lockups }
+      set net [[$inst findITerm Q] getNet]
     }
     lappend lengths $length
+    lappend ends $reached
   }
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  verdict "scan chains" [expr {$shortest > 0 && $longest <= 1.05 * $shortest}] "lengths $lengths, within 5% of each other"
+  verdict "scan chains" [expr {$shortest > 0 && $longest <= 1.05 * $shortest && [tcl::mathop::+ {*}$lengths] == [llength $scan_flops]}] \
+    "lengths $lengths of [llength $scan_flops] scan flops, within 5% of each other, $lockups lockup latches"
+  verdict "scan outputs" [expr {0 ni $ends}] "chain ends reach the VOUT_D\[3:0\] pads through the test mode muxes: $ends"
 }
 
 puts "check: $failures failures"
