@@ -11,9 +11,16 @@ REPORTS := $(BUILD)/flow/reports
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_SETUP := flow/setup.tcl
-STAGE_ENV := THREADS=$(THREADS) SDC=constraints/decoupage_func.sdc RESULTS=$(LAYOUT) REPORTS=$(REPORTS)
+STAGE_ENV := THREADS=$(THREADS) RESULTS=$(LAYOUT) REPORTS=$(REPORTS)
+# The floorplan and placement are timed in the functional mode; from the scan chains on, every mode is timed and repaired.
+LATE_ENV := $(STAGE_ENV) MODES="func shift mbist"
 
 # Stages
+final: $(LAYOUT)/final.gds $(LAYOUT)/final.odb
+route: $(LAYOUT)/route.odb
+groute: $(LAYOUT)/groute.odb
+cts: $(LAYOUT)/cts.odb
+stitch: $(LAYOUT)/stitch.odb
 place: $(LAYOUT)/place.odb
 floorplan: $(LAYOUT)/floorplan.odb
 synth: $(SYNTH)/$(TOP).v
@@ -38,6 +45,21 @@ $(LAYOUT)/scan.sha: $(LAYOUT)/floorplan.odb FORCE
 $(LAYOUT)/place.sha: $(LAYOUT)/scan.odb FORCE
 	$(call stamp,$< $(LAYOUT_SETUP) flow/place.tcl $(SDC_FILES))
 
+$(LAYOUT)/stitch.sha: $(LAYOUT)/place.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/scan_stitch.tcl)
+
+$(LAYOUT)/cts.sha: $(LAYOUT)/stitch.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/cts.tcl $(SDC_FILES))
+
+$(LAYOUT)/groute.sha: $(LAYOUT)/cts.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/groute.tcl $(SDC_FILES))
+
+$(LAYOUT)/route.sha: $(LAYOUT)/groute.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/route.tcl $(SDC_FILES))
+
+$(LAYOUT)/final.sha: $(LAYOUT)/route.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/finish.tcl flow/stream.py)
+
 # Synthesis
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	@echo "flow: synthesis"
@@ -59,12 +81,59 @@ $(LAYOUT)/place.odb: $(LAYOUT)/place.sha
 	@echo "flow: placement"
 	env $(STAGE_ENV) DESIGN_DB=$(LAYOUT)/scan.odb $(call layout,flow/place.tcl) > $(LAYOUT)/place.log 2>&1 || { tail -20 $(LAYOUT)/place.log; exit 1; }
 
+# Scan chains
+$(LAYOUT)/stitch.odb: $(LAYOUT)/stitch.sha
+	@echo "flow: scan stitching"
+	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/place.odb $(call layout,flow/scan_stitch.tcl) > $(LAYOUT)/stitch.log 2>&1 || { tail -20 $(LAYOUT)/stitch.log; exit 1; }
+
+# Clock trees and timing repair
+$(LAYOUT)/cts.odb: $(LAYOUT)/cts.sha
+	@echo "flow: clock trees"
+	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/stitch.odb $(call layout,flow/cts.tcl) > $(LAYOUT)/cts.log 2>&1 || { tail -20 $(LAYOUT)/cts.log; exit 1; }
+
+# Global routing, antennas and fill cells
+$(LAYOUT)/groute.odb: $(LAYOUT)/groute.sha
+	@echo "flow: global routing"
+	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/cts.odb $(call layout,flow/groute.tcl) > $(LAYOUT)/groute.log 2>&1 || { tail -20 $(LAYOUT)/groute.log; exit 1; }
+
+# Detailed routing
+$(LAYOUT)/route.odb: $(LAYOUT)/route.sha
+	@echo "flow: detailed routing"
+	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/groute.odb $(call layout,flow/route.tcl) > $(LAYOUT)/route.log 2>&1 || { tail -20 $(LAYOUT)/route.log; exit 1; }
+
+# Final DEF and netlist
+$(LAYOUT)/final.def: $(LAYOUT)/final.sha
+	@echo "flow: final views"
+	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/route.odb $(call layout,flow/finish.tcl) > $(LAYOUT)/finish.log 2>&1 || { tail -20 $(LAYOUT)/finish.log; exit 1; }
+
+# Database for OpenROAD and sign-off
+$(LAYOUT)/final.odb: $(LAYOUT)/final.def
+	@echo "flow: database for OpenROAD"
+	env DEF=$< DATABASE=$@ $(call openroad,flow/export.tcl) > $(LAYOUT)/export.log 2>&1 || { tail -20 $(LAYOUT)/export.log; exit 1; }
+
+# GDS with seal ring and metal fill
+$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/stream.py flow/fill.py
+	@echo "flow: GDS"
+	$(call stream,$<,$(LAYOUT)/unsealed.gds) > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
+	$(call seal,$(LAYOUT)/unsealed.gds,$(LAYOUT)/final.def,$(LAYOUT)/sealed.gds) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
+	$(call fill,$(LAYOUT)/sealed.gds,$@) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
+
+# Layout picture
+picture: doc/layout.png
+doc/layout.png: $(LAYOUT)/final.gds flow/picture.py
+	@echo "flow: layout picture"
+	$(call picture,$<,$@) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+
+# Sign-off timing between layouts
+signoff-timing: $(LAYOUT)/final.odb
+	signoff run signoff/decoupage.toml --only slack,electrical --out $(BUILD)/signoff-timing
+
 # Continuous integration through global placement
-# Each mode's constraints are read on the placed design, which must leave no endpoint untimed and no constraint unmatched.
-flow-ci: place
+# Each mode's constraints are read on the placed design, which must leave no endpoint untimed and no constraint unmatched. The chains are stitched too, which takes seconds, so that the check holds their lengths.
+flow-ci: place stitch
 	@for mode in func shift mbist; do \
 	  echo "flow-ci: constraints of mode $$mode"; \
-	  env $(STAGE_ENV) DESIGN_DB=$(LAYOUT)/place.odb SDC=constraints/decoupage_$$mode.sdc MODE=$$mode \
+	  env $(STAGE_ENV) DESIGN_DB=$(LAYOUT)/place.odb MODES=$$mode MODE=$$mode \
 	    $(call layout,scripts/check_constraints.tcl) > $(REPORTS)/constraints_$$mode.log 2>&1 \
 	    || { tail -20 $(REPORTS)/constraints_$$mode.log; exit 1; }; \
 	  if grep -E '$(UNMATCHED_CONSTRAINT)' $(REPORTS)/constraints_$$mode.log; then \
@@ -72,7 +141,7 @@ flow-ci: place
 	  grep 'check:' $(REPORTS)/constraints_$$mode.log; \
 	done
 	@echo "flow-ci: floorplan and scan targets"
-	@env $(STAGE_ENV) DESIGN_DB=$(LAYOUT)/place.odb $(call layout,scripts/check_floorplan.tcl) > $(REPORTS)/check_floorplan.log 2>&1 \
+	@env $(STAGE_ENV) DESIGN_DB=$(LAYOUT)/stitch.odb $(call layout,scripts/check_floorplan.tcl) > $(REPORTS)/check_floorplan.log 2>&1 \
 	  || { grep -E 'check:' $(REPORTS)/check_floorplan.log; tail -5 $(REPORTS)/check_floorplan.log; exit 1; }
 	@grep -E 'check:' $(REPORTS)/check_floorplan.log
 	@echo "flow-ci: passed"
@@ -81,5 +150,6 @@ flow-ci: place
 tool-versions:
 	@$(print_tool_versions)
 
+.DELETE_ON_ERROR:
 FORCE:
-.PHONY: synth floorplan place flow-ci tool-versions FORCE
+.PHONY: synth floorplan place stitch cts groute route final picture signoff-timing flow-ci tool-versions FORCE

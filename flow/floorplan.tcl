@@ -85,7 +85,7 @@ make_tracks Metal4 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-align_tracks
+align_routing_tracks
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Join the pad ring supplies
@@ -172,6 +172,22 @@ foreach row {IO_NORTH IO_SOUTH IO_WEST IO_EAST} {
 connect_by_abutment
 place_io_terminals */pad
 remove_io_rows
+
+# Put the port terminals on Metal5
+# Each pad's outer pin runs from Metal2 up to TopMetal2, and its terminal goes on Metal5, the top signal layer, so that no signal shape lies above it.
+set top_signal_layer [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes { odb::dbBox_create $bpin $top_signal_layer {*}$box }
+    $bpin setPlacementStatus $status
+  }
+}
 
 # Build the power grid
 source [file join [file dirname [info script]] pdn.tcl]

@@ -19,8 +19,8 @@ check_placement -verbose
 
 # Report placed timing
 estimate_parasitics -placement
-report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/place_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 3 > $reports/place_hold.rpt
+report_checks -scenes func_slow -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/place_setup.rpt
+report_checks -scenes func_fast -path_delay min -group_path_count 3 > $reports/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_limits.rpt
 check_setup -verbose > $reports/place_check_setup.rpt
 report_design_area > $reports/place_area.rpt

@@ -2,6 +2,9 @@
 
 set_thread_count $::env(THREADS)
 
+# Take the layout tool's own settings
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
 # Find views
 # Take each view from the flow platform, as sign-off does, and a macro's from the kit where the platform lacks it.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -12,15 +15,13 @@ proc macro_view {folder file} {
 }
 
 # Read the slow and fast corners
-define_corners slow fast
 foreach {corner stdcell pad sram} {
   slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
   fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$stdcell.lib
-  read_liberty -corner $corner $platform/lib/sg13g2_io_$pad.lib
-  read_liberty -corner $corner [macro_view lib RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib]
-  read_liberty -corner $corner [macro_view lib RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib]
+  set libraries($corner) [list $platform/lib/sg13g2_stdcell_$stdcell.lib $platform/lib/sg13g2_io_$pad.lib \
+    [macro_view lib RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib] [macro_view lib RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib]]
+  foreach library $libraries($corner) { read_liberty $library }
 }
 
 # Read the design
@@ -39,8 +40,25 @@ if {[info exists ::env(DESIGN_DB)]} {
   link_design decoupage
 }
 
-# Read the functional constraints
-read_sdc $::env(SDC)
+# Read the constraints of each mode
+# Each mode is timed at both corners in a scene of its own, so that a forwarded clock's latency never mixes the corners. From the clock trees on, every mode is repaired together.
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func"}]
+set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+proc read_constraints {} {
+  foreach mode $::modes {
+    read_sdc -mode $mode $::constraints/decoupage_$mode.sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
+read_constraints
+foreach mode $modes {
+  foreach corner {slow fast} { define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) }
+}
+set_mode [lindex $modes 0]
 
 # Set wire values
 source $platform/setRC.tcl
