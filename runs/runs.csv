@@ -3,3 +3,10 @@ pad_ring_fillers,pad row DRC,,,,,187,,,16 abutted pads gave 187 markers; a 1 um 
 first_placement,place,-0.078,-0.078,-0.635,,,610292,34155,func mode; shift mode -12.588 ns and -31270.458 ns before its constraints were fixed; area and cells from synthesis
 shift_constraints,place,-0.390,-0.476,-0.612,,,755335,39616,func mode; shift mode +0.864 ns
 placement_current,place,-0.390,-0.478,-0.622,,,739151,38493,func mode; shift mode +1.021 ns; RTL of the latest synthesis
+scan_stitching,stitch,-0.136,-0.136,-0.590,,,735585,38619,func mode on ideal clocks; 4 chains of 1780 to 1781 flops; 26 lockup latches; miss is the status outputs
+clock_tree_first,cts,-0.915,-2.685,0.100,,,,,func mode only; IRQ misses by 0.92 ns behind 2.10 ns of tree latency
+clock_tree_status,cts,-0.163,-0.389,0.100,,,774899,40252,all modes at both corners; status registers moved under their pads and clocked 0.44 ns early; misses are the status outputs
+first_route,route,0.037,0.000,0.062,0,0,773283,40240,func mode repair only; sign-off setup -0.057 (VOUT_D[22]) and shift hold -1.431; 31 pad pins over their Liberty limits
+all_modes_route,route,-0.150,-0.180,0.021,0,0,778205,40553,routed extraction; sign-off setup -0.199 (VOUT_D[17]) and hold +0.001; electrical passes
+routed_repair,route,0.023,0.000,0.046,0,0,778182,40554,routed extraction after repair; sign-off setup +0.018 and hold +0.030 in every mode and corner; clocks and routing pass; ports on Metal5
+rebuild_current_rtl,route,0.057,0.000,0.062,0,0,776981,40607,rebuilt from synthesis on the latest RTL; sign-off setup +0.062 and hold +0.049 in every mode and corner; electrical and routing pass; port skew of the status registers 0.558 ns over the 0.5 ns bar; Metal2 density 34.3%
