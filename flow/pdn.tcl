@@ -29,3 +29,97 @@ add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Join the north supply pads to the core ring
+# The ring reaches the pad ring's supply rails only on the short edges, so each north supply pad gets its own connection. The pads' rails nearest the core are used, never their bond-side pins. VDD runs on TopMetal2 from the outer ring to the pad's TopMetal2 plate. VSS runs on TopMetal1 from the inner ring, under the outer ring, to the pad's TopMetal1 rail, in a gap between the core's TopMetal1 straps.
+proc pin_boxes {inst pin layer} {
+  set boxes {}
+  set transform [$inst getTransform]
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne $layer} continue
+      set rect [odb::Rect]
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc north_ring {net} {
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING" || [[$box getTechLayer] getName] ne "TopMetal2"} continue
+      if {![llength $found] || [$box yMin] > [lindex $found 1]} { set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+  }
+  return $found
+}
+
+proc core_straps {net layer} {
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE" || [[$box getTechLayer] getName] ne $layer} continue
+      lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $straps
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [[ord::get_db] getTech]
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+set vdd_ring [north_ring $vdd]
+set vss_ring [north_ring $vss]
+# Take the ring's own corner via, whose size is the ring's width, so that it stays inside the VSS ring
+set ring_width [expr {[lindex $vss_ring 3] - [lindex $vss_ring 1]}]
+set ring_via NULL
+foreach via [$block getVias] {
+  if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2" || [$via getBBox] eq "NULL"} continue
+  if {[[$via getBBox] getDX] == $ring_width && [[$via getBBox] getDY] == $ring_width} { set ring_via $via }
+}
+if {$ring_via eq "NULL"} { error "no TopMetal1 to TopMetal2 via as wide as the ring" }
+set core_straps [concat [core_straps $vdd TopMetal1] [core_straps $vss TopMetal1]]
+set joins 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_pad_(vdd|vss)_north} [$inst getName] -> kind]} continue
+  if {$kind eq "vdd"} {
+    lassign [lindex [lsort -integer -index 1 [pin_boxes $inst vdd TopMetal2]] 0] x0 y0 x1 y1
+    set swire [odb::dbSWire_create $vdd ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 [lindex $vdd_ring 1] $x1 $y1 STRIPE
+    incr joins
+  } else {
+    # Find the widest gap between the core straps over the pad, 3 um clear of each
+    # A VSS strap is avoided too, because its own via into the ring would overlap the new one.
+    set box [$inst getBBox]
+    set edges [list [expr {[$box xMin] + 5 * $dbu}]]
+    foreach strap [lsort -integer -index 0 $core_straps] {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx1 < [$box xMin] || $sx0 > [$box xMax] || $sy1 < [lindex $vss_ring 1]} continue
+      lappend edges [expr {$sx0 - 3 * $dbu}] [expr {$sx1 + 3 * $dbu}]
+    }
+    lappend edges [expr {[$box xMax] - 5 * $dbu}]
+    set best {}
+    foreach {left right} $edges {
+      if {![llength $best] || $right - $left > [lindex $best 1] - [lindex $best 0]} { set best [list $left $right] }
+    }
+    lassign $best left right
+    # Keep the strap and its via on a 10 nm grid
+    set width [expr {min($right - $left, 20 * $dbu) / 20 * 20}]
+    if {$width < 10 * $dbu} { error "no room for a VSS connection at [$inst getName]" }
+    set middle [expr {($left + $right) / 20 * 10}]
+    set x0 [expr {$middle - $width / 2}]
+    set x1 [expr {$x0 + $width}]
+    set rail_top [lindex [lindex [lsort -integer -index 1 [pin_boxes $inst vss TopMetal1]] 0] 3]
+    set swire [odb::dbSWire_create $vss ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 [lindex $vss_ring 1] $x1 $rail_top STRIPE
+    odb::dbSBox_create $swire $ring_via $middle [expr {([lindex $vss_ring 1] + [lindex $vss_ring 3]) / 2}] STRIPE
+    incr joins
+  }
+}
+puts "power grid: $joins north supply pads joined to the core ring"
