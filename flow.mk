@@ -6,12 +6,14 @@ TOP := decoupage
 THREADS ?= 8
 BUILD := build
 SYNTH := $(BUILD)/synth
-LAYOUT := $(BUILD)/flow
-REPORTS := $(BUILD)/flow/reports
+# BOND_PADS=1 adds a bond pad outside each pad, in a layout folder of its own
+BOND_PADS ?= 0
+LAYOUT := $(BUILD)/flow$(if $(filter 1,$(BOND_PADS)),-bond-pads)
+REPORTS := $(LAYOUT)/reports
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(wildcard constraints/*.sdc)
 LAYOUT_SETUP := flow/setup.tcl
-STAGE_ENV := THREADS=$(THREADS) RESULTS=$(LAYOUT) REPORTS=$(REPORTS)
+STAGE_ENV := THREADS=$(THREADS) RESULTS=$(LAYOUT) REPORTS=$(REPORTS) BOND_PADS=$(BOND_PADS)
 # The floorplan and placement are timed in the functional mode; from the scan chains on, every mode is timed and repaired.
 LATE_ENV := $(STAGE_ENV) MODES="func shift mbist"
 
@@ -112,9 +114,12 @@ $(LAYOUT)/final.odb: $(LAYOUT)/final.def
 	env DEF=$< DATABASE=$@ $(call openroad,flow/export.tcl) > $(LAYOUT)/export.log 2>&1 || { tail -20 $(LAYOUT)/export.log; exit 1; }
 
 # GDS with seal ring and metal fill
-$(LAYOUT)/final.gds: $(LAYOUT)/final.def flow/stream.py flow/fill.py
+$(LAYOUT)/gds.sha: $(LAYOUT)/final.def FORCE
+	$(call stamp,$< flow/stream.py flow/fill.py tools/tools.mk)
+
+$(LAYOUT)/final.gds: $(LAYOUT)/gds.sha
 	@echo "flow: GDS"
-	$(call stream,$<,$(LAYOUT)/unsealed.gds) > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
+	$(call stream,$(LAYOUT)/final.def,$(LAYOUT)/unsealed.gds) > $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 	$(call seal,$(LAYOUT)/unsealed.gds,$(LAYOUT)/final.def,$(LAYOUT)/sealed.gds) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 	$(call fill,$(LAYOUT)/sealed.gds,$@) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 
@@ -123,6 +128,21 @@ picture: doc/layout.png
 doc/layout.png: $(LAYOUT)/final.gds flow/picture.py
 	@echo "flow: layout picture"
 	$(call picture,$<,$@) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+
+# Hand-off views
+# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the bond pad table, and a timing model and parasitics for each corner.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C
+handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
+	@mkdir -p $(HANDOFF)
+	cp $(LAYOUT)/final.gds $(HANDOFF)/decoupage.gds
+	cp constraints/*.sdc $(HANDOFF)/
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "flow: hand-off views at $$corner"; \
+	  env THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) DESIGN_DB=$(LAYOUT)/route.odb \
+	    $(call layout,flow/handoff.tcl) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
 
 # Sign-off timing between layouts
 signoff-timing: $(LAYOUT)/final.odb
@@ -152,4 +172,4 @@ tool-versions:
 
 .DELETE_ON_ERROR:
 FORCE:
-.PHONY: synth floorplan place stitch cts groute route final picture signoff-timing flow-ci tool-versions FORCE
+.PHONY: synth floorplan place stitch cts groute route final handoff picture signoff-timing flow-ci tool-versions FORCE

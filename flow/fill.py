@@ -39,10 +39,11 @@ def fill(name, layer, width, height, pitch_x, pitch_y, region):
 fill("GatPoly_room_fill", 5, 5.0, 2.0, 5.8, 2.8, room)
 
 # Fill the room with Metal2 where no wire runs
-# The kit's metal fill leaves Metal2 just under its 35% global density. Squares of 3.5 um, 0.7 um apart and 0.42 um from any Metal2, fill the room first, and the kit's fill covers the rest of the die afterwards.
+# The kit's metal fill leaves Metal2 under its 35% global density. Squares of 4.58 um, 0.42 um apart and at least 0.42 um from any Metal2, fill the room first, and the kit's fill covers the rest of the die afterwards. Metal2 fill needs only 1 um from a transistor, so its room comes to 1 um from the cell outlines.
 metal2 = pya.Region(top.begin_shapes_rec(layout.layer(10, 0)))
 metal2 += pya.Region(top.begin_shapes_rec(layout.layer(10, 2)))
-fill("Metal2_room_fill", 10, 3.5, 3.5, 4.2, 4.2, room - metal2.sized(int(0.42 * micron)))
+metal2_room = inside - cells.sized(1 * micron) - metal2.sized(int(0.42 * micron))
+fill("Metal2_room_fill", 10, 4.58, 4.58, 5.0, 5.0, metal2_room)
 
 layout.write(output_gds)
 print(f"fill: wrote {output_gds}")
