@@ -48,15 +48,17 @@ set south_pads [concat \
   u_pad_iovdd_flex_east u_pad_iovss_flex_east]
 
 # Size the die from the flex edge
-# An IOVDD pad breaks the contact and TopVia2 spacing rules where another pad abuts its east side, so each one gets a 1 um filler there.
+# An IOVDD pad breaks the contact and TopVia2 spacing rules where another pad abuts its east side, so each one gets a 1 um filler there. With BOND_PADS set, each pad gets a bond pad between it and the seal ring.
 set seal_ring_space 50.0
+set bond_pad_depth [expr {[info exists ::env(BOND_PADS)] && $::env(BOND_PADS) ? 70.0 : 0.0}]
 set pad_depth 180.0
 set pad_width 80.0
 set filler_width 1.0
 set io_vdd_count [llength [lsearch -all -glob $south_pads u_pad_iovdd_*]]
-set die_width [expr {2 * ($seal_ring_space + $pad_depth) + [llength $south_pads] * $pad_width + $io_vdd_count * $filler_width}]
-puts [format "floorplan: die length %.1f um = 2 x (%.0f seal ring + %.0f corner) + %d pads x %.0f + %d fillers x %.0f" \
-  $die_width $seal_ring_space $pad_depth [llength $south_pads] $pad_width $io_vdd_count $filler_width]
+set ring_offset [expr {$seal_ring_space + $bond_pad_depth}]
+set die_width [expr {2 * ($ring_offset + $pad_depth) + [llength $south_pads] * $pad_width + $io_vdd_count * $filler_width}]
+puts [format "floorplan: die length %.1f um = 2 x (%.0f seal ring + %.0f bond pad + %.0f corner) + %d pads x %.0f + %d fillers x %.0f" \
+  $die_width $seal_ring_space $bond_pad_depth $pad_depth [llength $south_pads] $pad_width $io_vdd_count $filler_width]
 
 # Size the core for its utilization
 # The space between pads and core holds the core ring and the pad connections.
@@ -64,8 +66,8 @@ set site_width 0.48
 set row_height 3.78
 set ring_space 35.0
 set utilization 0.52
-set core_x0 [expr {ceil(($seal_ring_space + $pad_depth + $ring_space) / $site_width) * $site_width}]
-set core_y0 [expr {ceil(($seal_ring_space + $pad_depth + $ring_space) / $row_height) * $row_height}]
+set core_x0 [expr {ceil(($ring_offset + $pad_depth + $ring_space) / $site_width) * $site_width}]
+set core_y0 [expr {ceil(($ring_offset + $pad_depth + $ring_space) / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
 set needed_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set core_height [expr {ceil($needed_area / $core_width / $row_height) * $row_height}]
@@ -97,11 +99,11 @@ add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 # Make the pad rows
 make_fake_io_site -name pad_site -width 1 -height $pad_depth
 make_fake_io_site -name corner_site -width $pad_depth -height $pad_depth
-make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $seal_ring_space
+make_io_sites -horizontal_site pad_site -vertical_site pad_site -corner_site corner_site -offset $ring_offset
 
 # Place the flex edge
 puts "floorplan: placing [llength $south_pads] pads on the flex edge"
-set x [expr {$seal_ring_space + $pad_depth}]
+set x [expr {$ring_offset + $pad_depth}]
 foreach pad $south_pads {
   place_pad -row IO_SOUTH -location $x $pad
   set x [expr {$x + $pad_width}]
@@ -170,11 +172,19 @@ foreach row {IO_NORTH IO_SOUTH IO_WEST IO_EAST} {
   place_io_fill -row $row sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 }
 connect_by_abutment
-place_io_terminals */pad
+
+# Put a bond pad outside each pad, or the terminals on the pads
+# Each bond pad abuts its pad's outer pin and takes the pad's net, and the port terminals are then made on the bond pads.
+if {$bond_pad_depth > 0} {
+  puts "floorplan: placing bond pads"
+  place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bond_pad_depth] [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
+} else {
+  place_io_terminals */pad
+}
 remove_io_rows
 
 # Put the port terminals on Metal5
-# Each pad's outer pin runs from Metal2 up to TopMetal2, and its terminal goes on Metal5, the top signal layer, so that no signal shape lies above it.
+# Each pad's or bond pad's outer pin runs from Metal2 up to TopMetal2, and its terminal goes on Metal5, the top signal layer, so that no signal shape lies above it.
 set top_signal_layer [[[ord::get_db] getTech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
