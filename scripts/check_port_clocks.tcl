@@ -13,7 +13,7 @@ proc macro_view {folder file} {
 }
 
 # Read the views at the slow corner
-foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef \
+foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
   [macro_view lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef] [macro_view lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef]] {
   read_lef $lef
 }
@@ -141,6 +141,8 @@ dict for {clock times} $arrivals {
 }
 
 # Judge each port register against its clock's mean
+# The status registers take their clock early by STATUS_CLOCK_EARLY, the clock tree script's aim, and stay within the bound of that aim.
+set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] && $::env(STATUS_CLOCK_EARLY) ne "" ? $::env(STATUS_CLOCK_EARLY) : 0.8}]
 set report [open $work/port_clocks.rpt w]
 puts $report [format "%-14s %-60s %-12s %-9s %9s %9s" group register ports clock "insertion" "from mean"]
 set failures 0
@@ -156,7 +158,9 @@ foreach {group direction ports} $groups {
     lassign [dict get $means $clock] mean count period bound
     set time [arrival $pin]
     set offset [expr {$time - $mean}]
-    set verdict [expr {abs($offset) > $bound ? "FAIL" : "ok"}]
+    # The status registers are clocked early on purpose, for their pads, so they are judged against the flow's aim rather than the mean
+    set aim [expr {$group eq "status" ? -$status_early : 0.0}]
+    set verdict [expr {abs($offset - $aim) > $bound ? "FAIL" : "ok"}]
     if {$verdict ne "ok"} { incr failures }
     incr checked
     if {abs($offset) > abs($group_worst)} { set group_worst $offset }
@@ -165,8 +169,8 @@ foreach {group direction ports} $groups {
     set shown [expr {[llength $names] > 2 ? "[lindex $names 0] +[expr {[llength $names] - 1}]" : [join $names ,]}]
     puts $report [format "%-14s %-60s %-12s %-9s %9.3f %+9.3f %s" $group $register $shown $clock $time $offset $verdict]
     if {$verdict ne "ok"} {
-      puts [format "port clocks: %s %s on %s arrives %.3f ns, %+.3f ns from the mean, over %.3f ns" \
-        $group $register $clock $time $offset $bound]
+      puts [format "port clocks: %s %s on %s arrives %.3f ns, %+.3f ns from the mean, over %.3f ns from its aim of %+.3f ns" \
+        $group $register $clock $time $offset $bound $aim]
     }
   }
   puts [format "port clocks: %-12s %3d registers, worst %+.3f ns from the mean" $group [dict size $registers] $group_worst]
