@@ -24,3 +24,9 @@ proc repair_routed {rules setup_margin hold_margin} {
 proc align_routing_tracks {} {
   align_tracks
 }
+
+# Extract the routed wires for the hand-off parasitics
+# The port nets join their pads by the terminal shapes alone, with no wire, which the extraction takes for opens, so those faults only warn.
+proc extract_handoff {rules} {
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+}
