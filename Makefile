@@ -12,13 +12,14 @@ include scan.mk
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: help ci ci-model ci-function ci-flow ci-early signoff
+.PHONY: help ci ci-model ci-function ci-flow ci-early signoff handoff
 
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make bench      every testbench run in both simulators"
 	@echo "make place      the layout through global placement"
-	@echo "make signoff    the whole chip to GDS, then the sign-off command"
+	@echo "make signoff    the whole chip to GDS, then the sign-off command and the own checks"
+	@echo "make handoff    the hand-off views of the routed chip"
 
 # Model and generated cases
 ci-model: model-test cases
@@ -40,5 +41,13 @@ ci: ci-model ci-function ci-flow ci-early
 	@echo "ci: 4 passed, 0 failed"
 
 # Whole chip and sign-off
+# The sign-off command runs first, then the project's own checks on the same layout: the floorplan and constraint checks, the scan chains on the final netlist, the clocks at the port registers and the four-state reset simulation. Every one runs, and any failure fails the target.
+OWN_CHECKS := flow-ci scan-check port-clocks reset-x
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/decoupage
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/decoupage || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  echo "signoff: own check $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT)/final.v || { echo "signoff: own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status

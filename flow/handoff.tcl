@@ -1,0 +1,96 @@
+# Decoupage hand-off views
+
+# Each corner's timing model is written in a session of its own, because with several corners loaded a model can take one corner's delays for another's.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner $::env(HANDOFF_CORNER)
+set output $::env(HANDOFF_DIR)
+file mkdir $output
+set_thread_count $::env(THREADS)
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+
+# Read the corner's libraries
+array set names {
+  slow_1p08V_125C {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
+  typ_1p20V_25C   {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
+  fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+lassign $names($corner) stdcell pad memory
+read_liberty $platform/lib/sg13g2_stdcell_$stdcell.lib
+read_liberty $platform/lib/sg13g2_io_$pad.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$memory.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$memory.lib
+
+# Read the routed database
+read_db $::env(DESIGN_DB)
+puts "hand-off: $corner from $::env(DESIGN_DB)"
+
+# Read the functional constraints without the board's driver
+# A driving cell on the clock port would be counted into every arc of the model, so the hand-off copy of the constraints leaves it out.
+set sdc_copy $output/sdc_$corner
+file mkdir $sdc_copy
+foreach file [glob constraints/*.sdc] {
+  set in [open $file]
+  set out [open $sdc_copy/[file tail $file] w]
+  foreach line [split [read $in] \n] {
+    if {![string match "set_driving_cell *" [string trim $line]]} { puts $out $line }
+  }
+  close $in
+  close $out
+}
+read_sdc $sdc_copy/decoupage_func.sdc
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires
+define_process_corner -ext_model_index 0 X
+extract_handoff $platform/rcx_patterns.rules
+write_spef $output/decoupage_$corner.spef
+read_spef $output/decoupage_$corner.spef
+
+# Write the timing model
+write_timing_model -library_name decoupage_$corner $output/decoupage_$corner.lib
+puts "hand-off: wrote $output/decoupage_$corner.lib and decoupage_$corner.spef"
+
+# Write the corner-free views once
+if {$corner eq "typ_1p20V_25C"} {
+  write_abstract_lef -bloat_occupied_layers $output/decoupage.lef
+  write_verilog $output/decoupage.v
+  puts "hand-off: wrote decoupage.lef and decoupage.v"
+
+  # List the pads from the south-west corner
+  # Each pad is given by the middle of its outer edge, or by its bond pad's centre where the layout has bond pads.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  array set supply_pin {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
+  set rows {}
+  foreach inst [$block getInsts] {
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_IOPad* $cell]} continue
+    set pin [expr {[info exists supply_pin($cell)] ? $supply_pin($cell) : "pad"}]
+    set net [[$inst findITerm $pin] getNet]
+    set box [$inst getBBox]
+    set bond [$block findInst "IO_BOND_[$inst getName]"]
+    if {$bond ne "NULL"} { set box [$bond getBBox] }
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {$bond eq "NULL"} {
+      set gaps [list [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}] [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
+      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set y [$box yMin] }
+        1 { set y [$box yMax] }
+        2 { set x [$box xMin] }
+        3 { set x [$box xMax] }
+      }
+    }
+    lappend rows [list [expr {$x / $dbu}] [expr {$y / $dbu}] [$net getName] [$inst getName] $cell]
+  }
+  set table [open $output/pads.csv w]
+  puts $table "# Pad positions in um from the die's south-west corner, written by flow/handoff.tcl"
+  puts $table "x_um,y_um,net,pad,cell"
+  foreach row [lsort -real -index 0 [lsort -real -index 1 $rows]] {
+    puts $table [format "%.1f,%.1f,%s,%s,%s" {*}$row]
+  }
+  close $table
+  puts "hand-off: wrote pads.csv with [llength $rows] pads"
+}
