@@ -104,8 +104,10 @@ floorplan and scan targets.
        tied the long side to the pads. At the length that the pads give, the macro
        strip with 40 um channels everywhere left at most 47 um to the pad ring.
      - Medium
-     - The die length is derived from the pads, corners, bond pads and seal ring.
-       Channels are 20 um, and only the channel for the north signals is 40 um.
+     - The die length is derived from the pads, the fillers beside the IOVDD pads,
+       the corners and the seal ring space. Bond pads would add 140 um, and are
+       still open. Channels are 20 um, and only the channel for the north signals
+       is 40 um.
      - The floorplan check in CI holds pad order, die length, macro positions and
        orientation, and utilization. macros checks that every macro lies inside the
        die and overlaps nothing.
@@ -144,8 +146,9 @@ floorplan and scan targets.
      - Medium
      - The shift-mode constraints leave SCAN_EN free, so capture paths are timed at
        25 MHz. The scan shift simulation includes a capture cycle.
-     - slack times shift mode, capture included, at both corners. The scan shift
-       simulation is not built yet.
+     - slack times shift mode, capture included, at both corners. make scan-check
+       shifts a pattern through every chain of the routed netlist, pulses one
+       capture cycle and checks the captured values at the chain ends.
 
 The reviewers also checked these and found that they close: the 512x64 and 256x16
 read paths, SRAM address setup, the VIN input window with both pad edges, the rail

@@ -489,69 +489,71 @@ scan outputs.
 Floorplan
 ---------
 
-The die is a sliver about 4.4 times as long as it is wide, with the flex edge along
-its south side. Coordinates below are in micrometres from the die's south-west
-corner. Figures that rest on the planned cell count are estimates until the first
-placement, and are marked as such.
+The die is a sliver 4.8 times as long as it is wide, with the flex edge along its
+south side. Coordinates below are in micrometres from the die's south-west corner.
+The figures are those of the frozen netlist's layout, from the floorplan stage's log.
 
 Die length
 ~~~~~~~~~~
 
-The 62 flex pads set the length. They abut from corner to corner, so the flex edge
-needs no filler.
+The 62 flex pads set the length. They abut from corner to corner, except that each
+IOVDD pad has a 1 um I/O filler on its east side, because it breaks the kit's contact
+and TopVia2 spacing rules where another pad abuts it there.
 
 ==========================================  ========  =======================================
 Item                                        Length    Source
 ==========================================  ========  =======================================
 62 flex pads                                4,960     80 um each
+Fillers east of the three IOVDD pads        3         1 um each
 Two corner cells                            360       sg13g2_Corner, 180 x 180
-Bond pads outside the west and east pads    140       70 um each. The pad cells have no
-                                                      pad opening of their own
-Seal ring and its spacing, at both ends     124       25 um edge box, 11.4 um of ring and
-                                                      25 um from the ring to a pad opening,
-                                                      rounded up to 62 um a side
-Die length                                  5,584
+Seal ring and its spacing, at both ends     100       50 um from the die edge to the pad row
+Die length                                  5,423
 ==========================================  ========  =======================================
 
-The same 312 um from the die edge to the inner edge of the pad ring (62 + 70 + 180)
-holds on all four sides. The other three edges are filled with the kit's I/O fillers
-(``sg13g2_Filler10000`` down to ``sg13g2_Filler200``), because the ring's supply rails
-run through every pad, filler and corner by abutment. The north edge has 47 empty
-slots (3,760 um), and each short edge has 487 um of filler.
+The pad row stands 50 um inside the die edge on all four sides. The other three edges
+are filled with the kit's I/O fillers (``sg13g2_Filler10000`` down to
+``sg13g2_Filler200``), because the ring's supply rails run through every pad, filler
+and corner by abutment.
+
+The kit's pad cells have no passivation opening, and the layout has no bond pads yet.
+The flow platform's 70 um bond pad outside each pad adds 140 um to both the length
+and the width (``make final BOND_PADS=1``). That variant is an open item, because the
+status outputs then miss their output budget.
 
 Core size
 ~~~~~~~~~
 
-A 40 um margin between the pad ring and the core holds the core power ring, so the
-core is 4,960 - 80 = 4,880 um long. Utilization is 52%, counted as standard cells and
-macros over the core area, and it is fixed at RTL freeze. The core height follows
-from it.
+A 35 um margin between the pad row and the core holds the core power ring, so the
+core starts at x = 265.44 and y = 268.38, on the site and row grid, and is 4,891.68 um
+long. Utilization is 52%, counted as standard cells and macros over the core area at
+the floorplan, with every flop counted at the size of its scan twin. The core height
+follows from it.
 
 =======================================  ==============  ==========================================
 Item                                     Area (um²)      Basis
 =======================================  ==============  ==========================================
 Macros                                   834,893         3 x 236.8 x 118.78 + 5 x 784.48 x 191.34
-Standard cells (estimate)                600,000         32,000 cells: 5,200 scan registers of
-                                                         63.5 um² and about 10 um² for the rest
-Core area at 52% (estimate)              2,759,000
-Core height (estimate)                   567.0           2,759,000 / 4,880 = 565, rounded up to
-                                                         150 rows of 3.78 um
+Standard cells of the netlist            589,560         Synthesis, 32,712 cells
+Scan flops over plain flops              103,392         7,123 registers swapped to scan flops
+Core area at 52%                         2,938,163       Sum over 0.52
+Core height                              601.02          2,938,163 / 4,891.68 = 600.6, rounded up
+                                                         to 159 rows of 3.78 um
 =======================================  ==============  ==========================================
 
-When the first placement reports the standard-cell area ``A``, the core gets
-(``A`` + 834,893) / (0.52 x 4,880 x 3.78) rows, rounded up, and this table takes the
-measured figures. The first placement has not been run yet.
+After placement and its repair the standard cells take 731,657 um² (53.6%), and the
+routed chip 787,357 um² (55.2%), with the clock trees and the hold and setup
+buffers.
 
-From south to north the core holds the logic band (355.7 um, 94 rows), a 10 um halo,
-the macro strip (191.34 um) and a 10 um margin to the core's north edge. The die is
-then 567 + 2 x (40 + 312) = 1,271 um wide (estimate).
+From south to north the core holds the logic band, a 10 um halo and the macro strip,
+whose tops meet the core's north edge. The die is 601.02 + 2 x 268.38 = 1,137.78 um
+wide.
 
 ==================  =====================================
 Edge                Die coordinates
 ==================  =====================================
-Die                 (0, 0) to (5,584, 1,271)
-Pad ring, inner     (312, 312) to (5,272, 959)
-Core                (352, 352) to (5,232, 919)
+Die                 (0, 0) to (5,423.0, 1,137.78)
+Pad ring, inner     (230, 230) to (5,193, 907)
+Core                (265.44, 268.38) to (5,157.12, 869.40)
 ==================  =====================================
 
 Macro strip
@@ -559,31 +561,32 @@ Macro strip
 
 The eight macros form one strip along the north side of the core, in data-flow order
 from west to east. All their signal pins lie on Metal2 along their bottom edge, so
-they are placed in R0 and the pins face the logic band. Their tops are at y = 909.
+they are placed in R0 and the pins face the logic band. Their tops are at the core's
+north edge, y = 869.40.
 Channels are 20 um, which is the 10 um halo of each neighbour. The channel between
 ``u_win1`` and ``u_tot0`` is 40 um, because it carries CLK_CORE and the other north
 signals down to the logic band. The strip is 4,633 um of macro plus 160 um of channel,
-4,793 um in all, centred in the core with 43.6 um to spare at each end.
+4,793 um in all, centred in the core with 49.4 um to spare at each end.
 
 ===================  ===============================  =================  ========  ========
 Instance             Cell                             Size (um)          x         y
 ===================  ===============================  =================  ========  ========
-u_estimator.u_lut_r  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     395.60    790.22
-u_estimator.u_lut_g  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     652.40    790.22
-u_estimator.u_lut_b  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     909.20    790.22
-u_lanes.u_win0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,166.00  717.66
-u_lanes.u_win1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,970.48  717.66
-u_trunk.u_tot0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    2,794.96  717.66
-u_trunk.u_tot1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    3,599.44  717.66
-u_lanes.u_ofs        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    4,403.92  717.66
+u_estimator.u_lut_r  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     315.30    750.62
+u_estimator.u_lut_g  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     572.10    750.62
+u_estimator.u_lut_b  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     828.90    750.62
+u_lanes.u_win0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,085.70  678.06
+u_lanes.u_win1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,890.18  678.06
+u_trunk.u_tot0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    2,714.34  678.06
+u_trunk.u_tot1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    3,518.82  678.06
+u_lanes.u_ofs        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    4,323.30  678.06
 ===================  ===============================  =================  ========  ========
 
 The macro cells named here are inside the wrappers (``.u_macro``). The wide channel
-runs from x = 2,754.96 to 2,794.96. The north middle group of pads is placed so that
-CLK_CORE sits over it: its pads start at x = 2,575 and run IOVDD, IOVSS, CLK_CORE,
+runs from x = 2,674.66 to 2,714.34. The north middle group of pads is placed so that
+CLK_CORE sits over it: its pads start at x = 2,494 and run IOVDD, IOVSS, CLK_CORE,
 RESET_N, TEST_MODE, SCAN_EN, BIST_DONE, BIST_FAIL, IRQ, VDD and VSS, 80 um each. The
-other north supply pairs start at x = 1,059 and 4,365, at one sixth and five sixths of
-the edge, and the west and east pairs start at y = 556.
+other north supply pairs start at x = 824 and 4,439, at one sixth and five sixths of
+the edge, and the west and east pairs start at y = 489.
 
 Logic band
 ~~~~~~~~~~
@@ -591,9 +594,8 @@ Logic band
 From west to east the band holds the receive FIFO and the estimator under the tables
 and window bank 0, the lanes under the window, ``u_config`` and ``u_mbist`` below the
 wide channel, the trunk engine under the row totals, and the send FIFO toward the
-VOUT pads. The receiver's capture registers sit in a row beside the VIN pads
-(x = 472 to 2,712), and the transmitter's output registers beside the VOUT pads
-(x = 2,872 to 5,112). Each macro's read-data register and ``mbist_port`` sit directly
+VOUT pads. The receiver's capture registers sit in a row beside the VIN pads, and
+the transmitter's output registers beside the VOUT pads. Each macro's read-data register and ``mbist_port`` sit directly
 below its pins.
 
 ``u_ofs`` lies at the east end of the strip, 1.6 to 3.2 mm from the lanes. It is read
@@ -603,29 +605,35 @@ address and the read data one more register stage each without a loss of through
 Power grid
 ~~~~~~~~~~
 
-The core grid uses Metal1 rails, Metal5, TopMetal1 and TopMetal2. Signals use Metal1 to
-Metal5 and never the top metals.
+The core grid uses Metal1 rails, Metal5 over the macros, TopMetal1 and TopMetal2.
+Signals use Metal1 to Metal5 and never the top metals.
 
 =========  ===========  ============================================================
 Layer      Direction    Use
 =========  ===========  ============================================================
-Metal1     east-west    Standard-cell rails on every row
-Metal5     east-west    Straps over the macro strip only, crossing the macros' Metal4
-                        VDD!, VDDARRAY! and VSS! stripes. Over the logic band Metal5
-                        is left to signals
-TopMetal1  north-south  Straps over the whole core, 5 um a net every 150 um, with via
+Metal1     east-west    Standard-cell rails on every row, 0.44 um
+Metal5     east-west    Straps over the macro strip only, 2 um every 20 um, crossing
+                        the macros' Metal4 VDD!, VDDARRAY! and VSS! stripes. Over the
+                        logic band Metal5 is left to signals
+TopMetal1  north-south  Straps over the whole core, 4 um a net every 50.4 um, with via
                         stacks down to the rails and the Metal5 straps. West and east
-                        sides of the core ring
-TopMetal2  east-west    Straps over the whole core, 5 um a net every 150 um. North and
-                        south sides of the core ring
+                        sides of the core ring, 8 um a net
+TopMetal2  east-west    Straps over the whole core, 4 um a net every 75.6 um. North and
+                        south sides of the core ring, 8 um a net
 =========  ===========  ============================================================
 
 TopMetal1 runs north to south for two reasons. It is the kit's vertical top layer, and
 the core supply enters only from the north and the two short edges. No core supply
 pad stands on the flex edge, so the current for the southern half of the logic band
-must cross the core's 567 um height, and the thick TopMetal1 straps carry it there.
-TopMetal2, the thickest layer, spreads current along the 4.9 mm length between the
-five supply pairs. VDDARRAY! of every macro joins VDD.
+must cross the core's 601 um height, and the TopMetal1 straps carry it there.
+TopMetal2 spreads current along the 4.9 mm length between the five supply pairs.
+VDDARRAY! of every macro joins VDD.
+
+The ring meets the pad ring's supply rails in two ways. On the short edges the
+TopMetal2 straps run on into the rails of the pads and fillers there. On the north
+edge each VDD pad is joined by a TopMetal2 strap from the outer ring to the pad's
+TopMetal2 plate, and each VSS pad by a TopMetal1 strap from the inner ring, under the
+outer ring, to the pad's TopMetal1 rail, in a gap between the core straps.
 
 Clock trees
 -----------

@@ -364,7 +364,31 @@ at 1                                                correction starts, within 20
                                                     last word, and an offset packet
                                                     can only end at least 36 pixel
                                                     clocks after that word
+``stream_classifier.sv:49``, the word flag of a     An entry without a word carries only
+FIFO entry stuck at 1                               a VS marker. Taken as a word, it
+                                                    comes between bursts, and the next
+                                                    burst's first word restarts the
+                                                    count and the buffers that it fed
+``trunk_engine.sv:288``, ``restart`` never reset    It clears the running product one
+                                                    cycle after a reset at most, when no
+                                                    product is in flight
+``mbist_port.sv:41``, address bit 8 inverted in     The table then takes part in the
+the range of a 256-word table                       upper half of the pass, which visits
+                                                    its 256 addresses in the same order
+                                                    with the same operations, so its
+                                                    march is unchanged
+``config_unit.sv:302``, the datapath reset held     The pulse is then three core cycles
+two cycles rather than three after a reset          long rather than four. Both reset
+action bit                                          synchronizers still catch it, and
+                                                    the ports accept words on the pixel
+                                                    domain's own release, which does
+                                                    not move
 ==================================================  ====================================
+
+The last four rows, and ``config_unit.sv:235``, are the survivors among the 20
+control mutants of the sign-off run that the README names. The reasons for them are
+reasoned from the RTL, not proven, and no test was written for them, so they stay
+listed as open.
 
 A frame of 769 rows needs about 788,000 stimulus words, more than ten times the
 size that a run may have, so no run sends a 769th row. The unit tests check it in
