@@ -10,3 +10,8 @@ first_route,route,0.037,0.000,0.062,0,0,773283,40240,func mode repair only; sign
 all_modes_route,route,-0.150,-0.180,0.021,0,0,778205,40553,routed extraction; sign-off setup -0.199 (VOUT_D[17]) and hold +0.001; electrical passes
 routed_repair,route,0.023,0.000,0.046,0,0,778182,40554,routed extraction after repair; sign-off setup +0.018 and hold +0.030 in every mode and corner; clocks and routing pass; ports on Metal5
 rebuild_current_rtl,route,0.057,0.000,0.062,0,0,776981,40607,rebuilt from synthesis on the latest RTL; sign-off setup +0.062 and hold +0.049 in every mode and corner; electrical and routing pass; port skew of the status registers 0.558 ns over the 0.5 ns bar; Metal2 density 34.3%
+status_early_full,signoff,0.299,0.000,0.082,0,1,787357,41863,status registers 0.8 ns early and listed as offset; whole sign-off passes but for Metal2 global density 34.33% (M2.j)
+bond_pads,route,-1.817,-5.440,0.040,0,,789736,41737,BOND_PADS=1 variant; die 5563.0 x 1273.9; 1.62 pF of bond pad metal on every port net; status outputs miss by 1.8 ns; not signed off
+north_pad_join_first,signoff,0.299,0.000,0.082,0,16,787357,41863,north supply pads joined to the ring with the wrong via; VDD-VSS short (routing and lvs) and TopVia2 width and space (drc)
+north_pad_source,signoff,0.299,0.000,0.082,0,0,787357,41863,routing, lvs and drc pass; ir stops on one VSS feed point left at the old strap position
+signoff_pass,signoff,0.299,0.000,0.082,0,0,787357,41863,SIGNOFF PASS in every mode and corner; sign-off setup +0.206 and hold +0.047; static drop 3.4 mV; Metal2 fill 4.58 um squares
