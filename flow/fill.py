@@ -1,4 +1,4 @@
-# Decoupage poly and Metal2 fill
+# Decoupage poly, Activ and Metal2 fill
 
 import pya
 
@@ -32,11 +32,15 @@ def fill(name, layer, width, height, pitch_x, pitch_y, region):
     top.fill_region(region, cell.cell_index(), footprint, None)
     area = pya.Region(top.begin_shapes_rec(layout.layer(layer, 22))).area() / micron ** 2
     print(f"fill: {area:.0f} um2 of fill on layer {layer} with boxes of {width} x {height} um")
+    return cell
 
 
-# Fill the room with poly
-# The global poly density of the cells and pads is 12.3%, under the kit's 15%. Boxes of 5.0 x 2.0 um, 0.8 um apart, stay inside the filler's width and space rules and fit the narrow room best.
-fill("GatPoly_room_fill", 5, 5.0, 2.0, 5.8, 2.8, room)
+# Fill the room with poly over Activ
+# The global poly density of the cells and pads is 12.3%, under the kit's 15%, and the bond pad band brings Activ under its 35%. Poly boxes of 5.0 x 2.0 um, 0.8 um apart, stay inside the filler's width and space rules and fit the narrow room best. Each covers an Activ box with the 0.18 um end cap that poly fill needs over Activ fill.
+poly_fill = fill("GatPoly_room_fill", 5, 5.0, 2.0, 5.8, 2.8, room)
+poly_fill.shapes(layout.layer(1, 22)).insert(pya.DBox(0.4 + 0.18, 0.4 + 0.18, 0.4 + 5.0 - 0.18, 0.4 + 2.0 - 0.18))
+area = pya.Region(top.begin_shapes_rec(layout.layer(1, 22))).area() / micron ** 2
+print(f"fill: {area:.0f} um2 of Activ fill under the poly boxes")
 
 # Fill the room with Metal2 where no wire runs
 # The kit's metal fill leaves Metal2 under its 35% global density. Squares of 4.58 um, 0.42 um apart and at least 0.42 um from any Metal2, fill the room first, and the kit's fill covers the rest of the die afterwards. Metal2 fill needs only 1 um from a transistor, so its room comes to 1 um from the cell outlines.

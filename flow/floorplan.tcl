@@ -48,9 +48,9 @@ set south_pads [concat \
   u_pad_iovdd_flex_east u_pad_iovss_flex_east]
 
 # Size the die from the flex edge
-# An IOVDD pad breaks the contact and TopVia2 spacing rules where another pad abuts its east side, so each one gets a 1 um filler there. With BOND_PADS set, each pad gets a bond pad between it and the seal ring.
+# An IOVDD pad breaks the contact and TopVia2 spacing rules where another pad abuts its east side, so each one gets a 1 um filler there. Each pad gets a bond pad between it and the seal ring, because the pad cells have no opening of their own; BOND_PADS=0 leaves them out.
 set seal_ring_space 50.0
-set bond_pad_depth [expr {[info exists ::env(BOND_PADS)] && $::env(BOND_PADS) ? 70.0 : 0.0}]
+set bond_pad_depth [expr {[info exists ::env(BOND_PADS)] && !$::env(BOND_PADS) ? 0.0 : 70.0}]
 set pad_depth 180.0
 set pad_width 80.0
 set filler_width 1.0

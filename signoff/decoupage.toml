@@ -65,12 +65,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each scan bit for half a cycle where a chain changes clock tree"
 
-# The inherited pinout keeps VIN_HS, but rows are delimited by DE alone
-[[allow]]
-what = "unread_input"
-names = ["VIN_HS"]
-reason = "horizontal sync is kept for the previous part's pinout, and rows are told by VIN_DE alone"
-
 [[inserted]]
 hold = { SCAN_EN = 0, TEST_MODE = 0 }
 stage = "layout"
@@ -82,29 +76,31 @@ extra_rules = false
 
 # The I/O supplies reach only the pad ring, so they are fed where their pads meet the bond pads
 [power]
-sources.IOVDD = [["TopMetal2", 270.0, 51.5], ["TopMetal2", 2671.0, 51.5], ["TopMetal2", 5072.0, 51.5], ["TopMetal2", 2534.0, 1085.5]]
-sources.IOVSS = [["TopMetal2", 351.0, 51.5], ["TopMetal2", 2752.0, 51.5], ["TopMetal2", 5153.0, 51.5], ["TopMetal2", 2615.0, 1085.5]]
+sources.IOVDD = [["TopMetal2", 340.000, 121.500], ["TopMetal2", 2741.000, 121.500], ["TopMetal2", 5142.000, 121.500],
+        ["TopMetal2", 2604.000, 1151.500]]
+sources.IOVSS = [["TopMetal2", 421.000, 121.500], ["TopMetal2", 2822.000, 121.500], ["TopMetal2", 5223.000, 121.500],
+        ["TopMetal2", 2685.000, 1151.500]]
 # The core supplies are fed where the core grid meets the pad ring: at the three north supply pads, and where the TopMetal2 straps
 # reach the pad ring's supply rails on the short edges, which carry the current of the short-edge pads. The pad ring's own rails are not analysed.
 # The points lie on the north straps that flow/pdn.tcl draws and on the short-edge straps, in the pad ring, and move with the floorplan.
-sources.VDD = [["TopMetal2", 864.000, 938.000], ["TopMetal2", 3255.000, 938.000], ["TopMetal2", 4479.000, 938.000],
-        ["TopMetal2", 199.000, 861.495], ["TopMetal2", 199.000, 811.495], ["TopMetal2", 199.000, 761.495],
-        ["TopMetal2", 199.000, 711.495], ["TopMetal2", 199.000, 661.495], ["TopMetal2", 199.000, 588.995],
-        ["TopMetal2", 199.000, 442.495], ["TopMetal2", 199.000, 392.495], ["TopMetal2", 199.000, 342.495],
-        ["TopMetal2", 199.000, 292.495], ["TopMetal2", 199.000, 259.245], ["TopMetal2", 5224.000, 861.495],
-        ["TopMetal2", 5224.000, 811.495], ["TopMetal2", 5224.000, 761.495], ["TopMetal2", 5224.000, 711.495],
-        ["TopMetal2", 5224.000, 661.495], ["TopMetal2", 5224.000, 588.995], ["TopMetal2", 5224.000, 442.495],
-        ["TopMetal2", 5224.000, 392.495], ["TopMetal2", 5224.000, 342.495], ["TopMetal2", 5224.000, 292.495],
-        ["TopMetal2", 5224.000, 259.245]]
-sources.VSS = [["TopMetal1", 920.640, 918.000], ["TopMetal1", 3314.640, 918.000], ["TopMetal1", 4549.440, 918.000],
-        ["TopMetal2", 219.000, 828.155], ["TopMetal2", 219.000, 778.155], ["TopMetal2", 219.000, 728.155],
-        ["TopMetal2", 219.000, 678.155], ["TopMetal2", 219.000, 615.655], ["TopMetal2", 219.000, 519.000],
-        ["TopMetal2", 219.000, 459.155], ["TopMetal2", 219.000, 409.155], ["TopMetal2", 219.000, 359.155],
-        ["TopMetal2", 219.000, 309.155], ["TopMetal2", 219.000, 272.830], ["TopMetal2", 5204.000, 828.155],
-        ["TopMetal2", 5204.000, 778.155], ["TopMetal2", 5204.000, 728.155], ["TopMetal2", 5204.000, 678.155],
-        ["TopMetal2", 5204.000, 615.655], ["TopMetal2", 5204.000, 519.000], ["TopMetal2", 5204.000, 459.155],
-        ["TopMetal2", 5204.000, 409.155], ["TopMetal2", 5204.000, 359.155], ["TopMetal2", 5204.000, 309.155],
-        ["TopMetal2", 5204.000, 272.830]]
+sources.VDD = [["TopMetal2", 887.000, 1004.000], ["TopMetal2", 3325.000, 1004.000], ["TopMetal2", 4596.000, 1004.000],
+        ["TopMetal2", 269.000, 929.495], ["TopMetal2", 269.000, 879.495], ["TopMetal2", 269.000, 829.495],
+        ["TopMetal2", 269.000, 779.495], ["TopMetal2", 269.000, 729.495], ["TopMetal2", 269.000, 656.995],
+        ["TopMetal2", 269.000, 512.495], ["TopMetal2", 269.000, 462.495], ["TopMetal2", 269.000, 412.495],
+        ["TopMetal2", 269.000, 362.495], ["TopMetal2", 269.000, 327.155], ["TopMetal2", 5294.000, 929.495],
+        ["TopMetal2", 5294.000, 879.495], ["TopMetal2", 5294.000, 829.495], ["TopMetal2", 5294.000, 779.495],
+        ["TopMetal2", 5294.000, 729.495], ["TopMetal2", 5294.000, 656.995], ["TopMetal2", 5294.000, 512.495],
+        ["TopMetal2", 5294.000, 462.495], ["TopMetal2", 5294.000, 412.495], ["TopMetal2", 5294.000, 362.495],
+        ["TopMetal2", 5294.000, 327.155]]
+sources.VSS = [["TopMetal1", 939.840, 984.000], ["TopMetal1", 3384.240, 984.000], ["TopMetal1", 4669.440, 984.000],
+        ["TopMetal2", 289.000, 896.155], ["TopMetal2", 289.000, 846.155], ["TopMetal2", 289.000, 796.155],
+        ["TopMetal2", 289.000, 746.155], ["TopMetal2", 289.000, 683.655], ["TopMetal2", 289.000, 587.000],
+        ["TopMetal2", 289.000, 529.155], ["TopMetal2", 289.000, 479.155], ["TopMetal2", 289.000, 429.155],
+        ["TopMetal2", 289.000, 379.155], ["TopMetal2", 289.000, 340.740], ["TopMetal2", 5274.000, 896.155],
+        ["TopMetal2", 5274.000, 846.155], ["TopMetal2", 5274.000, 796.155], ["TopMetal2", 5274.000, 746.155],
+        ["TopMetal2", 5274.000, 683.655], ["TopMetal2", 5274.000, 587.000], ["TopMetal2", 5274.000, 529.155],
+        ["TopMetal2", 5274.000, 479.155], ["TopMetal2", 5274.000, 429.155], ["TopMetal2", 5274.000, 379.155],
+        ["TopMetal2", 5274.000, 340.740]]
 
 # In test mode RESET_N bypasses the reset synchronizers and reaches every register, which the tester holds static
 [[crossing]]
