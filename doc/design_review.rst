@@ -105,9 +105,8 @@ floorplan and scan targets.
        strip with 40 um channels everywhere left at most 47 um to the pad ring.
      - Medium
      - The die length is derived from the pads, the fillers beside the IOVDD pads,
-       the corners and the seal ring space. Bond pads would add 140 um, and are
-       still open. Channels are 20 um, and only the channel for the north signals
-       is 40 um.
+       the corners, the bond pads and the seal ring space. Channels are 20 um, and
+       only the channel for the north signals is 40 um.
      - The floorplan check in CI holds pad order, die length, macro positions and
        orientation, and utilization. macros checks that every macro lies inside the
        die and overlaps nothing.

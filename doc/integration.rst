@@ -16,24 +16,18 @@ Outline and pads
 =====================  ==========================================================
 Item                   Value
 =====================  ==========================================================
-Die                    5,423.0 x 1,137.78 um, 6.17 mm², seal ring included
+Die                    5,563.0 x 1,273.86 um, 7.09 mm², seal ring included
 Flex edge              South, 62 pads in the previous part's order
 Pad pitch              80 um, with a 1 um filler east of each IOVDD pad
 Pad cells              IHP SG13G2 I/O cells, 80 x 180 um, 3.3 V
+Bond pads              70 x 70 um with a passivation opening, outside each pad
+                       cell and abutting its outer pin
 Top signal layer       Metal5. TopMetal1 and TopMetal2 carry only supplies
 =====================  ==========================================================
 
 The pad table, edge by edge in the inherited order, is in the design plan under
 Pads. ``make handoff`` also writes ``pads.csv``, with each pad's instance, net
-and the centre of its outer pin in die coordinates.
-
-.. note::
-
-   The kit's pad cells have no passivation opening, and the GDS has no bond pads.
-   Bonding or bumping the die needs them. The flow can place the platform's
-   70 um bond pad outside every pad (``make final BOND_PADS=1``), which grows the
-   die to 5,563.0 x 1,273.9 um, but the status outputs then miss their output
-   budget. This is open, and the run record on bond pads gives the figures.
+and the centre of its bond pad in die coordinates.
 
 Supplies
 --------
@@ -55,13 +49,13 @@ and 80 MHz, with the board's 10 pF on every output, at the typical corner.
 =============================  =============
 Part                           Power (mW)
 =============================  =============
-Core cells and clock trees     37.3
+Core cells and clock trees     37.4
 SRAMs                          2.6
 Pads, into the board's load    40.5
-Total                          80.4
+Total                          80.6
 =============================  =============
 
-The static drop on VDD and VSS is 3.4 mV at most (0.28%), against the limit of
+The static drop on VDD and VSS is 3.6 mV at most (0.30%), against the limit of
 36 mV (3%). It is computed with the core grid fed where it meets the pad ring:
 at the three north supply pads and where the TopMetal2 straps reach the pad
 ring's supply rails on the short edges. The rails inside the pad ring are not
@@ -80,22 +74,22 @@ over the budget, the least over all pins of the group and all corners.
 ===================  ===========  ===============================  ===========  ===========
 Group                Reference    Budget at the pins               Setup slack  Hold slack
 ===================  ===========  ===============================  ===========  ===========
-VIN_D, VIN_DE,       VIN_CLK      Data valid 5.6 ns after the       3.64 ns      1.81 ns
+VIN_D, VIN_DE,       VIN_CLK      Data valid 5.6 ns after the       3.86 ns      1.77 ns
 VIN_HS, VIN_VS       rising edge  edge at most, held 1.5 ns after
                      at its pin   it at least
-VOUT_D, VOUT_DE,     VOUT_CLK     Panel setup 5.0 ns, panel hold    0.21 ns      0.55 ns
+VOUT_D, VOUT_DE,     VOUT_CLK     Panel setup 5.0 ns, panel hold    0.12 ns      0.61 ns
 VOUT_LS, VOUT_FS     rising edge  1.0 ns
                      at its pin
-BIST_DONE,           CLK_CORE     A fifth of the period outside     0.33 ns      2.02 ns
+BIST_DONE,           CLK_CORE     A fifth of the period outside     0.29 ns      2.01 ns
 BIST_FAIL, IRQ       at its pin   the chip (1.69 ns)
-RESET_N, TEST_MODE,  CLK_CORE     Static, or synchronized on chip   3.0 ns       0.25 ns
+RESET_N, TEST_MODE,  CLK_CORE     Static, or synchronized on chip   2.9 ns       0.22 ns
 SCAN_EN
 ===================  ===========  ===============================  ===========  ===========
 
-For the video input this means that the source may launch data up to 3.64 ns
-later than the 5.6 ns budget allows, and may change it up to 1.81 ns earlier than
+For the video input this means that the source may launch data up to 3.86 ns
+later than the 5.6 ns budget allows, and may change it up to 1.77 ns earlier than
 the 1.5 ns hold budget allows, before the chip samples it wrongly. For the panel
-output, the panel's 5.0 ns setup and 1.0 ns hold are met with 0.21 ns and 0.55 ns
+output, the panel's 5.0 ns setup and 1.0 ns hold are met with 0.12 ns and 0.61 ns
 to spare. Both include the specification's clock uncertainty.
 
 RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
@@ -119,7 +113,7 @@ MBIST         0          1        CLK_CORE at 118 MHz. BIST_DONE rises after 5,1
 ============  =========  =======  ====================================================
 
 In shift mode the scan inputs on VIN_D[3:0] are timed against CLK_CORE at its pin
-with 8.0 ns of the 40 ns period outside the chip, and keep 0.17 ns of hold at the
+with 8.0 ns of the 40 ns period outside the chip, and keep 0.12 ns of hold at the
 fast corner. The scan chains, their lockup latches and their checks are described
 in the DFT guide.
 

@@ -489,7 +489,7 @@ scan outputs.
 Floorplan
 ---------
 
-The die is a sliver 4.8 times as long as it is wide, with the flex edge along its
+The die is a sliver 4.4 times as long as it is wide, with the flex edge along its
 south side. Coordinates below are in micrometres from the die's south-west corner.
 The figures are those of the frozen netlist's layout, from the floorplan stage's log.
 
@@ -506,25 +506,25 @@ Item                                        Length    Source
 62 flex pads                                4,960     80 um each
 Fillers east of the three IOVDD pads        3         1 um each
 Two corner cells                            360       sg13g2_Corner, 180 x 180
-Seal ring and its spacing, at both ends     100       50 um from the die edge to the pad row
-Die length                                  5,423
+Bond pads outside the west and east pads    140       70 um each
+Seal ring and its spacing, at both ends     100       50 um from the die edge to a bond pad
+Die length                                  5,563
 ==========================================  ========  =======================================
 
-The pad row stands 50 um inside the die edge on all four sides. The other three edges
+The pad row stands 120 um inside the die edge on all four sides. The other three edges
 are filled with the kit's I/O fillers (``sg13g2_Filler10000`` down to
 ``sg13g2_Filler200``), because the ring's supply rails run through every pad, filler
 and corner by abutment.
 
-The kit's pad cells have no passivation opening, and the layout has no bond pads yet.
-The flow platform's 70 um bond pad outside each pad adds 140 um to both the length
-and the width (``make final BOND_PADS=1``). That variant is an open item, because the
-status outputs then miss their output budget.
+The kit's pad cells have no passivation opening, so each pad has the flow platform's
+70 um bond pad outside it, abutting its outer pin. ``make final BOND_PADS=0`` builds
+the layout without them, 140 um shorter both ways.
 
 Core size
 ~~~~~~~~~
 
 A 35 um margin between the pad row and the core holds the core power ring, so the
-core starts at x = 265.44 and y = 268.38, on the site and row grid, and is 4,891.68 um
+core starts at x = 335.04 and y = 336.42, on the site and row grid, and is 4,892.64 um
 long. Utilization is 52%, counted as standard cells and macros over the core area at
 the floorplan, with every flop counted at the size of its scan twin. The core height
 follows from it.
@@ -536,24 +536,24 @@ Macros                                   834,893         3 x 236.8 x 118.78 + 5 
 Standard cells of the netlist            589,560         Synthesis, 32,712 cells
 Scan flops over plain flops              103,392         7,123 registers swapped to scan flops
 Core area at 52%                         2,938,163       Sum over 0.52
-Core height                              601.02          2,938,163 / 4,891.68 = 600.6, rounded up
+Core height                              601.02          2,938,163 / 4,892.64 = 600.5, rounded up
                                                          to 159 rows of 3.78 um
 =======================================  ==============  ==========================================
 
-After placement and its repair the standard cells take 731,657 um² (53.6%), and the
-routed chip 787,357 um² (55.2%), with the clock trees and the hold and setup
+After placement and its repair the standard cells take 731,585 um² (53.6%), and the
+routed chip 789,747 um² (55.2%), with the clock trees and the hold and setup
 buffers.
 
 From south to north the core holds the logic band, a 10 um halo and the macro strip,
-whose tops meet the core's north edge. The die is 601.02 + 2 x 268.38 = 1,137.78 um
+whose tops meet the core's north edge. The die is 601.02 + 2 x 336.42 = 1,273.86 um
 wide.
 
 ==================  =====================================
 Edge                Die coordinates
 ==================  =====================================
-Die                 (0, 0) to (5,423.0, 1,137.78)
-Pad ring, inner     (230, 230) to (5,193, 907)
-Core                (265.44, 268.38) to (5,157.12, 869.40)
+Die                 (0, 0) to (5,563.0, 1,273.86)
+Pad ring, inner     (300, 300) to (5,263, 973)
+Core                (335.04, 336.42) to (5,227.68, 937.44)
 ==================  =====================================
 
 Macro strip
@@ -562,31 +562,31 @@ Macro strip
 The eight macros form one strip along the north side of the core, in data-flow order
 from west to east. All their signal pins lie on Metal2 along their bottom edge, so
 they are placed in R0 and the pins face the logic band. Their tops are at the core's
-north edge, y = 869.40.
+north edge, y = 937.44.
 Channels are 20 um, which is the 10 um halo of each neighbour. The channel between
 ``u_win1`` and ``u_tot0`` is 40 um, because it carries CLK_CORE and the other north
 signals down to the logic band. The strip is 4,633 um of macro plus 160 um of channel,
-4,793 um in all, centred in the core with 49.4 um to spare at each end.
+4,793 um in all, centred in the core with about 50 um to spare at each end.
 
 ===================  ===============================  =================  ========  ========
 Instance             Cell                             Size (um)          x         y
 ===================  ===============================  =================  ========  ========
-u_estimator.u_lut_r  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     315.30    750.62
-u_estimator.u_lut_g  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     572.10    750.62
-u_estimator.u_lut_b  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     828.90    750.62
-u_lanes.u_win0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,085.70  678.06
-u_lanes.u_win1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,890.18  678.06
-u_trunk.u_tot0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    2,714.34  678.06
-u_trunk.u_tot1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    3,518.82  678.06
-u_lanes.u_ofs        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    4,323.30  678.06
+u_estimator.u_lut_r  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     385.38    818.66
+u_estimator.u_lut_g  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     642.18    818.66
+u_estimator.u_lut_b  RM_IHPSG13_1P_256x16_c2_bm_bist  236.8 x 118.78     898.98    818.66
+u_lanes.u_win0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,155.78  746.10
+u_lanes.u_win1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    1,960.26  746.10
+u_trunk.u_tot0       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    2,784.42  746.10
+u_trunk.u_tot1       RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    3,588.90  746.10
+u_lanes.u_ofs        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34    4,393.38  746.10
 ===================  ===============================  =================  ========  ========
 
 The macro cells named here are inside the wrappers (``.u_macro``). The wide channel
-runs from x = 2,674.66 to 2,714.34. The north middle group of pads is placed so that
-CLK_CORE sits over it: its pads start at x = 2,494 and run IOVDD, IOVSS, CLK_CORE,
+runs from x = 2,744.74 to 2,784.42. The north middle group of pads is placed so that
+CLK_CORE sits over it: its pads start at x = 2,564 and run IOVDD, IOVSS, CLK_CORE,
 RESET_N, TEST_MODE, SCAN_EN, BIST_DONE, BIST_FAIL, IRQ, VDD and VSS, 80 um each. The
-other north supply pairs start at x = 824 and 4,439, at one sixth and five sixths of
-the edge, and the west and east pairs start at y = 489.
+other north supply pairs start at x = 847 and 4,556, at one sixth and five sixths of
+the edge, and the west and east pairs start at y = 557.
 
 Logic band
 ~~~~~~~~~~

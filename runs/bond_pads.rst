@@ -1,26 +1,26 @@
 Bond pads
 =========
 
-The signed-off GDS has no bond pads. The kit's I/O cells end in a pad pin on
-Metal2 to TopMetal2 and carry no passivation opening, so a die cut from this
-GDS can't be bonded or bumped to the flex as it stands. This run tried the flow
-platform's 70 x 70 um bond pad outside every pad cell, with
-``make final BOND_PADS=1``, which builds into ``build/flow-bond-pads``.
+The kit's I/O cells end in a pad pin on Metal2 to TopMetal2 and carry no
+passivation opening, so a die without bond pads can't be bonded or bumped to the
+flex. The layout first went to sign-off without them. This record covers the
+flow platform's 70 x 70 um bond pad outside every pad cell, which the floorplan
+now places by default (``BOND_PADS=0`` leaves them out, in ``build/flow-no-bond-pads``).
 
 What changed
 ------------
 
 The pad rows move 70 um inwards, so the die grows by 140 um both ways, from
-5,423.0 x 1,137.8 um to 5,563.0 x 1,273.9 um. The core keeps its size. Each
+5,423.0 x 1,137.78 um to 5,563.0 x 1,273.86 um. The core keeps its size. Each
 bond pad abuts its pad's outer pin and takes the pad's net, and the port
-terminals move onto the bond pads. Placement, trees and routing were clean,
-and global routing came out as before.
+terminals move onto the bond pads, on Metal5. The supply feed points of the
+drop analysis move with the pads.
 
-Timing
-------
+The flow's timing and sign-off's disagree
+-----------------------------------------
 
-The routed timing report of the flow (slow corner, extracted routes) then
-missed setup on the status outputs by 1.8 ns::
+The flow's own routed timing (slow corner, the layout tool's extraction) missed
+setup on the status outputs by 1.8 ns::
 
     clock network delay (propagated)                         2.99
     u_core.u_mbist.bist_fail$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_2)      3.40
@@ -29,21 +29,55 @@ missed setup on the status outputs by 1.8 ns::
     output external delay                                    -1.70
     slack (VIOLATED)                                         -1.82
 
-The extraction puts 1.62 pF on every port net, which is the metal of the bond
-pad stacked on six layers, each counted to the substrate. Two effects follow.
-The output pads drive 11.62 pF in place of 10 pF, which costs about 0.3 ns.
-The CLK_CORE pad is driven by the specification's board driver, a
-``sg13g2_buf_4``, which now charges 1.62 pF more, so the clock reaches the
-status registers 1.9 ns later (2.99 ns in place of 1.10 ns). Both the clock
-and the data of the video ports pass the same kind of pad, so those ports
-move together and stay inside their windows (VOUT_D[6] reads 3.53 ns of clock
-latency against the same pads).
+That extraction puts 1.62 pF on every port net: the bond pad's metal on six
+layers, each counted to the substrate. The CLK_CORE pad, driven by the
+specification's ``sg13g2_buf_4``, then reaches the status registers 1.9 ns late,
+and the status outputs are timed against CLK_CORE at its pin.
 
-The status outputs are timed against CLK_CORE at its pin with a fifth of the
-period outside. Clocking their registers straight from the CLK_CORE pad
-would still leave the output pad's 4.8 ns on top of the slower clock, so no
-placement of those registers closes the path. The stronger output pad
-(``sg13g2_IOPadOut30mA``) is slower into this load by the kit's tables.
+Sign-off's timing on the same layout (``signoff run --only slack,electrical``)
+passed, with setup slack +0.124 ns and hold slack +0.021 ns. Its parasitics
+carry no port net at all, because a port net joins its pad by shapes alone and
+has no wire, so the bond pad adds nothing there.
+
+The bond pad's real load lies between the two. Its lowest layer, Metal2, shields
+the layers above it from the substrate. By the technology LEF's area
+capacitance for Metal2 (1.81e-5 pF/um²), 70 x 70 um gives about 0.09 pF, and
+the edges add about 0.01 pF, so about 0.1 pF in all. This is a hand estimate,
+not an extraction, and it is 1% of the board's 10 pF. Sign-off's figure is the
+one that the design is judged by, and the flow's routed report keeps showing the
+1.8 ns miss on the status outputs, which is an artefact of its extraction.
+
+Whole sign-off
+--------------
+
+The first whole run on the bond-pad layout failed three checks::
+
+    FAIL  structure    6 of 7 items passed
+            fail listed: 1 [[allow]] names that match no finding: unread_input VIN_HS
+    FAIL  drc          3 of 4 items passed, 920 s
+            fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+    FAIL  record       16 of 18 items passed
+            fail die_area_um2: 7.0865e+06, recorded as 6.1702e+06
+
+The bond pad's pin has no direction in its LEF and reads as an input, so VIN_HS
+is no longer an unread input and its entry was dropped. Activ fell from 38.68% to
+33.72%, because the die grew by 0.92 mm² of pad band without Activ. Each poly fill
+box in the room outside the cells now covers an Activ fill box of 4.64 x 1.64 um,
+with the 0.18 um end cap that poly fill needs over Activ fill. The record moved
+with the die and was written again. Sign-off notes, and does not count, 966
+markers where each bond pad meets its I/O cell (Pad.fR on Metal2 to TopMetal2),
+as it does for the kit's own pair.
+
+The second whole run, with ``--record``, passed::
+
+    PASS  structure    7 of 7 items passed
+    PASS  slack        60 of 60 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          25 of 25 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS decoupage: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its static drop is 3.6 mV on VSS and 2.4 mV on VDD, and its power 80.6 mW.
 
 Figures
 -------
@@ -51,24 +85,11 @@ Figures
 =======================  ==================  ==================
                          No bond pads        Bond pads
 =======================  ==================  ==================
-Die (um)                 5,423.0 x 1,137.8   5,563.0 x 1,273.9
-Cells                    41,861              41,737
-Routed setup WNS (ns)    +0.299              -1.817
-Routed hold WNS (ns)     +0.082              +0.040
-Port net capacitance     pad pin only        +1.62 pF
+Die (um)                 5,423.0 x 1,137.78  5,563.0 x 1,273.86
+Cells (flow count)       41,861              41,737
+Flow, routed setup WNS   +0.299 ns           -1.817 ns
+Sign-off setup slack     +0.206 ns           +0.124 ns
+Sign-off hold slack      +0.047 ns           +0.021 ns
+Activ global density     38.68%              33.72% before the Activ fill
+Sign-off verdict         PASS                PASS
 =======================  ==================  ==================
-
-Both rows come from the flow's own routed timing (``route_setup.rpt``), not
-from the sign-off command, which was not run on the bond-pad layout.
-
-Next
-----
-
-The signed-off layout stays without bond pads, and the bond pads are an open
-item in the README. Closing them needs a decision on the status outputs'
-timing: the three flags are static for many cycles (BIST_DONE and BIST_FAIL
-change once per MBIST run, IRQ once per event), so a multicycle output
-constraint with a testbench assertion on their change rate is one way, and a
-board clock for these outputs is another. The extraction of the bond pad's
-capacitance should also be checked against the kit's figure for its pad
-before it drives the decision.

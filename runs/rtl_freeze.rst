@@ -18,13 +18,13 @@ Item                                        Area (um²)
 Standard cells of the synthesized netlist   589,560
 Scan flops over plain flops                 103,392
 Macros, 3 x 256x16 and 5 x 512x64           834,893
-Standard cells after placement              731,657
-Standard cells after routing (sign-off)     787,357
+Standard cells after placement              731,585
+Standard cells after routing (sign-off)     789,747
 ==========================================  ==============
 
 The synthesized netlist has 32,712 standard cells (the sign-off command counts
-32,775 with its own rules), 81 pads and 8 macros. After routing the chip has
-41,863 placed cells.
+32,775 with its own rules), 81 pads with their bond pads and 8 macros. After
+routing the chip has 41,739 placed cells.
 
 Outline at 52% core utilization
 -------------------------------
@@ -35,13 +35,14 @@ scan twin, and the macros, at 52%.
 =================  ==============  ==============  ==============
 Item               Width (um)      Height (um)     Area (mm²)
 =================  ==============  ==============  ==============
-Core               4,891.68        601.02          2.940
-Die                5,423.0         1,137.78        6.170
+Core               4,892.64        601.02          2.941
+Die                5,563.0         1,273.86        7.086
 =================  ==============  ==============  ==============
 
 The die length is set by the 62 flex pads (4,960 um), the 1 um filler beside each
-of the three IOVDD pads, the two 180 um corners and 50 um from each die edge to the
-pad row. The core starts 35 um inside the pad row, on the site grid, and its
+of the three IOVDD pads, the two 180 um corners, a 70 um bond pad outside the pad
+row and 50 um from each die edge to the bond pads. The core starts 35 um inside the
+pad row, on the site grid, and its
 height is 159 rows of 3.78 um. The die's width follows from the core height and
 the same margins.
 

@@ -15,3 +15,6 @@ bond_pads,route,-1.817,-5.440,0.040,0,,789736,41737,BOND_PADS=1 variant; die 556
 north_pad_join_first,signoff,0.299,0.000,0.082,0,16,787357,41863,north supply pads joined to the ring with the wrong via; VDD-VSS short (routing and lvs) and TopVia2 width and space (drc)
 north_pad_source,signoff,0.299,0.000,0.082,0,0,787357,41863,routing, lvs and drc pass; ir stops on one VSS feed point left at the old strap position
 signoff_pass,signoff,0.299,0.000,0.082,0,0,787357,41863,SIGNOFF PASS in every mode and corner; sign-off setup +0.206 and hold +0.047; static drop 3.4 mV; Metal2 fill 4.58 um squares
+bond_pads_slack,signoff,-1.817,-5.440,0.040,0,,789736,41737,bond pads; flow extraction misses the status outputs; sign-off slack and electrical pass (setup +0.124 and hold +0.021)
+bond_pads_first_full,signoff,-1.817,-5.440,0.040,0,1,789746,41739,bond pads; structure (stale VIN_HS allow) and drc (Activ global density 33.72%) and record (die area) fail
+bond_pads,signoff,-1.817,-5.440,0.040,0,0,789746,41739,SIGNOFF PASS with bond pads; sign-off setup +0.124 and hold +0.021; static drop 3.6 mV; WNS column is the flow's own extraction
