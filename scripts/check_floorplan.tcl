@@ -70,14 +70,29 @@ foreach edge {south north west east} {
   verdict "pad order $edge" [expr {$placed eq [set $edge]}] "[llength $placed] pads, [llength [set $edge]] expected in the inherited order"
 }
 
+# Check the bond pads
+# Every pad cell needs a bond pad that abuts its outer pin, unless the layout is built without them (BOND_PADS=0).
+set pads 0
+set bonded 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
+  incr pads
+  set bond [$block findInst "IO_BOND_[$inst getName]"]
+  if {$bond ne "NULL" && [[[$bond getBBox] getBox] intersects [[$inst getBBox] getBox]]} { incr bonded }
+}
+set want_bond_pads [expr {![info exists ::env(BOND_PADS)] || $::env(BOND_PADS)}]
+verdict "bond pads" [expr {$want_bond_pads ? $bonded == $pads : $bonded == 0}] \
+  "$bonded of $pads pads have a bond pad against their outer edge, [expr {$want_bond_pads ? "all" : "none"}] expected"
+
 # Check the die length
-# The flex edge sets the die: seal ring space, two corners, the pads and a 1 um filler east of each IOVDD pad.
+# The flex edge sets the die: seal ring space, bond pads, two corners, the pads and a 1 um filler east of each IOVDD pad.
 set seal_ring_space 50.0
+set bond_pad [expr {$want_bond_pads ? 70.0 : 0.0}]
 set corner 180.0
 set pad_width 0.0
 foreach name $south { set pad_width [expr {$pad_width + [microns [[[$block findInst $name] getMaster] getWidth]]}] }
 set fillers [llength [lsearch -all -glob $south u_pad_iovdd_*]]
-set length [expr {2 * ($seal_ring_space + $corner) + $pad_width + $fillers * 1.0}]
+set length [expr {2 * ($seal_ring_space + $bond_pad + $corner) + $pad_width + $fillers * 1.0}]
 verdict "die length" [expr {abs([microns [$die dx]] - $length) < 0.01}] \
   [format "%.1f um, flex edge needs %.1f um" [microns [$die dx]] $length]
 
