@@ -343,8 +343,13 @@ def write_models(work, clock_to_q):
     pads = os.path.join("build", "dft", "kit", "sg13g2_io.v")
     subprocess.run(["make", "--no-print-directory", "-f", "bench.mk", "BENCH_DIR=build/dft", pads],
                    cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
+    # Model the bond pads, which are metal alone and join their pad's net
+    bond_pad = os.path.join(models, "bondpad_70x70.v")
+    with open(bond_pad, "w") as output:
+        output.write("// Bond pad, written by scripts/check_scan.py\nmodule bondpad_70x70 (pad);\n  inout pad;\nendmodule\n")
+
     sram = os.path.join(KIT, "sg13g2_sram", "verilog")
-    return ["+define+FUNCTIONAL", os.path.join(ROOT, pads), os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"), target,
+    return ["+define+FUNCTIONAL", os.path.join(ROOT, pads), bond_pad, os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"), target,
             os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
             os.path.join(sram, "RM_IHPSG13_1P_256x16_c2_bm_bist.v"),
             os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.v")]

@@ -43,7 +43,7 @@ so its flat timing is the sign-off timing itself.
 | Outline | die length set by the 62 flex pads | 5,563.0 x 1,273.86 um die with bond pads, 4,892.64 x 601.02 um core | bond_pads, placement |
 | Static IR drop, each rail | within 3% (36 mV) | 3.6 mV (0.30%) on VSS, 2.4 mV on VDD | bond_pads, ir |
 | Power, sustained workload, typical | none | 80.6 mW, of which 40.5 mW in the pads | bond_pads, power |
-| Scan | four chains within 5% | 1,781, 1,781, 1,780, 1,781 flops, 26 lockup latches | `make scan-check` |
+| Scan | four chains within 5% | 1,781, 1,781, 1,780, 1,781 flops, 32 lockup latches | `make scan-check` on the routed netlist |
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | bond_pads, routing |
 | DRC and LVS | kit decks, no waiver | 0 markers (extra rules not run, see below), LVS clean | bond_pads, drc, lvs |
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.0% of branches | bond_pads, coverage |
@@ -98,7 +98,7 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its own checks, equivalence of the placed netlist, and early sign-off (about 6 minutes) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its own checks, equivalence of the placed netlist, and early sign-off (about 4 minutes) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
