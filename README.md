@@ -58,7 +58,11 @@ own checks pass on the same layout: the floorplan, pad order and constraint
 checks (`make flow-ci`), the scan shift and capture simulation of the routed
 netlist (`make scan-check`), the clocks at the port registers (`make
 port-clocks`) and the four-state reset simulation in the simulator (`make
-reset-x`). `signoff/pending` is not needed, since no check fails.
+reset-x`). `make signoff` from a clean clone rebuilt the chip in 22 minutes and
+gave the same verdicts and figures ([runs/clean_signoff.rst](runs/clean_signoff.rst)),
+and `make ci` passed from a clean clone in about 3 minutes
+([runs/ci_clean_clone.rst](runs/ci_clean_clone.rst)). `signoff/pending` is not
+needed, since no check fails.
 
 **RTL freeze** is declared at commit 710a535, the last commit that changed the
 RTL. The outline and the areas of the frozen netlist are recorded in
