@@ -101,3 +101,8 @@ max = 269.4
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# outline at RTL freeze: 52% core utilization of the frozen netlist, 5,563.0 x 1,273.86 um with bond pads and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 7090000
