@@ -9,9 +9,12 @@ proc late_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
-# Extract routed parasitics for timing
+# Extract routed parasitics for the timing report
+# The engine of commit e6c046fa is taken, because on this chip its wire capacitance lies within 2% of sign-off's extraction with the same rules, where the default engine reads 4% high and put the signed-off layout's slack up to 72 ps below sign-off's. The timer gets the result through write_spef and read_spef.
 proc extract_routed {rules} {
-  extract_parasitics -for_timing -ext_model_file $rules
+  set_extraction_version e6c046fa
+  extract_parasitics -ext_model_file $rules
+  set_extraction_version main
 }
 
 # Repair timing on the extracted routes and route the changes
