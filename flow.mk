@@ -18,8 +18,8 @@ STAGE_ENV := THREADS=$(THREADS) RESULTS=$(LAYOUT) REPORTS=$(REPORTS) BOND_PADS=$
 LATE_ENV := $(STAGE_ENV) MODES="func shift mbist"
 
 # Stages
-final: $(LAYOUT)/final.gds $(LAYOUT)/final.odb
-route: $(LAYOUT)/route.odb
+final: $(LAYOUT)/final.gds $(LAYOUT)/final.odb $(REPORTS)/route_timing.tsv
+route: $(LAYOUT)/route.odb $(REPORTS)/route_timing.tsv
 groute: $(LAYOUT)/groute.odb
 cts: $(LAYOUT)/cts.odb
 stitch: $(LAYOUT)/stitch.odb
@@ -58,6 +58,9 @@ $(LAYOUT)/groute.sha: $(LAYOUT)/cts.odb FORCE
 
 $(LAYOUT)/route.sha: $(LAYOUT)/groute.odb FORCE
 	$(call stamp,$< $(LAYOUT_SETUP) flow/route.tcl $(SDC_FILES))
+
+$(LAYOUT)/report.sha: $(LAYOUT)/route.odb FORCE
+	$(call stamp,$< $(LAYOUT_SETUP) flow/report.tcl tools/layout.tcl $(SDC_FILES))
 
 $(LAYOUT)/final.sha: $(LAYOUT)/route.odb FORCE
 	$(call stamp,$< $(LAYOUT_SETUP) flow/finish.tcl flow/stream.py)
@@ -102,6 +105,12 @@ $(LAYOUT)/groute.odb: $(LAYOUT)/groute.sha
 $(LAYOUT)/route.odb: $(LAYOUT)/route.sha
 	@echo "flow: detailed routing"
 	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/groute.odb $(call layout,flow/route.tcl) > $(LAYOUT)/route.log 2>&1 || { tail -20 $(LAYOUT)/route.log; exit 1; }
+
+# Routed timing of every mode at sign-off's slow and fast corners
+$(REPORTS)/route_timing.tsv: $(LAYOUT)/report.sha
+	@echo "flow: routed timing"
+	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/route.odb $(call layout,flow/report.tcl) > $(LAYOUT)/report.log 2>&1 || { tail -20 $(LAYOUT)/report.log; exit 1; }
+	@grep '^report:' $(LAYOUT)/report.log
 
 # Final DEF and netlist
 $(LAYOUT)/final.def: $(LAYOUT)/final.sha

@@ -19,17 +19,9 @@ repair_routed $::platform/rcx_patterns.rules 0.1 0.03
 check_antennas -report_file $reports/antennas.rpt
 
 # Save the routed design
-# Extraction drops the router's patches, so the database and DEF are written first.
 write_db $::env(RESULTS)/route.odb
 write_def $::env(RESULTS)/route.def
 puts "routing: wrote $::env(RESULTS)/route.odb"
 
-# Report routed timing
-extract_routed $::platform/rcx_patterns.rules
-report_checks -scenes {func_slow shift_slow mbist_slow} -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/route_setup.rpt
-report_checks -scenes {func_fast shift_fast mbist_fast} -path_delay min -group_path_count 5 > $reports/route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.rpt
-puts [format "routing: routed setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# Report the routed area
 report_design_area
