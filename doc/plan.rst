@@ -486,6 +486,39 @@ sampled and ignored, but its pad belongs to the inherited pinout and must be kep
 through synthesis. In shift mode VIN_D[3:0] are the scan inputs and VOUT_D[3:0] the
 scan outputs.
 
+Bond pad load
+~~~~~~~~~~~~~
+
+Each bond pad draws the same 70 x 70 um plate on Metal2, Metal3, Metal4, Metal5,
+TopMetal1 and TopMetal2, joined by via arrays, and nothing on Metal1 or Activ. The
+plates are one net, so the upper five look down onto Metal2 and only Metal2 sees the
+substrate. The pad's load is therefore the area and edge capacitance of one Metal2
+plate, with the figures of the kit's technology LEF (layer Metal2, ``CAPACITANCE
+CPERSQDIST`` and ``EDGECAPACITANCE``).
+
+==========================  =============  ===============  ==============
+Part                        Size           Figure           Capacitance
+==========================  =============  ===============  ==============
+Metal2 area to substrate    4,900 um²      18.1 aF/um²      88.7 fF
+Metal2 edge                 280 um         44.7 aF/um       12.5 fF
+Bond pad                                                    101 fF
+==========================  =============  ===============  ==============
+
+The SG13G2 Process Specification agrees with the area figure. Its section 2.17
+(Parasitic Capacitances) gives 37 aF/um² from Metal1 to the substrate over field
+oxide, which puts the effective permittivity at about 4.3 over the 400 nm of field
+oxide and 640 nm of dielectric below Metal1 (section 2.16, Layer Thickness Values).
+Metal2 lies another 420 nm of Metal1 and 540 nm of dielectric higher, 2.0 um above the
+silicon, which gives 19 aF/um². The specification's spread on the Metal1 figure is
+31 to 43 aF/um², so the bond pad lies between about 0.085 and 0.12 pF. Coupling to the
+neighbouring bond pads, 10 um away, goes to other signals and is a few femtofarads.
+
+The constraints count 0.1 pF for the bond pad in the board load of every output, so
+each output drives 10.1 pF in every mode. The port nets join their pads by shapes
+alone and carry no wire, so neither sign-off's extraction nor the flow's routed report
+puts any metal on them, and the bond pad is counted once. The inputs' bond pads load
+the board's drivers by the same 0.1 pF, which the constraints leave out.
+
 Floorplan
 ---------
 
