@@ -1,0 +1,150 @@
+Port load and the routed report
+===============================
+
+With bond pads the flow's own routed report missed setup on the status outputs
+by 1.8 ns and listed 415 pins past their Liberty limits, while sign-off passed
+the same layout with +0.124 ns and a clean electrical check. This record covers
+the causes, the load that both now time at the outputs, and the new routed
+report, which agrees with sign-off within 25 ps in every mode and corner.
+
+Causes
+------
+
+Five differences between the two tools' timing were found on the signed-off
+layout. Each was measured with the other four already aligned.
+
+========================================  ===================================  ============================
+Difference                                Flow before                          Sign-off
+========================================  ===================================  ============================
+Port nets                                 1.62 pF of bond pad metal each,      No parasitics, since the
+                                          all six plates counted to the        port nets have no wire
+                                          substrate
+Corners of the wires                      Nominal capacitance at both          1.12 times nominal at slow,
+                                          corners                              0.88 at fast
+Via resistance                            2 ohms on Via1 to Via4, which the    The technology LEF's 20 ohms
+                                          platform's wire values leave in      (4.0 on TopVia1, 2.2 on
+                                          the database, so the routed wires    TopVia2)
+                                          carry 0.17 times sign-off's
+                                          resistance (median over nets)
+Extraction engine                         Default engine, 3.9% more wire       OpenROAD's extraction with
+                                          capacitance than sign-off            the same rules
+A_DOUT limit of the 512x64 SRAM           0.00 pF, from the platform's copy    0.064 pF, the kit's figure
+                                          of the Liberty ("6.4e-14", farads
+                                          in a pF library)
+========================================  ===================================  ============================
+
+Of the 415 pins past their limits, 320 were the A_DOUT pins of the five 512x64
+SRAMs. Another 64 were the 32 input ports and the pins of their pads, which the
+bond pad metal slowed (2.91 ns slew against 2.51 ns, and 1.87 pF on the board's
+``sg13g2_buf_4`` against its 1.2 pF). The last 31 were the output pads' outside
+pins at the board load, which sign-off lists and holds to the pad's delay tables.
+Sign-off's view is right for the first two groups. The kit's own Liberty of the
+macro gives 0.064 pF, which sign-off reads, and the bond pad's real load is
+0.10 pF, not 1.62 pF, as derived in the plan's section on the bond pad load.
+
+Fix
+---
+
+``flow/report.tcl`` now times the routed chip in a session of its own, from the
+routing stage's database. It reads the kit's SRAM and pad Liberty into scenes
+named after sign-off's corners, gives the vias the LEF's resistance, writes only
+the nets that have a wire, scales the wire capacitance by 1.12 and 0.88 and
+prints one line for each mode and corner::
+
+    report: mode func corner slow_1p08V_125C setup 0.255 ns hold 0.219 ns
+    report: limits: 0 pins past their limits, 31 output pad pins past theirs at the board load, worst 10.10 pF
+
+The constraints add the bond pad to the load of every output, 10.1 pF in every
+mode. Sign-off's sdc check passes with that load, so no margin figure was
+needed in the integration notes.
+
+The extraction engine was chosen by its agreement with sign-off. The worst
+difference over the twelve setup and hold figures, with all other fixes in
+place, was:
+
+===========================  ==================  ===============
+Engine                       Signed-off layout   Rebuilt layout
+===========================  ==================  ===============
+Default                      72 ps               47 ps
+Commit e6c046fa (kept)       25 ps               16 ps
+===========================  ==================  ===============
+
+Before the via fix the kept engine read the rebuilt layout's status outputs
+39 ps better than sign-off, through the clock tap ``status_clock_buffer``.
+
+Results
+-------
+
+The signed-off layout was timed again with the new constraints, by the new
+report and by ``signoff run signoff/decoupage.toml --only slack,electrical,sdc``
+(slack, electrical and sdc pass). Setup and hold are in ns. The flow's figures
+before are those of the old report.
+
+======  ====================  ===============  ===============  ===============  ===============
+Mode    Corner                Flow before      Sign-off before  Flow, 10.1 pF    Sign-off, 10.1 pF
+======  ====================  ===============  ===============  ===============  ===============
+func    slow setup / hold     -1.817 / 0.155   0.124 / 0.207    0.113 / 0.203    0.123 / 0.207
+func    fast setup / hold     3.004 / 0.040    3.626 / 0.021    3.604 / 0.020    3.626 / 0.021
+shift   slow setup / hold     1.074 / 0.155    2.853 / 0.207    2.828 / 0.203    2.853 / 0.207
+shift   fast setup / hold     5.172 / 0.040    5.994 / 0.021    5.987 / 0.020    5.994 / 0.021
+mbist   slow setup / hold     -1.817 / 0.155   0.124 / 0.207    0.113 / 0.203    0.123 / 0.207
+mbist   fast setup / hold     3.004 / 0.040    3.626 / 0.021    3.604 / 0.020    3.626 / 0.021
+======  ====================  ===============  ===============  ===============  ===============
+
+The layout stages were then rebuilt with the new constraints from the signed-off
+netlist (``make -o build/synth/decoupage.v``), and the same sign-off checks pass
+on it, with setup +0.249 ns and hold +0.051 ns.
+
+======  ====================  ===============  ===============  ==========
+Mode    Corner                Flow             Sign-off         Difference
+======  ====================  ===============  ===============  ==========
+func    slow setup / hold     0.255 / 0.219    0.249 / 0.216    +7 / +3 ps
+func    fast setup / hold     3.666 / 0.049    3.682 / 0.051    -16 / -2 ps
+shift   slow setup / hold     3.215 / 0.219    3.222 / 0.216    -7 / +3 ps
+shift   fast setup / hold     6.098 / 0.049    6.100 / 0.051    -2 / -2 ps
+mbist   as func
+======  ====================  ===============  ===============  ==========
+
+Setup slack of the output groups in the func mode at the slow corner, in ns:
+
+==========================================  ===============  ============
+Layout and load                             Status outputs   VOUT outputs
+==========================================  ===============  ============
+Signed-off, 10.0 pF, flow before            -1.817           0.198
+Signed-off, 10.0 pF, sign-off               0.292            0.124
+Signed-off, 10.1 pF, flow                   0.281            0.113
+Signed-off, 10.1 pF, sign-off               0.275            0.123
+Rebuilt, 10.1 pF, flow                      0.255            0.291
+Rebuilt, 10.1 pF, sign-off                  0.249            0.298
+==========================================  ===============  ============
+
+The bond pad's 0.1 pF costs the status outputs 18 ps and VOUT 2 ps, since
+VOUT_CLK carries the same load as its data.
+
+What failed or was not checked
+------------------------------
+
+Synthesis with the new load gives another netlist, 32,739 cells against the
+32,801 that the old constraints still give bit for bit. The flow from it stops
+at scan stitching::
+
+    Error: scan_stitch.tcl, 56 no second stage behind u_core.u_panel_tx.u_show_sync.stage1$_DFF_PN0_
+
+Timing-driven global placement put ``rebuffer7517`` between the two stages of
+that synchronizer, and the stitching expects them wired directly. With the
+stitching taught to look through buffers, in a trial that was not kept, it
+stopped further on, in the part that puts the scan multiplexers in front of the
+VOUT_D pads.
+No layout was built from the new netlist, and no full sign-off was run.
+
+The inputs' bond pads are not in the constraints. A trial with 0.1 pF on every
+input took the rebuilt layout's status outputs from +0.255 to +0.139 ns at the
+slow corner, because the board's ``sg13g2_buf_4`` then drives CLK_CORE later.
+
+The routing stage's own repair still extracts with the bond pad metal, the
+platform's via resistance and the platform's SRAM Liberty, and its log still
+reads the old figures (setup -1.857 ns and 415 pins past their limits on the
+rebuilt layout). Only the report was changed.
+
+The fast corner's SRAM views are at -55 °C against -40 °C for the cells and
+pads, in both tools alike. The typical corner is not timed by the flow.
