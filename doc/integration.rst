@@ -92,6 +92,17 @@ the 1.5 ns hold budget allows, before the chip samples it wrongly. For the panel
 output, the panel's 5.0 ns setup and 1.0 ns hold are met with 0.12 ns and 0.61 ns
 to spare. Both include the specification's clock uncertainty.
 
+The slacks above do not count the bond pads, which add about 0.1 pF to every port
+(0.085 to 0.12 pF over the process spread). Timed with 10.1 pF at the outputs and
+0.1 pF on every input, the signed-off layout keeps 0.16 ns of setup slack on the
+status outputs and 0.11 ns on the panel output, and hold does not move. Most of
+the status outputs' loss, 0.12 ns, comes from the CLK_CORE input, whose
+``sg13g2_buf_4`` drives its pad later. The panel output loses under 2 ps, because
+VOUT_CLK and its data carry the same load. You should therefore keep the board's
+own load at 10 pF and the CLK_CORE driver no weaker than that buffer, with these
+margins left for the bond pads. The figures come from the flow's routed report,
+which agrees with sign-off within 25 ps on that layout (run port_load_margin).
+
 RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
 release reaches the reset synchronizers within 8.0 ns. TEST_MODE and SCAN_EN are
 tied low on the board. BIST_DONE and BIST_FAIL change once per MBIST pass, and
