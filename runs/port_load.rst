@@ -4,14 +4,16 @@ Port load and the routed report
 With bond pads the flow's own routed report missed setup on the status outputs
 by 1.8 ns and listed 415 pins past their Liberty limits, while sign-off passed
 the same layout with +0.124 ns and a clean electrical check. This record covers
-the causes, the load that both now time at the outputs, and the new routed
-report, which agrees with sign-off within 25 ps in every mode and corner.
+the causes, the new routed report, which agrees with sign-off within 25 ps in
+every mode and corner, and the bond pad load, which both tools now leave out
+alike and which stays a board margin.
 
 Causes
 ------
 
 Five differences between the two tools' timing were found on the signed-off
-layout. Each was measured with the other four already aligned.
+layout, one after the other, by comparing their parasitics net by net and their
+worst paths stage by stage.
 
 ========================================  ===================================  ============================
 Difference                                Flow before                          Sign-off
@@ -49,51 +51,67 @@ Fix
 routing stage's database. It reads the kit's SRAM and pad Liberty into scenes
 named after sign-off's corners, gives the vias the LEF's resistance, writes only
 the nets that have a wire, scales the wire capacitance by 1.12 and 0.88 and
-prints one line for each mode and corner::
+prints one line for each mode and corner. On the signed-off layout::
 
-    report: mode func corner slow_1p08V_125C setup 0.255 ns hold 0.219 ns
-    report: limits: 0 pins past their limits, 31 output pad pins past theirs at the board load, worst 10.10 pF
-
-The constraints add the bond pad to the load of every output, 10.1 pF in every
-mode. Sign-off's sdc check passes with that load, so no margin figure was
-needed in the integration notes.
+    report: mode func corner slow_1p08V_125C setup 0.114 ns hold 0.203 ns
+    report: mode func corner fast_1p32V_m40C setup 3.604 ns hold 0.020 ns
+    report: limits: 0 pins past their limits, 31 output pad pins past theirs at the board load, worst 10.00 pF
 
 The extraction engine was chosen by its agreement with sign-off. The worst
 difference over the twelve setup and hold figures, with all other fixes in
 place, was:
 
-===========================  ==================  ===============
-Engine                       Signed-off layout   Rebuilt layout
-===========================  ==================  ===============
+===========================  ==================  ==================
+Engine                       Signed-off layout   Layout at 10.1 pF
+===========================  ==================  ==================
 Default                      72 ps               47 ps
 Commit e6c046fa (kept)       25 ps               16 ps
-===========================  ==================  ===============
+===========================  ==================  ==================
 
-Before the via fix the kept engine read the rebuilt layout's status outputs
+Before the via fix the kept engine read the second layout's status outputs
 39 ps better than sign-off, through the clock tap ``status_clock_buffer``.
+
+Board load
+----------
+
+The constraints were first changed to 10.1 pF at every output, the board's
+10 pF and the bond pad. Sign-off's sdc check accepts that load (``--only sdc``
+passed). But synthesis then gives another netlist, 32,739 cells against the
+32,801 that the old constraints give bit for bit, and ``make flow-ci`` from a
+clean clone stops at scan stitching::
+
+    Error: scan_stitch.tcl, 56 no second stage behind u_core.u_panel_tx.u_show_sync.stage1$_DFF_PN0_
+
+Timing-driven global placement put ``rebuffer7517`` between the two stages of
+that synchronizer, and the stitching expects them wired directly. With the
+stitching taught to look through buffers, in a trial that was not kept, it
+stopped further on, in the part that puts the scan multiplexers in front of the
+VOUT_D pads. The change was therefore reverted, and the constraints keep 10 pF
+with a comment that the bond pad is not in it. The integration notes give the
+bond pads as a margin, from a trial on the signed-off layout with 10.1 pF at the
+outputs and 0.1 pF on every input.
 
 Results
 -------
 
-The signed-off layout was timed again with the new constraints, by the new
-report and by ``signoff run signoff/decoupage.toml --only slack,electrical,sdc``
-(slack, electrical and sdc pass). Setup and hold are in ns. The flow's figures
-before are those of the old report.
+The flow from this commit rebuilds the signed-off layout exactly (the same final
+DEF), and ``signoff run signoff/decoupage.toml --only slack,electrical --out
+build/signoff/ports`` passes with setup +0.124 ns and hold +0.021 ns. Setup and
+hold are in ns, and mbist reads as func.
 
-======  ====================  ===============  ===============  ===============  ===============
-Mode    Corner                Flow before      Sign-off before  Flow, 10.1 pF    Sign-off, 10.1 pF
-======  ====================  ===============  ===============  ===============  ===============
-func    slow setup / hold     -1.817 / 0.155   0.124 / 0.207    0.113 / 0.203    0.123 / 0.207
-func    fast setup / hold     3.004 / 0.040    3.626 / 0.021    3.604 / 0.020    3.626 / 0.021
-shift   slow setup / hold     1.074 / 0.155    2.853 / 0.207    2.828 / 0.203    2.853 / 0.207
-shift   fast setup / hold     5.172 / 0.040    5.994 / 0.021    5.987 / 0.020    5.994 / 0.021
-mbist   slow setup / hold     -1.817 / 0.155   0.124 / 0.207    0.113 / 0.203    0.123 / 0.207
-mbist   fast setup / hold     3.004 / 0.040    3.626 / 0.021    3.604 / 0.020    3.626 / 0.021
-======  ====================  ===============  ===============  ===============  ===============
+======  ====================  ===============  ===============  ==========
+Mode    Corner                Flow before      Flow now         Sign-off
+======  ====================  ===============  ===============  ==========
+func    slow setup / hold     -1.817 / 0.155   0.114 / 0.203    0.124 / 0.207
+func    fast setup / hold     3.004 / 0.040    3.604 / 0.020    3.626 / 0.021
+shift   slow setup / hold     1.074 / 0.155    2.828 / 0.203    2.853 / 0.207
+shift   fast setup / hold     5.172 / 0.040    5.987 / 0.020    5.994 / 0.021
+======  ====================  ===============  ===============  ==========
 
-The layout stages were then rebuilt with the new constraints from the signed-off
-netlist (``make -o build/synth/decoupage.v``), and the same sign-off checks pass
-on it, with setup +0.249 ns and hold +0.051 ns.
+The layout stages were also rebuilt from the signed-off netlist with 10.1 pF at
+the outputs (``make -o build/synth/decoupage.v``, a different layout of 40,396
+cells), and ``--only slack,electrical,sdc`` passed on it. There the report was
+within 16 ps of sign-off.
 
 ======  ====================  ===============  ===============  ==========
 Mode    Corner                Flow             Sign-off         Difference
@@ -102,49 +120,38 @@ func    slow setup / hold     0.255 / 0.219    0.249 / 0.216    +7 / +3 ps
 func    fast setup / hold     3.666 / 0.049    3.682 / 0.051    -16 / -2 ps
 shift   slow setup / hold     3.215 / 0.219    3.222 / 0.216    -7 / +3 ps
 shift   fast setup / hold     6.098 / 0.049    6.100 / 0.051    -2 / -2 ps
-mbist   as func
 ======  ====================  ===============  ===============  ==========
 
 Setup slack of the output groups in the func mode at the slow corner, in ns:
 
-==========================================  ===============  ============
-Layout and load                             Status outputs   VOUT outputs
-==========================================  ===============  ============
-Signed-off, 10.0 pF, flow before            -1.817           0.198
-Signed-off, 10.0 pF, sign-off               0.292            0.124
-Signed-off, 10.1 pF, flow                   0.281            0.113
-Signed-off, 10.1 pF, sign-off               0.275            0.123
-Rebuilt, 10.1 pF, flow                      0.255            0.291
-Rebuilt, 10.1 pF, sign-off                  0.249            0.298
-==========================================  ===============  ============
+===================================================  ===============  ============
+Layout and load                                      Status outputs   VOUT outputs
+===================================================  ===============  ============
+Signed-off, 10 pF, flow before                       -1.817           0.198
+Signed-off, 10 pF, flow now                          0.299            0.114
+Signed-off, 10 pF, sign-off                          0.292            0.124
+Signed-off, 10.1 pF, flow                            0.281            0.113
+Signed-off, 10.1 pF, sign-off                        0.275            0.123
+Signed-off, 10.1 pF and 0.1 pF on inputs, flow       0.165            0.113
+Rebuilt at 10.1 pF, flow                             0.255            0.291
+Rebuilt at 10.1 pF, sign-off                         0.249            0.298
+===================================================  ===============  ============
 
-The bond pad's 0.1 pF costs the status outputs 18 ps and VOUT 2 ps, since
-VOUT_CLK carries the same load as its data.
+The output bond pads cost the status outputs 18 ps and VOUT 2 ps, since
+VOUT_CLK carries the same load as its data. The input bond pads cost the status
+outputs another 116 ps, because the board's ``sg13g2_buf_4`` drives CLK_CORE
+later.
 
-What failed or was not checked
-------------------------------
+What was not checked
+--------------------
 
-Synthesis with the new load gives another netlist, 32,739 cells against the
-32,801 that the old constraints still give bit for bit. The flow from it stops
-at scan stitching::
-
-    Error: scan_stitch.tcl, 56 no second stage behind u_core.u_panel_tx.u_show_sync.stage1$_DFF_PN0_
-
-Timing-driven global placement put ``rebuffer7517`` between the two stages of
-that synchronizer, and the stitching expects them wired directly. With the
-stitching taught to look through buffers, in a trial that was not kept, it
-stopped further on, in the part that puts the scan multiplexers in front of the
-VOUT_D pads.
-No layout was built from the new netlist, and no full sign-off was run.
-
-The inputs' bond pads are not in the constraints. A trial with 0.1 pF on every
-input took the rebuilt layout's status outputs from +0.255 to +0.139 ns at the
-slow corner, because the board's ``sg13g2_buf_4`` then drives CLK_CORE later.
+No layout was built from the netlist of the 10.1 pF constraints, and no full
+sign-off was run.
 
 The routing stage's own repair still extracts with the bond pad metal, the
 platform's via resistance and the platform's SRAM Liberty, and its log still
-reads the old figures (setup -1.857 ns and 415 pins past their limits on the
-rebuilt layout). Only the report was changed.
+reads the old figures (setup -1.817 ns and 415 pins past their limits). Only the
+report was changed.
 
 The fast corner's SRAM views are at -55 °C against -40 °C for the cells and
 pads, in both tools alike. The typical corner is not timed by the flow.

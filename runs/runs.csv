@@ -20,4 +20,7 @@ bond_pads_first_full,signoff,-1.817,-5.440,0.040,0,1,789746,41739,bond pads; str
 bond_pads,signoff,-1.817,-5.440,0.040,0,0,789746,41739,SIGNOFF PASS with bond pads; sign-off setup +0.124 and hold +0.021; static drop 3.6 mV; WNS column is the flow's own extraction
 port_load_signed_off,route,0.113,0.000,0.020,,0,789736,41737,new routed report on the signed-off layout with 10.1 pF outputs; sign-off setup +0.123 and hold +0.021; within 25 ps of sign-off in every mode and corner (default extraction engine 72 ps); 0 pins past limits beside 31 output pads
 port_load_synthesis,stitch,,,,,,,32739,synthesis with 10.1 pF outputs gives a new netlist; scan stitching stops because global placement buffered u_show_sync between its two stages; cells from synthesis
-port_load,signoff,0.255,0.000,0.049,,0,776318,40396,layout stages rebuilt from the signed-off netlist with 10.1 pF outputs; sign-off slack electrical and sdc pass (setup +0.249 and hold +0.051); new routed report within 16 ps of sign-off
+port_load_rebuilt,signoff,0.255,0.000,0.049,,0,776318,40396,layout stages rebuilt from the signed-off netlist with 10.1 pF outputs; sign-off slack electrical and sdc pass (setup +0.249 and hold +0.051); new routed report within 16 ps of sign-off
+port_load_clean_clone,stitch,,,,,,,,make flow-ci from a clean clone with 10.1 pF outputs stops at scan stitching (no second stage behind u_show_sync.stage1); the load change was reverted
+port_load_margin,route,0.113,0.000,0.020,,0,789736,41737,trial on the signed-off layout with 10.1 pF outputs and 0.1 pF inputs; status outputs +0.165 and VOUT +0.113 at slow; hold unchanged; margin for the integration notes
+port_load_final,signoff,0.114,0.000,0.020,,0,789736,41737,flow from the ports branch rebuilds the signed-off layout exactly; sign-off slack and electrical pass (setup +0.124 and hold +0.021); new routed report within 25 ps of sign-off in every mode and corner
