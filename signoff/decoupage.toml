@@ -80,27 +80,16 @@ sources.IOVDD = [["TopMetal2", 340.000, 121.500], ["TopMetal2", 2741.000, 121.50
         ["TopMetal2", 2604.000, 1151.500]]
 sources.IOVSS = [["TopMetal2", 421.000, 121.500], ["TopMetal2", 2822.000, 121.500], ["TopMetal2", 5223.000, 121.500],
         ["TopMetal2", 2685.000, 1151.500]]
-# The core supplies are fed where the core grid meets the pad ring: at the three north supply pads, and where the TopMetal2 straps
-# reach the pad ring's supply rails on the short edges, which carry the current of the short-edge pads. The pad ring's own rails are not analysed.
-# The points lie on the north straps that flow/pdn.tcl draws and on the short-edge straps, in the pad ring, and move with the floorplan.
+# Feed the core supplies at their own pads
+# Each point lies where a supply pad's own rails meet the core grid: the straps from the three north pairs, and on each
+# short edge the TopMetal2 straps that reach the pad ring within its one VDD and VSS pair (y from 557 to 717 um). The pad
+# ring's rails between a pair and the other straps are left out, and their drop is estimated in the integration notes.
+# The points move with the floorplan.
 sources.VDD = [["TopMetal2", 887.000, 1004.000], ["TopMetal2", 3325.000, 1004.000], ["TopMetal2", 4596.000, 1004.000],
-        ["TopMetal2", 269.000, 929.495], ["TopMetal2", 269.000, 879.495], ["TopMetal2", 269.000, 829.495],
-        ["TopMetal2", 269.000, 779.495], ["TopMetal2", 269.000, 729.495], ["TopMetal2", 269.000, 656.995],
-        ["TopMetal2", 269.000, 512.495], ["TopMetal2", 269.000, 462.495], ["TopMetal2", 269.000, 412.495],
-        ["TopMetal2", 269.000, 362.495], ["TopMetal2", 269.000, 327.155], ["TopMetal2", 5294.000, 929.495],
-        ["TopMetal2", 5294.000, 879.495], ["TopMetal2", 5294.000, 829.495], ["TopMetal2", 5294.000, 779.495],
-        ["TopMetal2", 5294.000, 729.495], ["TopMetal2", 5294.000, 656.995], ["TopMetal2", 5294.000, 512.495],
-        ["TopMetal2", 5294.000, 462.495], ["TopMetal2", 5294.000, 412.495], ["TopMetal2", 5294.000, 362.495],
-        ["TopMetal2", 5294.000, 327.155]]
+        ["TopMetal2", 269.000, 656.995], ["TopMetal2", 5294.000, 656.995]]
 sources.VSS = [["TopMetal1", 939.840, 984.000], ["TopMetal1", 3384.240, 984.000], ["TopMetal1", 4669.440, 984.000],
-        ["TopMetal2", 289.000, 896.155], ["TopMetal2", 289.000, 846.155], ["TopMetal2", 289.000, 796.155],
-        ["TopMetal2", 289.000, 746.155], ["TopMetal2", 289.000, 683.655], ["TopMetal2", 289.000, 587.000],
-        ["TopMetal2", 289.000, 529.155], ["TopMetal2", 289.000, 479.155], ["TopMetal2", 289.000, 429.155],
-        ["TopMetal2", 289.000, 379.155], ["TopMetal2", 289.000, 340.740], ["TopMetal2", 5274.000, 896.155],
-        ["TopMetal2", 5274.000, 846.155], ["TopMetal2", 5274.000, 796.155], ["TopMetal2", 5274.000, 746.155],
-        ["TopMetal2", 5274.000, 683.655], ["TopMetal2", 5274.000, 587.000], ["TopMetal2", 5274.000, 529.155],
-        ["TopMetal2", 5274.000, 479.155], ["TopMetal2", 5274.000, 429.155], ["TopMetal2", 5274.000, 379.155],
-        ["TopMetal2", 5274.000, 340.740]]
+        ["TopMetal2", 289.000, 683.655], ["TopMetal2", 289.000, 587.000],
+        ["TopMetal2", 5274.000, 683.655], ["TopMetal2", 5274.000, 587.000]]
 
 # In test mode RESET_N bypasses the reset synchronizers and reaches every register, which the tester holds static
 [[crossing]]
