@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include flow.mk
+include handoff.mk
 include model.mk
 include bench.mk
 include tools/equivalence.mk
@@ -12,14 +13,14 @@ include scan.mk
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: help ci ci-model ci-function ci-flow ci-early signoff handoff
+.PHONY: help ci ci-model ci-function ci-flow ci-early signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make bench      every testbench run in both simulators"
 	@echo "make place      the layout through global placement"
 	@echo "make signoff    the whole chip to GDS, then the sign-off command and the own checks"
-	@echo "make handoff    the hand-off views of the routed chip"
+	@echo "make handoff    the hand-off views of the routed chip, read back against sign-off"
 
 # Model and generated cases
 ci-model: model-test cases

@@ -129,21 +129,6 @@ doc/layout.png: $(LAYOUT)/final.gds flow/picture.py
 	@echo "flow: layout picture"
 	$(call picture,$<,$@) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
 
-# Hand-off views
-# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the bond pad table, and a timing model and parasitics for each corner.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C
-handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
-	@mkdir -p $(HANDOFF)
-	cp $(LAYOUT)/final.gds $(HANDOFF)/decoupage.gds
-	cp constraints/*.sdc $(HANDOFF)/
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "flow: hand-off views at $$corner"; \
-	  env THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) DESIGN_DB=$(LAYOUT)/route.odb \
-	    $(call layout,flow/handoff.tcl) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	@ls $(HANDOFF)
-
 # Sign-off timing between layouts
 signoff-timing: $(LAYOUT)/final.odb
 	signoff run signoff/decoupage.toml --only slack,electrical --out $(BUILD)/signoff-timing
@@ -172,4 +157,4 @@ tool-versions:
 
 .DELETE_ON_ERROR:
 FORCE:
-.PHONY: synth floorplan place stitch cts groute route final handoff picture signoff-timing flow-ci tool-versions FORCE
+.PHONY: synth floorplan place stitch cts groute route final picture signoff-timing flow-ci tool-versions FORCE

@@ -41,10 +41,43 @@ foreach file [glob constraints/*.sdc] {
 read_sdc $sdc_copy/decoupage_func.sdc
 set_propagated_clock [all_clocks]
 
+# Give RESET_N no arc
+# RESET_N is asynchronous, and its bound counts from the pad without clock latency, which an arc of the model can't hold: the model would credit the bound with the clock tree's latency. The board has no clock to time it against, so the model leaves it out.
+set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets RESET_N]]]
+
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
 extract_handoff $platform/rcx_patterns.rules
-write_spef $output/decoupage_$corner.spef
+write_spef $output/extracted_$corner.spef
+
+# Scale the wire capacitance to the corner
+# The extraction rules give nominal wires, and sign-off times the slow corner with 12% more capacitance and the fast corner with 12% less.
+array set wire_scale {slow_1p08V_125C 1.12 typ_1p20V_25C 1.0 fast_1p32V_m40C 0.88}
+
+# Leave the port nets out of the parasitics
+# Extraction counts the pad's own pin metal and the bond pad on every port net, which the pad's timing view already holds in part and sign-off does not count. The model would load every board driver and output with it, so those nets keep no parasitics, as in sign-off.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] { dict set port_nets [[$bterm getNet] getName] 1 }
+set in [open $output/extracted_$corner.spef]
+set out [open $output/decoupage_$corner.spef w]
+set spef_names {}
+set skip 0
+set dropped 0
+while {[gets $in line] >= 0} {
+  if {[regexp {^\*C_UNIT (\S+) (\S+)$} $line -> unit unit_name]} { set line "*C_UNIT [expr {$unit * $wire_scale($corner)}] $unit_name" }
+  if {[regexp {^(\*\d+) (\S+)$} $line -> index name]} { dict set spef_names $index [string map {\\ {}} $name] }
+  if {[regexp {^\*D_NET (\S+) } $line -> index]} {
+    set name [expr {[dict exists $spef_names $index] ? [dict get $spef_names $index] : [string map {\\ {}} $index]}]
+    set skip [dict exists $port_nets $name]
+    incr dropped $skip
+  }
+  if {!$skip} { puts $out $line }
+  if {$skip && [string match {\*END*} $line]} { set skip 0 }
+}
+close $in
+close $out
+file delete $output/extracted_$corner.spef
+puts "hand-off: left $dropped of [dict size $port_nets] port nets out of the parasitics"
 read_spef $output/decoupage_$corner.spef
 
 # Write the timing model
