@@ -8,6 +8,7 @@ HANDOFF_SIGNOFF ?= build/signoff/decoupage
 # RESET_N is asynchronous and has no arc in the timing model
 HANDOFF_ASYNCHRONOUS := RESET_N
 HANDOFF_LIMIT_NS := 0.1
+BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 # Views
 # The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the pad table, and a timing model and parasitics for each corner. The views are then read back.
@@ -27,6 +28,7 @@ handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 # Each corner's model is timed with the LEF in a fresh timer session, on a board top with the constraints' drivers and loads, and compared port by port with the sign-off run.
 handoff-check:
 	@mkdir -p $(HANDOFF_READBACK)
+	python3 scripts/check_handoff_lef.py --lef $(HANDOFF)/decoupage.lef --layout $(LAYOUT)/final.def --bond-pad-lef $(BOND_PAD_LEF)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: read-back at $$corner"; \
 	  env HANDOFF_DIR=$(HANDOFF) READBACK_CORNER=$$corner READBACK_MODE=func READBACK_WORK=$(HANDOFF_READBACK) \

@@ -86,15 +86,32 @@ puts "hand-off: wrote $output/decoupage_$corner.lib and decoupage_$corner.spef"
 
 # Write the corner-free views once
 if {$corner eq "typ_1p20V_25C"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set top_signal_layer [[[ord::get_db] getTech] findLayer Metal5]
+
+  # Put every supply pin on its bond pads
+  # The supply terminals lie on the bond pads and along the core ring and straps, and the LEF would offer the ring as a pin. Each supply gets one Metal5 pin on each of its bond pads instead, as the signals have, in this session only.
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] ne "COVER"} continue
+      set box [[$iterm getInst] getBBox]
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $top_signal_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $bpin setPlacementStatus FIRM
+    }
+    puts "hand-off: [$bterm getName] on [llength [$bterm getBPins]] bond pads"
+  }
+
   write_abstract_lef -bloat_occupied_layers $output/decoupage.lef
   write_verilog $output/decoupage.v
   puts "hand-off: wrote decoupage.lef and decoupage.v"
 
   # List the pads from the south-west corner
   # Each pad is given by the middle of its outer edge, or by its bond pad's centre where the layout has bond pads.
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
   array set supply_pin {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
   set rows {}
   foreach inst [$block getInsts] {
