@@ -11,7 +11,7 @@ HANDOFF_LIMIT_NS := 0.1
 BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 # Views
-# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the pad table, and a timing model and parasitics for each corner. The views are then read back.
+# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the pad table, and a timing model and parasitics for each corner. The pads must keep the plan's order, and the views are then read back.
 handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	@mkdir -p $(HANDOFF)
 	cp $(LAYOUT)/final.gds $(HANDOFF)/decoupage.gds
@@ -22,6 +22,7 @@ handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	    $(call layout,flow/handoff.tcl) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	  grep '^hand-off:' $(HANDOFF)/$$corner.log; \
 	done
+	python3 scripts/pad_table.py --pads $(HANDOFF)/pads.csv --plan doc/plan.rst
 	@$(MAKE) --no-print-directory handoff-check
 
 # Read-back
@@ -40,4 +41,8 @@ handoff-check:
 	  --mode func --corners $(HANDOFF_CORNERS) --asynchronous $(HANDOFF_ASYNCHRONOUS) --limit-ns $(HANDOFF_LIMIT_NS) \
 	  --output $(HANDOFF_READBACK)/comparison.txt
 
-.PHONY: handoff handoff-check
+# Pad table of the plan, from the layout
+pad-table:
+	python3 scripts/pad_table.py --pads $(HANDOFF)/pads.csv --plan doc/plan.rst --write
+
+.PHONY: handoff handoff-check pad-table

@@ -386,8 +386,6 @@ The chains are stitched by location after the first global placement. The core's
 VOUT_D[3:0] selects them when TEST_MODE is high.
 
 Pads
-----
-
 The top module ``decoupage`` instantiates the pads and ``u_core``. Signal inputs use
 ``sg13g2_IOPadIn``. All signal outputs use ``sg13g2_IOPadOut16mA``, so that the forwarded
 clock and the data it clocks leave through the same cell. The flex edge is the south
@@ -395,91 +393,102 @@ edge. Its order is inherited from the previous part and must not change. Pads ar
 numbered from the west end of the flex edge, then along the north edge from the west,
 then the west and east edges from the south.
 
-====  ======  ===========  ====================  ========================
-No.   Edge    Port         Cell                  Instance
-====  ======  ===========  ====================  ========================
-1     South   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_flex_west
-2     South   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_flex_west
-3     South   VIN_D[0]     sg13g2_IOPadIn        gen_vin_d[0].u_pad
-4     South   VIN_D[1]     sg13g2_IOPadIn        gen_vin_d[1].u_pad
-5     South   VIN_D[2]     sg13g2_IOPadIn        gen_vin_d[2].u_pad
-6     South   VIN_D[3]     sg13g2_IOPadIn        gen_vin_d[3].u_pad
-7     South   VIN_D[4]     sg13g2_IOPadIn        gen_vin_d[4].u_pad
-8     South   VIN_D[5]     sg13g2_IOPadIn        gen_vin_d[5].u_pad
-9     South   VIN_D[6]     sg13g2_IOPadIn        gen_vin_d[6].u_pad
-10    South   VIN_D[7]     sg13g2_IOPadIn        gen_vin_d[7].u_pad
-11    South   VIN_D[8]     sg13g2_IOPadIn        gen_vin_d[8].u_pad
-12    South   VIN_D[9]     sg13g2_IOPadIn        gen_vin_d[9].u_pad
-13    South   VIN_D[10]    sg13g2_IOPadIn        gen_vin_d[10].u_pad
-14    South   VIN_D[11]    sg13g2_IOPadIn        gen_vin_d[11].u_pad
-15    South   VIN_D[12]    sg13g2_IOPadIn        gen_vin_d[12].u_pad
-16    South   VIN_D[13]    sg13g2_IOPadIn        gen_vin_d[13].u_pad
-17    South   VIN_D[14]    sg13g2_IOPadIn        gen_vin_d[14].u_pad
-18    South   VIN_D[15]    sg13g2_IOPadIn        gen_vin_d[15].u_pad
-19    South   VIN_D[16]    sg13g2_IOPadIn        gen_vin_d[16].u_pad
-20    South   VIN_D[17]    sg13g2_IOPadIn        gen_vin_d[17].u_pad
-21    South   VIN_D[18]    sg13g2_IOPadIn        gen_vin_d[18].u_pad
-22    South   VIN_D[19]    sg13g2_IOPadIn        gen_vin_d[19].u_pad
-23    South   VIN_D[20]    sg13g2_IOPadIn        gen_vin_d[20].u_pad
-24    South   VIN_D[21]    sg13g2_IOPadIn        gen_vin_d[21].u_pad
-25    South   VIN_D[22]    sg13g2_IOPadIn        gen_vin_d[22].u_pad
-26    South   VIN_D[23]    sg13g2_IOPadIn        gen_vin_d[23].u_pad
-27    South   VIN_CLK      sg13g2_IOPadIn        u_pad_vin_clk
-28    South   VIN_DE       sg13g2_IOPadIn        u_pad_vin_de
-29    South   VIN_HS       sg13g2_IOPadIn        u_pad_vin_hs
-30    South   VIN_VS       sg13g2_IOPadIn        u_pad_vin_vs
-31    South   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_flex_middle
-32    South   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_flex_middle
-33    South   VOUT_D[0]    sg13g2_IOPadOut16mA   gen_vout_d[0].u_pad
-34    South   VOUT_D[1]    sg13g2_IOPadOut16mA   gen_vout_d[1].u_pad
-35    South   VOUT_D[2]    sg13g2_IOPadOut16mA   gen_vout_d[2].u_pad
-36    South   VOUT_D[3]    sg13g2_IOPadOut16mA   gen_vout_d[3].u_pad
-37    South   VOUT_D[4]    sg13g2_IOPadOut16mA   gen_vout_d[4].u_pad
-38    South   VOUT_D[5]    sg13g2_IOPadOut16mA   gen_vout_d[5].u_pad
-39    South   VOUT_D[6]    sg13g2_IOPadOut16mA   gen_vout_d[6].u_pad
-40    South   VOUT_D[7]    sg13g2_IOPadOut16mA   gen_vout_d[7].u_pad
-41    South   VOUT_D[8]    sg13g2_IOPadOut16mA   gen_vout_d[8].u_pad
-42    South   VOUT_D[9]    sg13g2_IOPadOut16mA   gen_vout_d[9].u_pad
-43    South   VOUT_D[10]   sg13g2_IOPadOut16mA   gen_vout_d[10].u_pad
-44    South   VOUT_D[11]   sg13g2_IOPadOut16mA   gen_vout_d[11].u_pad
-45    South   VOUT_D[12]   sg13g2_IOPadOut16mA   gen_vout_d[12].u_pad
-46    South   VOUT_D[13]   sg13g2_IOPadOut16mA   gen_vout_d[13].u_pad
-47    South   VOUT_D[14]   sg13g2_IOPadOut16mA   gen_vout_d[14].u_pad
-48    South   VOUT_D[15]   sg13g2_IOPadOut16mA   gen_vout_d[15].u_pad
-49    South   VOUT_D[16]   sg13g2_IOPadOut16mA   gen_vout_d[16].u_pad
-50    South   VOUT_D[17]   sg13g2_IOPadOut16mA   gen_vout_d[17].u_pad
-51    South   VOUT_D[18]   sg13g2_IOPadOut16mA   gen_vout_d[18].u_pad
-52    South   VOUT_D[19]   sg13g2_IOPadOut16mA   gen_vout_d[19].u_pad
-53    South   VOUT_D[20]   sg13g2_IOPadOut16mA   gen_vout_d[20].u_pad
-54    South   VOUT_D[21]   sg13g2_IOPadOut16mA   gen_vout_d[21].u_pad
-55    South   VOUT_D[22]   sg13g2_IOPadOut16mA   gen_vout_d[22].u_pad
-56    South   VOUT_D[23]   sg13g2_IOPadOut16mA   gen_vout_d[23].u_pad
-57    South   VOUT_CLK     sg13g2_IOPadOut16mA   u_pad_vout_clk
-58    South   VOUT_DE      sg13g2_IOPadOut16mA   u_pad_vout_de
-59    South   VOUT_LS      sg13g2_IOPadOut16mA   u_pad_vout_ls
-60    South   VOUT_FS      sg13g2_IOPadOut16mA   u_pad_vout_fs
-61    South   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_flex_east
-62    South   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_flex_east
-63    North   VDD          sg13g2_IOPadVdd       u_pad_vdd_north_west
-64    North   VSS          sg13g2_IOPadVss       u_pad_vss_north_west
-65    North   IOVDD        sg13g2_IOPadIOVdd     u_pad_iovdd_north
-66    North   IOVSS        sg13g2_IOPadIOVss     u_pad_iovss_north
-67    North   CLK_CORE     sg13g2_IOPadIn        u_pad_clk_core
-68    North   RESET_N      sg13g2_IOPadIn        u_pad_reset_n
-69    North   TEST_MODE    sg13g2_IOPadIn        u_pad_test_mode
-70    North   SCAN_EN      sg13g2_IOPadIn        u_pad_scan_en
-71    North   BIST_DONE    sg13g2_IOPadOut16mA   u_pad_bist_done
-72    North   BIST_FAIL    sg13g2_IOPadOut16mA   u_pad_bist_fail
-73    North   IRQ          sg13g2_IOPadOut16mA   u_pad_irq
-74    North   VDD          sg13g2_IOPadVdd       u_pad_vdd_north_middle
-75    North   VSS          sg13g2_IOPadVss       u_pad_vss_north_middle
-76    North   VDD          sg13g2_IOPadVdd       u_pad_vdd_north_east
-77    North   VSS          sg13g2_IOPadVss       u_pad_vss_north_east
-78    West    VDD          sg13g2_IOPadVdd       u_pad_vdd_west
-79    West    VSS          sg13g2_IOPadVss       u_pad_vss_west
-80    East    VDD          sg13g2_IOPadVdd       u_pad_vdd_east
-81    East    VSS          sg13g2_IOPadVss       u_pad_vss_east
-====  ======  ===========  ====================  ========================
+The table below was written from the routed layout by ``make pad-table``
+(``scripts/pad_table.py``, from the ``pads.csv`` that ``make handoff`` writes). Positions
+are in um from the die's south-west corner: the centre of the pad cell and the centre of
+its 70 x 70 um bond pad. The order, edge, port, cell and instance in this table are the
+reference. ``make handoff`` fails when the layout differs from them in any row, and only
+notes a position that has moved.
+
+.. pad table start
+
+===  =====  ==========  ===================  =======================  ================  ====================
+No.  Edge   Port        Cell                 Instance                 Pad centre (um)   Bond pad centre (um)
+===  =====  ==========  ===================  =======================  ================  ====================
+1    South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_west    340.00, 210.00    340.00, 85.00
+2    South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_west    421.00, 210.00    421.00, 85.00
+3    South  VIN_D[0]    sg13g2_IOPadIn       gen_vin_d[0].u_pad       501.00, 210.00    501.00, 85.00
+4    South  VIN_D[1]    sg13g2_IOPadIn       gen_vin_d[1].u_pad       581.00, 210.00    581.00, 85.00
+5    South  VIN_D[2]    sg13g2_IOPadIn       gen_vin_d[2].u_pad       661.00, 210.00    661.00, 85.00
+6    South  VIN_D[3]    sg13g2_IOPadIn       gen_vin_d[3].u_pad       741.00, 210.00    741.00, 85.00
+7    South  VIN_D[4]    sg13g2_IOPadIn       gen_vin_d[4].u_pad       821.00, 210.00    821.00, 85.00
+8    South  VIN_D[5]    sg13g2_IOPadIn       gen_vin_d[5].u_pad       901.00, 210.00    901.00, 85.00
+9    South  VIN_D[6]    sg13g2_IOPadIn       gen_vin_d[6].u_pad       981.00, 210.00    981.00, 85.00
+10   South  VIN_D[7]    sg13g2_IOPadIn       gen_vin_d[7].u_pad       1061.00, 210.00   1061.00, 85.00
+11   South  VIN_D[8]    sg13g2_IOPadIn       gen_vin_d[8].u_pad       1141.00, 210.00   1141.00, 85.00
+12   South  VIN_D[9]    sg13g2_IOPadIn       gen_vin_d[9].u_pad       1221.00, 210.00   1221.00, 85.00
+13   South  VIN_D[10]   sg13g2_IOPadIn       gen_vin_d[10].u_pad      1301.00, 210.00   1301.00, 85.00
+14   South  VIN_D[11]   sg13g2_IOPadIn       gen_vin_d[11].u_pad      1381.00, 210.00   1381.00, 85.00
+15   South  VIN_D[12]   sg13g2_IOPadIn       gen_vin_d[12].u_pad      1461.00, 210.00   1461.00, 85.00
+16   South  VIN_D[13]   sg13g2_IOPadIn       gen_vin_d[13].u_pad      1541.00, 210.00   1541.00, 85.00
+17   South  VIN_D[14]   sg13g2_IOPadIn       gen_vin_d[14].u_pad      1621.00, 210.00   1621.00, 85.00
+18   South  VIN_D[15]   sg13g2_IOPadIn       gen_vin_d[15].u_pad      1701.00, 210.00   1701.00, 85.00
+19   South  VIN_D[16]   sg13g2_IOPadIn       gen_vin_d[16].u_pad      1781.00, 210.00   1781.00, 85.00
+20   South  VIN_D[17]   sg13g2_IOPadIn       gen_vin_d[17].u_pad      1861.00, 210.00   1861.00, 85.00
+21   South  VIN_D[18]   sg13g2_IOPadIn       gen_vin_d[18].u_pad      1941.00, 210.00   1941.00, 85.00
+22   South  VIN_D[19]   sg13g2_IOPadIn       gen_vin_d[19].u_pad      2021.00, 210.00   2021.00, 85.00
+23   South  VIN_D[20]   sg13g2_IOPadIn       gen_vin_d[20].u_pad      2101.00, 210.00   2101.00, 85.00
+24   South  VIN_D[21]   sg13g2_IOPadIn       gen_vin_d[21].u_pad      2181.00, 210.00   2181.00, 85.00
+25   South  VIN_D[22]   sg13g2_IOPadIn       gen_vin_d[22].u_pad      2261.00, 210.00   2261.00, 85.00
+26   South  VIN_D[23]   sg13g2_IOPadIn       gen_vin_d[23].u_pad      2341.00, 210.00   2341.00, 85.00
+27   South  VIN_CLK     sg13g2_IOPadIn       u_pad_vin_clk            2421.00, 210.00   2421.00, 85.00
+28   South  VIN_DE      sg13g2_IOPadIn       u_pad_vin_de             2501.00, 210.00   2501.00, 85.00
+29   South  VIN_HS      sg13g2_IOPadIn       u_pad_vin_hs             2581.00, 210.00   2581.00, 85.00
+30   South  VIN_VS      sg13g2_IOPadIn       u_pad_vin_vs             2661.00, 210.00   2661.00, 85.00
+31   South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_middle  2741.00, 210.00   2741.00, 85.00
+32   South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_middle  2822.00, 210.00   2822.00, 85.00
+33   South  VOUT_D[0]   sg13g2_IOPadOut16mA  gen_vout_d[0].u_pad      2902.00, 210.00   2902.00, 85.00
+34   South  VOUT_D[1]   sg13g2_IOPadOut16mA  gen_vout_d[1].u_pad      2982.00, 210.00   2982.00, 85.00
+35   South  VOUT_D[2]   sg13g2_IOPadOut16mA  gen_vout_d[2].u_pad      3062.00, 210.00   3062.00, 85.00
+36   South  VOUT_D[3]   sg13g2_IOPadOut16mA  gen_vout_d[3].u_pad      3142.00, 210.00   3142.00, 85.00
+37   South  VOUT_D[4]   sg13g2_IOPadOut16mA  gen_vout_d[4].u_pad      3222.00, 210.00   3222.00, 85.00
+38   South  VOUT_D[5]   sg13g2_IOPadOut16mA  gen_vout_d[5].u_pad      3302.00, 210.00   3302.00, 85.00
+39   South  VOUT_D[6]   sg13g2_IOPadOut16mA  gen_vout_d[6].u_pad      3382.00, 210.00   3382.00, 85.00
+40   South  VOUT_D[7]   sg13g2_IOPadOut16mA  gen_vout_d[7].u_pad      3462.00, 210.00   3462.00, 85.00
+41   South  VOUT_D[8]   sg13g2_IOPadOut16mA  gen_vout_d[8].u_pad      3542.00, 210.00   3542.00, 85.00
+42   South  VOUT_D[9]   sg13g2_IOPadOut16mA  gen_vout_d[9].u_pad      3622.00, 210.00   3622.00, 85.00
+43   South  VOUT_D[10]  sg13g2_IOPadOut16mA  gen_vout_d[10].u_pad     3702.00, 210.00   3702.00, 85.00
+44   South  VOUT_D[11]  sg13g2_IOPadOut16mA  gen_vout_d[11].u_pad     3782.00, 210.00   3782.00, 85.00
+45   South  VOUT_D[12]  sg13g2_IOPadOut16mA  gen_vout_d[12].u_pad     3862.00, 210.00   3862.00, 85.00
+46   South  VOUT_D[13]  sg13g2_IOPadOut16mA  gen_vout_d[13].u_pad     3942.00, 210.00   3942.00, 85.00
+47   South  VOUT_D[14]  sg13g2_IOPadOut16mA  gen_vout_d[14].u_pad     4022.00, 210.00   4022.00, 85.00
+48   South  VOUT_D[15]  sg13g2_IOPadOut16mA  gen_vout_d[15].u_pad     4102.00, 210.00   4102.00, 85.00
+49   South  VOUT_D[16]  sg13g2_IOPadOut16mA  gen_vout_d[16].u_pad     4182.00, 210.00   4182.00, 85.00
+50   South  VOUT_D[17]  sg13g2_IOPadOut16mA  gen_vout_d[17].u_pad     4262.00, 210.00   4262.00, 85.00
+51   South  VOUT_D[18]  sg13g2_IOPadOut16mA  gen_vout_d[18].u_pad     4342.00, 210.00   4342.00, 85.00
+52   South  VOUT_D[19]  sg13g2_IOPadOut16mA  gen_vout_d[19].u_pad     4422.00, 210.00   4422.00, 85.00
+53   South  VOUT_D[20]  sg13g2_IOPadOut16mA  gen_vout_d[20].u_pad     4502.00, 210.00   4502.00, 85.00
+54   South  VOUT_D[21]  sg13g2_IOPadOut16mA  gen_vout_d[21].u_pad     4582.00, 210.00   4582.00, 85.00
+55   South  VOUT_D[22]  sg13g2_IOPadOut16mA  gen_vout_d[22].u_pad     4662.00, 210.00   4662.00, 85.00
+56   South  VOUT_D[23]  sg13g2_IOPadOut16mA  gen_vout_d[23].u_pad     4742.00, 210.00   4742.00, 85.00
+57   South  VOUT_CLK    sg13g2_IOPadOut16mA  u_pad_vout_clk           4822.00, 210.00   4822.00, 85.00
+58   South  VOUT_DE     sg13g2_IOPadOut16mA  u_pad_vout_de            4902.00, 210.00   4902.00, 85.00
+59   South  VOUT_LS     sg13g2_IOPadOut16mA  u_pad_vout_ls            4982.00, 210.00   4982.00, 85.00
+60   South  VOUT_FS     sg13g2_IOPadOut16mA  u_pad_vout_fs            5062.00, 210.00   5062.00, 85.00
+61   South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_east    5142.00, 210.00   5142.00, 85.00
+62   South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_east    5223.00, 210.00   5223.00, 85.00
+63   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_west     887.00, 1063.00   887.00, 1188.00
+64   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_west     967.00, 1063.00   967.00, 1188.00
+65   North  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_north        2604.00, 1063.00  2604.00, 1188.00
+66   North  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_north        2685.00, 1063.00  2685.00, 1188.00
+67   North  CLK_CORE    sg13g2_IOPadIn       u_pad_clk_core           2765.00, 1063.00  2765.00, 1188.00
+68   North  RESET_N     sg13g2_IOPadIn       u_pad_reset_n            2845.00, 1063.00  2845.00, 1188.00
+69   North  TEST_MODE   sg13g2_IOPadIn       u_pad_test_mode          2925.00, 1063.00  2925.00, 1188.00
+70   North  SCAN_EN     sg13g2_IOPadIn       u_pad_scan_en            3005.00, 1063.00  3005.00, 1188.00
+71   North  BIST_DONE   sg13g2_IOPadOut16mA  u_pad_bist_done          3085.00, 1063.00  3085.00, 1188.00
+72   North  BIST_FAIL   sg13g2_IOPadOut16mA  u_pad_bist_fail          3165.00, 1063.00  3165.00, 1188.00
+73   North  IRQ         sg13g2_IOPadOut16mA  u_pad_irq                3245.00, 1063.00  3245.00, 1188.00
+74   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_middle   3325.00, 1063.00  3325.00, 1188.00
+75   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_middle   3405.00, 1063.00  3405.00, 1188.00
+76   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_east     4596.00, 1063.00  4596.00, 1188.00
+77   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_east     4676.00, 1063.00  4676.00, 1188.00
+78   West   VDD         sg13g2_IOPadVdd      u_pad_vdd_west           210.00, 597.00    85.00, 597.00
+79   West   VSS         sg13g2_IOPadVss      u_pad_vss_west           210.00, 677.00    85.00, 677.00
+80   East   VDD         sg13g2_IOPadVdd      u_pad_vdd_east           5353.00, 597.00   5478.00, 597.00
+81   East   VSS         sg13g2_IOPadVss      u_pad_vss_east           5353.00, 677.00   5478.00, 677.00
+===  =====  ==========  ===================  =======================  ================  ====================
+
+.. pad table end
 
 IRQ is an active-high level. BIST_DONE and BIST_FAIL are static once set. VIN_HS is
 sampled and ignored, but its pad belongs to the inherited pinout and must be kept

@@ -110,8 +110,8 @@ if {$corner eq "typ_1p20V_25C"} {
   write_verilog $output/decoupage.v
   puts "hand-off: wrote decoupage.lef and decoupage.v"
 
-  # List the pads from the south-west corner
-  # Each pad is given by the middle of its outer edge, or by its bond pad's centre where the layout has bond pads.
+  # List the pads from the die's south-west corner
+  # Each pad is placed on the edge it lies nearest to, and gets its cell's centre and its bond pad's centre, or the middle of its outer edge where the layout has no bond pads.
   array set supply_pin {sg13g2_IOPadVdd vdd sg13g2_IOPadVss vss sg13g2_IOPadIOVdd iovdd sg13g2_IOPadIOVss iovss}
   set rows {}
   foreach inst [$block getInsts] {
@@ -120,26 +120,33 @@ if {$corner eq "typ_1p20V_25C"} {
     set pin [expr {[info exists supply_pin($cell)] ? $supply_pin($cell) : "pad"}]
     set net [[$inst findITerm $pin] getNet]
     set box [$inst getBBox]
+    set gaps [list [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}] [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
+    set side [lsearch $gaps [tcl::mathfunc::min {*}$gaps]]
+    set edge [lindex {South North West East} $side]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]}]
     set bond [$block findInst "IO_BOND_[$inst getName]"]
-    if {$bond ne "NULL"} { set box [$bond getBBox] }
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    if {$bond eq "NULL"} {
-      set gaps [list [expr {[$box yMin] - [$die yMin]}] [expr {[$die yMax] - [$box yMax]}] [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
-      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
-        0 { set y [$box yMin] }
-        1 { set y [$box yMax] }
-        2 { set x [$box xMin] }
-        3 { set x [$box xMax] }
-      }
+    if {$bond ne "NULL"} {
+      set outer [$bond getBBox]
+      set bond_x [expr {([$outer xMin] + [$outer xMax]) / 2.0 - [$die xMin]}]
+      set bond_y [expr {([$outer yMin] + [$outer yMax]) / 2.0 - [$die yMin]}]
+    } else {
+      set bond_x [lindex [list $x $x [expr {[$box xMin] - [$die xMin]}] [expr {[$box xMax] - [$die xMin]}]] $side]
+      set bond_y [lindex [list [expr {[$box yMin] - [$die yMin]}] [expr {[$box yMax] - [$die yMin]}] $y $y] $side]
     }
-    lappend rows [list [expr {$x / $dbu}] [expr {$y / $dbu}] [$net getName] [$inst getName] $cell]
+    set along [expr {$side < 2 ? $x : $y}]
+    lappend rows [list $side $along $edge [expr {$x / $dbu}] [expr {$y / $dbu}] $cell [$net getName] [string map {\\ {}} [$inst getName]] \
+      [expr {$bond_x / $dbu}] [expr {$bond_y / $dbu}]]
   }
+
+  # Number them as the plan does
+  # The flex edge comes first, from the west, then the north edge from the west, then the west and east edges from the south.
   set table [open $output/pads.csv w]
-  puts $table "# Pad positions in um from the die's south-west corner, written by flow/handoff.tcl"
-  puts $table "x_um,y_um,net,pad,cell"
-  foreach row [lsort -real -index 0 [lsort -real -index 1 $rows]] {
-    puts $table [format "%.1f,%.1f,%s,%s,%s" {*}$row]
+  puts $table "# Pads in the plan's order, in um from the die's south-west corner, written by flow/handoff.tcl from the routed layout"
+  puts $table "number,edge,x_um,y_um,cell,net,instance,bond_x_um,bond_y_um"
+  set number 0
+  foreach row [lsort -integer -index 0 [lsort -real -index 1 $rows]] {
+    puts $table [format "%d,%s,%.2f,%.2f,%s,%s,%s,%.2f,%.2f" [incr number] {*}[lrange $row 2 end]]
   }
   close $table
   puts "hand-off: wrote pads.csv with [llength $rows] pads"
