@@ -45,4 +45,10 @@ handoff-check:
 pad-table:
 	python3 scripts/pad_table.py --pads $(HANDOFF)/pads.csv --plan doc/plan.rst --write
 
-.PHONY: handoff handoff-check pad-table
+# Board-level timing of the integration notes, from a sign-off run
+# BOARD_TIMING_LABEL names the layout of that run in the notes, for example "the layout of commit abc1234".
+board-timing:
+	@test -n "$(BOARD_TIMING_LABEL)" || { echo "board timing: set BOARD_TIMING_LABEL to the layout of the sign-off run"; exit 1; }
+	python3 scripts/board_timing.py --signoff $(HANDOFF_SIGNOFF) --label "$(BOARD_TIMING_LABEL)" --guide doc/integration.rst
+
+.PHONY: handoff handoff-check pad-table board-timing

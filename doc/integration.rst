@@ -26,8 +26,9 @@ Top signal layer       Metal5. TopMetal1 and TopMetal2 carry only supplies
 =====================  ==========================================================
 
 The pad table, edge by edge in the inherited order, is in the design plan under
-Pads. ``make handoff`` also writes ``pads.csv``, with each pad's instance, net
-and the centre of its bond pad in die coordinates.
+Pads, with the centre of each pad cell and of its bond pad. ``make handoff``
+writes the same table from the layout into ``pads.csv`` and fails if the layout's
+order differs from the plan's.
 
 Supplies
 --------
@@ -65,37 +66,75 @@ points, comes on top.
 Board-level I/O timing
 ----------------------
 
-The interfaces were signed off with the budgets below, at the slow, typical and
-fast corners, in every mode, with 5% on-chip variation and the specification's
-clock uncertainty. Each input is driven by the equivalent of an
-``sg13g2_buf_4`` and each output drives 10 pF. The slack is the margin left
-over the budget, the least over all pins of the group and all corners.
+The interfaces are timed with the budgets below, at the slow, typical and fast
+corners, with 5% on-chip variation and the specification's clock uncertainty.
+Each input is driven by the equivalent of an ``sg13g2_buf_4`` and each output
+drives 10 pF. Every figure counts from the reference clock's edge at its own
+pin. For an input, the budget is how late the board may make data valid and how
+long it must hold it, and the chip's figure is how late it still accepts data
+and how long it needs it held. For an output, both are how late and how early
+the data may change after the edge. The video, panel and status interfaces are
+timed in the functional mode, and the test pins in the scan mode.
 
-===================  ===========  ===============================  ===========  ===========
-Group                Reference    Budget at the pins               Setup slack  Hold slack
-===================  ===========  ===============================  ===========  ===========
-VIN_D, VIN_DE,       VIN_CLK      Data valid 5.6 ns after the       3.86 ns      1.77 ns
-VIN_HS, VIN_VS       rising edge  edge at most, held 1.5 ns after
-                     at its pin   it at least
-VOUT_D, VOUT_DE,     VOUT_CLK     Panel setup 5.0 ns, panel hold    0.12 ns      0.61 ns
-VOUT_LS, VOUT_FS     rising edge  1.0 ns
-                     at its pin
-BIST_DONE,           CLK_CORE     A fifth of the period outside     0.29 ns      2.01 ns
-BIST_FAIL, IRQ       at its pin   the chip (1.69 ns)
-RESET_N, TEST_MODE,  CLK_CORE     Static, or synchronized on chip   2.9 ns       0.22 ns
-SCAN_EN
-===================  ===========  ===============================  ===========  ===========
+.. board timing start
 
-For the video input this means that the source may launch data up to 3.86 ns
-later than the 5.6 ns budget allows, and may change it up to 1.77 ns earlier than
-the 1.5 ns hold budget allows, before the chip samples it wrongly. For the panel
-output, the panel's 5.0 ns setup and 1.0 ns hold are met with 0.12 ns and 0.61 ns
-to spare. Both include the specification's clock uncertainty.
+The figures below were written by ``make board-timing``
+(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on the layout of
+commit b59980d, verdict PASS, whose GDS has a SHA-256 beginning ``27ade40f797c``.
+Times are in ns. The margin is the chip's figure against the budget, the least over
+the interface's pins.
+
+====================  ================  ==================================================  ======  =====  ======  =====  ======
+Interface             Reference         Check                                               Budget  Slow   Margin  Fast   Margin
+====================  ================  ==================================================  ======  =====  ======  =====  ======
+Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.46   3.86    11.07  5.47
+                                        Data held after the edge, least                     1.50    -0.80  2.30    -0.27  1.77
+Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    7.00   0.12    2.91   4.21
+                                        Data changes after the edge, earliest               1.05    4.54   3.49    1.66   0.61
+Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.23   0.29    2.66   3.86
+                                        Data changes after the edge, earliest               0.05    5.37   5.32    2.06   2.01
+Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.72   6.28    0.71   7.29
+Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    28.17  20.17   34.83  26.83
+                                        Data held after the edge, least                     0.00    -0.47  0.47    -0.12  0.12
+Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   13.06  17.74   5.52   25.28
+                                        Data changes after the edge, earliest               0.05    5.37   5.32    2.06   2.01
+====================  ================  ==================================================  ======  =====  ======  =====  ======
+
+At the pads, VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS change within the window below
+after each rising edge of VOUT_CLK, and are stable from then until the same time
+after the next edge. The clock uncertainty is counted in the window.
+
+======  ===============  =============  ===========================
+Corner  Earliest change  Latest change  Stable before the next edge
+======  ===============  =============  ===========================
+Slow    4.54             7.00           5.50
+Fast    1.66             2.91           9.59
+======  ===============  =============  ===========================
+
+The least hold slack at an SRAM pin in this run is 0.207 ns at the slow corner
+(``u_core.u_estimator.u_lut_r.u_macro/A_DIN[9]``) and 0.021 ns at the fast corner
+(``u_core.u_estimator.u_lut_r.u_macro/A_DIN[9]``).
+
+.. board timing end
+
+The panel's 5.0 ns setup and 1.0 ns hold, and the clock uncertainty, are
+inside the budgets of the panel outputs. The window of the panel outputs is what
+the flex between the pads and the panel may use up in skew between VOUT_CLK
+and its data.
 
 RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
-release reaches the reset synchronizers within 8.0 ns. TEST_MODE and SCAN_EN are
-tied low on the board. BIST_DONE and BIST_FAIL change once per MBIST pass, and
-IRQ is a level that you can sample with any clock.
+release must reach the reset synchronizers within 8.0 ns of the pad. TEST_MODE and
+SCAN_EN are tied low on the board. BIST_DONE and BIST_FAIL change once per MBIST
+pass, and IRQ is a level that you can sample with any clock.
+
+Bond pad load (open)
+^^^^^^^^^^^^^^^^^^^^
+
+The output figures above count the board's 10 pF on each output and no
+capacitance for the bond pad between the pad cell and the flex. The bond pad's
+own load, and whether it is counted within the 10 pF or held as margin, are not
+settled yet, so this paragraph gives no figure for it and the margins above
+make no allowance for it.
 
 Test access
 -----------
@@ -113,14 +152,15 @@ MBIST         0          1        CLK_CORE at 118 MHz. BIST_DONE rises after 5,1
 ============  =========  =======  ====================================================
 
 In shift mode the scan inputs on VIN_D[3:0] are timed against CLK_CORE at its pin
-with 8.0 ns of the 40 ns period outside the chip, and keep 0.12 ns of hold at the
-fast corner. The scan chains, their lockup latches and their checks are described
+with 8.0 ns of the 40 ns period outside the chip. Their margins are under
+Board-level I/O timing. The scan chains, their lockup latches and their checks are described
 in the DFT guide.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these into ``build/handoff`` from the routed layout.
+``make handoff`` writes these into ``build/handoff`` from the routed layout, and
+then reads them back.
 
 ===============================  ==================================================
 File                             Content
@@ -128,19 +168,44 @@ File                             Content
 ``decoupage.gds``                Layout with seal ring and fill, the one signed off
 ``decoupage.v``                  Final netlist with the scan chains, clock trees
                                  and repair buffers
-``decoupage.lef``                Abstract of the die, with the pad pins
+``decoupage.lef``                Abstract of the die, with one Metal5 pin on each
+                                 bond pad, supplies included
 ``decoupage_CORNER.lib``         Timing model at each of the three corners, from
                                  the functional constraints
-``decoupage_CORNER.spef``        Parasitics of the routed wires
+``decoupage_CORNER.spef``        Parasitics of the routed wires inside the pads
 ``decoupage_*.sdc``              The constraints of the three modes
-``pads.csv``                     Pad centres and nets
+``pads.csv``                     The pad table of the design plan, from the layout
 ===============================  ==================================================
 
 Each corner's timing model is written in a session of its own, because with
 several corners loaded a model can take one corner's delays for another's. The
-models and parasitics come from the flow's own extraction at nominal wire values,
-not from sign-off's, which uses the maximum at the slow corner and the minimum at
-the fast one. The models leave out the board's driver on the inputs, so that a
-driver is not counted twice. The sign-off command reads the GDS, netlist and
-constraints, but none of the LEF, Liberty or SPEF views, so they are not
-signed off.
+models and parasitics come from the layout tool's extraction, with the wire
+capacitance scaled 12% up at the slow corner and 12% down at the fast one, as
+sign-off times them. The port nets between each pad cell, its bond pad and the
+pin carry no parasitics, as in sign-off, so the bond pad adds nothing to the load
+that the model sees (see Bond pad load). The models leave out the board's driver
+on the inputs, so that a driver is not counted twice.
+
+When you time the die with these models, drive each input with your driver and
+load each output with your load, as the constraints do, and apply the
+constraints' 5% on-chip variation to the model's arcs too: the arcs hold delays
+without it. RESET_N has no arc in the models, because it is asynchronous and its
+bound counts from its pad. The models are written for the functional mode only.
+
+The sign-off command reads the GDS, netlist and constraints, but none of the LEF,
+Liberty or SPEF views. ``make handoff-check``, which ``make handoff`` runs, checks
+them against the layout and a sign-off run instead:
+
+* Every LEF pin lies on a bond pad of its net on Metal5, every bond pad carries
+  a pin, and the LEF's outline equals the die area of the routed layout.
+* Each corner's model is read with the LEF into a fresh timer session, on a
+  board top that drives every input with the constraints' driver and loads every
+  output with 10 pF, and the setup and hold slack of every port is compared with
+  that of the sign-off run in ``HANDOFF_SIGNOFF`` (``build/signoff/decoupage`` by
+  default). The check fails when a port's slack differs by more than 0.1 ns.
+
+A model can't give the credit for the clock path that VOUT_CLK and the VOUT data
+share on the die, which sign-off gives, so with the models the panel outputs come
+out more pessimistic than sign-off by up to the derate spread over the pixel
+clock's insertion delay. The check allows the model that much more on those
+outputs. The comparison is written to ``readback/comparison.txt``.
