@@ -136,6 +136,31 @@ own load, and whether it is counted within the 10 pF or held as margin, are not
 settled yet, so this paragraph gives no figure for it and the margins above
 make no allowance for it.
 
+SRAM timing views
+-----------------
+
+The kit has timing views of the SRAMs at three corners, and the fast one is
+characterized at -55 C, not at the -40 C of the fast corner of the cells and
+pads. Every analysis of this chip uses the views below: the flow, sign-off and
+the hand-off models alike.
+
+=============================  ==========================  ==========================
+Corner                         Cells and pads              SRAMs
+=============================  ==========================  ==========================
+Slow                           1.08 V, 125 C               1.08 V, 125 C
+Typical                        1.20 V, 25 C                1.20 V, 25 C
+Fast                           1.32 V, -40 C               1.32 V, -55 C
+=============================  ==========================  ==========================
+
+At the fast corner the SRAMs are therefore timed 15 C colder than the logic
+around them. The SRAM's hold requirement at its inputs grows from the cold view
+to the warmer ones (for ``A_DIN`` of the 256 x 16 macro, 0.30 ns at -55 C against
+0.45 ns at 25 C, at the smallest slews), so at -40 C it is likely to lie somewhat
+above the -55 C figure that is timed. The least hold slack of the chip lies at
+an SRAM data input (see the last line of the board-level figures), so you must
+treat that margin as unproven at -40 C. The data out of the SRAMs is faster in
+the cold view, so hold from the SRAM outputs is timed on the safe side.
+
 Test access
 -----------
 
