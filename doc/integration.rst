@@ -153,10 +153,13 @@ Fast                           1.32 V, -40 C               1.32 V, -55 C
 =============================  ==========================  ==========================
 
 At the fast corner the SRAMs are therefore timed 15 C colder than the logic
-around them. The SRAM's hold requirement at its inputs grows from the cold view
-to the warmer ones (for ``A_DIN`` of the 256 x 16 macro, 0.30 ns at -55 C against
-0.45 ns at 25 C, at the smallest slews), so at -40 C it is likely to lie somewhat
-above the -55 C figure that is timed. The least hold slack of the chip lies at
+around them. The SRAM's hold requirement at its inputs grows from the fast view
+to the typical one: for ``A_DIN``, 0.30 ns in library
+``RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C`` against 0.45 ns in
+``RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C`` of the kit (the ``hold_rising``
+table, at the smallest slews). The kit has no view at -40 C, so the requirement
+there is not known. It is likely to lie somewhat above the -55 C figure that is
+timed. The least hold slack of the chip lies at
 an SRAM data input (see the last line of the board-level figures), so you must
 treat that margin as unproven at -40 C. The data out of the SRAMs is faster in
 the cold view, so hold from the SRAM outputs is timed on the safe side.
