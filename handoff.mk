@@ -39,7 +39,7 @@ handoff-check:
 	done
 	python3 scripts/handoff_compare.py --readback $(HANDOFF_READBACK) --signoff $(HANDOFF_SIGNOFF) --views $(HANDOFF) \
 	  --mode func --corners $(HANDOFF_CORNERS) --asynchronous $(HANDOFF_ASYNCHRONOUS) --limit-ns $(HANDOFF_LIMIT_NS) \
-	  --output $(HANDOFF_READBACK)/comparison.txt
+	  --gds $(HANDOFF)/decoupage.gds --output $(HANDOFF_READBACK)/comparison.txt
 
 # Pad table of the plan, from the layout
 pad-table:

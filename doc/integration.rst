@@ -230,7 +230,8 @@ them against the layout and a sign-off run instead:
   board top that drives every input with the constraints' driver and loads every
   output with 10 pF, and the setup and hold slack of every port is compared with
   that of the sign-off run in ``HANDOFF_SIGNOFF`` (``build/signoff/decoupage`` by
-  default). The check fails when a port's slack differs by more than 0.1 ns.
+  default), which must have read the same GDS. The check fails when a port's
+  slack differs by more than 0.1 ns.
 
 A model can't give the credit for the clock path that VOUT_CLK and the VOUT data
 share on the die, which sign-off gives, so with the models the panel outputs come

@@ -2,6 +2,7 @@
 """Hand-off timing model against sign-off, port by port."""
 
 import argparse
+import hashlib
 import json
 import math
 import re
@@ -141,6 +142,7 @@ def main():
     parser.add_argument("--views", type=Path, required=True)
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--asynchronous", nargs="*", default=[])
+    parser.add_argument("--gds", type=Path, required=True, help="the hand-off GDS, which the sign-off run must have read")
     parser.add_argument("--output", type=Path, required=True)
     arguments = parser.parse_args()
 
@@ -148,6 +150,20 @@ def main():
     if not report_file.is_file():
         fail(f"missing {report_file}")
     report = json.loads(report_file.read_text())
+
+    # Hold the sign-off run to the same layout
+    signed = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
+    if len(signed) != 1:
+        fail(f"{report_file} names {len(signed)} GDS files, not one")
+    if not arguments.gds.is_file():
+        fail(f"missing {arguments.gds}")
+    digest = hashlib.sha256()
+    with arguments.gds.open("rb") as layout:
+        for block in iter(lambda: layout.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() != signed[0]:
+        fail(f"the sign-off run read a GDS {signed[0][:12]}, not {arguments.gds} ({digest.hexdigest()[:12]})")
+    print(f"handoff compare: sign-off run {report['name']} read this layout, GDS {signed[0][:12]}")
 
     spread = derate_spread(arguments.constraints)
     rows = []
