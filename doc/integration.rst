@@ -118,9 +118,9 @@ The least hold slack at an SRAM pin in this run is 0.207 ns at the slow corner
 .. board timing end
 
 The panel's 5.0 ns setup and 1.0 ns hold, and the clock uncertainty, are
-inside the budgets of the panel outputs. The window of the panel outputs is what
-the flex between the pads and the panel may use up in skew between VOUT_CLK
-and its data.
+inside the budgets of the panel outputs. A flex that delays the data more than
+VOUT_CLK uses up the setup margin of the panel outputs, and one that delays
+VOUT_CLK more uses up their hold margin.
 
 RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
 release must reach the reset synchronizers within 8.0 ns of the pad. TEST_MODE and
@@ -159,9 +159,9 @@ to the typical one: for ``A_DIN``, 0.30 ns in library
 ``RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C`` of the kit (the ``hold_rising``
 table, at the smallest slews). The kit has no view at -40 C, so the requirement
 there is not known. It is likely to lie somewhat above the -55 C figure that is
-timed. The least hold slack of the chip lies at
-an SRAM data input (see the last line of the board-level figures), so you must
-treat that margin as unproven at -40 C. The data out of the SRAMs is faster in
+timed. The least hold slack of the chip lies at an SRAM data input (see the last
+line of the board-level figures), so you must treat that margin as unproven at
+-40 C. The data out of the SRAMs is faster in
 the cold view, so hold from the SRAM outputs is timed on the safe side.
 
 Test access
@@ -219,6 +219,10 @@ load each output with your load, as the constraints do, and apply the
 constraints' 5% on-chip variation to the model's arcs too: the arcs hold delays
 without it. RESET_N has no arc in the models, because it is asynchronous and its
 bound counts from its pad. The models are written for the functional mode only.
+Each output keeps the pad cell's own capacitance and transition limits, which the
+board's 10 pF exceeds, so your timer will report every output against them. The
+pad's delay tables reach 10 pF, and sign-off lists these pad pins as exceptions
+to their limits for the same reason.
 
 The sign-off command reads the GDS, netlist and constraints, but none of the LEF,
 Liberty or SPEF views. ``make handoff-check``, which ``make handoff`` runs, checks
