@@ -16,7 +16,9 @@ the tech and cell LEFs, the die's LEF, the cell library and the die's model, lin
 a board top with an ``sg13g2_buf_4`` on every input and times it with the
 functional constraints (10 pF on every output), and the comparison of every
 port's setup and hold slack with the sign-off run's timing tables, after
-checking that the run read the same GDS. The views that
+checking that the run read the same GDS. The comparison also lists each output's
+clock-to-pad delay in the model, for example IRQ at the slow corner 6.295 ns
+latest and 5.435 ns earliest from CLK_CORE at its board pin. The views that
 the earlier ``flow/handoff.tcl`` wrote from the same layout were read back the
 same way, for the first column below.
 

@@ -184,7 +184,7 @@ def main():
             if abs(reported - parsed) > 0.001:
                 fail(f"{corner}: sign-off reports output {check} {reported} ns, its timing table gives {parsed} ns")
 
-        # Asynchronous inputs have no arc in the model and are bounded on the die alone
+        # Compare every port, and hold the asynchronous inputs to no figure in the model
         for port, row in ours.items():
             credit = forwarded_credit(pins, row["capture_pin"], spread) if row["direction"] == "output" else 0.0
             for check in ("setup", "hold"):
@@ -192,12 +192,13 @@ def main():
                 flat = theirs.get((port, check))
                 if port in arguments.asynchronous:
                     if model is not None:
-                        faults.append((corner, port, row["direction"], check, flat, model, math.inf, 0.0))
+                        faults.append((corner, port, row["direction"], check, flat, model, math.inf, 0.0, None))
                     continue
                 if model is None and flat is None:
                     continue
                 difference = math.inf if model is None or flat is None else model - flat
-                rows.append((corner, port, row["direction"], check, flat, model, difference, credit))
+                rows.append((corner, port, row["direction"], check, flat, model, difference, credit,
+                             figure(row[f"{check}_arrival_ns"])))
                 if difference > arguments.limit_ns or difference < -arguments.limit_ns - credit:
                     faults.append(rows[-1])
 
@@ -210,13 +211,15 @@ def main():
         "Credit is the common clock path credit that the model can't give an output captured by a forwarded clock,",
         f"the derate spread {spread:.3f} over the insertion delay of its source clock; a model may be that much lower besides.",
         "Asynchronous inputs, which the model leaves without an arc: " + (", ".join(arguments.asynchronous) or "none"),
+        "Pad is the model's clock-to-pad delay of an output, latest for setup and earliest for hold, from the clock's board pin.",
         "",
-        f"{'Corner':<18}{'Port':<13}{'Dir':<8}{'Check':<7}{'Sign-off':>10}{'Model':>10}{'Diff':>10}{'Credit':>10}",
+        f"{'Corner':<18}{'Port':<13}{'Dir':<8}{'Check':<7}{'Sign-off':>10}{'Model':>10}{'Diff':>10}{'Credit':>10}{'Pad':>10}",
     ]
-    for corner, port, direction, check, flat, model, difference, credit in rows:
+    for corner, port, direction, check, flat, model, difference, credit, arrival in rows:
         over = difference > arguments.limit_ns or difference < -arguments.limit_ns - credit
+        pad = "" if arrival is None else f"{arrival:.3f}"
         lines.append(f"{corner:<18}{port:<13}{direction:<8}{check:<7}{number(flat):>10}{number(model):>10}"
-                     f"{number(difference):>10}{credit:>10.3f}{'  over' if over else ''}")
+                     f"{number(difference):>10}{credit:>10.3f}{pad:>10}{'  over' if over else ''}")
     lines.append("")
     for corner in arguments.corners:
         ranked = sorted((row for row in rows if row[0] == corner), key=lambda row: -abs(row[6]))
@@ -234,7 +237,7 @@ def main():
     if not rows:
         fail("no port was timed")
     if faults:
-        for corner, port, _, check, flat, model, difference, credit in faults[:20]:
+        for corner, port, _, check, flat, model, difference, credit, _ in faults[:20]:
             print(f"handoff compare: {corner} {port} {check}: sign-off {number(flat)} ns, model {number(model)} ns")
         fail(f"{len(faults)} figures differ by more than {arguments.limit_ns:.3f} ns")
     print(f"handoff compare: {len(rows)} passed, 0 failed")
