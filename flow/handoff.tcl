@@ -42,7 +42,7 @@ read_sdc $sdc_copy/decoupage_func.sdc
 set_propagated_clock [all_clocks]
 
 # Give RESET_N no arc
-# RESET_N is asynchronous, and its bound counts from the pad without clock latency, which an arc of the model can't hold: the model would credit the bound with the clock tree's latency. The board has no clock to time it against, so the model leaves it out.
+# RESET_N is asynchronous and its bound counts from the pad without clock latency. An arc of the model would credit that bound with the clock tree's latency, and the board has no clock to time RESET_N against, so the model leaves it out.
 set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets RESET_N]]]
 
 # Extract the routed wires
