@@ -82,79 +82,42 @@ foreach port {BIST_DONE BIST_FAIL IRQ} {
 global_connect
 detailed_placement
 
+# Ask for early clocks at the status registers and the SRAMs
+# The status pads leave no room for the full tree latency, so their registers are clocked about 1 ns before the other registers at the slow corner. Sign-off lists them as registers clocked apart for pin timing.
+# Every SRAM input met hold at the fast corner only with delay cells, while the paths into the SRAMs have about 4 ns of setup to spare and the read paths are among the longest. Both clock pins of each SRAM are therefore clocked about 0.5 ns before the registers.
+# The tree builder builds each pin's latency as skew on purpose and then drops it, so the pins are timed on the tree after the build.
+set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] ? $::env(STATUS_CLOCK_EARLY) : 1.0}]
+set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 0.5}]
+set status_clocks [get_pins [lmap flop $status_flops { string cat [$flop getName] /CLK }]]
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==A_CLK || name==A_BIST_CLK"]
+foreach mode $modes {
+  set_mode $mode
+  set_clock_latency -clock CLK_CORE [expr {-$status_early}] $status_clocks
+  if {$sram_early > 0} { set_clock_latency -clock CLK_CORE [expr {-$sram_early}] $sram_clocks }
+}
+set_mode [lindex $modes 0]
+
 # Build both trees
 # Leaves drive at most eight sinks for the fanout limit.
 puts "clock trees: building"
-clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
+if {[info exists ::env(CLOCK_SPINE)] && $::env(CLOCK_SPINE)} {
+  source [file join [file dirname [info script]] clock_spine.tcl]
+  if {$::env(CLOCK_SPINE) == 2} {
+    foreach cell $spine_cells { set_dont_touch [get_cells [$cell getName]] }
+    clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
+  } else {
+    clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
+  }
+} else {
+  set clock_buffers [expr {[info exists ::env(CLOCK_BUFFERS)] ? $::env(CLOCK_BUFFERS) : "sg13g2_buf_8 sg13g2_buf_16"}]
+  clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list $clock_buffers -latency_as_skew {*}$tree_options
+}
 
 # Reload the constraints on the built trees
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Clock the status registers early
-# Their pads leave no room for the full tree latency, so they take the clock from a tree buffer that reaches them about 0.8 ns before the tree's mean at the slow corner. Sign-off lists them as registers clocked apart for pin timing.
-source /opt/signoff/sdc.tcl
-set mean [mean_clock_arrival CLK_CORE func_slow]
-set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] ? $::env(STATUS_CLOCK_EARLY) : 0.8}]
-set aim [expr {1.05 * ($mean - $status_early)}]
-set candidates {}
-set pending [list [[[port_pad CLK_CORE] findITerm p2c] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-    set cell [$iterm getInst]
-    set output [[$cell findITerm X] getNet]
-    lappend pending $output
-    if {[llength [$output getITerms]] > 8} continue
-    set box [$cell getBBox]
-    set distance [expr {abs([$box xMin] - $channel_x) + abs([$box yMin] - $core_top)}]
-    lappend candidates [list [late_arrival [$cell getName]/X] $distance $cell]
-  }
-}
-set early [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] status_clock_buffer]
-set early_net [odb::dbNet_create $block status_clock]
-[$early findITerm X] connect $early_net
-foreach flop $status_flops {
-  [$flop findITerm CLK] disconnect
-  [$flop findITerm CLK] connect $early_net
-}
-$early setLocation [expr {$channel_x - [[$early getMaster] getWidth] / 2}] [expr {$core_top - 8 * $row_height}]
-$early setPlacementStatus PLACED
-global_connect
-
-# Pick the tap by the arrival it gives, in two passes
-# A tap that would reach the registers before the aim is never kept, so that they stay within the bar.
-proc tap_status_clock {tap} {
-  if {[[$::early findITerm A] getNet] ne "NULL"} { [$::early findITerm A] disconnect }
-  [$::early findITerm A] connect [[$tap findITerm X] getNet]
-  detailed_placement
-  estimate_parasitics -placement
-  late_arrival [[lindex $::status_flops 0] getName]/CLK
-}
-set buffer_delay 0.25
-set best {}
-foreach pass {1 2} {
-  set ranked {}
-  foreach candidate $candidates {
-    lassign $candidate arrival distance cell
-    set late [expr {$arrival + $buffer_delay - $aim}]
-    if {$late < -0.02} continue
-    lappend ranked [list [expr {round($late / 0.03)}] $distance $cell $arrival]
-  }
-  lassign [lindex [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] 0] step distance tap tap_arrival
-  set reached [tap_status_clock $tap]
-  set buffer_delay [expr {$reached - $tap_arrival}]
-  puts [format "clock trees: status registers on %s, late arrival %.3f ns, aim %.3f ns, tree mean %.3f ns" [$tap getName] $reached $aim $mean]
-  if {$reached >= $aim - 0.02 && (![llength $best] || $reached < [lindex $best 1])} { set best [list $tap $reached] }
-}
-if {![llength $best]} { error "no clock tree tap reaches the status registers late enough" }
-lassign $best tap reached
-if {[[[$early findITerm A] getNet] getName] ne [[[$tap findITerm X] getNet] getName]} { set reached [tap_status_clock $tap] }
-puts [format "clock trees: status registers kept on %s, late arrival %.3f ns" [$tap getName] $reached]
-set_dont_touch [get_cells status_clock_buffer]
 report_clock_skew > $reports/cts_skew.rpt
 puts [format "clock trees: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns before repair" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
@@ -175,6 +138,38 @@ report_checks -scenes {func_fast shift_fast mbist_fast} -path_delay min -group_p
 report_checks -scenes {func_slow shift_slow mbist_slow} -path_delay min -group_path_count 5 > $reports/cts_hold_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
 report_clock_skew >> $reports/cts_skew.rpt
+
+# Report the clock arrivals at the slow corner
+# The registers clocked early on purpose, the SRAMs and the lockup latches are counted apart from the other registers.
+set groups [dict create]
+set status_names [lmap flop $status_flops { string cat [$flop getName] /CLK }]
+foreach pin [get_pins -of_objects [all_registers -clock CLK_CORE] -filter "is_register_clock==true"] {
+  set name [get_full_name $pin]
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {$name in $status_names} {
+    set group status
+  } elseif {[string match RM_* $cell]} {
+    set group sram
+  } elseif {[string match *dll* $cell]} {
+    set group lockup
+  } else {
+    set group register
+  }
+  dict lappend groups $group [late_arrival $name]
+}
+dict for {group times} $groups {
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "clock trees: %-8s %5d pins, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" $group [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+}
+set counts [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_dlygate* $master]} { dict incr counts "delay cells" }
+  if {[string match hold* [$inst getName]]} { dict incr counts "hold cells" }
+  if {[string match clkbuf* [$inst getName]]} { dict incr counts "clock buffers" }
+}
+puts "clock trees: [join [lmap {kind count} $counts { string cat $count " " $kind }] {, }]"
 puts [format "clock trees: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
