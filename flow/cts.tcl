@@ -100,18 +100,7 @@ set_mode [lindex $modes 0]
 # Build both trees
 # Leaves drive at most eight sinks for the fanout limit.
 puts "clock trees: building"
-if {[info exists ::env(CLOCK_SPINE)] && $::env(CLOCK_SPINE)} {
-  source [file join [file dirname [info script]] clock_spine.tcl]
-  if {$::env(CLOCK_SPINE) == 2} {
-    foreach cell $spine_cells { set_dont_touch [get_cells [$cell getName]] }
-    clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
-  } else {
-    clock_tree_synthesis -clk_nets [lmap net $tree_nets { $net getName }] -sink_clustering_size 8 -buf_list {sg13g2_buf_8 sg13g2_buf_16} {*}$tree_options
-  }
-} else {
-  set clock_buffers [expr {[info exists ::env(CLOCK_BUFFERS)] ? $::env(CLOCK_BUFFERS) : "sg13g2_buf_8 sg13g2_buf_16"}]
-  clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list $clock_buffers -latency_as_skew {*}$tree_options
-}
+clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -latency_as_skew {*}$tree_options
 
 # Reload the constraints on the built trees
 set ::clock_tree_built 1
