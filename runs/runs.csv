@@ -18,3 +18,8 @@ signoff_pass,signoff,0.299,0.000,0.082,0,0,787357,41863,SIGNOFF PASS in every mo
 bond_pads_slack,signoff,-1.817,-5.440,0.040,0,,789736,41737,bond pads; flow extraction misses the status outputs; sign-off slack and electrical pass (setup +0.124 and hold +0.021)
 bond_pads_first_full,signoff,-1.817,-5.440,0.040,0,1,789746,41739,bond pads; structure (stale VIN_HS allow) and drc (Activ global density 33.72%) and record (die area) fail
 bond_pads,signoff,-1.817,-5.440,0.040,0,0,789746,41739,SIGNOFF PASS with bond pads; sign-off setup +0.124 and hold +0.021; static drop 3.6 mV; WNS column is the flow's own extraction
+clock_spine_taps,cts,-0.033,-0.033,0.100,,,,,hand-built spine of 16 taps with a tree per tap and per gated net; registers spread 2.01 ns at the clock tree stage
+clock_spine_builder,cts,-0.624,-1.784,0.100,,,,,same spine with the tree builder below it; spread 0.31 ns and 0.56 ns more latency
+clock_trunk,cts,0.083,0.000,0.100,,,,,trunk to the band's middle alone; spread 0.22 ns as the stock tree
+clock_sram_0p7,signoff slack,0.039,0.000,0.078,,,,,SRAMs 0.7 ns and status registers 0.9 ns early; sign-off setup and hold; latency 2.149 ns
+clock_sram_0p5,signoff slack,0.393,0.000,0.074,,,,,SRAMs 0.5 ns and status registers 1.0 ns early (kept); sign-off setup and hold; latency 1.961 ns; 679 delay cells
