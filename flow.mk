@@ -123,11 +123,16 @@ $(LAYOUT)/final.gds: $(LAYOUT)/gds.sha
 	$(call seal,$(LAYOUT)/unsealed.gds,$(LAYOUT)/final.def,$(LAYOUT)/sealed.gds) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 	$(call fill,$(LAYOUT)/sealed.gds,$@) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 
-# Layout picture
-picture: doc/layout.png
+# Layout pictures
+# The clock tree's picture shows the routed clock nets in red and their buffers in black, over the macros and pads.
+picture: doc/layout.png doc/clock_tree.png
 doc/layout.png: $(LAYOUT)/final.gds flow/picture.py
 	@echo "flow: layout picture"
 	$(call picture,$<,$@) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
+doc/clock_tree.png: $(LAYOUT)/final.def flow/clock_picture.py
+	@echo "flow: clock tree picture"
+	klayout -zz -r flow/clock_picture.py -rd routed_def=$< -rd output=$@ -rd lefs="$(STREAM_LEFS)" > $(LAYOUT)/clock_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/clock_picture.log; exit 1; }
 
 # Sign-off timing between layouts
 signoff-timing: $(LAYOUT)/final.odb
