@@ -43,10 +43,12 @@ ci: ci-model ci-function ci-flow ci-early
 
 # Whole chip and sign-off
 # The sign-off command runs first, then the project's own checks on the same layout: the floorplan and constraint checks, the scan chains on the final netlist, the clocks at the port registers and the four-state reset simulation. Every one runs, and any failure fails the target.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 OWN_CHECKS := flow-ci scan-check port-clocks reset-x
+SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/decoupage || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/decoupage || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT)/final.v || { echo "signoff: own check $$check failed"; status=1; }; \
