@@ -8,6 +8,7 @@ include model.mk
 include bench.mk
 include tools/equivalence.mk
 include scan.mk
+include formal.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
