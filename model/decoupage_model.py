@@ -244,6 +244,7 @@ class Gap:
 @dataclass
 class VSync:
     cycles: int
+    in_reset: bool = False
 
 
 @dataclass
@@ -387,7 +388,7 @@ class DecoupageModel:
         elif isinstance(item, Gap):
             self.now += item.cycles
         elif isinstance(item, VSync):
-            self.vsync(item.cycles)
+            self.vsync(item.cycles, item.in_reset)
         elif isinstance(item, ResetPin):
             self.reset_pin()
             self.now += int(item.core_cycles * CORE_TO_PIXEL) + 1
@@ -419,7 +420,13 @@ class DecoupageModel:
         else:
             raise ModelError("unknown item %r" % (item,))
 
-    def vsync(self, cycles):
+    def vsync(self, cycles, in_reset=False):
+        # A VS edge that the stimulus places inside a datapath reset starts no frame
+        if in_reset:
+            if self.now >= self.reset_until:
+                raise ModelError("VS edge marked as inside a reset, but after its window")
+            self.now += cycles
+            return
         if self.now < self.reset_until:
             raise ModelError("VS edge inside a reset window")
         if self.frame.started:

@@ -21,6 +21,10 @@ COMMAND = "python3 model/gen_cases.py"
 STIMULUS_LIMIT = 60000
 VS_CYCLES = 32
 SETTLE = 64
+# In the clock phase of reset_core's last CORE_RESET the pixel domain leaves reset with the 11th VIN_CLK
+# edge after the packet, so a VS that rises after a gap of 11 cycles is high at its first sample and
+# starts no frame. This is the design's own reset length, which "Decoupage-IRC interface" leaves open.
+RELEASE_VS_GAP = 11
 ALL_FLAGS = 0x3F
 
 
@@ -323,6 +327,18 @@ def run_datapath_reset(name, seed, bits, mid_frame):
     case.frame(mixed_rows(rng, 4))
     case.frame(mixed_rows(rng, 2))
     case.expect_irq(0)
+
+    # Lose a VS in the last cycle of the reset, so that the row after it is ignored
+    if mid_frame:
+        case.gap(ROW_WORDS)
+        case.send(TARGET_REGISTERS, ACTION, [bits], gap_after=RELEASE_VS_GAP)
+        case.add(VSync(VS_CYCLES, in_reset=True))
+        case.gap(SETTLE)
+        case.row(random_row(rng, 100, 255))
+        case.frame(mixed_rows(rng, 2))
+        case.frame(mixed_rows(rng, 2))
+        case.irq_select(ALL_FLAGS)
+        case.expect_irq(0)
     return case
 
 

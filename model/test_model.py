@@ -430,6 +430,18 @@ def test_reset_marks_row_in_flight_optional():
     assert len(scenario.model.rows) == 3
 
 
+def test_vsync_inside_a_reset_starts_no_frame():
+    scenario = Scenario()
+    scenario.frame(1)
+    scenario.send(TARGET_REGISTERS, ACTION, [ACTION_CORE_RESET], gap=11)
+    scenario.model.apply(VSync(32, in_reset=True))
+    scenario.model.apply(Gap(64))
+    scenario.row()
+    assert len(scenario.model.rows) == 1
+    with pytest.raises(ModelError):
+        scenario.model.apply(VSync(32, in_reset=True))
+
+
 def test_stimulus_round_trip():
     items = [Gap(64), Burst([HEADER, 1, 2, 3]), VSync(32), ExpectIrq(1),
              ResetPin(20), WaitIdle(), End()]
