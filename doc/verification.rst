@@ -159,11 +159,14 @@ reset_pin          23,959   19       RESET_N 400 words into a row (the previous 
                                      After the first, a frame with only CORRECT_EN set
                                      shows zero gains and the threshold offsets kept
                                      through RESET_N.
-reset_core         20,622   17       CORE_RESET by packet right after a row. The row before
+reset_core         25,776   21       CORE_RESET by packet right after a row. The row before
                                      it is optional, two rows after it are ignored, flags
                                      and registers are kept, the next frame has zero trunk
                                      drop and the two frames after it are corrected in
-                                     full.
+                                     full. Then a second CORE_RESET with a VS that rises
+                                     in the pixel domain's last cycle of reset, a row that
+                                     must be ignored, and two frames corrected from zero
+                                     trunk drop.
 reset_pixel        19,598   17       PIXEL_RESET by packet right after the last row of a
                                      frame, in a packet that also writes CONTROL before it
                                      and IRQ_ENABLE after it. Otherwise as reset_core.
@@ -296,7 +299,7 @@ the script on it with ``--skip-rtl --netlist``. BIST_DONE then stays unknown in 
 known once the flags are reset, so it recovers at the first clock.
 
 The words column counts the stimulus file. The expected files hold 1,025 words for
-each row, and all files together take 3.4 MB.
+each row, and all files together take 3.5 MB.
 
 Readings of the specification
 -----------------------------
@@ -328,67 +331,140 @@ below. A chip that takes another reading fails the runs named.
   before the first VS, so that its loss changes no expected row.
 * A feed stored from a white row is 65,344 on the left and 65,216 on the right,
   from the formulas, which fits 16 bits.
+* A VS edge that rises while the pixel domain is still in a datapath reset starts
+  no frame. The interface document does not say how long that reset lasts. In the
+  clock phase of reset_core's second CORE_RESET the pixel domain leaves reset with
+  the 11th VIN_CLK edge after the packet's last word, so the generator sends a VS
+  after a gap of 11 cycles and marks it as inside the reset, and the model starts no
+  frame on it. This is the only expectation of a run that rests on the design's own
+  timing. A change to the length of the datapath reset fails reset_core, and the gap
+  must then be found again by simulation.
+
+Mutant proofs
+-------------
+
+A mutant that no input reaches is shown by a proof rather than a run.
+``formal/prove.py`` writes a copy of the RTL with the mutant, builds the mutant's unit
+from the original and from the copy, and proves the two equal with SymbiYosys (k-induction
+with Yices, depth 8, at most 600 s). ``formal/mutate.py`` holds each mutant as an edit of
+the line that the sign-off command names, and refuses to apply it if that line has
+changed.
+
+The unit is cut at its SRAM macros. Each macro output becomes one input shared by both
+copies, and each macro input becomes an output that must be equal. Both copies start
+from zero in every register, and every register other than the mutated one is compared
+as well. Where the mutated register may hold another value while the design does not
+read it, a small view bound into both copies compares it only in the cycles that read
+it (``formal/trunk_product_view.sv``). The reset is sampled on clock edges, as the two
+flops of each reset synchronizer ensure.
+
+========================================  ==================================================
+Command                                   Result
+========================================  ==================================================
+``make mutant-proofs``                    Runs every proof in ``MUTANT_PROOFS`` and fails if
+                                          any proof fails, ends undecided or cannot run
+``python3 formal/prove.py NAME``          One proof, with its files in ``build/formal/NAME``
+``python3 formal/mutate.py MUTANT DIR``   Writes a copy of ``rtl/`` with one mutant into
+                                          ``DIR``
+========================================  ==================================================
+
+=========================  ======================================  ========  ======
+Proof                      Mutant                                  Result    Time
+=========================  ======================================  ========  ======
+``trunk_331``              ``trunk_engine.sv:331``, product bit 24  Proved    36 s
+                           stuck at 1 after the right side
+``trunk_288``              ``trunk_engine.sv:288``, ``restart``     Proved    24 s
+                           never reset
+``trunk_331_condition``    ``trunk_engine.sv:331``,                Fails     3 s
+                           ``multiply_right`` stuck at 1 as the
+                           condition, which the bench catches
+=========================  ======================================  ========  ======
+
+The last proof shows that the target fails. Run with
+``make mutant-proofs MUTANT_PROOFS=trunk_331_condition``, it ends with an induction
+counterexample and status UNKNOWN, which fails the target. With
+``python3 formal/prove.py trunk_331_condition --depth 30`` it finds a real
+counterexample at 30 steps in about 3 minutes.
 
 Limits
 ------
 
-Some mutants of the RTL survive every run because no input within "Decoupage-IRC
-interface" reaches them. The trunk-drop mutants below were also run against a scratch
-case of two frames of 40 heavy rows, with the trunk voltage up to 689 and threshold
-offsets written to rows 512 to 527 and 600 to 615, and they still passed.
+The last sign-off run of the mutant check left four of 30 mutants and five of 20 in
+control logic alive. The table gives what answers each of them now. A mutant marked
+as argued has no test and no proof. Its reason is read from the RTL and from the
+timing below, and it stays open.
 
 ==================================================  ====================================
-Mutant                                              Why no input reaches it
+Mutant                                              Answer
 ==================================================  ====================================
-``trunk_engine.sv:147``, bit 1 of the row-total     The bit is inverted for the write
-address inverted                                    and for the read of the same row in
-                                                    both banks, so the feeds are stored
-                                                    in another order and read back
-                                                    unchanged
-``trunk_engine.sv:331``, bit 24 of the product      It changes the product only after
-stuck at 1 after the right side's multiply          the right side's result has been
-                                                    taken, and the next restart clears
-                                                    the product
-``correction_lanes.sv:150``, the trunk value of a   A row's correction is paced by VOUT
-pending row                                         at the pixel rate, so it ends before
-                                                    the next row, at least 32 pixel
-                                                    clocks later, is ready. No row
-                                                    waits, and the line is never covered
-``config_unit.sv:252``, index bit 9 stuck at 0      The index holds only while an offset
-while a write waits                                 write waits for a read of the
-                                                    offsets, which never meets a write,
-                                                    as the next row explains
-``config_unit.sv:235``, offset write ready stuck    The offsets are read when a row's
-at 1                                                correction starts, within 20 core
-                                                    cycles and 8 pixel clocks of its
-                                                    last word, and an offset packet
-                                                    can only end at least 36 pixel
-                                                    clocks after that word
-``stream_classifier.sv:49``, the word flag of a     An entry without a word carries only
-FIFO entry stuck at 1                               a VS marker. Taken as a word, it
-                                                    comes between bursts, and the next
-                                                    burst's first word restarts the
-                                                    count and the buffers that it fed
-``trunk_engine.sv:288``, ``restart`` never reset    It clears the running product one
-                                                    cycle after a reset at most, when no
-                                                    product is in flight
-``mbist_port.sv:41``, address bit 8 inverted in     The table then takes part in the
-the range of a 256-word table                       upper half of the pass, which visits
-                                                    its 256 addresses in the same order
-                                                    with the same operations, so its
-                                                    march is unchanged
-``config_unit.sv:302``, the datapath reset held     The pulse is then three core cycles
-two cycles rather than three after a reset          long rather than four. Both reset
-action bit                                          synchronizers still catch it, and
-                                                    the ports accept words on the pixel
-                                                    domain's own release, which does
-                                                    not move
+``config_unit.sv:302``, the datapath reset held     Caught by reset_core. The pixel
+two cycles rather than three after a reset          domain leaves reset one VIN_CLK
+action bit                                          cycle sooner, takes the VS of the
+                                                    run's second CORE_RESET and corrects
+                                                    the row after it
+``trunk_engine.sv:331``, bit 24 of the product      Proved equal by proof ``trunk_331``
+stuck at 1 after the right side's multiply          of ``make mutant-proofs``. The bit
+                                                    changes only while the multiplier is
+                                                    idle, and the next restart or left
+                                                    result clears the product
+``trunk_engine.sv:288``, ``restart`` never reset    Proved equal by proof ``trunk_288``
+                                                    of ``make mutant-proofs``. While the
+                                                    reset holds, the flop takes 0 from
+                                                    the reset registers at the first
+                                                    clock edge
+``trunk_engine.sv:147``, bit 1 of the row-total     Argued. The bit is inverted for every
+address inverted                                    write and read of both banks, so the
+                                                    feeds are stored in another order and
+                                                    read back unchanged. MBIST addresses
+                                                    are not inverted, but after MBIST the
+                                                    previous frame has no rows, so no
+                                                    word is read before it is written
+                                                    again. A proof needs a model of both
+                                                    banks and was not written
+``mbist_port.sv:41``, address bit 8 inverted in     Argued. The red table then takes part
+the range of the red table                          in the upper half of the pass, which
+                                                    visits its 256 addresses in the same
+                                                    order with the same operations. Only
+                                                    a faulty macro shows it, by raising
+                                                    its flag later in the pass, which the
+                                                    interface leaves open
+``correction_lanes.sv:150``, the trunk value of a   Argued. No row waits for the lanes,
+pending row                                         so the pending path is never taken
+``config_unit.sv:235``, offset write ready stuck    Argued. An offset write meets the
+at 1                                                offset read of a row start only if
+                                                    that row waits for the lanes
+``config_unit.sv:252``, index bit 9 stuck at 0      Argued. The bit is lost only while a
+while a write waits                                 write waits. Table indices never use
+                                                    it, and an offset write waits only
+                                                    as for ``config_unit.sv:235``
+``stream_classifier.sv:49``, the word flag of a     Argued. An entry without a word
+FIFO entry stuck at 1                               carries a VS marker between bursts.
+                                                    Taken as a word, it changes only
+                                                    counts and buffers that the next
+                                                    burst's first word restarts. It could
+                                                    end a burst only inside a burst whose
+                                                    words are being dropped, and no burst
+                                                    is dropped in part (see below)
 ==================================================  ====================================
 
-The last four rows, and ``config_unit.sv:235``, are the survivors among the 20
-control mutants of the sign-off run that the README names. The reasons for them are
-reasoned from the RTL, not proven, and no test was written for them, so they stay
-listed as open.
+The three lanes mutants rest on a margin that was measured, not proved. In a scratch
+build with counters in the lanes, the nine case runs at 80 MHz with minimum blanking
+show the lanes idle for at least 102 core cycles before every row is ready, and no
+row ever pending. The closest offset write after an offset read came 60 core cycles
+later (extremes). An offset packet cannot end sooner than 36 VIN_CLK cycles after a
+row's last word, about 53 core cycles, while the offsets are read within 7 core cycles
+of that word reaching the core. The lines of the pending path are the ones that
+coverage reports as never reached.
+
+No burst is dropped in part because the core domain always leaves a reset less than
+one VIN_CLK period after the pixel domain. Its synchronizer releases after two core
+cycles of 8.474 ns, the pixel domain's after two VIN_CLK cycles of at least 12.5 ns,
+so the receive FIFO is ready for the first word after the release. The FIFO never
+fills, because the classifier takes an entry in every core cycle.
+
+The trunk-drop mutants were also run against a scratch case of two frames of 40
+heavy rows, with the trunk voltage up to 689 and threshold offsets written to rows
+512 to 527 and 600 to 615, and they still passed.
 
 A frame of 769 rows needs about 788,000 stimulus words, more than ten times the
 size that a run may have, so no run sends a 769th row. The unit tests check it in
