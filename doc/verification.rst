@@ -368,17 +368,17 @@ Command                                   Result
                                           ``DIR``
 ========================================  ==================================================
 
-=========================  ======================================  ========  ======
-Proof                      Mutant                                  Result    Time
-=========================  ======================================  ========  ======
-``trunk_331``              ``trunk_engine.sv:331``, product bit 24  Proved    36 s
+=========================  ========================================  ========  ======
+Proof                      Mutant                                    Result    Time
+=========================  ========================================  ========  ======
+``trunk_331``              ``trunk_engine.sv:331``, product bit 24   Proved    36 s
                            stuck at 1 after the right side
-``trunk_288``              ``trunk_engine.sv:288``, ``restart``     Proved    24 s
+``trunk_288``              ``trunk_engine.sv:288``, ``restart``      Proved    24 s
                            never reset
-``trunk_331_condition``    ``trunk_engine.sv:331``,                Fails     3 s
+``trunk_331_condition``    ``trunk_engine.sv:331``,                  Fails     3 s
                            ``multiply_right`` stuck at 1 as the
                            condition, which the bench catches
-=========================  ======================================  ========  ======
+=========================  ========================================  ========  ======
 
 The last proof shows that the target fails. Run with
 ``make mutant-proofs MUTANT_PROOFS=trunk_331_condition``, it ends with an induction
