@@ -132,26 +132,16 @@ $(LAYOUT)/final.gds: $(LAYOUT)/gds.sha
 	$(call seal,$(LAYOUT)/unsealed.gds,$(LAYOUT)/final.def,$(LAYOUT)/sealed.gds) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 	$(call fill,$(LAYOUT)/sealed.gds,$@) >> $(LAYOUT)/gds.log 2>&1 || { tail -20 $(LAYOUT)/gds.log; exit 1; }
 
-# Layout picture
-picture: doc/layout.png
+# Layout pictures
+# The clock tree's picture shows the routed clock nets in red and their buffers in black, over the macros and pads.
+picture: doc/layout.png doc/clock_tree.png
 doc/layout.png: $(LAYOUT)/final.gds flow/picture.py
 	@echo "flow: layout picture"
 	$(call picture,$<,$@) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
-
-# Hand-off views
-# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the bond pad table, and a timing model and parasitics for each corner.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := typ_1p20V_25C slow_1p08V_125C fast_1p32V_m40C
-handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
-	@mkdir -p $(HANDOFF)
-	cp $(LAYOUT)/final.gds $(HANDOFF)/decoupage.gds
-	cp constraints/*.sdc $(HANDOFF)/
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "flow: hand-off views at $$corner"; \
-	  env THREADS=$(THREADS) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) DESIGN_DB=$(LAYOUT)/route.odb \
-	    $(call layout,flow/handoff.tcl) > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	@ls $(HANDOFF)
+doc/clock_tree.png: $(LAYOUT)/final.def flow/clock_picture.py
+	@echo "flow: clock tree picture"
+	klayout -zz -r flow/clock_picture.py -rd routed_def=$< -rd output=$@ -rd lefs="$(STREAM_LEFS)" > $(LAYOUT)/clock_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/clock_picture.log; exit 1; }
 
 # Sign-off timing between layouts
 signoff-timing: $(LAYOUT)/final.odb
@@ -181,4 +171,4 @@ tool-versions:
 
 .DELETE_ON_ERROR:
 FORCE:
-.PHONY: synth floorplan place stitch cts groute route final handoff picture signoff-timing flow-ci tool-versions FORCE
+.PHONY: synth floorplan place stitch cts groute route final picture signoff-timing flow-ci tool-versions FORCE

@@ -24,3 +24,8 @@ port_load_rebuilt,signoff,0.255,0.000,0.049,,0,776318,40396,layout stages rebuil
 port_load_clean_clone,stitch,,,,,,,,make flow-ci from a clean clone with 10.1 pF outputs stops at scan stitching (no second stage behind u_show_sync.stage1); the load change was reverted
 port_load_margin,route,0.113,0.000,0.020,,0,789736,41737,trial on the signed-off layout with 10.1 pF outputs and 0.1 pF inputs; status outputs +0.165 and VOUT +0.113 at slow; hold unchanged; margin for the integration notes
 port_load_final,signoff,0.114,0.000,0.020,,0,789736,41737,flow from the ports branch rebuilds the signed-off layout exactly; sign-off slack and electrical pass (setup +0.124 and hold +0.021); new routed report within 25 ps of sign-off in every mode and corner
+clock_spine_taps,cts,-0.033,-0.033,0.100,,,,,hand-built spine of 16 taps with a tree per tap and per gated net; registers spread 2.01 ns at the clock tree stage
+clock_spine_builder,cts,-0.624,-1.784,0.100,,,,,same spine with the tree builder below it; spread 0.31 ns and 0.56 ns more latency
+clock_trunk,cts,0.083,0.000,0.100,,,,,trunk to the band's middle alone; spread 0.22 ns as the stock tree
+clock_sram_0p7,signoff slack,0.039,0.000,0.078,,,,,SRAMs 0.7 ns and status registers 0.9 ns early; sign-off setup and hold; latency 2.149 ns
+clock_sram_0p5,signoff slack,0.393,0.000,0.074,,,,,SRAMs 0.5 ns and status registers 1.0 ns early (kept); sign-off setup and hold; latency 1.961 ns; 679 delay cells
