@@ -20,9 +20,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Board drivers and loads
+# Each output drives the board's 10 pF and the 0.1 pF of its bond pad. The port net has no wire, so no extraction sees the bond pad and it is counted here.
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-# The 0.1 pF of each output's bond pad is not in this load, and no extraction sees it either, because the port net has no wire.
-set_load 10.0 [all_outputs]
+set_load 10.1 [all_outputs]
 
 # Video input
 set video_inputs [get_ports {VIN_D[*] VIN_DE VIN_HS VIN_VS}]
