@@ -4,6 +4,26 @@ source [file join [file dirname [info script]] setup.tcl]
 set reports $::env(REPORTS)
 file mkdir $reports
 
+# Keep the synchronizers and the scan outputs unbuffered
+# A synchronizer's two stages must stay joined by one short wire, and scan stitching turns each VOUT_D gate of the first four pads into a multiplexer that drives its pad directly.
+set block [ord::get_db_block]
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match *.stage1\$* [$inst getName]]} {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+    incr kept
+  }
+}
+foreach index {0 1 2 3} {
+  foreach iterm [[[$block findBTerm "VOUT_D\[$index\]"] getNet] getITerms] {
+    set pad [$iterm getInst]
+    if {![[$pad getMaster] isPad]} continue
+    [[$pad findITerm c2p] getNet] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "placement: $kept synchronizer and scan output nets kept unbuffered"
+
 # Place cells by timing
 # The density leaves room in the logic band for the clock trees and the hold buffers at the macro inputs.
 puts "placement: global placement"

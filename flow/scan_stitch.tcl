@@ -40,6 +40,16 @@ proc clock_tree {net} {
   error "clock net [$net getName] reaches neither tree"
 }
 
+# Free the nets that placement kept unbuffered
+# The database refuses to rewire a net marked dont_touch, so the marks are taken off for stitching and put back afterwards.
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend kept_nets $net
+  }
+}
+
 # Collect the scan flops
 # A synchronizer's first stage is stitched straight into its second stage, so that its output feeds that flop alone and no chain ends on it.
 set flops {}
@@ -277,6 +287,7 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 puts [format "scan stitch: chain lengths %s, spread %.2f%%, %d lockup latches" $lengths [expr {100.0 * ($longest - $shortest) / $shortest}] $lockups]
 
 # Buffer the new long nets and legalize
+foreach net $kept_nets { $net setDoNotTouch 1 }
 estimate_parasitics -placement
 repair_design
 detailed_placement
