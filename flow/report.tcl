@@ -20,7 +20,7 @@ foreach mode $modes {
 set_mode [lindex $modes 0]
 
 # Read the views that sign-off reads
-# The setup's scenes take the flow platform's copy of the 512x64 SRAM Liberty, whose A_DOUT pins carry a max_capacitance of "6.4e-14", farads in a library counted in pF, and so fail at any load. The report's scenes take the kit's own SRAM and pad views, with 0.064 pF there, as sign-off does.
+# The report's scenes take the kit's own pad and SRAM views by name, as sign-off does, where the setup takes the flow platform's pad views.
 # A library read once scenes exist must name one of them. The report's scenes below take these files by name.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corners {slow_1p08V_125C fast_1p32V_m40C}
@@ -32,23 +32,6 @@ foreach {corner setup_scene pad sram} {
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib]
   foreach view $views($corner) { read_liberty -scene [lindex $modes 0]_$setup_scene $view }
 }
-
-# Give the vias the technology LEF's resistance
-# The platform's wire values, which the setup reads for estimates, leave 2 ohms on Via1 to Via4 in the database, a tenth of the LEF's figure, and the extraction takes them. Sign-off counts the LEF's.
-set tech_lef [open $platform/lef/sg13g2_tech.lef]
-set layer ""
-set type ""
-while {[gets $tech_lef line] >= 0} {
-  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set type ""; continue }
-  regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
-  if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
-    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    lappend via_ohms $layer $ohms
-  }
-}
-close $tech_lef
-if {![info exists via_ohms]} { error "report: no via resistance in the technology LEF" }
-puts "report: via resistance in ohms: $via_ohms"
 
 # Extract the routed wires
 # Only nets with a wire are written, as in sign-off's extraction. A port net joins its pad and bond pad by shapes alone, so the bond pad's metal stays off it, and the constraints count the bond pad in the board load instead.

@@ -15,12 +15,14 @@ proc macro_view {folder file} {
 }
 
 # Read the slow and fast corners
+# The SRAMs' timing views come from the kit, as in synthesis and sign-off, because the platform's copy of the 512x64 view gives A_DOUT a load limit a thousand times too small.
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 foreach {corner stdcell pad sram} {
   slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
   fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
   set libraries($corner) [list $platform/lib/sg13g2_stdcell_$stdcell.lib $platform/lib/sg13g2_io_$pad.lib \
-    [macro_view lib RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib] [macro_view lib RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib]]
+    $sram_lib/RM_IHPSG13_1P_256x16_c2_bm_bist_$sram.lib $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram.lib]
   foreach library $libraries($corner) { read_liberty $library }
 }
 
@@ -63,6 +65,23 @@ set_mode [lindex $modes 0]
 
 # Set wire values
 source $platform/setRC.tcl
+
+# Give the vias the technology LEF's resistance
+# The platform's wire values leave 2 ohms on Via1 to Via4 in the database, a tenth of the LEF's figure, and the estimates and the extraction take them. Sign-off counts the LEF's.
+set tech_lef [open $platform/lef/sg13g2_tech.lef]
+set layer ""
+set type ""
+while {[gets $tech_lef line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)} $line -> layer]} { set type ""; continue }
+  regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type
+  if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    lappend via_ohms $layer $ohms
+  }
+}
+close $tech_lef
+if {![info exists via_ohms]} { error "setup: no via resistance in the technology LEF" }
+puts "setup: via resistance in ohms: $via_ohms"
 
 # Bar pads and special cells from repair
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
