@@ -122,16 +122,15 @@ inside the budgets of the panel outputs. A flex that delays the data more than
 VOUT_CLK uses up the setup margin of the panel outputs, and one that delays
 VOUT_CLK more uses up their hold margin.
 
-The slacks above do not count the bond pads, which add about 0.1 pF to every port
-(0.085 to 0.12 pF over the process spread). Timed with 10.1 pF at the outputs and
-0.1 pF on every input, the signed-off layout keeps 0.16 ns of setup slack on the
-status outputs and 0.11 ns on the panel output, and hold does not move. Most of
-the status outputs' loss, 0.12 ns, comes from the CLK_CORE input, whose
-``sg13g2_buf_4`` drives its pad later. The panel output loses under 2 ps, because
-VOUT_CLK and its data carry the same load. You should therefore keep the board's
-own load at 10 pF and the CLK_CORE driver no weaker than that buffer, with these
-margins left for the bond pads. The figures come from the flow's routed report,
-which agrees with sign-off within 25 ps on that layout (run port_load_margin).
+The constraints time every output into 10.1 pF, the board's 10 pF and about
+0.1 pF of bond pad (0.085 to 0.12 pF over the process spread), so the slacks above
+count the output bond pads. The bond pads of the inputs are not counted. Each adds
+0.1 pF to the board driver's load, and on CLK_CORE it delays the clock's arrival at
+the pad. On the layout of commit b59980d that cost the status outputs 0.12 ns of
+setup slack and the panel output under 2 ps, since VOUT_CLK and its data carry the
+same load, and hold did not move (run port_load_margin, in the flow's routed report,
+which agrees with sign-off within 25 ps there). Keep the CLK_CORE driver no weaker
+than ``sg13g2_buf_4`` and the board's own load at 10 pF.
 
 RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
 release must reach the reset synchronizers within 8.0 ns of the pad. TEST_MODE and

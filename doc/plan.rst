@@ -522,12 +522,12 @@ silicon, which gives 19 aF/um². The specification's spread on the Metal1 figure
 31 to 43 aF/um², so the bond pad lies between about 0.085 and 0.12 pF. Coupling to the
 neighbouring bond pads, 10 um away, goes to other signals and is a few femtofarads.
 
-The port nets join their pads by shapes alone and carry no wire, so neither
-sign-off's extraction nor the flow's routed report puts any metal on them. The
-constraints keep the board's 10 pF at every output and no load at the inputs, so the
-bond pads are carried as a margin on the board timing, which the integration notes
-give. Counting them in the constraints changes the synthesized netlist, and the scan
-stitching can't yet take a netlist whose synchronizers global placement buffers.
+The constraints count 0.1 pF for the bond pad in the board load of every output, so
+each output drives 10.1 pF in every mode. The port nets join their pads by shapes
+alone and carry no wire, so neither sign-off's extraction nor the flow's routed report
+puts any metal on them, and the bond pad is counted once. The inputs' bond pads load
+the board's drivers by the same 0.1 pF, which the constraints leave out and the
+integration notes give as a margin.
 
 Floorplan
 ---------
