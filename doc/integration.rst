@@ -122,6 +122,16 @@ inside the budgets of the panel outputs. A flex that delays the data more than
 VOUT_CLK uses up the setup margin of the panel outputs, and one that delays
 VOUT_CLK more uses up their hold margin.
 
+The constraints time every output into 10.1 pF, the board's 10 pF and about
+0.1 pF of bond pad (0.085 to 0.12 pF over the process spread), so the slacks above
+count the output bond pads. The bond pads of the inputs are not counted. Each adds
+0.1 pF to the board driver's load, and on CLK_CORE it delays the clock's arrival at
+the pad. On the layout of commit b59980d that cost the status outputs 0.12 ns of
+setup slack and the panel output under 2 ps, since VOUT_CLK and its data carry the
+same load, and hold did not move (run port_load_margin, in the flow's routed report,
+which agrees with sign-off within 25 ps there). Keep the CLK_CORE driver no weaker
+than ``sg13g2_buf_4`` and the board's own load at 10 pF.
+
 RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
 release must reach the reset synchronizers within 8.0 ns of the pad. TEST_MODE and
 SCAN_EN are tied low on the board. BIST_DONE and BIST_FAIL change once per MBIST
