@@ -4,7 +4,8 @@ Design review
 Before any design work, the plan was given with the requirements alone to reviewers
 who had no part in it. They worked concrete cases through it, recomputed its budgets
 and reported only faults that they could show with a failing case. Rows R1 to R10 are
-their findings. Rows S1 and S2 come from a second reading of the plan. The plan and
+their findings. Rows S1 and S2 come from a second reading of the plan, and rows C1 to C4 from a
+reading of the signed-off layout before its release. The plan and
 "Decoupage-IRC interface" were fixed before the RTL was written, and "Decoupage-IRC
 design plan" is the fixed version.
 
@@ -148,6 +149,42 @@ floorplan and scan targets.
      - slack times shift mode, capture included, at both corners. make scan-check
        shifts a pattern through every chain of the routed netlist, pulses one
        capture cycle and checks the captured values at the chain ends.
+   * - C1
+     - The layout tool's routed report read the status outputs 1.8 ns short, where
+       sign-off passed, because its extraction put 1.62 pF of bond pad and pad pin
+       metal on every port net. It also listed 415 pins past their load limits.
+     - Medium
+     - The bond pad's 0.1 pF is derived in the plan and counted in the outputs'
+       10.1 pF load in every mode. The routed report runs in a session of its own
+       with sign-off's corners, views and extraction, and leaves the wireless port
+       nets unextracted. The 415 pins came from the platform's 512x64 SRAM view,
+       whose A_DOUT load limit is in the wrong unit, and every stage now reads the
+       kit's view.
+     - The routed report's lines (make route), compared with slack in the run
+       records port_load and release_1_0.
+   * - C2
+     - The drop analysis fed each short edge at eleven points along the pad
+       ring's rails, which it took as ideal.
+     - Low
+     - Each supply is fed only where its own pads meet the core grid, and the
+       drop along the ring's rails is estimated in the integration notes.
+     - ir, run record ir_feed.
+   * - C3
+     - Nine mutants survived with an argument and no test.
+     - Medium
+     - reset_core sends a VS in the last cycle of a core reset and kills the
+       shortened datapath reset. Two trunk engine mutants are proven equal to the
+       RTL. Six remain argued only.
+     - mutants, make mutant-proofs, run record mutant_survivors.
+   * - C4
+     - The core clock was the tree builder's stock tree, and every SRAM input met
+       hold only with delay cells.
+     - Low
+     - A trunk and spine of our own were built and measured, and lost to the tree
+       builder's tree. The tree now clocks both pins of every SRAM 0.5 ns early
+       and the status registers 1 ns early, as skew on purpose, which took 28% of
+       the delay cells out and added 0.27 ns of setup slack.
+     - slack and clocks, run record clock_structures.
 
 The reviewers also checked these and found that they close: the 512x64 and 256x16
 read paths, SRAM address setup, the VIN input window with both pad edges, the rail
