@@ -258,15 +258,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set and_term [driver [pad_net "VOUT_D\[$chain\]" c2p]]
   set gate [$and_term getInst]
   set data NULL
+  set selects 0
+  # Find the input that carries the inverted TEST_MODE
+  # Repair can put buffers or further inverters between TEST_MODE and the gate, so the input is traced back through them.
   foreach pin {A B} {
     set input [[$gate findITerm $pin] getNet]
-    set source [driver $input]
+    set net $input
+    set inversions 0
     set select 0
-    if {$source ne "NULL" && [string match sg13g2_inv* [[[$source getInst] getMaster] getName]]} {
-      set select [expr {[[[$source getInst] findITerm A] getNet] eq $test_mode}]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      if {$net eq $test_mode} { set select [expr {$inversions % 2}]; break }
+      set source [driver $net]
+      if {$source eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$source getInst] getMaster] getName] -> kind]} break
+      if {$kind eq "inv"} { incr inversions }
+      set net [[[$source getInst] findITerm A] getNet]
     }
-    if {!$select} { set data $input }
+    if {$select} { incr selects } else { set data $input }
   }
+  if {$selects != 1} { error "output gate [$gate getName] has $selects inputs from TEST_MODE" }
   if {$data eq "NULL"} { error "output gate [$gate getName] has no data input" }
   set output [$and_term getNet]
   set name [$gate getName]
