@@ -56,12 +56,23 @@ Pads, into the board's load    40.5
 Total                          80.6
 =============================  =============
 
-The static drop on VDD and VSS is 3.6 mV at most (0.30%), against the limit of
-36 mV (3%). It is computed with the core grid fed where it meets the pad ring:
-at the three north supply pads and where the TopMetal2 straps reach the pad
-ring's supply rails on the short edges. The rails inside the pad ring are not
-part of that analysis, so the drop along them, from the supply pads to those
-points, comes on top.
+The static drop is STATIC_DROP at most, against the limit of 36 mV (3%) on
+each rail. It is computed with each core supply fed only where its own pads meet
+the core grid: the straps of the three north pairs, and on each short edge the
+TopMetal2 straps that reach the pad ring within its one VDD and VSS pair (y from 557
+to 717 um). The other short-edge straps draw their current along the pad ring's
+rails, which the analysis leaves out.
+
+The drop along those rails is estimated here. Each pad cell carries the core rails
+on Metal3 (18 um), Metal4 (15.8 um), Metal5 (18 um) and TopMetal1 (18 um), whose
+sheet resistances in the kit's technology LEF are 0.103, 0.103, 0.103 and
+0.021 ohm per square. In parallel they give 0.74 mOhm per um of ring. In a run fed
+at every short-edge strap, the straps south of the east pair drew 3.0 mA and those
+north of it 3.3 mA, spread over 160 to 230 um of ring. The current falls along the
+rail as each strap takes its share, which gives about 0.3 mV at the farthest strap
+on each side (run ir_feed). The short-edge straps lie 2.4 mm from the worst point
+of the core, so the two drops do not add at one place, and even added they stay
+under 5 mV.
 
 Board-level I/O timing
 ----------------------
