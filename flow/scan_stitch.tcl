@@ -263,15 +263,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Repair can put buffers or further inverters between TEST_MODE and the gate, so the input is traced back through them.
   foreach pin {A B} {
     set input [[$gate findITerm $pin] getNet]
-    set net $input
+    set traced $input
     set inversions 0
     set select 0
     for {set depth 0} {$depth < 8} {incr depth} {
-      if {$net eq $test_mode} { set select [expr {$inversions % 2}]; break }
-      set source [driver $net]
+      if {$traced eq $test_mode} { set select [expr {$inversions % 2}]; break }
+      set source [driver $traced]
       if {$source eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$source getInst] getMaster] getName] -> kind]} break
       if {$kind eq "inv"} { incr inversions }
-      set net [[[$source getInst] findITerm A] getNet]
+      set traced [[[$source getInst] findITerm A] getNet]
     }
     if {$select} { incr selects } else { set data $input }
   }

@@ -2,16 +2,16 @@ name,figure,value
 decoupage,bench_latency_ns,212.5
 decoupage,bench_line_rate_khz,75.75
 decoupage,bench_mbist_cycles,5133
-decoupage,cell_area_um2,789747
+decoupage,cell_area_um2,788239
 decoupage,core_area_um2,2.94057e+06
 decoupage,die_area_um2,7.08648e+06
-decoupage,excepted_endpoints,15024
+decoupage,excepted_endpoints,14984
 decoupage,exceptions,13
-decoupage,hold_slack_ns,0.020662
+decoupage,hold_slack_ns,0.039327
 decoupage,max_delays_ns,8
 decoupage,period_ns,8.474
-decoupage,power_mw,80.5672
-decoupage,setup_slack_ns,0.124423
-decoupage,synth_cells,32775
-decoupage,timed_endpoints,74925
-decoupage,wire_length_um,2.51067e+06
+decoupage,power_mw,81.5828
+decoupage,setup_slack_ns,0.329734
+decoupage,synth_cells,32713
+decoupage,timed_endpoints,74891
+decoupage,wire_length_um,2.47687e+06
