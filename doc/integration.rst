@@ -45,18 +45,19 @@ IOVSS    0        4, beside each IOVDD pad         Pad ground
 =======  =======  ===============================  ===========================
 
 The sign-off power run takes the sustained workload of the testbench at 118 MHz
-and 80 MHz, with the board's 10 pF on every output, at the typical corner.
+and 80 MHz, with 10.1 pF on every output, at the typical corner, in run
+release_1_0.
 
 =============================  =============
 Part                           Power (mW)
 =============================  =============
-Core cells and clock trees     37.4
+Core cells and clock trees     38.1
 SRAMs                          2.6
-Pads, into the board's load    40.5
-Total                          80.6
+Pads, into the board's load    40.9
+Total                          81.6
 =============================  =============
 
-The static drop is STATIC_DROP at most, against the limit of 36 mV (3%) on
+The static drop is 3.6 mV on VSS and 2.4 mV on VDD at most (0.30%, run release_1_0), against the limit of 36 mV (3%) on
 each rail. It is computed with each core supply fed only where its own pads meet
 the core grid: the straps of the three north pairs, and on each short edge the
 TopMetal2 straps that reach the pad ring within its one VDD and VSS pair (y from 557
@@ -90,25 +91,25 @@ timed in the functional mode, and the test pins in the scan mode.
 .. board timing start
 
 The figures below were written by ``make board-timing``
-(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on the layout of
-commit b59980d, verdict PASS, whose GDS has a SHA-256 beginning ``27ade40f797c``.
-Times are in ns. The margin is the chip's figure against the budget, the least over
-the interface's pins.
+(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on the release
+layout of commit 43e6107 (run release_1_0), verdict PASS, whose GDS has a SHA-256
+beginning ``a08d59fa69b3``. Times are in ns. The margin is the chip's figure against
+the budget, the least over the interface's pins.
 
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 Interface             Reference         Check                                               Budget  Slow   Margin  Fast   Margin
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
-Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.46   3.86    11.07  5.47
-                                        Data held after the edge, least                     1.50    -0.80  2.30    -0.27  1.77
-Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    7.00   0.12    2.91   4.21
-                                        Data changes after the edge, earliest               1.05    4.54   3.49    1.66   0.61
-Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.23   0.29    2.66   3.86
-                                        Data changes after the edge, earliest               0.05    5.37   5.32    2.06   2.01
-Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.72   6.28    0.71   7.29
-Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    28.17  20.17   34.83  26.83
-                                        Data held after the edge, least                     0.00    -0.47  0.47    -0.12  0.12
-Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   13.06  17.74   5.52   25.28
-                                        Data changes after the edge, earliest               0.05    5.37   5.32    2.06   2.01
+Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.27   3.67    11.00  5.40
+                                        Data held after the edge, least                     1.50    -1.12  2.62    -0.43  1.93
+Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.86   0.27    2.81   4.31
+                                        Data changes after the edge, earliest               1.05    4.48   3.43    1.59   0.54
+Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.13   0.39    2.61   3.91
+                                        Data changes after the edge, earliest               0.05    5.28   5.23    2.02   1.97
+Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.98   6.02    0.83   7.17
+Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    30.19  22.19   35.58  27.58
+                                        Data held after the edge, least                     0.00    -0.69  0.69    -0.24  0.24
+Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   12.79  18.01   5.39   25.41
+                                        Data changes after the edge, earliest               0.05    5.28   5.23    2.02   1.97
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 
 At the pads, VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS change within the window below
@@ -118,13 +119,13 @@ after the next edge. The clock uncertainty is counted in the window.
 ======  ===============  =============  ===========================
 Corner  Earliest change  Latest change  Stable before the next edge
 ======  ===============  =============  ===========================
-Slow    4.54             7.00           5.50
-Fast    1.66             2.91           9.59
+Slow    4.48             6.86           5.64
+Fast    1.59             2.81           9.69
 ======  ===============  =============  ===========================
 
-The least hold slack at an SRAM pin in this run is 0.207 ns at the slow corner
-(``u_core.u_estimator.u_lut_r.u_macro/A_DIN[9]``) and 0.021 ns at the fast corner
-(``u_core.u_estimator.u_lut_r.u_macro/A_DIN[9]``).
+The least hold slack at an SRAM pin in this run is 0.143 ns at the slow corner
+(``u_core.u_lanes.u_ofs.u_macro/A_DIN[32]``) and 0.051 ns at the fast corner
+(``u_core.u_lanes.u_ofs.u_macro/A_DIN[32]``).
 
 .. board timing end
 
@@ -132,6 +133,14 @@ The panel's 5.0 ns setup and 1.0 ns hold, and the clock uncertainty, are
 inside the budgets of the panel outputs. A flex that delays the data more than
 VOUT_CLK uses up the setup margin of the panel outputs, and one that delays
 VOUT_CLK more uses up their hold margin.
+
+RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
+release must reach the reset synchronizers within 8.0 ns of the pad. TEST_MODE and
+SCAN_EN are tied low on the board. BIST_DONE and BIST_FAIL change once per MBIST
+pass, and IRQ is a level that you can sample with any clock.
+
+Bond pad load
+^^^^^^^^^^^^^
 
 The constraints time every output into 10.1 pF, the board's 10 pF and about
 0.1 pF of bond pad (0.085 to 0.12 pF over the process spread), so the slacks above
@@ -142,20 +151,6 @@ setup slack and the panel output under 2 ps, since VOUT_CLK and its data carry t
 same load, and hold did not move (run port_load_margin, in the flow's routed report,
 which agrees with sign-off within 25 ps there). Keep the CLK_CORE driver no weaker
 than ``sg13g2_buf_4`` and the board's own load at 10 pF.
-
-RESET_N is asynchronous. It is synchronized on chip in functional mode, and its
-release must reach the reset synchronizers within 8.0 ns of the pad. TEST_MODE and
-SCAN_EN are tied low on the board. BIST_DONE and BIST_FAIL change once per MBIST
-pass, and IRQ is a level that you can sample with any clock.
-
-Bond pad load (open)
-^^^^^^^^^^^^^^^^^^^^
-
-The output figures above count the board's 10 pF on each output and no
-capacitance for the bond pad between the pad cell and the flex. The bond pad's
-own load, and whether it is counted within the 10 pF or held as margin, are not
-settled yet, so this paragraph gives no figure for it and the margins above
-make no allowance for it.
 
 SRAM timing views
 -----------------
