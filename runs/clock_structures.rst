@@ -89,6 +89,7 @@ Layout                     Setup (ns)  Hold (ns)   Latency    Registers'  Delay
 b59980d, stock tree        +0.124      +0.021      1.934      0.197       943
 SRAMs 0.7 ns, status 0.9   +0.039      +0.078      2.149      0.237       591
 SRAMs 0.5 ns, status 1.0   +0.393      +0.074      1.961      0.167       679
+Release, 10.1 pF outputs   +0.268      +0.051      1.941      0.231       670
 =========================  ==========  ==========  =========  ==========  ======
 
 The spread is that of the 6,742 ordinary registers' arrivals in sign-off's
@@ -96,8 +97,11 @@ timing at the slow corner (``sink`` rows of its ``sta.tsv``); at the fast corner
 it is 0.087 ns, as before. Delay cells are counted in the routed netlist. The
 registers' skew target of 0.3 ns was met by the tree builder's own tree before
 and after. The latency stayed within 0.03 ns, and the setup slack grew by
-0.27 ns, most of it on the SRAM read paths and the panel outputs. Clock power
-and the hold cell count of the release layout are in the README.
+0.27 ns, most of it on the SRAM read paths and the panel outputs. The release
+layout (run release_1_0), built with the 10.1 pF outputs, has 1,122 hold cells
+(1,153 before) and a clock power of 13.3 mW in the sustained workload at the
+typical corner, against 12.5 mW before. Its setup slack stayed 0.14 ns above
+that of commit b59980d, and its worst setup path is now a panel output.
 
 Not done
 --------

@@ -66,23 +66,23 @@ Results
 Difference of the model's slack from sign-off's, in ns, for some ports and the
 worst of every corner:
 
-===================================  ========  ==========  =========
-Port and check                       Corner    Old views   New views
-===================================  ========  ==========  =========
-VIN_D[0] setup                       Slow      -1.392      -0.027
-VIN_D[0] hold                        Slow      -0.157      +0.030
-IRQ setup                            Slow      -2.219      -0.073
-IRQ hold                             Slow      +1.993      +0.067
-VOUT_D[21] setup                     Slow      -0.046      -0.154
-VOUT_D[21] hold                      Slow      -0.172      -0.111
-IRQ setup                            Fast      -0.906      +0.007
-VOUT_D[21] setup                     Fast      -0.123      -0.055
-Worst, ports without forwarded clock Slow      -2.221      -0.076 (BIST_DONE setup)
-Worst, ports without forwarded clock Fast      -0.908      +0.044 (VIN_D[15] hold)
-Worst, panel outputs                 Slow      -0.208      -0.154 (VOUT_D[21] setup)
-Worst, panel outputs                 Fast      -0.123      -0.056 (VOUT_LS setup)
-Worst, all ports                     Typical   -1.420      -0.091 (VOUT_LS setup)
-===================================  ========  ==========  =========
+====================================  ========  ==========  ==========================
+Port and check                        Corner    Old views   New views
+====================================  ========  ==========  ==========================
+VIN_D[0] setup                        Slow      -1.392      -0.027
+VIN_D[0] hold                         Slow      -0.157      +0.030
+IRQ setup                             Slow      -2.219      -0.073
+IRQ hold                              Slow      +1.993      +0.067
+VOUT_D[21] setup                      Slow      -0.046      -0.154
+VOUT_D[21] hold                       Slow      -0.172      -0.111
+IRQ setup                             Fast      -0.906      +0.007
+VOUT_D[21] setup                      Fast      -0.123      -0.055
+Worst, ports without forwarded clock  Slow      -2.221      -0.076 (BIST_DONE setup)
+Worst, ports without forwarded clock  Fast      -0.908      +0.044 (VIN_D[15] hold)
+Worst, panel outputs                  Slow      -0.208      -0.154 (VOUT_D[21] setup)
+Worst, panel outputs                  Fast      -0.123      -0.056 (VOUT_LS setup)
+Worst, all ports                      Typical   -1.420      -0.091 (VOUT_LS setup)
+====================================  ========  ==========  ==========================
 
 ::
 
@@ -97,6 +97,31 @@ scaled wires then made the model's setup slack of the panel outputs about
 0.13 ns smaller there and their hold slack about 0.04 ns larger. With the
 models, an integrator sees the panel setup margin at the slow corner at 0.005 ns
 (VOUT_D[6]), where sign-off gives 0.124 ns.
+
+Release layout
+--------------
+
+On the release layout (run release_1_0, commit 43e6107) the LEF check and the
+pad order passed, and the read-back failed on three of 336 figures:
+
+=================  ==========  =========  ========  =====  ==========
+Corner             Port        Check      Sign-off  Model  Difference
+=================  ==========  =========  ========  =====  ==========
+slow_1p08V_125C    BIST_FAIL   setup      0.404     0.297  -0.107
+slow_1p08V_125C    BIST_DONE   setup      0.395     0.289  -0.106
+slow_1p08V_125C    IRQ         setup      0.388     0.284  -0.104
+=================  ==========  =========  ========  =====  ==========
+
+The same outputs' hold slack reads 0.09 ns larger in the model, so the model
+puts their clock-to-output about 0.1 ns later than sign-off does, at every
+corner in proportion (1.7% of the arrival at slow, typical and fast). On the
+layout of commit b59980d the difference was 0.076 ns. Since then the status
+registers take their clock 1 ns early from the tree builder and the outputs drive
+10.1 pF. A model written without the constraints' load changed nothing, and the
+cause was not found, so ``make handoff`` ends with these three faults and the
+views stand as written. The models are pessimistic for the status outputs'
+setup, by 0.1 ns of their 0.39 ns, and optimistic for their hold, by 0.09 ns of
+over 5 ns.
 
 Checks seen to fail
 -------------------
@@ -120,6 +145,6 @@ Not checked
 
 The models are written and compared in the functional mode only. The scan and
 MBIST modes have no model. The SPEF is not read back, and the LEF's obstructions
-and antenna figures are not checked. The bond
-pad's own capacitance is in neither sign-off nor the models (see the integration
-notes, Bond pad load).
+and antenna figures are not checked. The output bond
+pads are counted in the constraints' 10.1 pF and the input bond pads in neither
+sign-off nor the models (see the integration notes, Bond pad load).

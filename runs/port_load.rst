@@ -157,28 +157,29 @@ inverters and stops unless exactly one comes from TEST_MODE.
 
 Every stage now reads the kit's SRAM views and the technology LEF's via
 resistance, so that the routing stage's own repair sees what the report sees.
-On the release layout the report and sign-off (``signoff run --only
-equiv,slack,clocks,electrical``) gave:
+On the release layout (run release_1_0) the report and sign-off gave:
 
 =======  ===============  =================  =================
 Mode     Corner           Setup, flow /      Hold, flow /
                           sign-off (ns)      sign-off (ns)
 =======  ===============  =================  =================
-func     slow_1p08V_125C  0.232 / 0.330      0.094 / 0.105
-func     fast_1p32V_m40C  3.610 / 3.625      0.039 / 0.039
-shift    slow_1p08V_125C  2.149 / 2.167      0.094 / 0.105
-shift    fast_1p32V_m40C  5.658 / 5.662      0.039 / 0.039
-mbist    slow_1p08V_125C  0.232 / 0.330      0.094 / 0.105
-mbist    fast_1p32V_m40C  3.610 / 3.625      0.039 / 0.039
+func     slow_1p08V_125C  0.268 / 0.268      0.145 / 0.143
+func     fast_1p32V_m40C  3.609 / 3.624      0.052 / 0.051
+shift    slow_1p08V_125C  1.843 / 1.871      0.145 / 0.142
+shift    fast_1p32V_m40C  5.546 / 5.553      0.052 / 0.051
+mbist    slow_1p08V_125C  0.268 / 0.268      0.145 / 0.143
+mbist    fast_1p32V_m40C  3.609 / 3.624      0.052 / 0.051
 =======  ===============  =================  =================
 
-Every figure lies within 17 ps of sign-off's but setup at the slow corner in
-func and mbist, where the flow reads 98 ps less. That worst path runs through 40
-cells of the rail arithmetic in ``u_lanes``, from ``window_word_q[0][25]`` to
-``drop_state[27]``, and the flow gives nearly every stage 1 to 3 ps more delay
-than sign-off (9.55 ns of arrival against 9.47 ns), about 1.1% over the path.
-The cause of that last percent was not found, so the target of 50 ps is missed
-on that one figure, on the safe side.
+Every figure lies within 28 ps of sign-off's, and the runs table carries the
+flow's figure without a footnote. On the release layout the status outputs have
+0.39 ns of setup slack at the slow corner and the panel outputs 0.27 ns.
+
+On a layout built one commit earlier, whose scan outputs were still wrong, the
+flow had read setup at the slow corner 98 ps below sign-off in func and mbist,
+on a path of 40 cells through the rail arithmetic in ``u_lanes`` where nearly
+every stage took 1 to 3 ps more in the flow. On the release layout that path is
+not the worst, and its cause was not looked into further.
 
 What was not checked
 --------------------

@@ -29,3 +29,5 @@ clock_spine_builder,cts,-0.624,-1.784,0.100,,,,,same spine with the tree builder
 clock_trunk,cts,0.083,0.000,0.100,,,,,trunk to the band's middle alone; spread 0.22 ns as the stock tree
 clock_sram_0p7,signoff slack,0.039,0.000,0.078,,,,,SRAMs 0.7 ns and status registers 0.9 ns early; sign-off setup and hold; latency 2.149 ns
 clock_sram_0p5,signoff slack,0.393,0.000,0.074,,,,,SRAMs 0.5 ns and status registers 1.0 ns early (kept); sign-off setup and hold; latency 1.961 ns; 679 delay cells
+record_before_scan_fix,signoff,0.232,0.000,0.039,0,0,788239,,10.1 pF outputs and early clocks; SIGNOFF PASS with --record but the own scan and flow-ci checks failed (every chain's output mux took TEST_MODE); flow's report 98 ps under sign-off's setup
+release_1_0,signoff --release,0.268,0.000,0.052,0,0,787290,41440,SIGNOFF PASS with --release from a clean clone of 43e6107 and every own check; flow's report within 28 ps of sign-off (setup +0.268 and hold +0.051); static drop 3.6 mV

@@ -61,14 +61,14 @@ in any mode.
 Result
 ------
 
-=========  ======  ==================  ===============================
-Chain      Flops   Input, output       Lockup latches
-=========  ======  ==================  ===============================
+=========  ======  ===================  ===============================
+Chain      Flops   Input, output        Lockup latches
+=========  ======  ===================  ===============================
 0          1,781   VIN_D[0], VOUT_D[0]  26 latches in all four chains
 1          1,781   VIN_D[1], VOUT_D[1]
 2          1,780   VIN_D[2], VOUT_D[2]
 3          1,781   VIN_D[3], VOUT_D[3]
-=========  ======  ==================  ===============================
+=========  ======  ===================  ===============================
 
 The lengths differ by 0.06%. The chain order is written to
 ``build/flow/scan_chains.txt``, one line per element with chain, position,
