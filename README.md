@@ -1,5 +1,12 @@
 # Decoupage-IRC
 
+**Release 1.0** is the layout that commit 43e6107 builds. A fresh clone of that
+commit, rebuilt from RTL by `make signoff SIGNOFF_FLAGS=--release`, ended in
+**SIGNOFF PASS** under the sign-off command's release bars, and every own check
+of the project passed on the same layout
+([runs/release_1_0.rst](runs/release_1_0.rst)). Later commits change only
+documents and run records.
+
 Decoupage-IRC is a video bridge chip on IHP SG13G2 that sits on the flex between
 an AR headset's video source and an XGA (1,024 x 768, 90 Hz) micro-OLED panel.
 It receives RGB888 video at up to 80 MHz, estimates the current that every row
@@ -7,7 +14,7 @@ draws from the panel's supply rails, and corrects every subpixel for the drop
 along the rail, the drop along the column trunks (from the previous frame) and
 the row's own drive threshold, before it sends the row on to the panel with a
 forwarded clock. The core runs at 118 MHz in the slow corner. The chip has one
-flat core of about 42,000 placed cells with eight SRAMs, inside a ring of 81
+flat core of about 41,000 placed cells with eight SRAMs, inside a ring of 81
 pads whose order on the flex edge is inherited from the previous part, each with
 its bond pad. The die is 5,563.0 x 1,273.86 um.
 
@@ -17,77 +24,98 @@ The picture shows the routed chip without its power grid and fill: the eight
 SRAMs along the north side of the core, the logic band below them, and the
 pad ring with the flex edge at the bottom and a bond pad outside each pad.
 
+![Core clock tree](doc/clock_tree.png)
+
+The clock tree enters from the CLK_CORE pad in the middle of the north edge and
+runs down the channel between two SRAMs into the logic band. Clock nets are red
+and clock buffers black.
+
 ## Targets and results
 
-The design is signed off: one whole run of the sign-off command, `signoff run
-signoff/decoupage.toml`, ended in **SIGNOFF PASS** in every mode (`func`,
-`shift`, `mbist`) at the slow, typical and fast corners, and the project's own
-checks passed on the same layout. The figures below come from that run,
-`bond_pads` in [runs/bond_pads.rst](runs/bond_pads.rst), on the layout that the
-flow builds from this commit (the flow, constraints and sign-off configuration
-are unchanged since commit f5452e0). The chip is one flat level,
-so its flat timing is the sign-off timing itself.
+Every figure below comes from the release run, `release_1_0`, on the layout of
+commit 43e6107. The chip is one flat level, so its flat timing is the sign-off
+timing itself.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 118 MHz, 8.474 ns, setup uncertainty 3% | Setup slack +0.124 ns worst, func and mbist | bond_pads, slack |
-| Hold, fast corner | 50 ps uncertainty | Hold slack +0.021 ns worst, all modes | bond_pads, slack |
-| Scan shift | 25 MHz | Setup +2.853 ns, hold +0.021 ns | bond_pads, slack |
-| Video in | 5.6 ns max, 1.5 ns min against VIN_CLK | Setup slack +3.86 ns, hold +1.77 ns | bond_pads, slack |
-| Panel out | 5.0 ns into 10 pF, 1.0 ns hold at the panel | Setup slack +0.12 ns, hold +0.61 ns | bond_pads, slack |
-| Latency, last VIN pixel to first VOUT pixel | 20 core cycles + 8 pixel clocks, 269.4 ns | 212.5 ns | bond_pads, bench (workload) |
-| Row rate | 69.12 kHz (XGA at 90 Hz) | 75.75 kHz | bond_pads, bench (workload) |
-| MBIST, all eight macros in one pass | under 20,000 cycles at 118 MHz | 5,133 cycles, pass on each macro, BIST_DONE rises; mbist mode setup +0.124 ns | bond_pads, bench and gatesim (mbist), slack |
-| Cells | about 32,000 | 32,775 synthesized, 41,739 placed | bond_pads, size and placement |
-| Core utilization at RTL freeze | 52% | 52.0% at the floorplan, 55.2% routed | [runs/rtl_freeze.rst](runs/rtl_freeze.rst), bond_pads |
-| Outline | die length set by the 62 flex pads | 5,563.0 x 1,273.86 um die with bond pads, 4,892.64 x 601.02 um core | bond_pads, placement |
-| Static IR drop, each rail | within 3% (36 mV) | 3.6 mV (0.30%) on VSS, 2.4 mV on VDD | bond_pads, ir |
-| Power, sustained workload, typical | none | 80.6 mW, of which 40.5 mW in the pads | bond_pads, power |
-| Scan | four chains within 5% | 1,781, 1,781, 1,780, 1,781 flops, 32 lockup latches | `make scan-check` on the routed netlist |
-| Layers | signals on Metal1 to Metal5 | no signal above Metal5 | bond_pads, routing |
-| DRC and LVS | kit decks, no waiver | 0 markers (extra rules not run, see below), LVS clean | bond_pads, drc, lvs |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.0% of branches | bond_pads, coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 75.0% | bond_pads, mutants |
-
+| Core clock, slow corner (1.08 V, 125 C) | 118 MHz, 8.474 ns, setup uncertainty 3% | Setup slack +0.268 ns worst, func and mbist | slack |
+| Hold, fast corner | 50 ps uncertainty | Hold slack +0.051 ns worst, all modes | slack |
+| Scan shift | 25 MHz | Setup +1.871 ns, hold +0.051 ns | slack |
+| Video in | 5.6 ns max, 1.5 ns min against VIN_CLK | Margin 3.67 ns on setup and 1.93 ns on hold | slack, board timing |
+| Panel out | 5.0 ns into 10 pF, 1.0 ns hold at the panel | Margin 0.27 ns on setup and 0.54 ns on hold, at 10.1 pF with the bond pad | slack, board timing |
+| Status outputs | a fifth of the period, into 10 pF | Setup slack +0.39 ns, clocked 1 ns early on purpose | slack |
+| Latency, last VIN pixel to first VOUT pixel | 20 core cycles + 8 pixel clocks, 269.4 ns | 212.5 ns | bench (workload) |
+| Row rate | 69.12 kHz (XGA at 90 Hz) | 75.75 kHz | bench (workload) |
+| MBIST, all eight macros in one pass | under 20,000 cycles at 118 MHz | 5,133 cycles, pass on each macro, BIST_DONE rises | bench and gatesim (mbist) |
+| Cells | about 32,000 | 32,713 synthesized, 41,440 placed | size, placement |
+| Core utilization at RTL freeze | 52% | 52.0% at the floorplan, 55.2% routed | [runs/rtl_freeze.rst](runs/rtl_freeze.rst), placement |
+| Outline | the frozen outline, at most 7,090,000 um² | 5,563.0 x 1,273.86 um die (7,086,483 um²), 4,892.64 x 601.02 um core | goals, placement |
+| Core clock | registers' skew within 0.3 ns | 0.231 ns among 6,742 registers, mean latency 1.941 ns, 13.3 mW | clocks, power |
+| Static IR drop, each rail | within 3% (36 mV), fed at the supply pads | 3.61 mV (0.30%) on VSS, 2.43 mV on VDD | ir |
+| Power, sustained workload, typical | none | 81.6 mW, of which 40.9 mW in the pads | power |
+| Scan | four chains within 5% | 1,781, 1,781, 1,780, 1,781 flops, 22 lockup latches | `make scan-check` |
+| Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
+| DRC and LVS | kit decks, no waiver | 0 markers (extra rules not run, see below), LVS clean | drc, lvs |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.0% of branches | coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | mutants |
 
 ## Status
 
-**Closed.** Every check of the sign-off command passes on the routed chip, with
-the exceptions listed in the sign-off configuration, each with its reason. The
-own checks pass on the same layout: the floorplan, pad order and constraint
-checks (`make flow-ci`), the scan shift and capture simulation of the routed
-netlist (`make scan-check`), the clocks at the port registers (`make
-port-clocks`) and the four-state reset simulation in the simulator (`make
-reset-x`). `make signoff` from a clean clone rebuilt the chip in 22 minutes and
-gave the same verdicts and figures ([runs/clean_signoff.rst](runs/clean_signoff.rst)),
-and `make ci` passed from a clean clone in about 3 minutes
-([runs/ci_clean_clone.rst](runs/ci_clean_clone.rst)). `signoff/pending` is not
-needed, since no check fails.
+**Signed off.** Every check of the sign-off command passes on the release
+layout under the release bars, with the exceptions listed in the sign-off
+configuration, each with its reason. The own checks pass on the same layout: the
+floorplan, pad order and constraint checks (`make flow-ci`), the scan shift and
+capture simulation of the routed netlist (`make scan-check`), the clocks at the
+port registers (`make port-clocks`) and the four-state reset simulation in the
+simulator (`make reset-x`). `make ci` passed from a clean clone with an empty
+HOME in 176 s. `signoff/pending` is not needed, since no check fails. The lock
+check runs in the project's own workspace and in CI, and is not applicable in a
+clone outside it.
 
 **RTL freeze** is declared at commit 710a535, the last commit that changed the
 RTL. The outline and the areas of the frozen netlist are recorded in
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst).
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst), and the specification holds that
+outline as a goal on the die area.
+
+**Work of this release.** The flow's routed report now times every mode at
+sign-off's corners and agrees with it within 28 ps, and the outputs are timed into
+10.1 pF with their bond pads ([runs/port_load.rst](runs/port_load.rst)). The
+drop analysis is fed only at the supply pads
+([runs/ir_feed.rst](runs/ir_feed.rst)). The SRAMs and status registers take an
+early clock from the tree builder, after two hand-built spines lost to its own
+tree ([runs/clock_structures.rst](runs/clock_structures.rst)). reset_core kills
+one more mutant and two are proven equal
+([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The hand-off views are
+read back and the pad table is checked against the plan
+([runs/handoff_readback.rst](runs/handoff_readback.rst)).
 
 **Open.**
 
-* The flow's own routed timing report reads the status outputs 1.8 ns short,
-  because its extraction counts 1.62 pF of bond pad metal on every port net.
-  Sign-off's extraction counts none, and a hand estimate from the Metal2 area
-  capacitance gives about 0.1 pF. Neither was checked against the kit's own
-  figure for the pad. See [runs/bond_pads.rst](runs/bond_pads.rst).
-* The kit's extra DRC rule decks are left out (`decks.extra_rules = false`), as
-  at a release of this size. One of them ran for over 90 minutes on this die
-  without an end.
-* The static drop is computed with the core grid fed where it meets the pad
-  ring. The rails inside the pad ring, and IOVDD and IOVSS, are not analysed.
-* Four of 30 mutants and five of 20 in control logic survive. They are listed
-  in [doc/verification.rst](doc/verification.rst), each with the reason why no
-  test at the ports sees it. The reasons are argued from the RTL, not proven,
-  and no further test was written for them.
+* `make handoff` writes every view, but its read-back of the timing models fails
+  on three of 336 figures: the status outputs' setup at the slow corner reads
+  0.104 to 0.107 ns smaller in the model than in sign-off, against a limit of
+  0.100 ns (0.076 ns on the previous layout). The cause was not found. The models
+  are pessimistic there for setup and optimistic by 0.09 ns for hold, out of more
+  than 5 ns of hold slack.
+* The core clock stays the tree builder's own. Neither hand-built spine met its
+  spread or latency, and sign-off's `clock_skew_ns` (1.558 ns) still counts the
+  status registers, clocked early on purpose, and the lockup latches. Clock power
+  rose from 12.5 to 13.3 mW with the early clocks.
+* The bond pads of the inputs are in no constraint. On the previous layout they
+  cost the status outputs 0.12 ns, which the integration notes give as margin.
+* The kit's extra DRC rule decks are left out, as the sign-off command does for a
+  release of this size. One of them ran for over 90 minutes on this die without
+  an end.
+* The pad ring's rails, IOVDD and IOVSS are not part of the drop analysis. The
+  drop along the rails is estimated by hand at about 0.3 mV.
+* Sign-off counts eight surviving mutants, four of 30 and four of 20 in control
+  logic. `make mutant-proofs` proves two of them equal to the RTL, which
+  sign-off does not read. The other six have arguments from the RTL and no test
+  or proof. See [doc/verification.rst](doc/verification.rst).
 * 205 of 23,087 compare points of the sign-off command's RTL check rest on
   random simulation rather than a proof.
-* The hand-off LEF, Liberty and SPEF views are written by `make handoff` from
-  the flow's own extraction and are not checked by the sign-off command.
+* The fast corner's SRAM views are at -55 C against -40 C for the cells and pads.
+  The least hold slack, 0.051 ns at an SRAM data input, is not proven at -40 C.
 
 
 ## Using the repository
@@ -102,12 +130,15 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its own checks, equivalence of the placed netlist, and early sign-off (about 4 minutes) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its own checks, equivalence of the placed netlist, and early sign-off (about 3 minutes) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
-| `make signoff` | The whole layout, then the full sign-off run and the project's own checks |
-| `make handoff` | The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and pad table |
+| `make signoff` | The whole layout, then the full sign-off run and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` passes those to the sign-off command |
+| `make handoff` | The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and pad table, then the pad order against the plan, the LEF against the layout and the timing models against the sign-off run |
+| `make board-timing`, `make pad-table` | The integration notes' board-level timing from a sign-off run, and the plan's pad table from the layout |
+| `make picture` | The layout and clock tree pictures of this README |
+| `make mutant-proofs` | The proofs that two surviving mutants equal the RTL |
 | `make scan-check`, `make port-clocks`, `make reset-x` | The scan shift and capture simulation, the clock check at the port registers and the four-state reset simulation |
 
 CI runs `.ci/run`, which installs the Python packages that the checks import
