@@ -18,25 +18,9 @@ foreach lib [list $platform/lib/sg13g2_stdcell_$corner.lib $views/decoupage_$cor
 }
 puts "read-back: $corner, views from $views"
 
-# Copy the constraints without the board's driver
-# The board's driver is instantiated in the top below, so the driving cell of the constraints would count it twice. Its cell is taken from the line left out.
+# Take the constraints as they are
+# The board's drivers stay as the constraints' driving cell, as sign-off times them. An instance of the driver in the top gave every input and clock about 0.1 ns more delay at the slow corner than the driving cell does, which made the status outputs fail the comparison.
 set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
-set driver ""
-foreach file [glob $constraints/*.sdc] {
-  set in [open $file]
-  set out [open $work/[file tail $file] w]
-  foreach line [split [read $in] \n] {
-    if {[regexp {^\s*set_driving_cell\s.*-lib_cell\s+(\S+)} $line -> cell]} {
-      if {$driver ne "" && $driver ne $cell} { error "read-back: the constraints name two drivers, $driver and $cell" }
-      set driver $cell
-      continue
-    }
-    puts $out $line
-  }
-  close $in
-  close $out
-}
-if {$driver eq ""} { error "read-back: the constraints name no driving cell" }
 
 # List the die's signal pins from the LEF
 set chip [[ord::get_db] findMaster decoupage]
@@ -69,7 +53,7 @@ foreach name $lef_pins {
 puts "read-back: [llength $inputs] inputs and [llength $outputs] outputs in the LEF"
 
 # Write the board top
-# Each input of the die is driven by the board's driver from a board port of the same name, and each output is a board port itself, so the constraints apply unchanged.
+# Each pin of the die is a board port of the same name, so the constraints apply unchanged.
 proc buses {pins} {
   set widths [dict create]
   foreach name $pins {
@@ -85,21 +69,12 @@ set board [open $work/board.v w]
 set ports [concat [dict keys [buses $inputs]] [dict keys [buses $outputs]]]
 puts $board "module board ([join $ports {, }]);"
 set connections {}
-dict for {name width} [buses $inputs] {
-  set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-  puts $board "  input $range$name;"
-  puts $board "  wire $range${name}_pin;"
-  lappend connections ".$name\(${name}_pin\)"
-}
-dict for {name width} [buses $outputs] {
-  set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
-  puts $board "  output $range$name;"
-  lappend connections ".$name\($name\)"
-}
-set count 0
-foreach name $inputs {
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} { set from "$bus\[$bit\]"; set to "${bus}_pin\[$bit\]" } else { set from $name; set to ${name}_pin }
-  puts $board "  $driver driver_[incr count] (.A($from), .X($to));"
+foreach {direction pins} [list input $inputs output $outputs] {
+  dict for {name width} [buses $pins] {
+    set range [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]
+    puts $board "  $direction $range$name;"
+    lappend connections ".$name\($name\)"
+  }
 }
 puts $board "  decoupage chip ([join $connections {, }]);"
 puts $board "endmodule"
@@ -108,7 +83,7 @@ read_verilog $work/board.v
 link_design board
 
 # Read the mode's constraints at the board ports
-read_sdc $work/decoupage_$mode.sdc
+read_sdc $constraints/decoupage_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Time every port
