@@ -247,8 +247,8 @@ them against the layout and a sign-off run instead:
 * Every LEF pin lies on a bond pad of its net on Metal5, every bond pad carries
   a pin, and the LEF's outline equals the die area of the routed layout.
 * Each corner's model is read with the LEF into a fresh timer session, on a
-  board top that drives every input with the constraints' driver and loads every
-  output with 10 pF, and the setup and hold slack of every port is compared with
+  board top whose ports take the constraints unchanged, with their driving cell
+  on every input and 10.1 pF on every output, and the setup and hold slack of every port is compared with
   that of the sign-off run in ``HANDOFF_SIGNOFF`` (``build/signoff/decoupage`` by
   default), which must have read the same GDS. The check fails when a port's
   slack differs by more than 0.1 ns.

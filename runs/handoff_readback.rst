@@ -102,7 +102,7 @@ Release layout
 --------------
 
 On the release layout (run release_1_0, commit 43e6107) the LEF check and the
-pad order passed, and the read-back failed on three of 336 figures:
+pad order passed, and the read-back first failed on three of 336 figures:
 
 =================  ==========  =========  ========  =====  ==========
 Corner             Port        Check      Sign-off  Model  Difference
@@ -112,16 +112,24 @@ slow_1p08V_125C    BIST_DONE   setup      0.395     0.289  -0.106
 slow_1p08V_125C    IRQ         setup      0.388     0.284  -0.104
 =================  ==========  =========  ========  =====  ==========
 
-The same outputs' hold slack reads 0.09 ns larger in the model, so the model
-puts their clock-to-output about 0.1 ns later than sign-off does, at every
-corner in proportion (1.7% of the arrival at slow, typical and fast). On the
-layout of commit b59980d the difference was 0.076 ns. Since then the status
-registers take their clock 1 ns early from the tree builder and the outputs drive
-10.1 pF. A model written without the constraints' load changed nothing, and the
-cause was not found, so ``make handoff`` ends with these three faults and the
-views stand as written. The models are pessimistic for the status outputs'
-setup, by 0.1 ns of their 0.39 ns, and optimistic for their hold, by 0.09 ns of
-over 5 ns.
+The difference grew with the corner's delays (0.107, 0.066 and 0.046 ns at slow,
+typical and fast), and a model written without the constraints' output load
+changed nothing. The read-back path showed the cause in the top, not in the
+model. The top drove CLK_CORE through an instance of ``sg13g2_buf_4``, which took
+0.398 ns into the die's 0.244 pF, where sign-off's driving cell on the same pin
+gives 0.297 ns::
+
+    0.2440    0.3980    0.3980    0.3980 ^ driver_1/X (sg13g2_buf_4)
+              0.3980    0.0000    0.3980 ^ chip/CLK_CORE (decoupage)
+   10.1000    2.8366    5.8239    6.2219 ^ chip/BIST_FAIL (decoupage)
+
+The read-back top now connects every pin of the die to a board port and keeps the
+constraints' driving cell, as sign-off times it. At commit d6d8713 ``make
+handoff`` passed all 336 figures on the release layout, with no layout stage
+rebuilt. Without a forwarded clock the worst difference is 0.010 ns at the slow
+corner (VIN_VS setup) and 0.004 ns at the fast one. The panel outputs keep their
+allowance, with -0.117 ns at the slow corner (VOUT_D[11] setup). The figures
+earlier in this record were made with the instance of the driver.
 
 Checks seen to fail
 -------------------
