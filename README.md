@@ -70,7 +70,7 @@ floorplan, pad order and constraint checks (`make flow-ci`), the scan shift and
 capture simulation of the routed netlist (`make scan-check`), the clocks at the
 port registers (`make port-clocks`) and the four-state reset simulation in the
 simulator (`make reset-x`). `make ci` passed from a clean clone with an empty
-HOME in 176 s. `signoff/pending` is not needed, since no check fails. The lock
+HOME in about 3 minutes (176 s at commit 43e6107, 187 s at 83074ed). `signoff/pending` is not needed, since no check fails. The lock
 check runs in the project's own workspace and in CI, and is not applicable in a
 clone outside it.
 
