@@ -166,14 +166,23 @@ Index   Name          Bits     Kind    Function
 0x02    IRQ_ENABLE    [5:0]    now     One enable for each status flag
 0x03    RAIL_GAIN     [15:0]   frame   ``K_rail``, unsigned
 0x04    TRUNK_GAIN    [15:0]   frame   ``K_trunk``, unsigned
+0x06    BLACK_LEVEL   [0]      frame   BLACK_HOLD. With CORRECT_EN, a code of 0
+                                       leaves as 0 (release 1.1)
 0x10+s  GAIN_R[s]     [11:0]   frame   ``base`` of red segment ``s``, unsigned
                       [19:12]  frame   ``slope`` of red segment ``s``, signed
 0x20+s  GAIN_G[s]     as red   frame   Green segment ``s``
 0x30+s  GAIN_B[s]     as red   frame   Blue segment ``s``
 ======  ============  =======  ======  ===========================================
 
-``s`` runs from 0 to 15. Indices 0x05 to 0x0F are not registers. Unused bits of a
+``s`` runs from 0 to 15. Indices 0x05 and 0x07 to 0x0F are not registers, so a
+packet that writes 0x06 and also 0x05 or 0x07 is rejected whole. Unused bits of a
 payload word are ignored. After RESET_N every register is zero.
+
+BLACK_LEVEL is added in release 1.1. Release 1.0 has no register at index 0x06
+and rejects every packet that writes it with ADDRESS_ERROR, so no packet that
+release 1.0 accepts sets BLACK_HOLD. CONTROL keeps bit 0 alone in both releases,
+and its other bits stay ignored. Like every register, BLACK_HOLD is kept by
+CORE_RESET and PIXEL_RESET.
 
 Status flags and IRQ
 --------------------
@@ -268,7 +277,11 @@ fraction ``f = x & 15``, and the row's offset ``o_c[r]`` from the threshold tabl
   k   = (g * drop[n]) >> 16
   out = clamp(x + k + o_c[r], 0, 255)
 
-With CORRECT_EN at 0, ``out`` = ``x``. The table values are those present when the
+With CORRECT_EN at 0, ``out`` = ``x``. In release 1.1, with the active CORRECT_EN
+and BLACK_HOLD both at 1, a subpixel with ``x`` = 0 leaves as ``out`` = 0, whatever
+its offset and drop; every other subpixel, a code of 1 included, is corrected as
+above. BLACK_HOLD is a frame register, so it takes effect with CORRECT_EN at the
+first row of a frame. The table values are those present when the
 row's pixels are read (tables) or when the row's correction starts (threshold
 offsets). Writing a table while rows pass is allowed, and each read then sees the
 old or the new value.
