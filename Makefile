@@ -10,6 +10,7 @@ include bench.mk
 include tools/equivalence.mk
 include scan.mk
 include formal.mk
+include eco.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -20,8 +21,9 @@ help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make bench      every testbench run in both simulators"
 	@echo "make place      the layout through global placement"
-	@echo "make signoff    the whole chip to GDS, then the sign-off command and the own checks"
-	@echo "make handoff    the hand-off views of the routed chip, read back against sign-off"
+	@echo "make signoff    release 1.0 to GDS and release 1.1's ECO, each with the sign-off command and the own checks"
+	@echo "make handoff    the hand-off views of release 1.0, read back against sign-off"
+	@echo "make eco-handoff the hand-off views of release 1.1"
 
 # Model and generated cases
 ci-model: model-test cases
@@ -39,11 +41,14 @@ ci-early: place
 	@echo "ci: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
 
-ci: ci-model ci-function ci-flow ci-early
-	@echo "ci: 4 passed, 0 failed"
+# Release 1.1's patched copy: the bench, mutants and coverage by the sign-off command
+ci-eco: eco-ci
+
+ci: ci-model ci-function ci-flow ci-early ci-eco
+	@echo "ci: 5 passed, 0 failed"
 
 # Whole chip and sign-off
-# The sign-off command runs first, then the project's own checks on the same layout: the floorplan and constraint checks, the scan chains on the final netlist, the clocks at the port registers and the four-state reset simulation. Every one runs, and any failure fails the target.
+# Release 1.0 is built and signed off first: the sign-off command, then the project's own checks on the same layout (the floorplan and constraint checks, the scan chains on the final netlist, the clocks at the port registers and the four-state reset simulation). Release 1.1's ECO is then applied to the routed release 1.0 layout and signed off the same way in the patched copy. Every one runs, and any failure fails the target.
 # SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 OWN_CHECKS := flow-ci scan-check port-clocks reset-x
 SIGNOFF_FLAGS ?=
@@ -54,4 +59,6 @@ signoff: final
 	  echo "signoff: own check $$check"; \
 	  $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(LAYOUT)/final.v || { echo "signoff: own check $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: release 1.1"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

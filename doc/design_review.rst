@@ -192,3 +192,68 @@ recursion in one cycle, latency, MBIST length, the reuse of the row window at mi
 blanking, the depths of both FIFOs, scan balance, the crossing bound, and static IR
 drop with no core supply on the flex edge. The figures are in "Decoupage-IRC design
 plan", section Budgets.
+
+Release 1.1
+-----------
+
+Before the black level hold was built, its plan was read against the requirements
+and the released RTL and specification by a reviewer who had no part in the change,
+who worked cases through it. Rows E1 to E5 are the findings, and the plan was fixed
+as the Fix column says before the patch was written. Run names and checks are those
+of the ECO's own sign-off configuration, ``signoff/decoupage_eco.toml``, which runs in
+the patched copy of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The hold was planned as CONTROL[1], which release 1.0 ignores. The overrun
+       run writes CONTROL = 0xC44FC3 and expects 272 subpixels of code 0 to leave
+       non-zero, as would any host that sends leftover bits.
+     - High
+     - BLACK_HOLD is bit 0 of a new register at index 0x06, which release 1.0
+       rejects. CONTROL keeps ignoring its other bits.
+     - make eco-bench-1-0 (every release 1.0 run and case on the patched RTL);
+       packets, whose new part writes 0x06 alone and in packets that also cover
+       0x05 or 0x07.
+   * - E2
+     - New registers joined to the nearest clock buffer would load every payload
+       word's bit and switch the hold within a frame, fail equivalence, and put a
+       ninth sink on a full leaf.
+     - Medium
+     - Each new register takes the clock that the resynthesized RTL gives it, on a
+       leaf of that clock's tree that had fewer than eight sinks: the active copy
+       on the active registers' gated clock, the shadow copy and the row's copy on
+       the free core clock behind an enable.
+     - equiv and rtl; electrical; packets (other registers and tables with the
+       other bit 0, and a BLACK_LEVEL packet between two rows).
+   * - E3
+     - Copying the changed registers' cones from the new netlist sweeps the old
+       adders and clamps, so cells would be removed and several adders added.
+     - Medium
+     - New gates stand in front of the existing registers' D pins, and no release
+       1.0 cell is removed or moved.
+     - frozen (placement, clock tree) and the goals on cells_moved,
+       cells_removed, cells_added and nets_rerouted.
+   * - E4
+     - Forcing the output after the clamp needs a flag carried through two stages
+       for each of six subpixels, or comparators on row constants in stage e.
+     - Medium
+     - The hold acts in stage c, where code, row flags and offsets are valid
+       together. A held subpixel loads zero gain and zero code, which the
+       unchanged clamp turns into 0.
+     - packets (code 0 beside code 1 under positive and negative offsets behind
+       bright pixels); mutants on the patched RTL.
+   * - E5
+     - The register would exist only in the patch, so "Decoupage-IRC interface"
+       would not show what the release 1.1 views hold.
+     - Low
+     - "Decoupage-IRC interface" describes BLACK_LEVEL as added in release 1.1,
+       and the integration notes give the new chain lengths.
+     - This page and the documents named.

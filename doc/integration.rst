@@ -188,7 +188,8 @@ Mode          TEST_MODE  SCAN_EN  Tester action
 ============  =========  =======  ====================================================
 Scan shift    1          1        CLK_CORE at up to 25 MHz, scan data in on
                                   VIN_D[3:0], out on VOUT_D[3:0], four chains of
-                                  1,780 or 1,781 flops
+                                  1,780 or 1,781 flops (release 1.1: 1,781,
+                                  1,781, 1,783 and 1,781)
 Scan capture  1          0        One CLK_CORE pulse
 MBIST         0          1        CLK_CORE at 118 MHz. BIST_DONE rises after 5,133
                                   cycles, BIST_FAIL shows a fault, VOUT_D[7:0] shows
@@ -258,3 +259,26 @@ share on the die, which sign-off gives, so with the models the panel outputs com
 out more pessimistic than sign-off by up to the derate spread over the pixel
 clock's insertion delay. The check allows the model that much more on those
 outputs. The comparison is written to ``readback/comparison.txt``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds BLACK_LEVEL (index 0x06) to the register map, as the interface
+specification describes, and is otherwise release 1.0. It is an ECO on the routed
+release 1.0 layout: the die, the pads and their order, the pins of the LEF, the
+placement of every release 1.0 cell and the clock trees are those of release 1.0,
+so a board laid out for release 1.0 takes release 1.1 unchanged. The ECO adds
+three registers and their gates in free sites of the core, and changes base layers
+as well as metal.
+
+=====================  ==========================================================
+Item                   Release 1.1
+=====================  ==========================================================
+Scan chains            1,781, 1,781, 1,783 and 1,781 flops. The three new
+                       registers join chain 2, the one nearest to each
+Latency, row rate      As release 1.0
+MBIST                  As release 1.0
+Hand-off views         ``make eco-handoff`` writes the views above into
+                       ``build/handoff_1_1`` from the ECO's layout and reads them
+                       back in the same way
+=====================  ==========================================================

@@ -229,6 +229,50 @@ Plusargs                                Covers
 During MBIST the bench lets only the expected flag rise on VOUT_D[7:0], and once
 SCAN_EN has been low for 256 VIN_CLK cycles it expects VOUT_D low again.
 
+Release 1.1 parts
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's model, case generator and cases are part of the ECO patch,
+``eco/black_hold.patch``. The bench already has the twelve runs that the sign-off
+command allows, so the black level hold is tested by parts appended to three runs.
+Each run sends, word for word, what it sent in release 1.0 up to its old end, so
+that release 1.0's cases still hold, and ``make eco-bench-1-0`` runs every release
+1.0 run with its own cases on the patched RTL.
+
+=============  ==============  ===========  ============================================
+Run            Words           Rows         Added part
+=============  ==============  ===========  ============================================
+packets        26,219          20           BLACK_LEVEL alone, accepted between two
+               (16,468 in                   rows and taking effect only at the next
+               release 1.0)                 frame's first row, also when written just
+                                            after VS. Packets that also cover 0x05 or
+                                            0x07, or 0x05, 0x07 or 0x46 alone, raise
+                                            ADDRESS_ERROR and leave the hold as it
+                                            was, both ways. CONTROL, IRQ_ENABLE, the
+                                            gains, tables and offsets written with bit
+                                            0 opposite to the hold leave it. Code 0
+                                            beside codes 1, 2, 3, 15, 16 and 17 in one
+                                            pixel and in neighbouring pixels, under
+                                            positive and negative offsets and beside
+                                            bright pixels. CORRECT_EN at 0 with the
+                                            hold at 1 passes every code unchanged.
+reset_core     34,040          27           CORE_RESET between a BLACK_LEVEL write and
+               (25,776)                     the frame that takes it, and within a
+                                            frame with the hold active. The hold is
+                                            kept and restarts with the correction at
+                                            the next VIN_VS.
+reset_pin      26,036          21           RESET_N clears the hold: with only
+               (23,959)                     CORRECT_EN set after it, a code of 0 leaves
+                                            with the row's positive offset.
+=============  ==============  ===========  ============================================
+
+The generator checks each row that shows the hold against the same row with the
+hold the other way, and stops unless at least 64 subpixels differ. A copy of the
+model with the hold ignored, taken at once instead of at the next frame, accepting
+packets around 0x06, cleared by CORE_RESET or kept by RESET_N fails the run that
+tests that rule. The release 1.0 RTL fails packets, reset_core and reset_pin in
+their new parts.
+
 SRAM models
 -----------
 
