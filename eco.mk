@@ -132,7 +132,7 @@ doc/eco_black_hold.png: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/eco_cells.txt flow
 .PHONY: eco-picture
 
 # Worst paths through the new cells, on the ECO's routed parasitics
-eco-paths: $(ECO_LAYOUT)/reports/route_timing.tsv
+eco-paths: eco-layout
 	env $(ECO_STAGE_ENV) DESIGN_DB=$(ECO_LAYOUT)/route.odb $(call layout,flow/eco_paths.tcl) > $(ECO_LAYOUT)/eco_paths.log 2>&1 \
 	  || { tail -20 $(ECO_LAYOUT)/eco_paths.log; exit 1; }
 	@grep '^eco paths:' $(ECO_LAYOUT)/eco_paths.log

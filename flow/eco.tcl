@@ -94,6 +94,7 @@ proc gate_d {flop master name pins {output Y}} {
   $d disconnect
   set net [gate $master $name [string map [list @D $old] $pins] $output]
   $d connect $net
+  set ::beside_register([lindex $::new_cells end]) $flop
   return $net
 }
 
@@ -316,8 +317,9 @@ for {set lane 0} {$lane < 2} {incr lane} {
 puts "eco: $lane_gates stage c registers gated by the hold"
 
 # Place the new cells beside their fan-in
-# Each new cell starts at the mean of the other pins on its signal nets, found over a few rounds because new cells
-# feed one another, and is then legalized with every release 1.0 cell locked.
+# A gate in front of a D pin starts at its register. Every other new cell starts at the mean of the other pins on its
+# signal nets, found over a few rounds because new cells feed one another. All are then legalized with every release
+# 1.0 cell locked.
 proc pin_point {iterm} {
   set box [[$iterm getInst] getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -327,6 +329,13 @@ proc place_near_fanin {cells} {
   foreach inst $cells { set placed($inst) 0 }
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $cells {
+      if {[info exists ::beside_register($inst)]} {
+        # Put a gate in front of a D pin at its register, so that the register's old wire keeps its driver
+        $inst setLocation {*}[$::beside_register($inst) getLocation]
+        $inst setPlacementStatus PLACED
+        set placed($inst) 1
+        continue
+      }
       set sum_x 0
       set sum_y 0
       set count 0

@@ -18,12 +18,13 @@ odb = "$layout/final.odb"
 
 # The ECO keeps release 1.0's ports, pins, outline, placement and clock tree
 [frozen]
-start = "build/release_1_0/final.def"
+start = "build/release_1_0/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core.u_config.shadow_black_hold$_DFFE_PN0P_", "u_core.u_config.black_hold$_DFF_PN0_", "u_core.u_lanes.row_hold_black$_DFFE_PN0P_"]
 reason = "the three BLACK_LEVEL registers are new sinks of the core and active clock trees, each on a leaf that had fewer than eight"
 
 # ECO goals: nothing of release 1.0 moves or goes, and the additions stay within twice the estimate in runs/eco_black_hold.rst
+# (225 cells counted from the gates that the change needs, 498 nets whose pins the edits change)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -34,11 +35,11 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 440
+max = 450
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1000
+max = 996
 
 [[corner]]
 name = "slow_1p08V_125C"
