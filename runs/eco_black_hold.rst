@@ -1,0 +1,142 @@
+Black level hold as an ECO on release 1.0
+=========================================
+
+Release 1.1 adds BLACK_LEVEL (index 0x06, bit 0 BLACK_HOLD) to release 1.0 by an
+ECO on the routed release 1.0 database. Release 1.0's RTL, constraints, scripts,
+bench and sign-off configuration are unchanged, and ``make signoff`` still builds
+and signs release 1.0 off from them first. This record covers the patch, the
+layout edit and its figures. The figures come from the ECO run of commit 358a93b
+in the workspace (``make eco-signoff SIGNOFF_FLAGS=--record``), unless a line
+names another run.
+
+The patch
+---------
+
+``eco/black_hold.patch`` changes four RTL files, the model, the case generator and
+three case files. ``make eco-tree`` lays a copy of the tree in ``build/eco/tree``
+and applies it there.
+
+==============================  ===================================================
+File                            Change
+==============================  ===================================================
+``rtl/config_unit.sv``          0x06 alone passes the register range check. A
+                                shadow copy loads on an enable (one bit does not
+                                pay for a clock gate), the active copy sits in the
+                                active registers' block on their gated clock
+``rtl/correction_lanes.sv``     A row copy loads with the other row constants
+``rtl/correction_lane.sv``      In stage c a subpixel of code 0 under the hold
+                                loads zero gain and zero code
+``rtl/decoupage_core.sv``       The active copy's wire to the lanes
+``model/``, ``tests/cases/``    The model's register and hold, and the new parts
+                                of packets, reset_core and reset_pin (see the
+                                verification guide, Release 1.1 parts)
+==============================  ===================================================
+
+The row copy holds BLACK_HOLD alone. With CORRECT_EN at 0 the offset and drop are
+zero, so a code of 0 leaves as 0 with or without the hold, and a term of
+CORRECT_EN in front of the hold would be a gate that no output can see.
+
+The patched RTL, synthesized with release 1.0's script, has 32,944 cells, 206
+more than release 1.0's netlist of the same script, and 7,126 registers, three
+more. It is the reference for sign-off's equivalence check (``files.synth``).
+
+The edit
+--------
+
+``flow/eco.tcl`` reads the routed release 1.0 database, times the registers that
+it is about to change on sign-off's release 1.0 parasitics, and then edits the
+netlist by hand-written rules that find every object by its register name. No
+release 1.0 cell is removed, moved or resized. New gates stand between the
+existing logic and the D pins of 157 existing registers.
+
+================================  =====  ==========================================
+Part                              Cells  What
+================================  =====  ==========================================
+BLACK_LEVEL packet decode         15     decide_packet, the CRC match, address
+                                         word 0x000006 and last index 0x06, from
+                                         43 register bits
+Copies of the decode              4      Buffers of at most seven loads each
+Payload write start               24     write_active, write_target, write_table,
+                                         write_slot, write_index and
+                                         write_remaining take an accepted register
+                                         packet's values
+ADDRESS_ERROR kept                6      The flag's register keeps its own value,
+                                         less a STATUS_CLEAR in the same cycle
+Shadow and active copies          5      Index 0x06 write decode, enable mux, two
+                                         registers
+Row copy                          6      Load mux on the row start, the register,
+                                         four buffers
+Stage c hold, six subpixels       162    Per subpixel two NOR4 on the stage b
+                                         code, three AND3 copies of the hold and
+                                         22 gates in front of gain_c and code_c
+Scan links                        3      A delay cell behind each new register
+Total                             225
+================================  =====  ==========================================
+
+The row start is found through row_correct's D logic, an AND-OR of CORRECT_EN
+with the select, which the script checks before it uses it. The row start in
+release 1.0 already drives six loads, so it takes the new mux without a buffer.
+
+Each gate in front of a D pin is placed at its register, and every other new
+cell at the mean of the pins that it connects. The fill within two rows and 10 um
+of each new cell is taken out (2,197 fill cells), the cells are legalized with
+every release 1.0 cell locked at its status, and the rows are filled again at the
+end. A first version placed the D-pin gates at the mean of their pins too, which
+split each long wire from the adder into two, with the weaker gate driving the
+second half: the worst path through a new cell then had 0.458 ns of setup, and
+placing the gates at their registers brought it to 2.154 ns.
+
+Each new register takes a leaf of the tree that clocks its RTL neighbour, with
+fewer than eight sinks, and the nearest reset and scan enable nets of that
+neighbour's source with room for one more load:
+
+============================  ========================  =====  =======================
+Register                      Clock leaf                Sinks  Scan chain 2, behind
+                                                        before
+============================  ========================  =====  =======================
+``shadow_black_hold``         core clock (free),        6      gen_gain[26].gain_word
+                              clknet_leaf_129                  [19]
+``black_hold`` (active)       active registers' gated   7      active_gain[47][14]
+                              clock, clknet_leaf_35
+``row_hold_black``            core clock (free),        3      gen_lane[1] level_a[20]
+                              clknet_leaf_2
+============================  ========================  =====  =======================
+
+Chain 2 grows from 1,780 to 1,783 flops, and the chains stay within 0.2% of each
+other. A first version joined the row copy's output straight to its successor's
+scan input, and the routed report showed hold at -0.161 ns on that link, since the
+two registers hang on different leaves. A delay cell now stands in each new link.
+
+The changed nets are routed by an incremental global route and the router's
+detailed route, which took 2.6 s. Three antenna violations on rerouted nets were
+bridged by the router itself, and check_antennas then found none.
+
+Estimate and goals
+------------------
+
+The estimate of cells is the count of the gates that the change needs, in the
+table above: 225. The estimate of nets is the count of nets whose pins the edits
+change, which the script prints: 498 (225 new nets, and the old nets that gain or
+lose a pin). The ECO configuration's goals allow twice each, 450 cells and 996
+nets, and nothing moved or removed.
+
+Spare cells
+-----------
+
+Release 1.0 holds no spare cells, so the ECO changes base layers. A metal-only
+version would have needed spare cells of at least these types and counts, placed
+beforehand within reach of the configuration unit and of both lanes: 149
+``nor2b_1``, 18 ``and3_2``, 12 ``nor4_2``, 11 ``nor4_1``, 8 ``mux2_1``, 7
+``and4_1``, 4 ``buf_2``, 4 ``buf_4``, 3 ``or2_1``, 2 ``inv_1``, 1 ``and2_1``, 3
+``dlygate4sd3_1`` and 3 scan flops ``sdfrbpq_1``. The 149 gates in front of the
+stage c registers would have to lie along 1 mm of each lane.
+
+Release 1.0's bench on the patched RTL
+--------------------------------------
+
+``make eco-bench-1-0`` builds release 1.0's bench with its own cases against the
+patched RTL and runs all twelve runs: all pass. To see the target fail, the
+patched RTL was changed in a scratch copy to the plan that the review turned down
+(the hold as CONTROL[1]): overrun, packets, reset_core and reset_pin then fail,
+since they write CONTROL with random unused bits and expect codes of 0 to leave
+corrected.
