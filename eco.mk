@@ -15,9 +15,11 @@ ECO_IN_TREE = $(MAKE) --no-print-directory -C $(ECO_TREE)
 .PHONY: eco-tree eco-synth eco
 
 # Patched copy
-# The copy holds the committed files as they stand in the work tree, with the patch applied. It is laid anew when their content changes.
+# The copy holds the committed files as they stand in the work tree, with the patch applied. It is laid anew when their
+# content changes, documents and run records aside, so that a record written in the copy by a sign-off run survives
+# until its rows are taken into the tree.
 $(ECO)/tree.sha: FORCE
-	$(call stamp,$(ECO_PATCH) $(shell git ls-files))
+	$(call stamp,$(ECO_PATCH) $(shell git ls-files | grep -v -E '^(doc/|README.md$$|runs/.*[.]rst$$)'))
 
 $(ECO_TREE)/.patched: $(ECO)/tree.sha
 	@echo "eco: laying the patched copy in $(ECO_TREE)"

@@ -15,3 +15,19 @@ decoupage,setup_slack_ns,0.329734
 decoupage,synth_cells,32713
 decoupage,timed_endpoints,74891
 decoupage,wire_length_um,2.47687e+06
+decoupage_eco,bench_latency_ns,212.5
+decoupage_eco,bench_line_rate_khz,75.75
+decoupage_eco,bench_mbist_cycles,5133
+decoupage_eco,cell_area_um2,789879
+decoupage_eco,core_area_um2,2.94057e+06
+decoupage_eco,die_area_um2,7.08648e+06
+decoupage_eco,excepted_endpoints,14990
+decoupage_eco,exceptions,13
+decoupage_eco,hold_slack_ns,0.051368
+decoupage_eco,max_delays_ns,8
+decoupage_eco,period_ns,8.474
+decoupage_eco,power_mw,81.6996
+decoupage_eco,setup_slack_ns,0.264192
+decoupage_eco,synth_cells,32939
+decoupage_eco,timed_endpoints,74925
+decoupage_eco,wire_length_um,2.50045e+06

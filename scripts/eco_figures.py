@@ -41,16 +41,12 @@ def main():
             sys.exit("eco figures: %s missing in the release 1.0 run" % "/".join(key))
         print("%-13s %-5s %-16s %9.3f %9.3f" % (key[0], key[1], key[2], before[key][0], after[key][0]))
 
-    # Print the paths through new cells
+    # Read the new cells
     new_cells = {}
     for line in open(arguments.cells):
         if not line.startswith("#"):
             name, master = line.split()[:2]
             new_cells[name] = master
-    print("\nworst paths that start or end at a new register:")
-    for key, (value, path) in sorted(after.items()):
-        if any(name in path for name in new_cells if "$_DFF" in name):
-            print("  %s %.3f ns %s" % ("/".join(key), value, path))
 
     # Count the new cells by type
     print("\nnew cells by type, as spare cells a metal-only ECO would have needed:")
