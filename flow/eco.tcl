@@ -364,8 +364,9 @@ proc place_near_fanin {cells} {
 place_near_fanin $new_cells
 
 # Join the new registers to a clock leaf, a reset and the scan chains
-# Each register takes the nearest leaf with fewer than eight sinks of the tree that clocks its neighbour in the RTL, and
-# the nearest reset and scan enable nets of that neighbour's source with room for one more load.
+# Each register takes the nearest leaf with fewer than eight sinks of the tree that clocks its neighbour in the RTL,
+# among the leaves clocked as that neighbour is, and the nearest reset and scan enable nets of that neighbour's source
+# with room for one more load.
 proc distance {inst net} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -425,6 +426,28 @@ foreach inst $old_cells {
   }
 }
 
+# Keep the leaves whose registers are clocked as the neighbour is
+# The tree clocks the SRAMs and the status registers early on purpose, and a new register on one of their leaves
+# would share that skew, so a leaf with a macro pin or a sink more than 0.15 ns from the neighbour's arrival is left out.
+proc on_time_leaves {nets neighbour} {
+  set reference [late_arrival "[$neighbour getName]/CLK"]
+  set kept {}
+  foreach net $nets {
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isBlock]} { set arrivals {}; break }
+      lappend arrivals [late_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+    if {![llength $arrivals]} continue
+    if {abs([tcl::mathfunc::max {*}$arrivals] - $reference) <= 0.15 && abs([tcl::mathfunc::min {*}$arrivals] - $reference) <= 0.15} {
+      lappend kept $net
+    }
+  }
+  return $kept
+}
+
 proc net_group {pin neighbour} {
   set net [[$neighbour findITerm $pin] getNet]
   if {$pin eq "CLK"} {
@@ -448,7 +471,9 @@ set scan_delays 0
 foreach {flop neighbour} [list $shadow [register $config.register_strobe] $active [register $config.correct_enable] \
   $row_flop $row_correct] {
   foreach pin {CLK RESET_B SCE} {
-    set net [nearest_net $flop [net_group $pin $neighbour]]
+    set candidates [net_group $pin $neighbour]
+    if {$pin eq "CLK"} { set candidates [on_time_leaves $candidates $neighbour] }
+    set net [nearest_net $flop $candidates]
     set before_count [sinks $net]
     [$flop findITerm $pin] connect $net
     puts [format "eco: %s/%s on %s, which had %d sinks" [$flop getName] $pin [$net getName] $before_count]
@@ -472,10 +497,11 @@ foreach {flop neighbour} [list $shadow [register $config.register_strobe] $activ
     set previous $line
   }
   lassign $best before after
+  # Delay both new links, because the new register hangs on another clock leaf than its neighbours in the chain
   set scan_in [[$after findITerm SCD] getNet]
   [$after findITerm SCD] disconnect
-  [$flop findITerm SCD] connect $scan_in
-  # Delay the new link, because the new register and its successor hang on different clock leaves
+  set delayed [gate sg13g2_dlygate4sd3_1 eco_scan_delay_[incr scan_delays] [dict create A $scan_in] X]
+  [$flop findITerm SCD] connect $delayed
   set delayed [gate sg13g2_dlygate4sd3_1 eco_scan_delay_[incr scan_delays] [dict create A [[$flop findITerm Q] getNet]] X]
   [$after findITerm SCD] connect $delayed
   dict set chain_inserts [string map {\\ {}} [$before getName]] $flop

@@ -5,9 +5,8 @@ Release 1.1 adds BLACK_LEVEL (index 0x06, bit 0 BLACK_HOLD) to release 1.0 by an
 ECO on the routed release 1.0 database. Release 1.0's RTL, constraints, scripts,
 bench and sign-off configuration are unchanged, and ``make signoff`` still builds
 and signs release 1.0 off from them first. This record covers the patch, the
-layout edit and its figures. The figures come from the ECO run of commit 358a93b
-in the workspace (``make eco-signoff SIGNOFF_FLAGS=--record``), unless a line
-names another run.
+layout edit and its figures. The figures come from the release run of release 1.1
+(runs/release_1_1.rst), unless a line names another run.
 
 The patch
 ---------
@@ -69,8 +68,9 @@ Row copy                          6      Load mux on the row start, the register
 Stage c hold, six subpixels       162    Per subpixel two NOR4 on the stage b
                                          code, three AND3 copies of the hold and
                                          22 gates in front of gain_c and code_c
-Scan links                        3      A delay cell behind each new register
-Total                             225
+Scan links                        6      A delay cell in front of and behind each
+                                         new register
+Total                             228
 ================================  =====  ==========================================
 
 The row start is found through row_correct's D logic, an AND-OR of CORRECT_EN
@@ -79,7 +79,7 @@ release 1.0 already drives six loads, so it takes the new mux without a buffer.
 
 Each gate in front of a D pin is placed at its register, and every other new
 cell at the mean of the pins that it connects. The fill within two rows and 10 um
-of each new cell is taken out (2,197 fill cells), the cells are legalized with
+of each new cell is taken out (2,226 fill cells), the cells are legalized with
 every release 1.0 cell locked at its status, and the rows are filled again at the
 end. A first version placed the D-pin gates at the mean of their pins too, which
 split each long wire from the adder into two, with the weaker gate driving the
@@ -87,25 +87,38 @@ second half: the worst path through a new cell then had 0.458 ns of setup, and
 placing the gates at their registers brought it to 2.154 ns.
 
 Each new register takes a leaf of the tree that clocks its RTL neighbour, with
-fewer than eight sinks, and the nearest reset and scan enable nets of that
-neighbour's source with room for one more load:
+fewer than eight sinks and with every sink clocked within 0.15 ns of that
+neighbour, and the nearest reset and scan enable nets of that neighbour's source
+with room for one more load:
 
-============================  ========================  =====  =======================
-Register                      Clock leaf                Sinks  Scan chain 2, behind
+============================  ========================  ======  ======================
+Register                      Clock leaf                Sinks   Scan chain 2, behind
                                                         before
-============================  ========================  =====  =======================
-``shadow_black_hold``         core clock (free),        6      gen_gain[26].gain_word
-                              clknet_leaf_129                  [19]
-``black_hold`` (active)       active registers' gated   7      active_gain[47][14]
+============================  ========================  ======  ======================
+``shadow_black_hold``         core clock (free),        6       gen_gain[26]
+                              clknet_leaf_129                   gain_word[19]
+``black_hold`` (active)       active registers' gated   7       active_gain[47][14]
                               clock, clknet_leaf_35
-``row_hold_black``            core clock (free),        3      gen_lane[1] level_a[20]
-                              clknet_leaf_2
-============================  ========================  =====  =======================
+``row_hold_black``            core clock (free),        7       gen_lane[1] level_a[20]
+                              clknet_leaf_129
+============================  ========================  ======  ======================
 
-Chain 2 grows from 1,780 to 1,783 flops, and the chains stay within 0.2% of each
-other. A first version joined the row copy's output straight to its successor's
-scan input, and the routed report showed hold at -0.161 ns on that link, since the
-two registers hang on different leaves. A delay cell now stands in each new link.
+The row copy sits between the configuration unit and the lanes, at the mean of
+its pins, so the nearest leaf is the shadow copy's. Chain 2 grows from 1,780 to
+1,783 flops, and the chains stay within 0.2% of each other.
+
+Three faults of earlier versions were found in the routed report and mended:
+
+* The row copy's output went straight to its successor's scan input, and hold
+  failed there by 0.161 ns, since the two hang on different leaves. A delay cell
+  now stands in each new link, in front of each new register and behind it.
+* The zero detectors were NOR4 gates of the smallest size, and one drove its
+  three copies of the hold over 550 um with a 2.8 ns slew. They are now of the
+  next size, the copies AND3 of the next size, and each copy drives the eight
+  registers nearest each other along the lane.
+* The nearest leaf with room for the row copy was the status registers', which
+  the tree clocks 1 ns early on purpose, so the row copy came 0.88 ns early. A
+  leaf now qualifies only if its sinks are clocked as the neighbour is.
 
 The changed nets are routed by an incremental global route and the router's
 detailed route, which took 2.6 s. Three antenna violations on rerouted nets were
@@ -115,10 +128,11 @@ Estimate and goals
 ------------------
 
 The estimate of cells is the count of the gates that the change needs, in the
-table above: 225. The estimate of nets is the count of nets whose pins the edits
-change, which the script prints: 498 (225 new nets, and the old nets that gain or
-lose a pin). The ECO configuration's goals allow twice each, 450 cells and 996
-nets, and nothing moved or removed.
+table above: 228. The estimate of nets is the count of nets whose pins the edits
+change, which the script prints: 501 (228 new nets, and the old nets that gain or
+lose a pin). The router may also move neighbours out of the way, which the
+estimate leaves out. The ECO configuration's goals allow twice each, 456 cells and
+1,002 nets, and nothing moved or removed.
 
 Spare cells
 -----------
@@ -127,7 +141,7 @@ Release 1.0 holds no spare cells, so the ECO changes base layers. A metal-only
 version would have needed spare cells of at least these types and counts, placed
 beforehand within reach of the configuration unit and of both lanes: 149
 ``nor2b_1``, 18 ``and3_2``, 12 ``nor4_2``, 11 ``nor4_1``, 8 ``mux2_1``, 7
-``and4_1``, 4 ``buf_2``, 4 ``buf_4``, 3 ``or2_1``, 2 ``inv_1``, 1 ``and2_1``, 3
+``and4_1``, 4 ``buf_2``, 4 ``buf_4``, 3 ``or2_1``, 2 ``inv_1``, 1 ``and2_1``, 6
 ``dlygate4sd3_1`` and 3 scan flops ``sdfrbpq_1``. The 149 gates in front of the
 stage c registers would have to lie along 1 mm of each lane.
 
