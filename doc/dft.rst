@@ -37,6 +37,13 @@ The chains hold all 7,123 flops. The longest is one flop longer than the shortes
 a spread of 0.06%, well inside the 5% target. A full load or unload takes 1,781
 shifts, or 71 us at 25 MHz.
 
+Release 1.1's ECO puts each of its three new registers behind the nearest
+core-tree flop of any chain, one register a link, with a delay cell on both
+sides. The shadow copy of BLACK_LEVEL and the lanes' row copy fall in chain 1, and
+the active copy in chain 2. The chains then hold 1,781, 1,783, 1,781 and 1,781 of
+7,126 flops, and a full load or unload takes 1,783 shifts. The ECO writes the new
+order to ``build/eco/work/flow/scan_chains.txt``, which the scan check of the ECO layout reads.
+
 Lockup latches
 ~~~~~~~~~~~~~~
 

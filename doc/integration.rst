@@ -189,7 +189,7 @@ Mode          TEST_MODE  SCAN_EN  Tester action
 Scan shift    1          1        CLK_CORE at up to 25 MHz, scan data in on
                                   VIN_D[3:0], out on VOUT_D[3:0], four chains of
                                   1,780 or 1,781 flops (release 1.1: 1,781,
-                                  1,781, 1,783 and 1,781)
+                                  1,783, 1,781 and 1,781)
 Scan capture  1          0        One CLK_CORE pulse
 MBIST         0          1        CLK_CORE at 118 MHz. BIST_DONE rises after 5,133
                                   cycles, BIST_FAIL shows a fault, VOUT_D[7:0] shows
@@ -274,8 +274,9 @@ as well as metal.
 =====================  ==========================================================
 Item                   Release 1.1
 =====================  ==========================================================
-Scan chains            1,781, 1,781, 1,783 and 1,781 flops. The three new
-                       registers join chain 2, the one nearest to each
+Scan chains            1,781, 1,783, 1,781 and 1,781 flops. BLACK_LEVEL's
+                       shadow copy and the lanes' row copy join chain 1, the
+                       active copy chain 2
 Latency, row rate      As release 1.0
 MBIST                  As release 1.0
 Hand-off views         ``make eco-handoff`` writes the views above into

@@ -330,7 +330,8 @@ proc place_near_fanin {cells} {
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $cells {
       if {[info exists ::beside_register($inst)]} {
-        # Put a gate in front of a D pin at its register, so that the register's old wire keeps its driver
+        # Put a gate in front of a D pin at its register, so that the register's old wire keeps its driver, and a new
+        # register at its neighbour
         $inst setLocation {*}[$::beside_register($inst) getLocation]
         $inst setPlacementStatus PLACED
         set placed($inst) 1
@@ -361,12 +362,11 @@ proc place_near_fanin {cells} {
     if {!$placed($inst)} { error "eco: [$inst getName] has no placed neighbour" }
   }
 }
-place_near_fanin $new_cells
 
 # Join the new registers to a clock leaf, a reset and the scan chains
-# Each register takes the nearest leaf with fewer than eight sinks of the tree that clocks its neighbour in the RTL,
-# among the leaves clocked as that neighbour is, and the nearest reset and scan enable nets of that neighbour's source
-# with room for one more load.
+# Each register takes the leaf with fewer than eight sinks, of the tree that clocks its neighbour in the RTL and among
+# the leaves clocked as that neighbour is, that lies nearest to that neighbour. It takes the nearest reset and scan
+# enable nets of that neighbour's source with room for one more load.
 proc distance {inst net} {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -400,7 +400,8 @@ proc source_of {net} {
 proc nearest_net {inst candidates} {
   set best ""
   foreach net $candidates {
-    if {[sinks $net] >= 8} continue
+    set planned [expr {[info exists ::planned_loads($net)] ? $::planned_loads($net) : 0}]
+    if {[sinks $net] + $planned >= 8} continue
     set d [distance $inst $net]
     if {$best eq "" || $d < $best_distance} {
       set best $net
@@ -457,6 +458,18 @@ proc net_group {pin neighbour} {
   return $::pin_nets($pin [source_of $net])
 }
 
+# Choose each new register's clock leaf and place the register at the leaf's buffer
+# The nearest leaf with room to the RTL neighbour can lie far from it, because the tree fills most leaves with eight
+# sinks. The register then goes to the leaf, where the clock wire stays short and a data wire makes the distance.
+set new_registers [list $shadow [register $config.register_strobe] $active [register $config.correct_enable] $row_flop $row_correct]
+foreach {flop neighbour} $new_registers {
+  set leaf [nearest_net $neighbour [on_time_leaves [net_group CLK $neighbour] $neighbour]]
+  incr planned_loads($leaf)
+  set chosen_leaf($flop) $leaf
+  set beside_register($flop) [[driver $leaf] getInst]
+}
+place_near_fanin $new_cells
+
 # Read the release 1.0 chains
 set listing [open $::env(ECO_START_CHAINS)]
 set chain_lines {}
@@ -468,24 +481,28 @@ close $listing
 
 set chain_inserts {}
 set scan_delays 0
-foreach {flop neighbour} [list $shadow [register $config.register_strobe] $active [register $config.correct_enable] \
-  $row_flop $row_correct] {
+foreach {flop neighbour} $new_registers {
   foreach pin {CLK RESET_B SCE} {
-    set candidates [net_group $pin $neighbour]
-    if {$pin eq "CLK"} { set candidates [on_time_leaves $candidates $neighbour] }
-    set net [nearest_net $flop $candidates]
+    if {$pin eq "CLK"} {
+      set net $chosen_leaf($flop)
+    } else {
+      set net [nearest_net $flop [net_group $pin $neighbour]]
+    }
     set before_count [sinks $net]
     [$flop findITerm $pin] connect $net
-    puts [format "eco: %s/%s on %s, which had %d sinks" [$flop getName] $pin [$net getName] $before_count]
+    lassign [pin_point [driver $net]] x y
+    lassign [pin_point [$flop findITerm $pin]] flop_x flop_y
+    puts [format "eco: %s/%s on %s, which had %d sinks, %.0f um from its driver" [$flop getName] $pin [$net getName] \
+      $before_count [expr {(abs($x - $flop_x) + abs($y - $flop_y)) / double($dbu)}]]
   }
 
-  # Insert the register behind the nearest core-tree flop whose successor takes its scan input straight from it
+  # Insert the register behind the nearest core-tree flop whose successor is a core-tree flop, one register a link
   set best ""
   set previous ""
   foreach line $chain_lines {
     lassign $line chain position name master tree
     if {$previous ne "" && [lindex $previous 0] == $chain && $position ne "-" && [lindex $previous 1] ne "-" &&
-        [lindex $previous 4] eq "core" && $tree eq "core"} {
+        [lindex $previous 4] eq "core" && $tree eq "core" && ![dict exists $chain_inserts [lindex $previous 2]]} {
       set before [cell [lindex $previous 2]]
       set after [cell $name]
       set d [distance $flop [[$before findITerm Q] getNet]]

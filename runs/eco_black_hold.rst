@@ -79,7 +79,7 @@ release 1.0 already drives six loads, so it takes the new mux without a buffer.
 
 Each gate in front of a D pin is placed at its register, and every other new
 cell at the mean of the pins that it connects. The fill within two rows and 10 um
-of each new cell is taken out (2,226 fill cells), the cells are legalized with
+of each new cell is taken out (2,361 fill cells), the cells are legalized with
 every release 1.0 cell locked at its status, and the rows are filled again at the
 end. A first version placed the D-pin gates at the mean of their pins too, which
 split each long wire from the adder into two, with the weaker gate driving the
@@ -88,26 +88,34 @@ placing the gates at their registers brought it to 2.154 ns.
 
 Each new register takes a leaf of the tree that clocks its RTL neighbour, with
 fewer than eight sinks and with every sink clocked within 0.15 ns of that
-neighbour, and the nearest reset and scan enable nets of that neighbour's source
-with room for one more load:
+neighbour: the one nearest to the neighbour. The tree builder fills most leaves
+with eight sinks, so the nearest leaf with room can lie far from the neighbour,
+and the register is then placed at the leaf's buffer, where the clock wire stays
+short and a data wire makes the distance. Each register takes the nearest reset
+and scan enable nets of its neighbour's source with room for one more load, and
+goes into the scan chains behind the nearest core-tree flop whose successor is a
+core-tree flop, one new register a link.
 
 ============================  ========================  ======  ======================
-Register                      Clock leaf                Sinks   Scan chain 2, behind
+Register                      Clock leaf                Sinks   Scan chain, behind
                                                         before
 ============================  ========================  ======  ======================
-``shadow_black_hold``         core clock (free),        6       gen_gain[26]
-                              clknet_leaf_129                   gain_word[19]
-``black_hold`` (active)       active registers' gated   7       active_gain[47][14]
-                              clock, clknet_leaf_35
-``row_hold_black``            core clock (free),        7       gen_lane[1] level_a[20]
-                              clknet_leaf_129
+``shadow_black_hold``         core clock (free),        6       1, gen_buffer[9]
+                              clknet_leaf_129                   slot_word[10]
+``black_hold`` (active)       active registers' gated   2       2, drop_state[13]
+                              clock, clknet_leaf_122,
+                              CORRECT_EN's own
+``row_hold_black``            core clock (free),        7       1, gen_buffer[10]
+                              clknet_leaf_129                   slot_word[10]
 ============================  ========================  ======  ======================
 
-The row copy sits between the configuration unit and the lanes, at the mean of
-its pins, so the nearest leaf is the shadow copy's. Chain 2 grows from 1,780 to
-1,783 flops, and the chains stay within 0.2% of each other.
+Each register stands 5 um from its leaf's buffer. The row copy's leaf is the
+shadow copy's, in the configuration unit, and its four buffered copies carry the
+hold to the lanes. Chains 1 and 2 grow to 1,783 and 1,781 flops, and the chains
+stay within 0.2% of each other.
 
-Three faults of earlier versions were found in the routed report and mended:
+Four faults of earlier versions were found in the routed report or by sign-off
+and mended:
 
 * The row copy's output went straight to its successor's scan input, and hold
   failed there by 0.161 ns, since the two hang on different leaves. A delay cell
@@ -119,6 +127,10 @@ Three faults of earlier versions were found in the routed report and mended:
 * The nearest leaf with room for the row copy was the status registers', which
   the tree clocks 1 ns early on purpose, so the row copy came 0.88 ns early. A
   leaf now qualifies only if its sinks are clocked as the neighbour is.
+* The row copy then took the nearest on-time leaf with room, 1,980 um from its
+  buffer, since it stood beside its neighbour in the lanes, and sign-off's clock
+  check failed the slew at its clock pin (300 ps against 150 ps) in the first
+  release run of release 1.1. The register now goes to its leaf's buffer.
 
 The changed nets are routed by an incremental global route and the router's
 detailed route, which took 2.6 s. Three antenna violations on rerouted nets were
@@ -129,10 +141,10 @@ Estimate and goals
 
 The estimate of cells is the count of the gates that the change needs, in the
 table above: 228. The estimate of nets is the count of nets whose pins the edits
-change, which the script prints: 501 (228 new nets, and the old nets that gain or
+change, which the script prints: 500 (228 new nets, and the old nets that gain or
 lose a pin). The router may also move neighbours out of the way, which the
 estimate leaves out. The ECO configuration's goals allow twice each, 456 cells and
-1,002 nets, and nothing moved or removed.
+1,000 nets, and nothing moved or removed.
 
 Spare cells
 -----------

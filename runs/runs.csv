@@ -31,3 +31,9 @@ clock_sram_0p7,signoff slack,0.039,0.000,0.078,,,,,SRAMs 0.7 ns and status regis
 clock_sram_0p5,signoff slack,0.393,0.000,0.074,,,,,SRAMs 0.5 ns and status registers 1.0 ns early (kept); sign-off setup and hold; latency 1.961 ns; 679 delay cells
 record_before_scan_fix,signoff,0.232,0.000,0.039,0,0,788239,,10.1 pF outputs and early clocks; SIGNOFF PASS with --record but the own scan and flow-ci checks failed (every chain's output mux took TEST_MODE); flow's report 98 ps under sign-off's setup
 release_1_0,signoff --release,0.268,0.000,0.052,0,0,787290,41440,SIGNOFF PASS with --release from a clean clone of 43e6107 and every own check; flow's report within 28 ps of sign-off (setup +0.268 and hold +0.051); static drop 3.6 mV
+eco_first,eco routed report,0.271,0.000,-0.161,,,,225,black level hold ECO on release 1.0; hold missed on the row copy's scan link and a 2.8 ns slew on a NOR4_1 zero detector
+eco_scan_delay,eco sign-off,0.270,0.000,0.052,0,0,,225,delay cell on each new scan link and stronger hold drivers; sign-off failed frozen (start DEF without the bond pad LEF) goals and record; equiv and rtl passed
+eco_gates_at_registers,eco sign-off --record,0.264,0.000,0.051,0,0,789879,225,gates placed at their registers (0.458 to 2.154 ns through new cells); SIGNOFF PASS with record written; 574 nets rerouted; row copy on the early status leaf
+eco_on_time_leaves,eco routed report,0.266,0.000,0.052,,,,228,leaves qualify only if clocked within 0.15 ns of the neighbour; delay cell on both links of each new register
+release_1_1_first,signoff --release,0.266,0.000,0.052,0,0,,228,clean clone of b7cc6aa: release 1.0 SIGNOFF PASS; release 1.1 failed clocks (300 ps slew at the row copy's clock pin 1980 um from its leaf buffer); every own check passed on both layouts
+eco_at_leaf,eco sign-off clocks slack electrical frozen,0.264,0.000,0.052,,,,228,new registers placed at their leaf's buffer (5 um); clock slew 54 ps; one new register a scan link; chains 1781 1783 1781 1781

@@ -24,7 +24,7 @@ except = ["u_core.u_config.shadow_black_hold$_DFFE_PN0P_", "u_core.u_config.blac
 reason = "the three BLACK_LEVEL registers are new sinks of the core and active clock trees, each on a leaf that had fewer than eight"
 
 # ECO goals: nothing of release 1.0 moves or goes, and the additions stay within twice the estimate in runs/eco_black_hold.rst
-# (228 cells counted from the gates that the change needs, 501 nets whose pins the edits change)
+# (228 cells counted from the gates that the change needs, 500 nets whose pins the edits change)
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -39,7 +39,7 @@ max = 456
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1002
+max = 1000
 
 [[corner]]
 name = "slow_1p08V_125C"
