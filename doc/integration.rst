@@ -279,6 +279,11 @@ Scan chains            1,781, 1,783, 1,781 and 1,781 flops. BLACK_LEVEL's
                        active copy chain 2
 Latency, row rate      As release 1.0
 MBIST                  As release 1.0
+Board-level timing     The margins of Board-level I/O timing, from release
+                       1.0's run, hold for release 1.1 too: the same script
+                       on release 1.1's release run gives the same figures
+                       but for panel out setup (0.26 ns) and scan in setup
+                       (22.18 ns)
 Hand-off views         ``make eco-handoff`` writes the views above into
                        ``build/handoff_1_1`` from the ECO's layout and reads them
                        back in the same way

@@ -136,6 +136,50 @@ The changed nets are routed by an incremental global route and the router's
 detailed route, which took 2.6 s. Three antenna violations on rerouted nets were
 bridged by the router itself, and check_antennas then found none.
 
+Timing through the new cells
+----------------------------
+
+Before the edit, ``flow/eco.tcl`` times the 157 registers that it gates on
+sign-off's parasitics of release 1.0. After routing, ``make eco-paths`` times
+every path through an output pin of a new cell on the ECO's own extraction, in
+the layout of commit 7acdd5c in the workspace (the release run builds the same
+layout).
+
+=====  ================  ============================  ============================
+Mode   Corner            Gated registers before,       Through new cells after,
+                         setup and hold (ns)           setup and hold (ns)
+=====  ================  ============================  ============================
+func   slow_1p08V_125C   +2.393 and +0.455             +2.146 and +0.568
+func   fast_1p32V_m40C   +6.009 and +0.154             +5.918 and +0.200
+shift  slow_1p08V_125C   +32.974 and +0.455            +32.727 and +0.568
+shift  fast_1p32V_m40C   +36.590 and +0.154            +36.499 and +0.200
+mbist  as func           as func                       as func
+=====  ================  ============================  ============================
+
+The worst setup path through a new cell runs from row_correct through the offset
+mux and the code adder to a gate in front of ``gen_lane[1]`` color 0
+``code_c[8]``, at +2.15 ns. The worst hold path runs from ``gain_b[3]`` through
+its new gate to ``gain_c[3]`` of the same subpixel, at +0.20 ns, where it was
++0.154 ns before on the direct wire.
+
+.. image:: ../doc/eco_black_hold.png
+
+The picture (``make eco-picture``) marks the new cells 12 um larger than they are:
+the configuration unit's in blue, the lanes' in red and the three registers in
+black, over the SRAMs (green) and the pads (blue bars).
+
+Sign-off
+--------
+
+The ECO's sign-off configuration passed every check under the release bars in
+the release run: equivalence with the resynthesized patched RTL and the RTL
+check, the frozen table (ports, pins, pin order, outline, placement and clock
+tree unchanged but for the three new registers), the goals, timing in every mode
+at every corner, DRC and LVS. Setup slack is +0.264 ns (+0.268 in release 1.0)
+and hold slack +0.051 ns (the same). The per-mode table is in
+runs/release_1_1.rst. The frozen check counts 228 cells added, none removed,
+moved or resized, and 592 nets rerouted.
+
 Estimate and goals
 ------------------
 

@@ -1,13 +1,33 @@
 # Decoupage-IRC
 
-**Release 1.0** is the layout that commit 43e6107 builds. A fresh clone of that
-commit, rebuilt from RTL by `make signoff SIGNOFF_FLAGS=--release`, ended in
-**SIGNOFF PASS** under the sign-off command's release bars, and every own check
-of the project passed on the same layout
-([runs/release_1_0.rst](runs/release_1_0.rst)). Later commits change only
-documents, run records and the hand-off views' read-back, none of which the
-layout depends on. `make handoff` at commit d6d8713 wrote the hand-off views of
-that layout and passed its read-back.
+**Release 1.1** is the layout that commit 7acdd5c builds: release 1.0 with the
+black level hold (register BLACK_LEVEL at index 0x06), made as an ECO on the
+routed release 1.0 layout. A fresh clone of that commit, with an empty HOME and
+an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`, which built
+and signed off release 1.0, applied the ECO and signed off release 1.1: both
+ended in **SIGNOFF PASS** under the release bars, and every own check passed on
+both layouts, in 2,898 s ([runs/release_1_1.rst](runs/release_1_1.rst)).
+`make eco-handoff` wrote release 1.1's views and passed their read-back.
+
+**What changed from release 1.0.** With CORRECT_EN and BLACK_HOLD both set, a
+subpixel of code 0 now leaves as 0, so black stays black under positive offsets
+and drop correction. Release 1.0 rejects every packet that writes index 0x06, so
+no packet that release 1.0 accepts can set the bit. The die, pads, pins, outline,
+the placement of every release 1.0 cell and the clock trees are unchanged: the
+ECO added 228 cells in free sites (three registers, 219 gates and six delay
+cells) in front of the D pins of 157 existing registers, removed, moved and
+resized none, and rerouted 592 nets
+([runs/eco_black_hold.rst](runs/eco_black_hold.rst)).
+
+**How each release is built.** Release 1.0 is built from the committed RTL,
+constraints and scripts, as it was released. Release 1.1 is built from release
+1.0's routed database: `eco/black_hold.patch` is applied to a copy of the tree in
+`build/eco/tree` (RTL, model, case generator and cases), the patched RTL is
+synthesized as the reference netlist, and `flow/eco.tcl` edits the routed release
+1.0 database. Its sign-off configuration, `signoff/decoupage_eco.toml`, runs in
+the patched copy with the same locked limits, a frozen table on release 1.0's
+database and goals on cells moved, removed and added and nets rerouted.
+`make signoff` does all of it in that order.
 
 Decoupage-IRC is a video bridge chip on IHP SG13G2 that sits on the flex between
 an AR headset's video source and an XGA (1,024 x 768, 90 Hz) micro-OLED panel.
@@ -32,70 +52,88 @@ The clock tree enters from the CLK_CORE pad in the middle of the north edge and
 runs down the channel between two SRAMs into the logic band. Clock nets are red
 and clock buffers black.
 
+![Cells added by the release 1.1 ECO](doc/eco_black_hold.png)
+
+The release 1.1 ECO's cells, drawn larger than they are: the configuration
+unit's in blue, the lanes' in red and the three new registers in black.
+
 ## Targets and results
 
-Every figure below comes from the release run, `release_1_0`, on the layout of
-commit 43e6107. The chip is one flat level, so its flat timing is the sign-off
-timing itself.
+Every figure below comes from the release run, `release_1_1`, on the ECO layout
+of commit 7acdd5c, and release 1.0's figures from the same run are in
+[runs/release_1_1.rst](runs/release_1_1.rst). The chip is one flat level, so its
+flat timing is the sign-off timing itself.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 118 MHz, 8.474 ns, setup uncertainty 3% | Setup slack +0.268 ns worst, func and mbist | slack |
+| Core clock, slow corner (1.08 V, 125 C) | 118 MHz, 8.474 ns, setup uncertainty 3% | Setup slack +0.264 ns worst (panel output), +0.505 ns register to register | slack |
 | Hold, fast corner | 50 ps uncertainty | Hold slack +0.051 ns worst, all modes | slack |
-| Scan shift | 25 MHz | Setup +1.871 ns, hold +0.051 ns | slack |
+| Scan shift | 25 MHz | Setup +1.837 ns by the flow's report, hold +0.051 ns | slack |
 | Video in | 5.6 ns max, 1.5 ns min against VIN_CLK | Margin 3.67 ns on setup and 1.93 ns on hold | slack, board timing |
-| Panel out | 5.0 ns into 10 pF, 1.0 ns hold at the panel | Margin 0.27 ns on setup and 0.54 ns on hold, at 10.1 pF with the bond pad | slack, board timing |
-| Status outputs | a fifth of the period, into 10 pF | Setup slack +0.39 ns, clocked 1 ns early on purpose | slack |
+| Panel out | 5.0 ns into 10 pF, 1.0 ns hold at the panel | Margin 0.26 ns on setup and 0.54 ns on hold, at 10.1 pF with the bond pad | slack, board timing |
 | Latency, last VIN pixel to first VOUT pixel | 20 core cycles + 8 pixel clocks, 269.4 ns | 212.5 ns | bench (workload) |
 | Row rate | 69.12 kHz (XGA at 90 Hz) | 75.75 kHz | bench (workload) |
 | MBIST, all eight macros in one pass | under 20,000 cycles at 118 MHz | 5,133 cycles, pass on each macro, BIST_DONE rises | bench and gatesim (mbist) |
-| Cells | about 32,000 | 32,713 synthesized, 41,440 placed | size, placement |
-| Core utilization at RTL freeze | 52% | 52.0% at the floorplan, 55.2% routed | [runs/rtl_freeze.rst](runs/rtl_freeze.rst), placement |
-| Outline | the frozen outline, at most 7,090,000 um² | 5,563.0 x 1,273.86 um die (7,086,483 um²), 4,892.64 x 601.02 um core | goals, placement |
-| Core clock | registers' skew within 0.3 ns | 0.231 ns among 6,742 registers, mean latency 1.941 ns, 13.3 mW | clocks, power |
-| Static IR drop, each rail | within 3% (36 mV), fed at the supply pads | 3.61 mV (0.30%) on VSS, 2.43 mV on VDD | ir |
-| Power, sustained workload, typical | none | 81.6 mW, of which 40.9 mW in the pads | power |
-| Scan | four chains within 5% | 1,781, 1,781, 1,780, 1,781 flops, 22 lockup latches | `make scan-check` |
+| Cells | about 32,000 | 32,939 synthesized, 41,668 placed | size, placement |
+| Outline | the frozen outline, at most 7,090,000 um² | 5,563.0 x 1,273.86 um die (7,086,483 um²), unchanged by the ECO | goals, frozen |
+| ECO | nothing of release 1.0 moved or removed; cells and nets within twice the estimate | 228 cells added (at most 456), 0 removed, moved or resized, 592 nets rerouted (at most 1,000) | frozen, goals |
+| Core clock | registers' skew within 0.3 ns | mean latency 1.944 ns; the three new registers on leaves within 0.15 ns of their neighbours | clocks |
+| Static IR drop, each rail | within 3% (36 mV), fed at the supply pads | 3.62 mV (0.30%) on VSS, 2.43 mV on VDD | ir |
+| Power, sustained workload, typical | none | 81.7 mW | power |
+| Scan | four chains within 5% | 1,781, 1,783, 1,781, 1,781 flops, 22 lockup latches | `make eco-scan-check` |
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
 | DRC and LVS | kit decks, no waiver | 0 markers (extra rules not run, see below), LVS clean | drc, lvs |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.0% of branches | coverage |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | mutants |
 
 ## Status
 
-**Signed off.** Every check of the sign-off command passes on the release
-layout under the release bars, with the exceptions listed in the sign-off
-configuration, each with its reason. The own checks pass on the same layout: the
-floorplan, pad order and constraint checks (`make flow-ci`), the scan shift and
-capture simulation of the routed netlist (`make scan-check`), the clocks at the
-port registers (`make port-clocks`) and the four-state reset simulation in the
-simulator (`make reset-x`). `make ci` passed from a clean clone with an empty
-HOME in about 3 minutes (176 s at commit 43e6107, 187 s at 83074ed). `signoff/pending` is not needed, since no check fails. The lock
-check runs in the project's own workspace and in CI, and is not applicable in a
-clone outside it.
+**Signed off, both releases.** In the release run every check of the sign-off
+command passed on release 1.0's layout and on release 1.1's ECO layout under the
+release bars, with the exceptions listed in each sign-off configuration, each with
+its reason. The own checks passed on both layouts: the floorplan, pad order and
+constraint checks, the scan shift and capture simulation of the routed netlist,
+the clocks at the port registers and the four-state reset simulation. `make ci`
+passed from a clean clone with an empty HOME in 277 s at commit 5e287dc, which
+added release 1.1's function checks on the patched copy (187 s before). `signoff/pending`
+is not needed, since no check fails. The lock check runs in the project's own
+workspace and in CI, and is not applicable in a clone outside it or in the
+patched copy.
 
-**RTL freeze** is declared at commit 710a535, the last commit that changed the
-RTL. The outline and the areas of the frozen netlist are recorded in
+**RTL freeze** is declared at commit 710a535, the last commit that changed
+release 1.0's RTL. Release 1.1 changes the RTL only through `eco/black_hold.patch`.
+The outline and the areas of the frozen netlist are recorded in
 [runs/rtl_freeze.rst](runs/rtl_freeze.rst), and the specification holds that
 outline as a goal on the die area.
 
-**Work of this release.** The flow's routed report now times every mode at
-sign-off's corners and agrees with it within 28 ps, and the outputs are timed into
-10.1 pF with their bond pads ([runs/port_load.rst](runs/port_load.rst)). The
-drop analysis is fed only at the supply pads
-([runs/ir_feed.rst](runs/ir_feed.rst)). The SRAMs and status registers take an
-early clock from the tree builder, after two hand-built spines lost to its own
-tree ([runs/clock_structures.rst](runs/clock_structures.rst)). reset_core kills
-one more mutant and two are proven equal
-([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). The hand-off views are
-read back against sign-off's port timing, within 0.010 ns where no forwarded
-clock is involved, and the pad table is checked against the plan
-([runs/handoff_readback.rst](runs/handoff_readback.rst)).
+**Work of this release.** BLACK_LEVEL is specified in the interface
+specification, and its review findings E1 to E5 are covered as
+[doc/design_review.rst](doc/design_review.rst) says. The ECO is a script on the
+routed release 1.0 database with its own sign-off configuration, a frozen table
+and goals ([runs/eco_black_hold.rst](runs/eco_black_hold.rst)); release 1.0's
+RTL, constraints, bench, scripts and configuration are unchanged, and all twelve
+release 1.0 runs with their own cases pass on the patched RTL (`make
+eco-bench-1-0`). Four faults of the first ECO versions were found by the routed
+report and by the first release run, and mended: a scan link that missed hold, a
+zero detector too weak for its wire, a register on the status registers'
+deliberately early leaf, and a register 2 mm from its clock leaf.
 
 **Open.**
 
+* The four-state reset simulation reads the RTL and the synthesized netlist of
+  each release, not the routed netlists, whose bond pads have no simulation
+  model. The scan check and sign-off's gate simulation read the routed netlists.
+* Sign-off's mutant draw put no mutant into release 1.1's new logic. The new
+  bench parts were seen to fail on models with the hold ignored, taken too early,
+  accepted around 0x06, cleared by CORE_RESET or kept by RESET_N, and release
+  1.0's runs fail on the plan that the review turned down.
+* Release 1.1's rows in `runs/signoff.csv` were recorded on the ECO layout of
+  commit 358a93b, which had three delay cells fewer; the release run's figures
+  lie within the record check's 2% band of them.
+* CI takes about 4.6 minutes, 1.5 more than before, for the patched copy's
+  mutants and coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
-  spread or latency, and sign-off's `clock_skew_ns` (1.558 ns) still counts the
+  spread or latency, and sign-off's `clock_skew_ns` (1.561 ns) still counts the
   status registers, clocked early on purpose, and the lockup latches. Clock power
   rose from 12.5 to 13.3 mW with the early clocks.
 * The bond pads of the inputs are in no constraint. On the previous layout they
@@ -106,17 +144,16 @@ clock is involved, and the pad table is checked against the plan
 * The pad ring's rails, IOVDD and IOVSS are not part of the drop analysis. The
   drop along the rails is estimated by hand at about 0.3 mV.
 * Sign-off counts eight surviving mutants, four of 30 and four of 20 in control
-  logic. `make mutant-proofs` proves two of them equal to the RTL, which
-  sign-off does not read. The other six have arguments from the RTL and no test
-  or proof. See [doc/verification.rst](doc/verification.rst).
+  logic, in both releases. `make mutant-proofs` proves two of them equal to the
+  RTL, which sign-off does not read. The other six have arguments from the RTL and
+  no test or proof. See [doc/verification.rst](doc/verification.rst).
 * 205 of 23,087 compare points of the sign-off command's RTL check rest on
-  random simulation rather than a proof.
+  random simulation rather than a proof (release 1.0).
 * The timing models give the panel outputs up to 0.117 ns less setup slack than
   sign-off at the slow corner, because a model can't credit the clock path that
   VOUT_CLK shares with its data. The read-back allows for that.
 * The fast corner's SRAM views are at -55 C against -40 C for the cells and pads.
   The least hold slack, 0.051 ns at an SRAM data input, is not proven at -40 C.
-
 
 ## Using the repository
 
@@ -130,12 +167,17 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its own checks, equivalence of the placed netlist, and early sign-off (about 3 minutes) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the flow through global placement with its own checks, equivalence of the placed netlist, early sign-off, and the same function checks of release 1.1 on the patched copy (about 5 minutes) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
-| `make signoff` | The whole layout, then the full sign-off run and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` passes those to the sign-off command |
-| `make handoff` | The hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and pad table, then the pad order against the plan, the LEF against the layout and the timing models against the sign-off run |
+| `make signoff` | Release 1.0's whole layout, its sign-off run and the project's own checks, then release 1.1's ECO, its sign-off run and the own checks on the ECO layout; `SIGNOFF_FLAGS=--release` or `--record` passes those to the sign-off command |
+| `make eco` | Release 1.1 alone: the patched copy, its reference netlist and the ECO on the routed release 1.0 layout, to GDS |
+| `make eco-signoff` | Release 1.1's sign-off run in the patched copy and the own checks on the ECO layout |
+| `make eco-bench-1-0` | Release 1.0's bench and cases on the patched RTL |
+| `make eco-paths`, `make eco-picture` | The worst paths through the ECO's cells, and the picture of them |
+| `make handoff` | Release 1.0's hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and pad table, then the pad order against the plan, the LEF against the layout and the timing models against the sign-off run |
+| `make eco-handoff` | The same views of release 1.1, from the ECO layout, into `build/handoff_1_1` |
 | `make board-timing`, `make pad-table` | The integration notes' board-level timing from a sign-off run, and the plan's pad table from the layout |
 | `make picture` | The layout and clock tree pictures of this README |
 | `make mutant-proofs` | The proofs that two surviving mutants equal the RTL |
@@ -151,7 +193,7 @@ and calls `make ci`.
 | [doc/interface.rst](doc/interface.rst) | What is seen at the ports: video, packets, registers, the correction arithmetic, resets, test modes |
 | [doc/plan.rst](doc/plan.rst) | The implementation: units, number formats, clocks and resets, pads, floorplan, budgets |
 | [doc/integration.rst](doc/integration.rst) | Board-level I/O timing, supplies and the hand-off views |
-| [doc/design_review.rst](doc/design_review.rst) | The review's failing cases and what covers each |
+| [doc/design_review.rst](doc/design_review.rst) | The review's failing cases and what covers each, release 1.1's included |
 | [doc/verification.rst](doc/verification.rst) | The reference model, test cases and bench runs |
 | [doc/dft.rst](doc/dft.rst) | Scan chains, lockup latches and their checks |
 | [runs/](runs/) | One record for each run that decided something, and the table of layout runs |
