@@ -210,3 +210,16 @@ patched RTL was changed in a scratch copy to the plan that the review turned dow
 (the hold as CONTROL[1]): overrun, packets, reset_core and reset_pin then fail,
 since they write CONTROL with random unused bits and expect codes of 0 to leave
 corrected.
+
+Mutants
+-------
+
+Sign-off's own draw of mutants on the patched RTL is release 1.0's draw at the
+lines that the patch moved: 86.7% of 30 and 80.0% of 20 caught, the same
+survivors, and no mutant in the new logic. Two other draws were run as a probe,
+``signoff run signoff/decoupage_eco.toml --only mutants --seed N`` in the patched
+copy of the release run. Neither put a mutant into the new logic either, and both
+miss the bar over all modules: seed 2 caught 19 of 30 (63.3%) and 15 of 20 in
+control logic, seed 3 caught 24 of 30 (80.0%) and 16 of 20. Their survivors lie in
+release 1.0's MBIST ports and controller, FIFOs, panel transmitter, trunk engine
+and resets that no run takes, and stay listed in the README without a better test.

@@ -94,8 +94,9 @@ release bars, with the exceptions listed in each sign-off configuration, each wi
 its reason. The own checks passed on both layouts: the floorplan, pad order and
 constraint checks, the scan shift and capture simulation of the routed netlist,
 the clocks at the port registers and the four-state reset simulation. `make ci`
-passed from a clean clone with an empty HOME in 277 s at commit 5e287dc, which
-added release 1.1's function checks on the patched copy (187 s before). `signoff/pending`
+passed from a clean clone with an empty HOME at commit 7040590 (325 s) and at
+5e287dc (277 s), with release 1.1's function checks on the patched copy (187 s
+before them). `signoff/pending`
 is not needed, since no check fails. The lock check runs in the project's own
 workspace and in CI, and is not applicable in a clone outside it or in the
 patched copy.
@@ -130,8 +131,15 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
 * Release 1.1's rows in `runs/signoff.csv` were recorded on the ECO layout of
   commit 358a93b, which had three delay cells fewer; the release run's figures
   lie within the record check's 2% band of them.
-* CI takes about 4.6 minutes, 1.5 more than before, for the patched copy's
-  mutants and coverage.
+* Two other draws of mutants on the patched RTL (`--seed 2` and `--seed 3`, a
+  probe outside sign-off's own draw) miss the bar of 85% over all modules: 63.3%
+  (19 of 30) and 80.0% (24 of 30). The control draws pass (75% and 80%). The
+  survivors lie in release 1.0's logic (MBIST ports and controller, FIFOs, panel
+  transmitter, trunk engine, resets never taken), none in the new logic, and have
+  no better test yet. Sign-off's own draw passes for both releases.
+* CI takes about 4.6 to 5.4 minutes (277 s at 5e287dc, 325 s at 7040590 on a
+  busier machine), against about 3 before, for the patched copy's mutants and
+  coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
   spread or latency, and sign-off's `clock_skew_ns` (1.561 ns) still counts the
   status registers, clocked early on purpose, and the lockup latches. Clock power
