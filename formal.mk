@@ -15,3 +15,34 @@ mutant-proofs:
 	done; \
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: all proved"; else echo "mutant-proofs: FAIL"; fi; \
 	exit $$status
+
+# Mutant draws
+# Sign-off's own draw and seven others, on release 1.0's RTL here and on release 1.1's in the patched copy, several at a
+# time. Each draw's report stays in its own folder, and the summary lists every draw's figures and survivors.
+MUTANT_DRAWS_DIR := $(abspath build/mutant_draws)
+MUTANT_SEEDS := own 2 3 4 5 6 7 8
+MUTANT_JOBS := 4
+MUTANT_CORES := 3
+
+.PHONY: mutant-draws
+mutant-draws: eco-tree
+	@mkdir -p $(MUTANT_DRAWS_DIR)
+	@for seed in $(MUTANT_SEEDS); do \
+	  flag=$$([ $$seed = own ] || echo "--seed $$seed"); \
+	  echo "cd $(CURDIR) && signoff run $(SIGNOFF_CONFIG) --only mutants $$flag -j $(MUTANT_CORES) --out $(MUTANT_DRAWS_DIR)/1_0_$$seed > $(MUTANT_DRAWS_DIR)/1_0_$$seed.log 2>&1"; \
+	  echo "cd $(abspath $(ECO_TREE)) && signoff run $(ECO_CONFIG) --only mutants $$flag -j $(MUTANT_CORES) --out $(MUTANT_DRAWS_DIR)/1_1_$$seed > $(MUTANT_DRAWS_DIR)/1_1_$$seed.log 2>&1"; \
+	done > $(MUTANT_DRAWS_DIR)/jobs.txt
+	@echo "mutant-draws: $$(wc -l < $(MUTANT_DRAWS_DIR)/jobs.txt) draws, $(MUTANT_JOBS) at a time"
+	@xargs -P $(MUTANT_JOBS) -I{} sh -c '{}' < $(MUTANT_DRAWS_DIR)/jobs.txt || true
+	python3 scripts/mutant_draws.py $(MUTANT_DRAWS_DIR) $(MUTANT_SEEDS)
+
+# Mutant copies
+# Each patch in formal/mutants is one survivor of a draw written back as source, or a fault in a bench model. The bench
+# runs that formal/kills lists beside it must fail on the copy, for release 1.0 and on the ECO patch for release 1.1.
+MUTANT_KILLS_DIR := $(abspath build/mutant_kills)
+.PHONY: mutant-kills
+mutant-kills:
+	@status=0; \
+	python3 scripts/mutant_kills.py --release 1.0 --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
+	python3 scripts/mutant_kills.py --release 1.1 --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
+	exit $$status
