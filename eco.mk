@@ -119,7 +119,7 @@ eco-ci: eco-tree
 
 # Hand-off views of release 1.1
 eco-handoff: eco-layout
-	$(ECO_FINISH) handoff HANDOFF=$(BUILD)/handoff_1_1 HANDOFF_SIGNOFF=$(ECO_WORK)/signoff/decoupage_eco
+	$(ECO_FINISH) handoff HANDOFF=$(BUILD)/handoff_1_1 HANDOFF_SIGNOFF=$(ECO_WORK)/signoff/decoupage_eco HANDOFF_LABEL="release 1.1"
 
 .PHONY: eco-bench-1-0 eco-flow-checks eco-scan-check eco-port-clocks eco-reset-x eco-signoff eco-ci eco-handoff
 

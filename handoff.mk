@@ -8,10 +8,11 @@ HANDOFF_SIGNOFF ?= build/signoff/decoupage
 # RESET_N is asynchronous and has no arc in the timing model
 HANDOFF_ASYNCHRONOUS := RESET_N
 HANDOFF_LIMIT_NS := 0.1
+HANDOFF_LABEL ?= release 1.0
 BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 
 # Views
-# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the pad table, and a timing model and parasitics for each corner. The pads must keep the plan's order, and the views are then read back.
+# The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the pad table, and a timing model and parasitics for each corner. The pads must keep the plan's order, and the views are then read back. A manifest then gives the SHA-256 of every view and of the routed DEF and netlist.
 handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	@mkdir -p $(HANDOFF)
 	cp $(LAYOUT)/final.gds $(HANDOFF)/decoupage.gds
@@ -24,6 +25,8 @@ handoff: $(LAYOUT)/final.gds $(LAYOUT)/final.def
 	done
 	python3 scripts/pad_table.py --pads $(HANDOFF)/pads.csv --plan doc/plan.rst
 	@$(MAKE) --no-print-directory handoff-check
+	python3 scripts/handoff_manifest.py --views $(HANDOFF) --layout $(LAYOUT) --label "$(HANDOFF_LABEL)" \
+	  --output $(HANDOFF)/manifest.sha256
 
 # Read-back
 # Each corner's model is timed with the LEF in a fresh timer session, on a board top with the constraints' drivers and loads, and compared port by port with the sign-off run.
