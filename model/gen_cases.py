@@ -463,6 +463,15 @@ def run_overrun():
     case.expect_irq(0)
     case.frame([random_row(rng, 0, 31), random_row(rng, 0, 47),
                 random_row(rng, 0, 31)])
+
+    # Drop a long packet one clock after a short one
+    # The dropped packet leaves the buffer alone, so checking it would write stale words to red 2 to 15.
+    case.send(TARGET_LUT_RED, 0, [rng.randint(30000, 50000)
+                                  for _ in range(2)], gap_after=1)
+    case.send(TARGET_LUT_GREEN, 0x80, [rng.randint(20000, 40000)
+                                       for _ in range(16)], gap_after=0)
+    case.expect_irq(1)
+    case.frame([random_row(rng, 0, 15) for _ in range(2)])
     return case
 
 
@@ -497,6 +506,12 @@ def run_extremes():
     case.load_offsets(make_offsets(rng, 8, -40, 10))
     case.frame([random_row(rng, 128, 255) for _ in range(3)])
     case.frame(mixed_rows(rng, 8))
+
+    # Trunk gains one step below and one step above a trunk voltage
+    case.set_register(TRUNK_GAIN, gain_below_step(case, 4))
+    case.frame(mixed_rows(rng, 4))
+    case.set_register(TRUNK_GAIN, gain_above_step(case))
+    case.frame(mixed_rows(rng, 2))
     return case
 
 
@@ -511,6 +526,47 @@ def clamp_row(rng, high):
             codes = [255 - code for code in codes]
         result.append(pixel(*codes))
     return result
+
+
+def distance_sums(feeds, rows):
+    remaining = sum(feeds)
+    total = 0
+    sums = []
+    for r in range(rows):
+        if 0 < r <= len(feeds):
+            remaining -= feeds[r - 1]
+        total += remaining
+        sums.append(total)
+    return sums
+
+
+def gain_below_step(case, rows):
+    # Pick K_trunk with bit 3 clear so that DT * K_trunk lies within one K_trunk under a multiple of
+    # 2**32 in as many rows of the next frame as possible. A trunk sum one higher, or a gain 8 higher,
+    # then raises V by one.
+    # The left side counts first, because some faults change the left sum alone.
+    frame = case.model.frame
+    sides = (distance_sums(frame.feeds_left, rows),
+             distance_sums(frame.feeds_right, rows))
+    best = max((tuple(sum((total * gain) % (1 << 32) >= (1 << 32) - gain
+                          for total in sums) for sums in sides), gain)
+               for gain in range(0x8000, 0x10000) if not gain & 8)
+    print("  %s: trunk gain 0x%04x is one step below V in %d left and %d "
+          "right rows of %d" % (case.name, best[1], best[0][0], best[0][1],
+                                rows), flush=True)
+    return best[1]
+
+
+def gain_above_step(case):
+    # Pick K_trunk with bit 2 set so that DT[0] * K_trunk lies within 4 * DT[0] over a multiple of
+    # 2**32 on both sides, so that a gain 4 lower lowers V of the first row by one
+    frame = case.model.frame
+    sums = (sum(frame.feeds_left), sum(frame.feeds_right))
+    best = max((sum((total * gain) % (1 << 32) < 4 * total for total in sums),
+                gain) for gain in range(0x8000, 0x10000) if gain & 4)
+    print("  %s: trunk gain 0x%04x is one step above V in %d of 2 "
+          "first-row sums" % (case.name, best[1], best[0]), flush=True)
+    return best[1]
 
 
 def run_fifo_full():
