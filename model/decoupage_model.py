@@ -10,6 +10,7 @@ VERTICAL_BLANKING = MIN_GAP + 2 * 1056
 IRQ_SETTLE = 64
 RESET_WINDOW = 64
 OUTPUT_WINDOW = 1048
+LINE_START_WAIT = 32
 CORE_TO_PIXEL = 80.0 / 118.0
 
 TARGET_REGISTERS = 0x00
@@ -57,6 +58,7 @@ OPCODE_RESET_PIN_CUT = 0x05
 OPCODE_STOP_CLOCK = 0x06
 OPCODE_EXPECT_IRQ = 0x07
 OPCODE_WAIT_IDLE = 0x08
+OPCODE_RESET_PIN_AT_LS = 0x09
 OPCODE_END = 0xFF
 EXPECT_REQUIRED = 0x10
 EXPECT_OPTIONAL = 0x11
@@ -258,6 +260,11 @@ class ResetPinCut:
 
 
 @dataclass
+class ResetPinAtLineStart:
+    core_cycles: int
+
+
+@dataclass
 class StopClock:
     cycles: int
 
@@ -395,6 +402,8 @@ class DecoupageModel:
             self.reset_until = self.now + RESET_WINDOW
         elif isinstance(item, ResetPinCut):
             self.cut_offset = item.offset
+        elif isinstance(item, ResetPinAtLineStart):
+            self.reset_at_line_start(item.core_cycles)
         elif isinstance(item, StopClock):
             self.now += item.cycles // 2
             self.reset_pin()
@@ -419,6 +428,16 @@ class DecoupageModel:
             pass
         else:
             raise ModelError("unknown item %r" % (item,))
+
+    def reset_at_line_start(self, core_cycles):
+        # The last row starts on VOUT within its latency, and the reset comes with its first pixel
+        last = self.rows[-1] if self.rows else None
+        if last is None or last.complete or self.now - last.end_time > LINE_START_WAIT:
+            raise ModelError("RESET_PIN_AT_LS without a row about to leave VOUT")
+        self.now = last.end_time + LINE_START_WAIT
+        self.reset_pin()
+        self.now += int(core_cycles * CORE_TO_PIXEL) + 1
+        self.reset_until = self.now + RESET_WINDOW
 
     def vsync(self, cycles, in_reset=False):
         # A VS edge that the stimulus places inside a datapath reset starts no frame
@@ -617,6 +636,8 @@ def encode_stimulus(items):
             words.append((OPCODE_RESET_PIN << 24) | item.core_cycles)
         elif isinstance(item, ResetPinCut):
             words.append((OPCODE_RESET_PIN_CUT << 24) | item.offset)
+        elif isinstance(item, ResetPinAtLineStart):
+            words.append((OPCODE_RESET_PIN_AT_LS << 24) | item.core_cycles)
         elif isinstance(item, StopClock):
             words.append((OPCODE_STOP_CLOCK << 24) | item.cycles)
         elif isinstance(item, ExpectIrq):
@@ -656,6 +677,8 @@ def decode_stimulus(words):
             items.append(ResetPin(argument))
         elif opcode == OPCODE_RESET_PIN_CUT:
             items.append(ResetPinCut(argument))
+        elif opcode == OPCODE_RESET_PIN_AT_LS:
+            items.append(ResetPinAtLineStart(argument))
         elif opcode == OPCODE_STOP_CLOCK:
             items.append(StopClock(argument))
         elif opcode == OPCODE_EXPECT_IRQ:

@@ -26,6 +26,7 @@ SETTLE = 64
 # starts no frame. This is the design's own reset length, which "Decoupage-IRC interface" leaves open.
 RELEASE_VS_GAP = 11
 ALL_FLAGS = 0x3F
+PULSE_CORE_CYCLES = 20
 
 
 # Case builder
@@ -347,7 +348,24 @@ def run_reset_core():
 
 
 def run_reset_pixel():
-    return run_datapath_reset("reset_pixel", 104, ACTION_PIXEL_RESET, False)
+    case = run_datapath_reset("reset_pixel", 104, ACTION_PIXEL_RESET, False)
+    reset_at_line_start(case)
+    return case
+
+
+def reset_at_line_start(case):
+    from decoupage_model import ResetPinAtLineStart
+    rng = case.rng
+
+    # Pull RESET_N while the first row of a frame shows VOUT_LS and VOUT_FS
+    case.vsync()
+    case.settle_frame()
+    case.row(random_row(rng), gap_after=0)
+    case.add(ResetPinAtLineStart(PULSE_CORE_CYCLES))
+    case.expect_irq(0)
+
+    # Pass the next frame unchanged, with every register zero
+    case.frame(mixed_rows(rng, 2))
 
 
 def run_packets():

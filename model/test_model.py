@@ -442,6 +442,33 @@ def test_vsync_inside_a_reset_starts_no_frame():
         scenario.model.apply(VSync(32, in_reset=True))
 
 
+def test_reset_at_line_start_loses_the_row_and_clears_registers():
+    from decoupage_model import ResetPinAtLineStart
+    scenario = Scenario()
+    scenario.send(TARGET_REGISTERS, CONTROL, [1, 0, 0x3F])
+    scenario.frame(2)
+    scenario.model.apply(Burst([0x808080] * 1024))
+    scenario.model.apply(ResetPinAtLineStart(20))
+    flags = [row.optional for row in scenario.model.rows]
+    assert flags == [False, False, True]
+    assert scenario.model.shadow[CONTROL] == 0
+    assert scenario.model.irq_enable == 0
+    scenario.model.apply(Gap(64))
+    scenario.frame(1)
+    assert scenario.model.rows[-1].pixels == [0x808080] * 1024
+    assert decode_stimulus(encode_stimulus([ResetPinAtLineStart(20)])) == \
+        [ResetPinAtLineStart(20)]
+
+
+def test_reset_at_line_start_needs_a_row_in_flight():
+    from decoupage_model import ResetPinAtLineStart
+    scenario = Scenario()
+    scenario.frame(1)
+    scenario.model.apply(Gap(64))
+    with pytest.raises(ModelError):
+        scenario.model.apply(ResetPinAtLineStart(20))
+
+
 def test_stimulus_round_trip():
     items = [Gap(64), Burst([HEADER, 1, 2, 3]), VSync(32), ExpectIrq(1),
              ResetPin(20), WaitIdle(), End()]

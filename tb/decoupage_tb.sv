@@ -13,6 +13,7 @@ module decoupage_tb;
   localparam logic [7:0] OP_STOP_CLOCK = 8'h06;
   localparam logic [7:0] OP_EXPECT_IRQ = 8'h07;
   localparam logic [7:0] OP_WAIT_IDLE = 8'h08;
+  localparam logic [7:0] OP_RESET_PIN_AT_LS = 8'h09;
   localparam logic [7:0] OP_END = 8'hFF;
 
   // Expectation opcodes
@@ -286,6 +287,26 @@ module decoupage_tb;
       @(negedge VIN_CLK);
   endtask
 
+  // Pull RESET_N low in the VOUT_CLK cycle that launches a line start
+  // The pulse starts at a falling VIN_CLK edge, so VOUT_LS must fall before the next rising edge samples it.
+  task automatic drive_reset_at_line_start(int core_cycles);
+    int waited;
+    waited = 0;
+    while (VOUT_LS !== 1'b1) begin
+      drive_blank(1);
+      waited++;
+      if (waited > ROW_TIMEOUT_CYCLES) begin
+        report_error($sformatf("no VOUT_LS within %0d VIN_CLK cycles for RESET_PIN_AT_LS", waited));
+        return;
+      end
+    end
+    $display("[%0.3f us] RESET_N low for %0d core cycles with VOUT_LS %b VOUT_FS %b", $realtime / 1000.0,
+             core_cycles, VOUT_LS, VOUT_FS);
+    pulse_reset(core_cycles);
+    if (VIN_CLK)
+      @(negedge VIN_CLK);
+  endtask
+
   // Stop VIN_CLK and pulse RESET_N in the middle of the stop
   task automatic drive_stop_clock(int cycles);
     real start_ns;
@@ -389,6 +410,7 @@ module decoupage_tb;
             report_error($sformatf("IRQ is %b, expected %0d (stimulus word %0d)", IRQ, argument[0], position - 1));
         end
         OP_WAIT_IDLE: wait_output_idle($sformatf("WAIT_IDLE at stimulus word %0d", position - 1));
+        OP_RESET_PIN_AT_LS: drive_reset_at_line_start(argument);
         OP_END: begin
           drive_end();
           return;
@@ -422,6 +444,7 @@ module decoupage_tb;
         end
         OP_GAP, OP_VSYNC, OP_STOP_CLOCK: total += argument * VIN_PERIOD_NS;
         OP_RESET_PIN: total += argument * core_period_ns + VIN_PERIOD_NS;
+        OP_RESET_PIN_AT_LS: total += argument * core_period_ns + 64 * VIN_PERIOD_NS;
         OP_WAIT_IDLE: total += (ROW_PIXELS + 2 * IDLE_CYCLES) * VIN_PERIOD_NS;
         default: total += VIN_PERIOD_NS;
       endcase
@@ -582,6 +605,27 @@ module decoupage_tb;
       check_vout(panel.VOUT_D, panel.VOUT_DE, panel.VOUT_LS, panel.VOUT_FS);
     end
     vout_rise_ns = $realtime;
+  end
+
+  // Check the forwarded clock and the launch edge
+  // VOUT_CLK is high and low with VIN_CLK, and VOUT only changes at its rising edge, except when a reset pulls it low.
+  always @(posedge VIN_CLK) begin
+    logic [26:0] launched;
+    logic [26:0] held;
+    if (checking) begin
+      #(VIN_PERIOD_NS / 4.0);
+      if (VOUT_CLK !== 1'b1)
+        report_error($sformatf("VOUT_CLK is %b a quarter period after VIN_CLK rose", VOUT_CLK));
+      launched = {VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS};
+      #(VIN_PERIOD_NS / 2.0);
+      if (VOUT_CLK !== 1'b0)
+        report_error($sformatf("VOUT_CLK is %b a quarter period after VIN_CLK fell", VOUT_CLK));
+      held = {VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS};
+      if (held !== launched && held !== 27'd0)
+        report_error($sformatf("VOUT changed from D %06h DE %b LS %b FS %b to D %06h DE %b LS %b FS %b while VOUT_CLK was low",
+                               launched[26:3], launched[2], launched[1], launched[0], held[26:3], held[2], held[1],
+                               held[0]));
+    end
   end
 
   // Check one VOUT_CLK cycle
