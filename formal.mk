@@ -1,7 +1,7 @@
 # Mutant proofs
 
 FORMAL_DIR := build/formal
-MUTANT_PROOFS := trunk_331 trunk_288
+MUTANT_PROOFS := trunk_331 trunk_288 trunk_301 estimator_189 panel_52
 
 .PHONY: mutant-proofs
 

@@ -39,6 +39,46 @@ MUTANTS = {
     "classifier_49": ("rtl/stream_classifier.sv", 49,
                       "    take_word = fifo_valid & entry_word;\n",
                       "    take_word = fifo_valid;\n"),
+    # A mutant of several lines is a list of edits of one file
+    "trunk_301": [("rtl/trunk_engine.sv", 298,
+                   "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n",
+                   "  always @(posedge clock)\n"
+                   "    if (restart)\n"
+                   "      gain_shift <= trunk_gain;\n"
+                   "    else if (multiply_step)\n"
+                   "      gain_shift <= {gain_shift[0], gain_shift[15:1]};\n\n"
+                   "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n"),
+                  ("rtl/trunk_engine.sv", 306, "      gain_shift <= 16'd0;\n", ""),
+                  ("rtl/trunk_engine.sv", 315, "      gain_shift <= trunk_gain;\n", ""),
+                  ("rtl/trunk_engine.sv", 323, "        gain_shift <= {gain_shift[0], gain_shift[15:1]};\n", "")],
+    "estimator_189": [("rtl/current_estimator.sv", 209, "      d_first <= 1'b0;\n", ""),
+                      ("rtl/current_estimator.sv", 234, "      d_first <= c_first;\n", ""),
+                      ("rtl/current_estimator.sv", 245,
+                       "  // Accumulate the row total and the sum of its prefix sums. With 1,024\n",
+                       "  always @(posedge clock)\n"
+                       "    d_first <= c_first;\n\n"
+                       "  // Accumulate the row total and the sum of its prefix sums. With 1,024\n")],
+    # Bit 2 of the count is inverted in every cycle without a row start, as the sign-off mutant inverts the
+    # output of the multiplexer that the row start overrides
+    "panel_52": [("rtl/panel_tx.sv", 52, "    end else if (row_dry | row_done) begin\n",
+                  "    end else begin\n"
+                  "      if (row_dry | row_done) begin\n"
+                  "        sending <= 1'b0;\n"
+                  "        second_half <= 1'b0;\n"
+                  "      end else if (sending) begin\n"
+                  "        second_half <= ~second_half;\n"
+                  "      end\n"
+                  "      if (~(row_dry | row_done) & sending & second_half)\n"
+                  "        pair_count <= (pair_count + 9'd1) ^ 9'd4;\n"
+                  "      else\n"
+                  "        pair_count <= pair_count ^ 9'd4;\n"),
+                 ("rtl/panel_tx.sv", 53, "      sending <= 1'b0;\n", ""),
+                 ("rtl/panel_tx.sv", 54, "      second_half <= 1'b0;\n", ""),
+                 ("rtl/panel_tx.sv", 55, "    end else if (sending) begin\n", ""),
+                 ("rtl/panel_tx.sv", 56, "      second_half <= ~second_half;\n", ""),
+                 ("rtl/panel_tx.sv", 57, "      if (second_half) begin\n", ""),
+                 ("rtl/panel_tx.sv", 58, "        pair_count <= pair_count + 9'd1;\n", ""),
+                 ("rtl/panel_tx.sv", 59, "      end\n", "")],
 }
 
 # The restart flop loses its reset, so it moves to a process of its own
@@ -47,12 +87,14 @@ RESTART_PROCESS = ("  always @(posedge clock)\n"
 
 
 def apply(name, source_root, out_root):
-    path, line, old, new = MUTANTS[name]
+    edits = MUTANTS[name] if isinstance(MUTANTS[name], list) else [MUTANTS[name]]
+    path = edits[0][0]
     with open(os.path.join(source_root, path)) as handle:
         lines = handle.readlines()
-    if lines[line - 1] != old:
-        raise SystemExit("mutate: %s line %d reads %r, not %r" % (path, line, lines[line - 1], old))
-    lines[line - 1] = new
+    for _, line, old, new in edits:
+        if lines[line - 1] != old:
+            raise SystemExit("mutate: %s line %d reads %r, not %r" % (path, line, lines[line - 1], old))
+        lines[line - 1] = new
     if name == "trunk_288":
         index = lines.index("      restart <= gain_wait[1] | op_distance_right | frame_switch;\n")
         del lines[index]

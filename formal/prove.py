@@ -23,6 +23,12 @@ PROOFS = {
     "trunk_331": ("trunk_engine", TRUNK_FILES, "trunk_331", "product", PRODUCT_VIEW),
     "trunk_288": ("trunk_engine", TRUNK_FILES, "trunk_288", "restart", ([], [])),
     "trunk_331_condition": ("trunk_engine", TRUNK_FILES, "trunk_331_condition", "product", PRODUCT_VIEW),
+    "trunk_301": ("trunk_engine", TRUNK_FILES, "trunk_301", "gain_shift",
+                  (["formal/gain_shift_view.sv"], ["u_gain_shift_view.live_gain_shift"])),
+    "estimator_189": ("current_estimator", ["rtl/mbist_port.sv", "rtl/sram_256x16.sv", "rtl/current_estimator.sv"],
+                      "estimator_189", "d_first", ([], [])),
+    "panel_52": ("panel_tx", ["rtl/sync_cell.sv", "rtl/panel_tx.sv"], "panel_52", "pair_count",
+                 (["formal/pair_count_view.sv"], ["u_pair_count_view.live_pair_count"])),
 }
 
 SBY = """[options]
