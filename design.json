@@ -45,8 +45,8 @@
       "+test=fifo_full",
       "+test=bank_invalidate",
       "+test=mbist",
-      "+test=mbist +sram_fault=u_lut_b",
-      "+test=mbist +sram_fault=u_tot1"
+      "+test=mbist +sram_fault=u_lut_g:u_win1 +sram_fault_zero=u_tot0 +sram_coupling=u_lut_r",
+      "+test=mbist +sram_fault=u_lut_b:u_tot1 +sram_fault_zero=u_ofs +sram_coupling=u_win0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -633,17 +633,50 @@ module decoupage_tb;
     end
   endtask
 
+  // MBIST pass figures
+  // The pass length is the design's own figure, pinned so that a change in the controller's sequencing shows. A
+  // fail flag rises a fixed delay after the March operation that first reads its fault.
+  localparam int MARCH_WORDS = 512;
+  localparam int MARCH_OPERATIONS = 10 * MARCH_WORDS;
+  localparam int MBIST_PASS_CYCLES = 5133;
+  localparam int MBIST_FLAG_DELAY = 15;
+  localparam int MBIST_FLAG_WINDOW = 2;
+  localparam int MBIST_DROP_CYCLES = 1000;
+
+  // Fault cells of the SRAM models
+  localparam int STUCK_WORD = 37;
+  localparam int VICTIM_WORD = 90;
+
+  // MBIST state
+  int  fail_operation [8];
+  bit  results_held = 1'b0;
+  logic [31:0] restart_words [0:4*ROW_PIXELS-1];
+
+  // Give the March operation that first reads a fault, elements 1 to 5 starting at 512, 1536, 2560, 3584 and 4608
+  function automatic int march_read(int element, int word);
+    int start;
+    start = MARCH_WORDS * (2 * element - 1);
+    if (element == 5)
+      return start + word;
+    if (element == 3 || element == 4)
+      return start + 2 * (MARCH_WORDS - 1 - word);
+    return start + 2 * word;
+  endfunction
+
   // Run the MBIST request
   task automatic run_mbist();
     int cycles;
     int second_cycles;
+    int third_cycles;
     cycles = 0;
     second_cycles = 0;
+    third_cycles = 0;
+    prepare_restart_rows();
     if (BIST_DONE !== 1'b0 || BIST_FAIL !== 1'b0)
       report_error($sformatf("after RESET_N BIST_DONE is %b and BIST_FAIL %b", BIST_DONE, BIST_FAIL));
 
     // Request a pass and count core cycles
-    mbist_pass(cycles);
+    mbist_pass(cycles, 0);
     $display("[%0.3f us] MBIST done after %0d core cycles, BIST_FAIL %b", $realtime / 1000.0, cycles, BIST_FAIL);
     $display("FIGURE mbist_cycles %0d", cycles);
     check_mbist_result("the first pass");
@@ -653,17 +686,31 @@ module decoupage_tb;
     if (BIST_DONE !== 1'b1 || BIST_FAIL !== (expected_flags != 8'd0))
       report_error($sformatf("after SCAN_EN fell BIST_DONE is %b and BIST_FAIL %b", BIST_DONE, BIST_FAIL));
 
+    // Send rows after the pass
+    check_restart(0);
+
     // Clear the results with RESET_N and run a second pass
+    results_held = 1'b0;
     pulse_reset(PULSE_CORE_CYCLES);
     drive_blank(4);
     if (BIST_DONE !== 1'b0 || BIST_FAIL !== 1'b0)
       report_error($sformatf("after a second RESET_N BIST_DONE is %b and BIST_FAIL %b", BIST_DONE, BIST_FAIL));
-    mbist_pass(second_cycles);
+    mbist_pass(second_cycles, 0);
     $display("[%0.3f us] second MBIST pass done after %0d core cycles", $realtime / 1000.0, second_cycles);
-    if (second_cycles != cycles)
-      report_error($sformatf("second MBIST pass took %0d core cycles, the first %0d", second_cycles, cycles));
     check_mbist_result("the second pass");
     lower_scan_enable();
+
+    // Run a third pass with SCAN_EN lowered early, which must still run to its end
+    results_held = 1'b0;
+    pulse_reset(PULSE_CORE_CYCLES);
+    drive_blank(4);
+    mbist_pass(third_cycles, MBIST_DROP_CYCLES);
+    $display("[%0.3f us] third MBIST pass done after %0d core cycles, SCAN_EN low after %0d", $realtime / 1000.0,
+             third_cycles, MBIST_DROP_CYCLES);
+    if (BIST_FAIL !== (expected_flags != 8'd0))
+      report_error($sformatf("BIST_FAIL is %b after the third pass", BIST_FAIL));
+    drive_blank(MBIST_HOLD_CYCLES);
+    check_restart(1);
   endtask
 
   // Check BIST_FAIL and the fail flags on VOUT_D at the end of a pass
@@ -687,8 +734,15 @@ module decoupage_tb;
   endtask
 
   // Raise SCAN_EN and count core cycles up to BIST_DONE
-  task automatic mbist_pass(output int cycles);
+  // A drop cycle above zero lowers SCAN_EN that many cycles into the pass, and the flags are then watched only up to it.
+  task automatic mbist_pass(output int cycles, input int drop_cycle);
+    int rise [8];
+    int earliest;
+    bit early_fail;
     cycles = 0;
+    early_fail = 1'b0;
+    foreach (rise[flag])
+      rise[flag] = -1;
     @(negedge CLK_CORE);
     $display("[%0.3f us] MBIST requested", $realtime / 1000.0);
     SCAN_EN = 1'b1;
@@ -697,31 +751,156 @@ module decoupage_tb;
       @(posedge CLK_CORE);
       cycles++;
       @(negedge CLK_CORE);
+
+      // Lower the request early
+      if (cycles == drop_cycle)
+        SCAN_EN = 1'b0;
+      if (drop_cycle > 0 && cycles == drop_cycle + 2 * MBIST_HOLD_CYCLES)
+        mbist_view = 1'b0;
+
+      // Note when each flag rises, and check that it stays
+      if (drop_cycle == 0 || cycles < drop_cycle) begin
+        foreach (rise[flag]) begin
+          if (rise[flag] < 0 && VOUT_D[flag] === 1'b1)
+            rise[flag] = cycles;
+          else if (rise[flag] >= 0 && VOUT_D[flag] !== 1'b1)
+            report_error($sformatf("fail flag %0d fell on VOUT_D after rising in core cycle %0d", flag, rise[flag]));
+        end
+      end
+
+      // Keep BIST_FAIL low until BIST_DONE
+      if (BIST_DONE !== 1'b1 && BIST_FAIL !== 1'b0 && !early_fail) begin
+        report_error($sformatf("BIST_FAIL is %b before BIST_DONE, %0d core cycles into the pass", BIST_FAIL, cycles));
+        early_fail = 1'b1;
+      end
       if (BIST_DONE === 1'b1)
         break;
     end
     if (BIST_DONE !== 1'b1)
       report_error($sformatf("BIST_DONE not high %0d core cycles after the request", cycles));
+    results_held = 1'b1;
+
+    // Check the pass length
+    if (cycles < MARCH_OPERATIONS)
+      report_error($sformatf("BIST_DONE came %0d core cycles after the request, before %0d March operations could end",
+                             cycles, MARCH_OPERATIONS));
+    else if (cycles != MBIST_PASS_CYCLES)
+      report_error($sformatf("BIST_DONE came %0d core cycles after the request, expected %0d", cycles,
+                             MBIST_PASS_CYCLES));
+
+    // Check when each fail flag rose
+    foreach (rise[flag]) begin
+      if (!expected_flags[flag] || (drop_cycle > 0 && fail_operation[flag] + MBIST_FLAG_DELAY >= drop_cycle))
+        continue;
+      earliest = fail_operation[flag] + MBIST_FLAG_DELAY - MBIST_FLAG_WINDOW;
+      if (rise[flag] < earliest || rise[flag] > earliest + 2 * MBIST_FLAG_WINDOW)
+        report_error($sformatf("fail flag %0d rose in core cycle %0d, expected %0d to %0d (March operation %0d)", flag,
+                               rise[flag], earliest, earliest + 2 * MBIST_FLAG_WINDOW, fail_operation[flag]));
+      else
+        $display("[%0.3f us] fail flag %0d rose in core cycle %0d, March operation %0d", $realtime / 1000.0, flag,
+                 rise[flag], fail_operation[flag]);
+    end
     if (VIN_CLK)
       @(negedge VIN_CLK);
   endtask
 
-  // Find the fail flag of the SRAM that the fault plusarg names
-  function automatic bit select_fault();
-    string names [8] = '{"u_lut_r", "u_lut_g", "u_lut_b", "u_win0", "u_win1", "u_tot0", "u_tot1", "u_ofs"};
-    expected_flags = 8'd0;
-    if (!$value$plusargs("sram_fault=%s", fault_name))
-      return 1'b1;
-    foreach (names[flag])
-      if (fault_name == names[flag])
-        expected_flags[flag] = 1'b1;
-    if (expected_flags == 8'd0) begin
-      report_error({"+sram_fault names no SRAM: ", fault_name});
-      return 1'b0;
+  // Check that the results hold until RESET_N
+  always @(negedge CLK_CORE) begin
+    if (results_held && RESET_N === 1'b1 && (BIST_DONE !== 1'b1 || BIST_FAIL !== (expected_flags != 8'd0))) begin
+      report_error($sformatf("MBIST results changed without RESET_N: BIST_DONE %b BIST_FAIL %b", BIST_DONE, BIST_FAIL));
+      results_held = 1'b0;
     end
-    $display("[0.000 us] SRAM %s has a stuck cell, fail flags %08b expected", fault_name, expected_flags);
+  end
+
+  // Find the fail flags of the SRAMs that the fault plusargs name
+  function automatic bit select_fault();
+    string kinds [3] = '{"stuck at 1", "stuck at 0", "coupled"};
+    string list;
+    bit found;
+    expected_flags = 8'd0;
+    foreach (fail_operation[flag])
+      fail_operation[flag] = -1;
+    for (int kind = 0; kind < 3; kind++) begin
+      found = kind == 0 ? $value$plusargs("sram_fault=%s", list)
+            : kind == 1 ? $value$plusargs("sram_fault_zero=%s", list) : $value$plusargs("sram_coupling=%s", list);
+      if (found && !name_faults(list, kind, kinds[kind]))
+        return 1'b0;
+    end
+    if (expected_flags != 8'd0)
+      $display("[0.000 us] fail flags %08b expected", expected_flags);
     return 1'b1;
   endfunction
+
+  // Mark each SRAM of a colon-separated list as faulty
+  function automatic bit name_faults(string list, int kind, string kind_name);
+    string names [8] = '{"u_lut_r", "u_lut_g", "u_lut_b", "u_win0", "u_win1", "u_tot0", "u_tot1", "u_ofs"};
+    string name;
+    int start;
+    int flag;
+    start = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position < list.len() && list.getc(position) != ":")
+        continue;
+      name = list.substr(start, position - 1);
+      start = position + 1;
+      flag = -1;
+      foreach (names[index])
+        if (name == names[index])
+          flag = index;
+      if (flag < 0) begin
+        report_error({"a fault plusarg names no SRAM: ", name});
+        return 1'b0;
+      end
+      if (expected_flags[flag]) begin
+        report_error({"a fault plusarg names an SRAM twice: ", name});
+        return 1'b0;
+      end
+      expected_flags[flag] = 1'b1;
+      fail_operation[flag] = kind == 0 ? march_read(1, STUCK_WORD) : kind == 1 ? march_read(2, STUCK_WORD)
+                           : march_read(3, VICTIM_WORD);
+      $display("[0.000 us] SRAM %s %s, first read as failing in March operation %0d", name, kind_name,
+               fail_operation[flag]);
+    end
+    return 1'b1;
+  endfunction
+
+  // Lay out two rows for each restart, the first sent before VIN_VS and the second after it
+  task automatic prepare_restart_rows();
+    int position;
+    for (int pixel = 0; pixel < 4 * ROW_PIXELS; pixel++)
+      restart_words[pixel] = {8'd0, 24'(pixel * 24'h0B0703 + 24'h3C5A96)};
+    position = 0;
+    for (int restart = 0; restart < 2; restart++) begin
+      expect_words[position] = {ROW_REQUIRED, 24'd1};
+      for (int pixel = 0; pixel < ROW_PIXELS; pixel++)
+        expect_words[position + 1 + pixel] = restart_words[(2 * restart + 1) * ROW_PIXELS + pixel];
+      position += ROW_PIXELS + 1;
+    end
+    expect_words[position] = {OP_END, 24'd0};
+    for (int word = 0; word < 4 * ROW_PIXELS; word++)
+      stim[word] = restart_words[word];
+    index_expectations();
+  endtask
+
+  // Send a row before VIN_VS, which the chip ignores, and one after it, which leaves unchanged with VOUT_FS
+  task automatic check_restart(int restart);
+    int waited;
+    $display("[%0.3f us] rows after MBIST, restart %0d", $realtime / 1000.0, restart);
+    drive_blank(64);
+    drive_burst(2 * restart * ROW_PIXELS, ROW_PIXELS);
+    drive_blank(64);
+    drive_vsync(8);
+    drive_blank(32);
+    drive_burst((2 * restart + 1) * ROW_PIXELS, ROW_PIXELS);
+    waited = 0;
+    while (next_expected <= restart && waited < ROW_TIMEOUT_CYCLES) begin
+      drive_blank(1);
+      waited++;
+    end
+    if (next_expected <= restart)
+      report_error($sformatf("no row at VOUT %0d VIN_CLK cycles after the row sent after MBIST", waited));
+    wait_output_idle("the rows after MBIST");
+  endtask
 
   // Load the case files
   task automatic load_cases(output bit loaded);

@@ -1,9 +1,11 @@
 // SRAM macro model 512x64 with fault injection
 
-// The model behaves as the kit's functional model. A plusarg +sram_fault=NAME
-// sticks one cell bit of each instance whose path contains NAME. Reads of that
-// cell return the stuck value, while a write-through read returns the written
-// word as the macro does.
+// The model behaves as the kit's functional model. The plusargs +sram_fault=NAMES
+// (a cell bit stuck at 1), +sram_fault_zero=NAMES (the same bit stuck at 0) and
+// +sram_coupling=NAMES (a coupling fault) arm a fault in each instance whose path
+// contains one of the names, which are separated by colons. Reads of a stuck cell
+// return the stuck value, while a write-through read returns the written word as
+// the macro does.
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -28,13 +30,17 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   localparam int ADDRESS_BITS = 9;
   localparam int FAULT_ADDRESS = 37;
   localparam int FAULT_BIT = 5;
-  localparam logic FAULT_VALUE = 1'b1;
+  localparam int AGGRESSOR_ADDRESS = 201;
+  localparam int VICTIM_ADDRESS = 90;
+  localparam int COUPLING_BIT = 9;
 
   reg [DATA_BITS-1:0] memory [0:(1 << ADDRESS_BITS)-1];
   reg [DATA_BITS-1:0] read_register;
-  bit                 faulty = 1'b0;
-  string              fault_name;
+  bit                 stuck_one = 1'b0;
+  bit                 stuck_zero = 1'b0;
+  bit                 coupled = 1'b0;
   string              path;
+  string              list;
 
   wire [ADDRESS_BITS-1:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
   wire [DATA_BITS-1:0]    data = A_BIST_EN ? A_BIST_DIN : A_DIN;
@@ -44,32 +50,64 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   wire                    read_enable = A_BIST_EN ? A_BIST_REN : A_REN;
   wire                    clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
 
-  // Arm the fault if this instance is named
-  initial begin
-    path = $sformatf("%m");
-    if ($value$plusargs("sram_fault=%s", fault_name) && fault_name.len() > 0) begin
-      for (int position = 0; position + fault_name.len() <= path.len(); position++) begin
-        if (path.substr(position, position + fault_name.len() - 1) == fault_name)
-          faulty = 1'b1;
+  // Tell whether a colon-separated list names this instance
+  function automatic bit named(string names);
+    string name;
+    int start;
+    start = 0;
+    for (int position = 0; position <= names.len(); position++) begin
+      if (position == names.len() || names.getc(position) == ":") begin
+        name = names.substr(start, position - 1);
+        start = position + 1;
+        if (name.len() > 0)
+          for (int offset = 0; offset + name.len() <= path.len(); offset++)
+            if (path.substr(offset, offset + name.len() - 1) == name)
+              return 1'b1;
       end
     end
-    if (faulty)
-      $display("[0.000 us] %s: cell %0d bit %0d stuck at %0d", path, FAULT_ADDRESS, FAULT_BIT, FAULT_VALUE);
+    return 1'b0;
+  endfunction
+
+  // Arm the faults that name this instance
+  initial begin
+    path = $sformatf("%m");
+    if ($value$plusargs("sram_fault=%s", list))
+      stuck_one = named(list);
+    if ($value$plusargs("sram_fault_zero=%s", list))
+      stuck_zero = named(list);
+    if ($value$plusargs("sram_coupling=%s", list))
+      coupled = named(list);
+    if (stuck_one)
+      $display("[0.000 us] %s: cell %0d bit %0d stuck at 1", path, FAULT_ADDRESS, FAULT_BIT);
+    if (stuck_zero)
+      $display("[0.000 us] %s: cell %0d bit %0d stuck at 0", path, FAULT_ADDRESS, FAULT_BIT);
+    if (coupled)
+      $display("[0.000 us] %s: bit %0d of cell %0d rising sets it in cell %0d", path, COUPLING_BIT, AGGRESSOR_ADDRESS,
+               VICTIM_ADDRESS);
   end
 
-  // Read a word through the fault
+  // Read a word through the stuck cell
   function automatic logic [DATA_BITS-1:0] stored(logic [ADDRESS_BITS-1:0] index);
     logic [DATA_BITS-1:0] word;
     word = memory[index];
-    if (faulty && index == ADDRESS_BITS'(FAULT_ADDRESS))
-      word[FAULT_BIT] = FAULT_VALUE;
+    if (index == ADDRESS_BITS'(FAULT_ADDRESS)) begin
+      if (stuck_one)
+        word[FAULT_BIT] = 1'b1;
+      if (stuck_zero)
+        word[FAULT_BIT] = 1'b0;
+    end
     return word;
   endfunction
 
   // Access the array
+  // A write that takes the aggressor bit from 0 to 1 also sets the victim bit, which only a descending March element
+  // reads before it is written again.
   always @(posedge clock) begin
     if (memory_enable && write_enable) begin
       memory[address] <= (memory[address] & ~mask) | (data & mask);
+      if (coupled && address == ADDRESS_BITS'(AGGRESSOR_ADDRESS) && memory[address][COUPLING_BIT] === 1'b0 &&
+          mask[COUPLING_BIT] === 1'b1 && data[COUPLING_BIT] === 1'b1)
+        memory[VICTIM_ADDRESS][COUPLING_BIT] <= 1'b1;
       if (read_enable)
         read_register <= (memory[address] & ~mask) | (data & mask);
     end else if (memory_enable && read_enable) begin
