@@ -793,7 +793,10 @@ module decoupage_tb;
       if (!expected_flags[flag] || (drop_cycle > 0 && fail_operation[flag] + MBIST_FLAG_DELAY >= drop_cycle))
         continue;
       earliest = fail_operation[flag] + MBIST_FLAG_DELAY - MBIST_FLAG_WINDOW;
-      if (rise[flag] < earliest || rise[flag] > earliest + 2 * MBIST_FLAG_WINDOW)
+      if (rise[flag] < 0)
+        report_error($sformatf("fail flag %0d never rose, expected in core cycle %0d to %0d (March operation %0d)", flag,
+                               earliest, earliest + 2 * MBIST_FLAG_WINDOW, fail_operation[flag]));
+      else if (rise[flag] < earliest || rise[flag] > earliest + 2 * MBIST_FLAG_WINDOW)
         report_error($sformatf("fail flag %0d rose in core cycle %0d, expected %0d to %0d (March operation %0d)", flag,
                                rise[flag], earliest, earliest + 2 * MBIST_FLAG_WINDOW, fail_operation[flag]));
       else
