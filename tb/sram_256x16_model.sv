@@ -5,7 +5,8 @@
 // +sram_coupling=NAMES (a coupling fault) arm a fault in each instance whose path
 // contains one of the names, which are separated by colons. Reads of a stuck cell
 // return the stuck value, while a write-through read returns the written word as
-// the macro does.
+// the macro does. Unlike the kit's model, it stops the run on an access that the
+// datasheet forbids next to a change of A_BIST_EN.
 module RM_IHPSG13_1P_256x16_c2_bm_bist (
   input  wire        A_CLK,
   input  wire        A_MEN,
@@ -116,5 +117,28 @@ module RM_IHPSG13_1P_256x16_c2_bm_bist (
   end
 
   assign A_DOUT = read_register;
+
+  // Stop on an access next to a change of A_BIST_EN
+  // The datasheet allows no read, write or write-through one cycle before and after A_BIST_EN changes, with A_MEN
+  // and A_BIST_MEN both low, and the kit's functional model does not check it.
+  bit   edge_seen = 1'b0;
+  logic last_bist_enable;
+  bit   last_access;
+  bit   last_change;
+  bit   access_now;
+  bit   change_now;
+
+  always @(posedge A_CLK) begin
+    access_now = (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1)) ||
+                 (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1));
+    change_now = edge_seen && !$isunknown({A_BIST_EN, last_bist_enable}) && A_BIST_EN !== last_bist_enable;
+    if ((change_now && (access_now || last_access)) || (last_change && access_now))
+      $fatal(1, "%s: access within one cycle of A_BIST_EN changing to %b", path,
+             change_now ? A_BIST_EN : last_bist_enable);
+    edge_seen = 1'b1;
+    last_bist_enable = A_BIST_EN;
+    last_access = access_now;
+    last_change = change_now;
+  end
 
 endmodule
