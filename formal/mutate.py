@@ -39,11 +39,23 @@ MUTANTS = {
     "classifier_49": ("rtl/stream_classifier.sv", 49,
                       "    take_word = fifo_valid & entry_word;\n",
                       "    take_word = fifo_valid;\n"),
+    "mbist_140": ("rtl/mbist_controller.sv", 148,
+                  "    end\n",
+                  "    end else if (state == MARCH) begin\n"
+                  "      address <= next_start;\n"
+                  "    end\n"),
+    "mbist_75": ("rtl/mbist_port.sv", 77,
+                 "      read_issued <= 1'b0;\n",
+                 ""),
 }
 
 # The restart flop loses its reset, so it moves to a process of its own
 RESTART_PROCESS = ("  always @(posedge clock)\n"
                    "    restart <= gain_wait[1] | op_distance_right | frame_switch;\n\n")
+
+# So does the read flop of an MBIST port
+READ_ISSUED_PROCESS = ("  always_ff @(posedge clock)\n"
+                       "    read_issued <= compare;\n\n")
 
 
 def apply(name, source_root, out_root):
@@ -58,6 +70,9 @@ def apply(name, source_root, out_root):
         del lines[index]
         lines.insert(lines.index("  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n"),
                      RESTART_PROCESS)
+    if name == "mbist_75":
+        del lines[lines.index("      read_issued <= compare;\n")]
+        lines.insert(lines.index("  // Capture the read data\n"), READ_ISSUED_PROCESS)
     target = os.path.join(out_root, path)
     os.makedirs(os.path.dirname(target), exist_ok=True)
     with open(target, "w") as handle:

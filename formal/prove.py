@@ -19,7 +19,15 @@ import mutate  # noqa: E402
 TRUNK_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/trunk_engine.sv"]
 # A view, bound into both copies, shows a mutated register only where the design reads it.
 PRODUCT_VIEW = (["formal/trunk_product_view.sv"], ["u_product_view.live_product"])
+# The MBIST controller's view shows the bus address only with an access, and the word address only up to the end of
+# the March. The table port's view puts its power-on reset synchronizer in front, with TEST_MODE low.
+CONTROLLER_FILES = ["rtl/sync_cell.sv", "rtl/mbist_controller.sv"]
+CONTROLLER_VIEW = (["formal/mbist_controller_view.sv"], ["u_controller.u_address_view.live_address"])
+PORT_FILES = ["rtl/reset_sync.sv", "rtl/mbist_port.sv"]
+PORT_VIEW = (["formal/mbist_port_view.sv"], [])
 PROOFS = {
+    "mbist_140": ("mbist_controller_view", CONTROLLER_FILES, "mbist_140", "*address", CONTROLLER_VIEW),
+    "mbist_75": ("mbist_port_reset_view", PORT_FILES, "mbist_75", "*read_issued", PORT_VIEW),
     "trunk_331": ("trunk_engine", TRUNK_FILES, "trunk_331", "product", PRODUCT_VIEW),
     "trunk_288": ("trunk_engine", TRUNK_FILES, "trunk_288", "restart", ([], [])),
     "trunk_331_condition": ("trunk_engine", TRUNK_FILES, "trunk_331_condition", "product", PRODUCT_VIEW),
