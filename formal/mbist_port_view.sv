@@ -1,5 +1,6 @@
 // Table MBIST port behind its power-on reset synchronizer
 
+// Stand in for the kit's mux cell of the reset bypass
 module sg13g2_mux2_2 (
   input  wire A0,
   input  wire A1,
