@@ -1,7 +1,7 @@
 # Mutant proofs
 
 FORMAL_DIR := build/formal
-MUTANT_PROOFS := trunk_331 trunk_288 mbist_140 mbist_75
+MUTANT_PROOFS := trunk_331 trunk_288 mbist_140 mbist_75 mbist_50 mbist_63
 
 .PHONY: mutant-proofs
 

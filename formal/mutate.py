@@ -47,6 +47,12 @@ MUTANTS = {
     "mbist_75": ("rtl/mbist_port.sv", 77,
                  "      read_issued <= 1'b0;\n",
                  ""),
+    "mbist_50": ("rtl/mbist_port.sv", 63,
+                 "      bist_read_enable <= access & ~mbist_write;\n",
+                 "      bist_read_enable <= 1'b1;\n"),
+    "mbist_63": ("rtl/mbist_port.sv", 63,
+                 "      bist_read_enable <= access & ~mbist_write;\n",
+                 "      bist_read_enable <= access & 1'b1;\n"),
 }
 
 # The restart flop loses its reset, so it moves to a process of its own
@@ -70,6 +76,9 @@ def apply(name, source_root, out_root):
         del lines[index]
         lines.insert(lines.index("  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n"),
                      RESTART_PROCESS)
+    if name == "mbist_50":
+        index = lines.index("      bist_read_enable <= 1'b0;\n")
+        lines[index] = "      bist_read_enable <= 1'b1;\n"
     if name == "mbist_75":
         del lines[lines.index("      read_issued <= compare;\n")]
         lines.insert(lines.index("  // Capture the read data\n"), READ_ISSUED_PROCESS)

@@ -25,9 +25,15 @@ CONTROLLER_FILES = ["rtl/sync_cell.sv", "rtl/mbist_controller.sv"]
 CONTROLLER_VIEW = (["formal/mbist_controller_view.sv"], ["u_controller.u_address_view.live_address"])
 PORT_FILES = ["rtl/reset_sync.sv", "rtl/mbist_port.sv"]
 PORT_VIEW = (["formal/mbist_port_view.sv"], [])
+# The offsets port's view adds its macro's read register over a stored word that both copies share, and shows the read
+# data only after a read. The port's read enable and the read register differ after a write-through, so neither is
+# compared as a register.
+MACRO_VIEW = (["formal/mbist_macro_view.sv"], [])
 PROOFS = {
     "mbist_140": ("mbist_controller_view", CONTROLLER_FILES, "mbist_140", "*address", CONTROLLER_VIEW),
     "mbist_75": ("mbist_port_reset_view", PORT_FILES, "mbist_75", "*read_issued", PORT_VIEW),
+    "mbist_50": ("mbist_port_macro_view", ["rtl/mbist_port.sv"], "mbist_50", "*bist_read_*", MACRO_VIEW),
+    "mbist_63": ("mbist_port_macro_view", ["rtl/mbist_port.sv"], "mbist_63", "*bist_read_*", MACRO_VIEW),
     "trunk_331": ("trunk_engine", TRUNK_FILES, "trunk_331", "product", PRODUCT_VIEW),
     "trunk_288": ("trunk_engine", TRUNK_FILES, "trunk_288", "restart", ([], [])),
     "trunk_331_condition": ("trunk_engine", TRUNK_FILES, "trunk_331_condition", "product", PRODUCT_VIEW),
