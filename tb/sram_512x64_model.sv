@@ -120,8 +120,9 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
 
   // Stop on an access next to a change of A_BIST_EN
   // The datasheet allows no read, write or write-through one cycle before and after A_BIST_EN changes, with A_MEN
-  // and A_BIST_MEN both low, and the kit's functional model does not check it.
-  bit   edge_seen = 1'b0;
+  // and A_BIST_MEN both low, and the kit's functional model does not check it. The check starts at the first edge
+  // with A_BIST_EN low and no access, because registers that start at ones reach the pins before the reset acts.
+  bit   armed = 1'b0;
   logic last_bist_enable;
   bit   last_access;
   bit   last_change;
@@ -131,11 +132,12 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   always @(posedge A_CLK) begin
     access_now = (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1)) ||
                  (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1));
-    change_now = edge_seen && !$isunknown({A_BIST_EN, last_bist_enable}) && A_BIST_EN !== last_bist_enable;
-    if ((change_now && (access_now || last_access)) || (last_change && access_now))
+    change_now = armed && A_BIST_EN !== last_bist_enable;
+    if (armed && ((change_now && (access_now || last_access)) || (last_change && access_now)))
       $fatal(1, "%s: access within one cycle of A_BIST_EN changing to %b", path,
              change_now ? A_BIST_EN : last_bist_enable);
-    edge_seen = 1'b1;
+    if (!armed)
+      armed = A_BIST_EN === 1'b0 && !access_now;
     last_bist_enable = A_BIST_EN;
     last_access = access_now;
     last_change = change_now;
