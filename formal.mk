@@ -1,7 +1,7 @@
 # Mutant proofs
 
 FORMAL_DIR := build/formal
-MUTANT_PROOFS := trunk_331 trunk_288 trunk_301 estimator_189 panel_52
+MUTANT_PROOFS := trunk_331 trunk_288 trunk_301 estimator_189 panel_52 mbist_140 mbist_75 mbist_50 mbist_63
 
 .PHONY: mutant-proofs
 
@@ -13,6 +13,9 @@ mutant-proofs:
 	for proof in $(MUTANT_PROOFS); do \
 	  python3 formal/prove.py $$proof --build $(FORMAL_DIR) || status=1; \
 	done; \
+	echo "prove: lane_74, the lane's drop sum with bit 21 of its rail part forced high, by SAT"; \
+	yosys -q -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q SUCCESS $(FORMAL_DIR)/lane_74.log \
+	  && echo "prove: lane_74 PASS" || { echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: all proved"; else echo "mutant-proofs: FAIL"; fi; \
 	exit $$status
 
