@@ -11,6 +11,7 @@ include tools/equivalence.mk
 include scan.mk
 include formal.mk
 include eco.mk
+include flex_switching.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -24,6 +25,7 @@ help:
 	@echo "make signoff    release 1.0 to GDS and release 1.1's ECO, each with the sign-off command and the own checks"
 	@echo "make handoff    the hand-off views of release 1.0, read back against sign-off"
 	@echo "make eco-handoff the hand-off views of release 1.1"
+	@echo "make flex-switching  simultaneous switching of the panel outputs on the flex edge (after make handoff)"
 
 # Model and generated cases
 ci-model: model-test cases
