@@ -14,7 +14,7 @@ mutant-proofs:
 	  python3 formal/prove.py $$proof --build $(FORMAL_DIR) || status=1; \
 	done; \
 	echo "prove: lane_74, the lane's drop sum with bit 21 of its rail part forced high, by SAT"; \
-	yosys -q -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q SUCCESS $(FORMAL_DIR)/lane_74.log \
+	yosys -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q "no model found: SUCCESS" $(FORMAL_DIR)/lane_74.log \
 	  && echo "prove: lane_74 PASS" || { echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: all proved"; else echo "mutant-proofs: FAIL"; fi; \
 	exit $$status

@@ -113,6 +113,11 @@ Opcode  Item             Argument    Action of the testbench
 0x07    EXPECT_IRQ       0 or 1      Checks the IRQ level
 0x08    WAIT_IDLE        none        Waits until every expected row so far has left
                                      VOUT
+0x09    RESET_PIN_AT_LS  core        Waits in blanking until VOUT_LS is high, then
+                         cycles      pulls RESET_N low for that many CLK_CORE cycles
+                                     from the falling VIN_CLK edge in the middle of
+                                     that VOUT_CLK cycle. The next item starts in the
+                                     first VIN_CLK cycle after the release
 0xFF    END              none        Waits for the remaining rows, then ends the run
 ======  ===============  ==========  ==================================================
 
@@ -167,9 +172,14 @@ reset_core         25,776   21       CORE_RESET by packet right after a row. The
                                      in the pixel domain's last cycle of reset, a row that
                                      must be ignored, and two frames corrected from zero
                                      trunk drop.
-reset_pixel        19,598   17       PIXEL_RESET by packet right after the last row of a
+reset_pixel        22,682   20       PIXEL_RESET by packet right after the last row of a
                                      frame, in a packet that also writes CONTROL before it
                                      and IRQ_ENABLE after it. Otherwise as reset_core.
+                                     At the end, RESET_N in the VOUT_CLK cycle that sends
+                                     VOUT_LS and VOUT_FS of a frame's first row (the row is
+                                     optional, and VOUT must be low at the next rising
+                                     edge), then a frame passed unchanged with every
+                                     register zero.
 packets            16,468   11       A row before the first VS (ignored), register packets
                                      in the front porch, in the back porch, between rows
                                      and after a short frame, each checked from the row at
@@ -182,18 +192,31 @@ packets            16,468   11       A row before the first VS (ignored), regist
                                      offset index out of range, and 700-word, 5-word and
                                      1,025-word bursts. A last frame shows that no
                                      rejected packet wrote anything.
-overrun            6,330    5        A 16-word table packet followed after one cycle with
+overrun            8,413    7        A 16-word table packet followed after one cycle with
                                      DE low by another (PACKET_OVERRUN, the first lands
                                      and the second is dropped), and two such packets 32
                                      cycles apart (both land, no flag). Rows then use
-                                     codes 0 to 47, which read the written entries.
-extremes           37,046   35       Black, white and clamping rows with the rail gain at
+                                     codes 0 to 47, which read the written entries. Then
+                                     a 2-word red table packet overrun after one cycle by
+                                     a 16-word green one, which is dropped, and a frame of
+                                     codes 0 to 15. A dropped packet that was checked
+                                     would write its stale buffer words to red entries 2
+                                     to 15.
+extremes           43,218   41       Black, white and clamping rows with the rail gain at
                                      0xFFFF, a table value of 0xFFFF, gain segments that
                                      clamp at 0 and 4,095 and offsets of -128 and +127.
                                      Then two white frames (the second with rows of
                                      estimate 129) of ten rows, a frame of three rows, and
                                      a checked frame of eight rows whose rows 3 to 7 see
-                                     no current from the short frame.
+                                     no current from the short frame. Then two frames
+                                     whose trunk gains sit next to a step of V: the first
+                                     has bit 3 clear and puts ``DT * K_trunk`` of a left
+                                     row less than ``K_trunk`` under a multiple of 2^32,
+                                     so a trunk sum one higher raises V, and the second
+                                     has bit 2 set and puts the first row within
+                                     ``4 * DT[0]`` over a multiple, so a gain 4 lower
+                                     lowers V. The generator prints both gains and the
+                                     rows next to a step.
 fifo_full          17,518   16       Two frames of eight rows back to back at minimum
                                      blanking, with rows whose codes follow the pixel
                                      position, so that a lost or repeated pixel pair
@@ -205,29 +228,68 @@ bank_invalidate    26,777   25       BANK_INVALIDATE in the front porch (the nex
                                      set again between its rows, so that the whole frame
                                      passes unchanged and the next frame is corrected
                                      with its feeds.
-mbist              none     none     Run by the testbench without case files. Two MBIST
-                                     passes with a RESET_N between them, each with
-                                     BIST_DONE, a low BIST_FAIL and fail flags of zero on
-                                     VOUT_D.
+mbist              none     none     Run by the testbench without case files. Three MBIST
+                                     passes, with RESET_N before the second and third, and
+                                     SCAN_EN lowered 1,000 core cycles into the third.
+                                     BIST_DONE must rise exactly 5,133 core cycles after
+                                     SCAN_EN rises in every pass, BIST_FAIL must stay low
+                                     until then, and both must hold until RESET_N. After
+                                     the first and third passes a row sent before VIN_VS
+                                     must be dropped and one sent after it must leave
+                                     unchanged with VOUT_FS.
 =================  =======  =======  =====================================================
 
 The bench runs are listed in the bench section of ``design.json``, one entry of
-plusargs each, and ``bench.mk`` runs the same list. Two entries add a stuck SRAM cell
-to the ``mbist`` run.
+plusargs each, and ``bench.mk`` runs the same list. Two entries add faults to the
+``mbist`` run, four SRAMs each, so that every fail flag is seen low in one run and
+high in the other.
 
-======================================  =================================================
-Plusargs                                Covers
-======================================  =================================================
-``+test=mbist +sram_fault=u_lut_b``     A stuck cell in the blue code-to-current table.
-                                        Both passes must end with BIST_FAIL high and
-                                        VOUT_D at 0x000004, and BIST_FAIL must be low
-                                        again after RESET_N
-``+test=mbist +sram_fault=u_tot1``      The same with a stuck cell in row totals bank 1,
-                                        and VOUT_D at 0x000040
-======================================  =================================================
+==================================================  ==========================================
+Plusargs                                            Covers
+==================================================  ==========================================
+``+test=mbist +sram_fault=u_lut_g:u_win1``          Cells stuck at 1 in the green table and
+``+sram_fault_zero=u_tot0 +sram_coupling=u_lut_r``  window bank 1, a cell stuck at 0 in row
+                                                    totals bank 0 and a coupling fault in the
+                                                    red table. Flags 0x33
+``+test=mbist +sram_fault=u_lut_b:u_tot1``          The other four SRAMs the same way.
+``+sram_fault_zero=u_ofs +sram_coupling=u_win0``    Flags 0xCC
+==================================================  ==========================================
 
-During MBIST the bench lets only the expected flag rise on VOUT_D[7:0], and once
-SCAN_EN has been low for 256 VIN_CLK cycles it expects VOUT_D low again.
+During MBIST the bench lets only the expected flags rise on VOUT_D[7:0], and once
+SCAN_EN has been low for 256 VIN_CLK cycles it expects VOUT_D low again. The March
+C- of "Decoupage-IRC interface" fixes the operation that first reads each fault, and
+the flag of that SRAM must rise in core cycle n + 15 (within two cycles) after
+SCAN_EN rises, where n is that operation's number.
+
+=========================  ==================  =========
+Fault                      First failing read  Operation
+=========================  ==================  =========
+Bit 5 of word 37 stuck     Element 1 (⇑r0w1)   586
+at 1
+The same bit stuck at 0    Element 2 (⇑r1w0)   1,610
+Coupling, victim word 90   Element 3 (⇓r0w1)   3,402
+=========================  ==================  =========
+
+The pass length of 5,133 cycles and the flag delay of 15 cycles are the design's own
+figures (5,120 March operations and the controller's waits), since the interface
+specification bounds a pass only below 20,000 cycles. A change to the controller's
+sequencing must update them.
+
+Output checks
+~~~~~~~~~~~~~
+
+Besides the pixels of each row, the bench checks VOUT in every VIN_CLK cycle once
+RESET_N has first been released. A quarter period after each rising VIN_CLK edge
+VOUT_CLK must be high, and a quarter period after the falling edge it must be low.
+VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS must keep their values from the first sample to
+the second, unless all of them have fallen to zero, as a reset may do at any time.
+So a forwarded clock of the wrong phase, or data launched on its falling edge, fails
+every run.
+
+For RESET_PIN_AT_LS the model places the reset 32 cycles after the last row's final
+word, which covers the output latency bound of 20 CLK_CORE plus 8 VIN_CLK cycles. It
+refuses the item unless that row ended within those 32 cycles, and marks the row
+optional.
 
 Release 1.1 parts
 ~~~~~~~~~~~~~~~~~
@@ -280,11 +342,20 @@ The bench, sign-off's bench, its gate simulation and its mutant runs all model t
 two SRAM macros with ``tb/sram_256x16_model.sv`` and ``tb/sram_512x64_model.sv``.
 The ``[[macro]]`` entries of ``signoff/decoupage.toml`` name them. Each model behaves
 as the kit's functional model, with the same port multiplexing, bit mask and
-write-through read, and adds one optional fault. The plusarg ``+sram_fault=NAME``
-sticks bit 5 of word 37 at 1 in every instance whose hierarchical name contains
-``NAME``. A read of that word returns the stuck bit, and a write-through read returns
-the word as written. ``NAME`` is the SRAM wrapper's instance name, which the
-synthesized netlist keeps, so the same plusarg works in gate simulation.
+write-through read, and adds three optional faults, each off unless a plusarg names
+the instance. ``+sram_fault=NAME`` sticks bit 5 of word 37 at 1,
+``+sram_fault_zero=NAME`` sticks the same bit at 0, and ``+sram_coupling=NAME`` makes
+a write that takes bit 9 of word 201 from 0 to 1 also set bit 9 of word 90, which only
+a descending March element reads in time. Each plusarg takes instance names separated
+by colons, a name may stand in only one of them, and the bench rejects an unknown
+name. A read of a faulty word returns the fault, and a write-through read returns the
+word as written. ``NAME`` is the SRAM wrapper's instance name, which the synthesized
+netlist keeps, so the same plusargs work in gate simulation.
+
+Unlike the kit's model, the bench's models stop the run on any access in the clock
+edge before or after A_BIST_EN changes, which the SRAM datasheet forbids. The check
+starts at the first edge with A_BIST_EN low and no access, so that it never judges
+the macro before reset has acted.
 
 =========  ========================  ========
 Instance   SRAM                      Flag bit
@@ -384,6 +455,25 @@ below. A chip that takes another reading fails the runs named.
   timing. A change to the length of the datapath reset fails reset_core, and the gap
   must then be found again by simulation.
 
+Mutant draws and copies
+-----------------------
+
+The sign-off command draws its mutants from the RTL's own text, and ``--seed N``
+gives another draw. ``make mutant-draws`` runs the command's mutant check with its
+own draw and with seeds 2 to 8, on release 1.0 here and on release 1.1 in the
+patched copy, four at a time (about 25 minutes), and ``scripts/mutant_draws.py``
+lists each draw's figures and every survivor. It stays out of CI, and it fails
+while any draw misses the command's bars.
+
+A new check is seen to fail on the fault that it targets. Each such fault is written
+back as a small source patch in ``formal/mutants`` (a survivor of a draw, or a fault
+in a bench model), and the tables in ``formal/kills`` name the runs that must fail
+on it. ``make mutant-kills`` applies each patch to a copy of the RTL, and for
+release 1.1 to a copy with the ECO patch applied first, builds the bench and fails
+unless every named run fails. ``formal/survivor_answers.csv`` gives the answer to
+each survivor of the draws (a test with its patch, a proof, or open with the
+reason), and ``scripts/mutant_table.py`` writes the table of the run record from it.
+
 Mutant proofs
 -------------
 
@@ -419,10 +509,37 @@ Proof                      Mutant                                    Result    T
                            stuck at 1 after the right side
 ``trunk_288``              ``trunk_engine.sv:288``, ``restart``      Proved    24 s
                            never reset
+``trunk_301``              ``trunk_engine.sv:301``, ``gain_shift``   Proved    31 s
+                           never reset
+``estimator_189``          ``current_estimator.sv:189``,             Proved    < 1 s
+                           ``d_first`` never reset
+``panel_52``               ``panel_tx.sv:52``, bit 2 of              Proved    < 1 s
+                           ``pair_count`` inverted in every cycle
+                           without a row start
+``mbist_140``              ``mbist_controller.sv:140``,              Proved    < 1 s
+                           ``pass_done`` stuck at 0 in the address
+``mbist_75``               ``mbist_port.sv:75``, ``read_issued``     Proved    < 1 s
+                           never reset
+``mbist_50``               ``mbist_port.sv:50``, the BIST read       Proved    < 1 s
+                           enable of the offsets port stuck at 1
+``mbist_63``               ``mbist_port.sv:63``, ``~mbist_write``    Proved    < 1 s
+                           stuck at 1 in that read enable
+``lane_74``                ``correction_lane.sv:74``, bit 21 of the  Proved    < 1 s
+                           rail sum stuck at 1 (a SAT check of the
+                           line's expression, bits 43 to 24)
 ``trunk_331_condition``    ``trunk_engine.sv:331``,                  Fails     3 s
                            ``multiply_right`` stuck at 1 as the
                            condition, which the bench catches
 =========================  ========================================  ========  ======
+
+Where the mutated register may differ in cycles that nothing reads, a view file
+compares it only where it is read (``formal/gain_shift_view.sv``,
+``formal/pair_count_view.sv``, ``formal/mbist_controller_view.sv``). The MBIST port
+proofs drive the port's bus as the controller does (an access only while the BIST
+port is selected, a compare only with an access) and model the macro's read register
+over a stored word that both copies share (``formal/mbist_port_view.sv``). Each of
+these proofs was also seen to fail on a deliberately wrong copy. ``lane_74`` copies
+line 74 into ``formal/lane_drop_top.sv`` and so must follow any change of that line.
 
 The last proof shows that the target fails. Run with
 ``make mutant-proofs MUTANT_PROOFS=trunk_331_condition``, it ends with an induction
@@ -433,10 +550,11 @@ counterexample at 30 steps in about 3 minutes.
 Limits
 ------
 
-The last sign-off run of the mutant check left four of 30 mutants and five of 20 in
-control logic alive. The table gives what answers each of them now. A mutant marked
-as argued has no test and no proof. Its reason is read from the RTL and from the
-timing below, and it stays open.
+The sign-off command's own draw left four of 30 mutants and five of 20 in control
+logic alive in release 1.0. The table gives what answers each of them now. A mutant
+marked as argued has no test and no proof. Its reason is read from the RTL and from
+the timing below, and it stays open. The survivors of seven more draws on both
+releases, with the answer to each, are in the run record of the mutant draws.
 
 ==================================================  ====================================
 Mutant                                              Answer
@@ -465,13 +583,11 @@ address inverted                                    write and read of both banks
                                                     word is read before it is written
                                                     again. A proof needs a model of both
                                                     banks and was not written
-``mbist_port.sv:41``, address bit 8 inverted in     Argued. The red table then takes part
-the range of the red table                          in the upper half of the pass, which
-                                                    visits its 256 addresses in the same
-                                                    order with the same operations. Only
-                                                    a faulty macro shows it, by raising
-                                                    its flag later in the pass, which the
-                                                    interface leaves open
+``mbist_port.sv:41``, address bit 8 inverted in     Caught by the first fault run. The
+the range of the red table                          red table then takes part in the
+                                                    upper half of the pass, and its
+                                                    coupling fault raises the flag in
+                                                    cycle 2,904 instead of 3,415 to 3,419
 ``correction_lanes.sv:150``, the trunk value of a   Argued. No row waits for the lanes,
 pending row                                         so the pending path is never taken
 ``config_unit.sv:235``, offset write ready stuck    Argued. An offset write meets the
