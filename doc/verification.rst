@@ -474,6 +474,33 @@ unless every named run fails. ``formal/survivor_answers.csv`` gives the answer t
 each survivor of the draws (a test with its patch, a proof, or open with the
 reason), and ``scripts/mutant_table.py`` writes the table of the run record from it.
 
+=========================================  =========================================  ==========================
+Part or check                              Catches                                    Patches
+=========================================  =========================================  ==========================
+MBIST pass length of 5,133 cycles          A March element skipped, run ascending or  ``mbist_down``,
+                                           started at the wrong address, a wrong      ``mbist_next_start``,
+                                           settle count                               ``mbist_settle_count``
+Rows after an MBIST pass                   A controller that stays busy after DONE    ``mbist_busy``
+Faults in all eight SRAMs, three kinds     A port or controller that writes or        ``mbist_pattern_*``,
+                                           expects the wrong pattern, compares        ``mbist_compare_totals0``,
+                                           nothing, writes on reads or loses a flag   ``mbist_write_window1``,
+                                                                                      ``mbist_flag_sync7``
+Cycle of each fail flag                    A table tested in the upper half of the    ``mbist_range_red``,
+                                           pass, or not at all                        ``mbist_range_green``
+A_BIST_EN check in the SRAM models         A port that accesses its macro as the      ``mbist_access_red``
+                                           BIST port is switched
+VOUT_CLK phase and launch check            The pixel clock inverted into the pixel    ``reset_pixel_clock_phase``
+                                           domain
+RESET_N at a line start (reset_pixel)      A line-start flag that keeps its value     ``reset_tx_ls_reset``
+                                           through RESET_N
+Short packet overrun by a long one         An overrun packet that is still checked    ``data_config_192``
+(overrun)                                  and written
+Trunk gains beside a step of V             A stuck bit of the trunk gain, the         ``data_config_394``,
+(extremes)                                 adder's carry stuck, a wrong frame total   ``data_config_456``,
+                                           start                                      ``data_trunk_93``,
+                                                                                      ``data_trunk_241``
+=========================================  =========================================  ==========================
+
 Mutant proofs
 -------------
 
