@@ -9,6 +9,19 @@ ended in **SIGNOFF PASS** under the release bars, and every own check passed on
 both layouts, in 2,898 s ([runs/release_1_1.rst](runs/release_1_1.rst)).
 `make eco-handoff` wrote release 1.1's views and passed their read-back.
 
+**Hand-off evidence.** Since commit a88261d the bench is stronger and the flex
+edge's simultaneous switching is simulated, while both layouts stay as released.
+The bench was run against sixteen draws of mutants, the sign-off command's own
+and seven more on each release, and gained checks of the MBIST pass and its flags,
+faults in all eight SRAMs, checks of VOUT in every cycle and three new stimulus
+parts; twelve of the sixteen draws now meet the command's bars, against eight
+before ([runs/mutant_draws.rst](runs/mutant_draws.rst)). A fresh clone of commit
+a88261d rebuilt both releases at 8 threads with the same SHA-256 of every routed
+DEF and netlist as before, and signed off both with the new bench
+([runs/release_evidence.rst](runs/release_evidence.rst)). The panel outputs keep
+setup margin with flex leads of up to 3 nH
+([runs/flex_switching.rst](runs/flex_switching.rst)).
+
 **What changed from release 1.0.** With CORRECT_EN and BLACK_HOLD both set, a
 subpixel of code 0 now leaves as 0, so black stays black under positive offsets
 and drop correction. Release 1.0 rejects every packet that writes index 0x06, so
@@ -83,12 +96,18 @@ flat timing is the sign-off timing itself.
 | Scan | four chains within 5% | 1,781, 1,783, 1,781, 1,781 flops, 22 lockup latches | `make eco-scan-check` |
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
 | DRC and LVS | kit decks, no waiver | 0 markers (extra rules not run, see below), LVS clean | drc, lvs |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches | coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 80.0% | mutants |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches (release 1.0: 98.8%, 97.0%) | coverage |
+| Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in both releases (run release_evidence) | mutants |
+| Mutants, seven more draws | none | 12 of 16 draws meet the bars (commit d1aa1e7) | `make mutant-draws` |
+| Flex edge switching | none | setup margin 0.10 ns left at 3 nH, no input glitch (run flex_switching_1) | `make flex-switching` |
 
 ## Status
 
-**Signed off, both releases.** In the release run every check of the sign-off
+**Signed off, both releases.** The latest release run, on a fresh clone of commit
+a88261d with the new bench, ended in SIGNOFF PASS for both releases with every own
+check passed, in 2,832 s, and `make ci` passed from a clean clone of the same
+commit with an empty HOME in 309 s ([runs/release_evidence.rst](runs/release_evidence.rst)).
+In the release run of 7acdd5c every check of the sign-off
 command passed on release 1.0's layout and on release 1.1's ECO layout under the
 release bars, with the exceptions listed in each sign-off configuration, each with
 its reason. The own checks passed on both layouts: the floorplan, pad order and
@@ -124,19 +143,34 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
 * The four-state reset simulation reads the RTL and the synthesized netlist of
   each release, not the routed netlists, whose bond pads have no simulation
   model. The scan check and sign-off's gate simulation read the routed netlists.
-* Sign-off's mutant draw put no mutant into release 1.1's new logic. The new
-  bench parts were seen to fail on models with the hold ignored, taken too early,
-  accepted around 0x06, cleared by CORE_RESET or kept by RESET_N, and release
-  1.0's runs fail on the plan that the review turned down.
+* Sign-off's own mutant draw put no mutant into release 1.1's new logic; draw 6
+  put one there (`correction_lanes.sv:186`, the row copy of the hold taken in
+  every cycle), which changes no output under the interface's blanking and has no
+  test or proof. The new bench parts were seen to fail on models with the hold
+  ignored, taken too early, accepted around 0x06, cleared by CORE_RESET or kept by
+  RESET_N, and release 1.0's runs fail on the plan that the review turned down.
 * Release 1.1's rows in `runs/signoff.csv` were recorded on the ECO layout of
   commit 358a93b, which had three delay cells fewer; the release run's figures
   lie within the record check's 2% band of them.
-* Two other draws of mutants on the patched RTL (`--seed 2` and `--seed 3`, a
-  probe outside sign-off's own draw) miss the bar of 85% over all modules: 63.3%
-  (19 of 30) and 80.0% (24 of 30). The control draws pass (75% and 80%). The
-  survivors lie in release 1.0's logic (MBIST ports and controller, FIFOs, panel
-  transmitter, trunk engine, resets never taken), none in the new logic, and have
-  no better test yet. Sign-off's own draw passes for both releases.
+* Of sixteen draws of mutants (sign-off's own and seeds 2 to 8 on each release,
+  `make mutant-draws` on commit d1aa1e7), draws 2 and 8 miss the bar of 26 of 30
+  over all modules in both releases, at 22 and 25 of 30; every draw meets the
+  control bar. Of the 72 survivors seen before and after the new bench, 20 are
+  caught by new tests, 10 are proved equal and 42 are open with a reason
+  ([runs/mutant_draws.rst](runs/mutant_draws.rst)). Ten of the open ones need a
+  row that waits for the lanes and five need a full or dropping receive FIFO,
+  which no legal input makes; four act only in scan mode, where the RTL has no
+  chains; one needs a 769th row, beyond the bench's time. The other 22 are
+  argued equal to the RTL in every legal input, without a proof.
+* No legal input sets RX_OVERFLOW in this RTL, because every datapath reset and
+  the MBIST hold reset both clock domains together, so no run checks that flag.
+* The MBIST checks pin the design's own pass length (5,133 cycles) and flag delay
+  (15 cycles); the interface only bounds a pass below 20,000 cycles.
+* The flex switching simulation (run flex_switching_1) leaves out the rails'
+  own capacitance, the ring beyond the south corners, the leads' mutual
+  inductance, the substrate between IOVSS and the core ground, a data output that
+  does not change and a device rating for the 0.49 V overshoot. Leads longer than
+  3 nH were not simulated.
 * CI takes about 4.6 to 5.4 minutes (277 s at 5e287dc, 325 s at 7040590 on a
   busier machine), against about 3 before, for the patched copy's mutants and
   coverage.
@@ -151,10 +185,14 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   an end.
 * The pad ring's rails, IOVDD and IOVSS are not part of the drop analysis. The
   drop along the rails is estimated by hand at about 0.3 mV.
-* Sign-off counts eight surviving mutants, four of 30 and four of 20 in control
-  logic, in both releases. `make mutant-proofs` proves two of them equal to the
-  RTL, which sign-off does not read. The other six have arguments from the RTL and
-  no test or proof. See [doc/verification.rst](doc/verification.rst).
+* Sign-off's own draw leaves seven surviving mutants, four of 30 and three of 20
+  in control logic, in both releases. `make mutant-proofs` proves two of them
+  (`trunk_engine.sv:331` and `:288`) equal to the RTL, which sign-off does not
+  read; the red table's MBIST range is now caught by a test. The other five
+  (`trunk_engine.sv:147`, `correction_lanes.sv:150`, `config_unit.sv:235` and
+  `:252`, `stream_classifier.sv:49`) have reasons from the RTL and the
+  interface's timing, and neither a test nor a proof. See
+  [doc/verification.rst](doc/verification.rst).
 * 205 of 23,087 compare points of the sign-off command's RTL check rest on
   random simulation rather than a proof (release 1.0).
 * The timing models give the panel outputs up to 0.117 ns less setup slack than
@@ -188,7 +226,10 @@ checkout.
 | `make eco-handoff` | The same views of release 1.1, from the ECO layout, into `build/handoff_1_1` |
 | `make board-timing`, `make pad-table` | The integration notes' board-level timing from a sign-off run, and the plan's pad table from the layout |
 | `make picture` | The layout and clock tree pictures of this README |
-| `make mutant-proofs` | The proofs that two surviving mutants equal the RTL |
+| `make mutant-proofs` | The proofs that ten surviving mutants equal the RTL |
+| `make mutant-draws` | The sign-off command's mutant check with its own draw and seeds 2 to 8 on both releases, with every survivor listed (about 25 minutes, outside CI) |
+| `make mutant-kills` | The bench against each mutant copy in `formal/mutants`, on both releases; the runs named in `formal/kills` must fail |
+| `make flex-switching` | Simultaneous switching of the panel outputs on the flex edge, in ngspice with the kit's IO cell netlists (after `make handoff`) |
 | `make scan-check`, `make port-clocks`, `make reset-x` | The scan shift and capture simulation, the clock check at the port registers and the four-state reset simulation |
 
 CI runs `.ci/run`, which installs the Python packages that the checks import
