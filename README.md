@@ -73,9 +73,11 @@ unit's in blue, the lanes' in red and the three new registers in black.
 ## Targets and results
 
 Every figure below comes from the release run, `release_1_1`, on the ECO layout
-of commit 7acdd5c, and release 1.0's figures from the same run are in
-[runs/release_1_1.rst](runs/release_1_1.rst). The chip is one flat level, so its
-flat timing is the sign-off timing itself.
+of commit 7acdd5c, unless its row names another run, and release 1.0's figures
+from the same run are in [runs/release_1_1.rst](runs/release_1_1.rst). The release
+run of a88261d (`release_evidence`) rebuilt both layouts with the same sums and
+gave the same timing, power and coverage. The chip is one flat level, so its flat
+timing is the sign-off timing itself.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
