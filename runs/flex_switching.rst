@@ -6,7 +6,9 @@ on one VOUT_CLK edge, and their current reaches the board only through the three
 IOVDD and IOVSS pairs of the flex edge. Run flex_switching_1 simulated that case
 with ngspice 45 by ``make -f flex_switching.mk flex-switching`` on commit 3a5b432,
 with the target's files not yet committed. Its 34 runs took 7 min 37 s on four
-single-threaded ngspice processes.
+single-threaded ngspice processes. Run flex_switching_2 repeated it on commit
+7431c63, with every file of the target committed, and wrote the same results and
+summary, its header line aside.
 
 What was simulated
 ------------------
