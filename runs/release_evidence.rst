@@ -98,7 +98,8 @@ CI
 --
 
 ``.ci/run`` passed from a clean clone of commit a88261d with an empty HOME in 309 s,
-with the same bench in both releases' function checks.
+with the same bench in both releases' function checks, and again from a clean clone
+of commit 3c9e67f, after the documents were written, in 257 s.
 
 Not run
 -------
