@@ -1,0 +1,151 @@
+# Row-total address proof
+
+import argparse
+import os
+import shutil
+import signal
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+
+import mutate  # noqa: E402
+
+# The mutant trunk_147 inverts bit 1 of total_address in every cycle, so both banks store and read each row at the
+# RTL's address with bit 1 inverted. Each copy replaces both bank macros with formal/trunk_bank_model.sv, which
+# holds one word, at an address that the two copies share, and answers a read of any other word with a value that
+# the two copies also share. The mutant copy's model works on A_ADDR with bit 1 inverted.
+#
+# The model is sound. Take any run from zeros, with whole banks, in which the two copies differ at a port or a
+# compared register. Until the first pair of reads that return different words, the shared value can supply every
+# word that is not tracked, so the model can follow the run up to that read. A difference before it fails the miter
+# directly. Otherwise take that read's address in the RTL's order as the tracked address. The two reads then differ
+# in their access views, or both read the tracked words, which the miter compares and which must differ by then.
+FILES = ["formal/trunk_bank_model.sv", "rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/trunk_engine.sv"]
+MUTATED = "total_address"
+
+# Copies that the proof must refuse: bit 1 inverted only for the bank that is written, so the previous frame's
+# bank is read at other rows than it was written at
+mutate.MUTANTS["trunk_147_writes"] = [
+    ("rtl/trunk_engine.sv", 162, "    .address(total_address),\n",
+     "    .address(total_address ^ {7'd0, total_write[0], 1'b0}),\n"),
+    ("rtl/trunk_engine.sv", 180, "    .address(total_address),\n",
+     "    .address(total_address ^ {7'd0, total_write[1], 1'b0}),\n")]
+
+SBY = """[options]
+mode prove
+depth {depth}
+
+[engines]
+smtbmc yices
+
+[script]
+read_rtlil miter.il
+prep -top trunk_address_top
+
+[files]
+miter.il
+"""
+
+
+def read_side(files, name, flip, compared):
+    commands = ["read_slang --top trunk_engine -j 1 -D ADDRESS_FLIP=9'd%d %s" % (flip, " ".join(files)),
+                "proc",
+                "flatten",
+                "cd trunk_engine"]
+    for bank in (0, 1):
+        commands += ["rename u_tot%d.u_macro.tracked_address tracked_address_%d" % (bank, bank),
+                     "rename u_tot%d.u_macro.free_word free_word_%d" % (bank, bank)]
+    commands += ["expose -input w:tracked_address_* w:free_word_*",
+                 "expose -dff %s" % compared,
+                 "expose w:*.access_view",
+                 "cd ..",
+                 "rename trunk_engine %s" % name,
+                 "setattr -mod -unset top %s" % name]
+    return commands
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Prove the row-total address mutant equal to the RTL")
+    parser.add_argument("--mutant", default="trunk_147", choices=["trunk_147", "trunk_147_writes"])
+    parser.add_argument("--flip", type=int, default=2, help="address bits that the mutant copy's model inverts")
+    parser.add_argument("--untracked", action="store_true", help="leave the tracked words out of the comparison")
+    parser.add_argument("--build", default="build/formal")
+    parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--depth", type=int, default=4)
+    arguments = parser.parse_args()
+    name = "address_" + arguments.mutant
+    work = os.path.abspath(os.path.join(arguments.build, name))
+    shutil.rmtree(work, ignore_errors=True)
+    os.makedirs(work)
+    start = time.time()
+
+    # Write the mutant copy
+    copy = os.path.join(work, "mutant")
+    shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(copy, "rtl"))
+    changed = mutate.apply(arguments.mutant, ROOT, copy)
+    gold_files = [os.path.join(ROOT, path) for path in FILES]
+    gate_files = [os.path.join(copy if path == changed else ROOT, path) for path in FILES]
+    print("prove: %s, mutant %s in %s, model address inverted by %d" % (name, arguments.mutant, changed,
+                                                                        arguments.flip), flush=True)
+
+    # Build the miter, both copies and both banks from a start of zeros
+    compared = "w:* w:%s %%d" % MUTATED
+    if arguments.untracked:
+        compared += " w:*.tracked_word %d"
+        print("prove: %s leaves the tracked words out" % name, flush=True)
+    script = (read_side(gold_files, "gold", 0, compared) + ["design -stash original"]
+              + read_side(gate_files, "gate", arguments.flip, compared)
+              + ["design -copy-from original -as gold gold",
+                 "miter -equiv -flatten -make_assert gold gate miter",
+                 "read_verilog -sv -formal %s" % os.path.join(HERE, "trunk_address_top.sv"),
+                 "hierarchy -top trunk_address_top",
+                 "flatten",
+                 "setundef -init -zero",
+                 "write_rtlil %s" % os.path.join(work, "miter.il")])
+    with open(os.path.join(work, "miter.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    with open(os.path.join(work, "miter.log"), "w") as log:
+        built = subprocess.run(["yosys", "-q", "-s", os.path.join(work, "miter.ys")], stdout=log, stderr=subprocess.STDOUT)
+    if built.returncode != 0:
+        print("prove: %s FAIL, the miter did not build (see %s/miter.log)" % (name, work))
+        return 1
+
+    # Prove, and take nothing but PASS as a pass
+    with open(os.path.join(work, "proof.sby"), "w") as handle:
+        handle.write(SBY.format(depth=arguments.depth))
+    print("prove: %s running k-induction to depth %d" % (name, arguments.depth), flush=True)
+    # Stop the solver with its own process group when the time is up, because sby leaves its children behind
+    process = subprocess.Popen(["sby", "-f", "--prefix", "proof", "proof.sby"], cwd=work,
+                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, start_new_session=True)
+    try:
+        output, _ = process.communicate(timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        process.communicate()
+        print("prove: %s FAIL, undecided after %d s" % (name, arguments.timeout))
+        return 1
+    with open(os.path.join(work, "sby.log"), "w") as handle:
+        handle.write(output)
+    status = "ERROR"
+    for line in output.splitlines():
+        if "DONE (" in line:
+            status = line.split("DONE (")[1].split(",")[0]
+    verdict = "PASS" if status == "PASS" and process.returncode == 0 else "FAIL"
+    print("prove: %s %s, sby status %s, %.0f s" % (name, verdict, status, time.time() - start), flush=True)
+    return 0 if verdict == "PASS" else 1
+
+
+def run():
+    try:
+        return main()
+    except FileNotFoundError as error:
+        print("prove: FAIL, %s is missing" % error.filename)
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(run())
