@@ -15,17 +15,24 @@ sys.path.insert(0, HERE)
 import mutate  # noqa: E402
 
 # The mutant trunk_147 inverts bit 1 of total_address in every cycle, so both banks store and read each row at the
-# RTL's address with bit 1 inverted. Each copy replaces both bank macros with formal/trunk_bank_model.sv, which
-# holds one word, at an address that the two copies share, and answers a read of any other word with a value that
-# the two copies also share. The mutant copy's model works on A_ADDR with bit 1 inverted.
+# RTL's address with bit 1 inverted, while MBIST keeps to the macros' own address pins. Each copy replaces both bank
+# macros with formal/trunk_bank_model.sv, which keeps the words at a tracked address and at its partner with bit 1
+# inverted, and answers a read of any other word, from either port, with a value that the two copies share. The miter
+# compares the ports, every register but total_address, the macro read registers and each functional access in the
+# RTL's address order. formal/trunk_address_top.sv drives the MBIST bus from the controller and holds the datapath in
+# reset for the pass, as the core does.
 #
-# The model is sound. Take any run from zeros, with whole banks, in which the two copies differ at a port or a
-# compared register. Until the first pair of reads that return different words, the shared value can supply every
-# word that is not tracked, so the model can follow the run up to that read. A difference before it fails the miter
-# directly. Otherwise take that read's address in the RTL's order as the tracked address. The two reads then differ
-# in their access views, or both read the tracked words, which the miter compares and which must differ by then.
+# The model is sound. Take any run from zeros, with whole banks, in which the two copies differ at a compared signal.
+# Until the first pair of reads that return different words, the shared value can supply every word outside the pair,
+# so the model follows the run up to that read, and a difference before it fails the miter directly. A functional
+# read at one address in the RTL's order takes the RTL copy's word at that address and the mutant copy's word at its
+# partner, and a BIST read takes both copies' words at one address. With that address tracked, both words are in the
+# pair, so the read registers differ after the read. Functional reads at two addresses in that order differ in their
+# access views. The checks of the pair that the top selects are further assertions and cannot hide a difference.
+CONTROLLER = ["rtl/sync_cell.sv", "rtl/mbist_controller.sv"]
 FILES = ["formal/trunk_bank_model.sv", "rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/trunk_engine.sv"]
 MUTATED = "total_address"
+SHARED = ["tracked_address", "free_word", "check_order", "check_place", "check_known", "check_zero"]
 
 # Copies that the proof must refuse: bit 1 inverted only for the bank that is written, so the previous frame's
 # bank is read at other rows than it was written at
@@ -51,17 +58,16 @@ miter.il
 """
 
 
-def read_side(files, name, flip, compared):
+def read_side(files, name, flip, views):
     commands = ["read_slang --top trunk_engine -j 1 -D ADDRESS_FLIP=9'd%d %s" % (flip, " ".join(files)),
                 "proc",
                 "flatten",
                 "cd trunk_engine"]
     for bank in (0, 1):
-        commands += ["rename u_tot%d.u_macro.tracked_address tracked_address_%d" % (bank, bank),
-                     "rename u_tot%d.u_macro.free_word free_word_%d" % (bank, bank)]
-    commands += ["expose -input w:tracked_address_* w:free_word_*",
-                 "expose -dff %s" % compared,
-                 "expose w:*.access_view",
+        commands += ["rename u_tot%d.u_macro.%s %s_%d" % (bank, wire, wire, bank) for wire in SHARED]
+    commands += ["expose -input %s" % " ".join("w:%s_*" % wire for wire in SHARED),
+                 "expose -dff w:* w:%s %%d w:*.word_? %%d" % MUTATED,
+                 "expose %s" % " ".join("w:*.%s" % view for view in views),
                  "cd ..",
                  "rename trunk_engine %s" % name,
                  "setattr -mod -unset top %s" % name]
@@ -72,10 +78,10 @@ def main():
     parser = argparse.ArgumentParser(description="Prove the row-total address mutant equal to the RTL")
     parser.add_argument("--mutant", default="trunk_147", choices=["trunk_147", "trunk_147_writes"])
     parser.add_argument("--flip", type=int, default=2, help="address bits that the mutant copy's model inverts")
-    parser.add_argument("--untracked", action="store_true", help="leave the tracked words out of the comparison")
+    parser.add_argument("--unchecked", action="store_true", help="leave the views of the tracked pair unchecked")
     parser.add_argument("--build", default="build/formal")
     parser.add_argument("--timeout", type=int, default=600)
-    parser.add_argument("--depth", type=int, default=4)
+    parser.add_argument("--depth", type=int, default=8)
     arguments = parser.parse_args()
     name = "address_" + arguments.mutant
     work = os.path.abspath(os.path.join(arguments.build, name))
@@ -93,16 +99,24 @@ def main():
                                                                         arguments.flip), flush=True)
 
     # Build the miter, both copies and both banks from a start of zeros
-    compared = "w:* w:%s %%d" % MUTATED
-    if arguments.untracked:
-        compared += " w:*.tracked_word %d"
-        print("prove: %s leaves the tracked words out" % name, flush=True)
-    script = (read_side(gold_files, "gold", 0, compared) + ["design -stash original"]
-              + read_side(gate_files, "gate", arguments.flip, compared)
+    views = ["access_view"]
+    if arguments.unchecked:
+        print("prove: %s leaves the pair views out" % name, flush=True)
+    else:
+        views += ["order_view", "place_view"]
+    script = (read_side(gold_files, "gold", 0, views) + ["design -stash original"]
+              + read_side(gate_files, "gate", arguments.flip, views)
               + ["design -copy-from original -as gold gold",
                  "miter -equiv -flatten -make_assert gold gate miter",
+                 "read_slang --top mbist_controller -j 1 %s" % " ".join(os.path.join(ROOT, path) for path in CONTROLLER),
+                 "proc",
+                 "flatten mbist_controller",
+                 "cd mbist_controller",
+                 "expose w:state w:element w:phase w:address w:wait_count",
+                 "cd ..",
                  "read_verilog -sv -formal %s" % os.path.join(HERE, "trunk_address_top.sv"),
                  "hierarchy -top trunk_address_top",
+                 "proc",
                  "flatten",
                  "setundef -init -zero",
                  "write_rtlil %s" % os.path.join(work, "miter.il")])
