@@ -65,6 +65,9 @@ def read_side(files, name, flip, views):
                 "cd trunk_engine"]
     for bank in (0, 1):
         commands += ["rename u_tot%d.u_macro.%s %s_%d" % (bank, wire, wire, bank) for wire in SHARED]
+    # Stop if a compared signal of the model is missing, because the proof is sound only with the access views and
+    # the read registers in the miter
+    commands += ["select -assert-count 2 w:*.%s" % wire for wire in views + ["read_register"]]
     commands += ["expose -input %s" % " ".join("w:%s_*" % wire for wire in SHARED),
                  "expose -dff w:* w:%s %%d w:*.word_? %%d" % MUTATED,
                  "expose %s" % " ".join("w:*.%s" % view for view in views),
