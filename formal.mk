@@ -1,7 +1,8 @@
 # Mutant proofs
 
 FORMAL_DIR := build/formal
-MUTANT_PROOFS := trunk_331 trunk_288 trunk_301 estimator_189 panel_52 mbist_140 mbist_75 mbist_50 mbist_63
+MUTANT_PROOFS := trunk_331 trunk_288 trunk_301 estimator_189 panel_52 mbist_140 mbist_75 mbist_50 mbist_63 \
+  config_235 config_252 config_209 config_245 lanes_150 lanes_154 lanes_162 lanes_162_right lanes_162_inverted
 
 .PHONY: mutant-proofs
 
@@ -13,6 +14,7 @@ mutant-proofs:
 	for proof in $(MUTANT_PROOFS); do \
 	  python3 formal/prove.py $$proof --build $(FORMAL_DIR) || status=1; \
 	done; \
+	python3 formal/prove_address.py --build $(FORMAL_DIR) || status=1; \
 	echo "prove: lane_74, the lane's drop sum with bit 21 of its rail part forced high, by SAT"; \
 	yosys -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q "no model found: SUCCESS" $(FORMAL_DIR)/lane_74.log \
 	  && echo "prove: lane_74 PASS" || { echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; }; \
@@ -48,4 +50,48 @@ mutant-kills:
 	@status=0; \
 	python3 scripts/mutant_kills.py --release 1.0 --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
 	python3 scripts/mutant_kills.py --release 1.1 --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
+	exit $$status
+
+# Proof assumptions on the chip
+# The proofs of config_235, config_252, lanes_150 and trunk_147 assume what the rest of the chip guarantees at their
+# units' ports. formal/assumption_checks.sv checks those assumptions in every bench run, release 1.0 here and release 1.1 in
+# the patched copy. Each run must pass and show its six checks armed.
+ASSUMPTION_DIR := $(abspath build/assumptions)
+ASSUMPTION_CHECKS := $(abspath formal/assumption_checks.sv)
+.PHONY: assumption-runs
+assumption-runs: eco-tree
+	@status=0; \
+	$(MAKE) --no-print-directory bench-verilator BENCH_DIR=$(ASSUMPTION_DIR)/1_0 \
+	  BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
+	$(ECO_IN_TREE) bench-verilator BENCH_DIR=$(ASSUMPTION_DIR)/1_1 BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
+	for release in 1_0 1_1; do \
+	  runs=$$(ls $(ASSUMPTION_DIR)/$$release/verilator/logs/*.log 2>/dev/null | wc -l); \
+	  [ $$runs -eq 12 ] || { echo "assumption-runs: $$release has $$runs run logs, not 12"; status=1; }; \
+	  grep -q FAIL $(ASSUMPTION_DIR)/$$release/verilator/summary.txt && status=1; \
+	  for log in $(ASSUMPTION_DIR)/$$release/verilator/logs/*.log; do \
+	    armed=$$(grep -c "^assumption checks: armed" $$log); \
+	    [ $$armed -eq 6 ] || { echo "assumption-runs: $$log shows $$armed of 6 checks armed"; status=1; }; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "assumption-runs: every run keeps the proofs' assumptions"; else echo "assumption-runs: FAIL"; fi; \
+	exit $$status
+
+# Bad inputs of the assumption checks
+# Each copy in formal/mutate.py named assume_* breaks one assumption of the proofs. Its check must stop the named run.
+ASSUMPTION_BAD := assume_lanes:packets:busy assume_offset:packets:waited assume_order:packets:burst \
+  assume_reset:workload:datapath assume_test:workload:TEST_MODE assume_march:mbist:March
+.PHONY: assumption-bad
+assumption-bad:
+	@status=0; \
+	for entry in $(ASSUMPTION_BAD); do \
+	  mutant=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; word=$${rest#*:}; \
+	  copy=$(ASSUMPTION_DIR)/bad/$$mutant; \
+	  python3 formal/mutate.py $$mutant $$copy > /dev/null || { status=1; continue; }; \
+	  $(MAKE) --no-print-directory -f bench.mk $$copy/verilator/Vdecoupage_tb BENCH_DIR=$$copy \
+	    BENCH_RTL="$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | sed "s#rtl/#$$copy/rtl/#g")" \
+	    BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" > $$copy/build.log 2>&1 || { echo "assumption-bad: $$mutant did not build"; status=1; continue; }; \
+	  $$copy/verilator/Vdecoupage_tb +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$copy/run.log 2>&1; \
+	  if grep "assumption checks: " $$copy/run.log | grep -v "checks: armed" | grep -q "$$word"; then echo "assumption-bad: $$mutant stopped test=$$run as it must"; \
+	  else echo "assumption-bad: $$mutant was not caught in test=$$run"; status=1; fi; \
+	done; \
 	exit $$status

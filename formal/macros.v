@@ -1,4 +1,4 @@
-// SRAM macros as boxes
+// Macros and cells as boxes
 
 module RM_IHPSG13_1P_256x16_c2_bm_bist (
   input  wire        A_CLK,
@@ -39,5 +39,13 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  wire [8:0]  A_BIST_ADDR,
   input  wire [63:0] A_BIST_DIN,
   input  wire [63:0] A_BIST_BM
+);
+endmodule
+
+module sg13g2_slgcp_1 (
+  input  wire GATE,
+  input  wire SCE,
+  input  wire CLK,
+  output wire GCLK
 );
 endmodule

@@ -25,6 +25,36 @@ MUTANTS = {
     "lanes_150": ("rtl/correction_lanes.sv", 150,
                   "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
                   "  assign start_right = pending_valid ? pending_right ^ 16'h0010 : trunk_right;\n"),
+    "lanes_154": ("rtl/correction_lanes.sv", 150,
+                  "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
+                  "  assign start_right = pending_valid ? pending_right & ~16'h0020 : trunk_right;\n"),
+    "lanes_162": ("rtl/correction_lanes.sv", 166,
+                  "      pending_feed <= row_feed_left;\n",
+                  ""),
+    # The condition of the held request, stuck at 1 or inverted for pending_right alone
+    "lanes_162_right": [
+    ("rtl/correction_lanes.sv", 161, "      pending_right <= '0;\n", ""),
+    ("rtl/correction_lanes.sv", 168, "      pending_right <= trunk_right;\n", ""),
+    ("rtl/correction_lanes.sv", 174, "  // Latch the row constants\n",
+     "  always_ff @(posedge clock or negedge rst_n)\n"
+     "    if (!rst_n)\n"
+     "      pending_right <= '0;\n"
+     "    else if (1'b1)\n"
+     "      pending_right <= trunk_right;\n\n"
+     "  // Latch the row constants\n")],
+    "lanes_162_inverted": [
+    ("rtl/correction_lanes.sv", 161, "      pending_right <= '0;\n", ""),
+    ("rtl/correction_lanes.sv", 168, "      pending_right <= trunk_right;\n", ""),
+    ("rtl/correction_lanes.sv", 174, "  // Latch the row constants\n",
+     "  always_ff @(posedge clock or negedge rst_n)\n"
+     "    if (!rst_n)\n"
+     "      pending_right <= '0;\n"
+     "    else if (!(row_ready && (pending_valid || !row_idle)))\n"
+     "      pending_right <= trunk_right;\n\n"
+     "  // Latch the row constants\n")],
+    "lanes_150_live": ("rtl/correction_lanes.sv", 150,
+                       "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
+                       "  assign start_right = pending_valid ? pending_right : trunk_right ^ 16'h0010;\n"),
     "config_235": ("rtl/config_unit.sv", 235,
                    "  assign issue_free = ~(lut_write_valid & ~lut_write_ready) & ~(offset_write_valid & ~offset_write_ready);\n",
                    "  assign issue_free = ~(lut_write_valid & ~lut_write_ready);\n"),
@@ -33,6 +63,46 @@ MUTANTS = {
                    "    end else begin\n"
                    "      write_index[9] <= 1'b0;\n"
                    "    end\n"),
+    "config_252_issue": ("rtl/config_unit.sv", 254,
+                         "      write_index <= write_index + 10'd1;\n",
+                         "      write_index <= (write_index + 10'd1) & 10'h1FF;\n"),
+    # Bad inputs of the proofs' assumption checks, each breaking one assumption
+    "assume_lanes": ("rtl/current_estimator.sv", 289,
+                     "      row_ready <= d_valid & d_row_end;\n",
+                     "      row_ready <= d_valid & (d_row_end | d_index == 10'd512);\n"),
+    "assume_offset": ("rtl/correction_lanes.sv", 323,
+                      "  assign offset_write_ready = !offset_read;\n",
+                      "  assign offset_write_ready = 1'b0;\n"),
+    "assume_order": ("rtl/video_rx.sv", 86,
+                     "  assign fifo_write_data[25] = held_first;\n",
+                     "  assign fifo_write_data[25] = held_first | held_d[0];\n"),
+    "assume_reset": ("rtl/decoupage_core.sv", 158,
+                     "    .reset_n     (datapath_reset_n),\n",
+                     "    .reset_n     (1'b1),\n"),
+    "assume_test": ("rtl/decoupage.sv", 100,
+                    "    .test_mode (test_mode),\n",
+                    "    .test_mode (1'b1),\n"),
+    "assume_march": ("rtl/decoupage_core.sv", 404,
+                     "    .rst_n          (core_por_rst_n),\n",
+                     "    .rst_n          (core_por_rst_n & ~(mbist_access & (mbist_address == 9'd100))),\n"),
+    "config_209": [("rtl/config_unit.sv", 209, "      decide_crc_match <= 1'b0;\n", ""),
+                   ("rtl/config_unit.sv", 215, "        decide_crc_match <= crc_match;\n", ""),
+                   ("rtl/config_unit.sv", 220, "  // Decide on the packet\n",
+                    "  always_ff @(posedge clock)\n"
+                    "    if (check_packet)\n"
+                    "      decide_crc_match <= crc_match;\n\n"
+                    "  // Decide on the packet\n")],
+    "config_245": [("rtl/config_unit.sv", 240, "      write_target <= TARGET_REGISTERS;\n", ""),
+                   ("rtl/config_unit.sv", 247,
+                    "      write_target <= registers_valid ? TARGET_REGISTERS : (table_valid ? TARGET_TABLE : TARGET_OFFSETS);\n",
+                    ""),
+                   ("rtl/config_unit.sv", 262, "  // Issue one payload word\n",
+                    "  always_ff @(posedge clock or negedge rst_n)\n"
+                    "    if (!rst_n)\n"
+                    "      write_target <= TARGET_REGISTERS;\n"
+                    "    else\n"
+                    "      write_target <= registers_valid ? TARGET_REGISTERS : (table_valid ? TARGET_TABLE : TARGET_OFFSETS);\n\n"
+                    "  // Issue one payload word\n")],
     "config_302": ("rtl/config_unit.sv", 304,
                    "        reset_hold <= 2'd3;\n",
                    "        reset_hold <= 2'd2;\n"),
@@ -104,15 +174,28 @@ READ_ISSUED_PROCESS = ("  always_ff @(posedge clock)\n"
                        "    read_issued <= compare;\n\n")
 
 
-def apply(name, source_root, out_root):
+def find_line(lines, line, old, follow):
+    """Index of the edited line, or with follow the nearest line within 12 that reads the same, if one is nearest"""
+    if lines[line - 1] == old or not follow:
+        return line - 1
+    found = sorted((abs(index - line + 1), index) for index in range(max(0, line - 13), min(len(lines), line + 12))
+                   if lines[index] == old)
+    if not found or (len(found) > 1 and found[0][0] == found[1][0]):
+        return line - 1
+    return found[0][1]
+
+
+def apply(name, source_root, out_root, follow=False):
     edits = MUTANTS[name] if isinstance(MUTANTS[name], list) else [MUTANTS[name]]
     path = edits[0][0]
     with open(os.path.join(source_root, path)) as handle:
         lines = handle.readlines()
-    for _, line, old, new in edits:
-        if lines[line - 1] != old:
-            raise SystemExit("mutate: %s line %d reads %r, not %r" % (path, line, lines[line - 1], old))
-        lines[line - 1] = new
+    # Follow a line that a patch has moved, as in release 1.1's copy
+    indices = [find_line(lines, line, old, follow) for _, line, old, _ in edits]
+    for (_, line, old, new), index in zip(edits, indices):
+        if lines[index] != old:
+            raise SystemExit("mutate: %s line %d reads %r, not %r" % (path, line, lines[index], old))
+        lines[index] = new
     if name == "trunk_288":
         index = lines.index("      restart <= gain_wait[1] | op_distance_right | frame_switch;\n")
         del lines[index]
