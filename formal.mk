@@ -12,7 +12,7 @@ mutant-proofs:
 	@mkdir -p $(FORMAL_DIR)
 	@status=0; \
 	for proof in $(MUTANT_PROOFS); do \
-	  python3 formal/prove.py $$proof --build $(FORMAL_DIR) || status=1; \
+	  python3 formal/prove.py $$proof --build $(FORMAL_DIR) $(PROVE_FLAGS) || status=1; \
 	done; \
 	python3 formal/prove_address.py --build $(FORMAL_DIR) || status=1; \
 	echo "prove: lane_74, the lane's drop sum with bit 21 of its rail part forced high, by SAT"; \
@@ -20,6 +20,11 @@ mutant-proofs:
 	  && echo "prove: lane_74 PASS" || { echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; }; \
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: all proved"; else echo "mutant-proofs: FAIL"; fi; \
 	exit $$status
+
+# The same proofs on release 1.1's patched copy, whose mutated lines the patch may have moved
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: eco-tree
+	$(ECO_IN_TREE) mutant-proofs FORMAL_DIR=$(abspath build/formal_1_1) PROVE_FLAGS=--follow
 
 # Mutant draws
 # Sign-off's own draw and seven others, on release 1.0's RTL here and on release 1.1's in the patched copy, several at a
