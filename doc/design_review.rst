@@ -173,9 +173,12 @@ floorplan and scan targets.
      - Nine mutants survived with an argument and no test.
      - Medium
      - reset_core sends a VS in the last cycle of a core reset and kills the
-       shortened datapath reset. Two trunk engine mutants are proven equal to the
-       RTL. Six remain argued only.
-     - mutants, make mutant-proofs, run record mutant_survivors.
+       shortened datapath reset. A test of the MBIST faults catches the red
+       table's range. Six mutants are proven equal to the RTL, four of them under
+       assumptions about the rest of the chip that every bench run checks. One,
+       in the stream classifier, remains argued only.
+     - mutants, make mutant-proofs, make assumption-runs, run records
+       mutant_survivors and mutant_draws.
    * - C4
      - The core clock was the tree builder's stock tree, and every SRAM input met
        hold only with delay cells.

@@ -551,13 +551,46 @@ Proof                      Mutant                                    Result    T
                            enable of the offsets port stuck at 1
 ``mbist_63``               ``mbist_port.sv:63``, ``~mbist_write``    Proved    < 1 s
                            stuck at 1 in that read enable
+``config_235``             ``config_unit.sv:235``, the offset        Proved    47 s
+                           term of ``issue_free`` stuck at 1
+``config_252``             ``config_unit.sv:252``, bit 9 of          Proved    29 s
+                           ``write_index`` cleared while a write
+                           waits
+``config_209``             ``config_unit.sv:209``,                   Proved    55 s
+                           ``decide_crc_match`` never reset
+``config_245``             ``config_unit.sv:245``,                   Proved    26 s
+                           ``packet_accepted`` stuck at 1 as the
+                           condition of ``write_target``
+``lanes_150``              ``correction_lanes.sv:150``, bit 4 of     Proved    3 s
+                           the held request's right trunk value
+                           inverted
+``lanes_154``              ``correction_lanes.sv:154``, bit 5 of     Proved    3 s
+                           ``pending_right`` stuck at 0
+``lanes_162``              ``correction_lanes.sv:162``, the held     Proved    3 s
+                           request's condition stuck at 0 for
+                           ``pending_feed``
+``lanes_162_right``        The same condition stuck at 1 for         Proved    4 s
+                           ``pending_right``
+``lanes_162_inverted``     The same condition inverted for           Proved    4 s
+                           ``pending_right``
+``address_trunk_147``      ``trunk_engine.sv:147``, bit 1 of the     Proved    101 s
+                           row-total address inverted
 ``lane_74``                ``correction_lane.sv:74``, bit 21 of the  Proved    < 1 s
                            rail sum stuck at 1 (a SAT check of the
                            line's expression, bits 43 to 24)
 ``trunk_331_condition``    ``trunk_engine.sv:331``,                  Fails     3 s
                            ``multiply_right`` stuck at 1 as the
                            condition, which the bench catches
+``config_252_issue``       Bit 9 of ``write_index`` cleared at       Fails     42 s
+                           every write, which changes offset rows
+``lanes_150_live``         Bit 4 of the trunk value inverted when    Fails     9 s
+                           no request is held
 =========================  ========================================  ========  ======
+
+The times are those of one run of ``make mutant-proofs`` on commit 9ad1bbc and of
+the failing proofs, one at a time on this machine. ``make eco-mutant-proofs`` ran
+the same proofs on release 1.1's patched copy, with each mutated line found where
+the patch moved it, and all passed.
 
 Where the mutated register may differ in cycles that nothing reads, a view file
 compares it only where it is read (``formal/gain_shift_view.sv``,
@@ -568,18 +601,101 @@ over a stored word that both copies share (``formal/mbist_port_view.sv``). Each 
 these proofs was also seen to fail on a deliberately wrong copy. ``lane_74`` copies
 line 74 into ``formal/lane_drop_top.sv`` and so must follow any change of that line.
 
-The last proof shows that the target fails. Run with
+The proof ``trunk_331_condition`` shows that the target fails. Run with
 ``make mutant-proofs MUTANT_PROOFS=trunk_331_condition``, it ends with an induction
 counterexample and status UNKNOWN, which fails the target. With
 ``python3 formal/prove.py trunk_331_condition --depth 30`` it finds a real
-counterexample at 30 steps in about 3 minutes.
+counterexample at 30 steps in about 3 minutes. ``config_252_issue`` and
+``lanes_150_live`` are the wrong copies of the proofs below, and both fail.
+
+Proofs under the chip's guarantees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Ten of the proofs hold only for the inputs that the rest of the chip gives their
+unit. A row that waits for the lanes, or an offset write that meets the lanes' read
+of the offsets, changes the output of these mutants, and only timing that breaks the
+minimum blanking makes either. A view file states what the chip guarantees as
+assumptions at the unit's ports, and proves the invariants that follow as
+assertions. The assumptions are not proved. ``make assumption-runs`` checks every
+one of them in all twelve bench runs of both releases, with the checks of
+``formal/assumption_checks.sv`` bound into the RTL. The bench itself is unchanged.
+
+* ``config_235``, ``config_252``, ``config_209`` and ``config_245`` read the
+  classifier and the configuration unit (``formal/config_path.sv``) with
+  ``formal/config_write_view.sv``. They assume that every offset write is taken at
+  once, that receive FIFO entries come in burst order, that the datapath is reset
+  with the power-on reset and that the clock gates' test enable is low.
+* ``lanes_150``, ``lanes_154``, ``lanes_162``, ``lanes_162_right`` and
+  ``lanes_162_inverted`` read the correction lanes with
+  ``formal/lanes_idle_view.sv``, which assumes that a row is announced only to idle
+  lanes.
+* ``address_trunk_147`` reads the trunk engine with its banks modelled
+  (``formal/trunk_bank_model.sv``) and the MBIST controller
+  (``formal/trunk_address_top.sv``). It assumes that RESET_N is not asserted in the
+  March and that TEST_MODE is low, and it drives the MBIST bus from the controller
+  and holds the datapath in reset for the pass, as the core does.
+
+The configuration proofs take the classifier along, so that packets arrive as
+bursts, and prove twelve invariants about packet checking and the write index. The
+unit's clock gates become register enables for the proof (``formal/ungate.py``),
+because the latch of each gate holds the enable from the low phase of the clock.
+
+The lanes proofs multiply, which the solver cannot unroll in time, so they run in
+two steps. A lemma proves, on the RTL and on the mutant copy, that ``pending_valid``
+stays low while the view's assumption holds. The register is then tied low in both
+copies, and Yosys's equivalence passes prove the copies equal with every register
+matched by name.
+
+``formal/prove_address.py`` proves ``trunk_engine.sv:147``, which stores and reads
+every row of both row-total banks at another word, while MBIST keeps to the macros'
+own address pins. It replaces both bank macros in each copy with a model that keeps
+the words at a free constant address and at its partner with bit 1 inverted. A read
+of any other word returns a free value that both copies share. The miter compares
+the ports, every register but ``total_address``, the macros' read registers and each
+functional access in the RTL's address order. The model is sound, because any run
+in which the copies differ has a first pair of reads that return different words,
+and tracking that read's address makes the read registers or the access views
+differ. ``python3 formal/prove_address.py --mutant trunk_147_writes`` (bit 1
+inverted for the written bank only), ``--flip 0`` (a wrong address relation) and
+``--unchecked`` (the checks of the tracked pair left out) all fail.
+
+====================================  ==============================================
+Command                               Result
+====================================  ==============================================
+``make assumption-runs``              Runs the twelve bench runs of release 1.0 and
+                                      of release 1.1 with the six checks below, and
+                                      fails unless every run passes with all six
+                                      armed
+``make assumption-bad``               Runs a copy of the RTL that breaks each
+                                      assumption, and fails unless its check stops
+                                      the run
+====================================  ==============================================
+
+=========================  ==================================================  ===================
+Check                      Stops the run when                                  Broken by
+=========================  ==================================================  ===================
+``lanes_idle_check``       a row is announced while the lanes are busy or      ``assume_lanes``
+                           hold a request
+``offset_write_check``     an offset write waits for the lanes                 ``assume_offset``
+``stream_order_check``     a word entry's first flag does not follow the end   ``assume_order``
+                           of the previous burst
+``reset_order_check``      the core datapath is out of reset while the         ``assume_reset``
+                           power-on reset holds
+``test_mode_check``        TEST_MODE is high                                   ``assume_test``
+``march_reset_check``      the power-on reset falls in the March               ``assume_march``
+=========================  ==================================================  ===================
+
+The copies that break an assumption are entries of ``formal/mutate.py``. They are
+bad inputs for the checks, not mutants of the sign-off command's draws.
 
 Limits
 ------
 
 The sign-off command's own draw left four of 30 mutants and five of 20 in control
 logic alive in release 1.0. The table gives what answers each of them now. A mutant
-marked as argued has no test and no proof. Its reason is read from the RTL and from
+marked as argued has no test and no proof. A proof under assumptions holds where the
+chip keeps them, which ``make assumption-runs`` checks in every bench run but which
+no proof covers for every legal input. Its reason is read from the RTL and from
 the timing below, and it stays open. The survivors of seven more draws on both
 releases, with the answer to each, are in the run record of the mutant draws.
 
@@ -601,29 +717,32 @@ stuck at 1 after the right side's multiply          of ``make mutant-proofs``. T
                                                     reset holds, the flop takes 0 from
                                                     the reset registers at the first
                                                     clock edge
-``trunk_engine.sv:147``, bit 1 of the row-total     Argued. The bit is inverted for every
-address inverted                                    write and read of both banks, so the
-                                                    feeds are stored in another order and
-                                                    read back unchanged. MBIST addresses
-                                                    are not inverted, but after MBIST the
-                                                    previous frame has no rows, so no
-                                                    word is read before it is written
-                                                    again. A proof needs a model of both
-                                                    banks and was not written
+``trunk_engine.sv:147``, bit 1 of the row-total     Proved equal by ``address_trunk_147``
+address inverted                                    of ``make mutant-proofs``, with a
+                                                    model of both banks, under the
+                                                    assumptions that RESET_N stays high
+                                                    in the March and TEST_MODE is low.
+                                                    The bit is inverted for every write
+                                                    and read of both banks, so the feeds
+                                                    are stored in another order and read
+                                                    back unchanged
 ``mbist_port.sv:41``, address bit 8 inverted in     Caught by the first fault run. The
 the range of the red table                          red table then takes part in the
                                                     upper half of the pass, and its
                                                     coupling fault raises the flag in
                                                     cycle 2,904 instead of 3,415 to 3,419
-``correction_lanes.sv:150``, the trunk value of a   Argued. No row waits for the lanes,
-pending row                                         so the pending path is never taken
-``config_unit.sv:235``, offset write ready stuck    Argued. An offset write meets the
-at 1                                                offset read of a row start only if
+``correction_lanes.sv:150``, the trunk value of a   Proved equal by ``lanes_150``, under
+pending row                                         the assumption that no row waits for
+                                                    the lanes
+``config_unit.sv:235``, offset write ready stuck    Proved equal by ``config_235``, under
+at 1                                                the assumption that no offset write
+                                                    waits. An offset write meets the
+                                                    offset read of a row start only if
                                                     that row waits for the lanes
-``config_unit.sv:252``, index bit 9 stuck at 0      Argued. The bit is lost only while a
-while a write waits                                 write waits. Table indices never use
-                                                    it, and an offset write waits only
-                                                    as for ``config_unit.sv:235``
+``config_unit.sv:252``, index bit 9 stuck at 0      Proved equal by ``config_252``, under
+while a write waits                                 the same assumptions. The bit is lost
+                                                    only while a write waits, and table
+                                                    indices never use it
 ``stream_classifier.sv:49``, the word flag of a     Argued. An entry without a word
 FIFO entry stuck at 1                               carries a VS marker between bursts.
                                                     Taken as a word, it changes only
@@ -634,7 +753,8 @@ FIFO entry stuck at 1                               carries a VS marker between 
                                                     is dropped in part (see below)
 ==================================================  ====================================
 
-The three lanes mutants rest on a margin that was measured, not proved. In a scratch
+The assumptions of the lanes and offset proofs rest on a margin that was measured,
+not proved. In a scratch
 build with counters in the lanes, the nine case runs at 80 MHz with minimum blanking
 show the lanes idle for at least 102 core cycles before every row is ready, and no
 row ever pending. The closest offset write after an offset read came 60 core cycles

@@ -62,6 +62,72 @@ ran all ten proofs on commit d1aa1e7 and passed: ``trunk_301``,
 was seen to fail on a deliberately wrong copy. The sign-off command does not read
 these proofs, so its figures still count them as survivors.
 
+Proofs under the chip's guarantees
+----------------------------------
+
+Four survivors of the command's own draw had only an argument: the row-total
+address (``trunk_engine.sv:147``), the lanes' held request
+(``correction_lanes.sv:150``) and the offset write's wait (``config_unit.sv:235``
+and ``:252``). The last three change an output only after a row that waits for the
+lanes, which only timing outside the minimum blanking makes, so no legal test
+reaches them and no proof over every input exists. Their proofs now take what the
+rest of the chip guarantees as assumptions at the unit's ports, prove the
+invariants that follow, and leave the assumptions to a check in every bench run.
+
+* ``config_235`` and ``config_252`` prove the classifier and the configuration unit
+  together, with the clock gates turned into register enables. The view assumes
+  that offset writes are taken at once, that receive FIFO entries come in burst
+  order, that the datapath is reset with the power-on reset and that the clock
+  gates' test enable is low, and proves twelve invariants about packet checking.
+  ``config_209`` and ``config_245`` (two argued survivors of draws 4 and 8) use the
+  same view.
+* ``lanes_150`` proves that the lanes never hold a request while rows reach idle
+  lanes, on the RTL and on the mutant copy, then proves the copies equal with the
+  request tied low. Four more lanes survivors of draws 4, 5 and 8 use it.
+* ``address_trunk_147`` replaces both row-total banks with a model that tracks one
+  word and its partner at bit 1, runs the real MBIST controller, and assumes that
+  RESET_N stays high in the March and TEST_MODE is low.
+
+``make assumption-runs`` runs the twelve bench runs of both releases with six
+checks bound into the RTL, one for each assumption, and ``make assumption-bad``
+runs a copy that breaks each assumption. On commit a4b225d, 24 runs passed with all six checks armed, and every copy was stopped::
+
+  assumption-runs: every run keeps the proofs' assumptions
+  assumption-bad: assume_lanes stopped test=packets as it must
+  assumption-bad: assume_offset stopped test=packets as it must
+  assumption-bad: assume_order stopped test=packets as it must
+  assumption-bad: assume_reset stopped test=workload as it must
+  assumption-bad: assume_test stopped test=workload as it must
+  assumption-bad: assume_march stopped test=mbist as it must
+
+``make mutant-proofs`` on commit 9ad1bbc took 6 minutes, and ``make
+eco-mutant-proofs`` on commit a4b225d passed the same 20 proofs on release 1.1's
+copy::
+
+  prove: config_235 PASS, sby status PASS
+  prove: config_252 PASS, sby status PASS
+  prove: lanes_150 PASS, lemma on both copies and tied copies equal
+  prove: address_trunk_147 PASS, sby status PASS, 101 s
+  mutant-proofs: all proved
+
+The copies ``config_252_issue`` (bit 9 cleared at every write) and
+``lanes_150_live`` (the trunk value changed with no request held) fail their
+proofs, as do the trunk proof's wrong copies.
+
+==============================  ======  ======
+Survivors of the 16 draws       Before  After
+==============================  ======  ======
+Caught by a new test            20      20
+Proved equal                    10      22
+Of them under assumptions       0       12
+Open                            42      30
+==============================  ======  ======
+
+What the assumptions leave open: the bench runs show that rows reach idle lanes
+and that offset writes never wait at the minimum blanking and 80 MHz, but the margin
+itself (the lanes idle for at least 102 core cycles before a row is ready) was
+measured, not proved.
+
 Results
 -------
 
@@ -116,28 +182,28 @@ clock_gate.sv:10              u_core.u_config.gen_buffer[0].u_slot_gate.clock in
 clock_mux.sv:10               u_core.u_config.gen_buffer[0].u_slot_gate.clock stuck at 0 at pin A1 of u_core.u_pixel_clock_mux.u_cell                                                                                                            1.0/2 1.0/6 1.1/2 1.1/6  1.0/2 1.0/6 1.1/2 1.1/6  Open: scan mode only: the RTL has no stitched chains; the scan check of the routed netlist shifts and captures through this mux
 clock_mux.sv:10               u_core.u_core_dp_reset.test_mode stuck at 0 at pin S of u_core.u_pixel_clock_mux.u_cell                                                                                                                            1.0/4 1.1/4              1.0/4 1.1/4              Open: scan mode only, as pin A1
 clock_mux.sv:10               u_core.u_pixel_clock_mux.clock_0 inverted at pin A0 of u_core.u_pixel_clock_mux.u_cell                                                                                                                             1.0/8 1.1/8              none                     Test: reset_pixel_clock_phase: VOUT_CLK phase check in every run
-config_unit.sv:235, 239       'offset_write_valid & ~offset_write_ready' stuck at 0, in the logic of u_core.u_config.issue_free                                                                                                                  1.0/8 1.1/8              1.0/8 1.1/8              Open: needs an offset write that waits for a lane read, which only a row that waits for the lanes makes; no legal timing makes a row wait
+config_unit.sv:235, 239       'offset_write_valid & ~offset_write_ready' stuck at 0, in the logic of u_core.u_config.issue_free                                                                                                                  1.0/8 1.1/8              1.0/8 1.1/8              Proof: config_235: the same change of issue_free, proved under the assumptions that the bench runs check
 config_unit.sv:134, 136       'word_position != 5'd31' stuck at 1, in the logic of u_core.u_config.word_count                                                                                                                                    1.0/5 1.1/5              1.0/5 1.1/5              Open: argued equal: a packet has at most 19 words, so the count never wraps inside one
-config_unit.sv:235, 239       '~(offset_write_valid & ~offset_write_ready)' stuck at 1, in the logic of u_core.u_config.issue_free                                                                                                               1.0/own 1.1/own          1.0/own 1.1/own          Open: as the stuck-at-0 variant: needs a waiting row
+config_unit.sv:235, 239       '~(offset_write_valid & ~offset_write_ready)' stuck at 1, in the logic of u_core.u_config.issue_free                                                                                                               1.0/own 1.1/own          1.0/own 1.1/own          Proof: config_235, proved under the assumptions that the bench runs check
 config_unit.sv:192, 194       u_core.u_config.burst_overrun stuck at 0 in '~burst_overrun', in the logic of u_core.u_config.check_packet                                                                                                         1.0/2 1.1/2              none                     Test: data_config_192: overrun, a short table packet overrun by a long one
-config_unit.sv:206            u_core.u_config.decide_crc_match is never reset                                                                                                                                                                    1.1/4                    1.1/4                    Open: argued equal: loaded at check_packet before decide_packet reads it; clock-gate cells not in the proof model
+config_unit.sv:206            u_core.u_config.decide_crc_match is never reset                                                                                                                                                                    1.1/4                    1.1/4                    Proof: config_209, proved under the assumptions that the bench runs check
 config_unit.sv:170, 172       u_core.u_config.gen_buffer[12].slot_word is never reset                                                                                                                                                            1.0/7 1.1/7              1.0/7 1.1/7              Open: argued equal: slot 12 is read only by a packet of 12 or more payload words, which loads it first
-config_unit.sv:245, 249       u_core.u_config.packet_accepted stuck at 1 as the condition of 'end else if (packet_accepted) begin', in the logic of u_core.u_config.write_target                                                                 1.0/8 1.1/8              1.0/8 1.1/8              Open: argued equal: write_target is read only while writes are pending, when every new burst is an overrun
-config_unit.sv:270, 274       u_core.u_config.payload_data[20] stuck at 1 in 'end else if (issue_free) begin', in the logic of u_core.u_config.payload_data                                                                                      1.0/8 1.1/8              1.0/8 1.1/8              Open: matters only when an offset write stalls, which needs a waiting row
+config_unit.sv:245, 249       u_core.u_config.packet_accepted stuck at 1 as the condition of 'end else if (packet_accepted) begin', in the logic of u_core.u_config.write_target                                                                 1.0/8 1.1/8              1.0/8 1.1/8              Proof: config_245, proved under the assumptions that the bench runs check
+config_unit.sv:270, 274       u_core.u_config.payload_data[20] stuck at 1 in 'end else if (issue_free) begin', in the logic of u_core.u_config.payload_data                                                                                      1.0/8 1.1/8              1.0/8 1.1/8              Open: sets the offset data only while a table write waits and no offset write is valid; a proof needs the lanes with the configuration unit
 config_unit.sv:456, 471       u_core.u_config.shadow_trunk_gain[2] stuck at 0 in '(row_count == 10'd0) ? shadow_trunk_gain : active_trunk_gain', in the logic of u_core.u_config.trunk_gain                                                      1.0/8 1.1/8              none                     Test: data_config_456: extremes, a trunk gain beside a step of V
 config_unit.sv:394, 407       u_core.u_config.shadow_trunk_gain[3] stuck at 1                                                                                                                                                                    1.0/5 1.1/5              none                     Test: data_config_394: extremes, a trunk gain beside a step of V
-config_unit.sv:235, 239       u_core.u_lanes.offset_read stuck at 0 in 'offset_write_valid & ~offset_write_ready', in the logic of u_core.u_config.issue_free                                                                                    1.0/3 1.1/3              1.0/3 1.1/3              Open: needs an offset write that meets a lane read, which only a waiting row makes
-config_unit.sv:252, 256       u_core.u_config.write_index[9] stuck at 0 in 'end else if (write_active & issue_free) begin', in the logic of u_core.u_config.write_index                                                                          1.0/own 1.1/own          1.0/own 1.1/own          Open: needs a stalled offset write, which only a waiting row makes
+config_unit.sv:235, 239       u_core.u_lanes.offset_read stuck at 0 in 'offset_write_valid & ~offset_write_ready', in the logic of u_core.u_config.issue_free                                                                                    1.0/3 1.1/3              1.0/3 1.1/3              Proof: config_235: the same change of issue_free, proved under the assumptions that the bench runs check
+config_unit.sv:252, 256       u_core.u_config.write_index[9] stuck at 0 in 'end else if (write_active & issue_free) begin', in the logic of u_core.u_config.write_index                                                                          1.0/own 1.1/own          1.0/own 1.1/own          Proof: config_252, proved under the assumptions that the bench runs check
 correction_lane.sv:74         bit 21 of '44'(rail_low_b) + (44'(rail_high_b) <<< 8)' stuck at 1 in '44'(rail_low_b) + (44'(rail_high_b) <<< 8) + $signed({4'd0, level_b, 24'd0})', in the logic of u_core.u_lanes.gen_lane[1].u_lane.drop_total  1.0/2                    none                     Proof: lane_74 (SAT): bits 43 to 24 of the sum never change
 correction_lane.sv:58, 60     u_core.u_lanes.gen_lane[1].u_lane.rail_low_b[11] stuck at 1                                                                                                                                                        none                     1.0/2 1.1/2              Open: changes the drop only through a carry into bit 24, which needs bits 11 to 23 of the rail sum all ones, and then by one step, which moves an output code only for large gains; no run aims at it
 correction_lanes.sv:248, 252  'issue_bank == 1'(bank)' stuck at 1 in 'word_issue && issue_bank == 1'(bank)', in the logic of u_core.u_lanes.gen_window_input[0].bank_read                                                                        1.0/2 1.1/2              1.0/2 1.1/2              Open: argued equal: it adds reads of bank 0 that nothing uses
-correction_lanes.sv:162, 164  'row_ready && (pending_valid || !row_idle)' inverted as the condition of 'end else if (row_ready && (pending_valid || !row_idle)) begin', in the logic of u_core.u_lanes.pending_right                             1.0/5 1.1/5              1.0/5 1.1/5              Open: needs a row that waits for the lanes; rows arrive at least 1,056 VIN_CLK cycles apart and leave in 1,024
-correction_lanes.sv:162, 164  'row_ready && (pending_valid || !row_idle)' stuck at 0 as the condition of 'end else if (row_ready && (pending_valid || !row_idle)) begin', in the logic of u_core.u_lanes.pending_feed                            1.0/4 1.0/8 1.1/4 1.1/8  1.0/4 1.0/8 1.1/4 1.1/8  Open: needs a waiting row
-correction_lanes.sv:162, 164  'row_ready && (pending_valid || !row_idle)' stuck at 1 as the condition of 'end else if (row_ready && (pending_valid || !row_idle)) begin', in the logic of u_core.u_lanes.pending_right                           1.0/4 1.1/4              1.0/4 1.1/4              Open: needs a waiting row
+correction_lanes.sv:162, 164  'row_ready && (pending_valid || !row_idle)' inverted as the condition of 'end else if (row_ready && (pending_valid || !row_idle)) begin', in the logic of u_core.u_lanes.pending_right                             1.0/5 1.1/5              1.0/5 1.1/5              Proof: lanes_162_inverted, proved under the assumptions that the bench runs check
+correction_lanes.sv:162, 164  'row_ready && (pending_valid || !row_idle)' stuck at 0 as the condition of 'end else if (row_ready && (pending_valid || !row_idle)) begin', in the logic of u_core.u_lanes.pending_feed                            1.0/4 1.0/8 1.1/4 1.1/8  1.0/4 1.0/8 1.1/4 1.1/8  Proof: lanes_162, proved under the assumptions that the bench runs check
+correction_lanes.sv:162, 164  'row_ready && (pending_valid || !row_idle)' stuck at 1 as the condition of 'end else if (row_ready && (pending_valid || !row_idle)) begin', in the logic of u_core.u_lanes.pending_right                           1.0/4 1.1/4              1.0/4 1.1/4              Proof: lanes_162_right, proved under the assumptions that the bench runs check
 correction_lanes.sv:204, 208  'window_bank == issue_bank' stuck at 1 in 'window_write && window_bank == issue_bank', in the logic of u_core.u_lanes.window_conflict                                                                              1.0/4 1.1/4              1.0/4 1.1/4              Open: only slows the lanes' reads; at least 1.95 read slots are free for each one needed
 correction_lanes.sv:186       u_core.u_lanes.row_start stuck at 1 as the condition of 'end else if (row_start) begin', in the logic of u_core.u_lanes.row_hold_black                                                                             1.1/6                    1.1/6                    Open: release 1.1: the active BLACK_HOLD changes only when a frame's first row ends, at least 2 rows of blanking after the previous row's correction
-correction_lanes.sv:150, 152  u_core.u_lanes.pending_right[4] inverted in 'pending_valid ? pending_right : trunk_right', in the logic of u_core.u_lanes.start_right                                                                              1.0/own 1.1/own          1.0/own 1.1/own          Open: needs a waiting row
-correction_lanes.sv:154, 156  u_core.u_lanes.pending_right[5] stuck at 0                                                                                                                                                                         1.0/5 1.1/5              1.0/5 1.1/5              Open: needs a waiting row
+correction_lanes.sv:150, 152  u_core.u_lanes.pending_right[4] inverted in 'pending_valid ? pending_right : trunk_right', in the logic of u_core.u_lanes.start_right                                                                              1.0/own 1.1/own          1.0/own 1.1/own          Proof: lanes_150, proved under the assumptions that the bench runs check
+correction_lanes.sv:154, 156  u_core.u_lanes.pending_right[5] stuck at 0                                                                                                                                                                         1.0/5 1.1/5              1.0/5 1.1/5              Proof: lanes_154, proved under the assumptions that the bench runs check
 correction_lanes.sv:325, 329  u_core.u_lanes.offset_read is never reset                                                                                                                                                                          1.0/3 1.0/8 1.1/3 1.1/8  1.0/3 1.0/8 1.1/3 1.1/8  Open: argued equal: no offset write is pending when a datapath reset starts
 current_estimator.sv:294      '~bank' inverted, in the logic of u_core.u_estimator.bank                                                                                                                                                          1.0/5 1.1/5              1.0/5 1.1/5              Open: the reading of a row stays ahead of the next burst's window writes; a case with 32 to 47-cycle gaps passes on the mutant
 current_estimator.sv:189      u_core.u_estimator.d_first is never reset                                                                                                                                                                          1.0/4 1.1/4              1.0/4 1.1/4              Proof: estimator_189
@@ -171,7 +237,7 @@ sync_cell.sv:13               u_core.u_rx_fifo.gen_pointer_sync[0].u_read_to_wri
 sync_cell.sv:13               u_core.u_tx_fifo.gen_pointer_sync[1].u_write_to_read.stage2 is never reset                                                                                                                                         1.0/2 1.1/2              1.0/2 1.1/2              Open: argued equal: it takes stage 1's reset value at the first pixel clock edge of the reset
 trunk_engine.sv:93            'op_remaining_left | op_remaining_right' stuck at 1 in 'operand_a + operand_b + {36'd0, op_remaining_left | op_remaining_right}', in the logic of u_core.u_trunk.adder_sum                                         1.0/5 1.1/5              none                     Test: data_trunk_93: extremes
 trunk_engine.sv:86            '~walk_busy' stuck at 1, in the logic of u_core.u_trunk.multiply_step                                                                                                                                              1.0/2 1.1/2              1.0/2 1.1/2              Open: needs a multiply while a row's feeds are summed, which the row timing excludes
-trunk_engine.sv:147           bit 1 of the value after 'if (feed_write) begin' inverted, in the logic of u_core.u_trunk.total_address                                                                                                            1.0/own 1.1/own          1.0/own 1.1/own          Open: argued equal: the same address change applies to every functional access of both banks
+trunk_engine.sv:147           bit 1 of the value after 'if (feed_write) begin' inverted, in the logic of u_core.u_trunk.total_address                                                                                                            1.0/own 1.1/own          1.0/own 1.1/own          Proof: address_trunk_147, proved with a model of both banks under the assumptions that the bench runs check
 trunk_engine.sv:331           bit 24 of the value after 'if (multiply_right) begin' stuck at 1 in 'if (multiply_right) begin', in the logic of u_core.u_trunk.product                                                                            1.0/own 1.1/own          1.0/own 1.1/own          Proof: trunk_331
 trunk_engine.sv:241           bit 6 of a constant inverted in 'end else if (frame_switch) begin', in the logic of u_core.u_trunk.frame_total_left                                                                                                1.0/6 1.1/6              none                     Test: data_trunk_241: extremes
 trunk_engine.sv:122           bit 3 of the value after 'frame_wait <= FRAME_DELAY;' stuck at 0, in the logic of u_core.u_trunk.frame_wait                                                                                                        1.0/3 1.1/3              1.0/3 1.1/3              Open: at the tightest legal timing the early frame switch falls in the walk's last cycle and writes the same value
@@ -196,18 +262,18 @@ the flag unknown after every reset, and no run checks it.
 
 No legal input makes a row wait for the lanes. Rows arrive at least 1,056 VIN_CLK
 cycles apart and leave in 1,024, and the lanes run at 118 MHz against at most
-80 MHz. Ten of the open survivors, three of them in the command's own draw, need
-such a row. A test of them would need timing that the specification excludes, and
-a proof would need the whole chip with the interface's timing as assumptions, which
-was not written.
+80 MHz. Nine survivors, three of them in the command's own draw, change an output
+only after such a row or the offset write that it delays. A test of them would need
+timing that the specification excludes, so they are proved under assumptions
+instead (see below).
 
 Open
 ----
 
-* The command's own draw keeps five survivors with neither test nor proof in both
-  releases: ``trunk_engine.sv:147``, ``correction_lanes.sv:150``,
-  ``config_unit.sv:235`` and ``:252`` (``:239`` and ``:256`` in release 1.1) and
-  ``stream_classifier.sv:49``. Each has its reason in the table.
+* The command's own draw keeps one survivor with neither test nor proof in both
+  releases, ``stream_classifier.sv:49``, with its reason in the table. Four more
+  of its survivors are proved only under the assumptions below, which the bench
+  runs check but no proof covers for every legal input.
 * Draws 2 and 8 miss the bar over all modules in both releases.
 * The pass length of 5,133 cycles and the flag delay of 15 cycles that the MBIST
   checks pin are the design's own figures. The specification bounds a pass only

@@ -20,7 +20,10 @@ a88261d rebuilt both releases at 8 threads with the same SHA-256 of every routed
 DEF and netlist as before, and signed off both with the new bench
 ([runs/release_evidence.rst](runs/release_evidence.rst)). The panel outputs keep
 setup margin with flex leads of up to 3 nH
-([runs/flex_switching.rst](runs/flex_switching.rst)).
+([runs/flex_switching.rst](runs/flex_switching.rst)). Since commit 9ad1bbc,
+`make mutant-proofs` also proves four more of the sign-off draw's survivors equal
+to the RTL, under assumptions about the rest of the chip that every bench run
+checks.
 
 **What changed from release 1.0.** With CORRECT_EN and BLACK_HOLD both set, a
 subpixel of code 0 now leaves as 0, so black stays black under positive offsets
@@ -158,12 +161,19 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   `make mutant-draws` on commit d1aa1e7), draws 2 and 8 miss the bar of 26 of 30
   over all modules in both releases, at 22 and 25 of 30; every draw meets the
   control bar. Of the 72 survivors seen before and after the new bench, 20 are
-  caught by new tests, 10 are proved equal and 42 are open with a reason
-  ([runs/mutant_draws.rst](runs/mutant_draws.rst)). Ten of the open ones need a
-  row that waits for the lanes and five need a full or dropping receive FIFO,
-  which no legal input makes; four act only in scan mode, where the RTL has no
-  chains; one needs a 769th row, beyond the bench's time. The other 22 are
-  argued equal to the RTL in every legal input, without a proof.
+  caught by new tests, 22 are proved equal and 30 are open with a reason
+  ([runs/mutant_draws.rst](runs/mutant_draws.rst)). Five of the open ones need a
+  full or dropping receive FIFO, which no legal input makes; four act only in
+  scan mode, where the RTL has no chains; one needs a 769th row, beyond the
+  bench's time. The other 20 are argued equal to the RTL in every legal input,
+  without a proof.
+* Twelve of the 22 proved survivors are proved only under assumptions about what
+  the rest of the chip gives their unit: no row waits for the lanes, no offset
+  write waits, receive FIFO entries come in burst order, the datapath is reset
+  with the power-on reset, RESET_N stays high in the March and TEST_MODE is low.
+  `make assumption-runs` checks all six in the twelve bench runs of both releases
+  (commit a4b225d), but no proof covers every legal input: the first two
+  rest on the minimum blanking's margin, which was measured in the runs.
 * No legal input sets RX_OVERFLOW in this RTL, because every datapath reset and
   the MBIST hold reset both clock domains together, so no run checks that flag.
 * The MBIST checks pin the design's own pass length (5,133 cycles) and flag delay
@@ -188,13 +198,13 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
 * The pad ring's rails, IOVDD and IOVSS are not part of the drop analysis. The
   drop along the rails is estimated by hand at about 0.3 mV.
 * Sign-off's own draw leaves seven surviving mutants, four of 30 and three of 20
-  in control logic, in both releases. `make mutant-proofs` proves two of them
-  (`trunk_engine.sv:331` and `:288`) equal to the RTL, which sign-off does not
-  read; the red table's MBIST range is now caught by a test. The other five
-  (`trunk_engine.sv:147`, `correction_lanes.sv:150`, `config_unit.sv:235` and
-  `:252`, `stream_classifier.sv:49`) have reasons from the RTL and the
-  interface's timing, and neither a test nor a proof. See
-  [doc/verification.rst](doc/verification.rst).
+  in control logic, in both releases. `make mutant-proofs` proves six of them
+  equal to the RTL, which sign-off does not read: `trunk_engine.sv:331` and
+  `:288` from a start of zeros, and `trunk_engine.sv:147`,
+  `correction_lanes.sv:150`, `config_unit.sv:235` and `:252` under the
+  assumptions above. The red table's MBIST range is now caught by a test.
+  `stream_classifier.sv:49` has a reason from the RTL and the interface's timing,
+  and neither a test nor a proof. See [doc/verification.rst](doc/verification.rst).
 * 205 of 23,087 compare points of the sign-off command's RTL check rest on
   random simulation rather than a proof (release 1.0).
 * The timing models give the panel outputs up to 0.117 ns less setup slack than
@@ -228,7 +238,10 @@ checkout.
 | `make eco-handoff` | The same views of release 1.1, from the ECO layout, into `build/handoff_1_1` |
 | `make board-timing`, `make pad-table` | The integration notes' board-level timing from a sign-off run, and the plan's pad table from the layout |
 | `make picture` | The layout and clock tree pictures of this README |
-| `make mutant-proofs` | The proofs that ten surviving mutants equal the RTL |
+| `make mutant-proofs` | The 20 proofs that surviving mutants equal the RTL, ten of them under the chip's guarantees at their units' ports (about 5 minutes) |
+| `make eco-mutant-proofs` | The same proofs on release 1.1's patched copy |
+| `make assumption-runs` | The twelve bench runs of both releases with checks of every assumption that the proofs make |
+| `make assumption-bad` | Each assumption check against a copy of the RTL that breaks it; every check must stop its run |
 | `make mutant-draws` | The sign-off command's mutant check with its own draw and seeds 2 to 8 on both releases, with every survivor listed (about 25 minutes, outside CI) |
 | `make mutant-kills` | The bench against each mutant copy in `formal/mutants`, on both releases; the runs named in `formal/kills` must fail |
 | `make flex-switching` | Simultaneous switching of the panel outputs on the flex edge, in ngspice with the kit's IO cell netlists (after `make handoff`) |
