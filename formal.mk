@@ -59,21 +59,23 @@ mutant-kills:
 
 # Proof assumptions on the chip
 # The proofs of config_235, config_252, lanes_150 and trunk_147 assume what the rest of the chip guarantees at their
-# units' ports. formal/assumption_checks.sv checks those assumptions in every bench run, release 1.0 here and release 1.1 in
-# the patched copy. Each run must pass and show its six checks armed.
+# units' ports. formal/assumption_checks.sv checks those assumptions in every bench run, in Verilator and in the
+# simulator, release 1.0 here and release 1.1 in the patched copy. Each run must pass and show its six checks armed.
 ASSUMPTION_DIR := $(abspath build/assumptions)
 ASSUMPTION_CHECKS := $(abspath formal/assumption_checks.sv)
 .PHONY: assumption-runs
 assumption-runs: eco-tree
 	@status=0; \
-	$(MAKE) --no-print-directory bench-verilator BENCH_DIR=$(ASSUMPTION_DIR)/1_0 \
-	  BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
-	$(ECO_IN_TREE) bench-verilator BENCH_DIR=$(ASSUMPTION_DIR)/1_1 BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
-	for release in 1_0 1_1; do \
-	  runs=$$(ls $(ASSUMPTION_DIR)/$$release/verilator/logs/*.log 2>/dev/null | wc -l); \
-	  [ $$runs -eq 12 ] || { echo "assumption-runs: $$release has $$runs run logs, not 12"; status=1; }; \
-	  grep -q FAIL $(ASSUMPTION_DIR)/$$release/verilator/summary.txt && status=1; \
-	  for log in $(ASSUMPTION_DIR)/$$release/verilator/logs/*.log; do \
+	for simulator in verilator simulator; do \
+	  $(MAKE) --no-print-directory bench-$$simulator BENCH_DIR=$(ASSUMPTION_DIR)/1_0 \
+	    BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
+	  $(ECO_IN_TREE) bench-$$simulator BENCH_DIR=$(ASSUMPTION_DIR)/1_1 BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
+	done; \
+	for run in 1_0/verilator 1_1/verilator 1_0/simulator 1_1/simulator; do \
+	  runs=$$(ls $(ASSUMPTION_DIR)/$$run/logs/*.log 2>/dev/null | wc -l); \
+	  [ $$runs -eq 12 ] || { echo "assumption-runs: $$run has $$runs run logs, not 12"; status=1; }; \
+	  grep -q FAIL $(ASSUMPTION_DIR)/$$run/summary.txt && status=1; \
+	  for log in $(ASSUMPTION_DIR)/$$run/logs/*.log; do \
 	    armed=$$(grep -c "^assumption checks: armed" $$log); \
 	    [ $$armed -eq 6 ] || { echo "assumption-runs: $$log shows $$armed of 6 checks armed"; status=1; }; \
 	  done; \
