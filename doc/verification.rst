@@ -617,8 +617,9 @@ of the offsets, changes the output of these mutants, and only timing that breaks
 minimum blanking makes either. A view file states what the chip guarantees as
 assumptions at the unit's ports, and proves the invariants that follow as
 assertions. The assumptions are not proved. ``make assumption-runs`` checks every
-one of them in all twelve bench runs of both releases, with the checks of
-``formal/assumption_checks.sv`` bound into the RTL. The bench itself is unchanged.
+one of them in all twelve bench runs of both releases, in Verilator and in the
+simulator, with the checks of ``formal/assumption_checks.sv`` bound into the RTL.
+The bench itself is unchanged, so the sign-off command does not run these checks.
 
 * ``config_235``, ``config_252``, ``config_209`` and ``config_245`` read the
   classifier and the configuration unit (``formal/config_path.sv``) with
@@ -663,7 +664,8 @@ inverted for the written bank only), ``--flip 0`` (a wrong address relation) and
 Command                               Result
 ====================================  ==============================================
 ``make assumption-runs``              Runs the twelve bench runs of release 1.0 and
-                                      of release 1.1 with the six checks below, and
+                                      of release 1.1, in Verilator and in the
+                                      simulator, with the six checks below, and
                                       fails unless every run passes with all six
                                       armed
 ``make assumption-bad``               Runs a copy of the RTL that breaks each

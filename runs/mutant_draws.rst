@@ -88,9 +88,11 @@ invariants that follow, and leave the assumptions to a check in every bench run.
   word and its partner at bit 1, runs the real MBIST controller, and assumes that
   RESET_N stays high in the March and TEST_MODE is low.
 
-``make assumption-runs`` runs the twelve bench runs of both releases with six
-checks bound into the RTL, one for each assumption, and ``make assumption-bad``
-runs a copy that breaks each assumption. On commit a4b225d, 24 runs passed with all six checks armed, and every copy was stopped::
+``make assumption-runs`` runs the twelve bench runs of both releases, in Verilator
+and in the simulator, with six checks bound into the RTL, one for each assumption.
+``make assumption-bad`` runs a copy that breaks each assumption. On commit fe0acf4
+all 48 runs passed with the six checks armed, and on commit a4b225d every copy was
+stopped by its check::
 
   assumption-runs: every run keeps the proofs' assumptions
   assumption-bad: assume_lanes stopped test=packets as it must

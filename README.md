@@ -171,8 +171,9 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   the rest of the chip gives their unit: no row waits for the lanes, no offset
   write waits, receive FIFO entries come in burst order, the datapath is reset
   with the power-on reset, RESET_N stays high in the March and TEST_MODE is low.
-  `make assumption-runs` checks all six in the twelve bench runs of both releases
-  (commit a4b225d), but no proof covers every legal input: the first two
+  `make assumption-runs` checks all six in the twelve bench runs of both releases,
+  in Verilator and in the simulator (commit fe0acf4), but no proof covers every
+  legal input, and the sign-off command does not run these checks: the first two
   rest on the minimum blanking's margin, which was measured in the runs.
 * No legal input sets RX_OVERFLOW in this RTL, because every datapath reset and
   the MBIST hold reset both clock domains together, so no run checks that flag.
@@ -240,7 +241,7 @@ checkout.
 | `make picture` | The layout and clock tree pictures of this README |
 | `make mutant-proofs` | The 20 proofs that surviving mutants equal the RTL, ten of them under the chip's guarantees at their units' ports (about 5 minutes) |
 | `make eco-mutant-proofs` | The same proofs on release 1.1's patched copy |
-| `make assumption-runs` | The twelve bench runs of both releases with checks of every assumption that the proofs make |
+| `make assumption-runs` | The twelve bench runs of both releases, in Verilator and in the simulator, with checks of every assumption that the proofs make |
 | `make assumption-bad` | Each assumption check against a copy of the RTL that breaks it; every check must stop its run |
 | `make mutant-draws` | The sign-off command's mutant check with its own draw and seeds 2 to 8 on both releases, with every survivor listed (about 25 minutes, outside CI) |
 | `make mutant-kills` | The bench against each mutant copy in `formal/mutants`, on both releases; the runs named in `formal/kills` must fail |
