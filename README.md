@@ -104,6 +104,7 @@ timing is the sign-off timing itself.
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches (release 1.0: 98.8%, 97.0%) | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in both releases (run release_evidence) | mutants |
 | Mutants, seven more draws | none | 12 of 16 draws meet the bars (commit d1aa1e7) | `make mutant-draws` |
+| Survivors of the 16 draws | none | 72: 20 caught by tests, 22 proved equal (12 under assumptions checked in every bench run), 30 open (proofs on commit 9ad1bbc) | `make mutant-proofs`, `make assumption-runs` |
 | Flex edge switching | none | setup margin 0.10 ns left at 3 nH, no input glitch (run flex_switching_1) | `make flex-switching` |
 
 ## Status
