@@ -637,7 +637,7 @@ The bench itself is unchanged, so the sign-off command does not run these checks
   and holds the datapath in reset for the pass, as the core does.
 
 The configuration proofs take the classifier along, so that packets arrive as
-bursts, and prove twelve invariants about packet checking and the write index. The
+bursts, and prove sixteen invariants about packet checking and the write index. The
 unit's clock gates become register enables for the proof (``formal/ungate.py``),
 because the latch of each gate holds the enable from the low phase of the clock.
 

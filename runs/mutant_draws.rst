@@ -78,7 +78,7 @@ invariants that follow, and leave the assumptions to a check in every bench run.
   together, with the clock gates turned into register enables. The view assumes
   that offset writes are taken at once, that receive FIFO entries come in burst
   order, that the datapath is reset with the power-on reset and that the clock
-  gates' test enable is low, and proves twelve invariants about packet checking.
+  gates' test enable is low, and proves sixteen invariants about packet checking.
   ``config_209`` and ``config_245`` (two argued survivors of draws 4 and 8) use the
   same view.
 * ``lanes_150`` proves that the lanes never hold a request while rows reach idle
