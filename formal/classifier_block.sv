@@ -1,0 +1,186 @@
+// Receive block for the classifier proof
+
+module classifier_block #(
+  parameter bit MUTANT = 1'b0
+) (
+  input  logic         clock,
+  input  logic         rst_n,
+  input  logic         por_rst_n,
+  input  logic         fifo_valid,
+  input  logic [27:0]  fifo_data,
+  input  logic         overflow_toggle,
+  input  logic         scan_enable_internal,
+  input  logic         offset_write_ready,
+  input  logic         mbist_enable,
+  input  logic         mbist_access,
+  input  logic         mbist_write,
+  input  logic         mbist_pattern,
+  input  logic [8:0]   mbist_address,
+  input  logic         mbist_compare,
+  output logic         fifo_take,
+  output logic         word_valid,
+  output logic [23:0]  word_data,
+  output logic         word_first,
+  output logic         word_last,
+  output logic [10:0]  word_index,
+  output logic         burst_end,
+  output logic [1:0]   burst_class,
+  output logic [9:0]   row_index,
+  output logic         frame_start,
+  output logic [9:0]   row_count,
+  output logic         frame_active,
+  output logic         format_error,
+  output logic         length_error,
+  output logic         correct_enable,
+  output logic [15:0]  rail_gain,
+  output logic [15:0]  trunk_gain,
+  output logic [319:0] gain_red,
+  output logic [319:0] gain_green,
+  output logic [319:0] gain_blue,
+  output logic         offset_write_valid,
+  output logic [9:0]   offset_write_row,
+  output logic [23:0]  offset_write_data,
+  output logic         datapath_reset,
+  output logic         bank_invalidate,
+  output logic         irq,
+  output logic         window_write,
+  output logic         window_bank,
+  output logic [8:0]   window_address,
+  output logic [63:0]  window_data,
+  output logic         row_ready,
+  output logic [9:0]   row_ready_index,
+  output logic         row_ready_bank,
+  output logic [17:0]  row_feed_left,
+  output logic         feed_write,
+  output logic [9:0]   feed_row,
+  output logic [15:0]  feed_left,
+  output logic [15:0]  feed_right,
+  output logic [2:0]   mbist_fail
+);
+
+  logic        lut_write_valid;
+  logic [1:0]  lut_write_select;
+  logic [7:0]  lut_write_address;
+  logic [15:0] lut_write_data;
+  logic        lut_write_ready;
+
+  // Classify, from the RTL or the mutant copy
+  if (MUTANT) begin : g_classifier
+    stream_classifier_mutant u_classifier (
+      .clock        (clock),
+      .rst_n        (rst_n),
+      .fifo_valid   (fifo_valid),
+      .fifo_data    (fifo_data),
+      .fifo_take    (fifo_take),
+      .word_valid   (word_valid),
+      .word_data    (word_data),
+      .word_first   (word_first),
+      .word_last    (word_last),
+      .word_index   (word_index),
+      .burst_end    (burst_end),
+      .burst_class  (burst_class),
+      .row_index    (row_index),
+      .frame_start  (frame_start),
+      .row_count    (row_count),
+      .frame_active (frame_active),
+      .format_error (format_error),
+      .length_error (length_error)
+    );
+  end else begin : g_classifier
+    stream_classifier u_classifier (
+      .clock        (clock),
+      .rst_n        (rst_n),
+      .fifo_valid   (fifo_valid),
+      .fifo_data    (fifo_data),
+      .fifo_take    (fifo_take),
+      .word_valid   (word_valid),
+      .word_data    (word_data),
+      .word_first   (word_first),
+      .word_last    (word_last),
+      .word_index   (word_index),
+      .burst_end    (burst_end),
+      .burst_class  (burst_class),
+      .row_index    (row_index),
+      .frame_start  (frame_start),
+      .row_count    (row_count),
+      .frame_active (frame_active),
+      .format_error (format_error),
+      .length_error (length_error)
+    );
+  end
+
+  // Configure, as in the core
+  config_unit u_config (
+    .clock                (clock),
+    .rst_n                (por_rst_n),
+    .word_valid           (word_valid),
+    .word_data            (word_data),
+    .word_first           (word_first),
+    .word_last            (word_last),
+    .burst_end            (burst_end),
+    .burst_class          (burst_class),
+    .row_count            (row_count),
+    .format_error         (format_error),
+    .length_error         (length_error),
+    .overflow_toggle      (overflow_toggle),
+    .scan_enable_internal (scan_enable_internal),
+    .correct_enable       (correct_enable),
+    .rail_gain            (rail_gain),
+    .trunk_gain           (trunk_gain),
+    .gain_red             (gain_red),
+    .gain_green           (gain_green),
+    .gain_blue            (gain_blue),
+    .lut_write_valid      (lut_write_valid),
+    .lut_write_select     (lut_write_select),
+    .lut_write_address    (lut_write_address),
+    .lut_write_data       (lut_write_data),
+    .lut_write_ready      (lut_write_ready),
+    .offset_write_valid   (offset_write_valid),
+    .offset_write_row     (offset_write_row),
+    .offset_write_data    (offset_write_data),
+    .offset_write_ready   (offset_write_ready),
+    .datapath_reset       (datapath_reset),
+    .bank_invalidate      (bank_invalidate),
+    .irq                  (irq)
+  );
+
+  // Estimate currents, as in the core
+  current_estimator u_estimator (
+    .clock             (clock),
+    .rst_n             (rst_n),
+    .por_rst_n         (por_rst_n),
+    .word_valid        (word_valid),
+    .word_data         (word_data),
+    .word_first        (word_first),
+    .word_last         (word_last),
+    .word_index        (word_index),
+    .burst_end         (burst_end),
+    .burst_class       (burst_class),
+    .row_index         (row_index),
+    .lut_write_valid   (lut_write_valid),
+    .lut_write_select  (lut_write_select),
+    .lut_write_address (lut_write_address),
+    .lut_write_data    (lut_write_data),
+    .lut_write_ready   (lut_write_ready),
+    .window_write      (window_write),
+    .window_bank       (window_bank),
+    .window_address    (window_address),
+    .window_data       (window_data),
+    .row_ready         (row_ready),
+    .row_ready_index   (row_ready_index),
+    .row_ready_bank    (row_ready_bank),
+    .row_feed_left     (row_feed_left),
+    .feed_write        (feed_write),
+    .feed_row          (feed_row),
+    .feed_left         (feed_left),
+    .feed_right        (feed_right),
+    .mbist_enable      (mbist_enable),
+    .mbist_access      (mbist_access),
+    .mbist_write       (mbist_write),
+    .mbist_pattern     (mbist_pattern),
+    .mbist_address     (mbist_address),
+    .mbist_compare     (mbist_compare),
+    .mbist_fail        (mbist_fail)
+  );
+
+endmodule

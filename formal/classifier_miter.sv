@@ -1,0 +1,554 @@
+// Classifier mutant miter
+
+`ifndef GAP
+`define GAP 40
+`endif
+
+`define GOLD_CLASSIFIER gold.g_classifier.u_classifier
+`define GATE_CLASSIFIER gate.g_classifier.u_classifier
+`define GOLD_CONFIG gold.u_config
+`define GATE_CONFIG gate.u_config
+`define GOLD_ESTIMATOR gold.u_estimator
+`define GATE_ESTIMATOR gate.u_estimator
+
+module classifier_miter (
+  input  logic        clock,
+  input  logic        rst_n,
+  input  logic        por_rst_n,
+  input  logic        fifo_valid,
+  input  logic [27:0] fifo_data,
+  input  logic        overflow_toggle,
+  input  logic        scan_enable_internal,
+  input  logic        offset_write_ready,
+  input  logic        mbist_enable,
+  input  logic        mbist_access,
+  input  logic        mbist_write,
+  input  logic        mbist_pattern,
+  input  logic [8:0]  mbist_address,
+  input  logic        mbist_compare
+);
+
+  localparam logic [1:0] TARGET_TABLE = 2'd1;
+
+  // Both copies of the block, with the same inputs
+  classifier_block #(.MUTANT(1'b0)) gold (
+    .clock(clock), .rst_n(rst_n), .por_rst_n(por_rst_n), .fifo_valid(fifo_valid), .fifo_data(fifo_data),
+    .overflow_toggle(overflow_toggle), .scan_enable_internal(scan_enable_internal),
+    .offset_write_ready(offset_write_ready), .mbist_enable(mbist_enable), .mbist_access(mbist_access),
+    .mbist_write(mbist_write), .mbist_pattern(mbist_pattern), .mbist_address(mbist_address),
+    .mbist_compare(mbist_compare)
+  );
+
+  classifier_block #(.MUTANT(1'b1)) gate (
+    .clock(clock), .rst_n(rst_n), .por_rst_n(por_rst_n), .fifo_valid(fifo_valid), .fifo_data(fifo_data),
+    .overflow_toggle(overflow_toggle), .scan_enable_internal(scan_enable_internal),
+    .offset_write_ready(offset_write_ready), .mbist_enable(mbist_enable), .mbist_access(mbist_access),
+    .mbist_write(mbist_write), .mbist_pattern(mbist_pattern), .mbist_address(mbist_address),
+    .mbist_compare(mbist_compare)
+  );
+
+  // Decode the entries
+  wire entry_word = fifo_valid & fifo_data[26];
+  wire entry_first = entry_word & fifo_data[25];
+  wire entry_last = entry_word & fifo_data[24];
+  wire entry_vs_only = fifo_valid & ~fifo_data[26];
+
+  // Follow the bursts at the FIFO
+  logic in_burst;
+  logic in_burst_delayed;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      in_burst <= 1'b0;
+      in_burst_delayed <= 1'b0;
+    end else begin
+      if (entry_first & ~entry_last)
+        in_burst <= 1'b1;
+      else if (entry_last)
+        in_burst <= 1'b0;
+      in_burst_delayed <= in_burst;
+    end
+  end
+
+  // Time the gaps
+  // These registers see a reset only at the clock edge, so that an assumption can still read the gap in the cycle
+  // where a reset asserts.
+  logic [6:0] since_end;
+  logic       gap_vs;
+  logic [5:0] gap_vs_count;
+  logic       burst_header;
+  logic [1:0] burst_position;
+  logic       burst_table;
+
+  always_ff @(posedge clock) begin
+    if (!por_rst_n) begin
+      since_end <= 7'd127;
+      gap_vs <= 1'b0;
+      gap_vs_count <= 6'd0;
+    end else begin
+      if (entry_last)
+        since_end <= 7'd1;
+      else if (since_end != 7'd127)
+        since_end <= since_end + 7'd1;
+
+      if (entry_word) begin
+        gap_vs <= 1'b0;
+        gap_vs_count <= 6'd0;
+      end else if (entry_vs_only & rst_n) begin
+        gap_vs <= 1'b1;
+        if (gap_vs_count != 6'd63)
+          gap_vs_count <= gap_vs_count + 6'd1;
+      end
+    end
+  end
+
+  // Mark a burst that is a table packet by its first two words
+  always_ff @(posedge clock) begin
+    if (!rst_n) begin
+      burst_header <= 1'b0;
+      burst_position <= 2'd0;
+      burst_table <= 1'b0;
+    end else if (entry_first) begin
+      burst_header <= fifo_data[23:0] == 24'hD1C0DE;
+      burst_position <= 2'd1;
+      burst_table <= 1'b0;
+    end else if (entry_word & (burst_position == 2'd1)) begin
+      burst_position <= 2'd2;
+      burst_table <= burst_header & (fifo_data[23:16] == 8'h10 | fifo_data[23:16] == 8'h11 |
+                                     fifo_data[23:16] == 8'h12);
+    end
+  end
+
+  // Remember MBIST for four cycles
+  logic [3:0] mbist_recent;
+
+  always_ff @(posedge clock)
+    mbist_recent <= {mbist_recent[2:0], mbist_enable};
+
+  // Input assumptions
+  // A0: the power-on reset holds the datapath reset. A1: an entry without a word is a VS marker alone. A2: it comes
+  // between bursts. A3: a burst starts with its first word and ends with its last. A4: a gap with a VS marker lasts
+  // at least GAP cycles from the last word to the next first word. A5: at most one VS marker per 2.95 cycles in a
+  // gap. A6: no reset and no MBIST while a table packet's writes may still be pending in such a gap. A7: MBIST
+  // only while the datapath is in reset and for four cycles after, an access only with MBIST and a compare only
+  // with an access, and scan is off.
+  always @* begin
+    assume (por_rst_n | ~rst_n);
+    assume (~scan_enable_internal);
+    assume (~(mbist_enable | (|mbist_recent)) | ~rst_n);
+    assume (~mbist_access | mbist_enable);
+    assume (~mbist_compare | mbist_access);
+    if (rst_n) begin
+`ifndef DROP_FRAMING
+      assume (~entry_vs_only | (fifo_data[27] & ~fifo_data[25] & ~fifo_data[24]));
+      assume (~entry_vs_only | ~in_burst);
+      assume (~entry_word | (fifo_data[25] == ~in_burst));
+`endif
+`ifndef DROP_GAP
+      assume (~(entry_first & gap_vs) | (since_end >= 7'(`GAP)));
+`endif
+`ifndef DROP_DENSITY
+      assume (~entry_vs_only | (16'd2500 * 16'(gap_vs_count) <= 16'd848 * (16'(since_end) + 16'd2)));
+`endif
+    end
+`ifndef DROP_QUIET
+    if (~in_burst & burst_table & gap_vs & (since_end < 7'(`GAP)))
+      assume (rst_n & por_rst_n & ~mbist_enable);
+`endif
+  end
+
+  // Stream
+  logic vs_taken;
+  logic word_dirty;
+  logic word_in_burst;
+  wire  gold_word = gold.word_valid;
+  wire  extra_word = gate.word_valid & ~gold.word_valid;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      vs_taken <= 1'b0;
+      word_dirty <= 1'b0;
+      word_in_burst <= 1'b0;
+    end else begin
+      vs_taken <= entry_vs_only;
+      if (entry_word)
+        word_dirty <= 1'b0;
+      else if (entry_vs_only)
+        word_dirty <= 1'b1;
+      if (gold_word & gold.word_first & ~gold.word_last)
+        word_in_burst <= 1'b1;
+      else if (gold_word & gold.word_last)
+        word_in_burst <= 1'b0;
+    end
+  end
+
+  // The next genuine word in the estimator's pipeline, if any, starts a burst
+  wire first_next = `GOLD_ESTIMATOR.c_valid ? `GOLD_ESTIMATOR.c_first :
+                    `GOLD_ESTIMATOR.b_valid ? `GOLD_ESTIMATOR.b_first :
+                    `GOLD_ESTIMATOR.a_valid ? `GOLD_ESTIMATOR.a_first :
+                    gold_word ? gold.word_first : ~word_in_burst;
+
+  always @* begin
+    `STREAM(gate.fifo_take == gold.fifo_take);
+    `STREAM(gate.word_valid == (gold.word_valid | vs_taken));
+    `STREAM(~(gold.word_valid & vs_taken));
+    `STREAM(gate.word_first == gold.word_first);
+    `STREAM(gate.word_last == gold.word_last);
+    `STREAM(gate.burst_end == gold.burst_end);
+    `STREAM(gate.burst_class == gold.burst_class);
+    `STREAM(gate.row_index == gold.row_index);
+    `STREAM(gate.frame_start == gold.frame_start);
+    `STREAM(gate.row_count == gold.row_count);
+    `STREAM(gate.frame_active == gold.frame_active);
+    `STREAM(gate.format_error == gold.format_error);
+    `STREAM(gate.length_error == gold.length_error);
+    `STREAM(`GATE_CLASSIFIER.header == `GOLD_CLASSIFIER.header);
+    `STREAM(word_dirty | (gate.word_index == gold.word_index));
+    `STREAM(word_dirty | (gate.word_data == gold.word_data));
+    `STREAM(~word_dirty | ~in_burst);
+    `STREAM(word_in_burst == in_burst_delayed);
+    `STREAM(~(gold_word & gold.word_first) | (gold.word_index == 11'd0));
+    `STREAM(~(gold_word & ~gold.word_first) | word_in_burst);
+    `STREAM(~(gold_word & gold.word_first) | ~word_in_burst);
+    `STREAM(~extra_word | ~word_in_burst);
+  end
+
+  // Configuration unit
+  logic        count_dirty;
+  logic [16:0] slot_dirty;
+  wire  [16:0] gold_slot_load;
+  wire  [16:0] gate_slot_load;
+  wire  [23:0] gold_payload [16];
+  wire  [23:0] gate_payload [16];
+
+  for (genvar slot = 0; slot < 17; slot++) begin : g_slot
+    assign gold_slot_load[slot] = `GOLD_CONFIG.word_valid & ~`GOLD_CONFIG.burst_overrun &
+                                  (`GOLD_CONFIG.word_position == 5'(slot + 1));
+    assign gate_slot_load[slot] = `GATE_CONFIG.word_valid & ~`GATE_CONFIG.burst_overrun &
+                                  (`GATE_CONFIG.word_position == 5'(slot + 1));
+  end
+
+  for (genvar slot = 0; slot < 16; slot++) begin : g_payload
+    assign gold_payload[slot] = `GOLD_CONFIG.gen_buffer[slot + 1].slot_word;
+    assign gate_payload[slot] = `GATE_CONFIG.gen_buffer[slot + 1].slot_word;
+  end
+
+  always_ff @(posedge clock or negedge por_rst_n) begin
+    if (!por_rst_n) begin
+      count_dirty <= 1'b0;
+      slot_dirty <= '0;
+    end else begin
+      if (gold_word & gold.word_first)
+        count_dirty <= 1'b0;
+      else if (extra_word)
+        count_dirty <= 1'b1;
+      slot_dirty <= (slot_dirty | gate_slot_load) & ~gold_slot_load;
+    end
+  end
+
+  // Write progress of each copy: issued, committed, left to do
+  wire [9:0] gold_committed = `GOLD_CONFIG.write_index - 10'(`GOLD_CONFIG.lut_write_valid);
+  wire [9:0] gate_committed = `GATE_CONFIG.write_index - 10'(`GATE_CONFIG.lut_write_valid);
+  wire [9:0] lag = gold_committed - gate_committed;
+  wire       gold_issued = `GOLD_CONFIG.lut_write_valid | `GOLD_CONFIG.register_strobe |
+                           `GOLD_CONFIG.offset_write_valid;
+  wire       gate_issued = `GATE_CONFIG.lut_write_valid | `GATE_CONFIG.register_strobe |
+                           `GATE_CONFIG.offset_write_valid;
+  wire [5:0] gold_work = 6'(`GOLD_CONFIG.write_remaining) + 6'(gold_issued) +
+                         6'(`GOLD_CONFIG.write_active & ~gold_issued);
+  wire [5:0] gate_work = 6'(`GATE_CONFIG.write_remaining) + 6'(gate_issued) +
+                         6'(`GATE_CONFIG.write_active & ~gate_issued);
+  wire [9:0] gold_start = `GOLD_CONFIG.write_index + 10'(`GOLD_CONFIG.write_remaining) -
+                          10'(`GOLD_CONFIG.decide_count);
+  wire [9:0] gate_start = `GATE_CONFIG.write_index + 10'(`GATE_CONFIG.write_remaining) -
+                          10'(`GATE_CONFIG.decide_count);
+  wire       in_gap = ~in_burst & (since_end >= 7'd2) & (since_end != 7'd127);
+  wire       table_writes = `GOLD_CONFIG.write_target == TARGET_TABLE;
+
+  always @* begin
+    `CONFIG(count_dirty | (gate.u_config.word_count == gold.u_config.word_count));
+    `CONFIG(count_dirty | (`GATE_CONFIG.crc_running == `GOLD_CONFIG.crc_running));
+    `CONFIG(count_dirty | (`GATE_CONFIG.crc_before_word == `GOLD_CONFIG.crc_before_word));
+    `CONFIG(count_dirty | (`GATE_CONFIG.latest_word == `GOLD_CONFIG.latest_word));
+    `CONFIG(~count_dirty | ~word_in_burst);
+    `CONFIG(~count_dirty | ~(gold_word & ~gold.word_first));
+    `CONFIG(~count_dirty | (`GATE_CONFIG.word_count >= `GOLD_CONFIG.word_count));
+    `CONFIG((gold_slot_load & ~gate_slot_load) == 17'd0);
+    `CONFIG(`GATE_CONFIG.burst_overrun == `GOLD_CONFIG.burst_overrun);
+    `CONFIG(`GATE_CONFIG.check_packet == `GOLD_CONFIG.check_packet);
+    `CONFIG(`GATE_CONFIG.decide_packet == `GOLD_CONFIG.decide_packet);
+    `CONFIG(`GATE_CONFIG.decide_count == `GOLD_CONFIG.decide_count);
+    `CONFIG(`GATE_CONFIG.decide_last_index == `GOLD_CONFIG.decide_last_index);
+    `CONFIG(`GATE_CONFIG.decide_crc_match == `GOLD_CONFIG.decide_crc_match);
+    `CONFIG(~(`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) | ~count_dirty);
+    `CONFIG(~(`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) | ~slot_dirty[0]);
+    `CONFIG(`GATE_CONFIG.write_target == `GOLD_CONFIG.write_target);
+    `CONFIG(`GATE_CONFIG.write_table == `GOLD_CONFIG.write_table);
+    `CONFIG(`GATE_CONFIG.register_strobe == `GOLD_CONFIG.register_strobe);
+    `CONFIG(`GATE_CONFIG.offset_write_valid == `GOLD_CONFIG.offset_write_valid);
+    `CONFIG(gate.offset_write_row == gold.offset_write_row);
+    `CONFIG(gate.offset_write_data == gold.offset_write_data);
+    `CONFIG(`GATE_CONFIG.datapath_reset == `GOLD_CONFIG.datapath_reset);
+    `CONFIG(`GATE_CONFIG.reset_hold == `GOLD_CONFIG.reset_hold);
+    `CONFIG(`GATE_CONFIG.bank_invalidate == `GOLD_CONFIG.bank_invalidate);
+    `CONFIG(`GATE_CONFIG.irq_enable == `GOLD_CONFIG.irq_enable);
+    `CONFIG(`GATE_CONFIG.u_overflow_sync.stage1 == `GOLD_CONFIG.u_overflow_sync.stage1);
+    `CONFIG(`GATE_CONFIG.u_overflow_sync.stage2 == `GOLD_CONFIG.u_overflow_sync.stage2);
+    `CONFIG(`GATE_CONFIG.overflow_previous == `GOLD_CONFIG.overflow_previous);
+    `CONFIG(`GATE_CONFIG.status == `GOLD_CONFIG.status);
+    `CONFIG(`GATE_CONFIG.irq == `GOLD_CONFIG.irq);
+    `CONFIG(`GATE_CONFIG.shadow_correct_enable == `GOLD_CONFIG.shadow_correct_enable);
+    `CONFIG(`GATE_CONFIG.shadow_rail_gain == `GOLD_CONFIG.shadow_rail_gain);
+    `CONFIG(`GATE_CONFIG.shadow_trunk_gain == `GOLD_CONFIG.shadow_trunk_gain);
+    `CONFIG(`GATE_CONFIG.correct_enable == `GOLD_CONFIG.correct_enable);
+    `CONFIG(`GATE_CONFIG.rail_gain == `GOLD_CONFIG.rail_gain);
+    `CONFIG(`GATE_CONFIG.active_trunk_gain == `GOLD_CONFIG.active_trunk_gain);
+    `CONFIG(gate.gain_red == gold.gain_red);
+    `CONFIG(gate.gain_green == gold.gain_green);
+    `CONFIG(gate.gain_blue == gold.gain_blue);
+    `CONFIG(gate.trunk_gain == gold.trunk_gain);
+
+    // Each copy's write engine
+    `CONFIG(`GOLD_CONFIG.write_active == (`GOLD_CONFIG.write_remaining != 5'd0));
+    `CONFIG(`GATE_CONFIG.write_active == (`GATE_CONFIG.write_remaining != 5'd0));
+    `CONFIG(`GOLD_CONFIG.write_remaining <= 5'd16);
+    `CONFIG(`GATE_CONFIG.write_remaining <= 5'd16);
+    `CONFIG(~`GOLD_CONFIG.write_active | (`GOLD_CONFIG.write_remaining <= `GOLD_CONFIG.decide_count));
+    `CONFIG(~`GOLD_CONFIG.lut_write_valid | (`GOLD_CONFIG.write_target == TARGET_TABLE));
+    `CONFIG(~`GATE_CONFIG.lut_write_valid | (`GATE_CONFIG.write_target == TARGET_TABLE));
+    `CONFIG(~gold_issued | (`GOLD_CONFIG.payload_index == `GOLD_CONFIG.write_index - 10'd1));
+    `CONFIG(~gate_issued | (`GATE_CONFIG.payload_index == `GATE_CONFIG.write_index - 10'd1));
+    `CONFIG(~gold_issued | (`GOLD_CONFIG.payload_data ==
+                            gold_payload[4'(`GOLD_CONFIG.write_index - 10'd1 - gold_start)]));
+    `CONFIG(~gate_issued | (`GATE_CONFIG.payload_data ==
+                            gate_payload[4'(`GATE_CONFIG.write_index - 10'd1 - gate_start)]));
+
+    // The mutant's writes trail the RTL's only in a table packet's gap with a VS marker
+    `CONFIG(lag <= 10'd16);
+    if (lag == 10'd0) begin
+      `CONFIG(`GATE_CONFIG.write_active == `GOLD_CONFIG.write_active);
+      `CONFIG(`GATE_CONFIG.write_slot == `GOLD_CONFIG.write_slot);
+      `CONFIG(`GATE_CONFIG.write_index == `GOLD_CONFIG.write_index);
+      `CONFIG(`GATE_CONFIG.write_remaining == `GOLD_CONFIG.write_remaining);
+      `CONFIG(`GATE_CONFIG.lut_write_valid == `GOLD_CONFIG.lut_write_valid);
+      `CONFIG(`GATE_CONFIG.payload_data == `GOLD_CONFIG.payload_data);
+      `CONFIG(`GATE_CONFIG.payload_index == `GOLD_CONFIG.payload_index);
+    end else begin
+      `CONFIG(table_writes & gap_vs & in_gap & burst_table);
+      `CONFIG(`GATE_CONFIG.write_remaining - `GOLD_CONFIG.write_remaining ==
+              5'(`GOLD_CONFIG.write_index - `GATE_CONFIG.write_index));
+      `CONFIG(gate_start == gold_start);
+      `CONFIG(`GATE_CONFIG.write_index <= `GOLD_CONFIG.write_index);
+    end
+    if (table_writes & in_gap) begin
+      `CONFIG((gold_work == 6'd0) | (7'(gold_work) + since_end <= 7'd21));
+      `CONFIG((gate_work == 6'd0) | (7'(gate_work) + since_end <= 7'd21 + 7'(gap_vs_count)));
+    end
+    `CONFIG(~`GOLD_CONFIG.check_packet | (since_end <= 7'd2));
+    `CONFIG(~`GOLD_CONFIG.decide_packet | (since_end <= 7'd3));
+    `CONFIG(~gold.burst_end | (since_end <= 7'd1));
+  end
+
+  // Buffer slots that differ are never read
+  for (genvar slot = 0; slot < 17; slot++) begin : g_slot_check
+    always @* begin
+      `CONFIG(slot_dirty[slot] | (`GATE_CONFIG.gen_buffer[slot].slot_word == `GOLD_CONFIG.gen_buffer[slot].slot_word));
+      `CONFIG(~slot_dirty[slot] | `GOLD_CONFIG.burst_overrun | (5'(slot + 1) >= `GOLD_CONFIG.word_count));
+      if (slot > 0) begin
+        `CONFIG(~slot_dirty[slot] | ~`GOLD_CONFIG.write_active |
+                (6'(slot) <= 6'(`GOLD_CONFIG.write_slot)) |
+                (6'(slot) > 6'(`GOLD_CONFIG.write_slot) + 6'(`GOLD_CONFIG.write_remaining)));
+        `CONFIG(~slot_dirty[slot] | ~`GATE_CONFIG.write_active |
+                (6'(slot) <= 6'(`GATE_CONFIG.write_slot)) |
+                (6'(slot) > 6'(`GATE_CONFIG.write_slot) + 6'(`GATE_CONFIG.write_remaining)));
+        `CONFIG(~slot_dirty[slot] | ~gold_issued | (6'(slot) != 6'(`GOLD_CONFIG.write_slot)));
+        `CONFIG(~slot_dirty[slot] | ~gate_issued | (6'(slot) != 6'(`GATE_CONFIG.write_slot)));
+      end
+    end
+  end
+
+  // Code-to-current tables
+  wire [2:0] gold_read;
+  wire [2:0] gate_read;
+  wire [2:0] joint_read;
+  wire [2:0] tracked_equal;
+  wire [2:0] tracked_read;
+  wire [9:0] gold_written = gold_committed - 10'(`GOLD_ESTIMATOR.lut_write);
+  wire [9:0] gate_written = gate_committed - 10'(`GATE_ESTIMATOR.lut_write);
+
+  `define TABLE_CHECK(NAME, INDEX) \
+    begin : g_``NAME \
+      wire [7:0]  address = gold.u_estimator.u_``NAME.u_macro.tracked_address; \
+      wire        in_flight = (10'(address) >= gate_written) & (10'(address) < gold_written) & \
+                              (`GOLD_CONFIG.write_table == 2'd``INDEX) & table_writes; \
+      assign gold_read[INDEX] = gold.u_estimator.u_``NAME.u_macro.read_now; \
+      assign gate_read[INDEX] = gate.u_estimator.u_``NAME.u_macro.read_now; \
+      assign joint_read[INDEX] = gold_read[INDEX] & gate_read[INDEX] & \
+        (gold.u_estimator.u_``NAME.u_macro.address == gate.u_estimator.u_``NAME.u_macro.address) & \
+        (gold.u_estimator.u_``NAME.u_macro.write_now == gate.u_estimator.u_``NAME.u_macro.write_now) & \
+        (~gold.u_estimator.u_``NAME.u_macro.write_now | \
+         ((gold.u_estimator.u_``NAME.u_macro.data == gate.u_estimator.u_``NAME.u_macro.data) & \
+          (gold.u_estimator.u_``NAME.u_macro.mask == gate.u_estimator.u_``NAME.u_macro.mask))); \
+      assign tracked_equal[INDEX] = gold.u_estimator.u_``NAME.u_macro.tracked_word == \
+                                    gate.u_estimator.u_``NAME.u_macro.tracked_word; \
+      assign tracked_read[INDEX] = gold.u_estimator.u_``NAME.u_macro.tracked_now; \
+      always @* begin \
+        assume (gate.u_estimator.u_``NAME.u_macro.tracked_address == address); \
+        assume (gate.u_estimator.u_``NAME.u_macro.initial_word == gold.u_estimator.u_``NAME.u_macro.initial_word); \
+        if (joint_read[INDEX] & ~tracked_read[INDEX]) \
+          assume (gate.u_estimator.u_``NAME.u_macro.other_word == gold.u_estimator.u_``NAME.u_macro.other_word); \
+        `TABLES(~(joint_read[INDEX] & tracked_read[INDEX]) | tracked_equal[INDEX]); \
+        `TABLES(tracked_equal[INDEX] | in_flight); \
+        `TABLES(~in_flight | (gold.u_estimator.u_``NAME.u_macro.tracked_word == \
+                              gold_payload[4'(10'(address) - gold_start)][15:0])); \
+        `TABLES(~gold.u_estimator.b_valid | (gold.u_estimator.u_``NAME.u_macro.read_register == \
+                                             gate.u_estimator.u_``NAME.u_macro.read_register)); \
+      end \
+    end
+
+  `TABLE_CHECK(lut_r, 0)
+  `TABLE_CHECK(lut_g, 1)
+  `TABLE_CHECK(lut_b, 2)
+
+  always @* begin
+    `TABLES(gold_written <= gold_committed);
+    `TABLES(~`GOLD_ESTIMATOR.lut_write | (`GOLD_ESTIMATOR.lut_address_r == 8'(gold_committed - 10'd1)));
+    `TABLES(~`GATE_ESTIMATOR.lut_write | (`GATE_ESTIMATOR.lut_address_r == 8'(gate_committed - 10'd1)));
+    `TABLES(~`GOLD_ESTIMATOR.lut_write | (`GOLD_ESTIMATOR.lut_write_data_q ==
+                                          gold_payload[4'(gold_committed - 10'd1 - gold_start)][15:0]));
+    `TABLES(~`GATE_ESTIMATOR.lut_write | (`GATE_ESTIMATOR.lut_write_data_q ==
+                                          gate_payload[4'(gate_committed - 10'd1 - gate_start)][15:0]));
+    `TABLES(~`GOLD_ESTIMATOR.lut_write |
+            (`GOLD_ESTIMATOR.lut_enable == (3'd1 << `GOLD_CONFIG.write_table)));
+    `TABLES(~`GATE_ESTIMATOR.lut_write |
+            (`GATE_ESTIMATOR.lut_enable == (3'd1 << `GATE_CONFIG.write_table)));
+    `TABLES(~`GOLD_ESTIMATOR.lut_write | table_writes);
+    `TABLES(~`GATE_ESTIMATOR.lut_write | table_writes);
+    `TABLES(`GOLD_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_g | ~`GOLD_ESTIMATOR.lut_write);
+    `TABLES(`GOLD_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_b | ~`GOLD_ESTIMATOR.lut_write);
+    `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_g | ~`GATE_ESTIMATOR.lut_write);
+    `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_b | ~`GATE_ESTIMATOR.lut_write);
+    if (lag == 10'd0)
+      `TABLES(gate_written <= gold_written);
+  end
+
+  // Current estimator
+  logic extra_a;
+  logic extra_b;
+  logic extra_c;
+  logic extra_d;
+  logic extra_write;
+  logic sum_dirty;
+  logic low_dirty;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_a <= 1'b0;
+      extra_b <= 1'b0;
+      extra_c <= 1'b0;
+      extra_d <= 1'b0;
+      extra_write <= 1'b0;
+      sum_dirty <= 1'b0;
+      low_dirty <= 1'b0;
+    end else begin
+      extra_a <= extra_word;
+      extra_b <= extra_a;
+      extra_c <= extra_b;
+      extra_d <= extra_c;
+      extra_write <= extra_d & `GATE_ESTIMATOR.d_index[0];
+      if (`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_first)
+        sum_dirty <= 1'b0;
+      else if (extra_d)
+        sum_dirty <= 1'b1;
+      if (`GOLD_ESTIMATOR.d_valid & ~`GOLD_ESTIMATOR.d_index[0])
+        low_dirty <= 1'b0;
+      else if (extra_d & ~`GATE_ESTIMATOR.d_index[0])
+        low_dirty <= 1'b1;
+    end
+  end
+
+  always @* begin
+    `ESTIMATOR(gate.u_estimator.a_valid == (`GOLD_ESTIMATOR.a_valid | extra_a));
+    `ESTIMATOR(gate.u_estimator.b_valid == (`GOLD_ESTIMATOR.b_valid | extra_b));
+    `ESTIMATOR(gate.u_estimator.c_valid == (`GOLD_ESTIMATOR.c_valid | extra_c));
+    `ESTIMATOR(gate.u_estimator.d_valid == (`GOLD_ESTIMATOR.d_valid | extra_d));
+    `ESTIMATOR(~(`GOLD_ESTIMATOR.a_valid & extra_a));
+    `ESTIMATOR(~(`GOLD_ESTIMATOR.b_valid & extra_b));
+    `ESTIMATOR(~(`GOLD_ESTIMATOR.c_valid & extra_c));
+    `ESTIMATOR(~(`GOLD_ESTIMATOR.d_valid & extra_d));
+    `ESTIMATOR(`GATE_ESTIMATOR.a_first == `GOLD_ESTIMATOR.a_first);
+    `ESTIMATOR(`GATE_ESTIMATOR.b_first == `GOLD_ESTIMATOR.b_first);
+    `ESTIMATOR(`GATE_ESTIMATOR.c_first == `GOLD_ESTIMATOR.c_first);
+    `ESTIMATOR(`GATE_ESTIMATOR.d_first == `GOLD_ESTIMATOR.d_first);
+    `ESTIMATOR(`GATE_ESTIMATOR.a_row_end == `GOLD_ESTIMATOR.a_row_end);
+    `ESTIMATOR(`GATE_ESTIMATOR.b_row_end == `GOLD_ESTIMATOR.b_row_end);
+    `ESTIMATOR(`GATE_ESTIMATOR.c_row_end == `GOLD_ESTIMATOR.c_row_end);
+    `ESTIMATOR(`GATE_ESTIMATOR.d_row_end == `GOLD_ESTIMATOR.d_row_end);
+    `ESTIMATOR(~extra_a | ~`GOLD_ESTIMATOR.a_first);
+    `ESTIMATOR(~extra_b | ~`GOLD_ESTIMATOR.b_first);
+    `ESTIMATOR(~extra_c | ~`GOLD_ESTIMATOR.c_first);
+    `ESTIMATOR(~extra_d | ~`GOLD_ESTIMATOR.d_first);
+    `ESTIMATOR(~extra_a | ~`GOLD_ESTIMATOR.a_row_end);
+    `ESTIMATOR(~extra_b | ~`GOLD_ESTIMATOR.b_row_end);
+    `ESTIMATOR(~extra_c | ~`GOLD_ESTIMATOR.c_row_end);
+    `ESTIMATOR(~extra_d | ~`GOLD_ESTIMATOR.d_row_end);
+    if (`GOLD_ESTIMATOR.a_valid) begin
+      `ESTIMATOR(`GATE_ESTIMATOR.a_index == `GOLD_ESTIMATOR.a_index);
+      `ESTIMATOR(`GATE_ESTIMATOR.lut_enable == `GOLD_ESTIMATOR.lut_enable);
+      `ESTIMATOR(`GATE_ESTIMATOR.lut_write == `GOLD_ESTIMATOR.lut_write);
+      `ESTIMATOR(`GATE_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_r);
+      `ESTIMATOR(`GATE_ESTIMATOR.lut_address_g == `GOLD_ESTIMATOR.lut_address_g);
+      `ESTIMATOR(`GATE_ESTIMATOR.lut_address_b == `GOLD_ESTIMATOR.lut_address_b);
+      `ESTIMATOR(~`GOLD_ESTIMATOR.a_first | (`GOLD_ESTIMATOR.a_index == 10'd0));
+    end
+    if (`GOLD_ESTIMATOR.b_valid) begin
+      `ESTIMATOR(`GATE_ESTIMATOR.b_index == `GOLD_ESTIMATOR.b_index);
+      `ESTIMATOR(`GATE_ESTIMATOR.b_pixel == `GOLD_ESTIMATOR.b_pixel);
+      `ESTIMATOR(~`GOLD_ESTIMATOR.b_first | (`GOLD_ESTIMATOR.b_index == 10'd0));
+    end
+    if (`GOLD_ESTIMATOR.c_valid) begin
+      `ESTIMATOR(`GATE_ESTIMATOR.c_index == `GOLD_ESTIMATOR.c_index);
+      `ESTIMATOR(`GATE_ESTIMATOR.c_pixel == `GOLD_ESTIMATOR.c_pixel);
+      `ESTIMATOR(`GATE_ESTIMATOR.c_current_r == `GOLD_ESTIMATOR.c_current_r);
+      `ESTIMATOR(`GATE_ESTIMATOR.c_current_g == `GOLD_ESTIMATOR.c_current_g);
+      `ESTIMATOR(`GATE_ESTIMATOR.c_current_b == `GOLD_ESTIMATOR.c_current_b);
+      `ESTIMATOR(~`GOLD_ESTIMATOR.c_first | (`GOLD_ESTIMATOR.c_index == 10'd0));
+    end
+    if (`GOLD_ESTIMATOR.d_valid) begin
+      `ESTIMATOR(`GATE_ESTIMATOR.d_index == `GOLD_ESTIMATOR.d_index);
+      `ESTIMATOR(`GATE_ESTIMATOR.d_pixel == `GOLD_ESTIMATOR.d_pixel);
+      `ESTIMATOR(`GATE_ESTIMATOR.d_estimate == `GOLD_ESTIMATOR.d_estimate);
+      `ESTIMATOR(~`GOLD_ESTIMATOR.d_first | (`GOLD_ESTIMATOR.d_index == 10'd0));
+    end
+    `ESTIMATOR(`GATE_ESTIMATOR.end_row_index == `GOLD_ESTIMATOR.end_row_index);
+    `ESTIMATOR(sum_dirty | (`GATE_ESTIMATOR.running_sum == `GOLD_ESTIMATOR.running_sum));
+    `ESTIMATOR(sum_dirty | (`GATE_ESTIMATOR.prefix_total == `GOLD_ESTIMATOR.prefix_total));
+    `ESTIMATOR(~sum_dirty | first_next);
+    `ESTIMATOR(~sum_dirty | ~(`GOLD_ESTIMATOR.d_valid & ~`GOLD_ESTIMATOR.d_first));
+    `ESTIMATOR(low_dirty | (`GATE_ESTIMATOR.window_data[31:0] == `GOLD_ESTIMATOR.window_data[31:0]));
+    `ESTIMATOR(~low_dirty | first_next);
+    `ESTIMATOR(~low_dirty | ~(`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_index[0]));
+    `ESTIMATOR(~extra_a | first_next);
+    `ESTIMATOR(~extra_b | first_next);
+    `ESTIMATOR(~extra_c | first_next);
+    `ESTIMATOR(~extra_d | first_next);
+    `ESTIMATOR(gate.window_write == (gold.window_write | extra_write));
+    `ESTIMATOR(~(gold.window_write & extra_write));
+    if (gold.window_write) begin
+      `ESTIMATOR(gate.window_bank == gold.window_bank);
+      `ESTIMATOR(gate.window_address == gold.window_address);
+      `ESTIMATOR(gate.window_data == gold.window_data);
+    end
+    `ESTIMATOR(`GATE_ESTIMATOR.bank == `GOLD_ESTIMATOR.bank);
+    `ESTIMATOR(gate.row_ready == gold.row_ready);
+    `ESTIMATOR(gate.row_ready_index == gold.row_ready_index);
+    `ESTIMATOR(gate.row_ready_bank == gold.row_ready_bank);
+    `ESTIMATOR(~gold.row_ready | (gate.row_feed_left == gold.row_feed_left));
+    `ESTIMATOR(gate.feed_write == gold.feed_write);
+    `ESTIMATOR(gate.feed_row == gold.feed_row);
+    `ESTIMATOR(gate.feed_left == gold.feed_left);
+    `ESTIMATOR(gate.feed_right == gold.feed_right);
+    `ESTIMATOR(gate.mbist_fail == gold.mbist_fail);
+  end
+
+endmodule
