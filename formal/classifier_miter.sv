@@ -76,9 +76,6 @@ module classifier_miter (
   logic [6:0] since_end;
   logic       gap_vs;
   logic [5:0] gap_vs_count;
-  logic       burst_header;
-  logic [1:0] burst_position;
-  logic       burst_table;
 
   always_ff @(posedge clock) begin
     if (!por_rst_n) begin
@@ -102,21 +99,16 @@ module classifier_miter (
     end
   end
 
-  // Mark a burst that is a table packet by its first two words
+  // Follow the bursts with a reset that acts only at the clock edge
+  logic burst_open;
+
   always_ff @(posedge clock) begin
-    if (!rst_n) begin
-      burst_header <= 1'b0;
-      burst_position <= 2'd0;
-      burst_table <= 1'b0;
-    end else if (entry_first) begin
-      burst_header <= fifo_data[23:0] == 24'hD1C0DE;
-      burst_position <= 2'd1;
-      burst_table <= 1'b0;
-    end else if (entry_word & (burst_position == 2'd1)) begin
-      burst_position <= 2'd2;
-      burst_table <= burst_header & (fifo_data[23:16] == 8'h10 | fifo_data[23:16] == 8'h11 |
-                                     fifo_data[23:16] == 8'h12);
-    end
+    if (!rst_n)
+      burst_open <= 1'b0;
+    else if (entry_first & ~entry_last)
+      burst_open <= 1'b1;
+    else if (entry_last)
+      burst_open <= 1'b0;
   end
 
   // Remember MBIST for four cycles
@@ -129,9 +121,9 @@ module classifier_miter (
   // A0: the power-on reset holds the datapath reset. A1: an entry without a word is a VS marker alone. A2: it comes
   // between bursts. A3: a burst starts with its first word and ends with its last. A4: a gap with a VS marker lasts
   // at least GAP cycles from the last word to the next first word. A5: at most one VS marker per 2.95 cycles in a
-  // gap. A6: no reset and no MBIST while a table packet's writes may still be pending in such a gap. A7: MBIST
+  // gap. A6: no reset and no MBIST in such a gap before it has lasted GAP cycles. A7: MBIST
   // only while the datapath is in reset and for four cycles after, an access only with MBIST and a compare only
-  // with an access, and scan is off.
+  // with an access, and scan is off. A8: a datapath reset cuts a burst only together with the power-on reset.
   always @* begin
     assume (por_rst_n | ~rst_n);
     assume (~scan_enable_internal);
@@ -148,12 +140,17 @@ module classifier_miter (
       assume (~(entry_first & gap_vs) | (since_end >= 7'(`GAP)));
 `endif
 `ifndef DROP_DENSITY
-      assume (~entry_vs_only | (16'd2500 * 16'(gap_vs_count) <= 16'd848 * (16'(since_end) + 16'd2)));
+      assume (~entry_vs_only | (since_end == 7'd127) |
+              (32'd2500 * 32'(gap_vs_count) <= 32'd848 * (32'(since_end) + 32'd2)));
 `endif
     end
 `ifndef DROP_QUIET
-    if (~in_burst & burst_table & gap_vs & (since_end < 7'(`GAP)))
+    if (~in_burst & gap_vs & (since_end < 7'(`GAP)))
       assume (rst_n & por_rst_n & ~mbist_enable);
+`endif
+`ifndef DROP_CUT
+    if (burst_open | (entry_first & ~entry_last))
+      assume (rst_n | ~por_rst_n);
 `endif
   end
 
@@ -182,11 +179,12 @@ module classifier_miter (
     end
   end
 
-  // The next genuine word in the estimator's pipeline, if any, starts a burst
-  wire first_next = `GOLD_ESTIMATOR.c_valid ? `GOLD_ESTIMATOR.c_first :
-                    `GOLD_ESTIMATOR.b_valid ? `GOLD_ESTIMATOR.b_first :
-                    `GOLD_ESTIMATOR.a_valid ? `GOLD_ESTIMATOR.a_first :
-                    gold_word ? gold.word_first : ~word_in_burst;
+  // The next genuine word behind each stage, if any, starts a burst
+  wire first_after_word = gold_word ? gold.word_first : ~word_in_burst;
+  wire first_after_a = `GOLD_ESTIMATOR.a_valid ? `GOLD_ESTIMATOR.a_first : first_after_word;
+  wire first_after_b = `GOLD_ESTIMATOR.b_valid ? `GOLD_ESTIMATOR.b_first : first_after_a;
+  wire first_after_c = `GOLD_ESTIMATOR.c_valid ? `GOLD_ESTIMATOR.c_first : first_after_b;
+  wire first_after_d = `GOLD_ESTIMATOR.d_valid ? `GOLD_ESTIMATOR.d_first : first_after_c;
 
   always @* begin
     `STREAM(gate.fifo_take == gold.fifo_take);
@@ -207,6 +205,8 @@ module classifier_miter (
     `STREAM(word_dirty | (gate.word_data == gold.word_data));
     `STREAM(~word_dirty | ~in_burst);
     `STREAM(word_in_burst == in_burst_delayed);
+    `STREAM(~in_burst | ~gap_vs);
+    `STREAM(~rst_n | (burst_open == in_burst));
     `STREAM(~(gold_word & gold.word_first) | (gold.word_index == 11'd0));
     `STREAM(~(gold_word & ~gold.word_first) | word_in_burst);
     `STREAM(~(gold_word & gold.word_first) | ~word_in_burst);
@@ -233,11 +233,16 @@ module classifier_miter (
     assign gate_payload[slot] = `GATE_CONFIG.gen_buffer[slot + 1].slot_word;
   end
 
+  logic        packet_seen;
+
   always_ff @(posedge clock or negedge por_rst_n) begin
     if (!por_rst_n) begin
       count_dirty <= 1'b0;
       slot_dirty <= '0;
+      packet_seen <= 1'b0;
     end else begin
+      if (`GOLD_CONFIG.packet_accepted)
+        packet_seen <= 1'b1;
       if (gold_word & gold.word_first)
         count_dirty <= 1'b0;
       else if (extra_word)
@@ -262,7 +267,7 @@ module classifier_miter (
                           10'(`GOLD_CONFIG.decide_count);
   wire [9:0] gate_start = `GATE_CONFIG.write_index + 10'(`GATE_CONFIG.write_remaining) -
                           10'(`GATE_CONFIG.decide_count);
-  wire       in_gap = ~in_burst & (since_end >= 7'd2) & (since_end != 7'd127);
+  wire       in_gap = ~in_burst & (since_end >= 7'd2);
   wire       table_writes = `GOLD_CONFIG.write_target == TARGET_TABLE;
 
   always @* begin
@@ -280,14 +285,14 @@ module classifier_miter (
     `CONFIG(`GATE_CONFIG.decide_count == `GOLD_CONFIG.decide_count);
     `CONFIG(`GATE_CONFIG.decide_last_index == `GOLD_CONFIG.decide_last_index);
     `CONFIG(`GATE_CONFIG.decide_crc_match == `GOLD_CONFIG.decide_crc_match);
-    `CONFIG(~(`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) | ~count_dirty);
+    `CONFIG(~`GOLD_CONFIG.check_packet | ~count_dirty);
     `CONFIG(~(`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) | ~slot_dirty[0]);
     `CONFIG(`GATE_CONFIG.write_target == `GOLD_CONFIG.write_target);
     `CONFIG(`GATE_CONFIG.write_table == `GOLD_CONFIG.write_table);
     `CONFIG(`GATE_CONFIG.register_strobe == `GOLD_CONFIG.register_strobe);
     `CONFIG(`GATE_CONFIG.offset_write_valid == `GOLD_CONFIG.offset_write_valid);
-    `CONFIG(gate.offset_write_row == gold.offset_write_row);
-    `CONFIG(gate.offset_write_data == gold.offset_write_data);
+    `CONFIG(~gold.offset_write_valid | (gate.offset_write_row == gold.offset_write_row));
+    `CONFIG(~gold.offset_write_valid | (gate.offset_write_data == gold.offset_write_data));
     `CONFIG(`GATE_CONFIG.datapath_reset == `GOLD_CONFIG.datapath_reset);
     `CONFIG(`GATE_CONFIG.reset_hold == `GOLD_CONFIG.reset_hold);
     `CONFIG(`GATE_CONFIG.bank_invalidate == `GOLD_CONFIG.bank_invalidate);
@@ -312,19 +317,68 @@ module classifier_miter (
     `CONFIG(`GOLD_CONFIG.write_active == (`GOLD_CONFIG.write_remaining != 5'd0));
     `CONFIG(`GATE_CONFIG.write_active == (`GATE_CONFIG.write_remaining != 5'd0));
     `CONFIG(`GOLD_CONFIG.write_remaining <= 5'd16);
+    `CONFIG(`GOLD_CONFIG.decide_count <= 5'd16);
+    `CONFIG(~`GOLD_CONFIG.check_packet | ((`GOLD_CONFIG.word_count >= 5'd4) & (`GOLD_CONFIG.word_count <= 5'd19)));
+    `CONFIG(~(gold.burst_end & (gold.burst_class == 2'd2)) | ((gold.word_index >= 11'd3) & (gold.word_index <= 11'd18)));
+    if (gold_word & ~gold.word_first)
+      `CONFIG(`GOLD_CONFIG.word_count == ((gold.word_index >= 11'd31) ? 5'd31 : 5'(gold.word_index)));
+    else if (word_in_burst)
+      `CONFIG(`GOLD_CONFIG.word_count == ((gold.word_index >= 11'd30) ? 5'd31 : 5'(gold.word_index + 11'd1)));
     `CONFIG(`GATE_CONFIG.write_remaining <= 5'd16);
     `CONFIG(~`GOLD_CONFIG.write_active | (`GOLD_CONFIG.write_remaining <= `GOLD_CONFIG.decide_count));
+    `CONFIG(~`GOLD_CONFIG.write_active | (5'(`GOLD_CONFIG.write_slot) + `GOLD_CONFIG.write_remaining == `GOLD_CONFIG.decide_count));
+    `CONFIG(~`GATE_CONFIG.write_active | (5'(`GATE_CONFIG.write_slot) + `GATE_CONFIG.write_remaining == `GATE_CONFIG.decide_count));
     `CONFIG(~`GOLD_CONFIG.lut_write_valid | (`GOLD_CONFIG.write_target == TARGET_TABLE));
+    `CONFIG(~`GOLD_CONFIG.offset_write_valid | (`GOLD_CONFIG.write_target == 2'd2));
+    `CONFIG(~`GOLD_CONFIG.register_strobe | (`GOLD_CONFIG.write_target == 2'd0));
+    `CONFIG(`GOLD_CONFIG.write_target != 2'd3);
+    `CONFIG(~(`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) | ~(`GOLD_CONFIG.write_active | gold_issued));
+    `CONFIG(~(`GATE_CONFIG.check_packet | `GATE_CONFIG.decide_packet) | ~(`GATE_CONFIG.write_active | gate_issued));
     `CONFIG(~`GATE_CONFIG.lut_write_valid | (`GATE_CONFIG.write_target == TARGET_TABLE));
-    `CONFIG(~gold_issued | (`GOLD_CONFIG.payload_index == `GOLD_CONFIG.write_index - 10'd1));
-    `CONFIG(~gate_issued | (`GATE_CONFIG.payload_index == `GATE_CONFIG.write_index - 10'd1));
-    `CONFIG(~gold_issued | (`GOLD_CONFIG.payload_data ==
-                            gold_payload[4'(`GOLD_CONFIG.write_index - 10'd1 - gold_start)]));
-    `CONFIG(~gate_issued | (`GATE_CONFIG.payload_data ==
-                            gate_payload[4'(`GATE_CONFIG.write_index - 10'd1 - gate_start)]));
+    `CONFIG(~(`GOLD_CONFIG.write_active & (`GOLD_CONFIG.write_slot == 4'd0)) | ~gold_issued);
+    `CONFIG(~(`GATE_CONFIG.write_active & (`GATE_CONFIG.write_slot == 4'd0)) | ~gate_issued);
+    `CONFIG(~gold_issued | packet_seen);
+    `CONFIG(~gate_issued | packet_seen);
+    `CONFIG(~`GOLD_CONFIG.write_active | packet_seen);
+    `CONFIG(~`GATE_CONFIG.write_active | packet_seen);
+    if (packet_seen & (gold_issued | `GOLD_CONFIG.write_active | (lag != 10'd0)) &
+        ~(`GOLD_CONFIG.write_active & (`GOLD_CONFIG.write_slot == 4'd0))) begin
+      `CONFIG(`GOLD_CONFIG.payload_index == `GOLD_CONFIG.write_index - 10'd1);
+      `CONFIG(`GOLD_CONFIG.payload_data == gold_payload[4'(`GOLD_CONFIG.write_index - 10'd1 - gold_start)]);
+    end
+    if (packet_seen & (gate_issued | `GATE_CONFIG.write_active | (lag != 10'd0)) &
+        ~(`GATE_CONFIG.write_active & (`GATE_CONFIG.write_slot == 4'd0))) begin
+      `CONFIG(`GATE_CONFIG.payload_index == `GATE_CONFIG.write_index - 10'd1);
+      `CONFIG(`GATE_CONFIG.payload_data == gate_payload[4'(`GATE_CONFIG.write_index - 10'd1 - gate_start)]);
+    end
+
+    // Table indices stay below 256
+    if (table_writes & (`GOLD_CONFIG.write_active | gold_issued | (lag != 10'd0) | `GOLD_ESTIMATOR.lut_write)) begin
+      `CONFIG(`GOLD_CONFIG.write_index <= 10'd256);
+      `CONFIG(gold_start + 10'(`GOLD_CONFIG.decide_count) <= 10'd256);
+      `CONFIG(gold_start <= `GOLD_CONFIG.write_index);
+      `CONFIG(`GOLD_CONFIG.write_slot == 4'(`GOLD_CONFIG.write_index - gold_start));
+    end
+    if (table_writes & (`GATE_CONFIG.write_active | gate_issued | (lag != 10'd0) | `GATE_ESTIMATOR.lut_write)) begin
+      `CONFIG(`GATE_CONFIG.write_index <= 10'd256);
+      `CONFIG(gate_start + 10'(`GATE_CONFIG.decide_count) <= 10'd256);
+      `CONFIG(gate_start <= `GATE_CONFIG.write_index);
+      `CONFIG(`GATE_CONFIG.write_slot == 4'(`GATE_CONFIG.write_index - gate_start));
+    end
+
+    `CONFIG(~(`GOLD_CONFIG.write_active | gold_issued | (lag != 10'd0)) | (`GOLD_CONFIG.decide_count != 5'd0));
+
+    // A burst during writes is an overrun
+    `CONFIG(~((`GOLD_CONFIG.write_active | gold_issued) & word_in_burst) | `GOLD_CONFIG.burst_overrun);
+
+    // A packet's length stays in the word count while its writes last, unless a burst overran them
+    if ((`GOLD_CONFIG.write_active | gold_issued | (lag != 10'd0)) & ~`GOLD_CONFIG.burst_overrun)
+      `CONFIG(`GOLD_CONFIG.word_count == `GOLD_CONFIG.decide_count + 5'd3);
 
     // The mutant's writes trail the RTL's only in a table packet's gap with a VS marker
     `CONFIG(lag <= 10'd16);
+    `CONFIG(lag + 10'(vs_taken) <= 10'(gap_vs_count));
+    `CONFIG(~vs_taken | gap_vs);
     if (lag == 10'd0) begin
       `CONFIG(`GATE_CONFIG.write_active == `GOLD_CONFIG.write_active);
       `CONFIG(`GATE_CONFIG.write_slot == `GOLD_CONFIG.write_slot);
@@ -334,19 +388,28 @@ module classifier_miter (
       `CONFIG(`GATE_CONFIG.payload_data == `GOLD_CONFIG.payload_data);
       `CONFIG(`GATE_CONFIG.payload_index == `GOLD_CONFIG.payload_index);
     end else begin
-      `CONFIG(table_writes & gap_vs & in_gap & burst_table);
+      `CONFIG(table_writes & gap_vs & in_gap);
       `CONFIG(`GATE_CONFIG.write_remaining - `GOLD_CONFIG.write_remaining ==
               5'(`GOLD_CONFIG.write_index - `GATE_CONFIG.write_index));
       `CONFIG(gate_start == gold_start);
+      `CONFIG(`GOLD_CONFIG.write_slot - `GATE_CONFIG.write_slot == 4'(`GOLD_CONFIG.write_index - `GATE_CONFIG.write_index));
       `CONFIG(`GATE_CONFIG.write_index <= `GOLD_CONFIG.write_index);
     end
     if (table_writes & in_gap) begin
-      `CONFIG((gold_work == 6'd0) | (7'(gold_work) + since_end <= 7'd21));
-      `CONFIG((gate_work == 6'd0) | (7'(gate_work) + since_end <= 7'd21 + 7'(gap_vs_count)));
+      `CONFIG((gold_work == 6'd0) | (9'(gold_work) + 9'(since_end) <= 9'd21));
+      `CONFIG((gate_work == 6'd0) | (9'(gate_work) + 9'(since_end) + 9'(vs_taken) <= 9'd21 + 9'(gap_vs_count)));
     end
+    `CONFIG((gap_vs_count == 6'd0) | (since_end == 7'd127) | (32'd2500 * (32'(gap_vs_count) - 32'd1) <= 32'd848 * (32'(since_end) + 32'd1)));
+    `CONFIG(gap_vs == (gap_vs_count != 6'd0));
     `CONFIG(~`GOLD_CONFIG.check_packet | (since_end <= 7'd2));
     `CONFIG(~`GOLD_CONFIG.decide_packet | (since_end <= 7'd3));
     `CONFIG(~gold.burst_end | (since_end <= 7'd1));
+  end
+
+  // Shadow gains
+  for (genvar segment = 0; segment < 48; segment++) begin : g_gain_check
+    always @*
+      `CONFIG(`GATE_CONFIG.gen_gain[segment].gain_word == `GOLD_CONFIG.gen_gain[segment].gain_word);
   end
 
   // Buffer slots that differ are never read
@@ -354,85 +417,13 @@ module classifier_miter (
     always @* begin
       `CONFIG(slot_dirty[slot] | (`GATE_CONFIG.gen_buffer[slot].slot_word == `GOLD_CONFIG.gen_buffer[slot].slot_word));
       `CONFIG(~slot_dirty[slot] | `GOLD_CONFIG.burst_overrun | (5'(slot + 1) >= `GOLD_CONFIG.word_count));
-      if (slot > 0) begin
-        `CONFIG(~slot_dirty[slot] | ~`GOLD_CONFIG.write_active |
-                (6'(slot) <= 6'(`GOLD_CONFIG.write_slot)) |
-                (6'(slot) > 6'(`GOLD_CONFIG.write_slot) + 6'(`GOLD_CONFIG.write_remaining)));
-        `CONFIG(~slot_dirty[slot] | ~`GATE_CONFIG.write_active |
-                (6'(slot) <= 6'(`GATE_CONFIG.write_slot)) |
-                (6'(slot) > 6'(`GATE_CONFIG.write_slot) + 6'(`GATE_CONFIG.write_remaining)));
-        `CONFIG(~slot_dirty[slot] | ~gold_issued | (6'(slot) != 6'(`GOLD_CONFIG.write_slot)));
-        `CONFIG(~slot_dirty[slot] | ~gate_issued | (6'(slot) != 6'(`GATE_CONFIG.write_slot)));
-      end
+      if (slot > 0)
+        `CONFIG(~slot_dirty[slot] | (5'(slot) > `GOLD_CONFIG.decide_count) |
+                ~(`GOLD_CONFIG.write_active | gold_issued | `GATE_CONFIG.write_active | gate_issued));
     end
   end
 
-  // Code-to-current tables
-  wire [2:0] gold_read;
-  wire [2:0] gate_read;
-  wire [2:0] joint_read;
-  wire [2:0] tracked_equal;
-  wire [2:0] tracked_read;
-  wire [9:0] gold_written = gold_committed - 10'(`GOLD_ESTIMATOR.lut_write);
-  wire [9:0] gate_written = gate_committed - 10'(`GATE_ESTIMATOR.lut_write);
-
-  `define TABLE_CHECK(NAME, INDEX) \
-    begin : g_``NAME \
-      wire [7:0]  address = gold.u_estimator.u_``NAME.u_macro.tracked_address; \
-      wire        in_flight = (10'(address) >= gate_written) & (10'(address) < gold_written) & \
-                              (`GOLD_CONFIG.write_table == 2'd``INDEX) & table_writes; \
-      assign gold_read[INDEX] = gold.u_estimator.u_``NAME.u_macro.read_now; \
-      assign gate_read[INDEX] = gate.u_estimator.u_``NAME.u_macro.read_now; \
-      assign joint_read[INDEX] = gold_read[INDEX] & gate_read[INDEX] & \
-        (gold.u_estimator.u_``NAME.u_macro.address == gate.u_estimator.u_``NAME.u_macro.address) & \
-        (gold.u_estimator.u_``NAME.u_macro.write_now == gate.u_estimator.u_``NAME.u_macro.write_now) & \
-        (~gold.u_estimator.u_``NAME.u_macro.write_now | \
-         ((gold.u_estimator.u_``NAME.u_macro.data == gate.u_estimator.u_``NAME.u_macro.data) & \
-          (gold.u_estimator.u_``NAME.u_macro.mask == gate.u_estimator.u_``NAME.u_macro.mask))); \
-      assign tracked_equal[INDEX] = gold.u_estimator.u_``NAME.u_macro.tracked_word == \
-                                    gate.u_estimator.u_``NAME.u_macro.tracked_word; \
-      assign tracked_read[INDEX] = gold.u_estimator.u_``NAME.u_macro.tracked_now; \
-      always @* begin \
-        assume (gate.u_estimator.u_``NAME.u_macro.tracked_address == address); \
-        assume (gate.u_estimator.u_``NAME.u_macro.initial_word == gold.u_estimator.u_``NAME.u_macro.initial_word); \
-        if (joint_read[INDEX] & ~tracked_read[INDEX]) \
-          assume (gate.u_estimator.u_``NAME.u_macro.other_word == gold.u_estimator.u_``NAME.u_macro.other_word); \
-        `TABLES(~(joint_read[INDEX] & tracked_read[INDEX]) | tracked_equal[INDEX]); \
-        `TABLES(tracked_equal[INDEX] | in_flight); \
-        `TABLES(~in_flight | (gold.u_estimator.u_``NAME.u_macro.tracked_word == \
-                              gold_payload[4'(10'(address) - gold_start)][15:0])); \
-        `TABLES(~gold.u_estimator.b_valid | (gold.u_estimator.u_``NAME.u_macro.read_register == \
-                                             gate.u_estimator.u_``NAME.u_macro.read_register)); \
-      end \
-    end
-
-  `TABLE_CHECK(lut_r, 0)
-  `TABLE_CHECK(lut_g, 1)
-  `TABLE_CHECK(lut_b, 2)
-
-  always @* begin
-    `TABLES(gold_written <= gold_committed);
-    `TABLES(~`GOLD_ESTIMATOR.lut_write | (`GOLD_ESTIMATOR.lut_address_r == 8'(gold_committed - 10'd1)));
-    `TABLES(~`GATE_ESTIMATOR.lut_write | (`GATE_ESTIMATOR.lut_address_r == 8'(gate_committed - 10'd1)));
-    `TABLES(~`GOLD_ESTIMATOR.lut_write | (`GOLD_ESTIMATOR.lut_write_data_q ==
-                                          gold_payload[4'(gold_committed - 10'd1 - gold_start)][15:0]));
-    `TABLES(~`GATE_ESTIMATOR.lut_write | (`GATE_ESTIMATOR.lut_write_data_q ==
-                                          gate_payload[4'(gate_committed - 10'd1 - gate_start)][15:0]));
-    `TABLES(~`GOLD_ESTIMATOR.lut_write |
-            (`GOLD_ESTIMATOR.lut_enable == (3'd1 << `GOLD_CONFIG.write_table)));
-    `TABLES(~`GATE_ESTIMATOR.lut_write |
-            (`GATE_ESTIMATOR.lut_enable == (3'd1 << `GATE_CONFIG.write_table)));
-    `TABLES(~`GOLD_ESTIMATOR.lut_write | table_writes);
-    `TABLES(~`GATE_ESTIMATOR.lut_write | table_writes);
-    `TABLES(`GOLD_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_g | ~`GOLD_ESTIMATOR.lut_write);
-    `TABLES(`GOLD_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_b | ~`GOLD_ESTIMATOR.lut_write);
-    `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_g | ~`GATE_ESTIMATOR.lut_write);
-    `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_b | ~`GATE_ESTIMATOR.lut_write);
-    if (lag == 10'd0)
-      `TABLES(gate_written <= gold_written);
-  end
-
-  // Current estimator
+  // Extra words through the estimator's stages
   logic extra_a;
   logic extra_b;
   logic extra_c;
@@ -467,16 +458,144 @@ module classifier_miter (
     end
   end
 
+  // Code-to-current tables
+  wire [9:0] gold_written = gold_committed - 10'(`GOLD_ESTIMATOR.lut_write);
+  wire [9:0] gate_written = gate_committed - 10'(`GATE_ESTIMATOR.lut_write);
+
+  classifier_table_check #(.TABLE(2'd0)) u_lut_r_check (
+    .gold_tracked_address (gold.u_estimator.u_lut_r.u_macro.tracked_address),
+    .gate_tracked_address (gate.u_estimator.u_lut_r.u_macro.tracked_address),
+    .gold_initial_word    (gold.u_estimator.u_lut_r.u_macro.initial_word),
+    .gate_initial_word    (gate.u_estimator.u_lut_r.u_macro.initial_word),
+    .gold_other_word      (gold.u_estimator.u_lut_r.u_macro.other_word),
+    .gate_other_word      (gate.u_estimator.u_lut_r.u_macro.other_word),
+    .gold_read            (gold.u_estimator.u_lut_r.u_macro.read_now),
+    .gate_read            (gate.u_estimator.u_lut_r.u_macro.read_now),
+    .gold_write           (gold.u_estimator.u_lut_r.u_macro.write_now),
+    .gate_write           (gate.u_estimator.u_lut_r.u_macro.write_now),
+    .gold_address         (gold.u_estimator.u_lut_r.u_macro.address),
+    .gate_address         (gate.u_estimator.u_lut_r.u_macro.address),
+    .gold_data            (gold.u_estimator.u_lut_r.u_macro.data),
+    .gate_data            (gate.u_estimator.u_lut_r.u_macro.data),
+    .gold_mask            (gold.u_estimator.u_lut_r.u_macro.mask),
+    .gate_mask            (gate.u_estimator.u_lut_r.u_macro.mask),
+    .gold_tracked_word    (gold.u_estimator.u_lut_r.u_macro.tracked_word),
+    .gate_tracked_word    (gate.u_estimator.u_lut_r.u_macro.tracked_word),
+    .gold_read_register   (gold.u_estimator.u_lut_r.u_macro.read_register),
+    .gate_read_register   (gate.u_estimator.u_lut_r.u_macro.read_register),
+    .gold_b_valid         (`GOLD_ESTIMATOR.b_valid),
+    .table_select         (`GOLD_CONFIG.write_table),
+    .table_writes         (table_writes),
+    .gold_written         (gold_written),
+    .gate_written         (gate_written),
+    .gold_start           (gold_start),
+    .gold_payload         (gold_payload)
+  );
+
+  classifier_table_check #(.TABLE(2'd1)) u_lut_g_check (
+    .gold_tracked_address (gold.u_estimator.u_lut_g.u_macro.tracked_address),
+    .gate_tracked_address (gate.u_estimator.u_lut_g.u_macro.tracked_address),
+    .gold_initial_word    (gold.u_estimator.u_lut_g.u_macro.initial_word),
+    .gate_initial_word    (gate.u_estimator.u_lut_g.u_macro.initial_word),
+    .gold_other_word      (gold.u_estimator.u_lut_g.u_macro.other_word),
+    .gate_other_word      (gate.u_estimator.u_lut_g.u_macro.other_word),
+    .gold_read            (gold.u_estimator.u_lut_g.u_macro.read_now),
+    .gate_read            (gate.u_estimator.u_lut_g.u_macro.read_now),
+    .gold_write           (gold.u_estimator.u_lut_g.u_macro.write_now),
+    .gate_write           (gate.u_estimator.u_lut_g.u_macro.write_now),
+    .gold_address         (gold.u_estimator.u_lut_g.u_macro.address),
+    .gate_address         (gate.u_estimator.u_lut_g.u_macro.address),
+    .gold_data            (gold.u_estimator.u_lut_g.u_macro.data),
+    .gate_data            (gate.u_estimator.u_lut_g.u_macro.data),
+    .gold_mask            (gold.u_estimator.u_lut_g.u_macro.mask),
+    .gate_mask            (gate.u_estimator.u_lut_g.u_macro.mask),
+    .gold_tracked_word    (gold.u_estimator.u_lut_g.u_macro.tracked_word),
+    .gate_tracked_word    (gate.u_estimator.u_lut_g.u_macro.tracked_word),
+    .gold_read_register   (gold.u_estimator.u_lut_g.u_macro.read_register),
+    .gate_read_register   (gate.u_estimator.u_lut_g.u_macro.read_register),
+    .gold_b_valid         (`GOLD_ESTIMATOR.b_valid),
+    .table_select         (`GOLD_CONFIG.write_table),
+    .table_writes         (table_writes),
+    .gold_written         (gold_written),
+    .gate_written         (gate_written),
+    .gold_start           (gold_start),
+    .gold_payload         (gold_payload)
+  );
+
+  classifier_table_check #(.TABLE(2'd2)) u_lut_b_check (
+    .gold_tracked_address (gold.u_estimator.u_lut_b.u_macro.tracked_address),
+    .gate_tracked_address (gate.u_estimator.u_lut_b.u_macro.tracked_address),
+    .gold_initial_word    (gold.u_estimator.u_lut_b.u_macro.initial_word),
+    .gate_initial_word    (gate.u_estimator.u_lut_b.u_macro.initial_word),
+    .gold_other_word      (gold.u_estimator.u_lut_b.u_macro.other_word),
+    .gate_other_word      (gate.u_estimator.u_lut_b.u_macro.other_word),
+    .gold_read            (gold.u_estimator.u_lut_b.u_macro.read_now),
+    .gate_read            (gate.u_estimator.u_lut_b.u_macro.read_now),
+    .gold_write           (gold.u_estimator.u_lut_b.u_macro.write_now),
+    .gate_write           (gate.u_estimator.u_lut_b.u_macro.write_now),
+    .gold_address         (gold.u_estimator.u_lut_b.u_macro.address),
+    .gate_address         (gate.u_estimator.u_lut_b.u_macro.address),
+    .gold_data            (gold.u_estimator.u_lut_b.u_macro.data),
+    .gate_data            (gate.u_estimator.u_lut_b.u_macro.data),
+    .gold_mask            (gold.u_estimator.u_lut_b.u_macro.mask),
+    .gate_mask            (gate.u_estimator.u_lut_b.u_macro.mask),
+    .gold_tracked_word    (gold.u_estimator.u_lut_b.u_macro.tracked_word),
+    .gate_tracked_word    (gate.u_estimator.u_lut_b.u_macro.tracked_word),
+    .gold_read_register   (gold.u_estimator.u_lut_b.u_macro.read_register),
+    .gate_read_register   (gate.u_estimator.u_lut_b.u_macro.read_register),
+    .gold_b_valid         (`GOLD_ESTIMATOR.b_valid),
+    .table_select         (`GOLD_CONFIG.write_table),
+    .table_writes         (table_writes),
+    .gold_written         (gold_written),
+    .gate_written         (gate_written),
+    .gold_start           (gold_start),
+    .gold_payload         (gold_payload)
+  );
+
+
   always @* begin
-    `ESTIMATOR(gate.u_estimator.a_valid == (`GOLD_ESTIMATOR.a_valid | extra_a));
-    `ESTIMATOR(gate.u_estimator.b_valid == (`GOLD_ESTIMATOR.b_valid | extra_b));
+    `TABLES(gold_written <= gold_committed);
+    `TABLES(~`GOLD_ESTIMATOR.lut_write | (`GOLD_ESTIMATOR.lut_address_r == 8'(gold_committed - 10'd1)));
+    `TABLES(~`GATE_ESTIMATOR.lut_write | (`GATE_ESTIMATOR.lut_address_r == 8'(gate_committed - 10'd1)));
+    `TABLES(~`GOLD_ESTIMATOR.lut_write | (`GOLD_ESTIMATOR.lut_write_data_q ==
+                                          gold_payload[4'(gold_committed - 10'd1 - gold_start)][15:0]));
+    `TABLES(~`GATE_ESTIMATOR.lut_write | (`GATE_ESTIMATOR.lut_write_data_q ==
+                                          gate_payload[4'(gate_committed - 10'd1 - gate_start)][15:0]));
+    `TABLES(~`GOLD_ESTIMATOR.lut_write |
+            (`GOLD_ESTIMATOR.lut_enable == (3'd1 << `GOLD_CONFIG.write_table)));
+    `TABLES(~`GATE_ESTIMATOR.lut_write |
+            (`GATE_ESTIMATOR.lut_enable == (3'd1 << `GATE_CONFIG.write_table)));
+    `TABLES(~`GOLD_ESTIMATOR.lut_write | table_writes);
+    `TABLES(~`GATE_ESTIMATOR.lut_write | table_writes);
+    `TABLES(`GOLD_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_g | ~`GOLD_ESTIMATOR.lut_write);
+    `TABLES(`GOLD_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_b | ~`GOLD_ESTIMATOR.lut_write);
+    `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_g | ~`GATE_ESTIMATOR.lut_write);
+    `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_b | ~`GATE_ESTIMATOR.lut_write);
+    if (lag == 10'd0)
+      `TABLES(gate_written <= gold_written);
+
+    // Words and their table reads
+    `TABLES(gate.u_estimator.a_valid == (`GOLD_ESTIMATOR.a_valid | extra_a));
+    `TABLES(gate.u_estimator.b_valid == (`GOLD_ESTIMATOR.b_valid | extra_b));
+    `TABLES(~(`GOLD_ESTIMATOR.a_valid & extra_a));
+    `TABLES(~(`GOLD_ESTIMATOR.b_valid & extra_b));
+    `TABLES(`GATE_ESTIMATOR.a_first == `GOLD_ESTIMATOR.a_first);
+    `TABLES(~extra_a | ~`GOLD_ESTIMATOR.a_first);
+    if (`GOLD_ESTIMATOR.a_valid) begin
+      `TABLES(`GATE_ESTIMATOR.lut_enable == `GOLD_ESTIMATOR.lut_enable);
+      `TABLES(`GATE_ESTIMATOR.lut_write == `GOLD_ESTIMATOR.lut_write);
+      `TABLES(`GATE_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_r);
+      `TABLES(`GATE_ESTIMATOR.lut_address_g == `GOLD_ESTIMATOR.lut_address_g);
+      `TABLES(`GATE_ESTIMATOR.lut_address_b == `GOLD_ESTIMATOR.lut_address_b);
+    end
+  end
+
+  // Current estimator
+  always @* begin
     `ESTIMATOR(gate.u_estimator.c_valid == (`GOLD_ESTIMATOR.c_valid | extra_c));
     `ESTIMATOR(gate.u_estimator.d_valid == (`GOLD_ESTIMATOR.d_valid | extra_d));
-    `ESTIMATOR(~(`GOLD_ESTIMATOR.a_valid & extra_a));
-    `ESTIMATOR(~(`GOLD_ESTIMATOR.b_valid & extra_b));
     `ESTIMATOR(~(`GOLD_ESTIMATOR.c_valid & extra_c));
     `ESTIMATOR(~(`GOLD_ESTIMATOR.d_valid & extra_d));
-    `ESTIMATOR(`GATE_ESTIMATOR.a_first == `GOLD_ESTIMATOR.a_first);
     `ESTIMATOR(`GATE_ESTIMATOR.b_first == `GOLD_ESTIMATOR.b_first);
     `ESTIMATOR(`GATE_ESTIMATOR.c_first == `GOLD_ESTIMATOR.c_first);
     `ESTIMATOR(`GATE_ESTIMATOR.d_first == `GOLD_ESTIMATOR.d_first);
@@ -484,7 +603,6 @@ module classifier_miter (
     `ESTIMATOR(`GATE_ESTIMATOR.b_row_end == `GOLD_ESTIMATOR.b_row_end);
     `ESTIMATOR(`GATE_ESTIMATOR.c_row_end == `GOLD_ESTIMATOR.c_row_end);
     `ESTIMATOR(`GATE_ESTIMATOR.d_row_end == `GOLD_ESTIMATOR.d_row_end);
-    `ESTIMATOR(~extra_a | ~`GOLD_ESTIMATOR.a_first);
     `ESTIMATOR(~extra_b | ~`GOLD_ESTIMATOR.b_first);
     `ESTIMATOR(~extra_c | ~`GOLD_ESTIMATOR.c_first);
     `ESTIMATOR(~extra_d | ~`GOLD_ESTIMATOR.d_first);
@@ -494,11 +612,6 @@ module classifier_miter (
     `ESTIMATOR(~extra_d | ~`GOLD_ESTIMATOR.d_row_end);
     if (`GOLD_ESTIMATOR.a_valid) begin
       `ESTIMATOR(`GATE_ESTIMATOR.a_index == `GOLD_ESTIMATOR.a_index);
-      `ESTIMATOR(`GATE_ESTIMATOR.lut_enable == `GOLD_ESTIMATOR.lut_enable);
-      `ESTIMATOR(`GATE_ESTIMATOR.lut_write == `GOLD_ESTIMATOR.lut_write);
-      `ESTIMATOR(`GATE_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_r);
-      `ESTIMATOR(`GATE_ESTIMATOR.lut_address_g == `GOLD_ESTIMATOR.lut_address_g);
-      `ESTIMATOR(`GATE_ESTIMATOR.lut_address_b == `GOLD_ESTIMATOR.lut_address_b);
       `ESTIMATOR(~`GOLD_ESTIMATOR.a_first | (`GOLD_ESTIMATOR.a_index == 10'd0));
     end
     if (`GOLD_ESTIMATOR.b_valid) begin
@@ -523,15 +636,15 @@ module classifier_miter (
     `ESTIMATOR(`GATE_ESTIMATOR.end_row_index == `GOLD_ESTIMATOR.end_row_index);
     `ESTIMATOR(sum_dirty | (`GATE_ESTIMATOR.running_sum == `GOLD_ESTIMATOR.running_sum));
     `ESTIMATOR(sum_dirty | (`GATE_ESTIMATOR.prefix_total == `GOLD_ESTIMATOR.prefix_total));
-    `ESTIMATOR(~sum_dirty | first_next);
+    `ESTIMATOR(~sum_dirty | first_after_d);
     `ESTIMATOR(~sum_dirty | ~(`GOLD_ESTIMATOR.d_valid & ~`GOLD_ESTIMATOR.d_first));
     `ESTIMATOR(low_dirty | (`GATE_ESTIMATOR.window_data[31:0] == `GOLD_ESTIMATOR.window_data[31:0]));
-    `ESTIMATOR(~low_dirty | first_next);
+    `ESTIMATOR(~low_dirty | first_after_d);
     `ESTIMATOR(~low_dirty | ~(`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_index[0]));
-    `ESTIMATOR(~extra_a | first_next);
-    `ESTIMATOR(~extra_b | first_next);
-    `ESTIMATOR(~extra_c | first_next);
-    `ESTIMATOR(~extra_d | first_next);
+    `ESTIMATOR(~extra_a | first_after_word);
+    `ESTIMATOR(~extra_b | first_after_a);
+    `ESTIMATOR(~extra_c | first_after_b);
+    `ESTIMATOR(~extra_d | first_after_c);
     `ESTIMATOR(gate.window_write == (gold.window_write | extra_write));
     `ESTIMATOR(~(gold.window_write & extra_write));
     if (gold.window_write) begin
@@ -549,6 +662,62 @@ module classifier_miter (
     `ESTIMATOR(gate.feed_left == gold.feed_left);
     `ESTIMATOR(gate.feed_right == gold.feed_right);
     `ESTIMATOR(gate.mbist_fail == gold.mbist_fail);
+  end
+
+endmodule
+
+// Tracked word of one table in both copies
+
+module classifier_table_check #(
+  parameter logic [1:0] TABLE = 2'd0
+) (
+  input  logic [7:0]  gold_tracked_address,
+  input  logic [7:0]  gate_tracked_address,
+  input  logic [15:0] gold_initial_word,
+  input  logic [15:0] gate_initial_word,
+  input  logic [15:0] gold_other_word,
+  input  logic [15:0] gate_other_word,
+  input  logic        gold_read,
+  input  logic        gate_read,
+  input  logic        gold_write,
+  input  logic        gate_write,
+  input  logic [7:0]  gold_address,
+  input  logic [7:0]  gate_address,
+  input  logic [15:0] gold_data,
+  input  logic [15:0] gate_data,
+  input  logic [15:0] gold_mask,
+  input  logic [15:0] gate_mask,
+  input  logic [15:0] gold_tracked_word,
+  input  logic [15:0] gate_tracked_word,
+  input  logic [15:0] gold_read_register,
+  input  logic [15:0] gate_read_register,
+  input  logic        gold_b_valid,
+  input  logic [1:0]  table_select,
+  input  logic        table_writes,
+  input  logic [9:0]  gold_written,
+  input  logic [9:0]  gate_written,
+  input  logic [9:0]  gold_start,
+  input  logic [23:0] gold_payload [16]
+);
+
+  // A read of one address with the same port values in both copies
+  wire joint_read = gold_read & gate_read & (gold_address == gate_address) & (gold_write == gate_write) &
+                    (~gold_write | ((gold_data == gate_data) & (gold_mask == gate_mask)));
+  wire tracked_read = gold_address == gold_tracked_address;
+
+  // Written by the RTL's copy and not yet by the mutant's
+  wire in_flight = table_writes & (table_select == TABLE) & (10'(gold_tracked_address) >= gate_written) &
+                   (10'(gold_tracked_address) < gold_written);
+
+  always @* begin
+    assume (gate_tracked_address == gold_tracked_address);
+    assume (gate_initial_word == gold_initial_word);
+    if (joint_read & ~tracked_read)
+      assume (gate_other_word == gold_other_word);
+    `TABLES(~(joint_read & tracked_read) | (gold_tracked_word == gate_tracked_word));
+    `TABLES((gold_tracked_word == gate_tracked_word) | in_flight);
+    `TABLES(~in_flight | (gold_tracked_word == gold_payload[4'(10'(gold_tracked_address) - gold_start)][15:0]));
+    `TABLES(~gold_b_valid | (gold_read_register == gate_read_register));
   end
 
 endmodule

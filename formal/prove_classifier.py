@@ -22,6 +22,10 @@ GROUPS = ["STREAM", "CONFIG", "TABLES", "ESTIMATOR", "WINDOW"]
 # Each proof asserts some groups of properties of the miter and assumes the groups that an earlier proof has shown
 PROOFS = {
     "stream": (["STREAM"], []),
+    "config": (["CONFIG"], ["STREAM"]),
+    "tables": (["TABLES"], ["STREAM", "CONFIG"]),
+    "estimator": (["ESTIMATOR"], ["STREAM", "CONFIG", "TABLES"]),
+    "window": (["WINDOW"], ["STREAM", "CONFIG", "TABLES", "ESTIMATOR"]),
     "block": (["STREAM", "CONFIG", "TABLES", "ESTIMATOR", "WINDOW"], []),
 }
 
@@ -33,6 +37,7 @@ BAD = {
     "no_framing": "DROP_FRAMING",
     "no_density": "DROP_DENSITY",
     "no_quiet": "DROP_QUIET",
+    "no_cut": "DROP_CUT",
 }
 
 SBY = """[options]
