@@ -211,6 +211,7 @@ module classifier_miter (
     `STREAM(~(gold_word & ~gold.word_first) | word_in_burst);
     `STREAM(~(gold_word & gold.word_first) | ~word_in_burst);
     `STREAM(~extra_word | ~word_in_burst);
+    `STREAM((gate.word_valid & gate.word_first) == (gold.word_valid & gold.word_first));
   end
 
   // Configuration unit
@@ -662,6 +663,189 @@ module classifier_miter (
     `ESTIMATOR(gate.feed_left == gold.feed_left);
     `ESTIMATOR(gate.feed_right == gold.feed_right);
     `ESTIMATOR(gate.mbist_fail == gold.mbist_fail);
+  end
+
+  // Row window, as the lanes store it
+  // The lanes read a bank only between the row_ready that names it and the next row_ready, so a window write is
+  // compared as it is only for the bank last named. A word of the other bank is compared when its bank is named,
+  // through one tracked word of free bank and address in each copy.
+  logic [63:0] window_constant;
+  logic [63:0] window_free;
+  logic [63:0] window_initial;
+
+  free_constant u_window_constant (.value(window_constant));
+  free_constant u_window_initial (.value(window_initial));
+  free_value u_window_free (.value(window_free));
+
+  wire       tracked_bank = window_constant[9];
+  wire [8:0] tracked_address = window_constant[8:0];
+  wire       bist_overwrite = window_constant[10] ? window_free[63] : window_free[62];
+
+  logic        announced;
+  logic        bist_selected;
+  logic        gold_write_q;
+  logic        gate_write_q;
+  logic [8:0]  gold_address_q;
+  logic [8:0]  gate_address_q;
+  logic [63:0] gold_data_q;
+  logic [63:0] gate_data_q;
+  logic        gold_stored_valid;
+  logic        gate_stored_valid;
+  logic [63:0] gold_stored;
+  logic [63:0] gate_stored;
+
+  // Copy the lanes' write registers and their BIST port select
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      announced <= 1'b0;
+      gold_write_q <= 1'b0;
+      gate_write_q <= 1'b0;
+      gold_address_q <= '0;
+      gate_address_q <= '0;
+      gold_data_q <= '0;
+      gate_data_q <= '0;
+    end else begin
+      if (gold.row_ready)
+        announced <= 1'b1;
+      gold_write_q <= gold.window_write & (gold.window_bank == tracked_bank);
+      gate_write_q <= gate.window_write & (gate.window_bank == tracked_bank);
+      gold_address_q <= gold.window_address;
+      gate_address_q <= gate.window_address;
+      gold_data_q <= gold.window_data;
+      gate_data_q <= gate.window_data;
+    end
+  end
+
+  always_ff @(posedge clock or negedge por_rst_n) begin
+    if (!por_rst_n)
+      bist_selected <= 1'b0;
+    else
+      bist_selected <= mbist_enable;
+  end
+
+  // Store the tracked word, with any BIST write alike in both copies
+  always_ff @(posedge clock) begin
+    if (bist_selected) begin
+      if (bist_overwrite) begin
+        gold_stored_valid <= 1'b1;
+        gate_stored_valid <= 1'b1;
+        gold_stored <= window_free[63:0];
+        gate_stored <= window_free[63:0];
+      end
+    end else begin
+      if (gold_write_q & (gold_address_q == tracked_address)) begin
+        gold_stored_valid <= 1'b1;
+        gold_stored <= gold_data_q;
+      end
+      if (gate_write_q & (gate_address_q == tracked_address)) begin
+        gate_stored_valid <= 1'b1;
+        gate_stored <= gate_data_q;
+      end
+    end
+  end
+
+  // The word with the writes in flight
+  wire [63:0] gold_word_stored = gold_stored_valid ? gold_stored : window_initial;
+  wire [63:0] gate_word_stored = gate_stored_valid ? gate_stored : window_initial;
+  wire [63:0] gold_word_queued = (gold_write_q & (gold_address_q == tracked_address) & ~bist_selected) ?
+                                 gold_data_q : gold_word_stored;
+  wire [63:0] gate_word_queued = (gate_write_q & (gate_address_q == tracked_address) & ~bist_selected) ?
+                                 gate_data_q : gate_word_stored;
+  wire [63:0] gold_word_next = (gold.window_write & (gold.window_bank == tracked_bank) &
+                                (gold.window_address == tracked_address)) ? gold.window_data : gold_word_queued;
+  wire [63:0] gate_word_next = (gate.window_write & (gate.window_bank == tracked_bank) &
+                                (gate.window_address == tracked_address)) ? gate.window_data : gate_word_queued;
+  wire        window_differs = gold_word_next != gate_word_next;
+
+  // Follow the genuine words' indices through the stages, 11 bits wide as the classifier counts
+  logic [10:0] index_a;
+  logic [10:0] index_b;
+  logic [10:0] index_c;
+  logic [10:0] index_d;
+  logic [10:0] reach;
+  logic        tracked_open;
+  logic        window_fresh;
+
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      index_a <= '0;
+      index_b <= '0;
+      index_c <= '0;
+      index_d <= '0;
+      reach <= '0;
+      tracked_open <= 1'b0;
+      window_fresh <= 1'b1;
+    end else begin
+      index_a <= gold.word_index;
+      index_b <= index_a;
+      index_c <= index_b;
+      index_d <= index_c;
+      if (`GOLD_ESTIMATOR.d_valid)
+        reach <= index_d;
+      if (`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_row_end & (`GOLD_ESTIMATOR.bank == tracked_bank))
+        tracked_open <= 1'b0;
+      else if (`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_first)
+        tracked_open <= `GOLD_ESTIMATOR.bank == tracked_bank;
+      if (`GOLD_ESTIMATOR.d_valid)
+        window_fresh <= 1'b0;
+      else if (extra_d)
+        window_fresh <= 1'b1;
+    end
+  end
+
+  function automatic logic [10:0] step(input logic [10:0] index);
+    return (index == 11'h7FF) ? index : index + 11'd1;
+  endfunction
+
+  wire [10:0] older_c = `GOLD_ESTIMATOR.d_valid ? index_d : reach;
+  wire [10:0] older_b = `GOLD_ESTIMATOR.c_valid ? index_c : older_c;
+  wire [10:0] older_a = `GOLD_ESTIMATOR.b_valid ? index_b : older_b;
+  wire [10:0] older_word = `GOLD_ESTIMATOR.a_valid ? index_a : older_a;
+
+  always @* begin
+    `WINDOW(`GOLD_ESTIMATOR.d_index == index_d[9:0]);
+    `WINDOW(~(`GOLD_ESTIMATOR.d_valid & ~`GOLD_ESTIMATOR.d_first) | (index_d == step(reach)));
+    `WINDOW(~(`GOLD_ESTIMATOR.c_valid & ~`GOLD_ESTIMATOR.c_first) | (index_c == step(older_c)));
+    `WINDOW(~(`GOLD_ESTIMATOR.b_valid & ~`GOLD_ESTIMATOR.b_first) | (index_b == step(older_b)));
+    `WINDOW(~(`GOLD_ESTIMATOR.a_valid & ~`GOLD_ESTIMATOR.a_first) | (index_a == step(older_a)));
+    `WINDOW(~(gold_word & ~gold.word_first) | (gold.word_index == step(older_word)));
+    `WINDOW(gold_word | (gold.word_index == older_word));
+    `WINDOW(~gold.word_first | gold_word);
+    `WINDOW(~`GOLD_ESTIMATOR.a_first | `GOLD_ESTIMATOR.a_valid);
+    `WINDOW(~`GOLD_ESTIMATOR.b_first | `GOLD_ESTIMATOR.b_valid);
+    `WINDOW(~`GOLD_ESTIMATOR.c_first | `GOLD_ESTIMATOR.c_valid);
+    `WINDOW(~`GOLD_ESTIMATOR.d_first | `GOLD_ESTIMATOR.d_valid);
+    `WINDOW(~(`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_first) | (index_d == 11'd0));
+    `WINDOW(~(`GOLD_ESTIMATOR.c_valid & `GOLD_ESTIMATOR.c_first) | (index_c == 11'd0));
+    `WINDOW(~(`GOLD_ESTIMATOR.b_valid & `GOLD_ESTIMATOR.b_first) | (index_b == 11'd0));
+    `WINDOW(~(`GOLD_ESTIMATOR.a_valid & `GOLD_ESTIMATOR.a_first) | (index_a == 11'd0));
+    `WINDOW(~(gold.burst_end & (gold.burst_class == 2'd1)) | (gold.word_index == 11'd1023));
+    `WINDOW(~(gold.burst_end & (gold.burst_class == 2'd1)) | gold_word);
+    `WINDOW(~`GOLD_ESTIMATOR.a_row_end | (`GOLD_ESTIMATOR.a_valid & (index_a == 11'd1023)));
+    `WINDOW(~`GOLD_ESTIMATOR.b_row_end | (`GOLD_ESTIMATOR.b_valid & (index_b == 11'd1023)));
+    `WINDOW(~`GOLD_ESTIMATOR.c_row_end | (`GOLD_ESTIMATOR.c_valid & (index_c == 11'd1023)));
+    `WINDOW(~`GOLD_ESTIMATOR.d_row_end | (`GOLD_ESTIMATOR.d_valid & (index_d == 11'd1023)));
+    `WINDOW(~window_fresh | first_after_d);
+    `WINDOW(~(`GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_row_end) | first_after_c);
+    `WINDOW(~(`GOLD_ESTIMATOR.c_valid & `GOLD_ESTIMATOR.c_row_end) | first_after_b);
+    `WINDOW(~(`GOLD_ESTIMATOR.b_valid & `GOLD_ESTIMATOR.b_row_end) | first_after_a);
+    `WINDOW(~(`GOLD_ESTIMATOR.a_valid & `GOLD_ESTIMATOR.a_row_end) | first_after_word);
+    `WINDOW(~gold.burst_end | gold.word_last);
+    `WINDOW(~tracked_open | (`GOLD_ESTIMATOR.bank == tracked_bank));
+
+    // Writes to the bank last named go to the lanes as they are
+    `WINDOW(~announced | (`GOLD_ESTIMATOR.bank != gold.row_ready_bank));
+    `WINDOW(~extra_write | (gate.window_bank == `GOLD_ESTIMATOR.bank));
+    `WINDOW(~(announced & extra_write) | (gate.window_bank != gold.row_ready_bank));
+    `WINDOW(~gold_write_q | (gate_write_q & (gate_address_q == gold_address_q) & (gate_data_q == gold_data_q)));
+
+    // The tracked word differs only in the bank being filled, and never reaches the lanes
+    `WINDOW(~(announced & (gold.row_ready_bank == tracked_bank)) | ~window_differs);
+    if (window_differs) begin
+      `WINDOW(~(`GOLD_ESTIMATOR.bank == tracked_bank) | ~tracked_open | window_fresh |
+              (reach < {1'b0, tracked_address, 1'b1}));
+      `WINDOW(~(`GOLD_ESTIMATOR.bank == tracked_bank) | tracked_open | first_after_d);
+    end
   end
 
 endmodule
