@@ -1,7 +1,7 @@
 // Classifier mutant miter
 
 `ifndef GAP
-`define GAP 40
+`define GAP 33
 `endif
 
 `define GOLD_CLASSIFIER gold.g_classifier.u_classifier

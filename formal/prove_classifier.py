@@ -109,7 +109,7 @@ def main():
     parser.add_argument("--build", default="build/formal")
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--depth", type=int, default=4)
-    parser.add_argument("--gap", type=int, default=40)
+    parser.add_argument("--gap", type=int, default=33)
     parser.add_argument("--bad", choices=sorted(BAD))
     arguments = parser.parse_args()
     started = time.time()
