@@ -117,43 +117,6 @@ module classifier_miter (
   always_ff @(posedge clock)
     mbist_recent <= {mbist_recent[2:0], mbist_enable};
 
-  // Input assumptions
-  // A0: the power-on reset holds the datapath reset. A1: an entry without a word is a VS marker alone. A2: it comes
-  // between bursts. A3: a burst starts with its first word and ends with its last. A4: a gap with a VS marker lasts
-  // at least GAP cycles from the last word to the next first word. A5: at most one VS marker per 2.95 cycles in a
-  // gap. A6: no reset and no MBIST in such a gap before it has lasted GAP cycles. A7: MBIST
-  // only while the datapath is in reset and for four cycles after, an access only with MBIST and a compare only
-  // with an access, and scan is off. A8: a datapath reset cuts a burst only together with the power-on reset.
-  always @* begin
-    assume (por_rst_n | ~rst_n);
-    assume (~scan_enable_internal);
-    assume (~(mbist_enable | (|mbist_recent)) | ~rst_n);
-    assume (~mbist_access | mbist_enable);
-    assume (~mbist_compare | mbist_access);
-    if (rst_n) begin
-`ifndef DROP_FRAMING
-      assume (~entry_vs_only | (fifo_data[27] & ~fifo_data[25] & ~fifo_data[24]));
-      assume (~entry_vs_only | ~in_burst);
-      assume (~entry_word | (fifo_data[25] == ~in_burst));
-`endif
-`ifndef DROP_GAP
-      assume (~(entry_first & gap_vs) | (since_end >= 7'(`GAP)));
-`endif
-`ifndef DROP_DENSITY
-      assume (~entry_vs_only | (since_end == 7'd127) |
-              (32'd2500 * 32'(gap_vs_count) <= 32'd848 * (32'(since_end) + 32'd2)));
-`endif
-    end
-`ifndef DROP_QUIET
-    if (~in_burst & gap_vs & (since_end < 7'(`GAP)))
-      assume (rst_n & por_rst_n & ~mbist_enable);
-`endif
-`ifndef DROP_CUT
-    if (burst_open | (entry_first & ~entry_last))
-      assume (rst_n | ~por_rst_n);
-`endif
-  end
-
   // Stream
   logic vs_taken;
   logic word_dirty;
@@ -177,6 +140,73 @@ module classifier_miter (
       else if (gold_word & gold.word_last)
         word_in_burst <= 1'b0;
     end
+  end
+
+  // Mark a table packet by its first two words as the classifier passes them on, until a burst starts at least
+  // GAP cycles after the last one
+  logic       packet_header;
+  logic [1:0] packet_position;
+  logic       packet_table;
+  logic       table_recent;
+
+  always_ff @(posedge clock) begin
+    if (!por_rst_n) begin
+      packet_header <= 1'b0;
+      packet_position <= 2'd0;
+      packet_table <= 1'b0;
+      table_recent <= 1'b0;
+    end else begin
+      if (gold_word & gold.word_first) begin
+        packet_header <= gold.word_data == 24'hD1C0DE;
+        packet_position <= 2'd1;
+        packet_table <= 1'b0;
+      end else if (gold_word & (packet_position == 2'd1)) begin
+        packet_position <= 2'd2;
+        packet_table <= packet_header & ((gold.word_data[23:16] == 8'h10) | (gold.word_data[23:16] == 8'h11) |
+                                         (gold.word_data[23:16] == 8'h12));
+      end
+      if (gold_word & gold.word_last & packet_table)
+        table_recent <= 1'b1;
+      else if (entry_first & (since_end >= 7'(`GAP)))
+        table_recent <= 1'b0;
+    end
+  end
+
+  // Input assumptions
+  // A0: the power-on reset holds the datapath reset. A1: an entry without a word is a VS marker alone. A2: it comes
+  // between bursts. A3: a burst starts with its first word and ends with its last. A4: a gap with a VS marker lasts
+  // at least GAP cycles from the last word to the next first word. A5: at most one VS marker per 2.95 cycles in a
+  // gap. A6: no reset and no MBIST in such a gap after a table packet before it has lasted GAP cycles. A7: MBIST
+  // only while the datapath is in reset and for four cycles after, an access only with MBIST and a compare only
+  // with an access, and scan is off. A8: a datapath reset cuts a burst only together with the power-on reset.
+  always @* begin
+    assume (por_rst_n | ~rst_n);
+    assume (~scan_enable_internal);
+    assume (~(mbist_enable | (|mbist_recent)) | ~rst_n);
+    assume (~mbist_access | mbist_enable);
+    assume (~mbist_compare | mbist_access);
+    if (rst_n) begin
+`ifndef DROP_FRAMING
+      assume (~entry_vs_only | (fifo_data[27] & ~fifo_data[25] & ~fifo_data[24]));
+      assume (~entry_vs_only | ~in_burst);
+      assume (~entry_word | (fifo_data[25] == ~in_burst));
+`endif
+`ifndef DROP_GAP
+      assume (~(entry_first & gap_vs) | (since_end >= 7'(`GAP)));
+`endif
+`ifndef DROP_DENSITY
+      assume (~entry_vs_only | (since_end == 7'd127) |
+              (32'd2500 * 32'(gap_vs_count) <= 32'd848 * (32'(since_end) + 32'd2)));
+`endif
+    end
+`ifndef DROP_QUIET
+    if (~in_burst & table_recent & gap_vs & (since_end < 7'(`GAP)))
+      assume (rst_n & por_rst_n & ~mbist_enable);
+`endif
+`ifndef DROP_CUT
+    if (burst_open | (entry_first & ~entry_last))
+      assume (rst_n | ~por_rst_n);
+`endif
   end
 
   // The next genuine word behind each stage, if any, starts a burst
@@ -369,6 +399,18 @@ module classifier_miter (
 
     `CONFIG(~(`GOLD_CONFIG.write_active | gold_issued | (lag != 10'd0)) | (`GOLD_CONFIG.decide_count != 5'd0));
 
+    // Table writes follow a table packet
+    `CONFIG(~word_in_burst | (`GOLD_CLASSIFIER.header == packet_header));
+    if (word_in_burst & ~`GOLD_CONFIG.burst_overrun & (`GOLD_CONFIG.word_count >= 5'd2))
+      `CONFIG(packet_table == (packet_header & ((`GOLD_CONFIG.address_word[23:16] == 8'h10) |
+                                                (`GOLD_CONFIG.address_word[23:16] == 8'h11) |
+                                                (`GOLD_CONFIG.address_word[23:16] == 8'h12))));
+    `CONFIG(~word_in_burst | (packet_position == ((`GOLD_CONFIG.word_count >= 5'd2) ? 2'd2 : 2'(`GOLD_CONFIG.word_count))));
+    `CONFIG(~((`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) & `GOLD_CONFIG.table_valid) | table_recent);
+    `CONFIG(~((`GOLD_CONFIG.check_packet | `GOLD_CONFIG.decide_packet) & ((`GOLD_CONFIG.address_word[23:16] == 8'h10) |
+              (`GOLD_CONFIG.address_word[23:16] == 8'h11) | (`GOLD_CONFIG.address_word[23:16] == 8'h12))) | table_recent);
+    `CONFIG(~(table_writes & (`GOLD_CONFIG.write_active | gold_issued)) | table_recent);
+
     // A burst during writes is an overrun
     `CONFIG(~((`GOLD_CONFIG.write_active | gold_issued) & word_in_burst) | `GOLD_CONFIG.burst_overrun);
 
@@ -389,7 +431,7 @@ module classifier_miter (
       `CONFIG(`GATE_CONFIG.payload_data == `GOLD_CONFIG.payload_data);
       `CONFIG(`GATE_CONFIG.payload_index == `GOLD_CONFIG.payload_index);
     end else begin
-      `CONFIG(table_writes & gap_vs & in_gap);
+      `CONFIG(table_writes & gap_vs & in_gap & table_recent);
       `CONFIG(`GATE_CONFIG.write_remaining - `GOLD_CONFIG.write_remaining ==
               5'(`GOLD_CONFIG.write_index - `GATE_CONFIG.write_index));
       `CONFIG(gate_start == gold_start);
@@ -574,6 +616,10 @@ module classifier_miter (
     `TABLES(`GATE_ESTIMATOR.lut_address_r == `GATE_ESTIMATOR.lut_address_b | ~`GATE_ESTIMATOR.lut_write);
     if (lag == 10'd0)
       `TABLES(gate_written <= gold_written);
+`ifdef BAD_TABLE_PINS
+    `TABLES((`GATE_ESTIMATOR.lut_write == `GOLD_ESTIMATOR.lut_write) &
+            (`GATE_ESTIMATOR.lut_address_r == `GOLD_ESTIMATOR.lut_address_r));
+`endif
 
     // Words and their table reads
     `TABLES(gate.u_estimator.a_valid == (`GOLD_ESTIMATOR.a_valid | extra_a));
@@ -658,6 +704,9 @@ module classifier_miter (
     `ESTIMATOR(gate.row_ready_index == gold.row_ready_index);
     `ESTIMATOR(gate.row_ready_bank == gold.row_ready_bank);
     `ESTIMATOR(~gold.row_ready | (gate.row_feed_left == gold.row_feed_left));
+`ifdef BAD_FEED
+    `ESTIMATOR(gate.row_feed_left == gold.row_feed_left);
+`endif
     `ESTIMATOR(gate.feed_write == gold.feed_write);
     `ESTIMATOR(gate.feed_row == gold.feed_row);
     `ESTIMATOR(gate.feed_left == gold.feed_left);
@@ -839,6 +888,10 @@ module classifier_miter (
     `WINDOW(~(announced & extra_write) | (gate.window_bank != gold.row_ready_bank));
     `WINDOW(~gold_write_q | (gate_write_q & (gate_address_q == gold_address_q) & (gate_data_q == gold_data_q)));
 
+`ifdef BAD_WINDOW_PINS
+    `WINDOW(gate.window_write == gold.window_write);
+`endif
+
     // The tracked word differs only in the bank being filled, and never reaches the lanes
     `WINDOW(~(announced & (gold.row_ready_bank == tracked_bank)) | ~window_differs);
     if (window_differs) begin
@@ -847,6 +900,25 @@ module classifier_miter (
       `WINDOW(~(`GOLD_ESTIMATOR.bank == tracked_bank) | tracked_open | first_after_d);
     end
   end
+
+  // Events that the assumptions must leave reachable
+`ifdef COVER
+  logic lag_seen;
+
+  always_ff @(posedge clock) begin
+    if (!por_rst_n | entry_word)
+      lag_seen <= 1'b0;
+    else if (lag != 10'd0)
+      lag_seen <= 1'b1;
+  end
+
+  always @* begin
+    cover (lag == 10'd2);
+    cover (extra_write);
+    cover (sum_dirty & `GOLD_ESTIMATOR.d_valid & `GOLD_ESTIMATOR.d_first);
+    cover (entry_first & lag_seen);
+  end
+`endif
 
 endmodule
 

@@ -38,10 +38,13 @@ BAD = {
     "no_density": "DROP_DENSITY",
     "no_quiet": "DROP_QUIET",
     "no_cut": "DROP_CUT",
+    "window_pins": "BAD_WINDOW_PINS",
+    "feed": "BAD_FEED",
+    "table_pins": "BAD_TABLE_PINS",
 }
 
 SBY = """[options]
-mode prove
+mode {mode}
 depth {depth}
 
 [engines]
@@ -111,9 +114,10 @@ def main():
     parser.add_argument("--depth", type=int, default=4)
     parser.add_argument("--gap", type=int, default=33)
     parser.add_argument("--bad", choices=sorted(BAD))
+    parser.add_argument("--cover", action="store_true", help="reach the miter's cover events instead of proving")
     arguments = parser.parse_args()
     started = time.time()
-    name = "classifier_" + arguments.proof + ("_" + arguments.bad if arguments.bad else "")
+    name = "classifier_" + ("cover" if arguments.cover else arguments.proof) + ("_" + arguments.bad if arguments.bad else "")
     work = os.path.abspath(os.path.join(arguments.build, name))
     shutil.rmtree(work, ignore_errors=True)
     os.makedirs(work)
@@ -125,7 +129,7 @@ def main():
     with open(path) as handle:
         source = handle.read()
     source = source.replace("module stream_classifier (", "module stream_classifier_mutant (", 1)
-    defines = ["-D GAP=%d" % arguments.gap]
+    defines = ["-D GAP=%d" % arguments.gap] + (["-D COVER"] if arguments.cover else [])
     bad = BAD.get(arguments.bad)
     if isinstance(bad, tuple):
         for old, new in zip(bad[::2], bad[1::2]):
@@ -137,7 +141,7 @@ def main():
     with open(path, "w") as handle:
         handle.write(source)
     # Write each group's properties as assertions or assumptions in place, so that a failure names its own line
-    asserted, assumed = PROOFS[arguments.proof]
+    asserted, assumed = ([], []) if arguments.cover else PROOFS[arguments.proof]
     with open(os.path.join(HERE, "classifier_miter.sv")) as handle:
         miter = handle.read()
     for group in GROUPS:
@@ -177,7 +181,7 @@ def main():
 
     # Prove, and take nothing but PASS as a pass
     with open(os.path.join(work, "proof.sby"), "w") as handle:
-        handle.write(SBY.format(depth=arguments.depth))
+        handle.write(SBY.format(mode="cover" if arguments.cover else "prove", depth=arguments.depth))
     process = subprocess.Popen(["sby", "-f", "--prefix", "proof", "proof.sby"], cwd=work,
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, start_new_session=True)
     try:
