@@ -15,6 +15,9 @@ mutant-proofs:
 	  python3 formal/prove.py $$proof --build $(FORMAL_DIR) $(PROVE_FLAGS) || status=1; \
 	done; \
 	python3 formal/prove_address.py --build $(FORMAL_DIR) || status=1; \
+	for lemma in stream config tables estimator window; do \
+	  python3 formal/prove_classifier.py $$lemma --build $(FORMAL_DIR) || status=1; \
+	done; \
 	echo "prove: lane_74, the lane's drop sum with bit 21 of its rail part forced high, by SAT"; \
 	yosys -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q "no model found: SUCCESS" $(FORMAL_DIR)/lane_74.log \
 	  && echo "prove: lane_74 PASS" || { echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; }; \

@@ -660,6 +660,27 @@ differ. ``python3 formal/prove_address.py --mutant trunk_147_writes`` (bit 1
 inverted for the written bank only), ``--flip 0`` (a wrong address relation) and
 ``--unchecked`` (the checks of the tracked pair left out) all fail.
 
+The classifier mutant ``stream_classifier.sv:49`` is proved by
+``formal/prove_classifier.py`` in five lemmas, ``stream``, ``config``, ``tables``,
+``estimator`` and ``window``, run by ``make mutant-proofs`` in that order. Each
+lemma assumes only the ones before it, and all five pass at depth 4 in about three
+minutes. The miter holds the classifier, configuration unit and current estimator
+twice. It compares every register that the mutant cannot reach and relates the
+others by flags that last from an extra word to the next first word. Each table
+is cut to one tracked word at a free address, which must agree whenever both
+copies read it, so the mutant's delayed table writes are seen to land before any
+read. A row window word is compared when row_ready names its bank. The proof
+assumes the FIFO framing, a gap of at least 33 core cycles after a VS marker
+(the minimum blanking gives 47), at most one VS marker per 2.95 cycles, no reset
+or MBIST within that gap after a table packet, MBIST only with the datapath in
+reset, and a datapath reset that cuts a burst only with RESET_N (A0 to A8 in
+``formal/classifier_miter.sv``). The no-reset assumption is a reading of the
+specification, which fixes a table's contents only once a packet's writes are
+complete. The window view also rests on the lanes' margin, as the lanes proofs
+do. None of A0 to A8 is checked by ``make assumption-runs`` yet. With
+``--bad NAME`` the proof fails on a mutant that also marks the extra word as a
+first word, and with each assumption dropped.
+
 ====================================  ==============================================
 Command                               Result
 ====================================  ==============================================
@@ -745,14 +766,14 @@ at 1                                                the assumption that no offse
 while a write waits                                 the same assumptions. The bit is lost
                                                     only while a write waits, and table
                                                     indices never use it
-``stream_classifier.sv:49``, the word flag of a     Argued. An entry without a word
-FIFO entry stuck at 1                               carries a VS marker between bursts.
-                                                    Taken as a word, it changes only
-                                                    counts and buffers that the next
-                                                    burst's first word restarts. It could
-                                                    end a burst only inside a burst whose
-                                                    words are being dropped, and no burst
-                                                    is dropped in part (see below)
+``stream_classifier.sv:49``, the word flag of a     Proved equal by the five lemmas of
+FIFO entry stuck at 1                               ``formal/prove_classifier.py``, under
+                                                    assumptions A0 to A8 that no bench
+                                                    run checks yet. An entry without a
+                                                    word carries a VS marker between
+                                                    bursts, and taken as a word it
+                                                    changes only state that the next
+                                                    burst's first word restarts
 ==================================================  ====================================
 
 The assumptions of the lanes and offset proofs rest on a margin that was measured,

@@ -120,9 +120,9 @@ proofs, as do the trunk proof's wrong copies.
 Survivors of the 16 draws       Before  After
 ==============================  ======  ======
 Caught by a new test            20      20
-Proved equal                    10      22
-Of them under assumptions       0       12
-Open                            42      30
+Proved equal                    10      23
+Of them under assumptions       0       13
+Open                            42      29
 ==============================  ======  ======
 
 What the assumptions leave open: the bench runs show that rows reach idle lanes
@@ -233,7 +233,7 @@ reset_sync.sv:26              u_core.u_core_dp_reset.reset_n stuck at 0 at pin A
 sram_256x16.sv:36             '~write' stuck at 1, in the logic of u_core.u_estimator.u_lut_b.u_macro                                                                                                                                            1.0/2 1.0/3 1.1/2 1.1/3  1.0/2 1.0/3 1.1/2 1.1/3  Open: argued equal: the kit defines read and write together as a write-through, and the estimator samples read data only one edge after a read
 sram_512x64.sv:36             '~write' stuck at 1, in the logic of u_core.u_lanes.u_win1.u_macro                                                                                                                                                 1.0/4 1.1/4              1.0/4 1.1/4              Open: the window bank's data is held for several slots after a read; the closest write after a read in the runs is 153 core cycles away
 stream_classifier.sv:140      'row_count < 10'd768' stuck at 1 in 'take_word & entry_last & is_row & frame_active & (row_count < 10'd768)', in the logic of u_core.u_classifier.row_count                                                        1.0/5 1.1/5              1.0/5 1.1/5              Open: needs a 769th row in one frame, about 813,000 VIN_CLK cycles, beyond the bench's time
-stream_classifier.sv:49       u_core.u_classifier.entry_word stuck at 1 in 'fifo_valid & entry_word', in the logic of u_core.u_classifier.take_word                                                                                              1.0/own 1.1/own          1.0/own 1.1/own          Open: needs a burst dropped in part, which needs the receive FIFO full or the core released from reset after the pixel side
+stream_classifier.sv:49       u_core.u_classifier.entry_word stuck at 1 in 'fifo_valid & entry_word', in the logic of u_core.u_classifier.take_word                                                                                              1.0/own 1.1/own          1.0/own 1.1/own          Proof: classifier_stream to classifier_window, five lemmas proved under assumptions A0 to A8 at the receive block's ports and the lanes' margin, which no bench run checks yet
 sync_cell.sv:13               u_core.u_panel_tx.gen_flag_sync[7].u_flag_sync.stage1 stuck at 0                                                                                                                                                   1.0/3 1.1/3              none                     Test: mbist_flag_sync7: fault run B
 sync_cell.sv:13               u_core.u_rx_fifo.gen_pointer_sync[0].u_read_to_write.stage1 stuck at 0                                                                                                                                             1.0/8 1.1/8              1.0/8 1.1/8              Open: needs the receive FIFO near full, as write_full
 sync_cell.sv:13               u_core.u_tx_fifo.gen_pointer_sync[1].u_write_to_read.stage2 is never reset                                                                                                                                         1.0/2 1.1/2              1.0/2 1.1/2              Open: argued equal: it takes stage 1's reset value at the first pixel clock edge of the reset
@@ -272,10 +272,13 @@ instead (see below).
 Open
 ----
 
-* The command's own draw keeps one survivor with neither test nor proof in both
-  releases, ``stream_classifier.sv:49``, with its reason in the table. Four more
-  of its survivors are proved only under the assumptions below, which the bench
-  runs check but no proof covers for every legal input.
+* The command's own draw keeps no survivor without a test or a proof. Four of its
+  survivors are proved only under the assumptions above, which the bench runs
+  check but no proof covers for every legal input. ``stream_classifier.sv:49`` is
+  proved by five lemmas of ``formal/prove_classifier.py`` (commit 2cf7110, about
+  three minutes) under assumptions A0 to A8 that no bench run checks yet, one of
+  which (no reset in the gap after a table packet) is a reading of the
+  specification.
 * Draws 2 and 8 miss the bar over all modules in both releases.
 * The pass length of 5,133 cycles and the flag delay of 15 cycles that the MBIST
   checks pin are the design's own figures. The specification bounds a pass only

@@ -104,7 +104,7 @@ timing is the sign-off timing itself.
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches (release 1.0: 98.8%, 97.0%) | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in both releases (run release_evidence) | mutants |
 | Mutants, seven more draws | none | 12 of 16 draws meet the bars (commit d1aa1e7) | `make mutant-draws` |
-| Survivors of the 16 draws | none | 72: 20 caught by tests, 22 proved equal (12 under assumptions checked in every bench run), 30 open (proofs on commit 9ad1bbc) | `make mutant-proofs`, `make assumption-runs` |
+| Survivors of the 16 draws | none | 72: 20 caught by tests, 23 proved equal (12 under assumptions checked in every bench run, one under unchecked ones), 29 open (proofs on commits 9ad1bbc and 2cf7110) | `make mutant-proofs`, `make assumption-runs` |
 | Flex edge switching | none | setup margin 0.10 ns left at 3 nH, no input glitch (run flex_switching_1) | `make flex-switching` |
 
 ## Status
@@ -162,13 +162,13 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   `make mutant-draws` on commit d1aa1e7), draws 2 and 8 miss the bar of 26 of 30
   over all modules in both releases, at 22 and 25 of 30; every draw meets the
   control bar. Of the 72 survivors seen before and after the new bench, 20 are
-  caught by new tests, 22 are proved equal and 30 are open with a reason
-  ([runs/mutant_draws.rst](runs/mutant_draws.rst)). Five of the open ones need a
+  caught by new tests, 23 are proved equal and 29 are open with a reason
+  ([runs/mutant_draws.rst](runs/mutant_draws.rst)). Four of the open ones need a
   full or dropping receive FIFO, which no legal input makes; four act only in
   scan mode, where the RTL has no chains; one needs a 769th row, beyond the
   bench's time. The other 20 are argued equal to the RTL in every legal input,
   without a proof.
-* Twelve of the 22 proved survivors are proved only under assumptions about what
+* Thirteen of the 23 proved survivors are proved only under assumptions about what
   the rest of the chip gives their unit: no row waits for the lanes, no offset
   write waits, receive FIFO entries come in burst order, the datapath is reset
   with the power-on reset, RESET_N stays high in the March and TEST_MODE is low.
@@ -185,7 +185,7 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   inductance, the substrate between IOVSS and the core ground, a data output that
   does not change and a device rating for the 0.49 V overshoot. Leads longer than
   3 nH were not simulated.
-* CI takes about 5 minutes (309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
+* CI takes about 5 minutes (298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
   on a busier machine), against about 3 before release 1.1, for the patched copy's
   mutants and coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
@@ -205,8 +205,12 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   `:288` from a start of zeros, and `trunk_engine.sv:147`,
   `correction_lanes.sv:150`, `config_unit.sv:235` and `:252` under the
   assumptions above. The red table's MBIST range is now caught by a test.
-  `stream_classifier.sv:49` has a reason from the RTL and the interface's timing,
-  and neither a test nor a proof. See [doc/verification.rst](doc/verification.rst).
+  `stream_classifier.sv:49` is proved by five lemmas
+  (`formal/prove_classifier.py`, commit 2cf7110) under assumptions A0 to A8 at
+  the receive block's ports that no bench run checks yet. One of them, no reset
+  in the gap after a table packet, is a reading of the specification rather than
+  a rule of it, and the window lemma also rests on the lanes' margin. See
+  [doc/verification.rst](doc/verification.rst).
 * 205 of 23,087 compare points of the sign-off command's RTL check rest on
   random simulation rather than a proof (release 1.0).
 * The timing models give the panel outputs up to 0.117 ns less setup slack than
@@ -240,7 +244,7 @@ checkout.
 | `make eco-handoff` | The same views of release 1.1, from the ECO layout, into `build/handoff_1_1` |
 | `make board-timing`, `make pad-table` | The integration notes' board-level timing from a sign-off run, and the plan's pad table from the layout |
 | `make picture` | The layout and clock tree pictures of this README |
-| `make mutant-proofs` | The 20 proofs that surviving mutants equal the RTL, ten of them under the chip's guarantees at their units' ports (about 5 minutes) |
+| `make mutant-proofs` | The proofs that surviving mutants equal the RTL, eleven of them under the chip's guarantees at their units' ports (about 9 minutes) |
 | `make eco-mutant-proofs` | The same proofs on release 1.1's patched copy |
 | `make assumption-runs` | The twelve bench runs of both releases, in Verilator and in the simulator, with checks of every assumption that the proofs make |
 | `make assumption-bad` | Each assumption check against a copy of the RTL that breaks it; every check must stop its run |
