@@ -65,7 +65,7 @@ mutant-kills:
 # units' ports. formal/assumption_checks.sv checks those assumptions in every bench run, in Verilator and in the
 # simulator, release 1.0 here and release 1.1 in the patched copy. Each run must pass and show its six checks armed.
 ASSUMPTION_DIR := $(abspath build/assumptions)
-ASSUMPTION_CHECKS := $(abspath formal/assumption_checks.sv)
+ASSUMPTION_CHECKS := $(abspath formal/classifier_assumptions.sv formal/assumption_checks.sv)
 .PHONY: assumption-runs
 assumption-runs: eco-tree
 	@status=0; \
@@ -80,7 +80,7 @@ assumption-runs: eco-tree
 	  grep -q FAIL $(ASSUMPTION_DIR)/$$run/summary.txt && status=1; \
 	  for log in $(ASSUMPTION_DIR)/$$run/logs/*.log; do \
 	    armed=$$(grep -c "^assumption checks: armed" $$log); \
-	    [ $$armed -eq 6 ] || { echo "assumption-runs: $$log shows $$armed of 6 checks armed"; status=1; }; \
+	    [ $$armed -eq 7 ] || { echo "assumption-runs: $$log shows $$armed of 7 checks armed"; status=1; }; \
 	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "assumption-runs: every run keeps the proofs' assumptions"; else echo "assumption-runs: FAIL"; fi; \
@@ -89,10 +89,19 @@ assumption-runs: eco-tree
 # Bad inputs of the assumption checks
 # Each copy in formal/mutate.py named assume_* breaks one assumption of the proofs. Its check must stop the named run.
 ASSUMPTION_BAD := assume_lanes:packets:busy assume_offset:packets:waited assume_order:packets:burst \
-  assume_reset:workload:datapath assume_test:workload:TEST_MODE assume_march:mbist:March
+  assume_reset:workload:datapath assume_test:workload:TEST_MODE assume_march:mbist:March \
+  assume_marker:workload:A1
 .PHONY: assumption-bad
 assumption-bad:
 	@status=0; \
+	mkdir -p $(ASSUMPTION_DIR)/flags; \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module classifier_assumptions_tb \
+	  -Mdir $(ASSUMPTION_DIR)/flags/verilator -o classifier_assumptions_tb formal/classifier_assumptions.sv \
+	  formal/classifier_assumptions_tb.sv > $(ASSUMPTION_DIR)/flags/build.log 2>&1 \
+	  && $(ASSUMPTION_DIR)/flags/verilator/classifier_assumptions_tb > $(ASSUMPTION_DIR)/flags/run.log 2>&1; \
+	if grep -q "^CLASSIFIER ASSUMPTIONS PASS$$" $(ASSUMPTION_DIR)/flags/run.log; then \
+	  echo "assumption-bad: each of the twelve bad sequences lowered its classifier assumption flag"; \
+	else echo "assumption-bad: the classifier assumption flags missed a bad sequence, see $(ASSUMPTION_DIR)/flags/run.log"; status=1; fi; \
 	for entry in $(ASSUMPTION_BAD); do \
 	  mutant=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; word=$${rest#*:}; \
 	  copy=$(ASSUMPTION_DIR)/bad/$$mutant; \

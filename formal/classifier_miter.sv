@@ -47,75 +47,101 @@ module classifier_miter (
     .mbist_compare(mbist_compare)
   );
 
-  // Decode the entries
-  wire entry_word = fifo_valid & fifo_data[26];
-  wire entry_first = entry_word & fifo_data[25];
-  wire entry_last = entry_word & fifo_data[24];
-  wire entry_vs_only = fifo_valid & ~fifo_data[26];
-
-  // Follow the bursts at the FIFO
-  logic in_burst;
-  logic in_burst_delayed;
-
-  always_ff @(posedge clock or negedge rst_n) begin
-    if (!rst_n) begin
-      in_burst <= 1'b0;
-      in_burst_delayed <= 1'b0;
-    end else begin
-      if (entry_first & ~entry_last)
-        in_burst <= 1'b1;
-      else if (entry_last)
-        in_burst <= 1'b0;
-      in_burst_delayed <= in_burst;
-    end
-  end
-
-  // Time the gaps
-  // These registers see a reset only at the clock edge, so that an assumption can still read the gap in the cycle
-  // where a reset asserts.
+  // The assumptions and the signals that follow the stream for them, as the bench checks them
+  logic       entry_word;
+  logic       entry_first;
+  logic       entry_last;
+  logic       entry_vs_only;
+  logic       in_burst;
+  logic       in_burst_delayed;
   logic [6:0] since_end;
   logic       gap_vs;
   logic [5:0] gap_vs_count;
+  logic       burst_open;
+  logic       packet_header;
+  logic [1:0] packet_position;
+  logic       packet_table;
+  logic       table_recent;
+  logic       ok_reset_order;
+  logic       ok_vs_marker;
+  logic       ok_vs_between;
+  logic       ok_order;
+  logic       ok_gap;
+  logic       ok_density;
+  logic       ok_quiet;
+  logic       ok_mbist_reset;
+  logic       ok_mbist_access;
+  logic       ok_mbist_compare;
+  logic       ok_scan;
+  logic       ok_cut;
 
-  always_ff @(posedge clock) begin
-    if (!por_rst_n) begin
-      since_end <= 7'd127;
-      gap_vs <= 1'b0;
-      gap_vs_count <= 6'd0;
-    end else begin
-      if (entry_last)
-        since_end <= 7'd1;
-      else if (since_end != 7'd127)
-        since_end <= since_end + 7'd1;
+  classifier_assumptions #(.GAP(`GAP)) u_assumptions (
+    .clock                (clock),
+    .rst_n                (rst_n),
+    .por_rst_n            (por_rst_n),
+    .fifo_valid           (fifo_valid),
+    .fifo_data            (fifo_data),
+    .scan_enable_internal (scan_enable_internal),
+    .mbist_enable         (mbist_enable),
+    .mbist_access         (mbist_access),
+    .mbist_compare        (mbist_compare),
+    .word_valid           (gold.word_valid),
+    .word_first           (gold.word_first),
+    .word_last            (gold.word_last),
+    .word_data            (gold.word_data),
+    .entry_word           (entry_word),
+    .entry_first          (entry_first),
+    .entry_last           (entry_last),
+    .entry_vs_only        (entry_vs_only),
+    .in_burst             (in_burst),
+    .in_burst_delayed     (in_burst_delayed),
+    .since_end            (since_end),
+    .gap_vs               (gap_vs),
+    .gap_vs_count         (gap_vs_count),
+    .burst_open           (burst_open),
+    .packet_header        (packet_header),
+    .packet_position      (packet_position),
+    .packet_table         (packet_table),
+    .table_recent         (table_recent),
+    .ok_reset_order       (ok_reset_order),
+    .ok_vs_marker         (ok_vs_marker),
+    .ok_vs_between        (ok_vs_between),
+    .ok_order             (ok_order),
+    .ok_gap               (ok_gap),
+    .ok_density           (ok_density),
+    .ok_quiet             (ok_quiet),
+    .ok_mbist_reset       (ok_mbist_reset),
+    .ok_mbist_access      (ok_mbist_access),
+    .ok_mbist_compare     (ok_mbist_compare),
+    .ok_scan              (ok_scan),
+    .ok_cut               (ok_cut)
+  );
 
-      if (entry_word) begin
-        gap_vs <= 1'b0;
-        gap_vs_count <= 6'd0;
-      end else if (entry_vs_only & rst_n) begin
-        gap_vs <= 1'b1;
-        if (gap_vs_count != 6'd63)
-          gap_vs_count <= gap_vs_count + 6'd1;
-      end
-    end
+  // Input assumptions A0 to A8, as formal/classifier_assumptions.sv states them
+  always @* begin
+    assume (ok_reset_order);
+    assume (ok_scan);
+    assume (ok_mbist_reset);
+    assume (ok_mbist_access);
+    assume (ok_mbist_compare);
+`ifndef DROP_FRAMING
+    assume (ok_vs_marker);
+    assume (ok_vs_between);
+    assume (ok_order);
+`endif
+`ifndef DROP_GAP
+    assume (ok_gap);
+`endif
+`ifndef DROP_DENSITY
+    assume (ok_density);
+`endif
+`ifndef DROP_QUIET
+    assume (ok_quiet);
+`endif
+`ifndef DROP_CUT
+    assume (ok_cut);
+`endif
   end
-
-  // Follow the bursts with a reset that acts only at the clock edge
-  logic burst_open;
-
-  always_ff @(posedge clock) begin
-    if (!rst_n)
-      burst_open <= 1'b0;
-    else if (entry_first & ~entry_last)
-      burst_open <= 1'b1;
-    else if (entry_last)
-      burst_open <= 1'b0;
-  end
-
-  // Remember MBIST for four cycles
-  logic [3:0] mbist_recent;
-
-  always_ff @(posedge clock)
-    mbist_recent <= {mbist_recent[2:0], mbist_enable};
 
   // Stream
   logic vs_taken;
@@ -140,73 +166,6 @@ module classifier_miter (
       else if (gold_word & gold.word_last)
         word_in_burst <= 1'b0;
     end
-  end
-
-  // Mark a table packet by its first two words as the classifier passes them on, until a burst starts at least
-  // GAP cycles after the last one
-  logic       packet_header;
-  logic [1:0] packet_position;
-  logic       packet_table;
-  logic       table_recent;
-
-  always_ff @(posedge clock) begin
-    if (!por_rst_n) begin
-      packet_header <= 1'b0;
-      packet_position <= 2'd0;
-      packet_table <= 1'b0;
-      table_recent <= 1'b0;
-    end else begin
-      if (gold_word & gold.word_first) begin
-        packet_header <= gold.word_data == 24'hD1C0DE;
-        packet_position <= 2'd1;
-        packet_table <= 1'b0;
-      end else if (gold_word & (packet_position == 2'd1)) begin
-        packet_position <= 2'd2;
-        packet_table <= packet_header & ((gold.word_data[23:16] == 8'h10) | (gold.word_data[23:16] == 8'h11) |
-                                         (gold.word_data[23:16] == 8'h12));
-      end
-      if (gold_word & gold.word_last & packet_table)
-        table_recent <= 1'b1;
-      else if (entry_first & (since_end >= 7'(`GAP)))
-        table_recent <= 1'b0;
-    end
-  end
-
-  // Input assumptions
-  // A0: the power-on reset holds the datapath reset. A1: an entry without a word is a VS marker alone. A2: it comes
-  // between bursts. A3: a burst starts with its first word and ends with its last. A4: a gap with a VS marker lasts
-  // at least GAP cycles from the last word to the next first word. A5: at most one VS marker per 2.95 cycles in a
-  // gap. A6: no reset and no MBIST in such a gap after a table packet before it has lasted GAP cycles. A7: MBIST
-  // only while the datapath is in reset and for four cycles after, an access only with MBIST and a compare only
-  // with an access, and scan is off. A8: a datapath reset cuts a burst only together with the power-on reset.
-  always @* begin
-    assume (por_rst_n | ~rst_n);
-    assume (~scan_enable_internal);
-    assume (~(mbist_enable | (|mbist_recent)) | ~rst_n);
-    assume (~mbist_access | mbist_enable);
-    assume (~mbist_compare | mbist_access);
-    if (rst_n) begin
-`ifndef DROP_FRAMING
-      assume (~entry_vs_only | (fifo_data[27] & ~fifo_data[25] & ~fifo_data[24]));
-      assume (~entry_vs_only | ~in_burst);
-      assume (~entry_word | (fifo_data[25] == ~in_burst));
-`endif
-`ifndef DROP_GAP
-      assume (~(entry_first & gap_vs) | (since_end >= 7'(`GAP)));
-`endif
-`ifndef DROP_DENSITY
-      assume (~entry_vs_only | (since_end == 7'd127) |
-              (32'd2500 * 32'(gap_vs_count) <= 32'd848 * (32'(since_end) + 32'd2)));
-`endif
-    end
-`ifndef DROP_QUIET
-    if (~in_burst & table_recent & gap_vs & (since_end < 7'(`GAP)))
-      assume (rst_n & por_rst_n & ~mbist_enable);
-`endif
-`ifndef DROP_CUT
-    if (burst_open | (entry_first & ~entry_last))
-      assume (rst_n | ~por_rst_n);
-`endif
   end
 
   // The next genuine word behind each stage, if any, starts a burst

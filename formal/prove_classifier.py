@@ -16,7 +16,8 @@ import mutate  # noqa: E402
 
 BLOCK_FILES = ["rtl/sync_cell.sv", "rtl/clock_gate.sv", "rtl/mbist_port.sv", "rtl/sram_256x16.sv",
                "rtl/config_unit.sv", "rtl/current_estimator.sv", "rtl/stream_classifier.sv"]
-PROOF_FILES = ["formal/classifier_lut_model.sv", "formal/classifier_block.sv"]
+PROOF_FILES = ["formal/classifier_lut_model.sv", "formal/classifier_block.sv",
+               "formal/classifier_assumptions.sv"]
 GROUPS = ["STREAM", "CONFIG", "TABLES", "ESTIMATOR", "WINDOW"]
 
 # Each proof asserts some groups of properties of the miter and assumes the groups that an earlier proof has shown
