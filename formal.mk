@@ -83,6 +83,16 @@ assumption-runs: eco-tree
 	    [ $$armed -eq 7 ] || { echo "assumption-runs: $$log shows $$armed of 7 checks armed"; status=1; }; \
 	  done; \
 	done; \
+	for run in 1_0/verilator 1_1/verilator 1_0/simulator 1_1/simulator; do \
+	  records=$$(cat $(ASSUMPTION_DIR)/$$run/logs/*.log | grep "^assumption records: "); \
+	  idle=$$(echo "$$records" | sed -n "s/.*lanes idle for \([0-9]*\) cycles.*/\1/p" | sort -n | head -1); \
+	  gap=$$(echo "$$records" | sed -n "s/.*classifier gap of \([0-9]*\) cycles.*/\1/p" | sort -n | head -1); \
+	  tables=$$(echo "$$records" | grep -c "after a table packet"); \
+	  cuts=$$(echo "$$records" | grep -c "burst cut by a reset"); \
+	  passes=$$(echo "$$records" | grep -c "MBIST pass starts"); \
+	  [ -n "$$idle" ] && [ -n "$$gap" ] || { echo "assumption-runs: $$run records no row request or no gap"; status=1; }; \
+	  echo "assumption-runs: $$run, lanes idle for $$idle cycles at least before a row request, gaps with a VS marker of $$gap cycles at least (33 assumed), $$tables of them after a table packet, $$cuts bursts cut by a reset, $$passes MBIST passes"; \
+	done; \
 	if [ $$status -eq 0 ]; then echo "assumption-runs: every run keeps the proofs' assumptions"; else echo "assumption-runs: FAIL"; fi; \
 	exit $$status
 

@@ -9,11 +9,21 @@ module lanes_idle_check (
   input wire pending_valid
 );
 
+  // Count the cycles that the lanes have been idle, for the margin that each row request finds
+  integer idle_cycles = 0;
+
   initial $display("assumption checks: armed in %m");
 
-  always @(posedge clock)
+  always @(posedge clock) begin
     if (rst_n && row_ready && !(row_idle && !pending_valid))
       $error("assumption checks: a row request at %0t found the lanes busy", $time);
+    if (rst_n && row_ready && idle_cycles < 100000)
+      $display("assumption records: lanes idle for %0d cycles before a row request", idle_cycles);
+    if (!rst_n || !row_idle || pending_valid || row_ready)
+      idle_cycles <= 0;
+    else
+      idle_cycles <= idle_cycles + 1;
+  end
 
 endmodule
 
