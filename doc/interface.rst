@@ -391,4 +391,9 @@ MBIST request during video                 The datapath is held in reset, the ro
                                            SCAN_EN falls
 SCAN_EN falls during an MBIST pass         The pass runs to its end. BIST_DONE and
                                            BIST_FAIL are then set as usual
+RESET_N while a table packet's writes are  The writes stop, and the packet's table
+pending, in the CLK_CORE cycles after its  holds undefined values until the packet is
+last word                                  sent again. RESET_N asserts without a
+                                           clock, so it can also cut the write in
+                                           progress
 =========================================  ==========================================

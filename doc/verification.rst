@@ -674,39 +674,77 @@ assumes the FIFO framing, a gap of at least 33 core cycles after a VS marker
 (the minimum blanking gives 47), at most one VS marker per 2.95 cycles, no reset
 or MBIST within that gap after a table packet, MBIST only with the datapath in
 reset, and a datapath reset that cuts a burst only with RESET_N (A0 to A8 in
-``formal/classifier_miter.sv``). The no-reset assumption is a reading of the
-specification, which fixes a table's contents only once a packet's writes are
-complete. The window view also rests on the lanes' margin, as the lanes proofs
-do. None of A0 to A8 is checked by ``make assumption-runs`` yet. With
-``--bad NAME`` the proof fails on a mutant that also marks the extra word as a
-first word, and with each assumption dropped.
+``formal/classifier_assumptions.sv``). The window view also rests on the lanes'
+idle time before a row, as the lanes proofs do. With ``--bad NAME`` the proof
+fails on a mutant that also marks the extra word as a first word, and with each
+assumption dropped.
+
+The quiet gap after a table packet (A6) covers the cycles in which the packet's
+writes can still be pending, and the mutant delays them by one cycle for each VS
+marker. Only RESET_N and an MBIST request can come in that gap, because any other
+reset is an action bit of a later packet, and the minimum blanking starts that
+packet after the gap. The interface specification leaves the table undefined when
+RESET_N meets its pending writes (Requests that meet), and MBIST leaves every
+table without data, so the mutant differs only in contents that the specification
+leaves free. No bench run asserts RESET_N or requests MBIST during pending table
+writes.
+
+The miter assumes the flags of ``formal/classifier_assumptions.sv`` one by one,
+and ``make assumption-runs`` binds the same module into the core, so the bench
+runs check the assumptions exactly as the proof states them. Each run logs every
+gap with a VS marker, every burst that a reset cuts, every MBIST pass and the
+lanes' idle time before every row request. The run of commit fcde1ea gave these
+figures, the same for both releases and both simulators apart from the gap count:
+
+=====================================================  ==============  ==========
+Record, over the twelve runs                           Least or count  Assumed
+=====================================================  ==============  ==========
+Gap from a burst's last word to the next first word    96 cycles       33 cycles
+with a VS marker between them                          (57 gaps, 67
+                                                       in 1.1)
+Such gaps after a table packet                         2               no reset
+Bursts cut by a reset                                  1, by RESET_N   RESET_N
+MBIST passes                                           9               in reset
+Lanes idle before a row request                        97 cycles       idle
+=====================================================  ==============  ==========
+
+The bench's own gaps with a VS marker are longer than the specification's
+minimum, so the runs check A4 with a margin that legal timing can shrink to
+about 47 cycles. That minimum is derived from the blanking table, not run.
 
 ====================================  ==============================================
 Command                               Result
 ====================================  ==============================================
 ``make assumption-runs``              Runs the twelve bench runs of release 1.0 and
                                       of release 1.1, in Verilator and in the
-                                      simulator, with the six checks below, and
-                                      fails unless every run passes with all six
-                                      armed
+                                      simulator, with the seven checks below, and
+                                      fails unless every run passes with all
+                                      seven armed. It prints the records above
 ``make assumption-bad``               Runs a copy of the RTL that breaks each
                                       assumption, and fails unless its check stops
-                                      the run
+                                      the run. It also runs
+                                      ``formal/classifier_assumptions_tb.sv``,
+                                      which must see each of twelve bad sequences
+                                      lower its own flag of A0 to A8 and a legal
+                                      sequence lower none
 ====================================  ==============================================
 
-=========================  ==================================================  ===================
-Check                      Stops the run when                                  Broken by
-=========================  ==================================================  ===================
-``lanes_idle_check``       a row is announced while the lanes are busy or      ``assume_lanes``
-                           hold a request
-``offset_write_check``     an offset write waits for the lanes                 ``assume_offset``
-``stream_order_check``     a word entry's first flag does not follow the end   ``assume_order``
-                           of the previous burst
-``reset_order_check``      the core datapath is out of reset while the         ``assume_reset``
-                           power-on reset holds
-``test_mode_check``        TEST_MODE is high                                   ``assume_test``
-``march_reset_check``      the power-on reset falls in the March               ``assume_march``
-=========================  ==================================================  ===================
+=================================  ==================================================  ===================
+Check                              Stops the run when                                  Broken by
+=================================  ==================================================  ===================
+``lanes_idle_check``               a row is announced while the lanes are busy or      ``assume_lanes``
+                                   hold a request
+``offset_write_check``             an offset write waits for the lanes                 ``assume_offset``
+``stream_order_check``             a word entry's first flag does not follow the end   ``assume_order``
+                                   of the previous burst
+``reset_order_check``              the core datapath is out of reset while the         ``assume_reset``
+                                   power-on reset holds
+``test_mode_check``                TEST_MODE is high                                   ``assume_test``
+``march_reset_check``              the power-on reset falls in the March               ``assume_march``
+``classifier_assumption_check``    any flag of A0 to A8 is low at a core clock edge    ``assume_marker``
+                                                                                       and the flag
+                                                                                       testbench
+=================================  ==================================================  ===================
 
 The copies that break an assumption are entries of ``formal/mutate.py``. They are
 bad inputs for the checks, not mutants of the sign-off command's draws.
@@ -768,19 +806,23 @@ while a write waits                                 the same assumptions. The bi
                                                     indices never use it
 ``stream_classifier.sv:49``, the word flag of a     Proved equal by the five lemmas of
 FIFO entry stuck at 1                               ``formal/prove_classifier.py``, under
-                                                    assumptions A0 to A8 that no bench
-                                                    run checks yet. An entry without a
+                                                    assumptions A0 to A8, which every
+                                                    assumption run checks. An entry
+                                                    without a
                                                     word carries a VS marker between
                                                     bursts, and taken as a word it
                                                     changes only state that the next
                                                     burst's first word restarts
 ==================================================  ====================================
 
-The assumptions of the lanes and offset proofs rest on a margin that was measured,
-not proved. In a scratch
-build with counters in the lanes, the nine case runs at 80 MHz with minimum blanking
-show the lanes idle for at least 102 core cycles before every row is ready, and no
-row ever pending. The closest offset write after an offset read came 60 core cycles
+The assumptions of the lanes and offset proofs rest on a margin that is measured,
+not proved. The lanes' check in ``make assumption-runs`` logs how long the lanes
+have been idle, with every stage that reads row constants empty, when each row
+request comes. The nine case runs at 80 MHz with minimum blanking give 97 core
+cycles at least in both releases and both simulators, and no row is ever pending.
+An earlier count in a scratch build gave 102 cycles, because it started when the
+lanes issued a row's last word, five stages sooner. A proof would have to follow
+both clock domains through the output FIFO for a whole row, and none was written. The closest offset write after an offset read came 60 core cycles
 later (extremes). An offset packet cannot end sooner than 36 VIN_CLK cycles after a
 row's last word, about 53 core cycles, while the offsets are read within 7 core cycles
 of that word reaching the core. The lines of the pending path are the ones that

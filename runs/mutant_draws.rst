@@ -127,8 +127,39 @@ Open                            42      29
 
 What the assumptions leave open: the bench runs show that rows reach idle lanes
 and that offset writes never wait at the minimum blanking and 80 MHz, but the margin
-itself (the lanes idle for at least 102 core cycles before a row is ready) was
-measured, not proved.
+itself (the lanes idle for at least 97 core cycles before a row request, with the
+stages that read row constants empty) is measured, not proved.
+
+Checks of the classifier proof's assumptions
+--------------------------------------------
+
+The five lemmas of ``stream_classifier.sv:49`` assume A0 to A8 at the receive
+block's ports. The assumptions now stand in ``formal/classifier_assumptions.sv``,
+which the miter assumes flag by flag and which ``make assumption-runs`` binds into
+the core as a seventh check. All five lemmas passed again after the move (commit
+024e41f, stream 2 s, config 92 s, tables 155 s, estimator 6 s, window 6 s), and
+each ``--bad`` input still fails at least one lemma. On commit fcde1ea all 48 runs
+passed with seven checks armed::
+
+  assumption-runs: 1_0/verilator, lanes idle for 97 cycles at least before a row request, gaps with a VS marker of 96 cycles at least (33 assumed), 2 of them after a table packet, 1 bursts cut by a reset, 9 MBIST passes
+  assumption-runs: 1_1/simulator, lanes idle for 97 cycles at least before a row request, gaps with a VS marker of 96 cycles at least (33 assumed), 2 of them after a table packet, 1 bursts cut by a reset, 9 MBIST passes
+  assumption-runs: every run keeps the proofs' assumptions
+
+The bad inputs are a flag testbench, in which each of twelve sequences must lower
+its own flag and a legal sequence none, and the RTL copy ``assume_marker``, which
+marks a VS entry as a burst's last word. A copy of the flag module with the density
+flag held high failed the flag testbench. On commit fcde1ea::
+
+  assumption-bad: each of the twelve bad sequences lowered its classifier assumption flag
+  assumption-bad: assume_marker stopped test=workload as it must
+
+The gap with a VS marker in the bench is 96 core cycles at least, so A4 (33
+cycles) is checked with a margin that the specification's minimum blanking can
+shrink to about 47 cycles. A6, no reset or MBIST in the gap after a table packet,
+is met in the two runs that have such a gap, and the interface specification now
+states the outcome that it excludes: RESET_N during a table packet's pending
+writes leaves that table undefined until the packet is sent again, and MBIST
+leaves every table without data.
 
 Results
 -------
@@ -233,7 +264,7 @@ reset_sync.sv:26              u_core.u_core_dp_reset.reset_n stuck at 0 at pin A
 sram_256x16.sv:36             '~write' stuck at 1, in the logic of u_core.u_estimator.u_lut_b.u_macro                                                                                                                                            1.0/2 1.0/3 1.1/2 1.1/3  1.0/2 1.0/3 1.1/2 1.1/3  Open: argued equal: the kit defines read and write together as a write-through, and the estimator samples read data only one edge after a read
 sram_512x64.sv:36             '~write' stuck at 1, in the logic of u_core.u_lanes.u_win1.u_macro                                                                                                                                                 1.0/4 1.1/4              1.0/4 1.1/4              Open: the window bank's data is held for several slots after a read; the closest write after a read in the runs is 153 core cycles away
 stream_classifier.sv:140      'row_count < 10'd768' stuck at 1 in 'take_word & entry_last & is_row & frame_active & (row_count < 10'd768)', in the logic of u_core.u_classifier.row_count                                                        1.0/5 1.1/5              1.0/5 1.1/5              Open: needs a 769th row in one frame, about 813,000 VIN_CLK cycles, beyond the bench's time
-stream_classifier.sv:49       u_core.u_classifier.entry_word stuck at 1 in 'fifo_valid & entry_word', in the logic of u_core.u_classifier.take_word                                                                                              1.0/own 1.1/own          1.0/own 1.1/own          Proof: classifier_stream to classifier_window, five lemmas proved under assumptions A0 to A8 at the receive block's ports and the lanes' margin, which no bench run checks yet
+stream_classifier.sv:49       u_core.u_classifier.entry_word stuck at 1 in 'fifo_valid & entry_word', in the logic of u_core.u_classifier.take_word                                                                                              1.0/own 1.1/own          1.0/own 1.1/own          Proof: classifier_stream to classifier_window, five lemmas proved under assumptions A0 to A8 at the receive block's ports, which every assumption run checks, and the lanes' measured margin
 sync_cell.sv:13               u_core.u_panel_tx.gen_flag_sync[7].u_flag_sync.stage1 stuck at 0                                                                                                                                                   1.0/3 1.1/3              none                     Test: mbist_flag_sync7: fault run B
 sync_cell.sv:13               u_core.u_rx_fifo.gen_pointer_sync[0].u_read_to_write.stage1 stuck at 0                                                                                                                                             1.0/8 1.1/8              1.0/8 1.1/8              Open: needs the receive FIFO near full, as write_full
 sync_cell.sv:13               u_core.u_tx_fifo.gen_pointer_sync[1].u_write_to_read.stage2 is never reset                                                                                                                                         1.0/2 1.1/2              1.0/2 1.1/2              Open: argued equal: it takes stage 1's reset value at the first pixel clock edge of the reset
@@ -276,9 +307,9 @@ Open
   survivors are proved only under the assumptions above, which the bench runs
   check but no proof covers for every legal input. ``stream_classifier.sv:49`` is
   proved by five lemmas of ``formal/prove_classifier.py`` (commit 2cf7110, about
-  three minutes) under assumptions A0 to A8 that no bench run checks yet, one of
-  which (no reset in the gap after a table packet) is a reading of the
-  specification.
+  three minutes) under assumptions A0 to A8, which every assumption run checks
+  (commit fcde1ea). The lanes' idle time before a row, which the lanes proofs and
+  the window lemma rest on, is measured in those runs but not proved.
 * Draws 2 and 8 miss the bar over all modules in both releases.
 * The pass length of 5,133 cycles and the flag delay of 15 cycles that the MBIST
   checks pin are the design's own figures. The specification bounds a pass only

@@ -20,10 +20,10 @@ a88261d rebuilt both releases at 8 threads with the same SHA-256 of every routed
 DEF and netlist as before, and signed off both with the new bench
 ([runs/release_evidence.rst](runs/release_evidence.rst)). The panel outputs keep
 setup margin with flex leads of up to 3 nH
-([runs/flex_switching.rst](runs/flex_switching.rst)). Since commit 9ad1bbc,
-`make mutant-proofs` also proves four more of the sign-off draw's survivors equal
-to the RTL, under assumptions about the rest of the chip that every bench run
-checks.
+([runs/flex_switching.rst](runs/flex_switching.rst)). Since commits 9ad1bbc
+and 2cf7110, `make mutant-proofs` also proves five more of the sign-off draw's
+survivors equal to the RTL, under assumptions about the rest of the chip that
+`make assumption-runs` checks in every bench run (commit fcde1ea).
 
 **What changed from release 1.0.** With CORRECT_EN and BLACK_HOLD both set, a
 subpixel of code 0 now leaves as 0, so black stays black under positive offsets
@@ -104,7 +104,7 @@ timing is the sign-off timing itself.
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches (release 1.0: 98.8%, 97.0%) | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in both releases (run release_evidence) | mutants |
 | Mutants, seven more draws | none | 12 of 16 draws meet the bars (commit d1aa1e7) | `make mutant-draws` |
-| Survivors of the 16 draws | none | 72: 20 caught by tests, 23 proved equal (12 under assumptions checked in every bench run, one under unchecked ones), 29 open (proofs on commits 9ad1bbc and 2cf7110) | `make mutant-proofs`, `make assumption-runs` |
+| Survivors of the 16 draws | none | 72: 20 caught by tests, 23 proved equal (13 under assumptions checked in every bench run), 29 open (proofs on commits 9ad1bbc, 2cf7110 and 024e41f, assumption runs on fcde1ea) | `make mutant-proofs`, `make assumption-runs` |
 | Flex edge switching | none | setup margin 0.10 ns left at 3 nH, no input glitch (run flex_switching_1) | `make flex-switching` |
 
 ## Status
@@ -171,11 +171,16 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
 * Thirteen of the 23 proved survivors are proved only under assumptions about what
   the rest of the chip gives their unit: no row waits for the lanes, no offset
   write waits, receive FIFO entries come in burst order, the datapath is reset
-  with the power-on reset, RESET_N stays high in the March and TEST_MODE is low.
-  `make assumption-runs` checks all six in the twelve bench runs of both releases,
-  in Verilator and in the simulator (commit fe0acf4), but no proof covers every
-  legal input, and the sign-off command does not run these checks: the first two
-  rest on the minimum blanking's margin, which was measured in the runs.
+  with the power-on reset, RESET_N stays high in the March and TEST_MODE is low,
+  and, for the classifier, A0 to A8 at the receive block's ports.
+  `make assumption-runs` checks all of them in the twelve bench runs of both
+  releases, in Verilator and in the simulator (commit fcde1ea), but no proof
+  covers every legal input, and the sign-off command does not run these checks.
+  The lanes' assumptions rest on the minimum blanking's margin, which the runs
+  measure (the lanes idle for 97 core cycles at least before a row request) and
+  no proof covers. The bench's gaps with a VS marker are 96 core cycles at least,
+  so the classifier's 33-cycle gap is checked with more margin than the minimum
+  blanking leaves (about 47).
 * No legal input sets RX_OVERFLOW in this RTL, because every datapath reset and
   the MBIST hold reset both clock domains together, so no run checks that flag.
 * The MBIST checks pin the design's own pass length (5,133 cycles) and flag delay
@@ -206,11 +211,13 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   `correction_lanes.sv:150`, `config_unit.sv:235` and `:252` under the
   assumptions above. The red table's MBIST range is now caught by a test.
   `stream_classifier.sv:49` is proved by five lemmas
-  (`formal/prove_classifier.py`, commit 2cf7110) under assumptions A0 to A8 at
-  the receive block's ports that no bench run checks yet. One of them, no reset
-  in the gap after a table packet, is a reading of the specification rather than
-  a rule of it, and the window lemma also rests on the lanes' margin. See
-  [doc/verification.rst](doc/verification.rst).
+  (`formal/prove_classifier.py`, commits 2cf7110 and 024e41f) under assumptions
+  A0 to A8 at the receive block's ports, which every assumption run checks. The
+  one that excludes RESET_N and MBIST from the gap after a table packet rests on
+  an outcome that the interface specification now states: RESET_N during a table
+  packet's pending writes leaves that table undefined until the packet is sent
+  again. No bench run makes that meeting. The window lemma also rests on the
+  lanes' measured margin. See [doc/verification.rst](doc/verification.rst).
 * 205 of 23,087 compare points of the sign-off command's RTL check rest on
   random simulation rather than a proof (release 1.0).
 * The timing models give the panel outputs up to 0.117 ns less setup slack than
@@ -247,7 +254,7 @@ checkout.
 | `make mutant-proofs` | The proofs that surviving mutants equal the RTL, eleven of them under the chip's guarantees at their units' ports (about 9 minutes) |
 | `make eco-mutant-proofs` | The same proofs on release 1.1's patched copy |
 | `make assumption-runs` | The twelve bench runs of both releases, in Verilator and in the simulator, with checks of every assumption that the proofs make |
-| `make assumption-bad` | Each assumption check against a copy of the RTL that breaks it; every check must stop its run |
+| `make assumption-bad` | Each assumption check against a copy of the RTL that breaks it, and the classifier's assumption flags against twelve bad sequences; every check must stop its run |
 | `make mutant-draws` | The sign-off command's mutant check with its own draw and seeds 2 to 8 on both releases, with every survivor listed (about 25 minutes, outside CI) |
 | `make mutant-kills` | The bench against each mutant copy in `formal/mutants`, on both releases; the runs named in `formal/kills` must fail |
 | `make flex-switching` | Simultaneous switching of the panel outputs on the flex edge, in ngspice with the kit's IO cell netlists (after `make handoff`) |
