@@ -391,9 +391,10 @@ MBIST request during video                 The datapath is held in reset, the ro
                                            SCAN_EN falls
 SCAN_EN falls during an MBIST pass         The pass runs to its end. BIST_DONE and
                                            BIST_FAIL are then set as usual
-RESET_N while a table packet's writes are  The writes stop, and the packet's table
-pending, in the CLK_CORE cycles after its  holds undefined values until the packet is
-last word                                  sent again. RESET_N asserts without a
-                                           clock, so it can also cut the write in
-                                           progress
+RESET_N while a packet's writes are        The writes stop. A table or the threshold
+pending, after its last word               offsets that the packet writes hold
+                                           undefined values until the packet is sent
+                                           again, because RESET_N asserts without a
+                                           clock and can cut the write in progress.
+                                           Registers take their reset values
 =========================================  ==========================================

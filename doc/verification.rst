@@ -683,10 +683,10 @@ The quiet gap after a table packet (A6) covers the cycles in which the packet's
 writes can still be pending, and the mutant delays them by one cycle for each VS
 marker. Only RESET_N and an MBIST request can come in that gap, because any other
 reset is an action bit of a later packet, and the minimum blanking starts that
-packet after the gap. The interface specification leaves the table undefined when
-RESET_N meets its pending writes (Requests that meet), and MBIST leaves every
-table without data, so the mutant differs only in contents that the specification
-leaves free. No bench run asserts RESET_N or requests MBIST during pending table
+packet after the gap. The interface specification leaves a table undefined when
+RESET_N meets a packet's pending writes to it (Requests that meet), and MBIST
+leaves every table without data, so the mutant differs only in contents that the
+specification leaves free. No bench run asserts RESET_N or requests MBIST during pending table
 writes.
 
 The miter assumes the flags of ``formal/classifier_assumptions.sv`` one by one,
