@@ -590,7 +590,8 @@ Proof                      Mutant                                    Result    T
 The times are those of one run of ``make mutant-proofs`` on commit 9ad1bbc and of
 the failing proofs, one at a time on this machine. ``make eco-mutant-proofs`` ran
 the same proofs on release 1.1's patched copy, with each mutated line found where
-the patch moved it, and all passed.
+the patch moved it, and all passed. On commit 40ee90d it ran all 25, the five
+classifier lemmas included, in 10 minutes, and all passed.
 
 Where the mutated register may differ in cycles that nothing reads, a view file
 compares it only where it is read (``formal/gain_shift_view.sv``,

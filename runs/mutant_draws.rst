@@ -104,12 +104,18 @@ stopped by its check::
 
 ``make mutant-proofs`` on commit 9ad1bbc took 6 minutes, and ``make
 eco-mutant-proofs`` on commit a4b225d passed the same 20 proofs on release 1.1's
-copy::
+copy. On commit 40ee90d it passed all 25 on that copy, the five classifier lemmas
+included, in 10 minutes::
 
   prove: config_235 PASS, sby status PASS
   prove: config_252 PASS, sby status PASS
   prove: lanes_150 PASS, lemma on both copies and tied copies equal
   prove: address_trunk_147 PASS, sby status PASS, 101 s
+  prove: classifier_stream PASS, sby status PASS, 1 s
+  prove: classifier_config PASS, sby status PASS, 93 s
+  prove: classifier_tables PASS, sby status PASS, 70 s
+  prove: classifier_estimator PASS, sby status PASS, 5 s
+  prove: classifier_window PASS, sby status PASS, 5 s
   mutant-proofs: all proved
 
 The copies ``config_252_issue`` (bit 9 cleared at every write) and
