@@ -124,3 +124,28 @@ assumption-bad:
 	  else echo "assumption-bad: $$mutant was not caught in test=$$run"; status=1; fi; \
 	done; \
 	exit $$status
+
+# Lanes margin against the core clock
+# The workload and extremes runs of release 1.0, with the assumption checks bound in, at core clock periods from
+# 8.474 ns to 12.5 ns (VIN_CLK's period). Each run must pass and log the lanes' least idle time before a row request.
+MARGIN_DIR := $(ASSUMPTION_DIR)/margin
+MARGIN_PERIODS := 8.474 9.5 10.5 11.5 12.5
+.PHONY: lanes-margin
+lanes-margin:
+	@mkdir -p $(MARGIN_DIR)
+	@$(MAKE) --no-print-directory -f bench.mk $(MARGIN_DIR)/verilator/Vdecoupage_tb BENCH_DIR=$(MARGIN_DIR) \
+	  BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" > $(MARGIN_DIR)/build.log 2>&1 || { echo "lanes-margin: the bench did not build"; exit 1; }
+	@status=0; \
+	for period in $(MARGIN_PERIODS); do \
+	  for run in workload extremes; do \
+	    log=$(MARGIN_DIR)/$${run}_$$period.log; \
+	    $(MARGIN_DIR)/verilator/Vdecoupage_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    least=$$(sed -n "s/^assumption records: lanes idle for \([0-9]*\) cycles.*/\1/p" $$log | sort -n | head -1); \
+	    if [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ] || [ -z "$$least" ]; then \
+	      echo "lanes-margin: $$run at $$period ns FAIL, see $$log"; status=1; \
+	    else \
+	      echo "lanes-margin: $$run at $$period ns, lanes idle for $$least core cycles at least ($$(awk "BEGIN { printf \"%.0f\", $$least * $$period }") ns)"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
