@@ -823,7 +823,27 @@ request comes. The nine case runs at 80 MHz with minimum blanking give 97 core
 cycles at least in both releases and both simulators, and no row is ever pending.
 An earlier count in a scratch build gave 102 cycles, because it started when the
 lanes issued a row's last word, five stages sooner. A proof would have to follow
-both clock domains through the output FIFO for a whole row, and none was written. The closest offset write after an offset read came 60 core cycles
+both clock domains through the output FIFO for a whole row, and none was written.
+
+``make lanes-margin`` runs workload and extremes, whose rows follow each other at
+the minimum blanking, with CLK_CORE slowed step by step to VIN_CLK's own period.
+The margin stays close to 800 ns, about 64 VIN_CLK cycles, because the output
+drains each row at the pixel rate and the next row cannot come sooner than 1,056
+VIN_CLK cycles after the last. A slower core clock costs only its share of the
+pipeline latency. The run of commit 00adcac gave:
+
+==========  ================  ===========
+CLK_CORE    Least idle time   In time
+==========  ================  ===========
+8.474 ns    97 cycles         822 ns
+9.5 ns      85 cycles         808 ns
+10.5 ns     75 cycles         788 ns
+11.5 ns     67 cycles         770 ns
+12.5 ns     61 cycles         762 ns
+==========  ================  ===========
+
+Both runs give the same figures at every period. At 13.5 ns, slower than VIN_CLK,
+the receive FIFO overflows first and the target fails, as it must. The closest offset write after an offset read came 60 core cycles
 later (extremes). An offset packet cannot end sooner than 36 VIN_CLK cycles after a
 row's last word, about 53 core cycles, while the offsets are read within 7 core cycles
 of that word reaching the core. The lines of the pending path are the ones that

@@ -159,6 +159,15 @@ flag held high failed the flag testbench. On commit fcde1ea::
   assumption-bad: each of the twelve bad sequences lowered its classifier assumption flag
   assumption-bad: assume_marker stopped test=workload as it must
 
+``make lanes-margin`` measures the lanes' margin with the core clock slowed from
+8.474 ns to VIN_CLK's 12.5 ns. On commit 00adcac it fell from 97 to 61 core
+cycles, 822 to 762 ns, in workload and extremes alike, so the margin is held by
+the minimum blanking in pixel time and not by a few core cycles. At 13.5 ns the
+receive FIFO overflows and the target fails::
+
+  lanes-margin: workload at 8.474 ns, lanes idle for 97 core cycles at least (822 ns)
+  lanes-margin: workload at 12.5 ns, lanes idle for 61 core cycles at least (762 ns)
+
 The gap with a VS marker in the bench is 96 core cycles at least, so A4 (33
 cycles) is checked with a margin that the specification's minimum blanking can
 shrink to about 47 cycles. A6, no reset or MBIST in the gap after a table packet,

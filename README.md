@@ -177,8 +177,9 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   releases, in Verilator and in the simulator (commit fcde1ea), but no proof
   covers every legal input, and the sign-off command does not run these checks.
   The lanes' assumptions rest on the minimum blanking's margin, which the runs
-  measure (the lanes idle for 97 core cycles at least before a row request) and
-  no proof covers. The bench's gaps with a VS marker are 96 core cycles at least,
+  measure (the lanes idle for 97 core cycles at least before a row request, and
+  still 61 with the core clock slowed to 80 MHz, by `make lanes-margin` at commit
+  00adcac) and no proof covers. The bench's gaps with a VS marker are 96 core cycles at least,
   so the classifier's 33-cycle gap is checked with more margin than the minimum
   blanking leaves (about 47).
 * No legal input sets RX_OVERFLOW in this RTL, because every datapath reset and
@@ -254,6 +255,7 @@ checkout.
 | `make mutant-proofs` | The proofs that surviving mutants equal the RTL, eleven of them under the chip's guarantees at their units' ports (about 9 minutes) |
 | `make eco-mutant-proofs` | The same proofs on release 1.1's patched copy |
 | `make assumption-runs` | The twelve bench runs of both releases, in Verilator and in the simulator, with checks of every assumption that the proofs make |
+| `make lanes-margin` | The lanes' least idle time before a row request with the core clock slowed from 118 MHz to 80 MHz |
 | `make assumption-bad` | Each assumption check against a copy of the RTL that breaks it, and the classifier's assumption flags against twelve bad sequences; every check must stop its run |
 | `make mutant-draws` | The sign-off command's mutant check with its own draw and seeds 2 to 8 on both releases, with every survivor listed (about 25 minutes, outside CI) |
 | `make mutant-kills` | The bench against each mutant copy in `formal/mutants`, on both releases; the runs named in `formal/kills` must fail |
