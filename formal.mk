@@ -104,14 +104,19 @@ ASSUMPTION_BAD := assume_lanes:packets:busy assume_offset:packets:waited assume_
 .PHONY: assumption-bad
 assumption-bad:
 	@status=0; \
-	mkdir -p $(ASSUMPTION_DIR)/flags; \
+	mkdir -p $(ASSUMPTION_DIR)/flags; rm -f $(ASSUMPTION_DIR)/flags/*.log; \
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module classifier_assumptions_tb \
 	  -Mdir $(ASSUMPTION_DIR)/flags/verilator -o classifier_assumptions_tb formal/classifier_assumptions.sv \
 	  formal/classifier_assumptions_tb.sv > $(ASSUMPTION_DIR)/flags/build.log 2>&1 \
-	  && $(ASSUMPTION_DIR)/flags/verilator/classifier_assumptions_tb > $(ASSUMPTION_DIR)/flags/run.log 2>&1; \
-	if grep -q "^CLASSIFIER ASSUMPTIONS PASS$$" $(ASSUMPTION_DIR)/flags/run.log; then \
-	  echo "assumption-bad: each of the twelve bad sequences lowered its classifier assumption flag"; \
-	else echo "assumption-bad: the classifier assumption flags missed a bad sequence, see $(ASSUMPTION_DIR)/flags/run.log"; status=1; fi; \
+	  && $(ASSUMPTION_DIR)/flags/verilator/classifier_assumptions_tb > $(ASSUMPTION_DIR)/flags/verilator.log 2>&1; \
+	printf "%s\n" $(abspath formal/classifier_assumptions.sv formal/classifier_assumptions_tb.sv) > $(ASSUMPTION_DIR)/flags/files.f; \
+	$(call simulate,$(ASSUMPTION_DIR)/flags/files.f,classifier_assumptions_tb,$(ASSUMPTION_DIR)/flags/work,) \
+	  > $(ASSUMPTION_DIR)/flags/simulator.log 2>&1; \
+	for log in verilator simulator; do \
+	  if grep -q "^CLASSIFIER ASSUMPTIONS PASS$$" $(ASSUMPTION_DIR)/flags/$$log.log; then \
+	    echo "assumption-bad: each of the twelve bad sequences lowered its classifier assumption flag ($$log.log)"; \
+	  else echo "assumption-bad: the classifier assumption flags missed a bad sequence, see $(ASSUMPTION_DIR)/flags/$$log.log"; status=1; fi; \
+	done; \
 	for entry in $(ASSUMPTION_BAD); do \
 	  mutant=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; word=$${rest#*:}; \
 	  copy=$(ASSUMPTION_DIR)/bad/$$mutant; \
