@@ -724,10 +724,11 @@ Command                               Result
 ``make assumption-bad``               Runs a copy of the RTL that breaks each
                                       assumption, and fails unless its check stops
                                       the run. It also runs
-                                      ``formal/classifier_assumptions_tb.sv``,
-                                      which must see each of twelve bad sequences
-                                      lower its own flag of A0 to A8 and a legal
-                                      sequence lower none
+                                      ``formal/classifier_assumptions_tb.sv`` in
+                                      Verilator and in the simulator, which must
+                                      see each of twelve bad sequences lower its
+                                      own flag of A0 to A8 and a legal sequence
+                                      lower none
 ====================================  ==============================================
 
 =================================  ==================================================  ===================
