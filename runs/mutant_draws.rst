@@ -105,7 +105,8 @@ stopped by its check::
 ``make mutant-proofs`` on commit 9ad1bbc took 6 minutes, and ``make
 eco-mutant-proofs`` on commit a4b225d passed the same 20 proofs on release 1.1's
 copy. On commit 40ee90d it passed all 25 on that copy, the five classifier lemmas
-included, in 10 minutes::
+included, in 10 minutes, and ``make mutant-proofs`` passed all 25 on commit 095fa29
+in 13 minutes beside a CI run::
 
   prove: config_235 PASS, sby status PASS
   prove: config_252 PASS, sby status PASS

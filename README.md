@@ -104,7 +104,7 @@ timing is the sign-off timing itself.
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches (release 1.0: 98.8%, 97.0%) | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in both releases (run release_evidence) | mutants |
 | Mutants, seven more draws | none | 12 of 16 draws meet the bars (commit d1aa1e7) | `make mutant-draws` |
-| Survivors of the 16 draws | none | 72: 20 caught by tests, 23 proved equal (13 under assumptions checked in every bench run), 29 open (proofs on commits 9ad1bbc, 2cf7110 and 024e41f, assumption runs on fcde1ea) | `make mutant-proofs`, `make assumption-runs` |
+| Survivors of the 16 draws | none | 72: 20 caught by tests, 23 proved equal (13 under assumptions checked in every bench run), 29 open (all 25 proofs pass on commit 095fa29 for release 1.0 and on 40ee90d for release 1.1, assumption runs on fcde1ea) | `make mutant-proofs`, `make assumption-runs` |
 | Flex edge switching | none | setup margin 0.10 ns left at 3 nH, no input glitch (run flex_switching_1) | `make flex-switching` |
 
 ## Status
@@ -191,7 +191,7 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   inductance, the substrate between IOVSS and the core ground, a data output that
   does not change and a device rating for the 0.49 V overshoot. Leads longer than
   3 nH were not simulated.
-* CI takes about 5 minutes (279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
+* CI takes about 5 minutes (285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
   on a busier machine), against about 3 before release 1.1, for the patched copy's
   mutants and coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
