@@ -101,6 +101,32 @@ CI
 with the same bench in both releases' function checks, and again from a clean clone
 of commit 3c9e67f, after the documents were written, in 257 s.
 
+Rebuild on a replaced machine
+-----------------------------
+
+The build machine was replaced after commit 1b94d43, and its build folder was lost.
+A fresh clone of 1b94d43, with an empty HOME and an empty build folder, ran the same
+``make signoff SIGNOFF_FLAGS=--release THREADS=8``, then ``make handoff`` and ``make
+eco-handoff``. Commit 1b94d43 changes no RTL, bench, constraint, flow script or
+sign-off configuration of either release since a88261d; it adds proofs, their
+assumption checks and documents.
+
+::
+
+    SIGNOFF PASS decoupage: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS decoupage_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    real    43m22.736s
+
+Every own check passed on both layouts (flow-ci, scan, port clocks, reset_x, and
+eco-flow-checks for release 1.1). The routed DEF and netlist of both releases have
+the sums in the table above, and both hand-off manifests equal the committed
+``runs/manifest_1_0.sha256`` and ``runs/manifest_1_1.sha256`` line for line, the
+GDS content, Liberty and SPEF of every corner included. Both hand-offs passed the
+pad table (81 of 81), the LEF check (67 of 67) and the read-back (336 of 336).
+Setup slack is +0.268 ns and +0.264 ns, hold +0.051 ns, power 81.62 mW and
+81.67 mW, and the bench's latency and MBIST cycles are 212.5 ns and 5,133, as
+before. ``.ci/run`` passed from a clean clone of 1b94d43 with an empty HOME in 278 s.
+
 Not run
 -------
 

@@ -39,3 +39,4 @@ release_1_1_first,signoff --release,0.266,0.000,0.052,0,0,,228,clean clone of b7
 eco_at_leaf,eco sign-off clocks slack electrical frozen,0.264,0.000,0.052,,,,228,new registers placed at their leaf's buffer (5 um); clock slew 54 ps; one new register a scan link; chains 1781 1783 1781 1781
 release_1_1,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone of 7acdd5c: SIGNOFF PASS for release 1.0 and release 1.1 with every own check on both layouts; 228 cells added 0 removed or moved 592 nets rerouted; 2898 s
 release_evidence,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone of a88261d with the new bench: SIGNOFF PASS for release 1.0 and release 1.1 with every own check on both layouts; routed DEF and netlist sums equal to the 48a8904 rebuild; 2832 s
+release_rebuild,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone of 1b94d43 on a replaced machine: SIGNOFF PASS for release 1.0 and release 1.1 with every own check; routed DEF netlist and both hand-off manifests equal to the committed ones; 2603 s

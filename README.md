@@ -113,6 +113,10 @@ timing is the sign-off timing itself.
 a88261d with the new bench, ended in SIGNOFF PASS for both releases with every own
 check passed, in 2,832 s, and `make ci` passed from a clean clone of the same
 commit with an empty HOME in 309 s ([runs/release_evidence.rst](runs/release_evidence.rst)).
+On a replaced build machine, a fresh clone of commit 1b94d43 repeated that run in
+2,603 s, with both releases in SIGNOFF PASS, every own check passed and the same
+SHA-256 of each routed DEF and netlist and of every hand-off view, and `make ci`
+passed from a clean clone of it in 278 s.
 In the release run of 7acdd5c every check of the sign-off
 command passed on release 1.0's layout and on release 1.1's ECO layout under the
 release bars, with the exceptions listed in each sign-off configuration, each with
@@ -191,7 +195,7 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   inductance, the substrate between IOVSS and the core ground, a data output that
   does not change and a device rating for the 0.49 V overshoot. Leads longer than
   3 nH were not simulated.
-* CI takes about 5 minutes (285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
+* CI takes about 5 minutes (278 s at 1b94d43, 285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
   on a busier machine), against about 3 before release 1.1, for the patched copy's
   mutants and coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
