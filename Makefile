@@ -64,3 +64,22 @@ signoff: final
 	echo "signoff: release 1.1"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# Extra rule decks
+# The kit's extra DRC rules, which the sign-off command leaves out of a release run of this size, run here on their own,
+# outside CI, for hours on this die. A copy of each release's configuration turns extra_rules on, and the drc check
+# alone runs on that release's GDS.
+DRC_EXTRA_THREADS ?= 4
+.PHONY: drc-extra eco-drc-extra
+drc-extra: final
+	@mkdir -p build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > build/drc_extra/decoupage_extra.toml
+	grep -q '^extra_rules = true$$' build/drc_extra/decoupage_extra.toml
+	signoff run build/drc_extra/decoupage_extra.toml --only drc -j $(DRC_EXTRA_THREADS) --out build/signoff/drc_extra
+
+eco-drc-extra: eco
+	@mkdir -p $(ECO_TREE)/build/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(ECO_TREE)/build/drc_extra/decoupage_eco_extra.toml
+	grep -q '^extra_rules = true$$' $(ECO_TREE)/build/drc_extra/decoupage_eco_extra.toml
+	cd $(ECO_TREE) && signoff run build/drc_extra/decoupage_eco_extra.toml --only drc -j $(DRC_EXTRA_THREADS) \
+	  --out build/signoff/drc_extra

@@ -264,6 +264,7 @@ checkout.
 | `make mutant-draws` | The sign-off command's mutant check with its own draw and seeds 2 to 8 on both releases, with every survivor listed (about 25 minutes, outside CI) |
 | `make mutant-kills` | The bench against each mutant copy in `formal/mutants`, on both releases; the runs named in `formal/kills` must fail |
 | `make flex-switching` | Simultaneous switching of the panel outputs on the flex edge, in ngspice with the kit's IO cell netlists (after `make handoff`) |
+| `make drc-extra`, `make eco-drc-extra` | The sign-off command's drc check with the kit's extra rule decks, which a release run of this size leaves out, on release 1.0's or release 1.1's GDS (hours, outside CI) |
 | `make scan-check`, `make port-clocks`, `make reset-x` | The scan shift and capture simulation, the clock check at the port registers and the four-state reset simulation |
 
 CI runs `.ci/run`, which installs the Python packages that the checks import
