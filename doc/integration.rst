@@ -30,6 +30,15 @@ Pads, with the centre of each pad cell and of its bond pad. ``make handoff``
 writes the same table from the layout into ``pads.csv`` and fails if the layout's
 order differs from the plan's.
 
+Each bond pad's passivation opening is 15.7 um from the seal ring. That meets the
+kit's rule of 7.5 um (Pad.d), but the kit recommends 25 um (Pad.dR) for
+wedge-wedge wire bonding and says that the distance depends on the bonding
+process. You must agree the bonding process with the assembly house: ball bonding
+or another process that accepts 15.7 um keeps this die, and wedge-wedge bonding
+needs 9.3 um more between each bond pad and the seal ring, which means a larger
+die. The kit's extra rule decks report this distance on all 81 bond pads (run
+drc_extra_1, by the command that ``make drc-extra`` runs).
+
 Supplies
 --------
 
@@ -274,6 +283,14 @@ Hand-off views
 
 ``make handoff`` writes these into ``build/handoff`` from the routed layout, and
 then reads them back.
+
+Note that the GDS passes the kit's main DRC rules but not its extra rule decks,
+which the release sign-off leaves out. Those find 3 markers of Slt.c.TM2, where
+the TopMetal2 joins to the three north VDD pads are 65 um wide with no slit, and
+the 81 Pad.dR markers of the bond pads' distance to the seal ring given under
+Outline and pads (runs drc_extra_1 and drc_extra_2). A foundry check with the
+full deck will report them. Splitting each join into strips of at most 25 um
+clears the slit markers and changes nothing else, but it needs a new release.
 
 ===============================  ==================================================
 File                             Content

@@ -130,6 +130,7 @@ before. ``.ci/run`` passed from a clean clone of 1b94d43 with an empty HOME in 2
 Not run
 -------
 
-The kit's extra DRC rule decks stay out, as in every release run. The sixteen
+The kit's extra DRC rule decks stay out, as in every release run. They were run
+apart on the GDS of the 1b94d43 rebuild (runs/drc_extra_rules.rst). The sixteen
 mutant draws are not part of ``make signoff``; they ran on commit d1aa1e7
 (runs/mutant_draws.rst).

@@ -40,3 +40,6 @@ eco_at_leaf,eco sign-off clocks slack electrical frozen,0.264,0.000,0.052,,,,228
 release_1_1,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone of 7acdd5c: SIGNOFF PASS for release 1.0 and release 1.1 with every own check on both layouts; 228 cells added 0 removed or moved 592 nets rerouted; 2898 s
 release_evidence,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone of a88261d with the new bench: SIGNOFF PASS for release 1.0 and release 1.1 with every own check on both layouts; routed DEF and netlist sums equal to the 48a8904 rebuild; 2832 s
 release_rebuild,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone of 1b94d43 on a replaced machine: SIGNOFF PASS for release 1.0 and release 1.1 with every own check; routed DEF netlist and both hand-off manifests equal to the committed ones; 2603 s
+drc_extra_1,drc with extra rules,,,,,84,,,release 1.0 GDS of the 1b94d43 rebuild: 3 Slt.c.TM2 at the north VDD joins and 81 Pad.dR (recommended); 5691 s
+drc_extra_2,drc with extra rules,,,,,84,,,release 1.1 GDS of the 1b94d43 rebuild: the same 3 Slt.c.TM2 and 81 Pad.dR; 6618 s
+drc_extra_fix,drc with extra rules,0.267,,0.052,,81,,,probe not applied: release 1.0 with each north VDD join split into three strips; Slt.c.TM2 cleared; 81 Pad.dR left; grid routing ir lvs passed

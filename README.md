@@ -100,7 +100,7 @@ timing is the sign-off timing itself.
 | Power, sustained workload, typical | none | 81.7 mW | power |
 | Scan | four chains within 5% | 1,781, 1,783, 1,781, 1,781 flops, 22 lockup latches | `make eco-scan-check` |
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
-| DRC and LVS | kit decks, no waiver | 0 markers (extra rules not run, see below), LVS clean | drc, lvs |
+| DRC and LVS | kit decks, no waiver | 0 markers in the release run, which leaves out the extra rule decks; run apart, those find 3 slit markers and 81 of a recommended rule in both releases (runs drc_extra_1 and drc_extra_2, see Open); LVS clean | drc, lvs, `make drc-extra` |
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.1% of branches (release 1.0: 98.8%, 97.0%) | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 86.7%, 85.0% in both releases (run release_evidence) | mutants |
 | Mutants, seven more draws | none | 12 of 16 draws meet the bars (commit d1aa1e7) | `make mutant-draws` |
@@ -109,7 +109,9 @@ timing is the sign-off timing itself.
 
 ## Status
 
-**Signed off, both releases.** The latest release run, on a fresh clone of commit
+**Signed off, both releases, by the sign-off command's release bars.** The kit's
+extra DRC rule decks, which those bars leave out, fail on both layouts on a slit
+rule and a recommended pad rule (see Open). The latest release run, on a fresh clone of commit
 a88261d with the new bench, ended in SIGNOFF PASS for both releases with every own
 check passed, in 2,832 s, and `make ci` passed from a clean clone of the same
 commit with an empty HOME in 309 s ([runs/release_evidence.rst](runs/release_evidence.rst)).
@@ -204,9 +206,21 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   rose from 12.5 to 13.3 mW with the early clocks.
 * The bond pads of the inputs are in no constraint. On the previous layout they
   cost the status outputs 0.12 ns, which the integration notes give as margin.
-* The kit's extra DRC rule decks are left out, as the sign-off command does for a
-  release of this size. One of them ran for over 90 minutes on this die without
-  an end.
+* **The kit's extra DRC rule decks fail on both released layouts.** The sign-off
+  command leaves them out of a release run of this size, so SIGNOFF PASS does not
+  cover them. Run to the end apart from it (runs drc_extra_1 and drc_extra_2 on
+  the GDS of commit 1b94d43, 95 and 110 minutes), they find two rules broken in
+  both releases ([runs/drc_extra_rules.rst](runs/drc_extra_rules.rst)):
+  * Slt.c.TM2, 3 markers: the TopMetal2 joins from the core ring to the three
+    north VDD pads are 65 x 56.56 um with no slit, where the kit allows 30 um.
+    A probe that split each join into three strips (run drc_extra_fix, not
+    applied) cleared them, left the netlist and every other shape of the DEF
+    unchanged, and passed grid, routing, ir and lvs with 2.55 mV of VDD drop.
+    The layouts stay as released, so the fix needs a new release of each.
+  * Pad.dR, 81 markers of a recommended rule: each bond pad opening is 15.7 um
+    from the seal ring, against the 25 um that the kit recommends for
+    wedge-wedge bonding (the rule of 7.5 um is met). The integration notes
+    state it as an assembly requirement.
 * The pad ring's rails, IOVDD and IOVSS are not part of the drop analysis. The
   drop along the rails is estimated by hand at about 0.3 mV.
 * Sign-off's own draw leaves seven surviving mutants, four of 30 and three of 20
