@@ -17,8 +17,11 @@ configuration in which ``extra_rules`` is true, on the GDS of the clean clone of
     signoff run COPY.toml --only drc -j 4 --out OUT
 
 ``make drc-extra`` and ``make eco-drc-extra`` (commit 8defef4) write the same copy
-and run the same command. The runs were started by hand before those targets
-existed.
+and run the same command. The first three runs were started by hand before those
+targets existed. ``make drc-extra`` then ran on commit 6995527 on the same release
+1.0 GDS (run drc_extra_3) and failed as the target must, with the same two rules
+at the same places, in 5,844 s. ``make eco-drc-extra`` was not run itself; its
+command is the one of run drc_extra_2.
 
 =============  =======================================  ==========  =========
 Run            GDS                                      Wall time   Memory
@@ -26,6 +29,7 @@ Run            GDS                                      Wall time   Memory
 drc_extra_1    release 1.0                              5,691 s     4.2 GB
 drc_extra_2    release 1.1 (ECO layout)                 6,618 s     not taken
 drc_extra_fix  release 1.0 with split VDD joins, below  5,965 s     not taken
+drc_extra_3    release 1.0, by ``make drc-extra``       5,844 s     not taken
 =============  =======================================  ==========  =========
 
 The extra rules run in six parts, each on one core. Five ended within 26 minutes,

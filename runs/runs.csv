@@ -43,3 +43,4 @@ release_rebuild,signoff --release,0.264,0.000,0.051,0,0,789928,41668,clean clone
 drc_extra_1,drc with extra rules,,,,,84,,,release 1.0 GDS of the 1b94d43 rebuild: 3 Slt.c.TM2 at the north VDD joins and 81 Pad.dR (recommended); 5691 s
 drc_extra_2,drc with extra rules,,,,,84,,,release 1.1 GDS of the 1b94d43 rebuild: the same 3 Slt.c.TM2 and 81 Pad.dR; 6618 s
 drc_extra_fix,drc with extra rules,0.267,,0.052,,81,,,probe not applied: release 1.0 with each north VDD join split into three strips; Slt.c.TM2 cleared; 81 Pad.dR left; grid routing ir lvs passed
+drc_extra_3,drc with extra rules,,,,,84,,,make drc-extra at 6995527 on the release 1.0 GDS: the same 3 Slt.c.TM2 and 81 Pad.dR; 5844 s

@@ -197,7 +197,7 @@ deliberately early leaf, and a register 2 mm from its clock leaf.
   inductance, the substrate between IOVSS and the core ground, a data output that
   does not change and a device rating for the 0.49 V overshoot. Leads longer than
   3 nH were not simulated.
-* CI takes about 5 minutes (278 s at 1b94d43, 285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
+* CI takes about 5 minutes (299 s at 6995527 beside a DRC run, 278 s at 1b94d43, 285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
   on a busier machine), against about 3 before release 1.1, for the patched copy's
   mutants and coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
