@@ -260,3 +260,73 @@ the patched copy of the tree.
      - "Decoupage-IRC interface" describes BLACK_LEVEL as added in release 1.1,
        and the integration notes give the new chain lengths.
      - This page and the documents named.
+
+Release 1.2
+-----------
+
+Before the slotted supply joins were built, their plan was read against the
+requirements, the extra-deck record, the power grid script, release 1.1's
+sign-off configuration and the sign-off command's help by a reviewer who had no
+part in the change, who worked cases through it. Rows G1 to G4 are the findings,
+and the plan was fixed as the Fix column says before the stage was written. Runs
+and checks are those of ``signoff/decoupage_1_2.toml`` and
+``signoff/decoupage_1_2_extra.toml``, which run in the patched copy of the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan turned the extra rule decks on in release 1.2's configuration. A
+       release run of over 10,000 cells leaves them out whatever the
+       configuration says, so SIGNOFF PASS would never see Slt.c.TM2. Without
+       the release bars the decks run, and the 81 Pad.dR markers fail drc, since
+       the kit allows no waiver.
+     - High
+     - ``make signoff`` runs the drc check alone with the extra decks, without
+       the release bars, in a configuration of its own, beside the rest of the
+       run. Pad.dR stands in ``signoff/pending`` under that configuration's name
+       with its count and cause, and every other rule must pass.
+     - ``make r12-drc-extra``: the check's report, read by
+       ``scripts/extra_deck_result.py``, which fails on any broken rule but
+       Pad.dR, on a Slt.c.TM2 marker and on a run that left the extra rules out
+       (seen to fail on release 1.0's release run).
+   * - G2
+     - A goal of zero rerouted nets fails a correct change, because the frozen
+       check counts special nets too, and the slotted joins reroute VDD.
+     - High
+     - nets_rerouted is held at 1 at most. The frozen table lists every layer
+       but TopMetal2 as unchanged, and a comparison of the DEF and GDS holds
+       the rest.
+     - frozen and goals of release 1.2's sign-off; ``make r12-shapes``, which
+       fails on any shape that differs outside TopMetal2 at the joins (seen to
+       fail on a GDS with one more Metal5 shape, ``make r12-shapes-bad``).
+   * - G3
+     - The plan drew the strips in ``flow/pdn.tcl`` behind a setting. The
+       floorplan stage's stamp hashes the script's content, not the setting, so
+       a floorplan built with one value would be taken for the other, and
+       releases 1.0 and 1.1 would miss their manifests.
+     - High
+     - ``flow/pdn.tcl`` is unchanged. A stage of its own,
+       ``flow/slotted_joins.tcl``, draws the strips on release 1.1's routed
+       database. The next release built from RTL moves them into the grid
+       script.
+     - Releases 1.0 and 1.1 rebuilt to their manifests' routed DEF and netlist
+       sums in the release run of release 1.2.
+   * - G4
+     - Release 1.1's VDD feed points lie at the pad centres on the joins. With
+       two strips of 30 um, the point at x = 887 um falls in the slit and the
+       drop analysis stops. With three strips, only the strip under the point is
+       fed, and the others carry no current, so a current density check could
+       not judge them.
+     - High
+     - Each strip is fed inside its overlap with its pad's plate, at points that
+       ``scripts/feed_points.py`` takes from the strips that the stage drew.
+       A pad's current is the sum over its strips.
+     - ir of release 1.2's sign-off; ``make current-density``, which gives the
+       current of each strip and of each pad.

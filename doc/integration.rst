@@ -257,6 +257,16 @@ line of the board-level figures), so you must treat that margin as unproven at
 -40 C. The data out of the SRAMs is faster in
 the cold view, so hold from the SRAM outputs is timed on the safe side.
 
+Reset and configuration
+-----------------------
+
+After RESET_N every register holds its reset value, but the tables and the
+threshold offsets keep what they held. A table packet whose writes were still
+pending when RESET_N asserted leaves that table, or the threshold offsets,
+undefined, as the interface specification states. A host that asserts RESET_N
+must therefore send every table packet again, and the registers, before the
+first frame that it wants corrected.
+
 Test access
 -----------
 

@@ -31,3 +31,19 @@ decoupage_eco,setup_slack_ns,0.264192
 decoupage_eco,synth_cells,32939
 decoupage_eco,timed_endpoints,74925
 decoupage_eco,wire_length_um,2.50045e+06
+decoupage_1_2,bench_latency_ns,212.5
+decoupage_1_2,bench_line_rate_khz,75.75
+decoupage_1_2,bench_mbist_cycles,5133
+decoupage_1_2,cell_area_um2,789928
+decoupage_1_2,core_area_um2,2.94057e+06
+decoupage_1_2,die_area_um2,7.08648e+06
+decoupage_1_2,excepted_endpoints,14990
+decoupage_1_2,exceptions,13
+decoupage_1_2,hold_slack_ns,0.051368
+decoupage_1_2,max_delays_ns,8
+decoupage_1_2,period_ns,8.474
+decoupage_1_2,power_mw,81.6728
+decoupage_1_2,setup_slack_ns,0.264338
+decoupage_1_2,synth_cells,32939
+decoupage_1_2,timed_endpoints,74925
+decoupage_1_2,wire_length_um,2.50634e+06
