@@ -146,7 +146,7 @@ def shape_kind(shape):
     master = owner.split()[-1]
     if master.startswith("RM_IHPSG13"):
         return "SRAM pin"
-    if master.startswith("sg13g2_IO") or master.startswith("sg13g2_Filler") or master.startswith("sg13g2_Corner"):
+    if master.startswith(("sg13g2_IO", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
         return "pad ring pin"
     return "cell pin"
 
