@@ -146,3 +146,11 @@ current-density-bad:
 # Hand-off views of release 1.2
 r12-handoff: r12-layout
 	$(R12_FINISH) handoff HANDOFF=$(BUILD)/handoff_1_2 HANDOFF_SIGNOFF=$(R12_SIGNOFF) HANDOFF_LABEL="release 1.2"
+
+# Picture of the middle north VDD pad's slotted join, for the README
+r12-picture: doc/slotted_join.png
+doc/slotted_join.png: $(R12_LAYOUT)/final.gds $(R12_LAYOUT)/joins.tsv flow/join_picture.py
+	klayout -zz -r flow/join_picture.py -rd gds=$< -rd joins=$(R12_LAYOUT)/joins.tsv -rd pad=u_pad_vdd_north_middle -rd output=$@ \
+	  -rd layer_properties=$(PLATFORM)/sg13g2.lyp > $(R12_LAYOUT)/join_picture.log 2>&1 || { tail -20 $(R12_LAYOUT)/join_picture.log; exit 1; }
+
+.PHONY: r12-picture

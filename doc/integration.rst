@@ -73,6 +73,13 @@ TopMetal2 straps that reach the pad ring within its one VDD and VSS pair (y from
 to 717 um). The other short-edge straps draw their current along the pad ring's
 rails, which the analysis leaves out.
 
+In release 1.2, whose north VDD joins are slotted, the drop is 2.5 mV on VDD and
+3.6 mV on VSS. The current of every supply segment and via, scaled to the fast
+corner, which draws 1.116 times the typical core current, lies at 0.22 of the
+technology LEF's limit at most, at a cell's own Metal1 supply pin. The kit gives
+those limits for 105 C. The north VDD pads carry 7.5 to 13.5 mA each at the fast
+corner, and no supply pad more. The kit rates no supply pad cell.
+
 The drop along those rails is estimated here. Each pad cell carries the core rails
 on Metal3 (18 um), Metal4 (15.8 um), Metal5 (18 um) and TopMetal1 (18 um), whose
 sheet resistances in the kit's technology LEF are 0.103, 0.103, 0.103 and
@@ -294,13 +301,12 @@ Hand-off views
 ``make handoff`` writes these into ``build/handoff`` from the routed layout, and
 then reads them back.
 
-Note that the GDS passes the kit's main DRC rules but not its extra rule decks,
-which the release sign-off leaves out. Those find 3 markers of Slt.c.TM2, where
-the TopMetal2 joins to the three north VDD pads are 65 um wide with no slit, and
-the 81 Pad.dR markers of the bond pads' distance to the seal ring given under
-Outline and pads (runs drc_extra_1 and drc_extra_2). A foundry check with the
-full deck will report them. Splitting each join into strips of at most 25 um
-clears the slit markers and changes nothing else, but it needs a new release.
+Release 1.2's GDS passes the kit's main DRC rules and its extra rule decks but
+for Pad.dR, the 81 bond pad openings 15.7 um from the seal ring given under
+Outline and pads. A foundry check with the full deck will report those. The GDS
+of releases 1.0 and 1.1 also fails Slt.c.TM2 at the three north VDD joins, which
+release 1.2 slots (runs drc_extra_1 and drc_extra_2), so send release 1.2's GDS
+to the foundry.
 
 ===============================  ==================================================
 File                             Content
@@ -383,3 +389,14 @@ Hand-off views         ``make eco-handoff`` writes the views above into
                        ``build/handoff_1_1`` from the ECO's layout and reads them
                        back in the same way
 =====================  ==========================================================
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with each of the three TopMetal2 joins between the
+core ring and the north VDD pads split into three strips of 18.33 um, 5 um apart,
+so that the GDS meets the kit's slit rule. Only the TopMetal2 mask differs from
+release 1.1. The netlist, the LEF abstract, the timing models and the parasitics
+are release 1.1's, with the same SHA-256, so a board and a timing set-up made for
+release 1.1 take release 1.2 unchanged. ``make r12-handoff`` writes its views into
+``build/handoff_1_2`` and reads them back in the same way.
