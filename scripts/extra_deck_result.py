@@ -27,6 +27,11 @@ def main():
     if any("extra rules" in note and ("not run" in note or "left out" in note) for note in drc.get("notes", [])):
         sys.exit("extra decks: the run left the extra rules out")
 
+    # Show how many rules ran
+    for item in drc.get("items", []):
+        if item.get("name") == "deck":
+            print(f"extra decks: {item.get('text', '')}")
+
     # Sort the failed rules
     problems = []
     failed = [item for item in drc.get("items", []) if item.get("status") != "pass"]
