@@ -44,3 +44,5 @@ drc_extra_1,drc with extra rules,,,,,84,,,release 1.0 GDS of the 1b94d43 rebuild
 drc_extra_2,drc with extra rules,,,,,84,,,release 1.1 GDS of the 1b94d43 rebuild: the same 3 Slt.c.TM2 and 81 Pad.dR; 6618 s
 drc_extra_fix,drc with extra rules,0.267,,0.052,,81,,,probe not applied: release 1.0 with each north VDD join split into three strips; Slt.c.TM2 cleared; 81 Pad.dR left; grid routing ir lvs passed
 drc_extra_3,drc with extra rules,,,,,84,,,make drc-extra at 6995527 on the release 1.0 GDS: the same 3 Slt.c.TM2 and 81 Pad.dR; 5844 s
+release_1_2_record,sign-off without drc,0.264,,0.051,,,789928,32939,release 1.2 at 5c00ed5's content with --record: frozen 20 of 20; 0 cells added removed moved or resized; 1 net rerouted; VDD drop 2.54 mV
+drc_extra_4,drc with extra rules,,,,,81,,,release 1.2 GDS at 5c00ed5's content: no Slt.c.TM2; 81 Pad.dR (recommended; pending); 863 rules; 6224 s beside other runs
