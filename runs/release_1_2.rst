@@ -8,6 +8,49 @@ routed database and replaces release 1.1 as the tape-out database. Function,
 pinout, netlist, cells, placement, clock trees and signal wiring are those of
 release 1.1.
 
+Release run
+-----------
+
+All three releases were built and signed off in a fresh clone of commit 5c00ed5,
+with an empty HOME and an empty build folder, by::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+which built release 1.0 from RTL to GDS and signed it off, laid out release 1.1's
+ECO and release 1.2's slotted joins, started the extra-deck drc of release 1.2 in
+the background, ran release 1.0's own checks, signed off release 1.1 and release
+1.2 in the patched copy with their own checks, and waited for the extra decks.
+It took 8,268 s (2 h 18 min) on 8 threads. The extra decks, which ran from
+minute 38 to minute 138 beside the rest, were the longest part.
+
+::
+
+    SIGNOFF PASS decoupage: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS decoupage_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS decoupage_1_2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    release 1.2: the comparison failed the GDS with an extra Metal5 shape, as it must
+    release 1.2: the supply widths failed release 1.1's unslotted joins, as they must
+    current density: every segment and via within its limit, worst 0.2193 of the limit   (release 1.0)
+    current density: every segment and via within its limit, worst 0.2198 of the limit   (release 1.1)
+    current density: every segment and via within its limit, worst 0.2221 of the limit   (release 1.2)
+    current density: the table with a segment of 1 A failed, as it must
+    extra decks: drc open in 5964 s, 4 items, failed only under pending rows: rule/Pad.dR; no marker of Slt.c.TM2
+
+Every own check of releases 1.0 and 1.1 passed as before (floorplan and
+constraints, scan shift and capture, port clocks, four-state reset). The routed
+DEF and netlist of release 1.0 (d4c936f6..., 69818de4...) and of release 1.1
+(d0ddb514..., 9937a3f6...) equal ``runs/manifest_1_0.sha256`` and
+``runs/manifest_1_1.sha256`` (finding G3), and release 1.2's DEF (5b366f7a...)
+equals the one of the ``--record`` run below. The three runs applied the release
+bars, and release 1.2's left the extra decks out, as its note says. Release 1.2's
+timing and power are release 1.1's: setup +0.264 ns, hold +0.051 ns, 81.67 mW.
+
+``make r12-handoff`` then wrote release 1.2's views in the same clone and passed
+their read-back (worst difference 0.117 ns on the panel outputs, within their
+allowance, and 0.011 ns elsewhere). ``runs/manifest_1_2.sha256`` holds their sums.
+The LEF, netlist, pad table, constraints, Liberty and SPEF sums equal release
+1.1's; only the GDS and the routed DEF differ.
+
 The change
 ----------
 
@@ -236,7 +279,8 @@ beside the other runs of this record, in 6,224 s. The decks ran 863 rules, again
             fail rule/Pad.dR: 81 of 'Min. recommended Pad to EdgeSeal space (...)' [open: 81 markers of a recommended rule: ...]
     extra decks: drc open in 6224 s, 4 items, failed only under pending rows: rule/Pad.dR; no marker of Slt.c.TM2
 
-No Slt.c.TM2 marker is left, and no rule but Pad.dR fails. The 966 Pad.fR
+No Slt.c.TM2 marker is left, and no rule but Pad.dR fails. The release run's own
+extra-deck run (above) gave the same result in 5,964 s. The 966 Pad.fR
 markers where a bond pad meets its I/O cell are noted and not counted, as in
 every run.
 

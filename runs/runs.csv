@@ -46,3 +46,4 @@ drc_extra_fix,drc with extra rules,0.267,,0.052,,81,,,probe not applied: release
 drc_extra_3,drc with extra rules,,,,,84,,,make drc-extra at 6995527 on the release 1.0 GDS: the same 3 Slt.c.TM2 and 81 Pad.dR; 5844 s
 release_1_2_record,sign-off without drc,0.264,,0.051,,,789928,32939,release 1.2 at 5c00ed5's content with --record: frozen 20 of 20; 0 cells added removed moved or resized; 1 net rerouted; VDD drop 2.54 mV
 drc_extra_4,drc with extra rules,,,,,81,,,release 1.2 GDS at 5c00ed5's content: no Slt.c.TM2; 81 Pad.dR (recommended; pending); 863 rules; 6224 s beside other runs
+release_1_2,release run,0.264,,0.051,,81,789928,32939,clean clone of 5c00ed5 with --release: releases 1.0 1.1 1.2 SIGNOFF PASS with the manifests' sums; extra decks on release 1.2: 81 Pad.dR only (pending) in 5964 s; current density worst 0.222; 8268 s
