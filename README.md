@@ -125,6 +125,9 @@ the rest: no Slt.c.TM2 marker, and no rule broken but Pad.dR, which stands in
 `signoff/pending` ([runs/release_1_2.rst](runs/release_1_2.rst)). `make ci`
 passed from a clean clone of the same commit with an empty HOME in 295 s, and
 `make r12-handoff` wrote release 1.2's views there and passed their read-back.
+The commits after 5c00ed5 change only the current density report's names for
+bond pad pins, a printed line of the extra-deck reader, the picture target and
+documents; none of them was in that run.
 
 Earlier release runs signed off releases 1.0 and 1.1: a fresh clone of commit
 a88261d in 2,832 s ([runs/release_evidence.rst](runs/release_evidence.rst)), and
@@ -211,7 +214,7 @@ eco-bench-1-0`).
   inductance, the substrate between IOVSS and the core ground, a data output that
   does not change and a device rating for the 0.49 V overshoot. Leads longer than
   3 nH were not simulated.
-* CI takes about 5 minutes (295 s at 5c00ed5 beside a release run, 299 s at 6995527 beside a DRC run, 278 s at 1b94d43, 285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
+* CI takes about 5 minutes (272 s at b45fcc3, 295 s at 5c00ed5 beside a release run, 299 s at 6995527 beside a DRC run, 278 s at 1b94d43, 285 s at 095fa29, 279 s at 40ee90d, 298 s at 236cf77, 309 s at a88261d, 277 s at 5e287dc, 325 s at 7040590
   on a busier machine), against about 3 before release 1.1, for the patched copy's
   mutants and coverage.
 * The core clock stays the tree builder's own. Neither hand-built spine met its
