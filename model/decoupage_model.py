@@ -24,6 +24,7 @@ ACTION = 0x01
 IRQ_ENABLE = 0x02
 RAIL_GAIN = 0x03
 TRUNK_GAIN = 0x04
+BLACK_LEVEL = 0x06
 GAIN_RED = 0x10
 GAIN_GREEN = 0x20
 GAIN_BLUE = 0x30
@@ -42,8 +43,11 @@ PACKET_OVERRUN = 5
 FLAG_NAMES = ("CRC_ERROR", "LENGTH_ERROR", "ADDRESS_ERROR", "FORMAT_ERROR",
               "RX_OVERFLOW", "PACKET_OVERRUN")
 
+# BLACK_LEVEL is added in release 1.1. Indices 0x05 and 0x07 to 0x0F stay
+# outside the map, so a packet that covers 0x06 and either of its neighbours
+# is rejected whole.
 REGISTER_MASKS = {CONTROL: 0x1, ACTION: 0xF, IRQ_ENABLE: 0x3F,
-                  RAIL_GAIN: 0xFFFF, TRUNK_GAIN: 0xFFFF}
+                  RAIL_GAIN: 0xFFFF, TRUNK_GAIN: 0xFFFF, BLACK_LEVEL: 0x1}
 REGISTER_MASKS.update({base + s: 0xFFFFF
                        for base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE)
                        for s in range(16)})
@@ -204,7 +208,15 @@ def segment_gain(register, code):
     return clamp(base + ((slope * fraction) >> 4), 0, 4095)
 
 
-def correct_code(code, gain_registers, drop, offset):
+def black_hold(registers):
+    # BLACK_HOLD acts only while CORRECT_EN is on. A register set without
+    # the key is release 1.0's.
+    return bool(registers[CONTROL] & 1 and registers.get(BLACK_LEVEL, 0) & 1)
+
+
+def correct_code(code, gain_registers, drop, offset, hold=False):
+    if hold and code == 0:
+        return 0
     gain = segment_gain(gain_registers[code >> 4], code)
     step = (gain * drop) >> 16
     return clamp(code + step + offset, 0, 255)
@@ -220,13 +232,14 @@ def correct_row(pixels, estimate, registers, offsets, voltage_left,
     gains = [[registers[base + s] for s in range(16)]
              for base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE)]
     offset = (signed8(offsets >> 16), signed8(offsets >> 8), signed8(offsets))
+    hold = black_hold(registers)
     result = []
     for pixel, drop in zip(pixels, drops):
         out = 0
         for color, shift in enumerate((16, 8, 0)):
             code = (pixel >> shift) & 0xFF
-            out |= correct_code(code, gains[color], drop,
-                                offset[color]) << shift
+            out |= correct_code(code, gains[color], drop, offset[color],
+                                hold) << shift
         result.append(out)
     return result
 

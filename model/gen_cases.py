@@ -9,13 +9,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from decoupage_model import (  # noqa: E402
     ACTION, ACTION_BANK_INVALIDATE, ACTION_CORE_RESET, ACTION_PIXEL_RESET,
-    ACTION_STATUS_CLEAR, ADDRESS_ERROR, CONTROL, CRC_ERROR, FORMAT_ERROR,
-    GAIN_BLUE, GAIN_GREEN, GAIN_RED, HEADER, LENGTH_ERROR,
-    MIN_GAP, PACKET_OVERRUN, RAIL_GAIN, ROW_WORDS, TARGET_LUT_BLUE,
-    TARGET_LUT_GREEN, TARGET_LUT_RED, TARGET_OFFSETS, TARGET_REGISTERS,
-    TRUNK_GAIN, VERTICAL_BLANKING, Burst, DecoupageModel, End, ExpectIrq, Gap,
-    ResetPin, ResetPinCut, StopClock, VSync, WaitIdle, encode_expected,
-    crc16, encode_stimulus, gain_word, offset_word, packet)
+    ACTION_STATUS_CLEAR, ADDRESS_ERROR, BLACK_LEVEL, CONTROL, CRC_ERROR,
+    FORMAT_ERROR, GAIN_BLUE, GAIN_GREEN, GAIN_RED, HEADER, IRQ_ENABLE,
+    LENGTH_ERROR, MIN_GAP, PACKET_OVERRUN, RAIL_GAIN, ROW_WORDS,
+    TARGET_LUT_BLUE, TARGET_LUT_GREEN, TARGET_LUT_RED, TARGET_OFFSETS,
+    TARGET_REGISTERS, TRUNK_GAIN, VERTICAL_BLANKING, Burst, DecoupageModel,
+    End, ExpectIrq, Gap, ResetPin, ResetPinCut, StopClock, VSync, WaitIdle,
+    black_hold, correct_row, encode_expected, crc16, encode_stimulus,
+    estimates, gain_word, offset_word, packet)
 
 COMMAND = "python3 model/gen_cases.py"
 STIMULUS_LIMIT = 60000
@@ -40,6 +41,7 @@ class Case:
         self.model = DecoupageModel()
         self.items = []
         self.last_row_end = None
+        self.hold_checks = []
         self.gap(SETTLE)
 
     def add(self, item):
@@ -298,6 +300,9 @@ def run_reset_pin():
     case.irq_select(ALL_FLAGS)
     case.frame(mixed_rows(rng, 2))
     case.expect_irq(0)
+
+    # Release 1.1: BLACK_HOLD cleared by RESET_N, appended
+    black_level_reset_pin(case)
     return case
 
 
@@ -344,7 +349,11 @@ def run_datapath_reset(name, seed, bits, mid_frame):
 
 
 def run_reset_core():
-    return run_datapath_reset("reset_core", 103, ACTION_CORE_RESET, True)
+    case = run_datapath_reset("reset_core", 103, ACTION_CORE_RESET, True)
+
+    # Release 1.1: BLACK_HOLD kept through CORE_RESET, appended
+    black_level_core_reset(case)
+    return case
 
 
 def run_reset_pixel():
@@ -438,6 +447,10 @@ def run_packets():
     case.frame([random_row(rng), random_row(rng, 200, 255),
                 random_row(rng)])
     case.expect_irq(0)
+
+    # Release 1.1: BLACK_LEVEL's packets, its frame timing and the hold beside
+    # code 1 and with CORRECT_EN at 0, appended
+    black_level_packets(case)
     return case
 
 
@@ -627,6 +640,233 @@ def run_bank_invalidate():
     return case
 
 
+# Black level hold, release 1.1
+# The parts are appended to three runs, so that what each run sent before stays
+# the same word for word and release 1.0's expectations still hold:
+#   packets     BLACK_LEVEL alone and in packets that also cover 0x05 or 0x07,
+#               the other registers and tables beside it, writes between two
+#               rows and in the back porch, and CORRECT_EN at 0 with the hold
+#   reset_core  the hold kept through CORE_RESET, shadow and active copy
+#   reset_pin   the hold cleared by RESET_N
+# Every row that shows the hold is checked here against the same row with the
+# hold flipped, so that a chip with the other hold fails the run.
+
+HOLD_SMALL_CODES = (0, 0, 0, 0, 1, 1, 1, 2, 3, 15, 16, 17)
+HOLD_NEIGHBOURS = ((0, 0, 0), (1, 1, 1), (0, 1, 0), (1, 0, 1), (0, 0, 1),
+                   (2, 0, 3), (0, 16, 0), (0, 0, 0))
+HOLD_LEAST = 64
+
+
+def black_row(rng):
+    # Blocks of 8 bright pixels, which draw a large current along the rail,
+    # alternate with blocks of 8 small codes: code 0 beside code 1 and other
+    # small codes in one pixel and in neighbouring pixels, on both lanes
+    result = []
+    for n in range(ROW_WORDS):
+        block = n // 8
+        if block % 2 == 0:
+            result.append(pixel(*(rng.randint(190, 255) for _ in range(3))))
+        elif n % 8 < 4:
+            result.append(pixel(*HOLD_NEIGHBOURS[(n % 8 + block // 2) % 8]))
+        else:
+            result.append(pixel(*(rng.choice(HOLD_SMALL_CODES)
+                                  for _ in range(3))))
+    return result
+
+
+def hold_offsets(rng, rows):
+    # Row 0 positive, row 1 negative, row 2 mixed in sign
+    result = [tuple(rng.randint(4, 40) for _ in range(3)),
+              tuple(-rng.randint(4, 24) for _ in range(3))]
+    mixed = [rng.randint(4, 40), -rng.randint(4, 24), 0]
+    rng.shuffle(mixed)
+    result.append(tuple(mixed))
+    return result[:rows]
+
+
+def check_hold(case, pixels, held):
+    # Compare the row's expectation with the same row under the other hold
+    model = case.model
+    _, r, voltage_left, voltage_right, _, _ = model.log[-1]
+    if black_hold(model.active) != held:
+        raise SystemExit("%s: the model's hold is %d where the part expects "
+                         "%d" % (case.name, not held, held))
+    flipped = dict(model.active)
+    flipped[BLACK_LEVEL] ^= 1
+    other = correct_row(pixels, estimates(pixels, model.luts), flipped,
+                        model.offsets[r], voltage_left, voltage_right)
+    differing = sum((a ^ b) >> shift & 0xFF != 0
+                    for a, b in zip(model.rows[-1].pixels, other)
+                    for shift in (16, 8, 0))
+    if differing < HOLD_LEAST:
+        raise SystemExit("%s: only %d subpixels tell the hold in a checked "
+                         "row" % (case.name, differing))
+    case.hold_checks.append(differing)
+
+
+def hold_row(case, held):
+    pixels = black_row(case.rng)
+    case.row(pixels)
+    check_hold(case, pixels, held)
+
+
+def start_frame(case, back_porch=None):
+    case.vsync()
+    if back_porch:
+        back_porch()
+    case.settle_frame()
+
+
+def rejected_black_packets(case, bit):
+    # Each packet writes BLACK_LEVEL and 0x05 or 0x07, or an index outside the
+    # map. The one from 0x00 would also switch the correction and IRQ off.
+    rng = case.rng
+    word = case.garbage
+    return [(0x05, [word(0), bit | word(1)]),
+            (0x06, [bit | word(1), word(0)]),
+            (0x04, [rng.getrandbits(16), word(0), bit | word(1)]),
+            (0x00, [0, 0, 0, rng.getrandbits(16), rng.getrandbits(16),
+                    word(0), bit | word(1)]),
+            (0x06, [bit | word(1)] + [word(0) for _ in range(15)]),
+            (0x05, [bit | word(1)]),
+            (0x07, [bit | word(1)]),
+            (0x46, [bit | word(1)])]
+
+
+def reject_black_packets(case, bit):
+    for start, payload in rejected_black_packets(case, bit):
+        case.irq_select(1 << ADDRESS_ERROR)
+        case.send(TARGET_REGISTERS, start, payload, gap_after=0)
+        case.expect_irq(1)
+
+
+def other_writes(case, bit):
+    # Registers and table entries beside BLACK_LEVEL, each with payload bit 0
+    # at bit: CONTROL, IRQ_ENABLE, RAIL_GAIN, TRUNK_GAIN, the gain segments at
+    # 0x16, 0x26 and 0x36, and entry 6 of each table and of the offsets
+    rng = case.rng
+    case.irq_select(1 << ADDRESS_ERROR)
+    case.send(TARGET_REGISTERS, CONTROL, [0xFFFFFF if bit else 1])
+    case.send(TARGET_REGISTERS, IRQ_ENABLE,
+              [(1 << ADDRESS_ERROR) | bit | case.garbage(6),
+               rng.randint(1250, 2000) * 2 + bit,
+               0xFFFE + bit])
+    for base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE):
+        case.send(TARGET_REGISTERS, base + 6,
+                  [gain_word(rng.randint(600, 1800) * 2 + bit,
+                             rng.randint(-128, 127)) | case.garbage(20)])
+    for color, target in enumerate((TARGET_LUT_RED, TARGET_LUT_GREEN,
+                                    TARGET_LUT_BLUE)):
+        case.send(target, 6, [(case.luts[color][6] & ~1) | bit |
+                              case.garbage(16)])
+    case.send(TARGET_OFFSETS, 6,
+              [offset_word(rng.randint(-20, 20), rng.randint(-20, 20),
+                           rng.randint(-10, 10) * 2 + bit)])
+    case.expect_irq(0)
+
+
+def black_level_packets(case):
+    rng = case.rng
+    case.load_offsets(hold_offsets(rng, 2))
+
+    # Packets that would set the hold are rejected, and so is a bad CRC
+    reject_black_packets(case, 1)
+    case.irq_select(1 << CRC_ERROR)
+    case.send(TARGET_REGISTERS, BLACK_LEVEL, [1], bad_crc=True, gap_after=0)
+    case.expect_irq(1)
+
+    # BLACK_LEVEL alone between two rows is accepted and waits for the next
+    # frame
+    start_frame(case)
+    hold_row(case, False)
+    case.irq_select(1 << ADDRESS_ERROR)
+    case.set_register(BLACK_LEVEL, 1 | case.garbage(1))
+    case.expect_irq(0)
+    hold_row(case, False)
+
+    # Packets that would clear it are rejected, the other registers and tables
+    # leave it, and it takes effect at the first row. A write between two rows
+    # waits again.
+    reject_black_packets(case, 0)
+    other_writes(case, 0)
+    start_frame(case)
+    hold_row(case, True)
+    case.set_register(BLACK_LEVEL, case.garbage(1))
+    hold_row(case, True)
+
+    # The other registers and tables with bit 0 at 1, CONTROL's other bits
+    # included, leave the hold off. A write right after VS, while the frame's
+    # last row is still on its way out, waits for the next frame's first row.
+    other_writes(case, 1)
+    start_frame(case)
+    hold_row(case, False)
+    hold_row(case, False)
+    start_frame(case, lambda: case.set_register(BLACK_LEVEL,
+                                                1 | case.garbage(1)))
+    hold_row(case, True)
+    hold_row(case, True)
+
+    # CORRECT_EN at 0 with the hold at 1 sends every code unchanged
+    case.set_register(CONTROL, 0)
+    start_frame(case)
+    pixels = black_row(rng)
+    case.row(pixels)
+    if case.model.rows[-1].pixels != pixels or \
+            not case.model.active[BLACK_LEVEL]:
+        raise SystemExit("packets: the frame with CORRECT_EN at 0 is not "
+                         "passed unchanged under the hold")
+    case.irq_select(ALL_FLAGS, clear=False)
+
+
+def black_level_core_reset(case):
+    rng = case.rng
+    case.add(WaitIdle())
+    case.load_offsets(hold_offsets(rng, 3))
+
+    # CORE_RESET between the write and the frame that takes it, then an
+    # ignored row before the first VS
+    case.set_register(BLACK_LEVEL, 1 | case.garbage(1))
+    case.action(ACTION_CORE_RESET)
+    case.gap(SETTLE)
+    case.row(black_row(rng))
+    case.irq_select(ALL_FLAGS)
+    start_frame(case)
+    case.row(random_row(rng, 200, 255))
+    hold_row(case, True)
+    start_frame(case)
+    hold_row(case, True)
+
+    # CORE_RESET within a frame with the hold active: the rest of the frame is
+    # ignored, and the hold restarts with the correction at the next VS
+    case.add(WaitIdle())
+    case.action(ACTION_CORE_RESET)
+    case.gap(SETTLE)
+    case.row(black_row(rng))
+    case.irq_select(ALL_FLAGS)
+    start_frame(case)
+    hold_row(case, True)
+    hold_row(case, True)
+    hold_row(case, True)
+    case.expect_irq(0)
+
+
+def black_level_reset_pin(case):
+    rng = case.rng
+    case.load_offsets(hold_offsets(rng, 1))
+    case.set_register(BLACK_LEVEL, 1 | case.garbage(1))
+    start_frame(case)
+    hold_row(case, True)
+
+    # After RESET_N only CORRECT_EN is set, so every gain is zero and a code 0
+    # leaves with the row's positive offset
+    case.add(WaitIdle())
+    case.add(ResetPin(20))
+    case.gap(SETTLE)
+    case.set_register(CONTROL, 1)
+    start_frame(case)
+    hold_row(case, False)
+
+
 RUNS = [run_workload, run_reset_pin, run_reset_core, run_reset_pixel,
         run_packets, run_overrun, run_extremes, run_fifo_full,
         run_bank_invalidate]
@@ -695,6 +935,11 @@ def main():
         write_hex(os.path.join(arguments.out, name + ".expect.hex"), expected,
                   "run %s: rows expected at VOUT" % name)
         print("  " + summary(case, stimulus, expected), flush=True)
+        if case.hold_checks:
+            print("  %-16s %d rows check the black level hold, %d to %d "
+                  "subpixels each differ under the other hold"
+                  % ("", len(case.hold_checks), min(case.hold_checks),
+                     max(case.hold_checks)), flush=True)
 
 
 if __name__ == "__main__":

@@ -8,12 +8,13 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from decoupage_model import (  # noqa: E402
-    ACTION, ACTION_BANK_INVALIDATE, ACTION_CORE_RESET, ACTION_STATUS_CLEAR,
-    ADDRESS_ERROR, CONTROL, CRC_ERROR, FORMAT_ERROR, GAIN_RED, HEADER,
-    IRQ_ENABLE, LENGTH_ERROR, PACKET_OVERRUN, RAIL_GAIN, TARGET_LUT_BLUE,
+    ACTION, ACTION_BANK_INVALIDATE, ACTION_CORE_RESET, ACTION_PIXEL_RESET,
+    ACTION_STATUS_CLEAR, ADDRESS_ERROR, BLACK_LEVEL, CONTROL, CRC_ERROR,
+    FORMAT_ERROR, GAIN_BLUE, GAIN_GREEN, GAIN_RED, HEADER, IRQ_ENABLE,
+    LENGTH_ERROR, PACKET_OVERRUN, RAIL_GAIN, TARGET_LUT_BLUE,
     TARGET_LUT_GREEN, TARGET_LUT_RED, TARGET_OFFSETS, TARGET_REGISTERS,
     TRUNK_GAIN, VERTICAL_BLANKING, Burst, DecoupageModel, End, ExpectIrq, Gap,
-    ModelError, ResetPin, VSync, WaitIdle, classify, correct_code,
+    ModelError, ResetPin, VSync, WaitIdle, black_hold, classify, correct_code,
     correct_row, crc16, crc16_bytes, decode_stimulus, encode_stimulus,
     estimates, gain_word, offset_word, packet, pixel_drops, rail_drops,
     row_feeds, segment_gain, stored_feeds, trunk_voltages)
@@ -29,8 +30,9 @@ def flat_luts(value):
     return [[value] * 256 for _ in range(3)]
 
 
-def registers(correct=1, rail=0, trunk=0, base=0, slope=0):
-    values = {CONTROL: correct, RAIL_GAIN: rail, TRUNK_GAIN: trunk}
+def registers(correct=1, rail=0, trunk=0, base=0, slope=0, hold=0):
+    values = {CONTROL: correct, RAIL_GAIN: rail, TRUNK_GAIN: trunk,
+              BLACK_LEVEL: hold}
     for index in range(GAIN_RED, GAIN_RED + 48):
         values[index] = gain_word(base, slope)
     return values
@@ -235,6 +237,68 @@ def test_full_row_against_direct_formula():
             g = min(4095, max(0, 2000 + ((-40 * (x & 15)) >> 4)))
             expected = min(255, max(0, x + ((g * total) >> 16) + offset))
             assert (out[n] >> shift) & 255 == expected
+
+
+# Black level hold (release 1.1)
+
+def test_black_hold_needs_both_bits():
+    assert black_hold(registers(correct=1, hold=1))
+    assert not black_hold(registers(correct=0, hold=1))
+    assert not black_hold(registers(correct=1, hold=0))
+    assert not black_hold({CONTROL: 1})
+
+
+@pytest.mark.parametrize("drop, offset", [
+    (0, 127), (65535, 0), (65535, 127), (65535, -128), (3000, -5),
+])
+def test_held_code_0_leaves_as_0(drop, offset):
+    full = [gain_word(4095, 127)] * 16
+    assert correct_code(0, full, drop, offset, hold=True) == 0
+    assert correct_code(0, full, drop, offset) == \
+        clamp_code(((4095 * drop) >> 16) + offset)
+
+
+def clamp_code(value):
+    return max(0, min(255, value))
+
+
+@pytest.mark.parametrize("code", [1, 2, 15, 16, 17, 255])
+def test_hold_leaves_other_codes_to_the_formula(code):
+    gains = [gain_word(2000 + 100 * s, -40) for s in range(16)]
+    for drop, offset in ((0, 0), (3000, -20), (40000, 30), (65535, -128)):
+        assert correct_code(code, gains, drop, offset, hold=True) == \
+            correct_code(code, gains, drop, offset)
+
+
+def test_hold_in_a_row_beside_code_1():
+    luts = saturated_luts()
+    pixels = ([WHITE] * 200 + [0x000100, 0x010001, 0x000000, 0x010101,
+                               0x000201, 0x100F00] * 20 + [WHITE] * 704)
+    estimate = estimates(pixels, luts)
+    offsets = offset_word(9, -7, 3)
+    held = correct_row(pixels, estimate,
+                       registers(rail=4000, base=2500, hold=1), offsets, 40,
+                       60)
+    plain = correct_row(pixels, estimate,
+                        registers(rail=4000, base=2500, hold=0), offsets, 40,
+                        60)
+    differing = 0
+    for pixel, out_held, out_plain in zip(pixels, held, plain):
+        for shift in (16, 8, 0):
+            code = (pixel >> shift) & 0xFF
+            if code == 0:
+                assert (out_held >> shift) & 0xFF == 0
+                differing += (out_plain >> shift) & 0xFF != 0
+            else:
+                assert (out_held ^ out_plain) >> shift & 0xFF == 0
+    assert differing > 100
+
+
+def test_hold_with_correct_en_off_passes_codes():
+    values = registers(correct=0, rail=0xFFFF, base=4095, hold=1)
+    pixels = [0x000100, 0x010001, 0, WHITE, 0x123456]
+    assert correct_row(pixels, [255] * 5, values, 0x7F7F7F, 65535, 65535) \
+        == pixels
 
 
 # Chip model scenarios
@@ -473,3 +537,144 @@ def test_stimulus_round_trip():
     items = [Gap(64), Burst([HEADER, 1, 2, 3]), VSync(32), ExpectIrq(1),
              ResetPin(20), WaitIdle(), End()]
     assert decode_stimulus(encode_stimulus(items)) == items
+
+
+# BLACK_LEVEL register (release 1.1)
+
+def held_row():
+    return [0x000100, 0x010000] * 512
+
+
+def scenario_with_offsets():
+    scenario = Scenario()
+    scenario.model.offsets = [offset_word(20, 20, 20)] * 768
+    return scenario
+
+
+def last_row_held(scenario):
+    # With zero gains and offsets of 20, a held code 0 leaves as 0 and
+    # a corrected one as 20
+    out = scenario.model.rows[-1].pixels
+    if out[0] == 0x001500:
+        return True
+    assert out[0] == 0x141514
+    return False
+
+
+def hold_row(scenario):
+    scenario.model.apply(Burst(held_row()))
+    scenario.model.apply(Gap(32))
+    return last_row_held(scenario)
+
+
+def hold_frame(scenario):
+    scenario.frame(0)
+    return hold_row(scenario)
+
+
+def test_black_level_alone_is_accepted():
+    scenario = Scenario()
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [0xFFFFFF])
+    assert scenario.model.flags == [0] * 6
+    assert scenario.model.shadow[BLACK_LEVEL] == 1
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [0xFFFFFE])
+    assert scenario.model.shadow[BLACK_LEVEL] == 0
+
+
+@pytest.mark.parametrize("start, count", [
+    (0x05, 2), (0x06, 2), (0x04, 3), (0x00, 7), (0x06, 16), (0x05, 1),
+    (0x07, 1), (0x46, 1), (0x03, 4),
+])
+def test_black_level_with_a_neighbour_is_rejected_whole(start, count):
+    scenario = Scenario()
+    payload = [0xFFFFFF] * count
+    scenario.send(TARGET_REGISTERS, start, payload)
+    assert scenario.model.flags[ADDRESS_ERROR] == 1
+    assert not any(scenario.model.shadow.values())
+    assert scenario.model.irq_enable == 0
+
+
+def test_black_level_keeps_its_value_through_rejected_packets():
+    scenario = Scenario()
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [1])
+    scenario.send(TARGET_REGISTERS, 0x05, [0, 0])
+    scenario.send(TARGET_REGISTERS, 0x06, [0, 0])
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [0], bad_crc=True)
+    assert scenario.model.flags[ADDRESS_ERROR] == 1
+    assert scenario.model.flags[CRC_ERROR] == 1
+    assert scenario.model.shadow[BLACK_LEVEL] == 1
+
+
+def test_other_writes_leave_black_hold():
+    scenario = Scenario()
+    scenario.send(TARGET_REGISTERS, CONTROL, [0xFFFFFF, 0, 0x3F, 0xFFFF,
+                                              0xFFFF])
+    for base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE):
+        scenario.send(TARGET_REGISTERS, base + 6, [0xFFFFF])
+    for target in (TARGET_LUT_RED, TARGET_LUT_GREEN, TARGET_LUT_BLUE,
+                   TARGET_OFFSETS):
+        scenario.send(target, BLACK_LEVEL, [0xFFFFFF])
+    assert scenario.model.shadow[CONTROL] == 1
+    assert scenario.model.shadow[BLACK_LEVEL] == 0
+
+
+def test_black_level_is_a_frame_register():
+    scenario = scenario_with_offsets()
+    scenario.send(TARGET_REGISTERS, CONTROL, [1])
+    assert not hold_frame(scenario)
+
+    # Write between two rows: the rest of the frame keeps the active copy
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [1])
+    assert scenario.model.active[BLACK_LEVEL] == 0
+    assert not hold_row(scenario)
+    assert hold_frame(scenario)
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [0])
+    assert hold_row(scenario)
+
+    # Write after VS and before the first row: that row takes it
+    scenario.model.apply(VSync(32))
+    scenario.model.apply(Gap(VERTICAL_BLANKING))
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [1])
+    assert scenario.model.active[BLACK_LEVEL] == 0
+    assert hold_row(scenario)
+    assert scenario.model.active[BLACK_LEVEL] == 1
+
+
+def test_hold_waits_for_correct_en():
+    scenario = scenario_with_offsets()
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [1])
+    scenario.frame(0)
+    scenario.model.apply(Burst(held_row()))
+    assert scenario.model.rows[-1].pixels == held_row()
+    scenario.model.apply(Gap(32))
+    scenario.send(TARGET_REGISTERS, CONTROL, [1])
+    assert hold_frame(scenario)
+
+
+@pytest.mark.parametrize("bits", [ACTION_CORE_RESET, ACTION_PIXEL_RESET])
+def test_datapath_resets_keep_black_hold(bits):
+    scenario = scenario_with_offsets()
+    scenario.send(TARGET_REGISTERS, CONTROL, [1])
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [1])
+    assert hold_frame(scenario)
+    scenario.send(TARGET_REGISTERS, ACTION, [bits], gap=200)
+    assert scenario.model.shadow[BLACK_LEVEL] == 1
+    assert scenario.model.active[BLACK_LEVEL] == 1
+    rows = len(scenario.model.rows)
+    scenario.row(held_row())
+    assert len(scenario.model.rows) == rows
+    assert hold_frame(scenario)
+
+
+def test_reset_pin_clears_black_hold():
+    scenario = scenario_with_offsets()
+    scenario.send(TARGET_REGISTERS, CONTROL, [1])
+    scenario.send(TARGET_REGISTERS, BLACK_LEVEL, [1])
+    assert hold_frame(scenario)
+    scenario.model.apply(WaitIdle())
+    scenario.model.apply(ResetPin(20))
+    assert scenario.model.shadow[BLACK_LEVEL] == 0
+    assert scenario.model.active[BLACK_LEVEL] == 0
+    scenario.model.apply(Gap(64))
+    scenario.send(TARGET_REGISTERS, CONTROL, [1])
+    assert not hold_frame(scenario)

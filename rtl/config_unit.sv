@@ -17,6 +17,7 @@ module config_unit (
   input  logic         overflow_toggle,
   input  logic         scan_enable_internal,
   output logic         correct_enable,
+  output logic         black_hold,
   output logic [15:0]  rail_gain,
   output logic [15:0]  trunk_gain,
   output logic [319:0] gain_red,
@@ -115,6 +116,7 @@ module config_unit (
   logic        rail_clock;
   logic        trunk_clock;
   logic        shadow_correct_enable;
+  logic        shadow_black_hold;
   logic [15:0] shadow_rail_gain;
   logic [15:0] shadow_trunk_gain;
   logic [15:0] active_trunk_gain;
@@ -218,8 +220,10 @@ module config_unit (
   end
 
   // Decide on the packet
+  // BLACK_LEVEL at 0x06 stands alone: a packet that also covers 0x05 or 0x07 is rejected
   assign registers_valid = (target_code == 8'h00) &
                            ((decide_last_index <= 17'h04) |
+                            ((first_index == 17'h06) & (decide_last_index == 17'h06)) |
                             ((first_index >= 17'h10) & (decide_last_index <= 17'h3F)));
   assign table_valid = (target_code == 8'h10 | target_code == 8'h11 | target_code == 8'h12) &
                        (decide_last_index <= 17'd255);
@@ -369,6 +373,15 @@ module config_unit (
     end
   end
 
+  // BLACK_LEVEL's one bit takes an enable rather than a clock gate of its own
+  always_ff @(posedge clock or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_black_hold <= 1'b0;
+    end else if (register_strobe & (payload_index[5:0] == 6'h06)) begin
+      shadow_black_hold <= payload_data[0];
+    end
+  end
+
   clock_gate u_rail_gate (
     .clock       (clock),
     .enable      (register_strobe & (payload_index[5:0] == 6'h03)),
@@ -439,11 +452,13 @@ module config_unit (
   always_ff @(posedge active_clock or negedge rst_n) begin
     if (!rst_n) begin
       correct_enable <= 1'b0;
+      black_hold <= 1'b0;
       rail_gain <= '0;
       active_trunk_gain <= '0;
       active_gain <= '{default: '0};
     end else begin
       correct_enable <= shadow_correct_enable;
+      black_hold <= shadow_black_hold;
       rail_gain <= shadow_rail_gain;
       active_trunk_gain <= shadow_trunk_gain;
       active_gain <= shadow_gain;

@@ -9,6 +9,8 @@ module correction_lane (
   // One cycle after pixel
   input  wire [27:0]  drop_sum,
   input  wire         correct,
+  // With correction off a code of 0 leaves as 0 anyway, so the hold needs no term of correct
+  input  wire         hold_black,
   // With start, one step before the first pixel
   input  wire [25:0]  level_start,
   input  wire [25:0]  level_step,
@@ -95,6 +97,7 @@ module correction_lane (
     logic signed [13:0] gain_sum;
     logic [11:0]        gain_b;
     logic signed [7:0]  offset;
+    logic               held;
     logic [11:0]        gain_c;
     logic signed [9:0]  code_c;
     logic [27:0]        product;
@@ -133,10 +136,16 @@ module correction_lane (
     end
 
     // Stage c: code plus row offset
+    // A held subpixel, code 0 under black level hold, takes zero gain and zero code, which
+    // stages d and e turn into 0.
     assign offset = correct ? $signed(offsets[8*color +: 8]) : 8'sd0;
+    assign held = hold_black & (pixel_b[8*color +: 8] == 8'd0);
 
     always_ff @(posedge clock or negedge rst_n) begin
       if (!rst_n) begin
+        gain_c <= '0;
+        code_c <= '0;
+      end else if (held) begin
         gain_c <= '0;
         code_c <= '0;
       end else begin

@@ -18,6 +18,7 @@ module correction_lanes #(
 
   // Active registers
   input  wire          correct_enable,
+  input  wire          black_hold,
   input  wire [15:0]   rail_gain,
   input  wire [319:0]  gain_red,
   input  wire [319:0]  gain_green,
@@ -73,6 +74,7 @@ module correction_lanes #(
   logic [9:0]  row_index;
   logic        row_bank;
   logic        row_correct;
+  logic        row_hold_black;
   logic [18:0] row_feed_once;
   logic [25:0] row_level_step;
   logic [15:0] row_rail_gain;
@@ -177,6 +179,7 @@ module correction_lanes #(
       row_index <= '0;
       row_bank <= 1'b0;
       row_correct <= 1'b0;
+      row_hold_black <= 1'b0;
       row_feed_once <= '0;
       row_level_step <= '0;
       row_rail_gain <= '0;
@@ -184,6 +187,7 @@ module correction_lanes #(
       row_index <= start_index;
       row_bank <= start_bank;
       row_correct <= correct_enable;
+      row_hold_black <= black_hold;
       // Add the one that completes the negation of S in the recursion
       row_feed_once <= {1'b0, start_feed} + 19'd1;
       row_level_step <= 26'($signed(start_slope)) << (LANES - 1);
@@ -521,6 +525,7 @@ module correction_lanes #(
       .pixel       (lane_pixel[lane]),
       .drop_sum    (drop_lane[lane]),
       .correct     (row_correct),
+      .hold_black  (row_hold_black),
       .level_start (level_start),
       .level_step  (row_level_step),
       .rail_gain   (row_rail_gain),

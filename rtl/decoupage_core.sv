@@ -61,6 +61,7 @@ module decoupage_core (
 
   // Active registers and configuration writes
   logic         correct_enable;
+  logic         black_hold;
   logic [15:0]  rail_gain;
   logic [15:0]  trunk_gain;
   logic [319:0] gain_red;
@@ -238,6 +239,7 @@ module decoupage_core (
     .overflow_toggle      (overflow_toggle),
     .scan_enable_internal (scan_enable_internal),
     .correct_enable       (correct_enable),
+    .black_hold           (black_hold),
     .rail_gain            (rail_gain),
     .trunk_gain           (trunk_gain),
     .gain_red             (gain_red),
@@ -338,6 +340,7 @@ module decoupage_core (
     .trunk_right        (trunk_right),
     .trunk_ready        (trunk_ready),
     .correct_enable     (correct_enable),
+    .black_hold         (black_hold),
     .rail_gain          (rail_gain),
     .gain_red           (gain_red),
     .gain_green         (gain_green),
