@@ -5,6 +5,7 @@ module async_fifo #(
   parameter int ADDRESS_BITS = 3
 ) (
   input  logic             write_clock,
+  input  logic             scan_enable_internal,
   input  logic             write_rst_n,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,

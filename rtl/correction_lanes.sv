@@ -4,6 +4,7 @@ module correction_lanes #(
   parameter int LANES = 2
 ) (
   input  wire          clock,
+  input  wire          scan_enable_internal,
   input  wire          rst_n,
   input  wire          por_rst_n,
 

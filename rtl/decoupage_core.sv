@@ -189,6 +189,7 @@ module decoupage_core (
     .ADDRESS_BITS (3)
   ) u_rx_fifo (
     .write_clock        (pix_clk),
+    .scan_enable_internal (scan_enable_internal),
     .write_rst_n        (pixel_dp_rst_n),
     .write_valid        (rx_write),
     .write_data         (rx_write_data),
@@ -262,6 +263,7 @@ module decoupage_core (
   // Estimate currents
   current_estimator u_estimator (
     .clock             (clk_core),
+    .scan_enable_internal (scan_enable_internal),
     .rst_n             (core_dp_rst_n),
     .por_rst_n         (core_por_rst_n),
     .word_valid        (word_valid),
@@ -301,6 +303,7 @@ module decoupage_core (
   // Walk the trunk drop
   trunk_engine u_trunk (
     .clock           (clk_core),
+    .scan_enable_internal (scan_enable_internal),
     .rst_n           (core_dp_rst_n),
     .por_rst_n       (core_por_rst_n),
     .frame_start     (frame_start),
@@ -330,6 +333,7 @@ module decoupage_core (
     .LANES (2)
   ) u_lanes (
     .clock              (clk_core),
+    .scan_enable_internal (scan_enable_internal),
     .rst_n              (core_dp_rst_n),
     .por_rst_n          (core_por_rst_n),
     .row_ready          (row_ready),
@@ -372,6 +376,7 @@ module decoupage_core (
     .ADDRESS_BITS (4)
   ) u_tx_fifo (
     .write_clock        (clk_core),
+    .scan_enable_internal (scan_enable_internal),
     .write_rst_n        (core_dp_rst_n),
     .write_valid        (tx_write),
     .write_data         (tx_write_data),
@@ -404,6 +409,7 @@ module decoupage_core (
 
   mbist_controller u_mbist (
     .clock          (clk_core),
+    .scan_enable_internal (scan_enable_internal),
     .rst_n          (core_por_rst_n),
     .request_raw    (mbist_request),
     .mbist_enable   (mbist_enable),

@@ -2,6 +2,7 @@
 
 module mbist_controller (
   input  logic       clock,
+  input  logic       scan_enable_internal,
   input  logic       rst_n,
   input  logic       request_raw,
   output logic       mbist_enable,

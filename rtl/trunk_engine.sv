@@ -2,6 +2,7 @@
 
 module trunk_engine (
   input  wire        clock,
+  input  wire        scan_enable_internal,
   input  wire        rst_n,
   input  wire        por_rst_n,
   input  wire        frame_start,
