@@ -13,6 +13,7 @@ include formal.mk
 include eco.mk
 include flex_switching.mk
 include release_1_2.mk
+include releases.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
