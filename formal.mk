@@ -24,26 +24,19 @@ mutant-proofs:
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: all proved"; else echo "mutant-proofs: FAIL"; fi; \
 	exit $$status
 
-# The same proofs on release 1.1's patched copy, whose mutated lines the patch may have moved
-.PHONY: eco-mutant-proofs
-eco-mutant-proofs: eco-tree
-	$(ECO_IN_TREE) mutant-proofs FORMAL_DIR=$(abspath build/formal_1_1) PROVE_FLAGS=--follow
-
 # Mutant draws
-# Sign-off's own draw and seven others, on release 1.0's RTL here and on release 1.1's in the patched copy, several at a
-# time. Each draw's report stays in its own folder, and the summary lists every draw's figures and survivors.
+# Sign-off's own draw and seven others, several at a time. Each draw's report stays in its own folder, and the summary lists every draw's figures and survivors.
 MUTANT_DRAWS_DIR := $(abspath build/mutant_draws)
 MUTANT_SEEDS := own 2 3 4 5 6 7 8
 MUTANT_JOBS := 4
 MUTANT_CORES := 3
 
 .PHONY: mutant-draws
-mutant-draws: eco-tree
+mutant-draws:
 	@mkdir -p $(MUTANT_DRAWS_DIR)
 	@for seed in $(MUTANT_SEEDS); do \
 	  flag=$$([ $$seed = own ] || echo "--seed $$seed"); \
-	  echo "cd $(CURDIR) && signoff run $(SIGNOFF_CONFIG) --only mutants $$flag -j $(MUTANT_CORES) --out $(MUTANT_DRAWS_DIR)/1_0_$$seed > $(MUTANT_DRAWS_DIR)/1_0_$$seed.log 2>&1"; \
-	  echo "cd $(abspath $(ECO_TREE)) && signoff run $(ECO_CONFIG) --only mutants $$flag -j $(MUTANT_CORES) --out $(MUTANT_DRAWS_DIR)/1_1_$$seed > $(MUTANT_DRAWS_DIR)/1_1_$$seed.log 2>&1"; \
+	  echo "cd $(CURDIR) && signoff run $(SIGNOFF_CONFIG) --only mutants $$flag -j $(MUTANT_CORES) --out $(MUTANT_DRAWS_DIR)/$$seed > $(MUTANT_DRAWS_DIR)/$$seed.log 2>&1"; \
 	done > $(MUTANT_DRAWS_DIR)/jobs.txt
 	@echo "mutant-draws: $$(wc -l < $(MUTANT_DRAWS_DIR)/jobs.txt) draws, $(MUTANT_JOBS) at a time"
 	@xargs -P $(MUTANT_JOBS) -I{} sh -c '{}' < $(MUTANT_DRAWS_DIR)/jobs.txt || true
@@ -51,30 +44,28 @@ mutant-draws: eco-tree
 
 # Mutant copies
 # Each patch in formal/mutants is one survivor of a draw written back as source, or a fault in a bench model. The bench
-# runs that formal/kills lists beside it must fail on the copy, for release 1.0 and on the ECO patch for release 1.1.
+# runs that formal/kills lists beside it must fail on the copy.
 MUTANT_KILLS_DIR := $(abspath build/mutant_kills)
 .PHONY: mutant-kills
 mutant-kills:
 	@status=0; \
-	python3 scripts/mutant_kills.py --release 1.0 --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
-	python3 scripts/mutant_kills.py --release 1.1 --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
+	python3 scripts/mutant_kills.py --work $(MUTANT_KILLS_DIR) --jobs $(MUTANT_JOBS) || status=1; \
 	exit $$status
 
 # Proof assumptions on the chip
 # The proofs of config_235, config_252, lanes_150 and trunk_147 assume what the rest of the chip guarantees at their
 # units' ports. formal/assumption_checks.sv checks those assumptions in every bench run, in Verilator and in the
-# simulator, release 1.0 here and release 1.1 in the patched copy. Each run must pass and show its six checks armed.
+# simulator. Each run must pass and show its seven checks armed.
 ASSUMPTION_DIR := $(abspath build/assumptions)
 ASSUMPTION_CHECKS := $(abspath formal/classifier_assumptions.sv formal/assumption_checks.sv)
 .PHONY: assumption-runs
-assumption-runs: eco-tree
+assumption-runs:
 	@status=0; \
 	for simulator in verilator simulator; do \
-	  $(MAKE) --no-print-directory bench-$$simulator BENCH_DIR=$(ASSUMPTION_DIR)/1_0 \
+	  $(MAKE) --no-print-directory bench-$$simulator BENCH_DIR=$(ASSUMPTION_DIR) \
 	    BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
-	  $(ECO_IN_TREE) bench-$$simulator BENCH_DIR=$(ASSUMPTION_DIR)/1_1 BENCH_TB="$(BENCH_TB) $(ASSUMPTION_CHECKS)" || status=1; \
 	done; \
-	for run in 1_0/verilator 1_1/verilator 1_0/simulator 1_1/simulator; do \
+	for run in verilator simulator; do \
 	  runs=$$(ls $(ASSUMPTION_DIR)/$$run/logs/*.log 2>/dev/null | wc -l); \
 	  [ $$runs -eq 12 ] || { echo "assumption-runs: $$run has $$runs run logs, not 12"; status=1; }; \
 	  grep -q FAIL $(ASSUMPTION_DIR)/$$run/summary.txt && status=1; \
@@ -83,7 +74,7 @@ assumption-runs: eco-tree
 	    [ $$armed -eq 7 ] || { echo "assumption-runs: $$log shows $$armed of 7 checks armed"; status=1; }; \
 	  done; \
 	done; \
-	for run in 1_0/verilator 1_1/verilator 1_0/simulator 1_1/simulator; do \
+	for run in verilator simulator; do \
 	  records=$$(cat $(ASSUMPTION_DIR)/$$run/logs/*.log | grep "^assumption records: "); \
 	  idle=$$(echo "$$records" | sed -n "s/.*lanes idle for \([0-9]*\) cycles.*/\1/p" | sort -n | head -1); \
 	  gap=$$(echo "$$records" | sed -n "s/.*classifier gap of \([0-9]*\) cycles.*/\1/p" | sort -n | head -1); \
@@ -131,7 +122,7 @@ assumption-bad:
 	exit $$status
 
 # Lanes margin against the core clock
-# The workload and extremes runs of release 1.0, with the assumption checks bound in, at core clock periods from
+# The workload and extremes runs, with the assumption checks bound in, at core clock periods from
 # 8.474 ns to 12.5 ns (VIN_CLK's period). Each run must pass and log the lanes' least idle time before a row request.
 MARGIN_DIR := $(ASSUMPTION_DIR)/margin
 MARGIN_PERIODS := 8.474 9.5 10.5 11.5 12.5

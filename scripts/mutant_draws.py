@@ -8,7 +8,6 @@ import re
 import sys
 from pathlib import Path
 
-RELEASES = {"1_0": "1.0", "1_1": "1.1"}
 SURVIVOR = re.compile(r"^survivor (\d+) \((all|control)\): (\S+?):(\d+): (.*)$")
 COUNT = re.compile(r"(\d+) of (\d+) caught")
 
@@ -64,28 +63,27 @@ def main():
 
     rows = []
     misses = []
-    for release, name in RELEASES.items():
-        for seed in arguments.seeds:
-            folder = arguments.folder / f"{release}_{seed}"
-            counts, survivors, listed = read_draw(folder)
-            caught_all, total_all, status_all = counts["all"]
-            caught_control, total_control, status_control = counts["control"]
-            verdict = "meets" if status_all == "pass" and status_control == "pass" else "misses"
-            print(f"mutant-draws: release {name} draw {seed}: all {caught_all} of {total_all}, "
-                  f"control {caught_control} of {total_control}, {verdict} the bars")
-            if verdict == "misses":
-                misses.append(f"{name}/{seed}")
-            for survivor in survivors:
-                print(f"    {survivor['draw']:8s} {survivor['file']}:{survivor['line']}: {survivor['change']}")
-                rows.append({"release": name, "seed": seed, **survivor})
-            if not survivors and (caught_all < total_all or caught_control < total_control):
-                print(f"    (survivors not listed in the report: {total_all - caught_all} and "
-                      f"{total_control - caught_control}, notes give {listed['all']} and {listed['control']})")
+    for seed in arguments.seeds:
+        folder = arguments.folder / seed
+        counts, survivors, listed = read_draw(folder)
+        caught_all, total_all, status_all = counts["all"]
+        caught_control, total_control, status_control = counts["control"]
+        verdict = "meets" if status_all == "pass" and status_control == "pass" else "misses"
+        print(f"mutant-draws: draw {seed}: all {caught_all} of {total_all}, "
+              f"control {caught_control} of {total_control}, {verdict} the bars")
+        if verdict == "misses":
+            misses.append(seed)
+        for survivor in survivors:
+            print(f"    {survivor['draw']:8s} {survivor['file']}:{survivor['line']}: {survivor['change']}")
+            rows.append({"seed": seed, **survivor})
+        if not survivors and (caught_all < total_all or caught_control < total_control):
+            print(f"    (survivors not listed in the report: {total_all - caught_all} and "
+                  f"{total_control - caught_control}, notes give {listed['all']} and {listed['control']})")
 
     # Write every survivor
     table = arguments.folder / "survivors.csv"
     with table.open("w", newline="") as handle:
-        writer = csv.DictWriter(handle, ["release", "seed", "number", "draw", "file", "line", "change"])
+        writer = csv.DictWriter(handle, ["seed", "number", "draw", "file", "line", "change"])
         writer.writeheader()
         writer.writerows(rows)
     print(f"mutant-draws: {len(rows)} survivors written to {table}")

@@ -42,7 +42,7 @@ def run_command(command, cwd, log, timeout=None):
 
 
 # Lay a copy, apply the patches and build the bench
-def build(name, patch, folder, release):
+def build(name, patch, folder):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -55,8 +55,7 @@ def build(name, patch, folder, release):
         else:
             shutil.copy2(source, target)
 
-    patches = ([ROOT / "eco/black_hold.patch"] if release == "1.1" else []) + [patch]
-    for patch_file in patches:
+    for patch_file in [patch]:
         status = run_command(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-i", str(patch_file)], folder,
                              folder / f"patch_{patch_file.stem}.log")
         if status != 0:
@@ -90,13 +89,13 @@ def build(name, patch, folder, release):
 
 
 # Run the listed runs and report the ones that still pass
-def check(mutant, work, release):
+def check(mutant, work):
     name = mutant["name"]
-    folder = work / f"{release}_{name}"
+    folder = work / name
     patch = ROOT / "formal/mutants" / f"{name}.patch"
     if not patch.is_file():
         return name, "FAIL", f"no patch {patch.relative_to(ROOT)}"
-    problem = build(name, patch, folder, release)
+    problem = build(name, patch, folder)
     if problem:
         return name, "FAIL", problem
 
@@ -128,7 +127,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tables", nargs="*", type=Path, default=sorted((ROOT / "formal/kills").glob("*.csv")))
     parser.add_argument("--only", nargs="*", default=[])
-    parser.add_argument("--release", choices=["1.0", "1.1"], default="1.0")
     parser.add_argument("--work", type=Path, default=ROOT / "build/mutant_kills")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
@@ -136,14 +134,15 @@ def main():
     mutants = load_table(arguments.tables)
     if arguments.only:
         mutants = [mutant for mutant in mutants if mutant["name"] in arguments.only]
-    mutants = [mutant for mutant in mutants if arguments.release in mutant.get("releases", "1.0 1.1").split()]
+    # Release 1.1's function is the main line's, so the copies written for it apply to the tree as it stands
+    mutants = [mutant for mutant in mutants if "1.1" in mutant.get("releases", "1.0 1.1").split()]
     if not mutants:
         raise SystemExit("mutant-kills: FAIL no mutant to run")
-    print(f"mutant-kills: {len(mutants)} mutant copies of release {arguments.release}, {arguments.jobs} at a time")
+    print(f"mutant-kills: {len(mutants)} mutant copies, {arguments.jobs} at a time")
 
     failures = 0
     with ThreadPoolExecutor(arguments.jobs) as pool:
-        jobs = [pool.submit(check, mutant, arguments.work, arguments.release) for mutant in mutants]
+        jobs = [pool.submit(check, mutant, arguments.work) for mutant in mutants]
         for job in jobs:
             name, verdict, detail = job.result()
             print(f"mutant-kills: {name:32s} {verdict:6s} {detail}", flush=True)
