@@ -12,6 +12,7 @@ include scan.mk
 include formal.mk
 include flex_switching.mk
 include supply.mk
+include power.mk
 include releases.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
