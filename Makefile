@@ -13,6 +13,7 @@ include formal.mk
 include flex_switching.mk
 include supply.mk
 include power.mk
+include hold.mk
 include releases.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
