@@ -2,8 +2,10 @@
 
 module correction_lane (
   input  wire         clock,
+  input  wire         scan_enable_internal,
   input  wire         rst_n,
-  input  wire         valid,
+  // Valid bits of the slots entering stages a to e
+  input  wire [4:0]   stage_valid,
   input  wire         start,
   input  wire [23:0]  pixel,
   // One cycle after pixel
@@ -24,6 +26,12 @@ module correction_lane (
 
   logic [319:0] gain_table [3];
 
+  logic               stage_a_clock;
+  logic               stage_b_clock;
+  logic               stage_c_clock;
+  logic               stage_d_clock;
+  logic               stage_e_clock;
+
   logic [23:0]        pixel_a;
   logic [25:0]        level_a;
 
@@ -40,10 +48,48 @@ module correction_lane (
   assign gain_table[1] = gain_green;
   assign gain_table[0] = gain_blue;
 
+  // Stage clocks
+  // Each stage loads only behind a valid slot and keeps its old contents otherwise. No reader
+  // sees them, because the pair leaves only with a valid slot.
+  clock_gate u_stage_a_gate (
+    .clock       (clock),
+    .enable      (stage_valid[0] || start),
+    .test_enable (scan_enable_internal),
+    .gated_clock (stage_a_clock)
+  );
+
+  clock_gate u_stage_b_gate (
+    .clock       (clock),
+    .enable      (stage_valid[1]),
+    .test_enable (scan_enable_internal),
+    .gated_clock (stage_b_clock)
+  );
+
+  clock_gate u_stage_c_gate (
+    .clock       (clock),
+    .enable      (stage_valid[2]),
+    .test_enable (scan_enable_internal),
+    .gated_clock (stage_c_clock)
+  );
+
+  clock_gate u_stage_d_gate (
+    .clock       (clock),
+    .enable      (stage_valid[3]),
+    .test_enable (scan_enable_internal),
+    .gated_clock (stage_d_clock)
+  );
+
+  clock_gate u_stage_e_gate (
+    .clock       (clock),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_enable_internal),
+    .gated_clock (stage_e_clock)
+  );
+
   // Stage a: linear term, stepped from pixel to pixel
   // Step the sum V_L * 1024 + (V_R - V_L) * n rather than multiply. It stays within 0 to
   // 65,535 * 1,024, so 26 bits hold it and the carry out of bit 25 can be dropped.
-  always_ff @(posedge clock or negedge rst_n) begin
+  always_ff @(posedge stage_a_clock or negedge rst_n) begin
     if (!rst_n) begin
       pixel_a <= '0;
       level_a <= '0;
@@ -51,13 +97,13 @@ module correction_lane (
       pixel_a <= pixel;
       if (start)
         level_a <= level_start;
-      else if (valid)
+      else
         level_a <= level_a + level_step;
     end
   end
 
   // Stage b: rail product halves
-  always_ff @(posedge clock or negedge rst_n) begin
+  always_ff @(posedge stage_b_clock or negedge rst_n) begin
     if (!rst_n) begin
       pixel_b <= '0;
       level_b <= '0;
@@ -76,7 +122,7 @@ module correction_lane (
   assign drop_total = 44'(rail_low_b) + (44'(rail_high_b) <<< 8) + $signed({4'd0, level_b, 24'd0});
   assign drop_top = drop_total[43:24];
 
-  always_ff @(posedge clock or negedge rst_n) begin
+  always_ff @(posedge stage_c_clock or negedge rst_n) begin
     if (!rst_n)
       drop_c <= '0;
     else if (!correct || drop_top[19])
@@ -110,7 +156,7 @@ module correction_lane (
     assign segment = gain_table[color][20*segment_index +: 20];
 
     // Stage a: segment base and slope
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge stage_a_clock or negedge rst_n) begin
       if (!rst_n) begin
         base_a <= '0;
         slope_a <= '0;
@@ -124,7 +170,7 @@ module correction_lane (
     assign tilt = slope_a * $signed({1'b0, pixel_a[8*color +: 4]});
     assign gain_sum = $signed({2'b00, base_a}) + (14'(tilt) >>> 4);
 
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge stage_b_clock or negedge rst_n) begin
       if (!rst_n)
         gain_b <= '0;
       else if (gain_sum[13])
@@ -141,7 +187,7 @@ module correction_lane (
     assign offset = correct ? $signed(offsets[8*color +: 8]) : 8'sd0;
     assign held = hold_black & (pixel_b[8*color +: 8] == 8'd0);
 
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge stage_c_clock or negedge rst_n) begin
       if (!rst_n) begin
         gain_c <= '0;
         code_c <= '0;
@@ -157,7 +203,7 @@ module correction_lane (
     // Stage d: gain times drop
     assign product = gain_c * drop_c;
 
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge stage_d_clock or negedge rst_n) begin
       if (!rst_n) begin
         correction_d <= '0;
         code_d <= '0;
@@ -170,7 +216,7 @@ module correction_lane (
     // Stage e: corrected code, clamped to 8 bits
     assign code_total = 14'(code_d) + $signed({2'b00, correction_d});
 
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge stage_e_clock or negedge rst_n) begin
       if (!rst_n)
         code_e <= '0;
       else if (code_total[13])

@@ -70,6 +70,7 @@ module correction_lanes #(
   logic [15:0] start_left;
   logic [15:0] start_right;
   logic [16:0] start_slope;
+  logic        request_clock;
 
   // Row constants
   logic [9:0]  row_index;
@@ -79,6 +80,7 @@ module correction_lanes #(
   logic [18:0] row_feed_once;
   logic [25:0] row_level_step;
   logic [15:0] row_rail_gain;
+  logic        row_clock;
 
   // Issue
   logic        row_busy;
@@ -104,6 +106,8 @@ module correction_lanes #(
   logic [1:0]  window_write_q;
   logic [8:0]  window_address_q [2];
   logic [63:0] window_data_q;
+  logic        window_data_clock;
+  logic [1:0]  window_capture;
   logic [63:0] window_read_data [2];
   logic [63:0] window_word_q [2];
   logic [63:0] window_word;
@@ -116,6 +120,9 @@ module correction_lanes #(
   logic [23:0] offset_data_q;
   logic        offset_odd_q;
   logic        offset_even_q;
+  logic        offset_input_clock;
+  logic        offset_capture;
+  logic        offset_word_clock;
   logic [63:0] offset_read_data;
   logic [23:0] offset_even_word_q;
   logic [23:0] offset_odd_word_q;
@@ -125,6 +132,7 @@ module correction_lanes #(
   logic [17:0] current_state;
   logic [27:0] drop_state;
   logic [27:0] drop_lane [LANES];
+  logic        recursion_clock;
 
   // Lanes
   logic [23:0] lane_pixel [LANES];
@@ -154,7 +162,14 @@ module correction_lanes #(
   assign start_slope = {1'b0, start_right} - {1'b0, start_left};
 
   // Hold a request that arrives during a row
-  always_ff @(posedge clock or negedge rst_n) begin
+  clock_gate u_request_gate (
+    .clock       (clock),
+    .enable      (row_ready || row_start),
+    .test_enable (scan_enable_internal),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
     if (!rst_n) begin
       pending_valid <= 1'b0;
       pending_index <= '0;
@@ -175,7 +190,14 @@ module correction_lanes #(
   end
 
   // Latch the row constants
-  always_ff @(posedge clock or negedge rst_n) begin
+  clock_gate u_row_gate (
+    .clock       (clock),
+    .enable      (row_start),
+    .test_enable (scan_enable_internal),
+    .gated_clock (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
     if (!rst_n) begin
       row_index <= '0;
       row_bank <= 1'b0;
@@ -184,7 +206,7 @@ module correction_lanes #(
       row_feed_once <= '0;
       row_level_step <= '0;
       row_rail_gain <= '0;
-    end else if (row_start) begin
+    end else begin
       row_index <= start_index;
       row_bank <= start_bank;
       row_correct <= correct_enable;
@@ -265,7 +287,15 @@ module correction_lanes #(
     end
   end
 
-  always_ff @(posedge clock or negedge rst_n) begin
+  // Load the write data only with a window write
+  clock_gate u_window_data_gate (
+    .clock       (clock),
+    .enable      (window_write),
+    .test_enable (scan_enable_internal),
+    .gated_clock (window_data_clock)
+  );
+
+  always_ff @(posedge window_data_clock or negedge rst_n) begin
     if (!rst_n)
       window_data_q <= '0;
     else
@@ -310,16 +340,37 @@ module correction_lanes #(
   );
 
   // Capture the window words
-  // Capture every cycle, with nothing in front of the flops. The macro holds its read data
-  // until its next read, which never comes before the word's last slot has used it.
-  always_ff @(posedge clock or negedge rst_n) begin
-    if (!rst_n) begin
-      window_word_q[0] <= '0;
-      window_word_q[1] <= '0;
-    end else begin
-      window_word_q[0] <= window_read_data[0];
-      window_word_q[1] <= window_read_data[1];
+  // The read path leaves no room for a multiplexer in front of these flops, so each bank is
+  // clocked only in the cycle after its macro has read. The enable comes straight from a flop,
+  // well ahead of the gate's latch, and the macro holds its read data until its next read,
+  // which never comes before the word's last slot has used it.
+  for (genvar bank = 0; bank < 2; bank++) begin : gen_window_capture
+    logic        capture_clock;
+    logic [63:0] bank_word;
+
+    // Note a read of the bank, whose data the macro gives in the next cycle
+    always_ff @(posedge clock or negedge rst_n) begin
+      if (!rst_n)
+        window_capture[bank] <= 1'b0;
+      else
+        window_capture[bank] <= window_enable_q[bank] && !window_write_q[bank];
     end
+
+    clock_gate u_capture_gate (
+      .clock       (clock),
+      .enable      (window_capture[bank]),
+      .test_enable (scan_enable_internal),
+      .gated_clock (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock or negedge rst_n) begin
+      if (!rst_n)
+        bank_word <= '0;
+      else
+        bank_word <= window_read_data[bank];
+    end
+
+    assign window_word_q[bank] = bank_word;
   end
 
   assign window_word = row_bank ? window_word_q[1] : window_word_q[0];
@@ -332,14 +383,30 @@ module correction_lanes #(
       offset_read <= 1'b0;
       offset_enable_q <= 1'b0;
       offset_write_q <= 1'b0;
+      offset_capture <= 1'b0;
+    end else begin
+      offset_read <= row_start;
+      offset_enable_q <= offset_read || offset_write_valid;
+      offset_write_q <= !offset_read && offset_write_valid;
+      offset_capture <= offset_enable_q && !offset_write_q;
+    end
+  end
+
+  // Load the address, data and mask only for an access
+  clock_gate u_offset_input_gate (
+    .clock       (clock),
+    .enable      (offset_read || offset_write_valid),
+    .test_enable (scan_enable_internal),
+    .gated_clock (offset_input_clock)
+  );
+
+  always_ff @(posedge offset_input_clock or negedge rst_n) begin
+    if (!rst_n) begin
       offset_address_q <= '0;
       offset_data_q <= '0;
       offset_odd_q <= 1'b0;
       offset_even_q <= 1'b0;
     end else begin
-      offset_read <= row_start;
-      offset_enable_q <= offset_read || offset_write_valid;
-      offset_write_q <= !offset_read && offset_write_valid;
       offset_address_q <= offset_read ? row_index[9:1] : offset_write_row[9:1];
       offset_data_q <= offset_write_data;
       offset_odd_q <= offset_write_row[0];
@@ -368,8 +435,16 @@ module correction_lanes #(
 
   // Capture the offsets
   // The word is valid from the fourth cycle of the row until the next row's read, and
-  // the stage that adds it runs from the fifth.
-  always_ff @(posedge clock or negedge rst_n) begin
+  // the stage that adds it runs from the fifth. As for the window words, the gate opens
+  // only in the cycle after a read, from a flop.
+  clock_gate u_offset_word_gate (
+    .clock       (clock),
+    .enable      (offset_capture),
+    .test_enable (scan_enable_internal),
+    .gated_clock (offset_word_clock)
+  );
+
+  always_ff @(posedge offset_word_clock or negedge rst_n) begin
     if (!rst_n) begin
       offset_even_word_q <= '0;
       offset_odd_word_q <= '0;
@@ -403,10 +478,10 @@ module correction_lanes #(
     assign pixel_odd = 1'b0;
 
     // Latch twice the left feed, plus the two ones that complete both negations
-    always_ff @(posedge clock or negedge rst_n) begin
+    always_ff @(posedge row_clock or negedge rst_n) begin
       if (!rst_n)
         row_feed_twice <= '0;
-      else if (row_start)
+      else
         row_feed_twice <= {1'b0, start_feed, 1'b0} + 20'd2;
     end
 
@@ -439,7 +514,15 @@ module correction_lanes #(
     assign current_next = current_sum + current_carry;
 
     // Start the row from the left feed, D = -I_L and S = 0
-    always_ff @(posedge clock or negedge rst_n) begin
+    // The even lane's drop loads only with a valid slot, because stage b reads it only then.
+    clock_gate u_recursion_gate (
+      .clock       (clock),
+      .enable      (slot_valid[3] || row_start),
+      .test_enable (scan_enable_internal),
+      .gated_clock (recursion_clock)
+    );
+
+    always_ff @(posedge recursion_clock or negedge rst_n) begin
       if (!rst_n) begin
         drop_state <= '0;
         current_state <= '0;
@@ -520,8 +603,9 @@ module correction_lanes #(
 
     correction_lane u_lane (
       .clock       (clock),
+      .scan_enable_internal (scan_enable_internal),
       .rst_n       (rst_n),
-      .valid       (slot_valid[3]),
+      .stage_valid (slot_valid[7:3]),
       .start       (row_start),
       .pixel       (lane_pixel[lane]),
       .drop_sum    (drop_lane[lane]),
@@ -553,17 +637,35 @@ module correction_lanes #(
       buffer_write_pointer <= '0;
       buffer_read_pointer <= '0;
       buffer_count <= '0;
-      for (int entry = 0; entry < BUFFER_DEPTH; entry++)
-        buffer[entry] <= '0;
     end else begin
-      if (buffer_push) begin
-        buffer[buffer_write_pointer] <= pair_data;
+      if (buffer_push)
         buffer_write_pointer <= buffer_write_pointer + 3'd1;
-      end
       if (buffer_pop)
         buffer_read_pointer <= buffer_read_pointer + 3'd1;
       buffer_count <= buffer_count + {3'd0, buffer_push} - {3'd0, buffer_pop};
     end
+  end
+
+  // Clock each entry only for the push that writes it
+  for (genvar entry = 0; entry < BUFFER_DEPTH; entry++) begin : gen_buffer
+    logic        entry_clock;
+    logic [49:0] entry_data;
+
+    clock_gate u_entry_gate (
+      .clock       (clock),
+      .enable      (buffer_push && buffer_write_pointer == 3'(entry)),
+      .test_enable (scan_enable_internal),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n)
+        entry_data <= '0;
+      else
+        entry_data <= pair_data;
+    end
+
+    assign buffer[entry] = entry_data;
   end
 
 endmodule
