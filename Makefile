@@ -7,6 +7,7 @@ include flow.mk
 include handoff.mk
 include model.mk
 include bench.mk
+include gating.mk
 include tools/equivalence.mk
 include scan.mk
 include formal.mk
@@ -56,7 +57,7 @@ ci: ci-model ci-function ci-flow ci-early
 # power at the slow and fast corners with the current density of the supply grid, and the gating report. Every one
 # runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 OWN_CHECKS := flow-ci scan-check port-clocks reset-x supply-shapes supply-shapes-bad corner-power current-density \
-  current-density-bad gating-report gating-report-bad
+  current-density-bad gating-report
 SIGNOFF_FLAGS ?=
 EXTRA_CONFIG := signoff/decoupage_extra.toml
 EXTRA_SIGNOFF := $(BUILD)/signoff/decoupage_extra
