@@ -61,13 +61,28 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clock or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      storage <= '{default: '0};
-    end else if (push) begin
-      storage[write_binary[ADDRESS_BITS-1:0]] <= write_data;
+  // Write each entry behind its own clock gate
+  genvar entry;
+  generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : gen_entry
+      logic entry_clock;
+
+      clock_gate u_entry_gate (
+        .clock       (write_clock),
+        .enable      (push & (write_binary[ADDRESS_BITS-1:0] == ADDRESS_BITS'(entry))),
+        .test_enable (scan_enable_internal),
+        .gated_clock (entry_clock)
+      );
+
+      always_ff @(posedge entry_clock or negedge write_rst_n) begin
+        if (!write_rst_n) begin
+          storage[entry] <= '0;
+        end else begin
+          storage[entry] <= write_data;
+        end
+      end
     end
-  end
+  endgenerate
 
   assign write_full = (write_gray == {~read_gray_synced[ADDRESS_BITS:ADDRESS_BITS-1],
                                       read_gray_synced[ADDRESS_BITS-2:0]});

@@ -51,6 +51,7 @@ module mbist_controller (
   logic [8:0] next_start;
   logic       busy;
   logic [7:0] fail_captured;
+  logic       march_clock;
 
   // Synchronize the request
   sync_cell u_request_sync (
@@ -78,10 +79,20 @@ module mbist_controller (
   assign wait_done = (state == SETTLE) ? (wait_count == SETTLE_LAST) : (wait_count == GUARD_LAST);
   assign busy = (state != IDLE) & (state != DONE);
 
+  // Gate the March state, counters and bus
+  // Keep the request synchronizer, the hold, the flags and the status registers on the free clock.
+  // Behind this gate the request would never be sampled, and the status registers take an early clock.
+  clock_gate u_march_gate (
+    .clock       (clock),
+    .enable      (request | busy),
+    .test_enable (scan_enable_internal),
+    .gated_clock (march_clock)
+  );
+
   // Sequence the pass
   // HOLD lets the datapath reset idle the functional ports first, because a macro needs an idle cycle
   // before and after A_BIST_EN changes.
-  always_ff @(posedge clock or negedge rst_n) begin
+  always_ff @(posedge march_clock or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 3'd0;
@@ -133,7 +144,7 @@ module mbist_controller (
   end
 
   // Step through elements, words and operations
-  always_ff @(posedge clock or negedge rst_n) begin
+  always_ff @(posedge march_clock or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
       phase <= 1'b0;
@@ -150,7 +161,9 @@ module mbist_controller (
   end
 
   // Register the broadcast bus
-  always_ff @(posedge clock or negedge rst_n) begin
+  // mbist_write stays low from reset to the first request, because the gate opens only then. No port
+  // reads it without mbist_access.
+  always_ff @(posedge march_clock or negedge rst_n) begin
     if (!rst_n) begin
       mbist_enable <= 1'b0;
       mbist_access <= 1'b0;
