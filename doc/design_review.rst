@@ -330,3 +330,94 @@ and checks are those of ``signoff/decoupage_1_2.toml`` and
        A pad's current is the sum over its strips.
      - ir of release 1.2's sign-off; ``make current-density``, which gives the
        current of each strip and of each pad.
+
+Release 2.0
+-----------
+
+Before the clock gating was built, its plan was read against the requirements,
+the released RTL, flow scripts, sign-off configurations and run records, the
+sign-off command's help and the kit's views by a reviewer who had no part in the
+plan, who worked cases through it. Rows H1 to H5 are the findings, and the plan
+was fixed as the Fix column says before the RTL was changed. Runs and checks are
+those of ``signoff/decoupage.toml`` and ``signoff/decoupage_extra.toml`` and of
+the make targets named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Moving each bond pad opening 9.3 um inward does not fit. Overlapping a
+       bond pad and its pad cell shorts the bond pad's metal to the cell's
+       IOVSS rails and puts the pad over devices, and moving the pad rows
+       inward shortens a full flex row, so the die grows past the frozen area.
+       The floorplan also derived the core height from the netlist at 52%, and
+       release 1.1's added cells would make a 160th row and a die of
+       7,107,511 um², over the frozen 7,090,000 um².
+     - High
+     - Die, pad ring and core box stay as in release 1.2 (core 4,892.64 x
+       601.02 um, 159 rows), no longer derived from the netlist. Each bond pad
+       is redrawn 70 x 60 um in its present place against its pad cell, so its
+       opening lies 25.7 um from the seal ring, over no pad cell. The
+       utilization of the fixed core box is stated against 52%.
+     - The extra-deck drc run on release 2.0's GDS; the die area in sign-off;
+       the floorplan check in CI; the LEF and pad table read back at hand-off.
+   * - H2
+     - A gate on the lanes between rows is open for about 94% of a row, because
+       the send FIFO and the pair buffer keep the lanes at most 24 pairs ahead
+       of the panel, so they are busy (stalled) for about 1,460 of the 1,557
+       cycles of a row. It would save about 0.3 mW of the 6.1 mW needed.
+     - High
+     - Each gate's enable is its registers' own load condition: each lane
+       stage on its slot's valid bit, the estimator's stages on their valid
+       bits, the trunk engine on its row job, each FIFO entry on its write. The
+       baseline lists each register group's activity before gates are placed.
+     - The power baseline record; the gating report (each gate's open fraction,
+       failing a gate that never closes); the power goal in sign-off.
+   * - H3
+     - Registers of a gated unit serve other clients while the unit is idle:
+       the estimator's table port registers carry table writes in blanking, the
+       window write registers carry a frame's first row while the lanes wait,
+       the offset registers carry configuration writes, the trunk engine's frame
+       switch and bank invalidate fall outside its row jobs, and in MBIST the
+       datapath is held in reset, so gates on the SRAM wrappers' MBIST stages
+       would never open.
+     - Medium
+     - Such a register keeps the other client's event in its gate's enable
+       (table write, window write, offset write, frame start and wait, bank
+       invalidate) or stays on the free clock. Every SRAM wrapper's MBIST port
+       stays on the free clock.
+     - The locked bench's packets, bank_invalidate, reset runs and three mbist
+       runs (with injected faults), on the RTL and in gate simulation.
+   * - H4
+     - The sign-off command's bench check rejects a bench that binds into the
+       design, so bound gating checks in the bench would fail every landing;
+       and equivalence of the release's netlist with its own RTL cannot show
+       that the outputs are unchanged from release 1.1.
+     - Medium
+     - Gating checks are modules bound by a make target, as the assumption
+       runs are. Each changed unit is proved equal to its release 1.1 version
+       at its outputs, qualified by valid bits where held registers keep old
+       values, with gates taken as register enables.
+     - ``make gating-checks`` (every checker armed in the twelve runs in both
+       simulators), ``make gating-bad`` (a copy with one gate's enable tied low
+       for each gated unit) and ``make gating-proofs``.
+   * - H5
+     - A gate on the whole MBIST controller that opens only in MBIST blocks its
+       own request, since the only synchronized copy of SCAN_EN is its request
+       synchronizer, so BIST_DONE never rises. The datapath hold and flags need
+       one more edge on exit, and the status registers are clocked early for
+       their pads.
+     - Medium
+     - Only the March state, counters and bus registers are gated, on request
+       or busy. The request synchronizer, datapath hold, flags and the three
+       status registers stay on the free clock, and the pass stays 5,133
+       cycles.
+     - The three mbist runs (BIST_DONE, BIST_FAIL with injected faults, 5,133
+       cycles) on the RTL and in gate simulation; the status outputs' setup in
+       sign-off.
