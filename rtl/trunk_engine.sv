@@ -81,6 +81,12 @@ module trunk_engine (
   wire [36:0] operand_a;
   wire [36:0] operand_b;
 
+  // Gated clocks
+  wire        bank_port_clock;
+  wire        read_clock;
+  wire        walk_clock;
+  wire        multiply_clock;
+
   wire        frame_switch = (frame_wait == 5'd1);
   wire        walk_busy = op_total_left | op_total_right | op_remaining_left | op_remaining_right
                           | op_distance_left | op_distance_right;
@@ -137,21 +143,32 @@ module trunk_engine (
   always @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
       total_enable <= 2'b00;
+    end else begin
+      total_enable <= {2{feed_write}};
+    end
+  end
+
+  // Gate the bank's write port on each feed
+  clock_gate u_bank_port_gate (
+    .clock       (clock),
+    .enable      (feed_write),
+    .test_enable (scan_enable_internal),
+    .gated_clock (bank_port_clock)
+  );
+
+  always @(posedge bank_port_clock or negedge rst_n) begin
+    if (!rst_n) begin
       total_write <= 2'b00;
       total_address <= 9'd0;
       total_write_data <= 32'd0;
       total_mask_low <= 1'b0;
       total_mask_high <= 1'b0;
-    end else begin
-      total_enable <= {2{feed_write}};
-
-      if (feed_write) begin
-        total_write <= {parity, ~parity};
-        total_address <= feed_row[9:1];
-        total_write_data <= {feed_right, feed_left};
-        total_mask_low <= ~feed_row[0];
-        total_mask_high <= feed_row[0];
-      end
+    end else if (feed_write) begin
+      total_write <= {parity, ~parity};
+      total_address <= feed_row[9:1];
+      total_write_data <= {feed_right, feed_left};
+      total_mask_low <= ~feed_row[0];
+      total_mask_high <= feed_row[0];
     end
   end
 
@@ -192,7 +209,15 @@ module trunk_engine (
   );
 
   // Capture both banks' read data
-  always @(posedge clock or negedge rst_n) begin
+  // The capture loads only for the two remainder steps that read it, and holds otherwise.
+  clock_gate u_read_gate (
+    .clock       (clock),
+    .enable      (op_total_right | op_remaining_left),
+    .test_enable (scan_enable_internal),
+    .gated_clock (read_clock)
+  );
+
+  always @(posedge read_clock or negedge rst_n) begin
     if (!rst_n) begin
       total_word_0 <= 64'd0;
       total_word_1 <= 64'd0;
@@ -206,7 +231,15 @@ module trunk_engine (
   // totals, take the previous frame's feed of that row off the remainder,
   // then add the remainder to the distance. Rows at or beyond the previous
   // frame's count read as zero. The bank read data is captured by then.
-  always @(posedge clock or negedge rst_n) begin
+  // The walk's gate also carries the frame switch, which loads the frame state below.
+  clock_gate u_walk_gate (
+    .clock       (clock),
+    .enable      (feed_write | walk_busy | frame_switch),
+    .test_enable (scan_enable_internal),
+    .gated_clock (walk_clock)
+  );
+
+  always @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       walk_half <= 1'b0;
       walk_inside <= 1'b0;
@@ -232,7 +265,7 @@ module trunk_engine (
   end
 
   // Keep the frame totals and the previous frame's row count
-  always @(posedge clock or negedge rst_n) begin
+  always @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       parity <= 1'b0;
       rows_in_frame <= 10'd0;
@@ -258,7 +291,7 @@ module trunk_engine (
   end
 
   // Walk the remainder and the distance
-  always @(posedge clock or negedge rst_n) begin
+  always @(posedge walk_clock or negedge rst_n) begin
     if (!rst_n) begin
       remaining_left <= 26'd0;
       remaining_right <= 26'd0;
@@ -299,7 +332,15 @@ module trunk_engine (
   // Multiply by shift and add, sixteen steps for the left side, then sixteen
   // for the right. The gain rotates, so it is whole again for the right side.
   // A walk operation holds the multiply for its cycle.
-  always @(posedge clock or negedge rst_n) begin
+  // The gate stays open in the cycle after the last step, so that multiply_done clears.
+  clock_gate u_multiply_gate (
+    .clock       (clock),
+    .enable      (restart | (multiply_count != 5'd0) | multiply_done | feed_write | frame_switch),
+    .test_enable (scan_enable_internal),
+    .gated_clock (multiply_clock)
+  );
+
+  always @(posedge multiply_clock or negedge rst_n) begin
     if (!rst_n) begin
       multiply_count <= 5'd0;
       multiply_right <= 1'b0;
