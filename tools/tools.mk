@@ -17,9 +17,10 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-STREAM_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
+# The bond pad's views are drawn by the flow, so these two lists expand where they are used.
+STREAM_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(BOND_PAD_VIEWS)/$(BOND_PAD).lef \
   $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef $(PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-STREAM_CELLS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+STREAM_CELLS = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(BOND_PAD_VIEWS)/$(BOND_PAD).gds \
   $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds $(PLATFORM)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 stream = klayout -zz -r flow/stream.py -rd routed_def=$(1) -rd output=$(2) -rd top=$(TOP) -rd tech=$(PLATFORM)/sg13g2.lyt \
   -rd layer_map=$(PLATFORM)/sg13g2.map -rd lefs="$(STREAM_LEFS)" -rd cells="$(STREAM_CELLS)"
