@@ -16,6 +16,9 @@ LAYOUT_SETUP := flow/setup.tcl
 STAGE_ENV := THREADS=$(THREADS) RESULTS=$(LAYOUT) REPORTS=$(REPORTS) BOND_PADS=$(BOND_PADS)
 # The floorplan and placement are timed in the functional mode; from the scan chains on, every mode is timed and repaired.
 LATE_ENV := $(STAGE_ENV) MODES="func shift mbist"
+# The bond pad's views are drawn into the layout folder, by its full path because KLayout looks for a relative LEF beside the DEF
+BOND_PAD := bondpad_70x60
+BOND_PAD_VIEWS := $(abspath $(LAYOUT))/bond_pad
 
 # Stages
 final: $(LAYOUT)/final.gds $(LAYOUT)/final.odb $(REPORTS)/route_timing.tsv
@@ -38,8 +41,8 @@ endef
 $(SYNTH)/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SYNTHESIS_SCRIPT) $(SDC_FILES))
 
-$(LAYOUT)/floorplan.sha: $(SYNTH)/$(TOP).v FORCE
-	$(call stamp,$< $(LAYOUT_SETUP) flow/floorplan.tcl flow/pdn.tcl $(SDC_FILES))
+$(LAYOUT)/floorplan.sha: $(SYNTH)/$(TOP).v $(BOND_PAD_VIEWS)/$(BOND_PAD).lef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(LAYOUT_SETUP) flow/floorplan.tcl flow/pdn.tcl $(SDC_FILES))
 
 $(LAYOUT)/scan.sha: $(LAYOUT)/floorplan.odb FORCE
 	$(call stamp,$< $(LAYOUT_SETUP) flow/scan_swap.tcl)
@@ -71,10 +74,16 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 	env THREADS=$(THREADS) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/decoupage_func.sdc \
 	  SYNTH_REPORTS=$(SYNTH)/reports SYNTH_NETLIST=$@ $(synthesize) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
 
+# Bond pad views
+$(BOND_PAD_VIEWS)/$(BOND_PAD).lef $(BOND_PAD_VIEWS)/$(BOND_PAD).gds &: flow/bond_pad.py
+	@mkdir -p $(BOND_PAD_VIEWS)
+	klayout -zz -r flow/bond_pad.py -rd cell_name=$(BOND_PAD) -rd lef=$(BOND_PAD_VIEWS)/$(BOND_PAD).lef \
+	  -rd gds=$(BOND_PAD_VIEWS)/$(BOND_PAD).gds > $(BOND_PAD_VIEWS)/bond_pad.log 2>&1 || { tail -20 $(BOND_PAD_VIEWS)/bond_pad.log; exit 1; }
+
 # Floorplan, pads, macros and power grid
 $(LAYOUT)/floorplan.odb: $(LAYOUT)/floorplan.sha
 	@echo "flow: floorplan"
-	env $(STAGE_ENV) NETLIST=$(SYNTH)/$(TOP).v $(call layout,flow/floorplan.tcl) > $(LAYOUT)/floorplan.log 2>&1 || { tail -20 $(LAYOUT)/floorplan.log; exit 1; }
+	env $(STAGE_ENV) NETLIST=$(SYNTH)/$(TOP).v BOND_PAD_LEF=$(BOND_PAD_VIEWS)/$(BOND_PAD).lef $(call layout,flow/floorplan.tcl) > $(LAYOUT)/floorplan.log 2>&1 || { tail -20 $(LAYOUT)/floorplan.log; exit 1; }
 
 # Scan flops
 $(LAYOUT)/scan.odb: $(LAYOUT)/scan.sha
@@ -118,13 +127,13 @@ $(LAYOUT)/final.def: $(LAYOUT)/final.sha
 	env $(LATE_ENV) DESIGN_DB=$(LAYOUT)/route.odb $(call layout,flow/finish.tcl) > $(LAYOUT)/finish.log 2>&1 || { tail -20 $(LAYOUT)/finish.log; exit 1; }
 
 # Database for OpenROAD and sign-off
-$(LAYOUT)/final.odb: $(LAYOUT)/final.def
+$(LAYOUT)/final.odb: $(LAYOUT)/final.def $(BOND_PAD_VIEWS)/$(BOND_PAD).lef
 	@echo "flow: database for OpenROAD"
-	env DEF=$< DATABASE=$@ $(call openroad,flow/export.tcl) > $(LAYOUT)/export.log 2>&1 || { tail -20 $(LAYOUT)/export.log; exit 1; }
+	env DEF=$< DATABASE=$@ BOND_PAD_LEF=$(BOND_PAD_VIEWS)/$(BOND_PAD).lef $(call openroad,flow/export.tcl) > $(LAYOUT)/export.log 2>&1 || { tail -20 $(LAYOUT)/export.log; exit 1; }
 
 # GDS with seal ring and metal fill
-$(LAYOUT)/gds.sha: $(LAYOUT)/final.def FORCE
-	$(call stamp,$< flow/stream.py flow/fill.py tools/tools.mk)
+$(LAYOUT)/gds.sha: $(LAYOUT)/final.def $(BOND_PAD_VIEWS)/$(BOND_PAD).lef $(BOND_PAD_VIEWS)/$(BOND_PAD).gds FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/stream.py flow/fill.py tools/tools.mk)
 
 $(LAYOUT)/final.gds: $(LAYOUT)/gds.sha
 	@echo "flow: GDS"

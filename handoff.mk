@@ -9,7 +9,7 @@ HANDOFF_SIGNOFF ?= build/signoff/decoupage
 HANDOFF_ASYNCHRONOUS := RESET_N
 HANDOFF_LIMIT_NS := 0.1
 HANDOFF_LABEL ?= release 1.0
-BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+BOND_PAD_LEF := $(BOND_PAD_VIEWS)/$(BOND_PAD).lef
 
 # Views
 # The GDS, the constraints of every mode, and from the routed database a LEF abstract, the netlist, the pad table, and a timing model and parasitics for each corner. The pads must keep the plan's order, and the views are then read back. A manifest then gives the SHA-256 of every view and of the routed DEF and netlist.

@@ -20,8 +20,8 @@ Die                    5,563.0 x 1,273.86 um, 7.09 mm², seal ring included
 Flex edge              South, 62 pads in the previous part's order
 Pad pitch              80 um, with a 1 um filler east of each IOVDD pad
 Pad cells              IHP SG13G2 I/O cells, 80 x 180 um, 3.3 V
-Bond pads              70 x 70 um with a passivation opening, outside each pad
-                       cell and abutting its outer pin
+Bond pads              70 x 60 um with a 64 x 54 um passivation opening,
+                       outside each pad cell and abutting its outer pin
 Top signal layer       Metal5. TopMetal1 and TopMetal2 carry only supplies
 =====================  ==========================================================
 
@@ -30,14 +30,14 @@ Pads, with the centre of each pad cell and of its bond pad. ``make handoff``
 writes the same table from the layout into ``pads.csv`` and fails if the layout's
 order differs from the plan's.
 
-Each bond pad's passivation opening is 15.7 um from the seal ring. That meets the
-kit's rule of 7.5 um (Pad.d), but the kit recommends 25 um (Pad.dR) for
-wedge-wedge wire bonding and says that the distance depends on the bonding
-process. You must agree the bonding process with the assembly house: ball bonding
-or another process that accepts 15.7 um keeps this die, and wedge-wedge bonding
-needs 9.3 um more between each bond pad and the seal ring, which means a larger
-die. The kit's extra rule decks report this distance on all 81 bond pads (run
-drc_extra_1, by the command that ``make drc-extra`` runs).
+Each bond pad stands in the 70 um band between its pad cell and the seal ring,
+against the pad cell and over no part of it, and leaves the outer 10 um of the band
+empty. Its passivation opening is 26.6 um from the seal ring, which meets the
+25 um that the kit recommends for wedge-wedge wire bonding (Pad.dR) as well as its
+rule of 7.5 um (Pad.d), so ball and wedge-wedge bonding both suit this die (run
+bond_pads_2_0). Release 1.2's GDS still has 70 x 70 um bond pads, whose openings
+are 15.7 um from the seal ring, and the kit's extra rule decks report that
+distance on all 81 of them (run drc_extra_1).
 
 Supplies
 --------
@@ -158,10 +158,11 @@ pass, and IRQ is a level that you can sample with any clock.
 Bond pad load
 ^^^^^^^^^^^^^
 
-The constraints time every output into 10.1 pF, the board's 10 pF and about
-0.1 pF of bond pad (0.085 to 0.12 pF over the process spread), so the slacks above
-count the output bond pads. The bond pads of the inputs are not counted. Each adds
-0.1 pF to the board driver's load, and on CLK_CORE it delays the clock's arrival at
+The constraints time every output into 10.1 pF, the board's 10 pF and 0.1 pF of
+bond pad, so the slacks above count the output bond pads. The 70 x 60 um bond pad
+is about 0.09 pF (0.074 to 0.10 pF over the process spread), so that count is a
+little high. The bond pads of the inputs are not counted. Each adds about 0.09 pF
+to the board driver's load, and on CLK_CORE it delays the clock's arrival at
 the pad. On the layout of commit b59980d that cost the status outputs 0.12 ns of
 setup slack and the panel output under 2 ps, since VOUT_CLK and its data carry the
 same load, and hold did not move (run port_load_margin, in the flow's routed report,
@@ -302,8 +303,8 @@ Hand-off views
 then reads them back.
 
 Release 1.2's GDS passes the kit's main DRC rules and its extra rule decks but
-for Pad.dR, the 81 bond pad openings 15.7 um from the seal ring given under
-Outline and pads. A foundry check with the full deck will report those. The GDS
+for Pad.dR, its 81 bond pad openings 15.7 um from the seal ring (see Outline and
+pads). A foundry check with the full deck will report those. The GDS
 of releases 1.0 and 1.1 also fails Slt.c.TM2 at the three north VDD joins, which
 release 1.2 slots (runs drc_extra_1 and drc_extra_2), so send release 1.2's GDS
 to the foundry.

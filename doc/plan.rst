@@ -396,7 +396,7 @@ then the west and east edges from the south.
 The table below was written from the routed layout by ``make pad-table``
 (``scripts/pad_table.py``, from the ``pads.csv`` that ``make handoff`` writes). Positions
 are in um from the die's south-west corner: the centre of the pad cell and the centre of
-its 70 x 70 um bond pad. The order, edge, port, cell and instance in this table are the
+its 70 x 60 um bond pad. The order, edge, port, cell and instance in this table are the
 reference. ``make handoff`` fails when the layout differs from them in any row, and only
 notes a position that has moved.
 
@@ -405,87 +405,87 @@ notes a position that has moved.
 ===  =====  ==========  ===================  =======================  ================  ====================
 No.  Edge   Port        Cell                 Instance                 Pad centre (um)   Bond pad centre (um)
 ===  =====  ==========  ===================  =======================  ================  ====================
-1    South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_west    340.00, 210.00    340.00, 85.00
-2    South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_west    421.00, 210.00    421.00, 85.00
-3    South  VIN_D[0]    sg13g2_IOPadIn       gen_vin_d[0].u_pad       501.00, 210.00    501.00, 85.00
-4    South  VIN_D[1]    sg13g2_IOPadIn       gen_vin_d[1].u_pad       581.00, 210.00    581.00, 85.00
-5    South  VIN_D[2]    sg13g2_IOPadIn       gen_vin_d[2].u_pad       661.00, 210.00    661.00, 85.00
-6    South  VIN_D[3]    sg13g2_IOPadIn       gen_vin_d[3].u_pad       741.00, 210.00    741.00, 85.00
-7    South  VIN_D[4]    sg13g2_IOPadIn       gen_vin_d[4].u_pad       821.00, 210.00    821.00, 85.00
-8    South  VIN_D[5]    sg13g2_IOPadIn       gen_vin_d[5].u_pad       901.00, 210.00    901.00, 85.00
-9    South  VIN_D[6]    sg13g2_IOPadIn       gen_vin_d[6].u_pad       981.00, 210.00    981.00, 85.00
-10   South  VIN_D[7]    sg13g2_IOPadIn       gen_vin_d[7].u_pad       1061.00, 210.00   1061.00, 85.00
-11   South  VIN_D[8]    sg13g2_IOPadIn       gen_vin_d[8].u_pad       1141.00, 210.00   1141.00, 85.00
-12   South  VIN_D[9]    sg13g2_IOPadIn       gen_vin_d[9].u_pad       1221.00, 210.00   1221.00, 85.00
-13   South  VIN_D[10]   sg13g2_IOPadIn       gen_vin_d[10].u_pad      1301.00, 210.00   1301.00, 85.00
-14   South  VIN_D[11]   sg13g2_IOPadIn       gen_vin_d[11].u_pad      1381.00, 210.00   1381.00, 85.00
-15   South  VIN_D[12]   sg13g2_IOPadIn       gen_vin_d[12].u_pad      1461.00, 210.00   1461.00, 85.00
-16   South  VIN_D[13]   sg13g2_IOPadIn       gen_vin_d[13].u_pad      1541.00, 210.00   1541.00, 85.00
-17   South  VIN_D[14]   sg13g2_IOPadIn       gen_vin_d[14].u_pad      1621.00, 210.00   1621.00, 85.00
-18   South  VIN_D[15]   sg13g2_IOPadIn       gen_vin_d[15].u_pad      1701.00, 210.00   1701.00, 85.00
-19   South  VIN_D[16]   sg13g2_IOPadIn       gen_vin_d[16].u_pad      1781.00, 210.00   1781.00, 85.00
-20   South  VIN_D[17]   sg13g2_IOPadIn       gen_vin_d[17].u_pad      1861.00, 210.00   1861.00, 85.00
-21   South  VIN_D[18]   sg13g2_IOPadIn       gen_vin_d[18].u_pad      1941.00, 210.00   1941.00, 85.00
-22   South  VIN_D[19]   sg13g2_IOPadIn       gen_vin_d[19].u_pad      2021.00, 210.00   2021.00, 85.00
-23   South  VIN_D[20]   sg13g2_IOPadIn       gen_vin_d[20].u_pad      2101.00, 210.00   2101.00, 85.00
-24   South  VIN_D[21]   sg13g2_IOPadIn       gen_vin_d[21].u_pad      2181.00, 210.00   2181.00, 85.00
-25   South  VIN_D[22]   sg13g2_IOPadIn       gen_vin_d[22].u_pad      2261.00, 210.00   2261.00, 85.00
-26   South  VIN_D[23]   sg13g2_IOPadIn       gen_vin_d[23].u_pad      2341.00, 210.00   2341.00, 85.00
-27   South  VIN_CLK     sg13g2_IOPadIn       u_pad_vin_clk            2421.00, 210.00   2421.00, 85.00
-28   South  VIN_DE      sg13g2_IOPadIn       u_pad_vin_de             2501.00, 210.00   2501.00, 85.00
-29   South  VIN_HS      sg13g2_IOPadIn       u_pad_vin_hs             2581.00, 210.00   2581.00, 85.00
-30   South  VIN_VS      sg13g2_IOPadIn       u_pad_vin_vs             2661.00, 210.00   2661.00, 85.00
-31   South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_middle  2741.00, 210.00   2741.00, 85.00
-32   South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_middle  2822.00, 210.00   2822.00, 85.00
-33   South  VOUT_D[0]   sg13g2_IOPadOut16mA  gen_vout_d[0].u_pad      2902.00, 210.00   2902.00, 85.00
-34   South  VOUT_D[1]   sg13g2_IOPadOut16mA  gen_vout_d[1].u_pad      2982.00, 210.00   2982.00, 85.00
-35   South  VOUT_D[2]   sg13g2_IOPadOut16mA  gen_vout_d[2].u_pad      3062.00, 210.00   3062.00, 85.00
-36   South  VOUT_D[3]   sg13g2_IOPadOut16mA  gen_vout_d[3].u_pad      3142.00, 210.00   3142.00, 85.00
-37   South  VOUT_D[4]   sg13g2_IOPadOut16mA  gen_vout_d[4].u_pad      3222.00, 210.00   3222.00, 85.00
-38   South  VOUT_D[5]   sg13g2_IOPadOut16mA  gen_vout_d[5].u_pad      3302.00, 210.00   3302.00, 85.00
-39   South  VOUT_D[6]   sg13g2_IOPadOut16mA  gen_vout_d[6].u_pad      3382.00, 210.00   3382.00, 85.00
-40   South  VOUT_D[7]   sg13g2_IOPadOut16mA  gen_vout_d[7].u_pad      3462.00, 210.00   3462.00, 85.00
-41   South  VOUT_D[8]   sg13g2_IOPadOut16mA  gen_vout_d[8].u_pad      3542.00, 210.00   3542.00, 85.00
-42   South  VOUT_D[9]   sg13g2_IOPadOut16mA  gen_vout_d[9].u_pad      3622.00, 210.00   3622.00, 85.00
-43   South  VOUT_D[10]  sg13g2_IOPadOut16mA  gen_vout_d[10].u_pad     3702.00, 210.00   3702.00, 85.00
-44   South  VOUT_D[11]  sg13g2_IOPadOut16mA  gen_vout_d[11].u_pad     3782.00, 210.00   3782.00, 85.00
-45   South  VOUT_D[12]  sg13g2_IOPadOut16mA  gen_vout_d[12].u_pad     3862.00, 210.00   3862.00, 85.00
-46   South  VOUT_D[13]  sg13g2_IOPadOut16mA  gen_vout_d[13].u_pad     3942.00, 210.00   3942.00, 85.00
-47   South  VOUT_D[14]  sg13g2_IOPadOut16mA  gen_vout_d[14].u_pad     4022.00, 210.00   4022.00, 85.00
-48   South  VOUT_D[15]  sg13g2_IOPadOut16mA  gen_vout_d[15].u_pad     4102.00, 210.00   4102.00, 85.00
-49   South  VOUT_D[16]  sg13g2_IOPadOut16mA  gen_vout_d[16].u_pad     4182.00, 210.00   4182.00, 85.00
-50   South  VOUT_D[17]  sg13g2_IOPadOut16mA  gen_vout_d[17].u_pad     4262.00, 210.00   4262.00, 85.00
-51   South  VOUT_D[18]  sg13g2_IOPadOut16mA  gen_vout_d[18].u_pad     4342.00, 210.00   4342.00, 85.00
-52   South  VOUT_D[19]  sg13g2_IOPadOut16mA  gen_vout_d[19].u_pad     4422.00, 210.00   4422.00, 85.00
-53   South  VOUT_D[20]  sg13g2_IOPadOut16mA  gen_vout_d[20].u_pad     4502.00, 210.00   4502.00, 85.00
-54   South  VOUT_D[21]  sg13g2_IOPadOut16mA  gen_vout_d[21].u_pad     4582.00, 210.00   4582.00, 85.00
-55   South  VOUT_D[22]  sg13g2_IOPadOut16mA  gen_vout_d[22].u_pad     4662.00, 210.00   4662.00, 85.00
-56   South  VOUT_D[23]  sg13g2_IOPadOut16mA  gen_vout_d[23].u_pad     4742.00, 210.00   4742.00, 85.00
-57   South  VOUT_CLK    sg13g2_IOPadOut16mA  u_pad_vout_clk           4822.00, 210.00   4822.00, 85.00
-58   South  VOUT_DE     sg13g2_IOPadOut16mA  u_pad_vout_de            4902.00, 210.00   4902.00, 85.00
-59   South  VOUT_LS     sg13g2_IOPadOut16mA  u_pad_vout_ls            4982.00, 210.00   4982.00, 85.00
-60   South  VOUT_FS     sg13g2_IOPadOut16mA  u_pad_vout_fs            5062.00, 210.00   5062.00, 85.00
-61   South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_east    5142.00, 210.00   5142.00, 85.00
-62   South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_east    5223.00, 210.00   5223.00, 85.00
-63   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_west     887.00, 1063.00   887.00, 1188.00
-64   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_west     967.00, 1063.00   967.00, 1188.00
-65   North  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_north        2604.00, 1063.00  2604.00, 1188.00
-66   North  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_north        2685.00, 1063.00  2685.00, 1188.00
-67   North  CLK_CORE    sg13g2_IOPadIn       u_pad_clk_core           2765.00, 1063.00  2765.00, 1188.00
-68   North  RESET_N     sg13g2_IOPadIn       u_pad_reset_n            2845.00, 1063.00  2845.00, 1188.00
-69   North  TEST_MODE   sg13g2_IOPadIn       u_pad_test_mode          2925.00, 1063.00  2925.00, 1188.00
-70   North  SCAN_EN     sg13g2_IOPadIn       u_pad_scan_en            3005.00, 1063.00  3005.00, 1188.00
-71   North  BIST_DONE   sg13g2_IOPadOut16mA  u_pad_bist_done          3085.00, 1063.00  3085.00, 1188.00
-72   North  BIST_FAIL   sg13g2_IOPadOut16mA  u_pad_bist_fail          3165.00, 1063.00  3165.00, 1188.00
-73   North  IRQ         sg13g2_IOPadOut16mA  u_pad_irq                3245.00, 1063.00  3245.00, 1188.00
-74   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_middle   3325.00, 1063.00  3325.00, 1188.00
-75   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_middle   3405.00, 1063.00  3405.00, 1188.00
-76   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_east     4596.00, 1063.00  4596.00, 1188.00
-77   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_east     4676.00, 1063.00  4676.00, 1188.00
-78   West   VDD         sg13g2_IOPadVdd      u_pad_vdd_west           210.00, 597.00    85.00, 597.00
-79   West   VSS         sg13g2_IOPadVss      u_pad_vss_west           210.00, 677.00    85.00, 677.00
-80   East   VDD         sg13g2_IOPadVdd      u_pad_vdd_east           5353.00, 597.00   5478.00, 597.00
-81   East   VSS         sg13g2_IOPadVss      u_pad_vss_east           5353.00, 677.00   5478.00, 677.00
+1    South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_west    340.00, 210.00    340.00, 90.00
+2    South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_west    421.00, 210.00    421.00, 90.00
+3    South  VIN_D[0]    sg13g2_IOPadIn       gen_vin_d[0].u_pad       501.00, 210.00    501.00, 90.00
+4    South  VIN_D[1]    sg13g2_IOPadIn       gen_vin_d[1].u_pad       581.00, 210.00    581.00, 90.00
+5    South  VIN_D[2]    sg13g2_IOPadIn       gen_vin_d[2].u_pad       661.00, 210.00    661.00, 90.00
+6    South  VIN_D[3]    sg13g2_IOPadIn       gen_vin_d[3].u_pad       741.00, 210.00    741.00, 90.00
+7    South  VIN_D[4]    sg13g2_IOPadIn       gen_vin_d[4].u_pad       821.00, 210.00    821.00, 90.00
+8    South  VIN_D[5]    sg13g2_IOPadIn       gen_vin_d[5].u_pad       901.00, 210.00    901.00, 90.00
+9    South  VIN_D[6]    sg13g2_IOPadIn       gen_vin_d[6].u_pad       981.00, 210.00    981.00, 90.00
+10   South  VIN_D[7]    sg13g2_IOPadIn       gen_vin_d[7].u_pad       1061.00, 210.00   1061.00, 90.00
+11   South  VIN_D[8]    sg13g2_IOPadIn       gen_vin_d[8].u_pad       1141.00, 210.00   1141.00, 90.00
+12   South  VIN_D[9]    sg13g2_IOPadIn       gen_vin_d[9].u_pad       1221.00, 210.00   1221.00, 90.00
+13   South  VIN_D[10]   sg13g2_IOPadIn       gen_vin_d[10].u_pad      1301.00, 210.00   1301.00, 90.00
+14   South  VIN_D[11]   sg13g2_IOPadIn       gen_vin_d[11].u_pad      1381.00, 210.00   1381.00, 90.00
+15   South  VIN_D[12]   sg13g2_IOPadIn       gen_vin_d[12].u_pad      1461.00, 210.00   1461.00, 90.00
+16   South  VIN_D[13]   sg13g2_IOPadIn       gen_vin_d[13].u_pad      1541.00, 210.00   1541.00, 90.00
+17   South  VIN_D[14]   sg13g2_IOPadIn       gen_vin_d[14].u_pad      1621.00, 210.00   1621.00, 90.00
+18   South  VIN_D[15]   sg13g2_IOPadIn       gen_vin_d[15].u_pad      1701.00, 210.00   1701.00, 90.00
+19   South  VIN_D[16]   sg13g2_IOPadIn       gen_vin_d[16].u_pad      1781.00, 210.00   1781.00, 90.00
+20   South  VIN_D[17]   sg13g2_IOPadIn       gen_vin_d[17].u_pad      1861.00, 210.00   1861.00, 90.00
+21   South  VIN_D[18]   sg13g2_IOPadIn       gen_vin_d[18].u_pad      1941.00, 210.00   1941.00, 90.00
+22   South  VIN_D[19]   sg13g2_IOPadIn       gen_vin_d[19].u_pad      2021.00, 210.00   2021.00, 90.00
+23   South  VIN_D[20]   sg13g2_IOPadIn       gen_vin_d[20].u_pad      2101.00, 210.00   2101.00, 90.00
+24   South  VIN_D[21]   sg13g2_IOPadIn       gen_vin_d[21].u_pad      2181.00, 210.00   2181.00, 90.00
+25   South  VIN_D[22]   sg13g2_IOPadIn       gen_vin_d[22].u_pad      2261.00, 210.00   2261.00, 90.00
+26   South  VIN_D[23]   sg13g2_IOPadIn       gen_vin_d[23].u_pad      2341.00, 210.00   2341.00, 90.00
+27   South  VIN_CLK     sg13g2_IOPadIn       u_pad_vin_clk            2421.00, 210.00   2421.00, 90.00
+28   South  VIN_DE      sg13g2_IOPadIn       u_pad_vin_de             2501.00, 210.00   2501.00, 90.00
+29   South  VIN_HS      sg13g2_IOPadIn       u_pad_vin_hs             2581.00, 210.00   2581.00, 90.00
+30   South  VIN_VS      sg13g2_IOPadIn       u_pad_vin_vs             2661.00, 210.00   2661.00, 90.00
+31   South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_middle  2741.00, 210.00   2741.00, 90.00
+32   South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_middle  2822.00, 210.00   2822.00, 90.00
+33   South  VOUT_D[0]   sg13g2_IOPadOut16mA  gen_vout_d[0].u_pad      2902.00, 210.00   2902.00, 90.00
+34   South  VOUT_D[1]   sg13g2_IOPadOut16mA  gen_vout_d[1].u_pad      2982.00, 210.00   2982.00, 90.00
+35   South  VOUT_D[2]   sg13g2_IOPadOut16mA  gen_vout_d[2].u_pad      3062.00, 210.00   3062.00, 90.00
+36   South  VOUT_D[3]   sg13g2_IOPadOut16mA  gen_vout_d[3].u_pad      3142.00, 210.00   3142.00, 90.00
+37   South  VOUT_D[4]   sg13g2_IOPadOut16mA  gen_vout_d[4].u_pad      3222.00, 210.00   3222.00, 90.00
+38   South  VOUT_D[5]   sg13g2_IOPadOut16mA  gen_vout_d[5].u_pad      3302.00, 210.00   3302.00, 90.00
+39   South  VOUT_D[6]   sg13g2_IOPadOut16mA  gen_vout_d[6].u_pad      3382.00, 210.00   3382.00, 90.00
+40   South  VOUT_D[7]   sg13g2_IOPadOut16mA  gen_vout_d[7].u_pad      3462.00, 210.00   3462.00, 90.00
+41   South  VOUT_D[8]   sg13g2_IOPadOut16mA  gen_vout_d[8].u_pad      3542.00, 210.00   3542.00, 90.00
+42   South  VOUT_D[9]   sg13g2_IOPadOut16mA  gen_vout_d[9].u_pad      3622.00, 210.00   3622.00, 90.00
+43   South  VOUT_D[10]  sg13g2_IOPadOut16mA  gen_vout_d[10].u_pad     3702.00, 210.00   3702.00, 90.00
+44   South  VOUT_D[11]  sg13g2_IOPadOut16mA  gen_vout_d[11].u_pad     3782.00, 210.00   3782.00, 90.00
+45   South  VOUT_D[12]  sg13g2_IOPadOut16mA  gen_vout_d[12].u_pad     3862.00, 210.00   3862.00, 90.00
+46   South  VOUT_D[13]  sg13g2_IOPadOut16mA  gen_vout_d[13].u_pad     3942.00, 210.00   3942.00, 90.00
+47   South  VOUT_D[14]  sg13g2_IOPadOut16mA  gen_vout_d[14].u_pad     4022.00, 210.00   4022.00, 90.00
+48   South  VOUT_D[15]  sg13g2_IOPadOut16mA  gen_vout_d[15].u_pad     4102.00, 210.00   4102.00, 90.00
+49   South  VOUT_D[16]  sg13g2_IOPadOut16mA  gen_vout_d[16].u_pad     4182.00, 210.00   4182.00, 90.00
+50   South  VOUT_D[17]  sg13g2_IOPadOut16mA  gen_vout_d[17].u_pad     4262.00, 210.00   4262.00, 90.00
+51   South  VOUT_D[18]  sg13g2_IOPadOut16mA  gen_vout_d[18].u_pad     4342.00, 210.00   4342.00, 90.00
+52   South  VOUT_D[19]  sg13g2_IOPadOut16mA  gen_vout_d[19].u_pad     4422.00, 210.00   4422.00, 90.00
+53   South  VOUT_D[20]  sg13g2_IOPadOut16mA  gen_vout_d[20].u_pad     4502.00, 210.00   4502.00, 90.00
+54   South  VOUT_D[21]  sg13g2_IOPadOut16mA  gen_vout_d[21].u_pad     4582.00, 210.00   4582.00, 90.00
+55   South  VOUT_D[22]  sg13g2_IOPadOut16mA  gen_vout_d[22].u_pad     4662.00, 210.00   4662.00, 90.00
+56   South  VOUT_D[23]  sg13g2_IOPadOut16mA  gen_vout_d[23].u_pad     4742.00, 210.00   4742.00, 90.00
+57   South  VOUT_CLK    sg13g2_IOPadOut16mA  u_pad_vout_clk           4822.00, 210.00   4822.00, 90.00
+58   South  VOUT_DE     sg13g2_IOPadOut16mA  u_pad_vout_de            4902.00, 210.00   4902.00, 90.00
+59   South  VOUT_LS     sg13g2_IOPadOut16mA  u_pad_vout_ls            4982.00, 210.00   4982.00, 90.00
+60   South  VOUT_FS     sg13g2_IOPadOut16mA  u_pad_vout_fs            5062.00, 210.00   5062.00, 90.00
+61   South  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_flex_east    5142.00, 210.00   5142.00, 90.00
+62   South  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_flex_east    5223.00, 210.00   5223.00, 90.00
+63   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_west     887.00, 1063.00   887.00, 1183.00
+64   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_west     967.00, 1063.00   967.00, 1183.00
+65   North  IOVDD       sg13g2_IOPadIOVdd    u_pad_iovdd_north        2604.00, 1063.00  2604.00, 1183.00
+66   North  IOVSS       sg13g2_IOPadIOVss    u_pad_iovss_north        2685.00, 1063.00  2685.00, 1183.00
+67   North  CLK_CORE    sg13g2_IOPadIn       u_pad_clk_core           2765.00, 1063.00  2765.00, 1183.00
+68   North  RESET_N     sg13g2_IOPadIn       u_pad_reset_n            2845.00, 1063.00  2845.00, 1183.00
+69   North  TEST_MODE   sg13g2_IOPadIn       u_pad_test_mode          2925.00, 1063.00  2925.00, 1183.00
+70   North  SCAN_EN     sg13g2_IOPadIn       u_pad_scan_en            3005.00, 1063.00  3005.00, 1183.00
+71   North  BIST_DONE   sg13g2_IOPadOut16mA  u_pad_bist_done          3085.00, 1063.00  3085.00, 1183.00
+72   North  BIST_FAIL   sg13g2_IOPadOut16mA  u_pad_bist_fail          3165.00, 1063.00  3165.00, 1183.00
+73   North  IRQ         sg13g2_IOPadOut16mA  u_pad_irq                3245.00, 1063.00  3245.00, 1183.00
+74   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_middle   3325.00, 1063.00  3325.00, 1183.00
+75   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_middle   3405.00, 1063.00  3405.00, 1183.00
+76   North  VDD         sg13g2_IOPadVdd      u_pad_vdd_north_east     4596.00, 1063.00  4596.00, 1183.00
+77   North  VSS         sg13g2_IOPadVss      u_pad_vss_north_east     4676.00, 1063.00  4676.00, 1183.00
+78   West   VDD         sg13g2_IOPadVdd      u_pad_vdd_west           210.00, 597.00    90.00, 597.00
+79   West   VSS         sg13g2_IOPadVss      u_pad_vss_west           210.00, 677.00    90.00, 677.00
+80   East   VDD         sg13g2_IOPadVdd      u_pad_vdd_east           5353.00, 597.00   5473.00, 597.00
+81   East   VSS         sg13g2_IOPadVss      u_pad_vss_east           5353.00, 677.00   5473.00, 677.00
 ===  =====  ==========  ===================  =======================  ================  ====================
 
 .. pad table end
@@ -498,7 +498,7 @@ scan outputs.
 Bond pad load
 ~~~~~~~~~~~~~
 
-Each bond pad draws the same 70 x 70 um plate on Metal2, Metal3, Metal4, Metal5,
+Each bond pad draws the same 70 x 60 um plate on Metal2, Metal3, Metal4, Metal5,
 TopMetal1 and TopMetal2, joined by via arrays, and nothing on Metal1 or Activ. The
 plates are one net, so the upper five look down onto Metal2 and only Metal2 sees the
 substrate. The pad's load is therefore the area and edge capacitance of one Metal2
@@ -508,9 +508,9 @@ CPERSQDIST`` and ``EDGECAPACITANCE``).
 ==========================  =============  ===============  ==============
 Part                        Size           Figure           Capacitance
 ==========================  =============  ===============  ==============
-Metal2 area to substrate    4,900 um²      18.1 aF/um²      88.7 fF
-Metal2 edge                 280 um         44.7 aF/um       12.5 fF
-Bond pad                                                    101 fF
+Metal2 area to substrate    4,200 um²      18.1 aF/um²      76.0 fF
+Metal2 edge                 260 um         44.7 aF/um       11.6 fF
+Bond pad                                                    87.6 fF
 ==========================  =============  ===============  ==============
 
 The SG13G2 Process Specification agrees with the area figure. Its section 2.17
@@ -519,15 +519,15 @@ oxide, which puts the effective permittivity at about 4.3 over the 400 nm of fie
 oxide and 640 nm of dielectric below Metal1 (section 2.16, Layer Thickness Values).
 Metal2 lies another 420 nm of Metal1 and 540 nm of dielectric higher, 2.0 um above the
 silicon, which gives 19 aF/um². The specification's spread on the Metal1 figure is
-31 to 43 aF/um², so the bond pad lies between about 0.085 and 0.12 pF. Coupling to the
+31 to 43 aF/um², so the bond pad lies between about 0.074 and 0.10 pF. Coupling to the
 neighbouring bond pads, 10 um away, goes to other signals and is a few femtofarads.
 
-The constraints count 0.1 pF for the bond pad in the board load of every output, so
-each output drives 10.1 pF in every mode. The port nets join their pads by shapes
-alone and carry no wire, so neither sign-off's extraction nor the flow's routed report
-puts any metal on them, and the bond pad is counted once. The inputs' bond pads load
-the board's drivers by the same 0.1 pF, which the constraints leave out and the
-integration notes give as a margin.
+The constraints count 0.1 pF for the bond pad in the board load of every output, a
+little above the table's figure, so each output drives 10.1 pF in every mode. The port
+nets join their pads by shapes alone and carry no wire, so neither sign-off's
+extraction nor the flow's routed report puts any metal on them, and the bond pad is
+counted once. The inputs' bond pads load the board's drivers by the same amount, which
+the constraints leave out and the integration notes give as a margin.
 
 Floorplan
 ---------
@@ -549,8 +549,9 @@ Item                                        Length    Source
 62 flex pads                                4,960     80 um each
 Fillers east of the three IOVDD pads        3         1 um each
 Two corner cells                            360       sg13g2_Corner, 180 x 180
-Bond pads outside the west and east pads    140       70 um each
-Seal ring and its spacing, at both ends     100       50 um from the die edge to a bond pad
+Bond pad bands at both ends                 140       70 um each, a 60 um bond pad and 10 um
+                                                      to the seal ring space
+Seal ring and its spacing, at both ends     100       50 um from the die edge to a band
 Die length                                  5,563
 ==========================================  ========  =======================================
 
@@ -559,9 +560,14 @@ are filled with the kit's I/O fillers (``sg13g2_Filler10000`` down to
 ``sg13g2_Filler200``), because the ring's supply rails run through every pad, filler
 and corner by abutment.
 
-The kit's pad cells have no passivation opening, so each pad has the flow platform's
-70 um bond pad outside it, abutting its outer pin. ``make final BOND_PADS=0`` builds
-the layout without them, 140 um shorter both ways.
+The kit's pad cells have no passivation opening, so each pad has a bond pad outside
+it, abutting its outer pin. The flow draws the bond pad itself at build time, 70 um
+along the edge and 60 um deep, with plates on Metal2 to TopMetal2, via arrays, a
+recognition box and a passivation opening 3 um inside the plate. The bond pad covers
+no part of its pad cell, because its metal would short to the cell's IOVSS rails
+there, and the outer 10 um of its band keeps the opening 26.6 um from the seal ring
+(Pad.dR asks 25 um). ``make final BOND_PADS=0`` builds the layout without them, 140 um
+shorter both ways.
 
 Core size
 ~~~~~~~~~
@@ -674,9 +680,12 @@ VDDARRAY! of every macro joins VDD.
 
 The ring meets the pad ring's supply rails in two ways. On the short edges the
 TopMetal2 straps run on into the rails of the pads and fillers there. On the north
-edge each VDD pad is joined by a TopMetal2 strap from the outer ring to the pad's
-TopMetal2 plate, and each VSS pad by a TopMetal1 strap from the inner ring, under the
-outer ring, to the pad's TopMetal1 rail, in a gap between the core straps.
+edge each VDD pad is joined from the outer ring to the pad's TopMetal2 plate by three
+TopMetal2 strips of 18.33, 18.33 and 18.34 um, 5 um apart, that run north to south
+across the plate's 65 um. One 65 um strap would need a slit (Slt.c.TM2, 30 um), and
+strips that run side by side for over 50 um keep 5 um apart (TM2.bR). Each VSS pad is
+joined by a TopMetal1 strap from the inner ring, under the outer ring, to the pad's
+TopMetal1 rail, in a gap between the core straps.
 
 Clock trees
 -----------

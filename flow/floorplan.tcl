@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Measure the synthesized area
-# Count each flop at the size of its scan twin, because the swap follows at once and the core is sized for the cells that get placed.
+# Count each flop at the size of its scan twin, because the swap follows at once and the utilization counts the cells that get placed.
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -50,30 +50,37 @@ set south_pads [concat \
 # Size the die from the flex edge
 # An IOVDD pad breaks the contact and TopVia2 spacing rules where another pad abuts its east side, so each one gets a 1 um filler there. Each pad gets a bond pad between it and the seal ring, because the pad cells have no opening of their own; BOND_PADS=0 leaves them out.
 set seal_ring_space 50.0
-set bond_pad_depth [expr {[info exists ::env(BOND_PADS)] && !$::env(BOND_PADS) ? 0.0 : 70.0}]
+set bond_pad_band [expr {[info exists ::env(BOND_PADS)] && !$::env(BOND_PADS) ? 0.0 : 70.0}]
 set pad_depth 180.0
 set pad_width 80.0
 set filler_width 1.0
 set io_vdd_count [llength [lsearch -all -glob $south_pads u_pad_iovdd_*]]
-set ring_offset [expr {$seal_ring_space + $bond_pad_depth}]
+set ring_offset [expr {$seal_ring_space + $bond_pad_band}]
 set die_width [expr {2 * ($ring_offset + $pad_depth) + [llength $south_pads] * $pad_width + $io_vdd_count * $filler_width}]
 puts [format "floorplan: die length %.1f um = 2 x (%.0f seal ring + %.0f bond pad + %.0f corner) + %d pads x %.0f + %d fillers x %.0f" \
-  $die_width $seal_ring_space $bond_pad_depth $pad_depth [llength $south_pads] $pad_width $io_vdd_count $filler_width]
+  $die_width $seal_ring_space $bond_pad_band $pad_depth [llength $south_pads] $pad_width $io_vdd_count $filler_width]
 
-# Size the core for its utilization
-# The space between pads and core holds the core ring and the pad connections.
+# Fix the core box
+# The core keeps release 1.0's 4,892.64 x 601.02 um, 10,193 sites by 159 rows, because a 160th row would take the die over its frozen area. The space between pads and core holds the core ring and the pad connections.
 set site_width 0.48
 set row_height 3.78
+set core_sites 10193
+set core_rows 159
 set ring_space 35.0
-set utilization 0.52
 set core_x0 [expr {ceil(($ring_offset + $pad_depth + $ring_space) / $site_width) * $site_width}]
 set core_y0 [expr {ceil(($ring_offset + $pad_depth + $ring_space) / $row_height) * $row_height}]
-set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
-set needed_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_height [expr {ceil($needed_area / $core_width / $row_height) * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {2 * $core_y0 + $core_height}]
-puts [format "floorplan: core %.2f x %.2f um from (%.0f + %.0f + %.0f um2) / %.2f; die %.1f x %.1f um" \
-  $core_width $core_height $cell_area $scan_area $macro_area $utilization $die_width $die_height]
+if {abs($die_width - 2 * $core_x0 - $core_width) > 2 * $site_width} {
+  error [format "floorplan: a core of %.2f um does not fit the flex edge's die of %.1f um" $core_width $die_width]
+}
+
+# Report the utilization against the planned 52%
+set utilization [expr {($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: core %.2f x %.2f um, %d rows; die %.2f x %.2f um" $core_width $core_height $core_rows $die_width $die_height]
+puts [format "floorplan: utilization %.3f%% = (%.0f + %.0f + %.0f um2) / %.0f um2, against 52%% planned" \
+  [expr {100 * $utilization}] $cell_area $scan_area $macro_area [expr {$core_width * $core_height}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
@@ -174,10 +181,14 @@ foreach row {IO_NORTH IO_SOUTH IO_WEST IO_EAST} {
 connect_by_abutment
 
 # Put a bond pad outside each pad, or the terminals on the pads
-# Each bond pad abuts its pad's outer pin and takes the pad's net, and the port terminals are then made on the bond pads.
-if {$bond_pad_depth > 0} {
-  puts "floorplan: placing bond pads"
-  place_bondpad -bond bondpad_70x70 -offset [list 5.0 -$bond_pad_depth] [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
+# Each bond pad abuts its pad's outer pin and takes the pad's net, and the port terminals are then made on the bond pads. The bond pad is shallower than its band, so the rest of the band lies between it and the seal ring.
+if {$bond_pad_band > 0} {
+  set bond_pad [[ord::get_db] findMaster [file rootname [file tail $::env(BOND_PAD_LEF)]]]
+  if {$bond_pad eq "NULL"} { error "floorplan: no bond pad cell in $::env(BOND_PAD_LEF)" }
+  set bond_pad_depth [expr {[$bond_pad getHeight] / double($dbu)}]
+  set bond_pad_margin [expr {($pad_width - [$bond_pad getWidth] / double($dbu)) / 2}]
+  puts [format "floorplan: placing %s bond pads, %.1f um deep in the %.0f um band" [$bond_pad getName] $bond_pad_depth $bond_pad_band]
+  place_bondpad -bond [$bond_pad getName] -offset [list $bond_pad_margin -$bond_pad_depth] [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 } else {
   place_io_terminals */pad
 }

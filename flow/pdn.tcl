@@ -31,7 +31,7 @@ add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 pdngen
 
 # Join the north supply pads to the core ring
-# The ring reaches the pad ring's supply rails only on the short edges, so each north supply pad gets its own connection. The pads' rails nearest the core are used, never their bond-side pins. VDD runs on TopMetal2 from the outer ring to the pad's TopMetal2 plate. VSS runs on TopMetal1 from the inner ring, under the outer ring, to the pad's TopMetal1 rail, in a gap between the core's TopMetal1 straps.
+# The ring reaches the pad ring's supply rails only on the short edges, so each north supply pad gets its own connection. The pads' rails nearest the core are used, never their bond-side pins. VDD runs on TopMetal2 from the outer ring to the pad's TopMetal2 plate, in strips. VSS runs on TopMetal1 from the inner ring, under the outer ring, to the pad's TopMetal1 rail, in a gap between the core's TopMetal1 straps.
 proc pin_boxes {inst pin layer} {
   set boxes {}
   set transform [$inst getTransform]
@@ -85,14 +85,40 @@ foreach via [$block getVias] {
 }
 if {$ring_via eq "NULL"} { error "no TopMetal1 to TopMetal2 via as wide as the ring" }
 set core_straps [concat [core_straps $vdd TopMetal1] [core_straps $vss TopMetal1]]
+
+# Size the VDD strips
+# A 65 um join needs a slit (Slt.c.TM2, 30 um), so it is drawn as strips of at most 25 um that run north to south over the plate's width. Strips that run side by side for over 50 um keep 5 um apart (TM2.bR), and every edge stays on the 5 nm grid.
+set strip_limit [expr {25 * $dbu}]
+set strip_gap [expr {5 * $dbu}]
+set grid [expr {5 * $dbu / 1000}]
+proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
+
+# List the joins and strips
+# The sign-off drop analysis feeds VDD at one point on each strip, halfway up its overlap with the pad's plate.
+set table [open $::env(RESULTS)/joins.tsv w]
+puts $table "pad\tshape\tx0\ty0\tx1\ty1\tfeed_x\tfeed_y"
 set joins 0
+set vdd_pads 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_pad_(vdd|vss)_north} [$inst getName] -> kind]} continue
   if {$kind eq "vdd"} {
     lassign [lindex [lsort -integer -index 1 [pin_boxes $inst vdd TopMetal2]] 0] x0 y0 x1 y1
+    set ring_y0 [lindex $vdd_ring 1]
+    set count [expr {int(ceil(double($x1 - $x0 + $strip_gap) / ($strip_limit + $strip_gap)))}]
+    set strip [expr {($x1 - $x0 - ($count - 1) * $strip_gap) / $count / $grid * $grid}]
+    set feed_y [expr {(max($y0, $ring_y0) + $y1) / 2 / $grid * $grid}]
+    puts $table [join [list [$inst getName] join [um $x0] [um $ring_y0] [um $x1] [um $y1] - -] \t]
     set swire [odb::dbSWire_create $vdd ROUTED]
-    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 [lindex $vdd_ring 1] $x1 $y1 STRIPE
+    for {set index 0} {$index < $count} {incr index} {
+      set left [expr {$x0 + $index * ($strip + $strip_gap)}]
+      set right [expr {$index == $count - 1 ? $x1 : $left + $strip}]
+      if {$right - $left > 30 * $dbu} { error "power grid: a strip of [um [expr {$right - $left}]] um at [$inst getName]" }
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $left $ring_y0 $right $y1 STRIPE
+      puts $table [join [list [$inst getName] strip [um $left] [um $ring_y0] [um $right] [um $y1] [um [expr {($left + $right) / 2 / $grid * $grid}]] [um $feed_y]] \t]
+    }
+    puts "power grid: [$inst getName] joined by $count TopMetal2 strips of [um $strip] um, [um $strip_gap] um apart, [um [expr {$y1 - $ring_y0}]] um long"
     incr joins
+    incr vdd_pads
   } else {
     # Find the widest gap between the core straps over the pad, 3 um clear of each
     # A VSS strap is avoided too, because its own via into the ring would overlap the new one.
@@ -122,4 +148,6 @@ foreach inst [$block getInsts] {
     incr joins
   }
 }
+close $table
+if {$vdd_pads != 3} { error "power grid: $vdd_pads north VDD pads joined, not 3" }
 puts "power grid: $joins north supply pads joined to the core ring"

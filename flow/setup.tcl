@@ -36,7 +36,7 @@ if {[info exists ::env(DESIGN_DB)]} {
   read_lef $platform/lef/sg13g2_tech.lef
   read_lef $platform/lef/sg13g2_stdcell.lef
   read_lef $platform/lef/sg13g2_io.lef
-  read_lef $platform/lef/bondpad_70x70.lef
+  read_lef $::env(BOND_PAD_LEF)
   read_lef [macro_view lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef]
   read_lef [macro_view lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
   read_verilog $::env(NETLIST)

@@ -71,18 +71,29 @@ foreach edge {south north west east} {
 }
 
 # Check the bond pads
-# Every pad cell needs a bond pad that abuts its outer pin, unless the layout is built without them (BOND_PADS=0).
+# Every pad cell needs a bond pad that abuts its outer pin, unless the layout is built without them (BOND_PADS=0). A bond pad must lie over no part of its pad cell, or its metal shorts to the cell's IOVSS rails. Its outer edge must stay 59.3 um from the die edge, because the seal ring's Activ reaches 36.4 um in and Pad.dR asks 25 um from there to an opening that Pas.c puts at least 2.1 um inside the metal.
 set pads 0
 set bonded 0
+set overlapping {}
+set shallow {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} continue
   incr pads
   set bond [$block findInst "IO_BOND_[$inst getName]"]
-  if {$bond ne "NULL" && [[[$bond getBBox] getBox] intersects [[$inst getBBox] getBox]]} { incr bonded }
+  if {$bond eq "NULL"} continue
+  set bond_box [$bond getBBox]
+  set pad_box [$inst getBBox]
+  if {[[$bond_box getBox] intersects [$pad_box getBox]]} { incr bonded }
+  if {[[$bond_box getBox] overlaps [$pad_box getBox]]} { lappend overlapping [$inst getName] }
+  set outer [expr {min([$bond_box xMin] - [$die xMin], [$bond_box yMin] - [$die yMin],
+    [$die xMax] - [$bond_box xMax], [$die yMax] - [$bond_box yMax])}]
+  if {$outer < round(59.3 * $dbu)} { lappend shallow [format "%s %.2f um" [$inst getName] [microns $outer]] }
 }
 set want_bond_pads [expr {![info exists ::env(BOND_PADS)] || $::env(BOND_PADS)}]
 verdict "bond pads" [expr {$want_bond_pads ? $bonded == $pads : $bonded == 0}] \
   "$bonded of $pads pads have a bond pad against their outer edge, [expr {$want_bond_pads ? "all" : "none"}] expected"
+verdict "bond pads off the pad cells" [expr {![llength $overlapping]}] "[llength $overlapping] overlap their pad cell [lrange $overlapping 0 4]"
+verdict "bond pads from the seal ring" [expr {![llength $shallow]}] "[llength $shallow] closer than 59.3 um to the die edge [lrange $shallow 0 2]"
 
 # Check the die length
 # The flex edge sets the die: seal ring space, bond pads, two corners, the pads and a 1 um filler east of each IOVDD pad.
@@ -95,6 +106,17 @@ set fillers [llength [lsearch -all -glob $south u_pad_iovdd_*]]
 set length [expr {2 * ($seal_ring_space + $bond_pad + $corner) + $pad_width + $fillers * 1.0}]
 verdict "die length" [expr {abs([microns [$die dx]] - $length) < 0.01}] \
   [format "%.1f um, flex edge needs %.1f um" [microns [$die dx]] $length]
+
+# Check the die and core boxes
+# The core box is fixed at 10,193 sites by 159 rows, and the die around it keeps the released outline.
+set rows [lsort -unique -integer [lmap row [$block getRows] { [$row getBBox] yMin }]]
+lassign [expr {$want_bond_pads ? {5563.0 1273.86 335.04 336.42} : {5423.0 1137.78 264.96 268.38}}] die_x die_y core_x core_y
+verdict "die box" [expr {[$die xMin] == 0 && [$die yMin] == 0 && abs([microns [$die dx]] - $die_x) < 0.001 && abs([microns [$die dy]] - $die_y) < 0.001}] \
+  [format "%.2f x %.2f um at (%.2f, %.2f), %.2f x %.2f um expected" [microns [$die dx]] [microns [$die dy]] [microns [$die xMin]] [microns [$die yMin]] $die_x $die_y]
+verdict "core box" [expr {abs([microns [$core xMin]] - $core_x) < 0.001 && abs([microns [$core yMin]] - $core_y) < 0.001 &&
+  abs([microns [$core dx]] - 4892.64) < 0.001 && abs([microns [$core dy]] - 601.02) < 0.001 && [llength $rows] == 159}] \
+  [format "%.2f x %.2f um at (%.2f, %.2f) in %d rows, 4892.64 x 601.02 um at (%.2f, %.2f) in 159 expected" \
+    [microns [$core dx]] [microns [$core dy]] [microns [$core xMin]] [microns [$core yMin]] [llength $rows] $core_x $core_y]
 
 # Check that each port reaches its pad
 set unplaced {}
@@ -156,7 +178,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / ([microns [$core dx]] * [microns [$core dy]])}]
 verdict "utilization" [expr {$utilization >= 0.50 && $utilization <= 0.58}] \
-  [format "%.1f%% of the core (52%% at synthesis plus placement repair)" [expr {100 * $utilization}]]
+  [format "%.1f%% of the fixed core (52%% planned, plus placement repair)" [expr {100 * $utilization}]]
 
 # Check the routing layers
 set tech [[ord::get_db] getTech]

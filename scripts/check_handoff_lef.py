@@ -98,8 +98,9 @@ def main():
     parser.add_argument("--layout", type=Path, required=True, help="the routed DEF")
     parser.add_argument("--bond-pad-lef", type=Path, required=True)
     parser.add_argument("--top", default="decoupage")
-    parser.add_argument("--bond-pad", default="bondpad_70x70")
+    parser.add_argument("--bond-pad", help="bond pad cell, by default the name of its LEF file")
     arguments = parser.parse_args()
+    arguments.bond_pad = arguments.bond_pad or arguments.bond_pad_lef.stem
 
     (width, height), (origin_x, origin_y), pins = read_macro(arguments.lef, arguments.top)
     (bond_width, bond_height), _, _ = read_macro(arguments.bond_pad_lef, arguments.bond_pad)

@@ -16,6 +16,8 @@ CHAIN_COUNT = 4
 MARGIN_BITS = 128
 WALK_OFFSET = 16
 CLOCK_TO_Q_NS = 0.1
+# The flow draws its own bond pad cell, which the final netlist names
+BOND_PAD = "bondpad_70x60"
 BUFFERS = re.compile(r"sg13g2_(buf|dlygate)\S*$")
 INVERTERS = re.compile(r"sg13g2_inv\S*$")
 SCAN_FLOP = re.compile(r"sg13g2_sdf\S*$")
@@ -344,9 +346,9 @@ def write_models(work, clock_to_q):
     subprocess.run(["make", "--no-print-directory", "-f", "bench.mk", "BENCH_DIR=build/dft", pads],
                    cwd=ROOT, check=True, stdout=subprocess.DEVNULL)
     # Model the bond pads, which are metal alone and join their pad's net
-    bond_pad = os.path.join(models, "bondpad_70x70.v")
+    bond_pad = os.path.join(models, f"{BOND_PAD}.v")
     with open(bond_pad, "w") as output:
-        output.write("// Bond pad, written by scripts/check_scan.py\nmodule bondpad_70x70 (pad);\n  inout pad;\nendmodule\n")
+        output.write(f"// Bond pad, written by scripts/check_scan.py\nmodule {BOND_PAD} (pad);\n  inout pad;\nendmodule\n")
 
     sram = os.path.join(KIT, "sg13g2_sram", "verilog")
     return ["+define+FUNCTIONAL", os.path.join(ROOT, pads), bond_pad, os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v"), target,

@@ -6,6 +6,8 @@ import collections
 import re
 import sys
 
+import klayout.db as kdb
+
 # Widest metal that needs no slit (Slt.c), and the width above which TopMetal2 keeps 5 um to a long neighbour (TM2.bR)
 SLIT_WIDTH_UM = 30.0
 WIDE_TOP_METAL2_UM = 5.0
@@ -24,6 +26,8 @@ def main():
     net = None
     section = False
     wider = []
+    boxes = collections.defaultdict(list)
+    unread = []
     with open(args.def_file) as handle:
         for line in handle:
             words = line.split()
@@ -40,10 +44,20 @@ def main():
             elif section and net in args.nets:
                 match = re.search(r"(\S+) (\d+) \+ SHAPE (\S+) \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", line)
                 if not match:
+                    via = re.search(r"\+ SHAPE \S+ \( -?\d+ -?\d+ \) \S+\s*;?$", line)
+                    if not via and re.search(r"\b(SHAPE|RECT|POLYGON)\b|\) \(", line):
+                        unread.append(line.strip())
                     continue
                 layer, width, shape, x0, y0, x1, y1 = match.groups()
                 x1 = x0 if x1 == "*" else x1
                 y1 = y0 if y1 == "*" else y1
+                half = int(width) // 2
+                left, right = sorted((int(x0), int(x1)))
+                bottom, top = sorted((int(y0), int(y1)))
+                if left == right:
+                    boxes[(net, layer)].append(kdb.Box(left - half, bottom, right + int(width) - half, top))
+                else:
+                    boxes[(net, layer)].append(kdb.Box(left, bottom - half, right, top + int(width) - half))
                 width = int(width) / units
                 length = (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units
                 key = (net, layer, shape, width)
@@ -53,6 +67,18 @@ def main():
                     wider.append(f"{net} {layer} {shape} {width:.3f} x {length:.3f} um at ({x0}, {y0})")
     if units is None or not groups:
         sys.exit(f"supply shapes: no supply wires read from {args.def_file}")
+    if unread:
+        sys.exit(f"supply shapes: {len(unread)} supply wiring lines not understood, first: {unread[0]}")
+
+    # Merge the wires of each net and layer
+    # Wires that touch or overlap form one plate, so a plate keeps a square over 30 um wide after merging only if it needs a slit.
+    for (net, layer), shapes in sorted(boxes.items()):
+        plate = kdb.Region(shapes)
+        plate.merge()
+        core = plate.sized(-int(round(SLIT_WIDTH_UM * units / 2)))
+        for polygon in core.each():
+            box = polygon.bbox()
+            wider.append(f"{net} {layer} merged plate around ({box.center().x}, {box.center().y})")
 
     # Write the table
     with open(args.output, "w") as handle:

@@ -81,11 +81,14 @@ sources.IOVDD = [["TopMetal2", 340.000, 121.500], ["TopMetal2", 2741.000, 121.50
 sources.IOVSS = [["TopMetal2", 421.000, 121.500], ["TopMetal2", 2822.000, 121.500], ["TopMetal2", 5223.000, 121.500],
         ["TopMetal2", 2685.000, 1151.500]]
 # Feed the core supplies at their own pads
-# Each point lies where a supply pad's own rails meet the core grid: the straps from the three north pairs, and on each
-# short edge the TopMetal2 straps that reach the pad ring within its one VDD and VSS pair (y from 557 to 717 um). The pad
-# ring's rails between a pair and the other straps are left out, and their drop is estimated in the integration notes.
-# The points move with the floorplan.
-sources.VDD = [["TopMetal2", 887.000, 1004.000], ["TopMetal2", 3325.000, 1004.000], ["TopMetal2", 4596.000, 1004.000],
+# Each point lies where a supply pad's own rails meet the core grid: on VDD one point on each TopMetal2 strip of the three
+# north joins, halfway up its overlap with the pad's plate, and the north VSS joins; on each short edge the TopMetal2
+# straps that reach the pad ring within its one VDD and VSS pair (y from 557 to 717 um). The pad ring's rails between a
+# pair and the other straps are left out, and their drop is estimated in the integration notes. The points move with the
+# floorplan, and the VDD strip points come from the grid's joins.tsv.
+sources.VDD = [["TopMetal2", 863.665, 1004.000], ["TopMetal2", 886.995, 1004.000], ["TopMetal2", 910.330, 1004.000],
+        ["TopMetal2", 3301.665, 1004.000], ["TopMetal2", 3324.995, 1004.000], ["TopMetal2", 3348.330, 1004.000],
+        ["TopMetal2", 4572.665, 1004.000], ["TopMetal2", 4595.995, 1004.000], ["TopMetal2", 4619.330, 1004.000],
         ["TopMetal2", 269.000, 656.995], ["TopMetal2", 5294.000, 656.995]]
 sources.VSS = [["TopMetal1", 939.840, 984.000], ["TopMetal1", 3384.240, 984.000], ["TopMetal1", 4669.440, 984.000],
         ["TopMetal2", 289.000, 683.655], ["TopMetal2", 289.000, 587.000],
