@@ -31,7 +31,7 @@ port-clocks: THREADS := 2
 port-clocks:
 	@mkdir -p $(SCAN_DIR)
 	@if [ "$(PORT_CLOCKS_DEF)" = "$(SCAN_DIR)/cts.def" ]; then $(MAKE) --no-print-directory -f scan.mk $(SCAN_DIR)/cts.def; fi
-	env PORT_CLOCKS_DEF=$(PORT_CLOCKS_DEF) PORT_CLOCKS_SDC=$(PORT_CLOCKS_SDC) PORT_CLOCKS_WORK=$(PORT_CLOCKS_WORK) \
+	env BOND_PAD_LEF=$(BOND_PAD_VIEWS)/$(BOND_PAD).lef PORT_CLOCKS_DEF=$(PORT_CLOCKS_DEF) PORT_CLOCKS_SDC=$(PORT_CLOCKS_SDC) PORT_CLOCKS_WORK=$(PORT_CLOCKS_WORK) \
 	  PORT_CLOCKS_BOUND_NS="$(PORT_CLOCKS_BOUND_NS)" PORT_CLOCKS_DOCTOR="$(PORT_CLOCKS_DOCTOR)" \
 	  $(call openroad,scripts/check_port_clocks.tcl) > $(PORT_CLOCKS_WORK).log 2>&1; \
 	  status=$$?; grep -E '^port clocks:|Error' $(PORT_CLOCKS_WORK).log; exit $$status

@@ -46,10 +46,10 @@ CURRENT_DENSITY_ARGUMENTS = --lef $(PLATFORM)/lef/sg13g2_tech.lef --corners $(CU
   --pad-cells VDD=sg13g2_IOPadVdd VSS=sg13g2_IOPadVss
 current-density: $(LAYOUT)/final.def
 	@mkdir -p $(SUPPLY_DIR)
-	env DEF=$< OUTPUT=$(SUPPLY_DIR)/shapes.tsv $(call layout,scripts/supply_shapes.tcl) > $(SUPPLY_DIR)/shapes.log 2>&1 \
+	env DEF=$< BOND_PAD_LEF=$(BOND_PAD_VIEWS)/$(BOND_PAD).lef OUTPUT=$(SUPPLY_DIR)/shapes.tsv $(call layout,scripts/supply_shapes.tcl) > $(SUPPLY_DIR)/shapes.log 2>&1 \
 	  || { tail -20 $(SUPPLY_DIR)/shapes.log; exit 1; }
 	python3 scripts/current_density.py --signoff $(SIGNOFF_RUN) --shapes $(SUPPLY_DIR)/shapes.tsv $(CURRENT_DENSITY_ARGUMENTS) \
-	  --output $(SUPPLY_DIR)/current_density.txt > $(SUPPLY_DIR)/current_density.log 2>&1 \
+	  --joins $(LAYOUT)/joins.tsv --output $(SUPPLY_DIR)/current_density.txt > $(SUPPLY_DIR)/current_density.log 2>&1 \
 	  || { tail -20 $(SUPPLY_DIR)/current_density.log; exit 1; }
 	@grep -E 'scaled|worst [0-9.]+ of|pads feed|within its limit' $(SUPPLY_DIR)/current_density.log
 

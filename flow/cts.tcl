@@ -82,12 +82,36 @@ foreach port {BIST_DONE BIST_FAIL IRQ} {
 global_connect
 detailed_placement
 
+# Put each clock gate at the centre of its registers
+# The placer leaves a gate near its enable logic, which can be far from the registers that it clocks. From the centre,
+# the tree below the gate is short and balanced, and the enable path takes the wire instead of the clock.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr sinks
+  }
+  if {$sinks == 0} { error "clock gate [$inst getName] clocks nothing" }
+  $inst setLocation [expr {$sum_x / $sinks - [[$inst getMaster] getWidth] / 2}] [expr {$sum_y / $sinks}]
+  $inst setPlacementStatus PLACED
+  incr gate_count
+}
+puts "clock trees: $gate_count clock gates placed at the centre of their registers"
+detailed_placement
+
 # Ask for early clocks at the status registers and the SRAMs
 # The status pads leave no room for the full tree latency, so their registers are clocked about 1 ns before the other registers at the slow corner. Sign-off lists them as registers clocked apart for pin timing.
-# Every SRAM input met hold at the fast corner only with delay cells, while the paths into the SRAMs have about 4 ns of setup to spare and the read paths are among the longest. Both clock pins of each SRAM are therefore clocked about 0.5 ns before the registers.
+# Every SRAM input met hold at the fast corner only with delay cells, while the paths into the SRAMs have about 4 ns of setup to spare and the read paths are among the longest. Both clock pins of each SRAM are therefore clocked about 1.0 ns before the registers. At 0.5 ns, release 1.0 still needed 293 hold cells at the SRAM inputs.
 # The tree builder builds each pin's latency as skew on purpose and then drops it, so the pins are timed on the tree after the build.
 set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] ? $::env(STATUS_CLOCK_EARLY) : 1.0}]
-set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 0.5}]
+set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 1.0}]
 set status_clocks [get_pins [lmap flop $status_flops { string cat [$flop getName] /CLK }]]
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==A_CLK || name==A_BIST_CLK"]
 foreach mode $modes {

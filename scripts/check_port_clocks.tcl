@@ -13,7 +13,7 @@ proc macro_view {folder file} {
 }
 
 # Read the views at the slow corner
-foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $platform/lef/bondpad_70x70.lef \
+foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef $::env(BOND_PAD_LEF) \
   [macro_view lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef] [macro_view lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef]] {
   read_lef $lef
 }

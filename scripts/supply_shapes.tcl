@@ -5,7 +5,7 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
-read_lef $platform/lef/bondpad_70x70.lef
+read_lef $::env(BOND_PAD_LEF)
 read_lef $sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
 read_lef $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(DEF)

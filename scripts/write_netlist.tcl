@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 # They are metal alone on their pad's net and have no counterpart in the RTL. The session is never saved.
 set bond_pads 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "bondpad_70x70"} continue
+  if {![string match bondpad_* [[$inst getMaster] getName]]} continue
   odb::dbInst_destroy $inst
   incr bond_pads
 }
