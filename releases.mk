@@ -1,21 +1,23 @@
 # Released designs
 
-# Releases 1.0, 1.1 and 1.2 are rebuilt from the last commit that built them, exported into a folder of their own, by
-# that commit's own make signoff and hand-off targets. The run must end in SIGNOFF PASS for all three and in each
+# Releases 1.0, 1.1 and 1.2 are rebuilt from the last commit that built them, checked out into a folder of their own,
+# by that commit's own make signoff and hand-off targets. The folder is a clone, because those targets lay release
+# 1.1's patched copy from the files that git lists. The run must end in SIGNOFF PASS for all three and in each
 # release's committed manifest: the routed DEF and netlist and every hand-off view, GDS included.
 RELEASES_COMMIT := e224e1c84937ab5e35f30511557865aded47d931
 RELEASES_DIR := $(BUILD)/releases
 RELEASES_TREE := $(RELEASES_DIR)/tree
 RELEASES_MANIFESTS := handoff=manifest_1_0 handoff_1_1=manifest_1_1 handoff_1_2=manifest_1_2
-# The exported tree reads none of this tree's settings
+# The release tree reads none of this tree's settings
 RELEASES_MAKE := env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS make --no-print-directory -C $(RELEASES_TREE) THREADS=8
 
 .PHONY: releases releases-compare
 
 releases:
-	@echo "releases: exporting commit $(RELEASES_COMMIT) into $(RELEASES_TREE)"
-	@rm -rf $(RELEASES_TREE) && mkdir -p $(RELEASES_TREE)
-	git archive $(RELEASES_COMMIT) | tar -x -C $(RELEASES_TREE)
+	@echo "releases: checking out commit $(RELEASES_COMMIT) in $(RELEASES_TREE)"
+	@rm -rf $(RELEASES_TREE) && mkdir -p $(RELEASES_DIR)
+	git clone -q --shared --no-checkout $(CURDIR) $(RELEASES_TREE)
+	git -C $(RELEASES_TREE) checkout -q --detach $(RELEASES_COMMIT)
 	@start=$$(date +%s); status=0; \
 	echo "releases: make signoff SIGNOFF_FLAGS=--release, log in $(RELEASES_DIR)/signoff.log"; \
 	$(RELEASES_MAKE) signoff SIGNOFF_FLAGS=--release > $(RELEASES_DIR)/signoff.log 2>&1 || status=1; \
