@@ -531,7 +531,7 @@ module correction_lanes #(
         if (row_start) begin
           drop_state <= -{10'd0, start_feed};
           current_state <= '0;
-        end else if (slot_valid[3]) begin
+        end else begin
           drop_state <= drop_b;
           current_state <= current_next;
         end

@@ -177,7 +177,7 @@ module current_estimator (
   always @(posedge table_data_clock or negedge rst_n) begin
     if (!rst_n) begin
       lut_write_data_q <= 16'd0;
-    end else if (lut_write_valid & ~word_valid) begin
+    end else begin
       lut_write_data_q <= lut_write_data;
     end
   end
@@ -348,7 +348,7 @@ module current_estimator (
     if (!rst_n) begin
       running_sum <= 18'd0;
       prefix_total <= 27'd0;
-    end else if (d_valid) begin
+    end else begin
       running_sum <= running_next;
       prefix_total <= prefix_next;
     end
@@ -374,7 +374,7 @@ module current_estimator (
   always @(posedge window_low_clock or negedge rst_n) begin
     if (!rst_n) begin
       window_low <= 32'd0;
-    end else if (d_valid & ~d_index[0]) begin
+    end else begin
       window_low <= {d_estimate, d_pixel};
     end
   end
@@ -392,7 +392,7 @@ module current_estimator (
       window_high <= 32'd0;
       window_address <= 9'd0;
       window_bank <= 1'b0;
-    end else if (d_valid & d_index[0]) begin
+    end else begin
       window_high <= {d_estimate, d_pixel};
       window_address <= d_index[9:1];
       window_bank <= bank;

@@ -99,9 +99,7 @@ module mbist_controller (
     end else begin
       case (state)
         IDLE: begin
-          if (request) begin
-            state <= HOLD;
-          end
+          state <= HOLD;
         end
         HOLD: begin
           wait_count <= wait_count + 3'd1;

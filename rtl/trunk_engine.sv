@@ -163,7 +163,7 @@ module trunk_engine (
       total_write_data <= 32'd0;
       total_mask_low <= 1'b0;
       total_mask_high <= 1'b0;
-    end else if (feed_write) begin
+    end else begin
       total_write <= {parity, ~parity};
       total_address <= feed_row[9:1];
       total_write_data <= {feed_right, feed_left};
