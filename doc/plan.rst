@@ -574,24 +574,28 @@ Core size
 
 A 35 um margin between the pad row and the core holds the core power ring, so the
 core starts at x = 335.04 and y = 336.42, on the site and row grid, and is 4,892.64 um
-long. Utilization is 52%, counted as standard cells and macros over the core area at
-the floorplan, with every flop counted at the size of its scan twin. The core height
-follows from it.
+long. The core height was set at release 1.0's RTL freeze from 52% utilization,
+counted as standard cells and macros over the core area at the floorplan, with every
+flop counted at the size of its scan twin. Since then the core box is fixed at
+4,892.64 x 601.02 um (159 rows of 3.78 um), because the die area is frozen, and the
+floorplan states the utilization that the netlist gives in that box.
 
 =======================================  ==============  ==========================================
 Item                                     Area (um²)      Basis
 =======================================  ==============  ==========================================
 Macros                                   834,893         3 x 236.8 x 118.78 + 5 x 784.48 x 191.34
-Standard cells of the netlist            589,560         Synthesis, 32,712 cells
-Scan flops over plain flops              103,392         7,123 registers swapped to scan flops
+Standard cells, release 1.0              589,560         Synthesis, 32,712 cells
+Scan flops over plain flops, release     103,392         7,123 registers swapped to scan flops
+1.0
 Core area at 52%                         2,938,163       Sum over 0.52
 Core height                              601.02          2,938,163 / 4,892.64 = 600.5, rounded up
                                                          to 159 rows of 3.78 um
 =======================================  ==============  ==========================================
 
-After placement and its repair the standard cells take 731,585 um² (53.6%), and the
-routed chip 789,747 um² (55.2%), with the clock trees and the hold and setup
-buffers.
+Release 2.0's netlist, with release 1.1's black level hold and the clock gates,
+gives 52.004% in the fixed box at the floorplan (590,878 um² of cells and 103,435
+um² of scan flops over plain flops, with the macros, over 2,940,574 um²), about
+0.004 points over the plan. Placement and its repair bring it to about 53.5%.
 
 From south to north the core holds the logic band, a 10 um halo and the macro strip,
 whose tops meet the core's north edge. The die is 601.02 + 2 x 336.42 = 1,273.86 um
@@ -696,10 +700,45 @@ Core tree
 CLK_CORE enters at the north middle pad group and runs south through the 40 um
 channel to the root of the core tree in the middle of the logic band, near x = 2,775.
 From there the tree branches east and west over about 2.4 mm each way. Its sinks are
-about 5,000 registers (estimate), the clock gates of ``u_config`` and the eight macro
-clock pins. The macro clock pins may arrive up to 0.5 ns before the registers, which
-gives the 512x64 read path more time and costs the SRAM input paths nothing that they
-need.
+about 7,100 registers, the clock gates and the eight macro clock pins. The macro
+clock pins arrive about 1.0 ns before the registers, which gives the 512x64 read path
+more time and meets hold at the SRAM inputs with the clock rather than with delay
+cells, while the paths into the SRAMs keep about 3.5 ns of setup. With 0.5 ns,
+release 1.0 needed 293 hold cells at the SRAM inputs.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is the kit's integrated gate behind ``clock_gate``, with the
+internal scan enable as its test enable, so every gate is open in scan shift and
+the chains shift every register. A gate covers a group of registers that load
+together, and its enable is their own load condition, from a register or a few gates
+after one.
+
+==============================  =====  ================================================
+Unit                            Gates  Enable of each gate
+==============================  =====  ================================================
+``u_lanes``                     26     Each lane stage on its slot's valid bit, the rail
+                                       recursion, the window data and capture words, each
+                                       pair buffer entry on its push, the row request and
+                                       constants, and the offset port
+``u_estimator``                 9      Each pixel stage on its valid bit, the table port
+                                       on pixel or table write, the sums, each window
+                                       half, and the row registers
+``u_trunk``                     4      The bank port on a feed write, the row total reads,
+                                       the walk and the multiply on the row job and the
+                                       frame switch
+``u_tx_fifo``, ``u_rx_fifo``    24     Each storage entry on its own write
+``u_mbist``                     1      The March state, counters and bus registers on a
+                                       request or a pass
+``u_config``                    69     Register writes, as in release 1.0
+==============================  =====  ================================================
+
+Reset synchronizers, FIFO pointers and their synchronizers, the lockup latches, the
+MBIST request synchronizer, the datapath hold, the MBIST flags, the status registers
+and every SRAM wrapper's MBIST port stay on the free clock. The layout places each
+gate at the centre of its registers before the tree is built, and the tree builder
+balances the branches below the gates with the free registers.
 
 Pixel clock spine
 ~~~~~~~~~~~~~~~~~
@@ -767,7 +806,7 @@ Path                         Budget
 ===========================  ==================================================================
 512x64 read                  6.42 ns from clock to A_DOUT at the slow corner, 6.74 ns with 5%
                              derate, of 8.219 ns (8.474 - 0.255). About 1.3 ns is left for
-                             wire, setup and skew, plus up to 0.5 ns of early macro clock
+                             wire, setup and skew, plus about 1.0 ns of early macro clock
                              (estimate)
 256x16 read                  5.0 ns, 5.24 ns with derate. 2.9 ns left (estimate)
 SRAM inputs                  Setup is small. Hold is 1.05 ns on A_DIN and A_BM and 0.85 ns on
