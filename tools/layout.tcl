@@ -1,8 +1,8 @@
 # Layout tool settings
 
 # Bound the skew of the clock trees and aim their leaves at a slower edge
-# The bound keeps the registers at the ports near each tree's mean, and a slew aim of 0.25 ns at the slow corner saves a level of the tree.
-set tree_options {-max_skew 0.3 -max_slew 0.25}
+# The bound keeps the registers at the ports near each tree's mean, and a slew aim of 0.25 ns at the slow corner saves a level of the tree. With clock gates, a bound of 0.3 ns let the builder skew gated branches apart, which cost about 900 hold cells between registers and 950 between scan neighbours, so the bound is 0.15 ns.
+set tree_options {-max_skew 0.15 -max_slew 0.25}
 
 # Read the late arrival at a pin
 proc late_arrival {pin} {
