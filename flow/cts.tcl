@@ -107,10 +107,10 @@ puts "clock trees: $gate_count clock gates placed at the centre of their registe
 detailed_placement
 
 # Ask for early clocks at the status registers and the SRAMs
-# The status pads leave no room for the full tree latency, so their registers are clocked about 1 ns before the other registers at the slow corner. Sign-off lists them as registers clocked apart for pin timing.
+# The status pads leave no room for the full tree latency, so their registers are clocked about 1.5 ns before the other registers at the slow corner, which brings them to about 0.9 ns behind the clock pad as in release 1.0, whose tree had no gates and was 0.45 ns shorter. Sign-off lists them as registers clocked apart for pin timing.
 # Every SRAM input met hold at the fast corner only with delay cells, while the paths into the SRAMs have about 4 ns of setup to spare and the read paths are among the longest. Both clock pins of each SRAM are therefore clocked about 1.0 ns before the registers. At 0.5 ns, release 1.0 still needed 293 hold cells at the SRAM inputs.
 # The tree builder builds each pin's latency as skew on purpose and then drops it, so the pins are timed on the tree after the build.
-set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] ? $::env(STATUS_CLOCK_EARLY) : 1.0}]
+set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] ? $::env(STATUS_CLOCK_EARLY) : 1.5}]
 set sram_early [expr {[info exists ::env(SRAM_CLOCK_EARLY)] ? $::env(SRAM_CLOCK_EARLY) : 1.0}]
 set status_clocks [get_pins [lmap flop $status_flops { string cat [$flop getName] /CLK }]]
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name==A_CLK || name==A_BIST_CLK"]
