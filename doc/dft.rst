@@ -1,11 +1,11 @@
 Design for test
 ===============
 
-This page describes the four scan chains of Decoupage-IRC, the lockup latches
-between its two clock trees, and the two checks that you run on the stitched and
-the routed layout. The test modes themselves are defined in "Decoupage-IRC
-interface", section Scan, and the clocking in "Decoupage-IRC design plan",
-section Modes.
+This page describes the four scan chains of Decoupage-IRC, how its clock gates
+take part in scan, the lockup latches between its two clock trees, and the two
+checks that you run on the stitched and the routed layout. The test modes
+themselves are defined in "Decoupage-IRC interface", section Scan, and the
+clocking in "Decoupage-IRC design plan", section Modes.
 
 Scan chains
 -----------
@@ -17,32 +17,64 @@ core in a serpentine and ends on a core register. In test mode the output mux of
 VOUT_D[i] selects the chain end. The flow writes the order to
 ``build/flow/scan_chains.txt``, one line for each flop and latch.
 
-The figures below are those of the current layout.
+=====  ========  =========
+Chain  Scan in   Scan out
+=====  ========  =========
+0      VIN_D[0]  VOUT_D[0]
+1      VIN_D[1]  VOUT_D[1]
+2      VIN_D[2]  VOUT_D[2]
+3      VIN_D[3]  VOUT_D[3]
+=====  ========  =========
 
-=====  ========  =========  =====  ===========  =======  ====================================
-Chain  Scan in   Scan out   Flops  Pixel tree   Lockup   First and last register
-                                   flops        latches
-=====  ========  =========  =====  ===========  =======  ====================================
-0      VIN_D[0]  VOUT_D[0]  1,781  295          17       ``u_video_rx.capture_d[3]``,
-                                                         ``gen_lane[1]...correction_d[6]``
-1      VIN_D[1]  VOUT_D[1]  1,781  81           7        ``u_video_rx.capture_d[2]``,
-                                                         ``gen_lane[1]...rail_low_b[31]``
-2      VIN_D[2]  VOUT_D[2]  1,780  1            1        ``u_video_rx.capture_d[0]``,
-                                                         ``gen_lane[0]...rail_high_b[29]``
-3      VIN_D[3]  VOUT_D[3]  1,781  1            1        ``u_video_rx.capture_d[4]``,
-                                                         ``gen_lane[1]...level_a[5]``
-=====  ========  =========  =====  ===========  =======  ====================================
+The chains hold every flop of the design, those behind clock gates included.
+Each chain takes a stripe of equal flop count, and the pixel tree's flops join in
+runs of at most 32, so the chains come out within 2% of each other. The
+floorplan check of the stitched layout fails when the longest chain is more than
+5% longer than the shortest, or when a scan flop is on no chain. The length and
+lockup latches of each chain depend on the layout. The chain file gives each
+chain's first and last register, and the scan check prints the lengths for the
+netlist that it reads::
 
-The chains hold all 7,123 flops. The longest is one flop longer than the shortest,
-a spread of 0.06%, well inside the 5% target. A full load or unload takes 1,781
-shifts, or 71 us at 25 MHz.
+    scan: chain 0  VIN_D[0] to VOUT_D[0]  NNNN flops  NN lockup latches
+    scan: longest NNNN, shortest NNNN, spread N.NN% of the shortest
 
-Release 1.1's ECO puts each of its three new registers behind the nearest
-core-tree flop of any chain, one register a link, with a delay cell on both
-sides. The shadow copy of BLACK_LEVEL and the lanes' row copy fall in chain 1, and
-the active copy in chain 2. The chains then hold 1,781, 1,783, 1,781 and 1,781 of
-7,126 flops, and a full load or unload takes 1,783 shifts. The ECO writes the new
-order to ``build/eco/work/flow/scan_chains.txt``, which the scan check of the ECO layout reads.
+A full load or unload takes as many shifts as the longest chain has flops, at
+40 ns a shift at 25 MHz. Release 1.0's chains held 1,780 or 1,781 of its 7,123
+flops. Release 2.0's figures come from the scan check of its sign-off run and are
+given in the README's table.
+
+Clock gates in scan
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 has 133 clock gates, each the kit's integrated gate
+``sg13g2_slgcp_1`` inside ``clock_gate``. The test enable of every gate is the
+internal scan enable, which is high when SCAN_EN and TEST_MODE both are, so the
+gates behave as below.
+
+=======  ===========  ====================================================
+Mode     Test enable  Clock gates
+=======  ===========  ====================================================
+func     0            Open only on their functional enables
+mbist    0            Open only on their functional enables
+shift    1            Every gate open, so every register shifts
+capture  0            Open only on their functional enables
+=======  ===========  ====================================================
+
+In shift every register sees every CLK_CORE edge, and the chains shift through
+gated and free registers alike. In the capture cycle each gate takes the enable
+that the logic computes from the state just shifted in, as it would in
+functional mode, so a register behind a closed gate keeps its scan bit and the
+others capture their D input. The gate's latch takes the test enable while the
+clock is low, so SCAN_EN must settle before the capture edge, as for any scan
+flop. The shift mode's constraints leave SCAN_EN free, so sign-off times that
+path too.
+
+For stitching, a gated flop belongs to the tree that drives its gate's clock
+input, so the gated and free registers of each clock tree count as one tree, and
+no lockup latch is put between them. The tree builder balances the branches
+below the gates with the free registers within its skew bound of 0.15 ns, and
+hold between chain neighbours on different branches is timed in shift mode and
+repaired with the rest.
 
 Lockup latches
 ~~~~~~~~~~~~~~
@@ -53,7 +85,11 @@ one tree to the other, the flow puts an ``sg13g2_dllrq_1`` named
 ``scan_lockup_<chain>_<n>`` between the two flops. The latch is open while the
 launching flop's clock is low, so it holds each bit for the half cycle after the
 launching edge. Its reset is tied high. A lockup latch takes no shift, and the
-chain file lists it with position ``-``. The current layout has 26 of them.
+chain file lists it with position ``-``.
+
+The latch takes its clock from the launching flop's clock net. Behind a clock
+gate that is the gate's output, which runs in shift because the gate is open.
+The gating report therefore accepts lockup latches on a gated clock.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -68,7 +104,8 @@ Running the checks
 
 Both checks are make targets in ``scan.mk``, which the top Makefile includes. They
 copy or read their inputs once, so you can run them while the flow rewrites
-``build/flow/``.
+``build/flow/``. ``make signoff`` runs both as own checks on the routed layout,
+the scan check with ``SCAN_NETLIST=build/flow/final.v``.
 
 ==================  ==============================================================
 Command             Checks
@@ -100,6 +137,7 @@ PORT_CLOCKS_WORK       Work folder and log                    ``build/dft/port_c
 PORT_CLOCKS_BOUND_NS   A bound of your own, in ns             sign-off's bound
 PORT_CLOCKS_DOCTOR     A port and a factor, such as           empty
                        ``"VIN_D[5] 10"``
+STATUS_CLOCK_EARLY     Aim of the status registers, in ns     1.0
 =====================  =====================================  ==========================
 
 Scan shift and capture check
@@ -126,12 +164,12 @@ the kit's cell models, the pad models with the direction of each signal pad, and
 kit's SRAM models in their functional form, with timing checks and paths off. The
 bench holds TEST_MODE and RESET_N high and clocks CLK_CORE at 25 MHz.
 
-1. It shifts 1,909 bits into all four chains at once with SCAN_EN high, which is
-   the longest chain plus 128. Each chain gets 16 zeros, a walking one, 16 zeros
-   and a random word. VOUT_D[3:0] is sampled before each rising edge.
+1. It shifts as many bits as the longest chain has flops, plus 128, into all four
+   chains at once with SCAN_EN high. Each chain gets 16 zeros, a walking one, 16
+   zeros and a random word. VOUT_D[3:0] is sampled before each rising edge.
 2. It drops SCAN_EN for one cycle. Just before and just after that capture edge it
    records the D input, the output and the clock pin of every scan flop.
-3. It raises SCAN_EN again and shifts out 1,909 more bits, with a second random
+3. It raises SCAN_EN again and shifts out as many bits again, with a second random
    word coming in.
 
 The script then judges the run.
@@ -144,29 +182,33 @@ shift        The walking one comes out after exactly the chain's length in
              many shifts earlier
 load         Before the capture, each flop holds the bit that its position in
              the chain file gives
-capture      Each flop whose clock pulsed took its D input, each flop that its
-             clock gate held kept its value, and no flop is unknown
+capture      Each flop whose clock pulsed took its D input, each flop whose
+             clock gate stayed closed on its functional enable kept its value,
+             and no flop is unknown
 unload       The bits shifted out after the capture are the captured values,
              flop by flop in chain order, followed by the second word
 crossings    The same holds for the flops behind lockup latches and for the
              synchronizer first stages, which it reports on their own line
 ===========  ==================================================================
 
-The last line is ``scan: PASS`` or ``scan: FAIL``, and the exit code follows it.
+It prints how many flops were clocked in the capture and how many their clock
+gates held. The last line is ``scan: PASS`` or ``scan: FAIL``, and the exit code
+follows it.
 
 Three settings of the bench are unusual.
 
 * The cell models switch in zero time. The check gives flops and latches a
   clock-to-output delay of 0.1 ns in a copy of the models under its work folder,
   so that a flop behind a longer clock tree cannot see its neighbour's new value
-  in the same time step. On the current netlist a run with ``--clock-to-q 0``
-  passes too.
+  in the same time step. On release 1.0's netlist a run with ``--clock-to-q 0``
+  passed too.
 * The SRAM models start with unknown contents and read registers, and the first
   shifts clock them with unknown controls and data. The bench fills them with a
   random pattern at time zero and again once the chains hold known bits, as a
   tester would write them before a capture that reads them. With
-  ``--no-sram-fill`` the 368 MBIST port registers that take the SRAM read data
-  capture X and the check fails, and no other flop does.
+  ``--no-sram-fill`` the MBIST port registers that take the SRAM read data
+  capture X and the check fails (368 of them on release 1.0's netlist), and no
+  other flop does.
 * The simulation has no cell delays, so it checks the logic of the capture and
   the chains around it. Hold between the two trees in the capture cycle is timed
   by sign-off's slack check in shift mode, whose constraints leave SCAN_EN free.
@@ -174,7 +216,8 @@ Three settings of the bench are unusual.
 Seen failing
 ~~~~~~~~~~~~
 
-Each bad input is kept in ``build/dft/bad/``.
+These bad inputs were run on release 1.0's layout, and each is kept in
+``build/dft/bad/``.
 
 =====================================  ================================================
 Bad input                              What the check reported
@@ -192,7 +235,7 @@ bypassed                               input past the latch. The simulation pass
                                        since without cell delays a missing latch
                                        changes nothing
 Routed netlist of an earlier run       309 stitching errors, and 220 to 466 flops a
-against the current chain file         chain in the wrong place, while the shift
+against a later run's chain file       chain in the wrong place, while the shift
                                        itself passed
 =====================================  ================================================
 
@@ -220,8 +263,21 @@ of sign-off for a design with macros. Without macros it would be 2% and 0.3 ns.
 The check writes every register to ``port_clocks.rpt`` in its work folder and ends
 on ``port clocks: PASS`` or ``port clocks: FAIL``.
 
-Results on the current layout
------------------------------
+The three status registers (BIST_DONE, BIST_FAIL and IRQ) are clocked early on
+purpose, so that their pads meet the output budget, and sign-off lists them as
+registers clocked apart for pin timing. The check judges them against the
+clock tree script's aim rather than the mean, within the same bound. It takes
+the aim from ``STATUS_CLOCK_EARLY``, which is 1.0 ns unless you set it. Release
+2.0's tree script aims 1.5 ns early, because the gated tree is longer, so run
+the check on release 2.0's layout with ``STATUS_CLOCK_EARLY=1.5``.
+
+Results on an early layout
+--------------------------
+
+The figures below were recorded when the check was added, before release 1.0,
+on a layout whose status registers were still judged against the mean like the
+other port registers. They show what the check reports. Release 2.0's result is
+that of the own check of its sign-off run.
 
 =================  =========  ==========  ============  ======
 Group              Registers  Clock       Worst from    Result
@@ -248,14 +304,14 @@ its clock leaf buffer ten times slower      leaf buffer at +1.25 ns, FAIL. Four 
                                             slower gave +0.416 ns, which passed
 Routed DEF of an earlier run                The three status registers at -0.569 ns,
                                             FAIL
-DEF of the current clock tree stage         The three status registers at -0.646 ns
+DEF of that layout's clock tree stage       The three status registers at -0.646 ns
                                             on placement estimates, FAIL
 ==========================================  =========================================
 
 Run times
 ---------
 
-On two threads, ``make scan-check`` takes 7 s on the stitched netlist and 11 s on
-the routed one, of which the simulation takes 4 s and 7 s. ``make port-clocks``
-takes about a minute on a routed DEF, most of it in extraction, and 17 s on the
-clock tree DEF.
+On two threads and the early layout above, ``make scan-check`` took 7 s on the
+stitched netlist and 11 s on the routed one, of which the simulation took 4 s and
+7 s. ``make port-clocks`` took about a minute on a routed DEF, most of it in
+extraction, and 17 s on the clock tree DEF.

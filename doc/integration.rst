@@ -4,11 +4,17 @@ Decoupage-IRC integration notes
 Decoupage-IRC is one die, ``decoupage``, with a ring of 81 pads around one flat
 core. This guide gives what you need to place it on the flex: the outline and the
 pads, the supplies, the timing at the board pins, the test access and the views
-that ``make handoff`` writes. The ports and their behaviour are specified in the
-interface specification, and the pad order and floorplan in the design plan.
+that ``make handoff`` writes. The ports and their behaviour are specified in
+"Decoupage-IRC interface", and the pad order and floorplan in "Decoupage-IRC
+design plan".
 
-Every figure below comes from the sign-off run named in the README, on the
-committed layout, unless it is marked otherwise.
+This guide is written for release 2.0, which has the function of release 1.1
+and adds clock gating for power. It is built from RTL on the die, pad ring and
+pad order of release 1.2, with new bond pads. Release 2.0 replaces release 1.2 as
+the tape-out database once its release run passes, and until then release 1.2
+stays the database (see Releases). Figures that come from release 2.0's sign-off
+run are in the README's table. Where a figure in this guide comes from a run, it
+names the release or the run.
 
 Outline and pads
 ----------------
@@ -20,24 +26,30 @@ Die                    5,563.0 x 1,273.86 um, 7.09 mm², seal ring included
 Flex edge              South, 62 pads in the previous part's order
 Pad pitch              80 um, with a 1 um filler east of each IOVDD pad
 Pad cells              IHP SG13G2 I/O cells, 80 x 180 um, 3.3 V
-Bond pads              70 x 60 um with a 64 x 54 um passivation opening,
+Bond pads              70 x 60 um with a 64 x 50 um passivation opening,
                        outside each pad cell and abutting its outer pin
 Top signal layer       Metal5. TopMetal1 and TopMetal2 carry only supplies
 =====================  ==========================================================
 
-The pad table, edge by edge in the inherited order, is in the design plan under
-Pads, with the centre of each pad cell and of its bond pad. ``make handoff``
-writes the same table from the layout into ``pads.csv`` and fails if the layout's
-order differs from the plan's.
+The pad table, edge by edge in the inherited order, is in "Decoupage-IRC design
+plan", section Pads, with the centre of each pad cell and of its bond pad. ``make
+handoff`` writes the same table from the layout into ``pads.csv`` and fails if the
+layout's order differs from the plan's.
 
 Each bond pad stands in the 70 um band between its pad cell and the seal ring,
 against the pad cell and over no part of it, and leaves the outer 10 um of the band
-empty. Its passivation opening is 26.6 um from the seal ring, which meets the
-25 um that the kit recommends for wedge-wedge wire bonding (Pad.dR) as well as its
-rule of 7.5 um (Pad.d), so ball and wedge-wedge bonding both suit this die (run
-bond_pads_2_0). Release 1.2's GDS still has 70 x 70 um bond pads, whose openings
-are 15.7 um from the seal ring, and the kit's extra rule decks report that
-distance on all 81 of them (run drc_extra_1).
+empty. Its passivation opening lies 3 um inside the plate on three sides and 7 um
+inside it on the pad cell's side. The opening is 26.6 um from the seal ring
+(27.5 um on the north edge), which meets the 25 um that the kit recommends for
+wedge-wedge wire bonding (Pad.dR) as well as its rule of 7.5 um (Pad.d), so ball
+and wedge-wedge bonding both suit this die (run bond_pads_2_0). The bond pad
+centres of the south edge lie at y = 90 um, 5 um further from the die edge than
+in release 1.2, so check the bond positions of a flex drawn for an earlier
+release against the pad table.
+
+Releases 1.0 to 1.2 have 70 x 70 um bond pads, whose openings are 15.7 um from
+the seal ring, and the kit's extra rule decks report that distance on all 81 of
+them (run drc_extra_1 on release 1.0, and drc_extra_4 on release 1.2).
 
 Supplies
 --------
@@ -54,31 +66,33 @@ IOVSS    0        4, beside each IOVDD pad         Pad ground
 =======  =======  ===============================  ===========================
 
 The sign-off power run takes the sustained workload of the testbench at 118 MHz
-and 80 MHz, with 10.1 pF on every output, at the typical corner, in run
-release_1_0.
+and 80 MHz, with 10.1 pF on every output, at the typical corner. Release 1.2's
+run gave the figures below (run power_baseline).
 
 =============================  =============
 Part                           Power (mW)
 =============================  =============
-Core cells and clock trees     38.1
-SRAMs                          2.6
-Pads, into the board's load    40.9
-Total                          81.6
+Core cells and clock trees     38.17
+SRAMs                          2.64
+Pads, into the board's load    40.86
+Total                          81.67
 =============================  =============
 
-The static drop is 3.6 mV on VSS and 2.4 mV on VDD at most (0.30%, run release_1_0), against the limit of 36 mV (3%) on
-each rail. It is computed with each core supply fed only where its own pads meet
-the core grid: the straps of the three north pairs, and on each short edge the
-TopMetal2 straps that reach the pad ring within its one VDD and VSS pair (y from 557
-to 717 um). The other short-edge straps draw their current along the pad ring's
-rails, which the analysis leaves out.
+Release 2.0's sign-off holds the core, SRAMs included, to 34.7 mW at most, 85% of
+release 1.2's 40.81 mW, and the pads to within 1% of release 1.2's 40.86 mW,
+because the board's load and the output data are unchanged. Its own figures are
+in the README's table.
 
-In release 1.2, whose north VDD joins are slotted, the drop is 2.5 mV on VDD and
-3.6 mV on VSS. The current of every supply segment and via, scaled to the fast
-corner, which draws 1.116 times the typical core current, lies at 0.22 of the
-technology LEF's limit at most, at a cell's own Metal1 supply pin. The kit gives
-those limits for 105 C. The north VDD pads carry 7.5 to 13.5 mA each at the fast
-corner, and no supply pad more. The kit rates no supply pad cell.
+The static drop limit is 36 mV (3%) on each rail. The drop is computed with each
+core supply fed only where its own pads meet the core grid: the straps of the
+three north pairs, and on each short edge the TopMetal2 straps that reach the pad
+ring within its one VDD and VSS pair (y from 557 to 717 um). Each north VDD pad is
+joined to the core ring by three TopMetal2 strips, and VDD is fed on each of the
+nine strips, at the points that ``scripts/feed_points.py`` takes from
+``joins.tsv``. The other short-edge straps draw their current along the pad
+ring's rails, which the analysis leaves out. Release 1.2, whose joins were the
+same strips, gave 2.5 mV on VDD and 3.6 mV on VSS (run release_1_2), and
+release 2.0's drop is in the README's table.
 
 The drop along those rails is estimated here. Each pad cell carries the core rails
 on Metal3 (18 um), Metal4 (15.8 um), Metal5 (18 um) and TopMetal1 (18 um), whose
@@ -90,6 +104,20 @@ rail as each strap takes its share, which gives about 0.3 mV at the farthest str
 on each side (run ir_feed). The short-edge straps lie 2.4 mm from the worst point
 of the core, so the two drops do not add at one place, and even added they stay
 under 5 mV.
+
+``make current-density`` (in ``supply.mk``) checks the supply grid of release
+2.0's routed layout against the technology LEF's current limits. It takes the
+current of every supply segment and via from the drop analysis of the sign-off run
+in ``build/signoff/decoupage``, and scales it to the corner that draws the most,
+from the power that ``make corner-power`` measures at the slow and fast corners.
+It also reports the current of each strip of the north joins and of each supply
+pad. ``make current-density-bad`` gives it a table in which one TopMetal2 segment
+carries 1 A, which must fail. ``make signoff`` runs these three targets as own
+checks. The kit gives those limits for 105 C, and it rates no supply pad cell. In
+release 1.2 the fast corner drew 1.116 times the typical core current, every
+segment and via lay at 0.22 of its limit at most (at a cell's own Metal1 supply
+pin), and the north VDD pads carried 7.5 to 13.5 mA each (run release_1_2).
+Release 2.0's figures are in the README's table.
 
 Board-level I/O timing
 ----------------------
@@ -103,6 +131,14 @@ long it must hold it, and the chip's figure is how late it still accepts data
 and how long it needs it held. For an output, both are how late and how early
 the data may change after the edge. The video, panel and status interfaces are
 timed in the functional mode, and the test pins in the scan mode.
+
+The block below still holds release 1.0's figures. Release 2.0's clock trees
+differ from release 1.0's: the clock gates lengthen the core tree, the SRAM
+clocks lead the registers by 1.0 ns and the status registers by 1.5 ns, and the
+skew bound is 0.15 ns. Its margins are therefore its own, and until the block is
+rewritten, take them from the README's table. Once release 2.0's release run has
+passed, ``make board-timing``, with ``BOARD_TIMING_LABEL`` naming that layout,
+writes them here from that run.
 
 .. board timing start
 
@@ -204,9 +240,9 @@ L (nH)  IOVDD droop, slow  IOVSS rise, slow  IOVDD droop, fast  IOVSS rise, fast
 ======  =================  ================  =================  ================
 
 The delay changes and the margins left, in ns, are the worst of rising and
-falling outputs. Setup is checked at the slow corner against the 0.26 ns margin
-of the panel outputs (budget 7.12 ns against 6.86 ns under Board-level I/O
-timing), and hold at the fast corner against 0.54 ns.
+falling outputs. Setup is checked at the slow corner against release 1.0's
+0.26 ns margin of the panel outputs (budget 7.12 ns against 6.86 ns under
+Board-level I/O timing), and hold at the fast corner against 0.54 ns.
 
 ======  ===================  ===================  ======================  =================
 L (nH)  Latest output later  Setup margin left    Earliest output later   Hold margin left
@@ -237,6 +273,13 @@ own. A capacitor between IOVDD and IOVSS on the flex beside the die lowers it, b
 the margins above do not need one. The simulation leaves out the mutual inductance
 of the leads and the substrate between IOVSS and the core ground.
 
+Run flex_switching_1 used release 1.0's pad table and 70 x 70 um bond pads, and
+release 1.0's window of the panel outputs. ``flex/flex_switching.toml`` now models
+the 70 x 60 um bond pad. The pad cells, their order and the IO rails are the same
+in release 2.0, but the delay changes must be counted against release 2.0's own
+panel margins. ``make flex-switching``, after ``make
+handoff``, repeats the simulation on release 2.0's pad table.
+
 SRAM timing views
 -----------------
 
@@ -260,10 +303,12 @@ to the typical one: for ``A_DIN``, 0.30 ns in library
 ``RM_IHPSG13_1P_256x16_c2_bm_bist_typ_1p20V_25C`` of the kit (the ``hold_rising``
 table, at the smallest slews). The kit has no view at -40 C, so the requirement
 there is not known. It is likely to lie somewhat above the -55 C figure that is
-timed. The least hold slack of the chip lies at an SRAM data input (see the last
-line of the board-level figures), so you must treat that margin as unproven at
--40 C. The data out of the SRAMs is faster in
-the cold view, so hold from the SRAM outputs is timed on the safe side.
+timed. In release 1.0 the least hold slack of the chip lay at an SRAM data input
+(see the last line of the board-level figures). Release 2.0 clocks the SRAMs
+1.0 ns ahead of the registers, so that the clock rather than delay cells meets
+their hold, but you must still treat the hold margin at the SRAM inputs as
+unproven at -40 C. The data out of the SRAMs is faster in the cold view, so hold
+from the SRAM outputs is timed on the safe side.
 
 Reset and configuration
 -----------------------
@@ -282,10 +327,11 @@ Test access
 Mode          TEST_MODE  SCAN_EN  Tester action
 ============  =========  =======  ====================================================
 Scan shift    1          1        CLK_CORE at up to 25 MHz, scan data in on
-                                  VIN_D[3:0], out on VOUT_D[3:0], four chains of
-                                  1,780 or 1,781 flops (release 1.1: 1,781,
-                                  1,783, 1,781 and 1,781)
-Scan capture  1          0        One CLK_CORE pulse
+                                  VIN_D[3:0], out on VOUT_D[3:0], four chains
+                                  within 5% of each other. Every clock gate is
+                                  open, so every register shifts
+Scan capture  1          0        One CLK_CORE pulse. Each clock gate takes its
+                                  functional enable
 MBIST         0          1        CLK_CORE at 118 MHz. BIST_DONE rises after 5,133
                                   cycles, BIST_FAIL shows a fault, VOUT_D[7:0] shows
                                   each SRAM's fail flag
@@ -293,21 +339,29 @@ MBIST         0          1        CLK_CORE at 118 MHz. BIST_DONE rises after 5,1
 
 In shift mode the scan inputs on VIN_D[3:0] are timed against CLK_CORE at its pin
 with 8.0 ns of the 40 ns period outside the chip. Their margins are under
-Board-level I/O timing. The scan chains, their lockup latches and their checks are described
-in the DFT guide.
+Board-level I/O timing. The scan chains, their lengths, the clock gates in scan,
+the lockup latches and the checks are described in "Design for test".
 
 Hand-off views
 --------------
 
-``make handoff`` writes these into ``build/handoff`` from the routed layout, and
-then reads them back.
+``make handoff`` writes release 2.0's views into ``build/handoff`` from the
+routed layout, reads them back and writes ``manifest.sha256`` with the SHA-256 of
+every view and of the routed DEF and netlist. The manifest's header names the
+release that you give in ``HANDOFF_LABEL``, so run it as ``make handoff
+HANDOFF_LABEL="release 2.0"``.
 
-Release 1.2's GDS passes the kit's main DRC rules and its extra rule decks but
-for Pad.dR, its 81 bond pad openings 15.7 um from the seal ring (see Outline and
-pads). A foundry check with the full deck will report those. The GDS
-of releases 1.0 and 1.1 also fails Slt.c.TM2 at the three north VDD joins, which
-release 1.2 slots (runs drc_extra_1 and drc_extra_2), so send release 1.2's GDS
-to the foundry.
+Send release 2.0's GDS, ``build/flow/final.gds`` (``decoupage.gds`` among the
+views), to the foundry once its release run has passed. ``make signoff`` runs the
+kit's extra rule decks on that GDS in a run of its own, which fails on any marker
+and in particular on Slt.c.TM2 or Pad.dR. Release 2.0's slotted joins and bond
+pads were drawn to clear both (run bond_pads_2_0), and its result is in the
+README's table. Until that run has passed, release 1.2 stays the tape-out
+database. Its GDS passes the kit's main DRC rules and its extra rule decks but
+for Pad.dR, its 81 bond pad openings 15.7 um from the seal ring (run
+drc_extra_4, see Outline and pads), which a foundry check with the full deck will
+report. The GDS of releases 1.0 and 1.1 also fails Slt.c.TM2 at the three north
+VDD joins, which release 1.2 slots (runs drc_extra_1 and drc_extra_2).
 
 ===============================  ==================================================
 File                             Content
@@ -322,6 +376,8 @@ File                             Content
 ``decoupage_CORNER.spef``        Parasitics of the routed wires inside the pads
 ``decoupage_*.sdc``              The constraints of the three modes
 ``pads.csv``                     The pad table of the design plan, from the layout
+``manifest.sha256``              SHA-256 of every view and of the routed DEF and
+                                 netlist
 ===============================  ==================================================
 
 Each corner's timing model is written in a session of its own, because with
@@ -362,8 +418,48 @@ out more pessimistic than sign-off by up to the derate spread over the pixel
 clock's insertion delay. The check allows the model that much more on those
 outputs. The comparison is written to ``readback/comparison.txt``.
 
+Releases
+--------
+
+Release 2.0
+^^^^^^^^^^^
+
+Release 2.0 has release 1.1's function, BLACK_LEVEL (index 0x06) included, and
+is built from RTL. It keeps the die, the pad cells and their order, the core box
+and the macro places of release 1.2, and the slotted north VDD joins are drawn by
+the power grid script. For a board and a timing set-up made for an earlier
+release, these change:
+
+=====================  ==========================================================
+Item                   Release 2.0
+=====================  ==========================================================
+Bond pads              70 x 60 um, centres 5 um further from the die edge (see
+                       Outline and pads)
+Power                  133 clock gates to lower the core power, which sign-off
+                       holds to 34.7 mW at most (see Supplies)
+Netlist and models     New, from release 2.0's own layout. Take every view
+                       from ``make handoff``
+Board-level timing     Release 2.0's own margins (see Board-level I/O timing)
+Scan chains            New lengths and order, within 5% of each other (see
+                       "Design for test")
+Function               As release 1.1, latency, row rate and MBIST included.
+                       The gates must change no output, which the bench runs
+                       and the gating checks test (see "Verification",
+                       section Clock gating checks)
+=====================  ==========================================================
+
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 is release 1.1 with each of the three TopMetal2 joins between the
+core ring and the north VDD pads split into three strips of 18.33 um, 5 um apart,
+so that the GDS meets the kit's slit rule. Only the TopMetal2 mask differs from
+release 1.1. The netlist, the LEF abstract, the timing models and the parasitics
+are release 1.1's, with the same SHA-256, so a board and a timing set-up made for
+release 1.1 take release 1.2 unchanged.
+
 Release 1.1
------------
+^^^^^^^^^^^
 
 Release 1.1 adds BLACK_LEVEL (index 0x06) to the register map, as the interface
 specification describes, and is otherwise release 1.0. It is an ECO on the routed
@@ -386,18 +482,23 @@ Board-level timing     The margins of Board-level I/O timing, from release
                        on release 1.1's release run gives the same figures
                        but for panel out setup (0.26 ns) and scan in setup
                        (22.18 ns)
-Hand-off views         ``make eco-handoff`` writes the views above into
-                       ``build/handoff_1_1`` from the ECO's layout and reads them
-                       back in the same way
 =====================  ==========================================================
 
-Release 1.2
------------
+Views of the earlier releases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.2 is release 1.1 with each of the three TopMetal2 joins between the
-core ring and the north VDD pads split into three strips of 18.33 um, 5 um apart,
-so that the GDS meets the kit's slit rule. Only the TopMetal2 mask differs from
-release 1.1. The netlist, the LEF abstract, the timing models and the parasitics
-are release 1.1's, with the same SHA-256, so a board and a timing set-up made for
-release 1.1 take release 1.2 unchanged. ``make r12-handoff`` writes its views into
-``build/handoff_1_2`` and reads them back in the same way.
+Releases 1.0, 1.1 and 1.2 are no longer built in this tree. ``make releases``
+checks out commit e224e1c, the last that built them, as a clone in
+``build/releases/tree``, and runs that commit's own sign-off and hand-off
+targets there. It then compares each release's views with its manifest in
+``runs/manifest_1_0.sha256``, ``runs/manifest_1_1.sha256`` and
+``runs/manifest_1_2.sha256``, and fails unless all three sign-off runs pass and
+every sum agrees. The views are then in these folders:
+
+=======  ==========================================
+Release  Views
+=======  ==========================================
+1.0      ``build/releases/tree/build/handoff``
+1.1      ``build/releases/tree/build/handoff_1_1``
+1.2      ``build/releases/tree/build/handoff_1_2``
+=======  ==========================================

@@ -7,6 +7,11 @@ that they hold. The model is written from "Decoupage-IRC interface" alone, so a
 difference between the chip and the model is a question about that document
 before it is a question about either of them.
 
+The RTL is that of release 2.0. It has release 1.1's function, the black level
+hold, as ordinary source, and adds clock gates that must not change any output.
+The bench and its cases are the same for both, and the gates have checks of their
+own (see Clock gating checks).
+
 Reference model
 ---------------
 
@@ -155,7 +160,7 @@ workload           32,081   30       Five frames of six random rows at full rate
                                      gain segments and offsets, and packets in the back
                                      porch change the rail and trunk gains of the frame
                                      that follows. IRQ stays low with every flag enabled.
-reset_pin          23,959   19       RESET_N 400 words into a row (the previous row is
+reset_pin          26,036   21       RESET_N 400 words into a row (the previous row is
                                      optional and the cut row is lost), RESET_N with a row
                                      in the first cycle after the release, and RESET_N
                                      with VIN_CLK stopped. After each, IRQ is low, the next
@@ -163,15 +168,15 @@ reset_pin          23,959   19       RESET_N 400 words into a row (the previous 
                                      zero, and the frames after new packets are corrected.
                                      After the first, a frame with only CORRECT_EN set
                                      shows zero gains and the threshold offsets kept
-                                     through RESET_N.
-reset_core         25,776   21       CORE_RESET by packet right after a row. The row before
+                                     through RESET_N. Then the black level hold part.
+reset_core         34,040   27       CORE_RESET by packet right after a row. The row before
                                      it is optional, two rows after it are ignored, flags
                                      and registers are kept, the next frame has zero trunk
                                      drop and the two frames after it are corrected in
                                      full. Then a second CORE_RESET with a VS that rises
                                      in the pixel domain's last cycle of reset, a row that
                                      must be ignored, and two frames corrected from zero
-                                     trunk drop.
+                                     trunk drop. Then the black level hold part.
 reset_pixel        22,682   20       PIXEL_RESET by packet right after the last row of a
                                      frame, in a packet that also writes CONTROL before it
                                      and IRQ_ENABLE after it. Otherwise as reset_core.
@@ -180,7 +185,7 @@ reset_pixel        22,682   20       PIXEL_RESET by packet right after the last 
                                      optional, and VOUT must be low at the next rising
                                      edge), then a frame passed unchanged with every
                                      register zero.
-packets            16,468   11       A row before the first VS (ignored), register packets
+packets            26,219   20       A row before the first VS (ignored), register packets
                                      in the front porch, in the back porch, between rows
                                      and after a short frame, each checked from the row at
                                      which it takes effect, and table and offset writes
@@ -191,7 +196,8 @@ packets            16,468   11       A row before the first VS (ignored), regist
                                      bursts, an unknown target, a table, register and
                                      offset index out of range, and 700-word, 5-word and
                                      1,025-word bursts. A last frame shows that no
-                                     rejected packet wrote anything.
+                                     rejected packet wrote anything. Then the black
+                                     level hold part.
 overrun            8,413    7        A 16-word table packet followed after one cycle with
                                      DE low by another (PACKET_OVERRUN, the first lands
                                      and the second is dropped), and two such packets 32
@@ -238,6 +244,9 @@ mbist              none     none     Run by the testbench without case files. Th
                                      must be dropped and one sent after it must leave
                                      unchanged with VOUT_FS.
 =================  =======  =======  =====================================================
+
+The words column counts the stimulus file. The expected files hold 1,025 words for
+each row, and all files together take 3.9 MB.
 
 The bench runs are listed in the bench section of ``design.json``, one entry of
 plusargs each, and ``bench.mk`` runs the same list. Two entries add faults to the
@@ -291,15 +300,14 @@ word, which covers the output latency bound of 20 CLK_CORE plus 8 VIN_CLK cycles
 refuses the item unless that row ended within those 32 cycles, and marks the row
 optional.
 
-Release 1.1 parts
-~~~~~~~~~~~~~~~~~
+Black level hold parts
+~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1's model, case generator and cases are part of the ECO patch,
-``eco/black_hold.patch``. The bench already has the twelve runs that the sign-off
-command allows, so the black level hold is tested by parts appended to three runs.
-Each run sends, word for word, what it sent in release 1.0 up to its old end, so
-that release 1.0's cases still hold, and ``make eco-bench-1-0`` runs every release
-1.0 run with its own cases on the patched RTL.
+The black level hold of release 1.1 (BLACK_LEVEL, index 0x06) is tested by parts
+appended to three runs, because the bench already has the twelve runs that the
+sign-off command allows. The model, the case generator and the cases hold it as
+ordinary source. Each run sends, word for word, what it sent in release 1.0 up to
+its old end, so that release 1.0's expected rows still hold up to that point.
 
 =============  ==============  ===========  ============================================
 Run            Words           Rows         Added part
@@ -332,7 +340,7 @@ The generator checks each row that shows the hold against the same row with the
 hold the other way, and stops unless at least 64 subpixels differ. A copy of the
 model with the hold ignored, taken at once instead of at the next frame, accepting
 packets around 0x06, cleared by CORE_RESET or kept by RESET_N fails the run that
-tests that rule. The release 1.0 RTL fails packets, reset_core and reset_pin in
+tests that rule. Release 1.0's RTL fails packets, reset_core and reset_pin in
 their new parts.
 
 SRAM models
@@ -340,7 +348,8 @@ SRAM models
 
 The bench, sign-off's bench, its gate simulation and its mutant runs all model the
 two SRAM macros with ``tb/sram_256x16_model.sv`` and ``tb/sram_512x64_model.sv``.
-The ``[[macro]]`` entries of ``signoff/decoupage.toml`` name them. Each model behaves
+The ``[[macro]]`` entries of ``signoff/decoupage_common.toml``, which the sign-off
+configuration includes, name them. Each model behaves
 as the kit's functional model, with the same port multiplexing, bit mask and
 write-through read, and adds three optional faults, each off unless a plusarg names
 the instance. ``+sram_fault=NAME`` sticks bit 5 of word 37 at 1,
@@ -413,9 +422,6 @@ the script on it with ``--skip-rtl --netlist``. BIST_DONE then stays unknown in 
 ``reset_x: FAIL``. The IRQ flip-flop is a poor choice for this, because its input is
 known once the flags are reset, so it recovers at the first clock.
 
-The words column counts the stimulus file. The expected files hold 1,025 words for
-each row, and all files together take 3.5 MB.
-
 Readings of the specification
 -----------------------------
 
@@ -455,22 +461,187 @@ below. A chip that takes another reading fails the runs named.
   timing. A change to the length of the datapath reset fails reset_core, and the gap
   must then be found again by simulation.
 
+Clock gating checks
+-------------------
+
+Release 2.0 has 133 clock gates, listed by unit in "Decoupage-IRC design plan",
+section Clock gates. Each gate's enable is the load condition of its registers,
+so a correct gate changes no output and the twelve bench runs pass unchanged.
+The locked testbench and its cases are those of release 1.1. A gate that closes
+too often can still pass a run, because a missed load may not reach VOUT before
+the run ends, so the gates have checks of their own in ``gating.mk``.
+
+The checks are modules bound into the RTL by make targets, as the assumption
+checks are, and not part of the testbench. The sign-off command's bench check
+rejects a bench that binds into the design, so bound checks in the bench would
+fail every sign-off run and every landing.
+
+=========================  ===========================================================
+Command                    Result
+=========================  ===========================================================
+``make gating-checks``     Runs the twelve bench runs in Verilator and in the
+                           simulator with the checkers bound in, and fails unless
+                           every run passes, shows every checker armed and logs no
+                           gating error
+``make gating-bad``        Ties one gate's enable low in a copy of the RTL for each
+                           gated unit, and fails unless the checkers stop the run
+``make gating-proofs``     Proves each gated unit equal to its release 1.1 version,
+                           and fails unless every unit passes and a broken copy fails
+``make gating-report``     Lists each gate of a sign-off run with its registers,
+                           open fraction and saved power, and fails on a missing
+                           gate or one that never closes
+=========================  ===========================================================
+
+Checkers in the bench runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checkers are in ``formal/gating_*.sv``, one file for each gated unit (the
+configuration unit, the MBIST controller, both FIFOs, the current estimator, the
+trunk engine and the lanes). Each bind line arms its checker in every instance of
+its target module, or in the one instance that a hierarchical target names.
+``make gating-checks`` first elaborates the design with Yosys and counts the
+checkers that the bind lines give, so the count follows the files and the design.
+A bind line of another form, or one whose target the design lacks, fails the
+count. Every run log must then show ``gating checks: armed in`` once for each of
+them, and any other line that starts with ``gating checks:`` is an error.
+
+For each gate the checkers assert two things.
+
+* After a clock edge that found the gate closed (enable and test enable low), no
+  register behind the gate has changed.
+* The load condition of release 1.1, under which the registers loaded on the free
+  clock, never comes while the gate is closed.
+
+The configuration unit's checker keeps its own copies of the gated registers,
+loaded on the free clock under release 1.1's enables, and compares them with the
+RTL's after every edge, which covers both rules at once. The FIFO checker also
+fails when an entry's gate is open without a push to that entry, because an open
+entry loads in every cycle and would overwrite a word that the reader has still
+to take. The FIFO and MBIST checkers print the open fraction of their gates after
+the verdict when a run is given ``+gating_records``.
+
+Broken gates
+~~~~~~~~~~~~
+
+``make gating-bad`` writes each copy with ``formal/prove_gating.py --break``,
+builds the bench in Verilator with the checkers bound in, and runs the one bench
+run named for it. The run must log a gating error.
+
+=========  ============================  ===================  ========
+Unit       File                          Gate tied low        Run
+=========  ============================  ===================  ========
+config     ``rtl/config_unit.sv``        ``u_active_gate``    workload
+mbist      ``rtl/mbist_controller.sv``   ``u_march_gate``     mbist
+fifo       ``rtl/async_fifo.sv``         ``u_entry_gate``     workload
+estimator  ``rtl/current_estimator.sv``  ``u_stage_b_gate``   workload
+trunk      ``rtl/trunk_engine.sv``       ``u_walk_gate``      workload
+lanes      ``rtl/correction_lane.sv``    ``u_stage_d_gate``   workload
+=========  ============================  ===================  ========
+
+Proofs against release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``formal/prove_gating.py`` proves each gated unit equal to the same unit at commit
+038542b, which is release 1.1's RTL with only the configuration unit gated, in the
+order config, mbist, fifo, estimator, trunk and lanes. Run ``python3
+formal/prove_gating.py UNIT`` for one unit. It takes release 1.1's files with
+``git show``, renames their modules, and builds both copies with their memories
+mapped to registers and their SRAM macros cut. ``formal/ungate.py`` turns every
+clock gate into a register enable, which is how the gate acts once its latch holds
+the enable from the clock's low phase. The internal scan enable is tied low in
+both copies, so the proof covers the functional mode. Inputs of the gated copy
+that release 1.1 lacks must be tied, and the script stops on any other. The miter
+runs in SymbiYosys at depth 8 with a limit of 900 s, and only a pass counts.
+
+Outputs and macro pins are compared in every cycle, and registers of the same
+name in both copies are compared as well, so that induction needs no invariant of
+its own. Where the gated copy keeps an old value that release 1.1 replaced with a
+value nothing reads, the comparison is qualified by the valid bit that says when
+the value is read.
+
+=========  =================================================================
+Unit       Held or qualified
+=========  =================================================================
+config     Nothing
+mbist      The bus's write bit only with an access, because it now stays
+           low from reset to the first request
+fifo       Nothing
+estimator  Each pixel stage's registers only with that stage's valid bit
+trunk      The row total words only in the remainder steps, which alone read
+           them
+lanes      Each lane stage's registers with their slot's valid bit, the
+           window capture words with the read of their bank, the window write
+           data with a write, the offset port's address and data with their
+           enables, the offset words while a row is in the lanes and no offset
+           read is under way, the pair written to the send FIFO with its
+           write, and the macro inputs with a write or an access
+=========  =================================================================
+
+The lanes are proved with every multiplier of two variable operands cut out of
+both copies. Each product becomes a free input, equal in both copies whenever
+their operands are, which holds for any multiplier. The offset SRAM's read data
+may change only after a read, as the macro holds it, and the BIST port is
+assumed to be selected only with the datapath in reset, as the MBIST controller
+ensures. Registers that only one copy has are left out and counted in the log,
+and the pair buffer and window words, which release 1.1 held in arrays, are
+paired with their slices.
+
+``make gating-proofs`` also ties the configuration unit's ``u_active_gate``
+enable low in a copy and proves it, which must end in ``prove: config FAIL, sby
+status FAIL``. A failing proof names the comparisons that differ. The results on
+release 2.0's RTL are in the release record.
+
+Gating report
+~~~~~~~~~~~~~
+
+``make gating-report`` runs as an own check of ``make signoff``, on the sign-off
+run in ``build/signoff/decoupage`` and the final netlist ``build/flow/final.v``
+(``GATING_RUN`` and ``GATING_NETLIST`` name others). The gates that must exist
+are every ``clock_gate`` instance of the RTL under ``u_core``, from the same
+elaboration as the checker count. ``scripts/gating_report.py`` follows each gate's
+output through clock buffers to the registers it clocks, and reads the toggle
+rates and power of the run's own workload.
+
+==========  =================================================================
+Column      Meaning
+==========  =================================================================
+registers   Registers clocked by the gate
+unmatched   Those without an entry in release 1.2's table
+open        Toggle rate of the gate's output pin over that of its clock pin
+before_w    Power of those registers in release 1.2, from
+            ``runs/power_1_2_registers.csv``, matched by register name
+now_w       Power of those registers in this run
+buffers_w   Power of the clock buffers below the gate
+saved_w     before_w less now_w
+==========  =================================================================
+
+The report fails when a listed gate is missing from the layout, clocks no
+register, clocks anything but registers, buffers and lockup latches, lacks an
+activity or power figure, or is open in 99.9% of the clock's edges or more. The
+target then runs the report again with a gate list that holds one gate more,
+``u_core.u_missing_gate.u_cell``, which must fail as missing from the layout.
+Release 2.0's figures are in the README's table and the release record.
+
 Mutant draws and copies
 -----------------------
 
 The sign-off command draws its mutants from the RTL's own text, and ``--seed N``
 gives another draw. ``make mutant-draws`` runs the command's mutant check with its
-own draw and with seeds 2 to 8, on release 1.0 here and on release 1.1 in the
-patched copy, four at a time (about 25 minutes), and ``scripts/mutant_draws.py``
-lists each draw's figures and every survivor. It stays out of CI, and it fails
-while any draw misses the command's bars.
+own draw and with seeds 2 to 8 on the RTL of the tree, four at a time, and
+``scripts/mutant_draws.py`` lists each draw's figures and every survivor in
+``build/mutant_draws/survivors.csv``. It stays out of CI, and it fails while any
+draw misses the command's bars. The draws of the run record were made on release
+1.0's and release 1.1's RTL, eight of each (about 25 minutes for the sixteen).
+Release 2.0's gated RTL gives other draws.
 
 A new check is seen to fail on the fault that it targets. Each such fault is written
 back as a small source patch in ``formal/mutants`` (a survivor of a draw, or a fault
 in a bench model), and the tables in ``formal/kills`` name the runs that must fail
-on it. ``make mutant-kills`` applies each patch to a copy of the RTL, and for
-release 1.1 to a copy with the ECO patch applied first, builds the bench and fails
-unless every named run fails. ``formal/survivor_answers.csv`` gives the answer to
+on it. ``make mutant-kills`` applies each patch to a copy of the tree's RTL, bench,
+model and cases, builds the bench in Verilator and fails unless every named run
+fails. It takes every row of the tables that is marked for release 1.1 (all of
+them unless a ``releases`` column says otherwise), because release 1.1's function
+is the main line's. ``formal/survivor_answers.csv`` gives the answer to
 each survivor of the draws (a test with its patch, a proof, or open with the
 reason), and ``scripts/mutant_table.py`` writes the table of the run record from it.
 
@@ -500,6 +671,13 @@ Trunk gains beside a step of V             A stuck bit of the trunk gain, the   
                                            start                                      ``data_trunk_93``,
                                                                                       ``data_trunk_241``
 =========================================  =========================================  ==========================
+
+The patches were written against release 1.0's and release 1.1's RTL, and ``make
+mutant-kills`` has not been run again on release 2.0's. Fourteen of the patches
+change the MBIST controller, the current estimator, the trunk engine or the lanes,
+whose code the clock gating rewrote in part. A patch that no longer applies fails
+the target, and one that ``patch`` applies at an offset must be read again to see
+that it still makes the same fault.
 
 Mutant proofs
 -------------
@@ -587,11 +765,21 @@ Proof                      Mutant                                    Result    T
                            no request is held
 =========================  ========================================  ========  ======
 
-The times are those of one run of ``make mutant-proofs`` on commit 9ad1bbc and of
-the failing proofs, one at a time on this machine. ``make eco-mutant-proofs`` ran
-the same proofs on release 1.1's patched copy, with each mutated line found where
-the patch moved it, and all passed. On commit 40ee90d it ran all 25, the five
-classifier lemmas included, in 10 minutes, and all passed.
+The results and times are those of one run of ``make mutant-proofs`` on commit
+9ad1bbc, on release 1.0's RTL, and of the failing proofs, one at a time on this
+machine. The same proofs also passed on release 1.1's RTL, with each mutated line
+found where the black level hold moved it (``--follow``), all 25 with the five
+classifier lemmas in 10 minutes on commit 40ee90d.
+
+``formal/mutate.py`` and ``formal/prove.py`` name the lines of release 1.0's RTL,
+and ``--follow`` looks only 12 lines either way. The clock gating moved or
+rewrote most of these lines in the trunk engine, the lanes, the estimator and the
+MBIST controller, the configuration unit's lines stand where the black level hold
+moved them, and ``formal/mutate.py`` stops on a line that reads otherwise.
+``make mutant-proofs`` has not been run on release 2.0's RTL, so the proofs above
+stand for releases 1.0 and 1.1 only. Each entry must be moved to its line in the
+gated RTL, or rewritten where a gate took the place of a load condition, before
+the proofs can run again.
 
 Where the mutated register may differ in cycles that nothing reads, a view file
 compares it only where it is read (``formal/gain_shift_view.sv``,
@@ -600,7 +788,9 @@ proofs drive the port's bus as the controller does (an access only while the BIS
 port is selected, a compare only with an access) and model the macro's read register
 over a stored word that both copies share (``formal/mbist_port_view.sv``). Each of
 these proofs was also seen to fail on a deliberately wrong copy. ``lane_74`` copies
-line 74 into ``formal/lane_drop_top.sv`` and so must follow any change of that line.
+line 74 of release 1.0's ``correction_lane.sv`` into ``formal/lane_drop_top.sv``
+and so must follow any change of that line, which the gating of the lane stages
+may have moved.
 
 The proof ``trunk_331_condition`` shows that the target fails. Run with
 ``make mutant-proofs MUTANT_PROOFS=trunk_331_condition``, it ends with an induction
@@ -618,7 +808,7 @@ of the offsets, changes the output of these mutants, and only timing that breaks
 minimum blanking makes either. A view file states what the chip guarantees as
 assumptions at the unit's ports, and proves the invariants that follow as
 assertions. The assumptions are not proved. ``make assumption-runs`` checks every
-one of them in all twelve bench runs of both releases, in Verilator and in the
+one of them in all twelve bench runs of the tree's RTL, in Verilator and in the
 simulator, with the checks of ``formal/assumption_checks.sv`` bound into the RTL.
 The bench itself is unchanged, so the sign-off command does not run these checks.
 
@@ -694,8 +884,9 @@ The miter assumes the flags of ``formal/classifier_assumptions.sv`` one by one,
 and ``make assumption-runs`` binds the same module into the core, so the bench
 runs check the assumptions exactly as the proof states them. Each run logs every
 gap with a VS marker, every burst that a reset cuts, every MBIST pass and the
-lanes' idle time before every row request. The run of commit fcde1ea gave these
-figures, the same for both releases and both simulators apart from the gap count:
+lanes' idle time before every row request. The run of commit fcde1ea, on release
+1.0's RTL and on release 1.1's, gave these figures, the same for both releases
+and both simulators apart from the gap count:
 
 =====================================================  ==============  ==========
 Record, over the twelve runs                           Least or count  Assumed
@@ -716,9 +907,8 @@ about 47 cycles. That minimum is derived from the blanking table, not run.
 ====================================  ==============================================
 Command                               Result
 ====================================  ==============================================
-``make assumption-runs``              Runs the twelve bench runs of release 1.0 and
-                                      of release 1.1, in Verilator and in the
-                                      simulator, with the seven checks below, and
+``make assumption-runs``              Runs the twelve bench runs in Verilator and
+                                      in the simulator, with the seven checks below, and
                                       fails unless every run passes with all
                                       seven armed. It prints the records above
 ``make assumption-bad``               Runs a copy of the RTL that breaks each
@@ -749,7 +939,11 @@ Check                              Stops the run when                           
 =================================  ==================================================  ===================
 
 The copies that break an assumption are entries of ``formal/mutate.py``. They are
-bad inputs for the checks, not mutants of the sign-off command's draws.
+bad inputs for the checks, not mutants of the sign-off command's draws. Like the
+mutants, they name lines of release 1.0's RTL. The black level hold and the gating
+moved the lines of ``assume_lanes``, ``assume_offset``, ``assume_reset`` and
+``assume_march``, so ``make assumption-bad`` fails on those four until their
+entries are moved to the gated RTL.
 
 Limits
 ------
@@ -759,8 +953,9 @@ logic alive in release 1.0. The table gives what answers each of them now. A mut
 marked as argued has no test and no proof. A proof under assumptions holds where the
 chip keeps them, which ``make assumption-runs`` checks in every bench run but which
 no proof covers for every legal input. Its reason is read from the RTL and from
-the timing below, and it stays open. The survivors of seven more draws on both
-releases, with the answer to each, are in the run record of the mutant draws.
+the timing below, and it stays open. The file and line of each mutant are those of
+release 1.0's RTL. The survivors of seven more draws on releases 1.0 and 1.1,
+with the answer to each, are in the run record of the mutant draws.
 
 ==================================================  ====================================
 Mutant                                              Answer
@@ -821,7 +1016,8 @@ The assumptions of the lanes and offset proofs rest on a margin that is measured
 not proved. The lanes' check in ``make assumption-runs`` logs how long the lanes
 have been idle, with every stage that reads row constants empty, when each row
 request comes. The nine case runs at 80 MHz with minimum blanking give 97 core
-cycles at least in both releases and both simulators, and no row is ever pending.
+cycles at least in releases 1.0 and 1.1 and both simulators, and no row is ever
+pending.
 An earlier count in a scratch build gave 102 cycles, because it started when the
 lanes issued a row's last word, five stages sooner. A proof would have to follow
 both clock domains through the output FIFO for a whole row, and none was written.
@@ -831,7 +1027,7 @@ the minimum blanking, with CLK_CORE slowed step by step to VIN_CLK's own period.
 The margin stays close to 800 ns, about 64 VIN_CLK cycles, because the output
 drains each row at the pixel rate and the next row cannot come sooner than 1,056
 VIN_CLK cycles after the last. A slower core clock costs only its share of the
-pipeline latency. The run of commit 00adcac gave:
+pipeline latency. The run of commit 00adcac, on release 1.0's RTL, gave:
 
 ==========  ================  ===========
 CLK_CORE    Least idle time   In time
