@@ -1,7 +1,8 @@
 # Power baseline of release 1.2
 
 POWER_DIR := build/power_baseline
-POWER_RUN := build/eco/work/signoff/decoupage_1_2
+# Release 1.2's sign-off run, as make releases rebuilds it
+POWER_RUN := build/releases/tree/build/eco/work/signoff/decoupage_1_2
 POWER_RTL_COMMIT := 038542b
 POWER_THREADS := 2
 POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -363,7 +363,8 @@ the make targets named.
      - Die, pad ring and core box stay as in release 1.2 (core 4,892.64 x
        601.02 um, 159 rows), no longer derived from the netlist. Each bond pad
        is redrawn 70 x 60 um in its present place against its pad cell, so its
-       opening lies 25.7 um from the seal ring, over no pad cell. The
+       opening lies at least 25 um from the seal ring (26.6 um in the layout),
+       over no pad cell. The
        utilization of the fixed core box is stated against 52%.
      - The extra-deck drc run on release 2.0's GDS; the die area in sign-off;
        the floorplan check in CI; the LEF and pad table read back at hand-off.

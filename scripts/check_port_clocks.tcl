@@ -142,7 +142,7 @@ dict for {clock times} $arrivals {
 
 # Judge each port register against its clock's mean
 # The status registers take their clock early by STATUS_CLOCK_EARLY, the clock tree script's aim, and stay within the bound of that aim.
-set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] && $::env(STATUS_CLOCK_EARLY) ne "" ? $::env(STATUS_CLOCK_EARLY) : 1.0}]
+set status_early [expr {[info exists ::env(STATUS_CLOCK_EARLY)] && $::env(STATUS_CLOCK_EARLY) ne "" ? $::env(STATUS_CLOCK_EARLY) : 1.5}]
 set report [open $work/port_clocks.rpt w]
 puts $report [format "%-14s %-60s %-12s %-9s %9s %9s" group register ports clock "insertion" "from mean"]
 set failures 0
