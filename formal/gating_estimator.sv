@@ -37,15 +37,15 @@ module estimator_gate_check #(
 
 endmodule
 
-// Table addresses and the burst's row index
-// Release 1.1 loads the addresses for a word or a table write, and the row index at a burst end.
-bind current_estimator estimator_gate_check #(.WIDTH(34)) u_gating_stage_a (
+// Table addresses
+// Release 1.1 loads the addresses for a word or a table write.
+bind current_estimator estimator_gate_check #(.WIDTH(24)) u_gating_stage_a (
   .clock       (clock),
   .rst_n       (rst_n),
   .enable      (u_stage_a_gate.enable),
   .test_enable (u_stage_a_gate.test_enable),
-  .load        (word_valid | lut_write_valid | burst_end),
-  .group       ({lut_address_r, lut_address_g, lut_address_b, end_row_index})
+  .load        (word_valid | lut_write_valid),
+  .group       ({lut_address_r, lut_address_g, lut_address_b})
 );
 
 // Table write data

@@ -184,7 +184,7 @@ module correction_lanes #(
       pending_feed <= row_feed_left;
       pending_left <= trunk_left;
       pending_right <= trunk_right;
-    end else if (row_start) begin
+    end else begin
       pending_valid <= 1'b0;
     end
   end

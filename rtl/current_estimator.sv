@@ -135,11 +135,11 @@ module current_estimator (
     end
   end
 
-  // Gate the table addresses and the burst's row index
+  // Gate the table addresses
   // Table writes arrive only while no word is valid, so their event must open the gate as well.
   clock_gate u_stage_a_gate (
     .clock       (clock),
-    .enable      (word_valid | lut_write_valid | burst_end),
+    .enable      (word_valid | lut_write_valid),
     .test_enable (scan_enable_internal),
     .gated_clock (stage_a_clock)
   );
@@ -149,21 +149,23 @@ module current_estimator (
       lut_address_r <= 8'd0;
       lut_address_g <= 8'd0;
       lut_address_b <= 8'd0;
-      end_row_index <= 10'd0;
+    end else if (word_valid) begin
+      lut_address_r <= word_data[23:16];
+      lut_address_g <= word_data[15:8];
+      lut_address_b <= word_data[7:0];
     end else begin
-      if (word_valid) begin
-        lut_address_r <= word_data[23:16];
-        lut_address_g <= word_data[15:8];
-        lut_address_b <= word_data[7:0];
-      end else if (lut_write_valid) begin
-        lut_address_r <= lut_write_address;
-        lut_address_g <= lut_write_address;
-        lut_address_b <= lut_write_address;
-      end
-
-      if (burst_end)
-        end_row_index <= row_index;
+      lut_address_r <= lut_write_address;
+      lut_address_g <= lut_write_address;
+      lut_address_b <= lut_write_address;
     end
+  end
+
+  // Keep the burst's row index
+  always @(posedge clock or negedge rst_n) begin
+    if (!rst_n)
+      end_row_index <= 10'd0;
+    else if (burst_end)
+      end_row_index <= row_index;
   end
 
   // Gate the table write data
