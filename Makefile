@@ -20,7 +20,7 @@ include releases.mk
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: help ci ci-model ci-function ci-flow ci-early signoff
+.PHONY: help ci ci-model ci-function ci-gating ci-flow ci-early signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
@@ -39,6 +39,9 @@ ci-function:
 	@echo "ci: sign-off checks $(CI_CHECKS)"
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci-function
 
+# Clock gating checks bound into the bench, in both simulators
+ci-gating: gating-checks
+
 # Layout through global placement with its own checks
 ci-flow: flow-ci equiv-ci
 
@@ -47,8 +50,8 @@ ci-early: place
 	@echo "ci: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
 
-ci: ci-model ci-function ci-flow ci-early
-	@echo "ci: 4 passed, 0 failed"
+ci: ci-model ci-function ci-gating ci-flow ci-early
+	@echo "ci: 5 passed, 0 failed"
 
 # Whole chip and sign-off
 # The layout is built and signed off, and the extra rule decks start on its GDS in the background, in a configuration of
