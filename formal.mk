@@ -55,7 +55,7 @@ mutant-kills:
 # Proof assumptions on the chip
 # The proofs of config_235, config_252, lanes_150 and trunk_147 assume what the rest of the chip guarantees at their
 # units' ports. formal/assumption_checks.sv checks those assumptions in every bench run, in Verilator and in the
-# simulator. Each run must pass and show its seven checks armed.
+# simulator. Each run must pass and show its eight checks armed.
 ASSUMPTION_DIR := $(abspath build/assumptions)
 ASSUMPTION_CHECKS := $(abspath formal/classifier_assumptions.sv formal/assumption_checks.sv)
 .PHONY: assumption-runs
@@ -71,7 +71,7 @@ assumption-runs:
 	  grep -q FAIL $(ASSUMPTION_DIR)/$$run/summary.txt && status=1; \
 	  for log in $(ASSUMPTION_DIR)/$$run/logs/*.log; do \
 	    armed=$$(grep -c "^assumption checks: armed" $$log); \
-	    [ $$armed -eq 7 ] || { echo "assumption-runs: $$log shows $$armed of 7 checks armed"; status=1; }; \
+	    [ $$armed -eq 8 ] || { echo "assumption-runs: $$log shows $$armed of 8 checks armed"; status=1; }; \
 	  done; \
 	done; \
 	for run in verilator simulator; do \

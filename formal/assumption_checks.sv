@@ -221,6 +221,23 @@ module classifier_assumption_check (
 
 endmodule
 
+// MBIST accesses only while the datapath is in reset
+// The lanes' gating proof lets the offset macro's read data change only after a read on either port, and takes the
+// MBIST port's reads to come while the lanes are held in reset.
+module mbist_access_reset_check (
+  input wire clock,
+  input wire datapath_rst_n,
+  input wire mbist_access
+);
+
+  initial $display("assumption checks: armed in %m");
+
+  always @(posedge clock)
+    if (mbist_access === 1'b1 && datapath_rst_n !== 1'b0)
+      $error("assumption checks: an MBIST access at %0t found the datapath out of reset", $time);
+
+endmodule
+
 bind correction_lanes lanes_idle_check u_lanes_idle_check (
   .clock         (clock),
   .rst_n         (rst_n),
@@ -274,4 +291,10 @@ bind decoupage_core classifier_assumption_check u_classifier_assumption_check (
   .word_first           (word_first),
   .word_last            (word_last),
   .word_data            (word_data)
+);
+
+bind decoupage_core mbist_access_reset_check u_mbist_access_reset_check (
+  .clock          (clk_core),
+  .datapath_rst_n (core_dp_rst_n),
+  .mbist_access   (mbist_access)
 );
