@@ -145,7 +145,8 @@ $(LAYOUT)/final.gds: $(LAYOUT)/gds.sha
 
 # Layout pictures
 # The clock tree's picture shows the routed clock nets in red and their buffers in black, over the macros and pads.
-picture: doc/layout.png doc/clock_tree.png
+# The gated clock tree's picture draws the nets from CLK_CORE to the clock gates in red, those from another clock root in orange, the gates in black and the nets below them in blue.
+picture: doc/layout.png doc/clock_tree.png doc/gated_clock_tree.png
 doc/layout.png: $(LAYOUT)/final.gds flow/picture.py
 	@echo "flow: layout picture"
 	$(call picture,$<,$@) > $(LAYOUT)/picture.log 2>&1 || { tail -20 $(LAYOUT)/picture.log; exit 1; }
@@ -153,6 +154,10 @@ doc/clock_tree.png: $(LAYOUT)/final.def flow/clock_picture.py
 	@echo "flow: clock tree picture"
 	klayout -zz -r flow/clock_picture.py -rd routed_def=$< -rd output=$@ -rd lefs="$(STREAM_LEFS)" > $(LAYOUT)/clock_picture.log 2>&1 \
 	  || { tail -20 $(LAYOUT)/clock_picture.log; exit 1; }
+doc/gated_clock_tree.png: $(LAYOUT)/final.def flow/gated_clock_picture.py
+	@echo "flow: gated clock tree picture"
+	klayout -zz -r flow/gated_clock_picture.py -rd routed_def=$< -rd output=$@ -rd lefs="$(STREAM_LEFS)" > $(LAYOUT)/gated_clock_picture.log 2>&1 \
+	  || { tail -20 $(LAYOUT)/gated_clock_picture.log; exit 1; }
 
 # Sign-off timing between layouts
 signoff-timing: $(LAYOUT)/final.odb
