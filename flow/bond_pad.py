@@ -95,6 +95,11 @@ counts[name] = shapes.size()
 if not counts[name]:
     sys.exit("bond pad: no room for TopVia2 beside the opening")
 
+# Label the pin
+# LVS finds the macro's port by a label on a TopMetal2 pin shape of the cell itself.
+cell.shapes(layout.layer(134, 2)).insert(box(0, 0, width, depth))
+cell.shapes(layout.layer(134, 25)).insert(pya.DText("pad", pya.DTrans(width / 2, depth / 2)))
+
 layout.write(gds)
 print(f"bond pad: wrote {gds}, {width:g} x {depth:g} um, opening {opening.width():g} x {opening.height():g} um, cuts "
       + ", ".join(f"{name} {count}" for name, count in counts.items()))
