@@ -91,7 +91,7 @@ assumption-runs:
 # Each copy in formal/mutate.py named assume_* breaks one assumption of the proofs. Its check must stop the named run.
 ASSUMPTION_BAD := assume_lanes:packets:busy assume_offset:packets:waited assume_order:packets:burst \
   assume_reset:workload:datapath assume_test:workload:TEST_MODE assume_march:mbist:March \
-  assume_marker:workload:A1
+  assume_marker:workload:A1 assume_access:mbist:access
 .PHONY: assumption-bad
 assumption-bad:
 	@status=0; \

@@ -293,8 +293,8 @@ bind decoupage_core classifier_assumption_check u_classifier_assumption_check (
   .word_data            (word_data)
 );
 
-bind decoupage_core mbist_access_reset_check u_mbist_access_reset_check (
-  .clock          (clk_core),
-  .datapath_rst_n (core_dp_rst_n),
+bind correction_lanes mbist_access_reset_check u_mbist_access_reset_check (
+  .clock          (clock),
+  .datapath_rst_n (rst_n),
   .mbist_access   (mbist_access)
 );
