@@ -21,7 +21,7 @@ BOND_PAD := bondpad_70x60
 BOND_PAD_VIEWS := $(abspath $(LAYOUT))/bond_pad
 
 # Stages
-final: $(LAYOUT)/final.gds $(LAYOUT)/final.odb $(REPORTS)/route_timing.tsv $(BOND_PAD_VIEWS)/$(BOND_PAD).spice
+final: $(LAYOUT)/final.gds $(LAYOUT)/final.odb $(REPORTS)/route_timing.tsv $(BOND_PAD_VIEWS)/$(BOND_PAD).spice $(BOND_PAD_VIEWS)/$(BOND_PAD).lib
 route: $(LAYOUT)/route.odb $(REPORTS)/route_timing.tsv
 groute: $(LAYOUT)/groute.odb
 cts: $(LAYOUT)/cts.odb
@@ -76,10 +76,11 @@ $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sha
 
 # Bond pad views
 # The bond pad is metal alone, so its netlist for LVS is an empty subcircuit with its one pin
-$(BOND_PAD_VIEWS)/$(BOND_PAD).lef $(BOND_PAD_VIEWS)/$(BOND_PAD).gds $(BOND_PAD_VIEWS)/$(BOND_PAD).spice &: flow/bond_pad.py
+$(BOND_PAD_VIEWS)/$(BOND_PAD).lef $(BOND_PAD_VIEWS)/$(BOND_PAD).gds $(BOND_PAD_VIEWS)/$(BOND_PAD).lib $(BOND_PAD_VIEWS)/$(BOND_PAD).spice &: flow/bond_pad.py
 	@mkdir -p $(BOND_PAD_VIEWS)
 	klayout -zz -r flow/bond_pad.py -rd cell_name=$(BOND_PAD) -rd lef=$(BOND_PAD_VIEWS)/$(BOND_PAD).lef \
-	  -rd gds=$(BOND_PAD_VIEWS)/$(BOND_PAD).gds > $(BOND_PAD_VIEWS)/bond_pad.log 2>&1 || { tail -20 $(BOND_PAD_VIEWS)/bond_pad.log; exit 1; }
+	  -rd gds=$(BOND_PAD_VIEWS)/$(BOND_PAD).gds -rd lib=$(BOND_PAD_VIEWS)/$(BOND_PAD).lib > $(BOND_PAD_VIEWS)/bond_pad.log 2>&1 \
+	  || { tail -20 $(BOND_PAD_VIEWS)/bond_pad.log; exit 1; }
 	printf '.subckt %s pad\n.ends\n' $(BOND_PAD) > $(BOND_PAD_VIEWS)/$(BOND_PAD).spice
 
 # Floorplan, pads, macros and power grid

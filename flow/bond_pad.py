@@ -119,3 +119,32 @@ lines += ["  END", f"END {cell_name}", "", "END LIBRARY", ""]
 with open(lef, "w") as handle:
     handle.write("\n".join(lines))
 print(f"bond pad: wrote {lef}")
+
+# Write the timing view
+# The pad carries no timing arc and no load of its own here, because the constraints already count the bond pad in
+# each port's load. Its one pin is an input, as in the abstract.
+liberty = f"""library ({cell_name}) {{
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1nW";
+  capacitive_load_unit (1, pf);
+  nom_process : 1.0;
+  nom_voltage : 1.2;
+  nom_temperature : 25.0;
+  cell ({cell_name}) {{
+    area : {width * depth:.1f};
+    dont_touch : true;
+    dont_use : true;
+    pin (pad) {{
+      direction : input;
+      capacitance : 0.0;
+    }}
+  }}
+}}
+"""
+with open(lib, "w") as handle:
+    handle.write(liberty)
+print(f"bond pad: wrote {lib}")

@@ -53,6 +53,8 @@ name = "bondpad_70x60"
 lef = "$layout/bond_pad/bondpad_70x60.lef"
 gds = "$layout/bond_pad/bondpad_70x60.gds"
 netlist = ["$layout/bond_pad/bondpad_70x60.spice"]
+lib = { slow = "$layout/bond_pad/bondpad_70x60.lib", typical = "$layout/bond_pad/bondpad_70x60.lib", fast = "$layout/bond_pad/bondpad_70x60.lib" }
+model = ["flow/bondpad_70x60.v"]
 
 # The board's 10 pF lies above the output pads' Liberty limits of 2.1 to 6.5 pF and 1.2 ns, but inside their delay tables, which reach 15 pF
 [[timing.macro_pin]]
@@ -70,6 +72,12 @@ reason = "the status registers drive slow output pads into the board's 10 pF and
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each scan bit for half a cycle where a chain changes clock tree"
+
+# The receiver tells rows from packets by DE bursts alone, so HS has its pad for the inherited pinout and no reader
+[[allow]]
+what = "unread_input"
+names = ["VIN_HS"]
+reason = "a burst is classified by DE and its length, so the horizontal sync pin of the inherited pinout is read by nothing"
 
 [[inserted]]
 hold = { SCAN_EN = 0, TEST_MODE = 0 }
