@@ -593,9 +593,10 @@ Core height                              601.02          2,938,163 / 4,892.64 = 
 =======================================  ==============  ==========================================
 
 Release 2.0's netlist, with release 1.1's black level hold and the clock gates,
-gives 52.004% in the fixed box at the floorplan (590,878 um² of cells and 103,435
-um² of scan flops over plain flops, with the macros, over 2,940,574 um²), about
-0.004 points over the plan. Placement and its repair bring it to about 53.5%.
+gives 50.86% in the fixed box at the floorplan (557,104 um² of cells and 103,479
+um² of scan flops over plain flops, with the macros, over 2,940,574 um²), below
+the plan's 52% because the gated registers lost their enable multiplexers. The
+routed design takes 54% of the core.
 
 From south to north the core holds the logic band, a 10 um halo and the macro strip,
 whose tops meet the core's north edge. The die is 601.02 + 2 x 336.42 = 1,273.86 um
