@@ -2,35 +2,20 @@ name,figure,value
 decoupage,bench_latency_ns,212.5
 decoupage,bench_line_rate_khz,75.75
 decoupage,bench_mbist_cycles,5133
-decoupage,cell_area_um2,788239
+decoupage,cell_area_um2,757846
 decoupage,core_area_um2,2.94057e+06
+decoupage,core_power_mw,22.6602
 decoupage,die_area_um2,7.08648e+06
-decoupage,excepted_endpoints,14984
+decoupage,excepted_endpoints,15008
 decoupage,exceptions,13
-decoupage,hold_slack_ns,0.039327
+decoupage,hold_slack_ns,0.089022
 decoupage,max_delays_ns,8
 decoupage,period_ns,8.474
-decoupage,power_mw,81.5828
-decoupage,setup_slack_ns,0.329734
-decoupage,synth_cells,32713
-decoupage,timed_endpoints,74891
-decoupage,wire_length_um,2.47687e+06
-decoupage_eco,bench_latency_ns,212.5
-decoupage_eco,bench_line_rate_khz,75.75
-decoupage_eco,bench_mbist_cycles,5133
-decoupage_eco,cell_area_um2,789879
-decoupage_eco,core_area_um2,2.94057e+06
-decoupage_eco,die_area_um2,7.08648e+06
-decoupage_eco,excepted_endpoints,14990
-decoupage_eco,exceptions,13
-decoupage_eco,hold_slack_ns,0.051368
-decoupage_eco,max_delays_ns,8
-decoupage_eco,period_ns,8.474
-decoupage_eco,power_mw,81.6996
-decoupage_eco,setup_slack_ns,0.264192
-decoupage_eco,synth_cells,32939
-decoupage_eco,timed_endpoints,74925
-decoupage_eco,wire_length_um,2.50045e+06
+decoupage,power_mw,63.5277
+decoupage,setup_slack_ns,0.270205
+decoupage,synth_cells,28761
+decoupage,timed_endpoints,75214
+decoupage,wire_length_um,2.46048e+06
 decoupage_1_2,bench_latency_ns,212.5
 decoupage_1_2,bench_line_rate_khz,75.75
 decoupage_1_2,bench_mbist_cycles,5133
@@ -47,3 +32,19 @@ decoupage_1_2,setup_slack_ns,0.264338
 decoupage_1_2,synth_cells,32939
 decoupage_1_2,timed_endpoints,74925
 decoupage_1_2,wire_length_um,2.50634e+06
+decoupage_eco,bench_latency_ns,212.5
+decoupage_eco,bench_line_rate_khz,75.75
+decoupage_eco,bench_mbist_cycles,5133
+decoupage_eco,cell_area_um2,789879
+decoupage_eco,core_area_um2,2.94057e+06
+decoupage_eco,die_area_um2,7.08648e+06
+decoupage_eco,excepted_endpoints,14990
+decoupage_eco,exceptions,13
+decoupage_eco,hold_slack_ns,0.051368
+decoupage_eco,max_delays_ns,8
+decoupage_eco,period_ns,8.474
+decoupage_eco,power_mw,81.6996
+decoupage_eco,setup_slack_ns,0.264192
+decoupage_eco,synth_cells,32939
+decoupage_eco,timed_endpoints,74925
+decoupage_eco,wire_length_um,2.50045e+06
