@@ -143,25 +143,25 @@ writes them here from that run.
 .. board timing start
 
 The figures below were written by ``make board-timing``
-(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on the release
-layout of commit 43e6107 (run release_1_0), verdict PASS, whose GDS has a SHA-256
-beginning ``a08d59fa69b3``. Times are in ns. The margin is the chip's figure against
-the budget, the least over the interface's pins.
+(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on release 2.0
+(commit 4a275de), verdict OPEN, whose GDS has a SHA-256 beginning ``829c67ba9922``.
+Times are in ns. The margin is the chip's figure against the budget, the least over
+the interface's pins.
 
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 Interface             Reference         Check                                               Budget  Slow   Margin  Fast   Margin
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
-Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.27   3.67    11.00  5.40
-                                        Data held after the edge, least                     1.50    -1.12  2.62    -0.43  1.93
-Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.86   0.27    2.81   4.31
-                                        Data changes after the edge, earliest               1.05    4.48   3.43    1.59   0.54
-Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.13   0.39    2.61   3.91
-                                        Data changes after the edge, earliest               0.05    5.28   5.23    2.02   1.97
-Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.98   6.02    0.83   7.17
-Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    30.19  22.19   35.58  27.58
-                                        Data held after the edge, least                     0.00    -0.69  0.69    -0.24  0.24
-Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   12.79  18.01   5.39   25.41
-                                        Data changes after the edge, earliest               0.05    5.28   5.23    2.02   1.97
+Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.17   3.57    10.93  5.33
+                                        Data held after the edge, least                     1.50    -0.93  2.43    -0.37  1.87
+Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.85   0.27    2.83   4.30
+                                        Data changes after the edge, earliest               1.05    4.14   3.09    1.51   0.46
+Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.00   0.52    2.55   3.97
+                                        Data changes after the edge, earliest               0.05    5.16   5.11    1.96   1.91
+Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.73   6.27    0.71   7.29
+Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    27.62  19.62   34.60  26.60
+                                        Data held after the edge, least                     0.00    -0.58  0.58    -0.21  0.21
+Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   13.17  17.63   5.51   25.29
+                                        Data changes after the edge, earliest               0.05    5.16   5.11    1.96   1.91
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 
 At the pads, VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS change within the window below
@@ -171,13 +171,13 @@ after the next edge. The clock uncertainty is counted in the window.
 ======  ===============  =============  ===========================
 Corner  Earliest change  Latest change  Stable before the next edge
 ======  ===============  =============  ===========================
-Slow    4.48             6.86           5.64
-Fast    1.59             2.81           9.69
+Slow    4.14             6.85           5.65
+Fast    1.51             2.83           9.67
 ======  ===============  =============  ===========================
 
-The least hold slack at an SRAM pin in this run is 0.143 ns at the slow corner
-(``u_core.u_lanes.u_ofs.u_macro/A_DIN[32]``) and 0.051 ns at the fast corner
-(``u_core.u_lanes.u_ofs.u_macro/A_DIN[32]``).
+The least hold slack at an SRAM pin in this run is 0.268 ns at the slow corner
+(``u_core.u_trunk.u_tot0.u_macro/A_DIN[0]``) and 0.094 ns at the fast corner
+(``u_core.u_estimator.u_lut_r.u_macro/A_BIST_ADDR[7]``).
 
 .. board timing end
 
