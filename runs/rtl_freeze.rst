@@ -59,3 +59,24 @@ Routed (sign-off)      55.2%
 
 The growth is the placement's repair buffers, the clock trees and the hold
 buffers on the SRAM inputs.
+
+Release 2.0
+-----------
+
+Release 2.0's RTL is frozen at commit f992d75, the last commit that changed
+``rtl/`` after its first full pass of the sign-off command's checks on a routed
+layout (every check but the mutant draw). Later RTL changes name their reason.
+The outline is release 1.2's and no longer follows the netlist: the core box is
+fixed at 4,892.64 x 601.02 um, and the die at 5,563.0 x 1,273.86 um.
+
+=====================  ==============
+Stage                  Utilization
+=====================  ==============
+Floorplan              50.9%
+Placement and scan     52.3%
+Routed (sign-off)      54.2%
+=====================  ==============
+
+The synthesized netlist has 28,761 cells (the sign-off command's count) against
+release 1.0's 32,713, because the gated registers no longer need an enable
+multiplexer in front of each flop.

@@ -47,3 +47,6 @@ drc_extra_3,drc with extra rules,,,,,84,,,make drc-extra at 6995527 on the relea
 release_1_2_record,sign-off without drc,0.264,,0.051,,,789928,32939,release 1.2 at 5c00ed5's content with --record: frozen 20 of 20; 0 cells added removed moved or resized; 1 net rerouted; VDD drop 2.54 mV
 drc_extra_4,drc with extra rules,,,,,81,,,release 1.2 GDS at 5c00ed5's content: no Slt.c.TM2; 81 Pad.dR (recommended; pending); 863 rules; 6224 s beside other runs
 release_1_2,release run,0.264,,0.051,,81,789928,32939,clean clone of 5c00ed5 with --release: releases 1.0 1.1 1.2 SIGNOFF PASS with the manifests' sums; extra decks on release 1.2: 81 Pad.dR only (pending) in 5964 s; current density worst 0.222; 8268 s
+gates_skew_0_3,routed report,-0.057,,0.076,,,,,first layout with 133 clock gates at a tree skew bound of 0.3 ns: gated branches skewed apart; 2365 hold cells (900 register to register and 954 between scan neighbours); IRQ output at 0.00 ns with the status registers 1.0 ns early
+gates_skew_0_15,routed report,0.250,,0.096,,,,,skew bound 0.15 ns and status registers 1.5 ns early: register spread 0.138 ns at the clock tree stage
+release_2_0_record,signoff --record,0.270,,0.089,0,0,757846,28761,release 2.0 at 4a275de's content: SIGNOFF OPEN on the mutant draw alone (25 of 30); core 22.66 mW of 63.53 mW; 1088 hold cells and 462 delay cells; register spread 0.201 ns
