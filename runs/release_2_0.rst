@@ -28,27 +28,31 @@ toggle rate of the gate's output over that of its clock in the workload, and
 the saving compares the registers' power with release 1.2's, register by
 register (``runs/power_1_2_registers.csv``).
 
-=====================  =====  =========  ===========  ==========================================
-Unit                   Gates  Registers  Open         Enable
-=====================  =====  =========  ===========  ==========================================
-Lanes                  26     1,749      0.05% to     Each lane stage on its slot's valid bit,
-                                         24%          the rail recursion, window data and
-                                                      capture words, each pair buffer entry on
-                                                      its push, row request and constants,
-                                                      offset port
-Estimator              9      about 330  0.09% to     Pixel stages on their valid bits, the
-                                         50%          table port on a word or a table write,
-                                                      sums, window halves, row registers
-Trunk engine           4      about 470  0.05% to     Bank port on a feed write, row total
-                                         7%           reads, walk and multiply on the row job
-                                                      and the frame switch
-Send FIFO              16     800        1.5% each    Each entry on its own write
-Receive FIFO           8      224        9.0% each    Each entry on its own write (pixel clock)
-MBIST controller       1      33         0            March state, counters and bus registers
-                                                      on a request or a pass
-Configuration unit     69     about      under 0.2%   Register writes, as in release 1.0
-                              2,400
-=====================  =====  =========  ===========  ==========================================
+=====================  =====  =========  ============  ===========  ======================================
+Unit                   Gates  Registers  Open          Saved (mW)   Enable
+=====================  =====  =========  ============  ===========  ======================================
+Lanes                  26     1,749      0.05% to 24%  3.64         Each lane stage on its slot's valid
+                                                                    bit, the rail recursion, window data
+                                                                    and capture words, each pair buffer
+                                                                    entry, row request and constants,
+                                                                    offset port
+Send FIFO              16     800        1.5% each     2.78         Each entry on its own write
+Trunk engine           4      469        0.05% to 7%   2.03         Bank port, row total reads, walk and
+                                                                    multiply on the row job and the frame
+                                                                    switch
+Estimator              9      341        0.09% to 50%  0.54         Pixel stages on their valid bits, the
+                                                                    table port on a word or a table
+                                                                    write, sums, window halves, row
+                                                                    registers
+Receive FIFO           8      224        9.0% each     0.37         Each entry on its own write (pixel
+                                                                    clock)
+MBIST controller       1      33         0             0.17         March state, counters and bus
+                                                                    registers on a request or a pass
+Configuration unit     69     2,395      under 0.2%    0.00         Register writes, as in release 1.0
+=====================  =====  =========  ============  ===========  ======================================
+
+The saved column counts the registers' own power, 9.53 mW in all. The rest of
+the saving is in the clock tree's buffers behind closed gates (below).
 
 Every gate closes in the workload, and each of the 133 gates of the RTL is in
 the layout with registers behind it (the report's own test, with a gate list
