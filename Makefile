@@ -50,7 +50,9 @@ ci-early: place
 	@echo "ci: early sign-off on the placed layout"
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/place.def
 
-ci: ci-model ci-function ci-gating ci-flow ci-early
+# The cases are compared first, since the generator rewrites them; the rest runs three at a time.
+ci: ci-model
+	$(MAKE) --no-print-directory -j 3 ci-function ci-gating ci-flow ci-early
 	@echo "ci: 5 passed, 0 failed"
 
 # Whole chip and sign-off
