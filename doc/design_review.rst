@@ -204,7 +204,9 @@ and the released RTL and specification by a reviewer who had no part in the chan
 who worked cases through it. Rows E1 to E5 are the findings, and the plan was fixed
 as the Fix column says before the patch was written. Run names and checks are those
 of the ECO's own sign-off configuration, ``signoff/decoupage_eco.toml``, which runs in
-the patched copy of the tree.
+the patched copy of the tree. The make targets named in this section and the
+next are those of commit e224e1c, which ``make releases`` checks out to rebuild
+releases 1.0, 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
