@@ -50,3 +50,4 @@ release_1_2,release run,0.264,,0.051,,81,789928,32939,clean clone of 5c00ed5 wit
 gates_skew_0_3,routed report,-0.057,,0.076,,,,,first layout with 133 clock gates at a tree skew bound of 0.3 ns: gated branches skewed apart; 2365 hold cells (900 register to register and 954 between scan neighbours); IRQ output at 0.00 ns with the status registers 1.0 ns early
 gates_skew_0_15,routed report,0.250,,0.096,,,,,skew bound 0.15 ns and status registers 1.5 ns early: register spread 0.138 ns at the clock tree stage
 release_2_0_record,signoff --record,0.270,,0.089,0,0,757846,28761,release 2.0 at 4a275de's content: SIGNOFF OPEN on the mutant draw alone (25 of 30); core 22.66 mW of 63.53 mW; 1088 hold cells and 462 delay cells; register spread 0.201 ns
+drc_extra_2_0_dev,drc with extra rules,,,,,0,,,release 2.0 GDS of the final RTL before the bond pad pin label: 863 rules; no marker; no Slt.c.TM2 and no Pad.dR; 7696 s beside three other runs
