@@ -195,6 +195,27 @@ RTL freeze
 Release 2.0's RTL is frozen at commit f992d75, the last commit that changed
 ``rtl/``. The outline is release 1.2's, fixed.
 
+Earlier releases
+----------------
+
+``make releases`` ran once from a fresh clone of commit 0d32c96 with an empty
+HOME, beside the other runs of this record. It checked commit e224e1c out in
+``build/releases/tree``, ran that commit's own ``make signoff
+SIGNOFF_FLAGS=--release`` and its three hand-off targets, and compared the views
+with the committed manifests. It took 10,800 s::
+
+    SIGNOFF PASS decoupage: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS decoupage_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS decoupage_1_2: 30 passed; not applicable: lock, rebuilt, levels, faults
+    extra decks: drc open in 7993 s, 4 items, failed only under pending rows: rule/Pad.dR; no marker of Slt.c.TM2
+    releases: manifest_1_0 equal, 16 sums
+    releases: manifest_1_1 equal, 16 sums
+    releases: manifest_1_2 equal, 16 sums
+
+So every released design still rebuilds to its routed DEF, netlist and hand-off
+sums, with its own sign-off verdict. Release 1.2's 81 Pad.dR markers stand under
+that release's own pending row, as they did at its release.
+
 Release run
 -----------
 
