@@ -212,7 +212,10 @@ with the committed manifests. It took 10,800 s::
     releases: manifest_1_1 equal, 16 sums
     releases: manifest_1_2 equal, 16 sums
 
-So every released design still rebuilds to its routed DEF, netlist and hand-off
+A first try, at commit ea2a900, exported the commit with ``git archive`` and
+stopped at release 1.1, because that commit lays release 1.1's patched copy from
+the files that git lists, and the export had no repository. The target now
+checks the commit out as a clone. So every released design still rebuilds to its routed DEF, netlist and hand-off
 sums, with its own sign-off verdict. Release 1.2's 81 Pad.dR markers stand under
 that release's own pending row, as they did at its release.
 
