@@ -152,18 +152,22 @@ def main():
     report = json.loads(report_file.read_text())
 
     # Hold the sign-off run to the same layout
-    signed = [digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")]
-    if len(signed) != 1:
-        fail(f"{report_file} names {len(signed)} GDS files, not one")
+    # The run also reads the GDS of each macro that the layout draws itself (the bond pad), so the chip's GDS must be
+    # one of the files that it read.
+    signed = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".gds")}
+    if not signed:
+        fail(f"{report_file} names no GDS file")
     if not arguments.gds.is_file():
         fail(f"missing {arguments.gds}")
     digest = hashlib.sha256()
     with arguments.gds.open("rb") as layout:
         for block in iter(lambda: layout.read(1 << 20), b""):
             digest.update(block)
-    if digest.hexdigest() != signed[0]:
-        fail(f"the sign-off run read a GDS {signed[0][:12]}, not {arguments.gds} ({digest.hexdigest()[:12]})")
-    print(f"handoff compare: sign-off run {report['name']} read this layout, GDS {signed[0][:12]}")
+    read = [name for name, signed_digest in signed.items() if signed_digest == digest.hexdigest()]
+    if not read:
+        fail(f"the sign-off run read none of {arguments.gds} ({digest.hexdigest()[:12]}): it read "
+             + ", ".join(f"{name} {signed_digest[:12]}" for name, signed_digest in sorted(signed.items())))
+    print(f"handoff compare: sign-off run {report['name']} read this layout as {read[0]}, GDS {digest.hexdigest()[:12]}")
 
     spread = derate_spread(arguments.constraints)
     rows = []
