@@ -222,7 +222,42 @@ that release's own pending row, as they did at its release.
 Release run
 -----------
 
-The release run's results are given here once it has ended.
+A fresh clone of commit 4a275de, with an empty HOME and an empty build folder,
+ran ``make signoff SIGNOFF_FLAGS=--release`` in 7,321 s beside ``make releases``.
+It built the layout to the same routed DEF and netlist as release_2_0_record
+(SHA-256 b5714678... and 866adf9d...), ran the sign-off command under the
+release bars, the extra rule decks in their own run and every own check::
+
+    SIGNOFF FAIL decoupage (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: ... power_mw=63.528 period_ns=8.474 setup_slack_ns=0.2702 hold_slack_ns=0.089022 ... core_power_mw=22.66
+    extra decks: ran 863 KLayout rules, density; markers in build/signoff/decoupage_extra/drc
+    extra decks: drc pass in 6796 s, 3 items, failed only under pending rows: none; no marker of Slt.c.TM2, Pad.dR
+
+Every check passed but the mutant draw, which fails under the release bars
+because an open item may not stand there: record and goals included, with the
+figures of release_2_0_record. The lock check is not applicable outside the
+project's workspace, where the run at release_2_0_record passed it. Every own
+check passed, each with its bad input: the floorplan and constraint checks, the
+scan chains (1,782 to 1,783 flops, 25 lockup latches), the port clocks, the
+four-state reset, the supply shapes, the power at the slow and fast corners, the
+current density (worst 0.15 of the limit, a cell's Metal1 supply pin) and the
+gating report. The extra decks found no marker of any rule on release 2.0's GDS.
+
+The hand-off check compared the chip's GDS with the one GDS that the sign-off
+run had read, and the run now also reads the bond pad's GDS, so ``make handoff``
+stopped there. ``scripts/handoff_compare.py`` now looks for the chip's GDS among
+the files read (commit 30e4e36; a GDS that the run did not read fails). The clone
+was fast-forwarded to 30e4e36, which changes only that script and the CI target
+against 4a275de, so nothing was rebuilt, and ``make handoff`` then wrote release
+2.0's views in 38 s and passed their read-back::
+
+    pad table: 81 passed, 0 failed
+    lef check: 67 passed, 0 failed
+    handoff compare: sign-off run decoupage read this layout as build/flow/final.gds, GDS 518d0e2a5b84
+    handoff compare: 336 passed, 0 failed
+
+``runs/manifest_2_0.sha256`` holds the sums of the views, the routed DEF and the
+netlist.
 
 Not run or not met
 ------------------
