@@ -11,12 +11,17 @@ power grid script, and each bond pad is 70 x 60 um, so that its opening lies
 26.6 um or more from the seal ring (the kit's recommended 25 um, rule Pad.dR).
 Die, pad ring, pinout, pad order, core box, clocks and modes are release 1.2's.
 
-**Release 2.0 is not signed off.** Every check of the sign-off command passes
-but one: sign-off's own draw of mutants catches 25 of 30 on release 2.0's RTL,
-one short of its bar, and the locked testbench cannot reach the five survivors,
-which change no output under any input that the interface allows (see Status).
-The release run of commit 4a275de is described in
-[runs/release_2_0.rst](runs/release_2_0.rst).
+**Release 2.0 is not signed off.** A fresh clone of commit 4a275de, with an
+empty HOME and an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`
+in 7,321 s. Every check of the sign-off command passed but one: sign-off's own
+draw of mutants catches 25 of 30 on release 2.0's RTL, one short of its bar, and
+the locked testbench cannot reach the five survivors, which change no output
+under any input that the interface allows (see Status). The kit's extra rule
+decks, in a run of their own on the same GDS, found no marker (863 rules), every
+own check passed with its bad input, and `make handoff` wrote the views and
+passed their read-back ([runs/release_2_0.rst](runs/release_2_0.rst),
+[runs/manifest_2_0.sha256](runs/manifest_2_0.sha256)). `make releases` rebuilt
+releases 1.0, 1.1 and 1.2 to their manifests with SIGNOFF PASS.
 
 Decoupage-IRC is a video bridge chip on IHP SG13G2 that sits on the flex between
 an AR headset's video source and an XGA (1,024 x 768, 90 Hz) micro-OLED panel.
@@ -49,6 +54,8 @@ clock net of the chip.
 Every figure below comes from release 2.0's sign-off run with `--record` on
 commit 4a275de's content (run release_2_0_record in
 [runs/release_2_0.rst](runs/release_2_0.rst)), unless its row names another run.
+The release run of the same commit built the same routed DEF and netlist and gave
+the same figures.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
@@ -69,10 +76,12 @@ commit 4a275de's content (run release_2_0_record in
 | Static IR drop, each rail | within 3% (36 mV), fed at the supply pads | 2.27 mV (0.19%) on VSS, 1.75 mV on VDD, VDD fed on each slotted strip | ir |
 | Scan | four chains within 5% | 1,782, 1,783, 1,782, 1,782 flops, 25 lockup latches, every gate open in shift | `make scan-check` |
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
-| DRC and LVS | kit decks, no waiver | 0 markers with the main decks; the extra decks on release 2.0's GDS in a run of their own (see Status); LVS clean | drc, lvs, `make drc-extra` |
+| DRC and LVS | kit decks, no waiver | 0 markers with the main decks; 0 markers with the extra decks (863 rules, Pad.dR and Slt.c.TM2 among them) in their own run, run release_2_0; LVS clean | drc, lvs, `make drc-extra` |
 | Coverage | 90% of lines and branches, and no less than release 1.1's 98.8% and 97.1% | 98.9% of lines, 97.1% of branches | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open | mutants |
 | Gating | each unit equal to release 1.1 at its outputs; every gate closes in the workload | all six gated units proved; 133 gates in the layout, each closing | `make gating-proofs`, `make gating-report` |
+| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.15 of the technology LEF's limit, at the fast corner's current; the join strips 0.03 at most | `make current-density` |
+| Hand-off views | read back against sign-off | 336 port comparisons passed, pad table and LEF checked, run release_2_0 | `make handoff` |
 
 ## Status
 
@@ -132,8 +141,10 @@ commit 4a275de's content (run release_2_0_record in
   the fast corner and judges the kit's limits for 105 C.
 * The flex switching simulation and the SRAM views' -55 C fast corner stand as in
   release 1.0 ([doc/integration.rst](doc/integration.rst)).
-* The extra decks, the release run and the hand-off views: see
-  [runs/release_2_0.rst](runs/release_2_0.rst) for what ran and what passed.
+* The hand-off check stopped in the release run on the bond pad's GDS, which
+  the sign-off run now reads too. The script was mended in commit 30e4e36 and the
+  views were written in the same clone after a fast-forward to it, with no
+  rebuild.
 
 ## Using the repository
 
