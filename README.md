@@ -80,7 +80,7 @@ the same figures.
 | Coverage | 90% of lines and branches, and no less than release 1.1's 98.8% and 97.1% | 98.9% of lines, 97.1% of branches | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open | mutants |
 | Gating | each unit equal to release 1.1 at its outputs; every gate closes in the workload | all six gated units proved; 133 gates in the layout, each closing | `make gating-proofs`, `make gating-report` |
-| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.15 of the technology LEF's limit, at the fast corner's current; the join strips 0.03 at most | `make current-density` |
+| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.15 of the technology LEF's limit, at the fast corner's current; the join strips 0.009 at most (2.55 mA on 18.33 um) | `make current-density` |
 | Hand-off views | read back against sign-off | 336 port comparisons passed, pad table and LEF checked, run release_2_0 | `make handoff` |
 
 ## Status
