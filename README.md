@@ -158,7 +158,7 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (227 s from a clean clone of commit d390e93, beside a release run) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (132 s from a clean clone of commit 6991cbb, and 227 s at d390e93 beside a release run) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
