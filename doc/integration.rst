@@ -106,18 +106,30 @@ of the core, so the two drops do not add at one place, and even added they stay
 under 5 mV.
 
 ``make current-density`` (in ``supply.mk``) checks the supply grid of release
-2.0's routed layout against the technology LEF's current limits. It takes the
-current of every supply segment and via from the drop analysis of the sign-off run
-in ``build/signoff/decoupage``, and scales it to the corner that draws the most,
-from the power that ``make corner-power`` measures at the slow and fast corners.
-It also reports the current of each strip of the north joins and of each supply
-pad. ``make current-density-bad`` gives it a table in which one TopMetal2 segment
-carries 1 A, which must fail. ``make signoff`` runs these three targets as own
-checks. The kit gives those limits for 105 C, and it rates no supply pad cell. In
-release 1.2 the fast corner drew 1.116 times the typical core current, every
-segment and via lay at 0.22 of its limit at most (at a cell's own Metal1 supply
-pin), and the north VDD pads carried 7.5 to 13.5 mA each (run release_1_2).
-Release 2.0's figures are in the README's table.
+2.0's routed layout against the technology LEF's current limits at each corner.
+``make corner-power`` runs the sign-off command's power and drop analysis at the
+slow and fast corners, beside the sign-off run's own at the typical corner, and
+the check reads the current of every supply segment and via from each of the
+three. It also reports the current of each strip of the north joins and of each
+supply pad. ``make current-density-bad`` gives it a fast corner table in which
+one TopMetal2 segment carries 1 A, which must fail. ``make signoff`` runs these
+targets as own checks. The kit gives its limits for 105 C, so the slow corner
+(125 C) is judged against limits above its own, and it rates no supply pad
+cell. Release 2.0's figures, from the analyses of the layout of commit 4a275de's
+content:
+
+==================  ===========  ==================  =====================
+Corner              Core power   Drop, VDD and VSS   Worst of the limit
+==================  ===========  ==================  =====================
+typical, 1.20 V     22.66 mW     1.75 and 2.27 mV    0.134
+slow, 1.08 V        18.76 mW     1.60 and 2.08 mV    0.123
+fast, 1.32 V        27.96 mW     1.96 and 2.55 mV    0.148 (VSS)
+==================  ===========  ==================  =====================
+
+At the fast corner the north VDD join strips carry 2.55 mA at most, 0.009 of
+their limit. In release 1.2 the typical analysis was scaled by one factor to
+the fast corner, and every segment and via lay at 0.22 of its limit at most
+(run release_1_2).
 
 Board-level I/O timing
 ----------------------

@@ -80,7 +80,7 @@ the same figures.
 | Coverage | 90% of lines and branches, and no less than release 1.1's 98.8% and 97.1% | 98.9% of lines, 97.1% of branches | coverage |
 | Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open | mutants |
 | Gating | each unit equal to release 1.1 at its outputs; every gate closes in the workload | all six gated units proved; 133 gates in the layout, each closing | `make gating-proofs`, `make gating-report` |
-| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.15 of the technology LEF's limit, at the fast corner's current; the join strips 0.009 at most (2.55 mA on 18.33 um) | `make current-density` |
+| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.148 of the technology LEF's limit, in the fast corner's own drop analysis (0.134 typical, 0.123 slow); the join strips 0.009 at most (2.55 mA on 18.33 um); layout of 4a275de's content, analyses of this session's `make corner-power` | `make corner-power current-density` |
 | Hand-off views | read back against sign-off | 336 port comparisons passed, pad table and LEF checked, run release_2_0 | `make handoff` |
 
 ## Status
@@ -137,8 +137,6 @@ the same figures.
   between scan neighbours on different gated branches.
 * The four-state reset simulation reads the RTL and the synthesized netlist, not
   the routed one.
-* The current density check scales the typical drop analysis by one factor to
-  the fast corner and judges the kit's limits for 105 C.
 * The flex switching simulation and the SRAM views' -55 C fast corner stand as in
   release 1.0 ([doc/integration.rst](doc/integration.rst)).
 * The hand-off check stopped in the release run on the bond pad's GDS, which
