@@ -29,7 +29,8 @@ def read_draw(folder):
         notes = check.get("notes", [])
     except (ValueError, KeyError, TypeError) as error:
         fail(f"{report_path} cannot be read: {error}")
-    if check.get("status") not in ("pass", "fail"):
+    # A check that failed only under a pending row ends as open, and its items still say pass or fail
+    if check.get("status") not in ("pass", "fail", "open"):
         fail(f"{folder.name}: the mutant check ended as {check.get('status')}")
 
     counts = {}
