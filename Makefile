@@ -58,10 +58,11 @@ ci: ci-model
 # Whole chip and sign-off
 # The layout is built and signed off, and the extra rule decks start on its GDS in the background, in a configuration of
 # their own. The project's own checks follow: the floorplan and constraint checks, the scan chains on the final netlist,
-# the clocks at the port registers, the four-state reset simulation, the supply shapes against the slit rules, the
-# power at the slow and fast corners with the current density of the supply grid, and the gating report. Every one
-# runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to the sign-off command.
-OWN_CHECKS := flow-ci scan-check port-clocks reset-x supply-shapes supply-shapes-bad corner-power current-density \
+# the clocks at the port registers, the four-state reset simulation with its bad copy, the supply shapes against the
+# slit rules, the power and drop at the slow and fast corners with the current density of the supply grid, and the
+# gating report. Every one runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to the
+# sign-off command.
+OWN_CHECKS := flow-ci scan-check port-clocks reset-x reset-x-bad supply-shapes supply-shapes-bad corner-power current-density \
   current-density-bad gating-report
 SIGNOFF_FLAGS ?=
 EXTRA_CONFIG := signoff/decoupage_extra.toml

@@ -84,11 +84,19 @@ bench-simulator: $(BENCH_DIR)/simulator/files.f
 	done
 
 # Reset X check
-# check_reset_x.py writes the file list and runs reset-x-sim once for the RTL and once for the netlist.
-.PHONY: reset-x reset-x-sim
+# check_reset_x.py writes the file lists and runs reset-x-sim once each for the RTL, the synthesized netlist and the
+# routed netlist. reset-x-bad runs it on a copy of the routed netlist whose BIST_DONE flop has its reset pin tied off,
+# and passes only if that copy fails on BIST_DONE.
+RESET_X_DIR ?= build/reset_x
+RESET_X_NETLIST ?= build/synth/decoupage.v
+RESET_X_ROUTED ?= build/flow/final.v
+.PHONY: reset-x reset-x-bad reset-x-sim
 
 reset-x:
-	python3 scripts/check_reset_x.py
+	python3 scripts/check_reset_x.py --netlist $(RESET_X_NETLIST) --routed $(RESET_X_ROUTED) --work $(RESET_X_DIR)
+
+reset-x-bad:
+	python3 scripts/check_reset_x.py --bad --routed $(RESET_X_ROUTED) --work $(RESET_X_DIR)
 
 reset-x-sim:
 	@test -n '$(value simulate)' || (echo "reset-x: the simulator's command line, simulate, is missing from tools/tools.mk"; exit 1)

@@ -79,8 +79,8 @@ Command                                         Result
 ``make -f bench.mk bench``                      Runs every bench run of ``design.json``
                                                 in Verilator and in the simulator, and
                                                 prints each run's verdict and time
-``make -f bench.mk reset-x``                    Runs the reset X check on the RTL and
-                                                the synthesized netlist
+``make -f bench.mk reset-x``                    Runs the reset X check on the RTL, the
+                                                synthesized and the routed netlist
 ==============================================  ======================================
 
 The generator uses a fixed seed for each run, so it always writes the same files.
@@ -389,38 +389,42 @@ Reset X check
 -------------
 
 ``scripts/check_reset_x.py`` checks that the control outputs leave the unknown
-state at RESET_N. It simulates in four states, with no timing checks, first the RTL
-and then the synthesized netlist ``build/synth/decoupage.v``, with the kit's cell,
-pad and SRAM models (the pads with the direction fix of the bench, the SRAMs with
-``FUNCTIONAL``). Every register and every input starts unknown. The bench holds
-RESET_N low for 200 CLK_CORE cycles with both clocks running and TEST_MODE and
-SCAN_EN low, releases it, and runs 400 more cycles. It samples VOUT_DE, VOUT_LS,
-VOUT_FS, VOUT_CLK, BIST_DONE, BIST_FAIL and IRQ on every falling CLK_CORE edge from
-16 cycles into the reset and from 16 cycles after the release.
+state at RESET_N. It simulates in four states, with no timing checks, the RTL, the
+synthesized netlist ``build/synth/decoupage.v`` and the routed netlist
+``build/flow/final.v``, with the kit's cell, pad and SRAM models (the pads with the
+direction fix of the bench, the SRAMs with ``FUNCTIONAL``) and the bond pad model.
+Every register and every input starts unknown. The bench holds RESET_N low for 200
+CLK_CORE cycles with both clocks running, releases it, and runs 400 more cycles.
+TEST_MODE and SCAN_EN are held at the levels of the ``[[inserted]]`` entry of the
+sign-off configuration (both 0). It samples VOUT_DE, VOUT_LS, VOUT_FS, VOUT_CLK,
+BIST_DONE, BIST_FAIL and IRQ on every falling CLK_CORE edge from 16 cycles into the
+reset and from 16 cycles after the release.
 
 ============================================================  ===========================
 Command                                                       Result
 ============================================================  ===========================
-``make -f bench.mk reset-x``                                  RTL and netlist
-``python3 scripts/check_reset_x.py --netlist FILE``           RTL and another netlist
-``python3 scripts/check_reset_x.py --skip-rtl --netlist F``   That netlist only
+``make reset-x``                                              RTL and both netlists
+``make reset-x-bad``                                          The bad copy, which must fail
+``python3 scripts/check_reset_x.py --skip-routed``            RTL and synthesized netlist
+``python3 scripts/check_reset_x.py --skip-rtl --netlist F``   Another netlist as well
 ============================================================  ===========================
 
 The script prints the value of each output, its unknown samples in reset and after
 the release, and ends with ``reset_x: PASS`` or ``reset_x: FAIL`` (exit status 1). It
-takes the simulator's command line from ``tools/tools.mk`` through the
-``reset-x-sim`` target of ``bench.mk``. Synthesize first with ``make synth`` if the
-netlist is missing.
+also fails when a netlist is missing or its run stops before all seven outputs are
+reported. It takes the simulator's command line from ``tools/tools.mk`` through the
+``reset-x-sim`` target of ``bench.mk``, and writes to ``build/reset_x``.
 
-On the RTL and on the netlist all seven outputs read unknown before RESET_N and are
-known in every sample from then on. VOUT_CLK follows VIN_CLK, and the others are 0.
+On all three all seven outputs read unknown before RESET_N and are known in every
+sample from then on. VOUT_CLK follows VIN_CLK, and the others are 0.
 
-To see the check fail, make a copy of the netlist in ``build/verif/`` whose
-``u_core.u_mbist.bist_done`` flip-flop has its RESET_B pin tied to ``1'b1``, and run
-the script on it with ``--skip-rtl --netlist``. BIST_DONE then stays unknown in all
-184 samples in reset and all 384 after the release, and the script ends with
-``reset_x: FAIL``. The IRQ flip-flop is a poor choice for this, because its input is
-known once the flags are reset, so it recovers at the first clock.
+``make reset-x-bad`` copies the routed netlist with the RESET_B pin of the
+``u_core.u_mbist.bist_done`` flip-flop tied to ``1'b1``. BIST_DONE then stays
+unknown in all 184 samples in reset and all 384 after the release, and the target
+passes only when that output alone is unknown. The IRQ flip-flop is a poor choice
+for this, because its input is known once the flags are reset, so it recovers at
+the first clock. Because the cells switch in zero time, the check says nothing
+about races between clock branches.
 
 Readings of the specification
 -----------------------------
