@@ -225,17 +225,18 @@ on one VOUT_CLK edge. Their drivers draw the load current from the pad ring's
 IOVDD and IOVSS rails, which reach the board only through the three supply pairs
 of the flex edge, so the leads of the flex make the rails bounce and slow the
 outputs down. The rising edge of VOUT_CLK, on which the panel samples, comes at
-least 1.59 ns before a data change and 5.64 ns after it, and the bounce moves it
+least 1.51 ns before a data change and 5.65 ns after it, and the bounce moves it
 by 6 ps at most in the direction that costs margin.
 
-The figures below come from run flex_switching_1 (``make flex-switching``), a
-transistor-level simulation of the whole flex edge with the kit's IO cell
-netlists. Every output drives 10 pF on the board, the IO rails between the pads
-are the pad cells' own metal, and every supply and signal lead of the flex is an
-inductance L in series with 0.2 ohm. The board's supplies are ideal where the flex
-ends. The data outputs change together, at the latest time after VOUT_CLK at the
-slow corner and at the earliest at the fast one, and the delay change is counted
-against one output changing alone.
+The figures below come from run flex_switching_3 (``make flex-switching``) on
+release 2.0's pad table and bond pads, a transistor-level simulation of the whole
+flex edge with the kit's IO cell netlists. Every output drives 10 pF on the
+board, each bond pad adds 0.088 pF (its Metal2 plate of 70 x 60 um), the IO rails
+between the pads are the pad cells' own metal, and every supply and signal lead
+of the flex is an inductance L in series with 0.2 ohm. The board's supplies are
+ideal where the flex ends. The data outputs change together, at the latest time
+after VOUT_CLK at the slow corner and at the earliest at the fast one, and the
+delay change is counted against one output changing alone.
 
 The bounce in V at VIN_VS, the quiet input next to the outputs, is given below.
 Rising outputs pull IOVDD down and falling outputs lift IOVSS. The middle of the
@@ -245,52 +246,53 @@ VOUT_D[19], within 25 mV.
 ======  =================  ================  =================  ================
 L (nH)  IOVDD droop, slow  IOVSS rise, slow  IOVDD droop, fast  IOVSS rise, fast
 ======  =================  ================  =================  ================
-0.5     0.05               0.08              0.21               0.54
-1       0.09               0.16              0.36               0.89
-2       0.16               0.33              0.59               1.30
-3       0.22               0.46              0.81               1.52
+0.5     0.05               0.08              0.21               0.53
+1       0.09               0.16              0.36               0.88
+2       0.16               0.32              0.59               1.29
+3       0.22               0.46              0.81               1.51
 ======  =================  ================  =================  ================
 
 The delay changes and the margins left, in ns, are the worst of rising and
-falling outputs. Setup is checked at the slow corner against release 1.0's
-0.26 ns margin of the panel outputs (budget 7.12 ns against 6.86 ns under
-Board-level I/O timing), and hold at the fast corner against 0.54 ns.
+falling outputs. Setup is checked at the slow corner against release 2.0's
+0.27 ns margin of the panel outputs (budget 7.12 ns against 6.85 ns under
+Board-level I/O timing), and hold at the fast corner against 0.46 ns.
 
 ======  ===================  ===================  ======================  =================
 L (nH)  Latest output later  Setup margin left    Earliest output later   Hold margin left
         (slow)               (slow)               (fast)                  (fast)
 ======  ===================  ===================  ======================  =================
-0.5     0.05                 0.20                 0.03                    0.57
-1       0.08                 0.18                 0.05                    0.59
-2       0.12                 0.14                 0.10                    0.64
-3       0.16                 0.10                 0.16                    0.70
+0.5     0.05                 0.21                 0.03                    0.49
+1       0.07                 0.19                 0.05                    0.51
+2       0.12                 0.15                 0.10                    0.56
+3       0.15                 0.11                 0.16                    0.62
 ======  ===================  ===================  ======================  =================
 
 The input pads' receivers run from the core supply. Their trip point, from the
 kit's netlist, is 0.56 V at the slow corner and 0.61 V at the fast one, since the
 kit's Liberty gives only the pad levels of 0 and 3.3 V. No quiet input glitched in
-the simulation. A pad held low or high by the board moved by 0.11 V at most, and
-its core output by 1 mV. IOVSS dips at most 0.49 V below ground (fast corner,
-3 nH), which stays under the trip point even if the core ground followed IOVSS.
-At the panel, VOUT_CLK differs by up to 0.46 V from its waveform with one output
-changing (fast corner, 3 nH), and it crosses half of IOVDD no extra time.
+the simulation. A pad held low or high by the board moved by 0.10 V at most, and
+its core output by under 1 mV. IOVSS dips at most 0.49 V below ground (fast
+corner, 3 nH), which stays under the trip point even if the core ground followed
+IOVSS. At the panel, VOUT_CLK differs by up to 0.46 V from its waveform with one
+output changing (fast corner, 3 nH), and it crosses half of IOVDD no extra time.
 
 Three supply pairs therefore suffice for flex leads of up to 3 nH and 0.2 ohm
 each, and you must keep every IOVDD and IOVSS lead of the flex within that,
 because longer leads were not simulated. Each supply lead carries up to 0.24 A at
 the fast corner. The setup margin falls by about 0.04 ns for each nH, and the hold
-margin only grows. The bounce at the fast corner is large (IOVSS rises 0.89 V at
+margin only grows. The bounce at the fast corner is large (IOVSS rises 0.88 V at
 1 nH) partly because the kit's netlists give the ring almost no capacitance of its
 own. A capacitor between IOVDD and IOVSS on the flex beside the die lowers it, but
 the margins above do not need one. The simulation leaves out the mutual inductance
-of the leads and the substrate between IOVSS and the core ground.
+of the leads, the coupling between neighbouring bond pads and the substrate
+between IOVSS and the core ground.
 
-Run flex_switching_1 used release 1.0's pad table and 70 x 70 um bond pads, and
-release 1.0's window of the panel outputs. ``flex/flex_switching.toml`` now models
-the 70 x 60 um bond pad. The pad cells, their order and the IO rails are the same
-in release 2.0, but the delay changes must be counted against release 2.0's own
-panel margins. ``make flex-switching``, after ``make
-handoff``, repeats the simulation on release 2.0's pad table.
+Against run flex_switching_1, on release 1.0's 70 x 70 um bond pads (0.101 pF)
+and window, the delay changes moved by 2 ps at most and the bounce by 9 mV at
+most, mostly through the smaller bond pad. The margins left follow release 2.0's
+own margins, 0.01 ns more for setup and 0.08 ns less for hold. The decks take
+nothing from the bond pad's centre, because the 0.5 to 3 nH of each lead count
+the bond wire with the flex.
 
 SRAM timing views
 -----------------

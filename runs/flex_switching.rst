@@ -205,3 +205,184 @@ Commands
     cp -r build/flex_switching /tmp/fs_corrupt   # then one edit before each run below
     python3 scripts/flex_switching.py --config flex/flex_switching.toml --pads build/handoff/pads.csv \
       --out /tmp/fs_corrupt --no-run
+
+Release 2.0
+-----------
+
+Run flex_switching_3 repeated the simulation on release 2.0 with ``make
+flex-switching FLEX_SWITCHING_JOBS=3``, on the layout of commit f429aa4's content
+(the run started at fc311fb, and the commit between them changes no input of the
+layout or of this target), with the changes of this section not yet committed.
+``make handoff THREADS=3`` first wrote release 2.0's pad table from
+``build/flow/route.odb``, with ``-o`` on the final GDS and DEF so that make left
+the layout folder alone. All 16 sums of its manifest, the pad table's included,
+equal ``runs/manifest_2_0.sha256``, and its read-back passed::
+
+    pad table: 81 passed, 0 failed
+    lef check: 67 passed, 0 failed
+    handoff compare: 336 passed, 0 failed
+
+The 34 runs took 10 min 13 s on three single-threaded ngspice processes.
+After the run, an error message of the script and a field that it no longer
+used changed. The final script read the run's logs again with ``--no-run`` and
+wrote the same summary, its header line aside. Commit dc63544, which followed,
+changes no input of the layout or of this target either.
+
+What release 2.0 changes in the decks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==========================  ==========================  ==========================
+Input                       Run flex_switching_1        Run flex_switching_3
+==========================  ==========================  ==========================
+Pad table columns           x_um, y_um, net, pad, cell  number, edge, x_um, y_um,
+                                                        cell, net, instance,
+                                                        bond_x_um, bond_y_um
+South pad cells             62, x = 300 to 5,263 um     the same cells, order and
+                                                        centres
+Bond pad                    70 x 70 um, 0.1012 pF       70 x 60 um, 0.0876 pF
+Bond pad centre, south      y = 85.00 um                y = 90.00 um
+Latest data change, slow    6.86 ns, setup margin 0.26  6.85 ns, setup margin 0.27
+Earliest data change, fast  1.59 ns, hold margin 0.54   1.51 ns, hold margin 0.46
+==========================  ==========================  ==========================
+
+The script as committed could not read release 2.0's pad table, whose columns
+changed after run flex_switching_2, when the hand-off began to number the pads
+as the plan does::
+
+    flex switching: FAIL build/handoff/pads.csv: unparsed row 2
+
+It now takes each pad's instance name and its bond pad's centre, and fails
+unless every bond pad of the flex edge lies straight outside its pad, because
+the deck puts the bond pad's capacitance on the pad's node. The bond pad's
+capacitance now comes from its abstract (``FLEX_SWITCHING_BOND_PAD``, by default
+``build/flow/bond_pad/bondpad_70x60.lef``): the lowest plate of its pin, Metal2,
+with the technology LEF's area and edge capacitance over 70 x 60 um. Since the
+bond pad changed, the configuration had held a 64.81 um square of the same area
+(0.08761 pF), which no run had used. The decks that both versions write for the
+same pad table and window differ in that capacitance alone (0.08761 against
+0.08764 pF).
+
+The decks have no bond wire of their own. The 0.2 ohm and the 0.5 to 3 nH of
+each lead count the bond with the flex, and they are not derived from the
+geometry. On the south edge the opening's centre moved 3 um toward the pad cell
+(from y = 85 to 88 um), which lies far inside that range, so the decks take
+nothing from the bond pad's centre but the check above.
+
+The panel window is release 2.0's, from the integration notes under Board-level
+I/O timing (sign-off run ``decoupage`` on release 2.0). The delay changes are
+judged against its margins of 0.27 ns for setup and 0.46 ns for hold.
+
+Results
+^^^^^^^
+
+In the tables below the columns headed 1.0 give run flex_switching_1 and those
+headed 2.0 run flex_switching_3. Bounce in V at VIN_VS, with the peak current of
+one supply lead. In run flex_switching_3 the middle of the edge lies within 3 mV
+of VIN_VS, and the worst cell, still under VOUT_D[16] to VOUT_D[19], within
+25 mV.
+
+==========  ======  ============  ============  ============  ============
+Corner      L (nH)  Droop or      Droop or      Lead current  Lead current
+and edge            rise, 1.0     rise, 2.0     peak (A),     peak (A),
+                                                1.0           2.0
+==========  ======  ============  ============  ============  ============
+Slow rise   0.5     0.050         0.050         0.100         0.100
+            1       0.090         0.091         0.093         0.093
+            2       0.161         0.161         0.087         0.086
+            3       0.223         0.223         0.083         0.083
+Slow fall   0.5     0.080         0.080         0.102         0.102
+            1       0.161         0.158         0.095         0.095
+            2       0.326         0.321         0.090         0.090
+            3       0.464         0.459         0.088         0.088
+Fast rise   0.5     0.211         0.212         0.241         0.242
+            1       0.360         0.361         0.223         0.224
+            2       0.589         0.591         0.207         0.208
+            3       0.812         0.812         0.198         0.198
+Fast fall   0.5     0.535         0.529         0.235         0.236
+            1       0.894         0.885         0.226         0.226
+            2       1.297         1.290         0.220         0.220
+            3       1.522         1.515         0.213         0.213
+==========  ======  ============  ============  ============  ============
+
+Timing in ns. The delay change is that of the latest output at the slow corner
+and of the earliest at the fast one, and the margin left counts each release's
+own margin.
+
+==========  ======  ============  ============  ============  ============
+Corner      L (nH)  Delay change  Delay change  Margin left   Margin left
+and edge            1.0           2.0           1.0           2.0
+==========  ======  ============  ============  ============  ============
+Slow rise   0.5     +0.053        +0.054        0.201         0.211
+            1       +0.075        +0.075        0.179         0.190
+            2       +0.116        +0.116        0.140         0.150
+            3       +0.155        +0.155        0.101         0.112
+Slow fall   0.5     +0.039        +0.039        0.221         0.231
+            1       +0.047        +0.047        0.213         0.223
+            2       +0.066        +0.066        0.194         0.204
+            3       +0.089        +0.089        0.171         0.181
+Fast rise   0.5     +0.057        +0.057        0.596         0.516
+            1       +0.093        +0.093        0.632         0.552
+            2       +0.166        +0.167        0.704         0.624
+            3       +0.238        +0.236        0.776         0.692
+Fast fall   0.5     +0.027        +0.027        0.567         0.486
+            1       +0.049        +0.047        0.588         0.506
+            2       +0.101        +0.100        0.640         0.559
+            3       +0.159        +0.158        0.698         0.616
+==========  ======  ============  ============  ============  ============
+
+Every margin stays positive up to 3 nH, and the summary ends::
+
+    slow rise: setup margin positive over the whole range
+    slow fall: setup margin positive over the whole range
+    fast rise: hold margin positive over the whole range
+    fast fall: hold margin positive over the whole range
+
+The delay changes moved by 2 ps at most. The margins left moved by about the change
+of the margins themselves, up by 0.01 ns for setup and down by 0.08 ns for hold, and
+the least hold margin left is now 0.486 ns (fast fall, 0.5 nH). The VOUT_CLK edge
+of the check moved by 6 ps at most the costly way, as before. VOUT_CLK crossed
+half of IOVDD no extra time and no quiet input glitched. The largest pad
+excursion was 0.104 V (VIN_VS, held low, fast fall at 3 nH) against 0.113 V, the
+largest p2c excursion under 1 mV, the deepest IOVSS dip 0.486 V as before, and
+the largest VOUT_CLK noise 0.459 V against 0.463 V. The rails settle within a
+tenth of their peak 2.5 to 7.5 ns after the data edge.
+
+Run flex_switching_4 tells the two changes apart. It repeated run
+flex_switching_3 in 9 min 60 s with release 1.0's window and margins (6.86 and
+1.59 ns, 0.26 and 0.54 ns) in a copy of the configuration in the build folder,
+so that it differs from run flex_switching_1 in the pad table and the bond pad
+alone. Its delay changes lie within 1 ps of run flex_switching_3's and within
+2 ps of run flex_switching_1's, and its margins left within 3 ps of run
+flex_switching_1's. Its bounce lies within 1.5 mV of run flex_switching_3's but
+at the fast fall at 2 and 3 nH (1.296 and 1.520 V
+against 1.290 and 1.515 V), and its largest pad excursion is 0.104 V. The
+smaller bond pad therefore lowers the bounce by up to 9 mV (fast fall at 1 nH)
+and the quiet pad excursion by 9 mV, and the earlier data change at the fast
+corner lowers the IOVSS rise by about 6 mV more at 2 and 3 nH.
+
+Failure checks of the new inputs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each stopped before any deck with a nonzero exit, read with ``--no-run``:
+
+* A missing bond pad abstract: ``FAIL missing bond pad abstract .../missing.lef``.
+* A pad table with the bond pad of VOUT_D[5] moved 40 um along the edge:
+  ``FAIL ...: the bond pad of gen_vout_d[5].u_pad at (3342.00, 90.00) um is not
+  outside its pad at (3302.00, 210.00) um``.
+* The pad table in run flex_switching_1's columns: ``FAIL ...: unparsed row 2``.
+* A bond pad abstract without its pin shapes: ``FAIL ...: bondpad_70x60 has no
+  shape on its pin pad``.
+
+Not rerun
+^^^^^^^^^
+
+The failure checks of the model files and of the run's logs were not repeated,
+since the code that reads them did not change. The single-output runs with
+VOUT_D[0] or VOUT_FS alone were not repeated. The coupling between neighbouring
+bond pads, 10 um apart on six metal levels, is not in the decks, as in release
+1.0. Every omission listed under Not simulated still holds.
+
+Commands::
+
+    make -o build/flow/final.gds -o build/flow/final.def handoff THREADS=3
+    make flex-switching FLEX_SWITCHING_JOBS=3

@@ -145,6 +145,35 @@ def rail_resistance(widths, layers, where):
     return 1.0 / conductance
 
 
+def read_bond_pad(path, layers):
+    """Plate and capacitance of the bond pad from its abstract."""
+    if not path.is_file():
+        fail(f"missing bond pad abstract {path}")
+    macros = read_macros(path)
+    if len(macros) != 1:
+        fail(f"{path}: expected one macro, found {len(macros)}")
+    name, macro = next(iter(macros.items()))
+    shapes = macro["pins"].get("pad")
+    if not shapes:
+        fail(f"{path}: {name} has no shape on its pin pad")
+
+    # Take the lowest plate, which shields the plates above it from the substrate
+    plates = {shape[0] for shape in shapes}
+    lowest = next((layer for layer in layers if layer in plates), None)
+    if lowest is None:
+        fail(f"{path}: no layer of {name}'s pin is in the technology LEF")
+    rects = [shape[1:] for shape in shapes if shape[0] == lowest]
+    if len(rects) != 1:
+        fail(f"{path}: expected one {lowest} plate in {name}, found {len(rects)}")
+    x0, y0, x1, y1 = rects[0]
+    width, depth = x1 - x0, y1 - y0
+    values = layers[lowest]
+    if "cpersq" not in values or "edge" not in values:
+        fail(f"no capacitance for {lowest} in the technology LEF")
+    capacitance = values["cpersq"] * width * depth + values["edge"] * 2 * (width + depth)
+    return {"name": name, "layer": lowest, "width": width, "depth": depth, "pf": capacitance}
+
+
 def read_liberty_pad_levels(path):
     text = path.read_text()
     block = re.search(r"input_voltage\s*\(\s*pad\s*\)\s*\{(.*?)\}", text, re.DOTALL)
@@ -168,13 +197,20 @@ def read_edge(path, macros, filler):
     for row_number, row in enumerate(csv.DictReader(lines), 2):
         try:
             pads.append({"x": float(row["x_um"]), "y": float(row["y_um"]), "net": row["net"],
-                         "name": row["pad"], "cell": row["cell"]})
+                         "name": row["instance"], "cell": row["cell"],
+                         "bond_x": float(row["bond_x_um"]), "bond_y": float(row["bond_y_um"])})
         except (KeyError, TypeError, ValueError):
             fail(f"{path}: unparsed row {row_number}")
     if not pads:
         fail(f"{path}: no pads")
     south = min(pad["y"] for pad in pads)
     row = sorted((pad for pad in pads if abs(pad["y"] - south) < 1e-6), key=lambda pad: pad["x"])
+
+    # See that each bond pad lies straight outside its pad, since the deck puts it on the pad's node
+    for pad in row:
+        if abs(pad["bond_x"] - pad["x"]) > 0.005 or pad["bond_y"] >= pad["y"]:
+            fail(f"{path}: the bond pad of {pad['name']} at ({pad['bond_x']:.2f}, {pad['bond_y']:.2f}) um "
+                 f"is not outside its pad at ({pad['x']:.2f}, {pad['y']:.2f}) um")
     counts = {cell: sum(pad["cell"] == cell for pad in row) for cell in (INPUT_CELL, OUTPUT_CELL, IOVDD_CELL, IOVSS_CELL)}
     if min(counts.values()) == 0 or sum(counts.values()) != len(row):
         fail(f"{path}: unexpected cells on the flex edge {counts}")
@@ -196,7 +232,7 @@ def read_edge(path, macros, filler):
                               "cell": filler, "start": nodes[-1]["end"], "end": start, "x": nodes[-1]["end"] + gap / 2})
         kind = {INPUT_CELL: "input", OUTPUT_CELL: "output", IOVDD_CELL: "iovdd", IOVSS_CELL: "iovss"}[pad["cell"]]
         nodes.append({"kind": kind, "net": pad["net"], "name": pad["name"], "cell": pad["cell"],
-                      "start": start, "end": start + width, "x": pad["x"]})
+                      "start": start, "end": start + width, "x": pad["x"], "bond_y": pad["bond_y"]})
     for index, node in enumerate(nodes):
         node["index"] = index
     return nodes
@@ -592,12 +628,15 @@ def table(headings, body):
     return lines + [rule]
 
 
-def summarise(rows, trips, levels, config, nodes, layout, rails, bond_pad_pf, revision):
+def summarise(rows, trips, levels, config, nodes, layout, rails, bond_pad, revision):
     flex = config["flex"]
     pitch = next(node for node in nodes if node["kind"] == "output")
+    centres = sorted({node["bond_y"] for node in nodes if "bond_y" in node})
     lines = [f"Flex edge switching at {revision}", "",
              f"Flex per lead: {', '.join(f'{value} nH' for value in flex['inductance_nh'])}, "
-             f"{flex['resistance_ohm']} ohm. Bond pad {bond_pad_pf:.3f} pF. Load {config['board']['load_pf']} pF.",
+             f"{flex['resistance_ohm']} ohm. Load {config['board']['load_pf']} pF.",
+             f"Bond pad {bond_pad['name']}: {bond_pad['width']:g} x {bond_pad['depth']:g} um on {bond_pad['layer']}, "
+             f"{bond_pad['pf']:.4f} pF, centres at y = {', '.join(f'{centre:.2f}' for centre in centres)} um.",
              f"Rails per 80 um cell: IOVDD {rails[pitch['cell']]['iovdd'] * 80 * 1e3:.2f} mOhm, "
              f"IOVSS {rails[pitch['cell']]['iovss'] * 80 * 1e3:.2f} mOhm, "
              f"{len(nodes)} ladder nodes from x = {nodes[0]['start']:.0f} to {nodes[-1]['end']:.0f} um.",
@@ -656,6 +695,7 @@ def main():
     parser = argparse.ArgumentParser(description="Simultaneous switching on the flex edge")
     parser.add_argument("--config", type=Path, required=True)
     parser.add_argument("--pads", type=Path, required=True)
+    parser.add_argument("--bond-pad", type=Path, required=True, help="LEF abstract of the bond pad")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--models", help="ngspice model folder in place of the kit's")
@@ -678,16 +718,14 @@ def main():
     for cell in sorted({node["cell"] for node in nodes}):
         rails[cell] = {rail: rail_resistance(rail_widths(macros[cell], rail), layers, f"{cell} {rail}")
                        for rail in ("iovdd", "iovss")}
-    bond = layers.get(config["bond_pad"]["layer"], {})
-    if "cpersq" not in bond or "edge" not in bond:
-        fail(f"no capacitance for {config['bond_pad']['layer']} in the technology LEF")
-    size = config["bond_pad"]["size_um"]
-    bond_pad_pf = bond["cpersq"] * size * size + bond["edge"] * 4 * size
+    bond_pad = read_bond_pad(arguments.bond_pad, layers)
+    bond_pad_pf = bond_pad["pf"]
     layout = plan(nodes)
     levels = {name: read_liberty_pad_levels(kit.liberty / corner["liberty"])
               for name, corner in config["corners"].items()}
     say(f"{len(nodes)} cells on the flex edge, {len(layout['switching'])} outputs switching, "
-        f"{layout['single']['net']} alone, bond pad {bond_pad_pf:.3f} pF")
+        f"{layout['single']['net']} alone, bond pad {bond_pad['name']} {bond_pad['width']:g} x "
+        f"{bond_pad['depth']:g} um on {bond_pad['layer']}, {bond_pad_pf:.4f} pF")
 
     # Take the kit's diodes without the antenna diode's breakdown
     # With its 0.7 us transit time and soft breakdown, the darea model stops ngspice with
@@ -746,7 +784,7 @@ def main():
         writer = csv.DictWriter(handle, fieldnames=list(rows[0]))
         writer.writeheader()
         writer.writerows(rows)
-    summary = summarise(rows, trips, levels, config, nodes, layout, rails, bond_pad_pf, revision)
+    summary = summarise(rows, trips, levels, config, nodes, layout, rails, bond_pad, revision)
     (out / "summary.txt").write_text("\n".join(summary) + "\n")
     print("\n".join(summary))
     say(f"summary in {out / 'summary.txt'}")
