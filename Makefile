@@ -11,6 +11,7 @@ include gating.mk
 include tools/equivalence.mk
 include scan.mk
 include formal.mk
+include survivors.mk
 include flex_switching.mk
 include supply.mk
 include power.mk
