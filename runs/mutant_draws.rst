@@ -332,3 +332,49 @@ Open
   below 20,000 cycles.
 * No MBIST request is made during video, and no packet is sent during MBIST.
 * The new output checks judge VOUT at quarter-period points, not at every instant.
+
+Release 2.0
+-----------
+
+``make mutant-draws`` ran again on release 2.0's RTL (frozen at f992d75, gated
+clocks), on the content of commit fc311fb, two draws at a time with three cores
+each. The sign-off configuration lists the own draw's miss in ``signoff/pending``,
+so its check ends as open, and ``scripts/mutant_draws.py`` now reads that verdict
+too (commit dc63544). Five of the eight draws meet both bars::
+
+  mutant-draws: draw own: all 25 of 30, control 16 of 20, misses the bars
+  mutant-draws: draw 2: all 20 of 30, control 17 of 20, misses the bars
+  mutant-draws: draw 3: all 25 of 30, control 18 of 20, misses the bars
+  mutant-draws: draw 4: all 26 of 30, control 16 of 20, meets the bars
+  mutant-draws: 61 survivors written to build/mutant_draws/survivors.csv
+  mutant-draws: FAIL 3 draws miss the bars: own 2 3
+
+====  =======================  =======================
+Draw  Release 1.1 (after)      Release 2.0
+====  =======================  =======================
+own   26/30, 17/20 (meets)     25/30, 16/20 (misses)
+2     22/30, 17/20 (misses)    20/30, 17/20 (misses)
+3     27/30, 19/20 (meets)     25/30, 18/20 (misses)
+4     26/30, 15/20 (meets)     26/30, 16/20 (meets)
+5     28/30, 16/20 (meets)     26/30, 16/20 (meets)
+6     28/30, 16/20 (meets)     28/30, 17/20 (meets)
+7     28/30, 20/20 (meets)     28/30, 18/20 (meets)
+8     25/30, 15/20 (misses)    26/30, 15/20 (meets)
+====  =======================  =======================
+
+The gating added lines, and the draw follows each expression's text, so most draws
+changed. Five of the 61 survivors lie in logic that release 2.0 added: the offset
+capture flag (``correction_lanes.sv:391`` in the own draw and draw 3, and the flag
+inverted at ``:381`` in draw 2), the receive FIFO entry gate (``async_fifo.sv:72``,
+own) and the row request gate (``correction_lanes.sv:167``, own). The offset
+capture survives stuck and inverted because the macro holds its read data until
+the next read, so the capture register loads the same word in any cycle up to that
+read. The survivors at ``clock_gate.sv:10`` and ``clock_mux.sv:10`` (draws 2, 4, 5
+and 6) are the configuration unit's gates and the pixel clock multiplexer of
+release 1.1, whose clock pins the draw names by the core clock net, which the
+lanes' first gate now shares.
+
+The own draw's three survivors in the gating logic are proved under the chip's
+guarantees in ``runs/gating_survivors.rst``. The survivors of draws 2 to 8 were
+listed but not answered one by one on release 2.0. The testbench and its cases are
+locked for this release, so no new test was added for any of them.
