@@ -1,8 +1,10 @@
 # Mutant proofs
+# Each entry of formal/mutate.py names a line of release 2.0's RTL and its text, and a moved line stops the proof.
 
 FORMAL_DIR := build/formal
 MUTANT_PROOFS := trunk_331 trunk_288 trunk_301 estimator_189 panel_52 mbist_140 mbist_75 mbist_50 mbist_63 \
   config_235 config_252 config_209 config_245 lanes_150 lanes_154 lanes_162 lanes_162_right lanes_162_inverted
+LANE_LINE := 122
 
 .PHONY: mutant-proofs
 
@@ -18,9 +20,12 @@ mutant-proofs:
 	for lemma in stream config tables estimator window; do \
 	  python3 formal/prove_classifier.py $$lemma --build $(FORMAL_DIR) || status=1; \
 	done; \
-	echo "prove: lane_74, the lane's drop sum with bit 21 of its rail part forced high, by SAT"; \
-	yosys -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q "no model found: SUCCESS" $(FORMAL_DIR)/lane_74.log \
-	  && echo "prove: lane_74 PASS" || { echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; }; \
+	echo "prove: lane_74, the lane's drop sum at correction_lane.sv:$(LANE_LINE) with bit 21 of its rail part forced high, by SAT"; \
+	if ! grep -qxF "$$(sed -n $(LANE_LINE)p rtl/correction_lane.sv)" formal/lane_drop_top.sv; then \
+	  echo "prove: lane_74 FAIL, line $(LANE_LINE) of rtl/correction_lane.sv is not the sum in formal/lane_drop_top.sv"; status=1; \
+	elif yosys -s formal/lane_drop_top.ys > $(FORMAL_DIR)/lane_74.log 2>&1 && grep -q "no model found: SUCCESS" $(FORMAL_DIR)/lane_74.log; then \
+	  echo "prove: lane_74 PASS"; \
+	else echo "prove: lane_74 FAIL, see $(FORMAL_DIR)/lane_74.log"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "mutant-proofs: all proved"; else echo "mutant-proofs: FAIL"; fi; \
 	exit $$status
 

@@ -2,6 +2,7 @@
 
 module mbist_controller_view (
   input  logic       clock,
+  input  logic       scan_enable_internal,
   input  logic       rst_n,
   input  logic       request_raw,
   output logic       mbist_enable,
@@ -20,20 +21,21 @@ module mbist_controller_view (
   logic [8:0] mbist_address;
 
   mbist_controller u_controller (
-    .clock         (clock),
-    .rst_n         (rst_n),
-    .request_raw   (request_raw),
-    .mbist_enable  (mbist_enable),
-    .mbist_access  (mbist_access),
-    .mbist_write   (mbist_write),
-    .mbist_pattern (mbist_pattern),
-    .mbist_address (mbist_address),
-    .mbist_compare (mbist_compare),
-    .fail_flags    (fail_flags),
-    .datapath_hold (datapath_hold),
-    .show_flags    (show_flags),
-    .bist_done     (bist_done),
-    .bist_fail     (bist_fail)
+    .clock                (clock),
+    .scan_enable_internal (scan_enable_internal),
+    .rst_n                (rst_n),
+    .request_raw          (request_raw),
+    .mbist_enable         (mbist_enable),
+    .mbist_access         (mbist_access),
+    .mbist_write          (mbist_write),
+    .mbist_pattern        (mbist_pattern),
+    .mbist_address        (mbist_address),
+    .mbist_compare        (mbist_compare),
+    .fail_flags           (fail_flags),
+    .datapath_hold        (datapath_hold),
+    .show_flags           (show_flags),
+    .bist_done            (bist_done),
+    .bist_fail            (bist_fail)
   );
 
   // Show the bus address only in cycles whose access a port takes

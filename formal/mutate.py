@@ -8,62 +8,63 @@ import sys
 # Each mutant is the sign-off mutant of the same file and line, written back as source.
 # The text at the line is checked first, so a moved line fails instead of mutating something else.
 MUTANTS = {
-    "trunk_147": ("rtl/trunk_engine.sv", 153,
-                  "      end\n",
-                  "      end\n"
-                  "      total_address[1] <= ~(feed_write ? feed_row[2] : total_address[1]);\n"),
-    "trunk_288": ("rtl/trunk_engine.sv", 291,
+    # Bit 1 of the row-total address inverted. The bank port's gate loads the address only with a feed, so the bit
+    # no longer toggles between feeds as release 1.1's hold path let it.
+    "trunk_147": ("rtl/trunk_engine.sv", 168,
+                  "      total_address <= feed_row[9:1];\n",
+                  "      total_address <= feed_row[9:1] ^ 9'd2;\n"),
+    "trunk_288": ("rtl/trunk_engine.sv", 325,
                   "      restart <= 1'b0;\n",
                   ""),
-    "trunk_331": ("rtl/trunk_engine.sv", 332,
+    "trunk_331": ("rtl/trunk_engine.sv", 374,
                   "          trunk_right <= product_limited;\n",
                   "          trunk_right <= product_limited;\n"
                   "          product[24] <= 1'b1;\n"),
-    "trunk_331_condition": ("rtl/trunk_engine.sv", 331,
+    "trunk_331_condition": ("rtl/trunk_engine.sv", 373,
                             "        if (multiply_right) begin\n",
                             "        if (1'b1) begin\n"),
-    "lanes_150": ("rtl/correction_lanes.sv", 150,
+    "lanes_150": ("rtl/correction_lanes.sv", 161,
                   "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
                   "  assign start_right = pending_valid ? pending_right ^ 16'h0010 : trunk_right;\n"),
-    "lanes_154": ("rtl/correction_lanes.sv", 150,
+    "lanes_154": ("rtl/correction_lanes.sv", 161,
                   "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
                   "  assign start_right = pending_valid ? pending_right & ~16'h0020 : trunk_right;\n"),
-    "lanes_162": ("rtl/correction_lanes.sv", 166,
+    "lanes_162": ("rtl/correction_lanes.sv", 184,
                   "      pending_feed <= row_feed_left;\n",
                   ""),
-    # The condition of the held request, stuck at 1 or inverted for pending_right alone
+    # The condition of the held request, stuck at 1 or inverted for pending_right alone, behind the request gate
     "lanes_162_right": [
-    ("rtl/correction_lanes.sv", 161, "      pending_right <= '0;\n", ""),
-    ("rtl/correction_lanes.sv", 168, "      pending_right <= trunk_right;\n", ""),
-    ("rtl/correction_lanes.sv", 174, "  // Latch the row constants\n",
-     "  always_ff @(posedge clock or negedge rst_n)\n"
+    ("rtl/correction_lanes.sv", 179, "      pending_right <= '0;\n", ""),
+    ("rtl/correction_lanes.sv", 186, "      pending_right <= trunk_right;\n", ""),
+    ("rtl/correction_lanes.sv", 192, "  // Latch the row constants\n",
+     "  always_ff @(posedge request_clock or negedge rst_n)\n"
      "    if (!rst_n)\n"
      "      pending_right <= '0;\n"
      "    else if (1'b1)\n"
      "      pending_right <= trunk_right;\n\n"
      "  // Latch the row constants\n")],
     "lanes_162_inverted": [
-    ("rtl/correction_lanes.sv", 161, "      pending_right <= '0;\n", ""),
-    ("rtl/correction_lanes.sv", 168, "      pending_right <= trunk_right;\n", ""),
-    ("rtl/correction_lanes.sv", 174, "  // Latch the row constants\n",
-     "  always_ff @(posedge clock or negedge rst_n)\n"
+    ("rtl/correction_lanes.sv", 179, "      pending_right <= '0;\n", ""),
+    ("rtl/correction_lanes.sv", 186, "      pending_right <= trunk_right;\n", ""),
+    ("rtl/correction_lanes.sv", 192, "  // Latch the row constants\n",
+     "  always_ff @(posedge request_clock or negedge rst_n)\n"
      "    if (!rst_n)\n"
      "      pending_right <= '0;\n"
      "    else if (!(row_ready && (pending_valid || !row_idle)))\n"
      "      pending_right <= trunk_right;\n\n"
      "  // Latch the row constants\n")],
-    "lanes_150_live": ("rtl/correction_lanes.sv", 150,
+    "lanes_150_live": ("rtl/correction_lanes.sv", 161,
                        "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
                        "  assign start_right = pending_valid ? pending_right : trunk_right ^ 16'h0010;\n"),
-    "config_235": ("rtl/config_unit.sv", 235,
+    "config_235": ("rtl/config_unit.sv", 239,
                    "  assign issue_free = ~(lut_write_valid & ~lut_write_ready) & ~(offset_write_valid & ~offset_write_ready);\n",
                    "  assign issue_free = ~(lut_write_valid & ~lut_write_ready);\n"),
-    "config_252": ("rtl/config_unit.sv", 259,
+    "config_252": ("rtl/config_unit.sv", 263,
                    "    end\n",
                    "    end else begin\n"
                    "      write_index[9] <= 1'b0;\n"
                    "    end\n"),
-    "config_252_issue": ("rtl/config_unit.sv", 254,
+    "config_252_issue": ("rtl/config_unit.sv", 258,
                          "      write_index <= write_index + 10'd1;\n",
                          "      write_index <= (write_index + 10'd1) & 10'h1FF;\n"),
     # Bad inputs of the proofs' assumption checks, each breaking one assumption
@@ -91,45 +92,46 @@ MUTANTS = {
     "assume_march": ("rtl/decoupage_core.sv", 413,
                      "    .rst_n          (core_por_rst_n),\n",
                      "    .rst_n          (core_por_rst_n & ~(mbist_access & (mbist_address == 9'd100))),\n"),
-    "config_209": [("rtl/config_unit.sv", 209, "      decide_crc_match <= 1'b0;\n", ""),
-                   ("rtl/config_unit.sv", 215, "        decide_crc_match <= crc_match;\n", ""),
-                   ("rtl/config_unit.sv", 220, "  // Decide on the packet\n",
+    "config_209": [("rtl/config_unit.sv", 211, "      decide_crc_match <= 1'b0;\n", ""),
+                   ("rtl/config_unit.sv", 217, "        decide_crc_match <= crc_match;\n", ""),
+                   ("rtl/config_unit.sv", 222, "  // Decide on the packet\n",
                     "  always_ff @(posedge clock)\n"
                     "    if (check_packet)\n"
                     "      decide_crc_match <= crc_match;\n\n"
                     "  // Decide on the packet\n")],
-    "config_245": [("rtl/config_unit.sv", 240, "      write_target <= TARGET_REGISTERS;\n", ""),
-                   ("rtl/config_unit.sv", 247,
+    "config_245": [("rtl/config_unit.sv", 244, "      write_target <= TARGET_REGISTERS;\n", ""),
+                   ("rtl/config_unit.sv", 251,
                     "      write_target <= registers_valid ? TARGET_REGISTERS : (table_valid ? TARGET_TABLE : TARGET_OFFSETS);\n",
                     ""),
-                   ("rtl/config_unit.sv", 262, "  // Issue one payload word\n",
+                   ("rtl/config_unit.sv", 266, "  // Issue one payload word\n",
                     "  always_ff @(posedge clock or negedge rst_n)\n"
                     "    if (!rst_n)\n"
                     "      write_target <= TARGET_REGISTERS;\n"
                     "    else\n"
                     "      write_target <= registers_valid ? TARGET_REGISTERS : (table_valid ? TARGET_TABLE : TARGET_OFFSETS);\n\n"
                     "  // Issue one payload word\n")],
-    "config_302": ("rtl/config_unit.sv", 304,
+    "config_302": ("rtl/config_unit.sv", 308,
                    "        reset_hold <= 2'd3;\n",
                    "        reset_hold <= 2'd2;\n"),
     "classifier_49": ("rtl/stream_classifier.sv", 49,
                       "    take_word = fifo_valid & entry_word;\n",
                       "    take_word = fifo_valid;\n"),
     # A mutant of several lines is a list of edits of one file
-    "trunk_301": [("rtl/trunk_engine.sv", 298,
+    # The gain shift keeps its gated clock without a reset
+    "trunk_301": [("rtl/trunk_engine.sv", 332,
                    "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n",
-                   "  always @(posedge clock)\n"
+                   "  always @(posedge multiply_clock)\n"
                    "    if (restart)\n"
                    "      gain_shift <= trunk_gain;\n"
                    "    else if (multiply_step)\n"
                    "      gain_shift <= {gain_shift[0], gain_shift[15:1]};\n\n"
                    "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n"),
-                  ("rtl/trunk_engine.sv", 306, "      gain_shift <= 16'd0;\n", ""),
-                  ("rtl/trunk_engine.sv", 315, "      gain_shift <= trunk_gain;\n", ""),
-                  ("rtl/trunk_engine.sv", 323, "        gain_shift <= {gain_shift[0], gain_shift[15:1]};\n", "")],
-    "estimator_189": [("rtl/current_estimator.sv", 209, "      d_first <= 1'b0;\n", ""),
-                      ("rtl/current_estimator.sv", 234, "      d_first <= c_first;\n", ""),
-                      ("rtl/current_estimator.sv", 245,
+                  ("rtl/trunk_engine.sv", 348, "      gain_shift <= 16'd0;\n", ""),
+                  ("rtl/trunk_engine.sv", 357, "      gain_shift <= trunk_gain;\n", ""),
+                  ("rtl/trunk_engine.sv", 365, "        gain_shift <= {gain_shift[0], gain_shift[15:1]};\n", "")],
+    "estimator_189": [("rtl/current_estimator.sv", 258, "      d_first <= 1'b0;\n", ""),
+                      ("rtl/current_estimator.sv", 275, "      d_first <= c_first;\n", ""),
+                      ("rtl/current_estimator.sv", 337,
                        "  // Accumulate the row total and the sum of its prefix sums. With 1,024\n",
                        "  always @(posedge clock)\n"
                        "    d_first <= c_first;\n\n"
@@ -155,7 +157,7 @@ MUTANTS = {
                  ("rtl/panel_tx.sv", 57, "      if (second_half) begin\n", ""),
                  ("rtl/panel_tx.sv", 58, "        pair_count <= pair_count + 9'd1;\n", ""),
                  ("rtl/panel_tx.sv", 59, "      end\n", "")],
-    "mbist_140": ("rtl/mbist_controller.sv", 148,
+    "mbist_140": ("rtl/mbist_controller.sv", 158,
                   "    end\n",
                   "    end else if (state == MARCH) begin\n"
                   "      address <= next_start;\n"
@@ -182,7 +184,7 @@ READ_ISSUED_PROCESS = ("  always_ff @(posedge clock)\n"
 
 def find_line(lines, line, old, follow):
     """Index of the edited line, or with follow the nearest line within 12 that reads the same, if one is nearest"""
-    if lines[line - 1] == old or not follow:
+    if line > len(lines) or lines[line - 1] == old or not follow:
         return line - 1
     found = sorted((abs(index - line + 1), index) for index in range(max(0, line - 13), min(len(lines), line + 12))
                    if lines[index] == old)
@@ -199,6 +201,8 @@ def apply(name, source_root, out_root, follow=False):
     # Follow a line that a patch has moved, as in release 1.1's copy
     indices = [find_line(lines, line, old, follow) for _, line, old, _ in edits]
     for (_, line, old, new), index in zip(edits, indices):
+        if index >= len(lines):
+            raise SystemExit("mutate: %s has %d lines, so no line %d reads %r" % (path, len(lines), line, old))
         if lines[index] != old:
             raise SystemExit("mutate: %s line %d reads %r, not %r" % (path, line, lines[index], old))
         lines[index] = new

@@ -16,13 +16,13 @@ import mutate  # noqa: E402
 # their outputs become inputs shared by both copies and their inputs become compared outputs.
 # Registers of both copies are compared as well, all but the mutated one, so that induction needs no
 # invariant of its own for them.
-TRUNK_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/trunk_engine.sv"]
+TRUNK_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/clock_gate.sv", "rtl/trunk_engine.sv"]
 # A view, bound into both copies, shows a mutated register only where the design reads it.
-PRODUCT_VIEW = (["formal/trunk_product_view.sv"], ["u_product_view.live_product"])
+PRODUCT_VIEW = (["formal/trunk_product_view.sv"], ["u_product_view.live_product"], ("ungate",))
 # The MBIST controller's view shows the bus address only with an access, and the word address only up to the end of
 # the March. The table port's view puts its power-on reset synchronizer in front, with TEST_MODE low.
-CONTROLLER_FILES = ["rtl/sync_cell.sv", "rtl/mbist_controller.sv"]
-CONTROLLER_VIEW = (["formal/mbist_controller_view.sv"], ["u_controller.u_address_view.live_address"])
+CONTROLLER_FILES = ["rtl/sync_cell.sv", "rtl/clock_gate.sv", "rtl/mbist_controller.sv"]
+CONTROLLER_VIEW = (["formal/mbist_controller_view.sv"], ["u_controller.u_address_view.live_address"], ("ungate",))
 PORT_FILES = ["rtl/reset_sync.sv", "rtl/mbist_port.sv"]
 PORT_VIEW = (["formal/mbist_port_view.sv"], [])
 # The offsets port's view adds its macro's read register over a stored word that both copies share, and shows the read
@@ -32,7 +32,8 @@ MACRO_VIEW = (["formal/mbist_macro_view.sv"], [])
 # A view with the option "assume" states what the rest of the chip guarantees at the unit's ports, and its assertions
 # are the invariants that follow, proved with the rest. Such a proof holds only where the chip keeps the assumptions,
 # and the bench runs check them on the chip with formal/assumption_checks.sv. The option "ungate" turns the unit's
-# clock gates into register enables (formal/ungate.py).
+# clock gates into register enables (formal/ungate.py). Every gated unit takes it, and the test enable of its gates
+# stays a free input shared by both copies unless a view assumes it low.
 CONFIG_FILES = ["rtl/sync_cell.sv", "rtl/clock_gate.sv", "rtl/stream_classifier.sv", "rtl/config_unit.sv",
                 "formal/config_path.sv"]
 # The view's own copy of the write index is the mutated register under another name
@@ -45,12 +46,13 @@ PROOFS = {
     "mbist_50": ("mbist_port_macro_view", ["rtl/mbist_port.sv"], "mbist_50", "*bist_read_*", MACRO_VIEW),
     "mbist_63": ("mbist_port_macro_view", ["rtl/mbist_port.sv"], "mbist_63", "*bist_read_*", MACRO_VIEW),
     "trunk_331": ("trunk_engine", TRUNK_FILES, "trunk_331", "product", PRODUCT_VIEW),
-    "trunk_288": ("trunk_engine", TRUNK_FILES, "trunk_288", "restart", ([], [])),
+    "trunk_288": ("trunk_engine", TRUNK_FILES, "trunk_288", "restart", ([], [], ("ungate",))),
     "trunk_331_condition": ("trunk_engine", TRUNK_FILES, "trunk_331_condition", "product", PRODUCT_VIEW),
     "trunk_301": ("trunk_engine", TRUNK_FILES, "trunk_301", "gain_shift",
-                  (["formal/gain_shift_view.sv"], ["u_gain_shift_view.live_gain_shift"])),
-    "estimator_189": ("current_estimator", ["rtl/mbist_port.sv", "rtl/sram_256x16.sv", "rtl/current_estimator.sv"],
-                      "estimator_189", "d_first", ([], [])),
+                  (["formal/gain_shift_view.sv"], ["u_gain_shift_view.live_gain_shift"], ("ungate",))),
+    "estimator_189": ("current_estimator", ["rtl/mbist_port.sv", "rtl/sram_256x16.sv", "rtl/clock_gate.sv",
+                                            "rtl/current_estimator.sv"],
+                      "estimator_189", "d_first", ([], [], ("ungate",))),
     "config_235": ("config_path", CONFIG_FILES, "config_235", "u_config.issue_free", CONFIG_VIEW),
     "config_252": ("config_path", CONFIG_FILES, "config_252", CONFIG_INDEX, CONFIG_VIEW),
     "config_209": ("config_path", CONFIG_FILES, "config_209", "u_config.decide_crc_match", CONFIG_VIEW),
@@ -64,7 +66,8 @@ PROOFS = {
 # assumptions. A lemma proves first, on the RTL and on the mutant copy, that the register never leaves its one value.
 # The register is then tied to that value in both copies, and Yosys's equivalence passes prove the copies equal with
 # every register matched by name, which wide multipliers leave to structure rather than to the solver.
-LANES_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/correction_lane.sv", "rtl/correction_lanes.sv"]
+LANES_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/clock_gate.sv", "rtl/correction_lane.sv",
+               "rtl/correction_lanes.sv"]
 TIED = {
     "lanes_150": ("correction_lanes", LANES_FILES, "lanes_150", "formal/lanes_idle_view.sv", "pending_valid", "1'b0"),
     "lanes_154": ("correction_lanes", LANES_FILES, "lanes_154", "formal/lanes_idle_view.sv", "pending_valid", "1'b0"),
@@ -120,8 +123,9 @@ def ungated(top, files, view, work, name):
 
 
 def read_side(source, name, top, mutated, view):
+    # Leave out the mutated register with every wire that aliases it, such as a view's input
     commands = source + ["expose -evert t:RM_*",
-                         "expose -dff w:* %s" % " ".join("w:%s %%d" % wire for wire in mutated.split())]
+                         "expose -dff w:* %s" % " ".join("w:%s %%a %%d" % wire for wire in mutated.split())]
     for wire in view[1]:
         commands += ["select -assert-any w:%s" % wire, "expose w:%s" % wire]
     commands += ["rename %s %s" % (top, name), "setattr -mod -unset top %s" % name]
@@ -165,19 +169,19 @@ def prove_tied(name, arguments, work):
     changed = mutate.apply(mutant, ".", copy, arguments.follow)
     mutant_files = [os.path.join(copy, path) if path == changed else path for path in files]
     print("prove: %s, mutant %s in %s, %s tied to %s" % (name, mutant, changed, register, value), flush=True)
-    boxes = "read_verilog -sv -lib %s" % os.path.join(HERE, "macros.v")
 
     # Prove the lemma on both copies, with only the view's assertions as outputs
     for side, side_files in (("gold", files), ("gate", mutant_files)):
-        script = [boxes,
-                  "read_slang --top %s -j 1 %s" % (top, " ".join(side_files + [view])),
-                  "proc",
-                  "flatten",
-                  "delete -output %s" % top,
-                  "opt_clean",
-                  "setundef -init -zero",
-                  "rename %s miter" % top,
-                  "write_rtlil %s" % os.path.join(work, "lemma_%s.il" % side)]
+        source = ungated(top, side_files, ([view], [], ("assume",)), work, "lemma_%s_read" % side)
+        if source is None:
+            print("prove: %s FAIL, the lemma's %s copy did not build without clock gates" % (name, side))
+            return 1
+        script = source + ["delete -output %s" % top,
+                           "opt_clean",
+                           "check -assert",
+                           "setundef -init -zero",
+                           "rename %s miter" % top,
+                           "write_rtlil %s" % os.path.join(work, "lemma_%s.il" % side)]
         if not run_yosys(work, "lemma_%s" % side, script):
             print("prove: %s FAIL, the lemma's %s copy did not build" % (name, side))
             return 1
@@ -188,22 +192,24 @@ def prove_tied(name, arguments, work):
             return 1
 
     # Tie the register in both copies and prove them equal
-    def read_tied(side, side_files):
-        return [boxes,
-                "read_slang --top %s -j 1 --ignore-assertions %s" % (top, " ".join(side_files)),
-                "proc",
-                "flatten",
-                "expose -evert t:RM_* t:sg13g2_*",
-                "cd %s" % top,
-                "delete w:%s %%ci1:+$adff,$aldff,$dff w:%s %%d" % (register, register),
-                "select -assert-none w:%s %%ci1 w:%s %%d" % (register, register),
-                "connect -set %s %s" % (register, value),
-                "cd ..",
-                # Drop the logic that only the tied register's other value reads
-                "opt_expr",
-                "opt_clean -purge",
-                "rename %s %s" % (top, side)]
-    script = (read_tied("gold", files) + ["design -stash original"] + read_tied("gate", mutant_files)
+    def read_tied(side, source):
+        return source + ["expose -evert t:RM_* t:sg13g2_*",
+                         "cd %s" % top,
+                         "delete w:%s %%ci1:+$adff,$aldff,$dff,$adffe,$aldffe,$dffe w:%s %%d" % (register, register),
+                         "select -assert-none w:%s %%ci1 w:%s %%d" % (register, register),
+                         "connect -set %s %s" % (register, value),
+                         "cd ..",
+                         # Drop the logic that only the tied register's other value reads
+                         "opt_expr",
+                         "opt_clean -purge",
+                         "check -assert",
+                         "rename %s %s" % (top, side)]
+    sources = [ungated(top, side_files, ([], []), work, "tied_%s_read" % side)
+               for side, side_files in (("gold", files), ("gate", mutant_files))]
+    if None in sources:
+        print("prove: %s FAIL, a tied copy did not build without clock gates (see %s)" % (name, work))
+        return 1
+    script = (read_tied("gold", sources[0]) + ["design -stash original"] + read_tied("gate", sources[1])
               + ["design -copy-from original -as gold gold",
                  "async2sync",
                  "equiv_make gold gate equiv",
@@ -259,6 +265,8 @@ def main():
               + ["design -copy-from original -as gold gold",
                  "miter -equiv -flatten -make_assert gold gate miter",
                  "hierarchy -top miter",
+                 # Stop on a port left open, which each copy would take as a free input of its own
+                 "check -assert",
                  "setundef -init -zero",
                  "write_rtlil %s" % os.path.join(work, "miter.il")])
     with open(os.path.join(work, "miter.ys"), "w") as handle:

@@ -2,6 +2,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import signal
 import subprocess
@@ -29,17 +30,18 @@ import mutate  # noqa: E402
 # partner, and a BIST read takes both copies' words at one address. With that address tracked, both words are in the
 # pair, so the read registers differ after the read. Functional reads at two addresses in that order differ in their
 # access views. The checks of the pair that the top selects are further assertions and cannot hide a difference.
-CONTROLLER = ["rtl/sync_cell.sv", "rtl/mbist_controller.sv"]
-FILES = ["formal/trunk_bank_model.sv", "rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/trunk_engine.sv"]
+CONTROLLER = ["rtl/sync_cell.sv", "rtl/clock_gate.sv", "rtl/mbist_controller.sv"]
+FILES = ["formal/trunk_bank_model.sv", "rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/clock_gate.sv",
+         "rtl/trunk_engine.sv"]
 MUTATED = "total_address"
 SHARED = ["tracked_address", "free_word", "check_order", "check_place", "check_known", "check_zero"]
 
 # Copies that the proof must refuse: bit 1 inverted only for the bank that is written, so the previous frame's
 # bank is read at other rows than it was written at
 mutate.MUTANTS["trunk_147_writes"] = [
-    ("rtl/trunk_engine.sv", 162, "    .address(total_address),\n",
-     "    .address(total_address ^ {7'd0, total_write[0], 1'b0}),\n"),
     ("rtl/trunk_engine.sv", 180, "    .address(total_address),\n",
+     "    .address(total_address ^ {7'd0, total_write[0], 1'b0}),\n"),
+    ("rtl/trunk_engine.sv", 198, "    .address(total_address),\n",
      "    .address(total_address ^ {7'd0, total_write[1], 1'b0}),\n")]
 
 SBY = """[options]
@@ -58,8 +60,9 @@ miter.il
 """
 
 
-def read_side(files, name, flip, views):
-    commands = ["read_slang --top trunk_engine -j 1 -D ADDRESS_FLIP=9'd%d %s" % (flip, " ".join(files)),
+def read_side(files, name, flip, views, cell):
+    commands = ["read_verilog -sv -lib %s" % cell,
+                "read_slang --top trunk_engine -j 1 -D ADDRESS_FLIP=9'd%d %s" % (flip, " ".join(files)),
                 "proc",
                 "flatten",
                 "cd trunk_engine"]
@@ -101,14 +104,21 @@ def main():
     print("prove: %s, mutant %s in %s, model address inverted by %d" % (name, arguments.mutant, changed,
                                                                         arguments.flip), flush=True)
 
+    # Take the clock gate cell's box alone, because the bank model stands in for the macros' boxes
+    with open(os.path.join(HERE, "macros.v")) as handle:
+        box = re.search(r"module sg13g2_slgcp_1 \(.*?endmodule\n", handle.read(), re.S).group(0)
+    cell = os.path.join(work, "gate_cell.v")
+    with open(cell, "w") as handle:
+        handle.write(box)
+
     # Build the miter, both copies and both banks from a start of zeros
     views = ["access_view"]
     if arguments.unchecked:
         print("prove: %s leaves the pair views out" % name, flush=True)
     else:
         views += ["order_view", "place_view"]
-    script = (read_side(gold_files, "gold", 0, views) + ["design -stash original"]
-              + read_side(gate_files, "gate", arguments.flip, views)
+    script = (read_side(gold_files, "gold", 0, views, cell) + ["design -stash original"]
+              + read_side(gate_files, "gate", arguments.flip, views, cell)
               + ["design -copy-from original -as gold gold",
                  "miter -equiv -flatten -make_assert gold gate miter",
                  "read_slang --top mbist_controller -j 1 %s" % " ".join(os.path.join(ROOT, path) for path in CONTROLLER),
@@ -121,14 +131,37 @@ def main():
                  "hierarchy -top trunk_address_top",
                  "proc",
                  "flatten",
-                 "setundef -init -zero",
-                 "write_rtlil %s" % os.path.join(work, "miter.il")])
+                 "opt_clean",
+                 "write_json %s" % os.path.join(work, "gated.json")])
     with open(os.path.join(work, "miter.ys"), "w") as handle:
         handle.write("\n".join(script) + "\n")
     with open(os.path.join(work, "miter.log"), "w") as log:
         built = subprocess.run(["yosys", "-q", "-s", os.path.join(work, "miter.ys")], stdout=log, stderr=subprocess.STDOUT)
     if built.returncode != 0:
         print("prove: %s FAIL, the miter did not build (see %s/miter.log)" % (name, work))
+        return 1
+
+    # Make the clock gates of the engine and the controller register enables
+    with open(os.path.join(work, "ungate.log"), "w") as log:
+        ungated = subprocess.run([sys.executable, os.path.join(HERE, "ungate.py"), os.path.join(work, "gated.json"),
+                                  os.path.join(work, "miter.json")], stdout=log, stderr=subprocess.STDOUT)
+    with open(os.path.join(work, "ungate.log")) as handle:
+        print("prove: %s, %s" % (name, handle.read().strip()), flush=True)
+    if ungated.returncode != 0:
+        print("prove: %s FAIL, a clock gate was left (see %s/ungate.log)" % (name, work))
+        return 1
+    script = ["read_json %s" % os.path.join(work, "miter.json"),
+              "hierarchy -top trunk_address_top",
+              "check -assert",
+              "setundef -init -zero",
+              "write_rtlil %s" % os.path.join(work, "miter.il")]
+    with open(os.path.join(work, "enables.ys"), "w") as handle:
+        handle.write("\n".join(script) + "\n")
+    with open(os.path.join(work, "enables.log"), "w") as log:
+        built = subprocess.run(["yosys", "-q", "-s", os.path.join(work, "enables.ys")], stdout=log,
+                               stderr=subprocess.STDOUT)
+    if built.returncode != 0:
+        print("prove: %s FAIL, the miter with register enables did not build (see %s/enables.log)" % (name, work))
         return 1
 
     # Prove, and take nothing but PASS as a pass

@@ -162,6 +162,8 @@ def main():
               "proc",
               "flatten",
               "opt_clean",
+              # Stop on a port left open, such as a scan enable that a copy's unit would take as a free input
+              "check -assert",
               "setundef -init -zero",
               "write_rtlil %s" % os.path.join(work, "gated.il")]
     with open(os.path.join(work, "block.ys"), "w") as handle:

@@ -55,11 +55,14 @@ def build(name, patch, folder):
         else:
             shutil.copy2(source, target)
 
+    # Apply each patch at its own lines, with no fuzz, so that a moved line fails instead of changing other code
     for patch_file in [patch]:
-        status = run_command(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-i", str(patch_file)], folder,
-                             folder / f"patch_{patch_file.stem}.log")
+        log = folder / f"patch_{patch_file.stem}.log"
+        status = run_command(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-i", str(patch_file)], folder, log)
         if status != 0:
-            return f"{patch_file.name} does not apply (see {folder}/patch_{patch_file.stem}.log)"
+            return f"{patch_file.name} does not apply (see {log})"
+        if "offset" in log.read_text():
+            return f"{patch_file.name} applies only at an offset (see {log})"
 
     # Pad models with the direction of each signal pad, as the bench reads them
     pads = folder / "kit/sg13g2_io.v"
@@ -82,7 +85,7 @@ def build(name, patch, folder):
                str(KIT / "sg13g2_stdcell/verilog/sg13g2_stdcell.v"),
                "tb/sram_256x16_model.sv", "tb/sram_512x64_model.sv"] + design["files"] + design["bench"]["files"]
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
-               "-j", "2", "--top-module", design["bench"]["top"], "-Mdir", "obj", "-o", "bench"] + sources
+               "-j", "1", "--top-module", design["bench"]["top"], "-Mdir", "obj", "-o", "bench"] + sources
     if run_command(command, folder, folder / "build.log") != 0:
         return f"the bench does not build (see {folder}/build.log)"
     return None
@@ -130,11 +133,13 @@ def main():
     parser.add_argument("--work", type=Path, default=ROOT / "build/mutant_kills")
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
+    # Build each copy from the work folder's absolute path, because the bench runs inside the copy
+    arguments.work = arguments.work.resolve()
 
     mutants = load_table(arguments.tables)
     if arguments.only:
         mutants = [mutant for mutant in mutants if mutant["name"] in arguments.only]
-    # Release 1.1's function is the main line's, so the copies written for it apply to the tree as it stands
+    # Release 2.0's RTL has release 1.1's function, so the rows marked for release 1.1 apply to the tree as it stands
     mutants = [mutant for mutant in mutants if "1.1" in mutant.get("releases", "1.0 1.1").split()]
     if not mutants:
         raise SystemExit("mutant-kills: FAIL no mutant to run")
