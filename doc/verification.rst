@@ -636,7 +636,8 @@ own draw and with seeds 2 to 8 on the RTL of the tree, four at a time, and
 ``build/mutant_draws/survivors.csv``. It stays out of CI, and it fails while any
 draw misses the command's bars. The draws of the run record were made on release
 1.0's and release 1.1's RTL, eight of each (about 25 minutes for the sixteen).
-Release 2.0's gated RTL gives other draws.
+On release 2.0's gated RTL five of the eight draws meet both bars, and the own
+draw and draws 2 and 3 miss the bar over all modules (``runs/mutant_draws.rst``).
 
 A new check is seen to fail on the fault that it targets. Each such fault is written
 back as a small source patch in ``formal/mutants`` (a survivor of a draw, or a fault
@@ -676,12 +677,11 @@ Trunk gains beside a step of V             A stuck bit of the trunk gain, the   
                                                                                       ``data_trunk_241``
 =========================================  =========================================  ==========================
 
-The patches were written against release 1.0's and release 1.1's RTL, and ``make
-mutant-kills`` has not been run again on release 2.0's. Fourteen of the patches
-change the MBIST controller, the current estimator, the trunk engine or the lanes,
-whose code the clock gating rewrote in part. A patch that no longer applies fails
-the target, and one that ``patch`` applies at an offset must be read again to see
-that it still makes the same fault.
+The patches stand at release 2.0's lines. ``scripts/mutant_kills.py`` applies each
+one with no fuzz and fails a patch that applies only at an offset, so a patch
+whose context moves fails the target instead of making another fault. On release
+2.0's RTL all 21 copies were caught, in 264 s on three cores
+(``runs/mutant_proofs_2_0.rst``).
 
 Mutant proofs
 -------------
@@ -769,21 +769,25 @@ Proof                      Mutant                                    Result    T
                            no request is held
 =========================  ========================================  ========  ======
 
-The results and times are those of one run of ``make mutant-proofs`` on commit
-9ad1bbc, on release 1.0's RTL, and of the failing proofs, one at a time on this
-machine. The same proofs also passed on release 1.1's RTL, with each mutated line
-found where the black level hold moved it (``--follow``), all 25 with the five
-classifier lemmas in 10 minutes on commit 40ee90d.
+The table names each mutant by its line in release 1.0's RTL, and the times are
+those of one run on commit 9ad1bbc. ``formal/mutate.py`` now holds every entry at
+its line in release 2.0's gated RTL, and ``formal/prove.py`` turns the clock gates
+of a gated unit into register enables before it builds the miter, with the test
+enable a free input of both copies. On release 2.0's RTL every proof passed, the
+classifier lemmas and ``lane_74`` included, in 740 s. Four entries changed meaning
+where a gate took the place of a load condition (``trunk_147``, ``trunk_301``,
+``lanes_162_right`` and ``lanes_162_inverted``). ``runs/mutant_proofs_2_0.rst``
+gives their 2.0 lines and results.
 
-``formal/mutate.py`` and ``formal/prove.py`` name the lines of release 1.0's RTL,
-and ``--follow`` looks only 12 lines either way. The clock gating moved or
-rewrote most of these lines in the trunk engine, the lanes, the estimator and the
-MBIST controller, the configuration unit's lines stand where the black level hold
-moved them, and ``formal/mutate.py`` stops on a line that reads otherwise.
-``make mutant-proofs`` has not been run on release 2.0's RTL, so the proofs above
-stand for releases 1.0 and 1.1 only. Each entry must be moved to its line in the
-gated RTL, or rewritten where a gate took the place of a load condition, before
-the proofs can run again.
+The survivors of sign-off's draw on release 2.0 that lie in the new gating logic
+are proved by ``make survivor-proofs`` (``survivors.mk``,
+``formal/survivor_proofs.py``), each with a bad twin that must fail, and the two
+guarantees that those proofs add (the receive FIFO never full, the offset macro's
+read data held between reads) are checked in all twelve bench runs of both
+simulators by ``make survivor-assumptions``. ``make survivor-assumptions-bad``
+breaks each of them (``runs/gating_survivors.rst``). Every survivor of the
+command's own draw on release 2.0 is then proved under guarantees that every
+bench run checks, which the command itself does not read.
 
 Where the mutated register may differ in cycles that nothing reads, a view file
 compares it only where it is read (``formal/gain_shift_view.sv``,
@@ -792,9 +796,8 @@ proofs drive the port's bus as the controller does (an access only while the BIS
 port is selected, a compare only with an access) and model the macro's read register
 over a stored word that both copies share (``formal/mbist_port_view.sv``). Each of
 these proofs was also seen to fail on a deliberately wrong copy. ``lane_74`` copies
-line 74 of release 1.0's ``correction_lane.sv`` into ``formal/lane_drop_top.sv``
-and so must follow any change of that line, which the gating of the lane stages
-may have moved.
+line 122 of release 2.0's ``correction_lane.sv`` into ``formal/lane_drop_top.sv``,
+and the target fails unless that line still reads the same.
 
 The proof ``trunk_331_condition`` shows that the target fails. Run with
 ``make mutant-proofs MUTANT_PROOFS=trunk_331_condition``, it ends with an induction

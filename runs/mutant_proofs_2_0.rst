@@ -240,9 +240,9 @@ the earlier draws and says what holds on 2.0.
 Open
 ----
 
-* Survivors 1, 12 and 97 of the 2.0 draw, in the gating logic, have no proof,
-  copy or row in ``formal/survivor_answers.csv``. ``scripts/mutant_table.py``
-  fails on a draw that contains them until they do.
+* Survivors 1, 12 and 97 of the 2.0 draw, in the gating logic, are proved by
+  ``make survivor-proofs`` (``runs/gating_survivors.rst``), and
+  ``formal/survivor_answers.csv`` has their rows.
 * The answers marked open were argued on release 1.1 and were not run again on
   2.0. Two of them now read other code: the row constants have no load
   condition behind ``u_row_gate`` (``row_hold_black``), and each transmit FIFO
