@@ -15,8 +15,8 @@ Die, pad ring, pinout, pad order, core box, clocks and modes are release 1.2's.
 empty HOME and an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`
 in 7,321 s. Every check of the sign-off command passed but one: sign-off's own
 draw of mutants catches 25 of 30 on release 2.0's RTL, one short of its bar, and
-the locked testbench cannot reach the five survivors, which change no output
-under any input that the interface allows (see Status). The kit's extra rule
+the locked testbench cannot reach the five survivors, each of which is proved
+equal to the RTL under guarantees that every bench run checks (see Status). The kit's extra rule
 decks, in a run of their own on the same GDS, found no marker (863 rules), every
 own check passed with its bad input, and `make handoff` wrote the views and
 passed their read-back ([runs/release_2_0.rst](runs/release_2_0.rst),
@@ -78,7 +78,7 @@ the same figures.
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
 | DRC and LVS | kit decks, no waiver | 0 markers with the main decks; 0 markers with the extra decks (863 rules, Pad.dR and Slt.c.TM2 among them) in their own run, run release_2_0; LVS clean | drc, lvs, `make drc-extra` |
 | Coverage | 90% of lines and branches, and no less than release 1.1's 98.8% and 97.1% | 98.9% of lines, 97.1% of branches | coverage |
-| Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open | mutants |
+| Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open; each of the nine survivors is proved equal under guarantees that every bench run checks, which the command does not read; five of eight draws meet both bars | mutants, `make mutant-proofs survivor-proofs survivor-assumptions mutant-draws` |
 | Gating | each unit equal to release 1.1 at its outputs; every gate closes in the workload | all six gated units proved; 133 gates in the layout, each closing | `make gating-proofs`, `make gating-report` |
 | Current density of the supply grid | the kit's limits (not in the specification) | worst 0.148 of the technology LEF's limit, in the fast corner's own drop analysis (0.134 typical, 0.123 slow); the join strips 0.009 at most (2.55 mA on 18.33 um); layout of 4a275de's content, analyses of this session's `make corner-power` | `make corner-power current-density` |
 | Hand-off views | read back against sign-off | 336 port comparisons passed, pad table and LEF checked, run release_2_0 | `make handoff` |
@@ -107,38 +107,50 @@ the same figures.
   `flow/bond_pad.py` ([runs/bond_pads_2_0.rst](runs/bond_pads_2_0.rst)).
 * The design review's findings H1 to H5 are covered as
   [doc/design_review.rst](doc/design_review.rst) says.
+* On the routed layout of release 2.0, after the release run: the four-state
+  reset simulation of the routed netlist passes and its bad copy fails
+  ([runs/reset_x_routed.rst](runs/reset_x_routed.rst)), the flex switching
+  simulation with the 70 x 60 um bond pads keeps every margin positive up to
+  3 nH ([runs/flex_switching.rst](runs/flex_switching.rst)), and the power and
+  drop are analysed at the slow and fast corners, so the current density is
+  judged in each corner's own analysis (worst 0.148 of the limit). These
+  checks ran in the working tree on the same routed DEF and netlist as the
+  release run (SHA-256 b5714678... and 866adf9d...), not in a fresh clone.
 
 **Open.**
 
 * **Mutants, 25 of 30.** Sign-off's draw on release 2.0's RTL leaves five
   survivors, where the bar asks for four at most, so `signoff run --release`
-  fails on it and `signoff/pending` lists it. None of the five changes an output
-  under an input that the interface allows, and the locked testbench can't be
-  given a new case: the offset capture flag after an offset write (the macro
-  holds its read data through a write), a receive FIFO entry's gate without its
-  push (acts only on a full receive FIFO, which no legal input makes), and three
-  survivors of release 1.1's draw (the row request's hold path, the top bit of
-  the configuration write index and a product bit of the trunk multiply), which
-  were proved equal under the chip's guarantees for releases 1.0 and 1.1. A
-  sixth, in control logic, is the row request gate with its row-ready term stuck
-  at 1, which acts only on a held request, which the assumption runs show never
-  arrives. The control bar is met.
-* `make mutant-proofs`, `make mutant-kills` and `make mutant-draws` were
-  written for the RTL of releases 1.0 and 1.1 and name lines that the gating
-  moved. They were not rerun on release 2.0's RTL. The assumption checks and
-  their bad copies were moved to release 2.0's RTL and pass.
-* The gating proofs assume that the offset macro holds its read data between
-  reads and that MBIST reaches the macros only while the datapath is in reset.
-  The second is checked in every assumption run; the first rests on the kit's
-  SRAM model.
+  fails on it and `signoff/pending` lists it. The testbench and its cases are
+  locked for this release, so no test can be added, and the RTL is not changed to
+  move a mutant. Each of the five, and the four survivors in control logic, is
+  proved equal to the RTL under the chip's guarantees, and every guarantee is
+  checked in all twelve bench runs of both simulators:
+  * the offset capture flag after an offset write, the receive FIFO entry's gate
+    without its push and the row request gate with row ready stuck at 1, in the
+    new gating logic, by `make survivor-proofs`, with the receive FIFO never full
+    and the offset macro's read data held between reads as new checks
+    ([runs/gating_survivors.rst](runs/gating_survivors.rst));
+  * the row request's hold path, the configuration write index's top bit, a
+    product bit of the trunk multiply, the classifier's word take, the trunk's
+    restart reset and the offset term of the issue condition, from release 1.1's
+    logic, by `make mutant-proofs` moved to release 2.0's lines
+    ([runs/mutant_proofs_2_0.rst](runs/mutant_proofs_2_0.rst)).
+
+  The command proves mutants only under any input with the macros cut out, so it
+  still counts them. Of seven other draws, five meet both bars and draws 2 and 3
+  miss the bar over all modules ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
+  Their survivors are not all answered.
+* The proofs' guarantees (lanes idle before a row request, receive FIFO never
+  full, read data held between reads, MBIST only in reset and others) are checked
+  in the bench runs, not proved for every legal input.
 * The shift mode's video inputs still need 128 hold cells and the panel outputs
   301, which no clock tree change removes ([runs/hold_cells.rst](runs/hold_cells.rst)).
   The scan chains are stitched before the tree is built, so 387 hold cells sit
   between scan neighbours on different gated branches.
-* The four-state reset simulation reads the RTL and the synthesized netlist, not
-  the routed one.
-* The flex switching simulation and the SRAM views' -55 C fast corner stand as in
-  release 1.0 ([doc/integration.rst](doc/integration.rst)).
+* The current density check judges every corner against the kit's limits for
+  105 C, which lie above what the slow corner's 125 C allows.
+* The SRAM views' fast corner is the kit's -55 C, against -40 C for the cells.
 * The hand-off check stopped in the release run on the bond pad's GDS, which
   the sign-off run now reads too. The script was mended in commit 30e4e36 and the
   views were written in the same clone after a fast-forward to it, with no
@@ -169,9 +181,11 @@ checkout.
 | `make gating-report` | Each gate with its registers, its open fraction in the workload and the power it saved, from a sign-off run |
 | `make power-baseline` | Release 1.2's power tables and register activity (after `make releases`) |
 | `make hold-cells` | The hold and delay cells of a routed layout by cause |
-| `make supply-shapes`, `make current-density` | The supply wires against the slit rules, and the current density of the supply grid, each with its bad input |
-| `make scan-check`, `make port-clocks`, `make reset-x` | The scan shift and capture simulation, the clock check at the port registers and the four-state reset simulation |
+| `make supply-shapes`, `make corner-power`, `make current-density` | The supply wires against the slit rules, power and drop at the slow and fast corners, and the current density of the supply grid in each corner's analysis, each with its bad input |
+| `make scan-check`, `make port-clocks`, `make reset-x` | The scan shift and capture simulation, the clock check at the port registers and the four-state reset simulation of the RTL and both netlists (`make reset-x-bad` for its bad copy) |
 | `make assumption-runs`, `make assumption-bad` | The proofs' assumption checks in every bench run, and their bad copies |
+| `make mutant-proofs`, `make mutant-kills`, `make mutant-draws` | Proofs of earlier survivors, the mutant copies that the bench must catch, and eight of the sign-off command's draws |
+| `make survivor-proofs`, `make survivor-assumptions`, `make survivor-assumptions-bad` | Proofs of the gating survivors, their guarantees checked in every bench run, and the checks' bad inputs |
 | `make board-timing`, `make pad-table`, `make picture` | The integration notes' board-level timing, the plan's pad table and the pictures of this README |
 | `make flex-switching` | Simultaneous switching of the panel outputs on the flex edge (after `make handoff`) |
 
