@@ -113,9 +113,12 @@ the same figures.
   simulation with the 70 x 60 um bond pads keeps every margin positive up to
   3 nH ([runs/flex_switching.rst](runs/flex_switching.rst)), and the power and
   drop are analysed at the slow and fast corners, so the current density is
-  judged in each corner's own analysis (worst 0.148 of the limit). These
-  checks ran in the working tree on the same routed DEF and netlist as the
-  release run (SHA-256 b5714678... and 866adf9d...), not in a fresh clone.
+  judged in each corner's own analysis (worst 0.148 of the limit). A second
+  release run from a fresh clone of commit 8504c38 with an empty HOME, with
+  these checks among the own checks, built the same routed DEF and netlist
+  (SHA-256 b5714678... and 866adf9d...) in 6,545 s and ended as the first: SIGNOFF
+  FAIL on the mutant draw alone, every own check passed, and the extra decks
+  found no marker (run release_2_0_rerun in [runs/runs.csv](runs/runs.csv)).
 
 **Open.**
 
@@ -168,7 +171,7 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (132 s from a clean clone of commit 6991cbb, and 227 s at d390e93 beside a release run) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (125 s from a clean clone of commit 8504c38 with an empty HOME, and 227 s at d390e93 beside a release run) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
