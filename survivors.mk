@@ -1,4 +1,4 @@
-# Gating survivors of the mutant draw
+# Survivors of the mutant draws
 
 SURVIVOR_DIR := $(abspath build/survivors)
 
@@ -12,12 +12,21 @@ endif
 # Proofs
 # Each survivor is proved equal to the RTL under the chip's guarantees, and each bad proof must end with a
 # counterexample. A failure, an error or a time-out of any one fails the target, and every proof still runs.
+# lanes_ready_index is the lanes' half of estimator_427.
+SURVIVOR_PROOFS := lanes_391 fifo_72 lanes_167 \
+  estimator_306 lanes_381 estimator_427 lanes_ready_index lanes_172_index trunk_343_count lanes_391_inverted \
+  trunk_343_done lanes_200 lanes_180_idle trunk_159 lanes_172_valid
+SURVIVOR_BAD_PROOFS := lanes_391_write_through fifo_72_full lanes_167_busy \
+  estimator_306_always lanes_381_early estimator_427_always lanes_ready_index_zero lanes_172_index_busy \
+  trunk_343_count_ready lanes_391_inverted_early trunk_343_done_reset lanes_200_always lanes_180_idle_busy \
+  trunk_159_pins lanes_172_valid_busy
+
 survivor-proofs:
 	@mkdir -p $(SURVIVOR_DIR)
 	@status=0; \
-	python3 formal/survivor_proofs.py --build $(SURVIVOR_DIR)/proofs || status=1; \
-	python3 formal/survivor_proofs.py --bad --build $(SURVIVOR_DIR)/bad_proofs || status=1; \
-	if [ $$status -eq 0 ]; then echo "survivor-proofs: PASS, three survivors proved and three bad proofs refuted"; \
+	python3 formal/survivor_proofs.py $(SURVIVOR_PROOFS) --build $(SURVIVOR_DIR)/proofs || status=1; \
+	python3 formal/survivor_proofs.py --bad $(SURVIVOR_BAD_PROOFS) --build $(SURVIVOR_DIR)/bad_proofs || status=1; \
+	if [ $$status -eq 0 ]; then echo "survivor-proofs: PASS, $(words $(SURVIVOR_PROOFS)) proofs passed and $(words $(SURVIVOR_BAD_PROOFS)) bad proofs refuted"; \
 	else echo "survivor-proofs: FAIL"; fi; \
 	exit $$status
 

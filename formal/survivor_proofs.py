@@ -1,4 +1,4 @@
-# Survivors of the gating logic against the RTL
+# Survivors of the mutant draws against the RTL
 
 import argparse
 import json
@@ -37,6 +37,89 @@ MUTANTS = {
     "sram_write_through": ("rtl/sram_512x64.sv", 36,
                            "    .A_REN(enable & ~write),\n",
                            "    .A_REN(enable),\n"),
+    # Survivors of draws 2 to 8
+    # A register that loses its reset moves to a process of its own on the same gated clock, as Yosys reads it
+    "estimator_306": [("rtl/current_estimator.sv", 311, "      c_current_b <= 16'd0;\n", ""),
+                      ("rtl/current_estimator.sv", 316, "      c_current_b <= lut_read_b;\n", ""),
+                      ("rtl/current_estimator.sv", 318, "  end\n",
+                       "  end\n\n"
+                       "  always @(posedge stage_c_clock)\n"
+                       "    c_current_b <= lut_read_b;\n")],
+    "lanes_381": ("rtl/correction_lanes.sv", 442,
+                  "    .enable      (offset_capture),\n",
+                  "    .enable      (!offset_capture),\n"),
+    "estimator_427": [("rtl/current_estimator.sv", 430, "      row_ready_index <= 10'd0;\n", ""),
+                      ("rtl/current_estimator.sv", 433, "      row_ready_index <= end_row_index;\n", ""),
+                      ("rtl/current_estimator.sv", 437, "  end\n",
+                       "  end\n\n"
+                       "  always @(posedge row_clock)\n"
+                       "    if (d_valid & d_row_end)\n"
+                       "      row_ready_index <= end_row_index;\n")],
+    # The lanes read the row index only with row_ready, so a copy that reads zero without it must be equal
+    "lanes_157_masked": ("rtl/correction_lanes.sv", 157,
+                         "  assign start_index = pending_valid ? pending_index : row_ready_index;\n",
+                         "  assign start_index = pending_valid ? pending_index : (row_ready ? row_ready_index : 10'd0);\n"),
+    "lanes_157_zero": ("rtl/correction_lanes.sv", 157,
+                       "  assign start_index = pending_valid ? pending_index : row_ready_index;\n",
+                       "  assign start_index = pending_valid ? pending_index : 10'd0;\n"),
+    "lanes_172_index": ("rtl/correction_lanes.sv", 157,
+                        "  assign start_index = pending_valid ? pending_index : row_ready_index;\n",
+                        "  assign start_index = pending_valid ? pending_index | 10'd2 : row_ready_index;\n"),
+    "trunk_343_count": [("rtl/trunk_engine.sv", 332,
+                         "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n",
+                         "  always @(posedge multiply_clock)\n"
+                         "    if (restart)\n"
+                         "      multiply_count <= 5'd16;\n"
+                         "    else if (multiply_done && !multiply_right)\n"
+                         "      multiply_count <= 5'd16;\n"
+                         "    else if (multiply_step)\n"
+                         "      multiply_count <= multiply_count - 5'd1;\n\n"
+                         "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n"),
+                        ("rtl/trunk_engine.sv", 345, "      multiply_count <= 5'd0;\n", ""),
+                        ("rtl/trunk_engine.sv", 354, "      multiply_count <= 5'd16;\n", ""),
+                        ("rtl/trunk_engine.sv", 367, "        multiply_count <= multiply_count - 5'd1;\n", ""),
+                        ("rtl/trunk_engine.sv", 379, "          multiply_count <= 5'd16;\n", "")],
+    "lanes_391_inverted": ("rtl/correction_lanes.sv", 391,
+                           "      offset_capture <= offset_enable_q && !offset_write_q;\n",
+                           "      offset_capture <= !(offset_enable_q && !offset_write_q);\n"),
+    "trunk_343_done": [("rtl/trunk_engine.sv", 332,
+                        "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n",
+                        "  always @(posedge multiply_clock)\n"
+                        "    if (restart)\n"
+                        "      multiply_done <= 1'b0;\n"
+                        "    else\n"
+                        "      multiply_done <= multiply_step & (multiply_count == 5'd1);\n\n"
+                        "  // Multiply by shift and add, sixteen steps for the left side, then sixteen\n"),
+                       ("rtl/trunk_engine.sv", 347, "      multiply_done <= 1'b0;\n", ""),
+                       ("rtl/trunk_engine.sv", 356, "      multiply_done <= 1'b0;\n", ""),
+                       ("rtl/trunk_engine.sv", 371, "      multiply_done <= multiply_step & (multiply_count == 5'd1);\n",
+                        "")],
+    "lanes_200": [("rtl/correction_lanes.sv", 207, "      row_level_step <= '0;\n", ""),
+                  ("rtl/correction_lanes.sv", 216, "      row_level_step <= 26'($signed(start_slope)) << (LANES - 1);\n",
+                   ""),
+                  ("rtl/correction_lanes.sv", 221,
+                   "  // Issue one window word a cycle while the pair buffer has room for every word in flight\n",
+                   "  always_ff @(posedge row_clock)\n"
+                   "    row_level_step <= 26'($signed(start_slope)) << (LANES - 1);\n\n"
+                   "  // Issue one window word a cycle while the pair buffer has room for every word in flight\n")],
+    # Stuck at 0, the held request's condition reads row_ready && pending_valid for pending_valid alone
+    "lanes_180_idle": [("rtl/correction_lanes.sv", 181, "      pending_valid <= 1'b1;\n",
+                        "      pending_valid <= row_ready && pending_valid;\n"),
+                       ("rtl/correction_lanes.sv", 188, "      pending_valid <= 1'b0;\n",
+                        "      pending_valid <= row_ready && pending_valid;\n")],
+    "trunk_159": [("rtl/trunk_engine.sv", 163, "      total_write_data <= 32'd0;\n", ""),
+                  ("rtl/trunk_engine.sv", 169, "      total_write_data <= {feed_right, feed_left};\n", ""),
+                  ("rtl/trunk_engine.sv", 173, "  end\n",
+                   "  end\n\n"
+                   "  always @(posedge bank_port_clock)\n"
+                   "    total_write_data <= {feed_right, feed_left};\n")],
+    "lanes_172_valid": [("rtl/correction_lanes.sv", 174, "      pending_valid <= 1'b0;\n", ""),
+                        ("rtl/correction_lanes.sv", 181, "      pending_valid <= 1'b1;\n", ""),
+                        ("rtl/correction_lanes.sv", 188, "      pending_valid <= 1'b0;\n", ""),
+                        ("rtl/correction_lanes.sv", 192, "  // Latch the row constants\n",
+                         "  always_ff @(posedge request_clock)\n"
+                         "    pending_valid <= row_ready && (pending_valid || !row_idle);\n\n"
+                         "  // Latch the row constants\n")],
 }
 
 LANES_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/clock_gate.sv", "rtl/correction_lane.sv",
@@ -134,6 +217,111 @@ PROOFS = {
         "abstract": True,
     },
 }
+# Survivors of draws 2 to 8
+# Stage c of each lane adds the row offsets with slot_valid[5], from the fifth cycle after the row's start, and the first
+# capture after the offset read comes in the fourth. Captures in every other cycle load the word that the macro holds.
+ESTIMATOR_FILES = ["rtl/mbist_port.sv", "rtl/sram_256x16.sv", "rtl/clock_gate.sv", "rtl/current_estimator.sv"]
+TRUNK_FILES = ["rtl/mbist_port.sv", "rtl/sram_512x64.sv", "rtl/clock_gate.sv", "rtl/trunk_engine.sv"]
+OFFSETS_ADDED = "{slot_valid}[5]"
+OFFSET_CAPTURE = {
+    "files": LANES_FILES,
+    "top": "correction_lanes",
+    "tie": FUNCTIONAL,
+    "held": {"offset_*_word_q": OFFSETS_ADDED},
+    "hold_read": ["u_ofs.u_macro"],
+    "assume": [MBIST_IN_RESET],
+    "invariants": [OFFSETS_READ],
+    "abstract": True,
+}
+HELD_REQUEST = {
+    "files": LANES_FILES,
+    "top": "correction_lanes",
+    "tie": FUNCTIONAL,
+    "expose": ["row_idle"],
+    "assume": [LANES_IDLE],
+    "invariants": ["!{pending_valid}"],
+    "abstract": True,
+}
+# Until the first restart after a reset the RTL's multiplier rests at zero, while the mutant may still count out a
+# multiply of a zero product. Its trunk_ready has no reader in the core, since the lanes leave that input open.
+MULTIPLY_STATE = "{u_multiply_view.armed}"
+MULTIPLY_AT_REST = ("{u_multiply_view.armed} || ({product} == 36'd0 && {gain_shift} == 16'd0 && {trunk_left} == 16'd0 "
+                    "&& {trunk_right} == 16'd0 && {multiply_count} == 5'd0 && !{multiply_done} && !{multiply_right} "
+                    "&& !{trunk_ready})")
+# Stage a steps the linear term with slot_valid[3]. Induction needs the wider span from the row's start to its last slot
+# in stage a, in which the row constants don't load.
+ROW_IN_STAGE_A = "{row_busy} || {slot_valid}[3:1] != 3'd0"
+TOTAL_WRITE = "{op_total_left} | {op_total_right} | {u_tot0.u_macro.A_MEN} | {u_tot1.u_macro.A_MEN}"
+PROOFS.update({
+    "estimator_306": {
+        "mutant": "estimator_306",
+        "top": "current_estimator",
+        "files": ESTIMATOR_FILES,
+        "tie": FUNCTIONAL,
+        "held": {"c_current_b": "c_valid"},
+    },
+    "lanes_381": dict(OFFSET_CAPTURE, mutant="lanes_381"),
+    # The index is an output, compared with row_ready, and the lanes are proved to read it only then
+    "estimator_427": {
+        "mutant": "estimator_427",
+        "top": "current_estimator",
+        "files": ESTIMATOR_FILES,
+        "tie": FUNCTIONAL,
+        "qualified": {"row_ready_index": "row_ready"},
+    },
+    "lanes_ready_index": {
+        "mutant": "lanes_157_masked",
+        "top": "correction_lanes",
+        "files": LANES_FILES,
+        "tie": FUNCTIONAL,
+        "abstract": True,
+    },
+    "lanes_172_index": dict(HELD_REQUEST, mutant="lanes_172_index"),
+    "trunk_343_count": {
+        "mutant": "trunk_343_count",
+        "top": "trunk_engine",
+        "files": TRUNK_FILES + ["formal/survivor_multiply_view.sv"],
+        "tie": FUNCTIONAL,
+        "expose": ["u_multiply_view.armed"],
+        "held": {"multiply_count": MULTIPLY_STATE, "multiply_right": MULTIPLY_STATE, "multiply_done": MULTIPLY_STATE},
+        "qualified": {"trunk_ready": MULTIPLY_STATE},
+        "invariants": [MULTIPLY_AT_REST],
+    },
+    "lanes_391_inverted": dict(OFFSET_CAPTURE, mutant="lanes_391_inverted",
+                               held={"offset_capture": "1'b0 && {offset_read}", "offset_*_word_q": OFFSETS_ADDED}),
+    # The register loads a zero at the first clock edge in reset, when the gate is still open
+    "trunk_343_done": {
+        "mutant": "trunk_343_done",
+        "top": "trunk_engine",
+        "files": TRUNK_FILES,
+        "tie": FUNCTIONAL,
+        "held": {"multiply_done": "{input:rst_n}"},
+    },
+    "lanes_200": {
+        "mutant": "lanes_200",
+        "top": "correction_lanes",
+        "files": LANES_FILES,
+        "tie": FUNCTIONAL,
+        # The register carries the name of the lane port that it drives
+        "held": {"gen_lane[0].u_lane.level_step": ROW_IN_STAGE_A},
+        "abstract": True,
+    },
+    "lanes_180_idle": dict(HELD_REQUEST, mutant="lanes_180_idle"),
+    # The banks take the write data only with an access
+    "trunk_159": {
+        "mutant": "trunk_159",
+        "top": "trunk_engine",
+        "files": TRUNK_FILES,
+        "tie": FUNCTIONAL,
+        "held": {"total_write_data": TOTAL_WRITE},
+        "qualified": {"u_tot0.u_macro.A_DIN": "{u_tot0.u_macro.A_MEN} && {u_tot0.u_macro.A_WEN}",
+                      "u_tot1.u_macro.A_DIN": "{u_tot1.u_macro.A_MEN} && {u_tot1.u_macro.A_WEN}"},
+    },
+    "lanes_172_valid": dict(HELD_REQUEST, mutant="lanes_172_valid"),
+})
+DRAW_ORDER = ["estimator_306", "lanes_381", "estimator_427", "lanes_ready_index", "lanes_172_index", "trunk_343_count",
+              "lanes_391_inverted", "trunk_343_done", "lanes_200", "lanes_180_idle", "trunk_159", "lanes_172_valid"]
+
 # The write-through copy leaves offset_capture unchecked and drops the invariant, so that its failure shows where the
 # lanes use the offsets
 BAD = {
@@ -145,8 +333,33 @@ BAD = {
     # Without the idle lanes the lemma fails as well, so both go
     "lanes_167_busy": dict(PROOFS["lanes_167"], assume=[], invariants=[]),
 }
-ORDER = ["lanes_391", "fifo_72", "lanes_167"]
+ORDER = ["lanes_391", "fifo_72", "lanes_167"] + DRAW_ORDER
 BAD_ORDER = ["lanes_391_write_through", "fifo_72_full", "lanes_167_busy"]
+# Each bad proof of a draw survivor compares what the proof leaves out, or drops the guarantee that it needs
+BAD.update({
+    "estimator_306_always": dict(PROOFS["estimator_306"], held={}),
+    # The offset words in use from the fourth cycle of the row, a cycle before stage c adds them
+    "lanes_381_early": dict(PROOFS["lanes_381"], held={"offset_*_word_q": OFFSETS_IN_USE}),
+    "estimator_427_always": dict(PROOFS["estimator_427"], qualified={}),
+    "lanes_ready_index_zero": dict(PROOFS["lanes_ready_index"], mutant="lanes_157_zero"),
+    # The mutated bit is read only after a held request waits out a row of 512 words, beyond the depth, so this one
+    # keeps the invariant of no held request and fails on it
+    "lanes_172_index_busy": dict(PROOFS["lanes_172_index"], assume=[]),
+    # A restart, a reset one cycle into the multiply and the 31 steps left make trunk_ready differ about 40 cycles on
+    "trunk_343_count_ready": dict(PROOFS["trunk_343_count"], qualified={}, depth=45),
+    "lanes_391_inverted_early": dict(PROOFS["lanes_391_inverted"],
+                                     held={"offset_capture": "1'b0 && {offset_read}", "offset_*_word_q": OFFSETS_IN_USE}),
+    # A multiply of 16 steps ends before the reset that the bad proof catches
+    "trunk_343_done_reset": dict(PROOFS["trunk_343_done"], held={}, depth=30),
+    "lanes_200_always": dict(PROOFS["lanes_200"], held={}),
+    "lanes_180_idle_busy": dict(PROOFS["lanes_180_idle"], assume=[], invariants=[]),
+    "trunk_159_pins": dict(PROOFS["trunk_159"], qualified={}),
+    "lanes_172_valid_busy": dict(PROOFS["lanes_172_valid"], assume=[], invariants=[]),
+})
+BAD_ORDER += ["estimator_306_always", "lanes_381_early", "estimator_427_always", "lanes_ready_index_zero",
+              "lanes_172_index_busy", "trunk_343_count_ready", "lanes_391_inverted_early", "trunk_343_done_reset",
+              "lanes_200_always", "lanes_180_idle_busy", "trunk_159_pins", "lanes_172_valid_busy"]
+
 
 
 def build_copy(side, unit, files, work):
@@ -197,6 +410,7 @@ def assert_invariants(path, count):
         lines[index] = lines[index].replace("    assume (", "    assert (", 1)
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
+    return {index + 1: "invariant %d" % (index - end + count + 1) for index in range(end - count, end)}
 
 
 def hold_slices(path, compared, slices):
@@ -285,12 +499,13 @@ def prove_survivor(name, unit, arguments, bad=False):
     miter = os.path.join(work, "miter.sv")
     try:
         compared = prove_gating.write_miter(stated, ports, {"gold": built["gold"][1], "gate": built["gate"][1]}, miter)
-        assert_invariants(miter, len(invariants))
+        invariant_lines = assert_invariants(miter, len(invariants))
         hold_slices(miter, compared, unit.get("slices", {}))
     except (RuntimeError, ValueError) as error:
         print("prove: %s FAIL, %s" % (name, error))
         return "ERROR"
     labels = list(compared["lines"].values())
+    compared["lines"].update(invariant_lines)
     pins = sum(1 for label in labels if re.search(r"\.u_macro\.A_", label))
     print("prove: %s compares %d outputs and %d macro pins, %d of them qualified, and %d registers, %d of them held, "
           "under %d assumptions with %d invariants; %d registers are in one copy only"
@@ -344,8 +559,8 @@ def write_copy(name, folder):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove the gating survivors equal to the RTL under the chip's "
-                                                 "guarantees")
+    parser = argparse.ArgumentParser(description="Prove the survivors of the mutant draws equal to the RTL under "
+                                                 "the chip's guarantees")
     parser.add_argument("proofs", nargs="*", help="proofs to run, all by default: %s" % " ".join(ORDER))
     parser.add_argument("--bad", action="store_true", help="run the bad proofs instead, each of which must fail: %s"
                         % " ".join(BAD_ORDER))

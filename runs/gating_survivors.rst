@@ -211,3 +211,155 @@ check watches the bench's SRAM model, which behaves as the kit's, not the silico
 The proofs compare the units' outputs, not the chip's pins, and start from zeros.
 The receive path is a hand copy of the core's wiring. Clock gates are taken as
 register enables, and the synchronizers sample without metastability.
+
+Survivors of draws 2 to 8
+-------------------------
+
+``make mutant-draws`` drew seeds 2 to 8 on the same RTL (Mutant draws on both
+releases, section Release 2.0), and 15 of their survivors had no row in
+``formal/survivor_answers.csv``. Each has one now. Eleven are proved by twelve new
+proofs of ``formal/survivor_proofs.py``, the three in the configuration unit's clock
+gates are argued only, and one is a real behaviour that the locked bench misses.
+
+====  ======  ========================================  ======  ==========================
+Draw  Number  Sign-off change                           Answer  Evidence
+====  ======  ========================================  ======  ==========================
+2     8       ``current_estimator.sv:306``,             proof   ``estimator_306``
+              ``c_current_b`` never reset
+2     19      ``correction_lanes.sv:381``,              proof   ``lanes_381``
+              ``offset_capture`` inverted
+3     12      ``current_estimator.sv:427``,             proof   ``estimator_427`` and
+              ``row_ready_index`` never reset                   ``lanes_ready_index``
+3     21      ``correction_lanes.sv:172``,              proof   ``lanes_172_index``
+              ``pending_index[1]`` stuck at 1
+3     29      ``trunk_engine.sv:343``,                  proof   ``trunk_343_count``
+              ``multiply_count`` never reset
+3     108     ``correction_lanes.sv:391``, the capture  proof   ``lanes_391_inverted``
+              condition inverted
+4     14      ``clock_gate.sv:10``, clock inverted at   open    argued
+              ``gen_gain[36]``
+4     94      ``trunk_engine.sv:343``,                  proof   ``trunk_343_done``
+              ``multiply_done`` never reset
+5     2       ``correction_lanes.sv:200``,              proof   ``lanes_200``
+              ``row_level_step`` never reset
+5     10      ``clock_gate.sv:10``, clock inverted at   open    argued
+              ``gen_gain[43]``
+5     21      ``correction_lanes.sv:180``,              proof   ``lanes_180_idle``
+              ``!row_idle`` stuck at 0 in
+              ``pending_valid``
+5     29      ``trunk_engine.sv:159``,                  proof   ``trunk_159``
+              ``total_write_data`` never reset
+6     11      ``clock_gate.sv:10``, clock inverted at   open    argued
+              ``gen_buffer[7]``
+7     97      ``correction_lanes.sv:172``,              proof   ``lanes_172_valid``
+              ``pending_valid`` never reset
+7     98      ``current_estimator.sv:447``,             test    escape, no test added
+              ``row_ready`` inverted as the condition
+              of ``feed_left``
+====  ======  ========================================  ======  ==========================
+
+Proofs of the draw survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The proofs are built as those above: clock gates as register enables, macros cut,
+the lanes' multipliers cut, every output, macro pin and same-named register compared
+in every cycle from a start of zeros, and the scan enable tied low as
+``test_mode_check`` keeps it. A register that loses its reset moves to a process of
+its own on the same gated clock, so that after a reset it keeps a free value where the
+RTL has zero.
+
+* ``c_current_b``, ``row_level_step`` and ``total_write_data`` are compared only where
+  they are read: with ``c_valid``, from the row start to its last slot in stage a,
+  and in the walk's two total steps or a bank access. The banks' data pins are
+  compared with an access and a write. ``multiply_done`` is compared out of reset,
+  since it loads a zero at the first edge in reset.
+* ``row_ready_index`` is an output of the estimator, so ``estimator_427`` compares it
+  while ``row_ready`` is high, and ``lanes_ready_index`` proves that lanes which read
+  zero in its place without ``row_ready`` are equal to the RTL's.
+* The inverted capture, as a flop or as its condition, loads the offset words in
+  every cycle but the one after the read. The row's words arrive in the fifth cycle
+  of the row instead of the fourth, which is still the cycle in which stage c first
+  adds them with ``slot_valid[5]``. The proof compares the words in those cycles,
+  under the two guarantees of ``lanes_391``.
+* The three held-request mutants need the lanes idle at every row request
+  (``lanes_idle_check``), under which no request is ever held.
+* Without its reset, ``multiply_count`` may finish a multiply after the reset. Its
+  product is zero, since ``product`` and ``gain_shift`` are reset, so only
+  ``trunk_ready`` rises early, and the lanes leave that input unread. The view
+  ``formal/survivor_multiply_view.sv`` marks the first restart after a reset. Before
+  it the multiplier's state and ``trunk_ready`` are not compared, and the RTL's copy
+  is asserted at rest.
+
+Each proof has a bad twin, which compares what the proof leaves out or drops the
+guarantee, and must end with a counterexample. The idle-lanes twin of
+``lanes_172_index`` fails on the invariant of no held request, because the stuck
+bit is read only after a held request has waited out a row of 512 words, which is
+beyond the depth.
+
+``make survivor-proofs`` ran all 15 proofs and 15 bad proofs in one run of 1,005 s
+on the working tree over f992d75's RTL, read as ``make -f Makefile -f survivors.mk``
+(the Makefile includes the file as well, and make warns of the repeated recipes).
+The solver's times in that run:
+
+==========================  ======  =====  ============================  ===========  =====
+Proof                       Result  Time   Bad proof                     Fails at     Time
+==========================  ======  =====  ============================  ===========  =====
+``estimator_306``           Proved  0 s    ``estimator_306_always``      c_current_b  0 s
+``lanes_381``               Proved  52 s   ``lanes_381_early``           offset word  2 s
+``estimator_427``           Proved  0 s    ``estimator_427_always``      output       0 s
+``lanes_ready_index``       Proved  85 s   ``lanes_ready_index_zero``    row_index    1 s
+``lanes_172_index``         Proved  75 s   ``lanes_172_index_busy``      invariant    1 s
+``trunk_343_count``         Proved  16 s   ``trunk_343_count_ready``     trunk_ready  208 s
+``lanes_391_inverted``      Proved  40 s   ``lanes_391_inverted_early``  offset word  2 s
+``trunk_343_done``          Proved  18 s   ``trunk_343_done_reset``      register     2 s
+``lanes_200``               Proved  99 s   ``lanes_200_always``          level_step   1 s
+``lanes_180_idle``          Proved  107 s  ``lanes_180_idle_busy``       pending      1 s
+``trunk_159``               Proved  27 s   ``trunk_159_pins``            A_DIN        0 s
+``lanes_172_valid``         Proved  78 s   ``lanes_172_valid_busy``      pending      1 s
+==========================  ======  =====  ============================  ===========  =====
+
+The three proofs of the own draw passed in the same run (``lanes_391`` 40 s,
+``fifo_72`` 2 s, ``lanes_167`` 65 s) and their bad twins failed as before. Last
+lines::
+
+  prove: lanes_172_valid PASS, sby status PASS (see /work/main/build/survivors/proofs/lanes_172_valid)
+  prove: trunk_343_count_ready fails at trunk_ready
+  prove: trunk_343_count_ready PASS, the bad proof fails as it must
+  prove: lanes_172_valid_busy fails at pending_valid
+  prove: lanes_172_valid_busy PASS, the bad proof fails as it must
+  survivor-proofs: PASS, 15 proofs passed and 15 bad proofs refuted
+
+No proof needed a new guarantee, so ``formal/survivor_assumptions.sv`` is unchanged
+and ``make survivor-assumptions`` was not run again.
+
+The feed escape
+~~~~~~~~~~~~~~~
+
+With ``row_ready`` inverted, ``feed_left`` loads in the cycle of the row's last pixel,
+whose gate opens with ``d_valid & d_row_end``, and not in the next. The sums take that
+pixel only at the end of the cycle, so the stored left feed misses the row total T in
+its prefix sum, and F_L falls by at least floor(T/2048). Any legal row whose mean
+estimate is 2 or more shows it. The feed reaches the panel only through the next
+frame's trunk drop, and in the bench's cases, whose frames are short, it moves no
+output code. A case with two frames of a few hundred bright rows each, K_trunk at its
+maximum and full gains would change the last rows of the second frame. No such case
+was added, because the bench and its cases are locked, and the run time it needs has
+not been measured against the bench's 40 s budget.
+
+Still open
+~~~~~~~~~~
+
+* The draw 7 survivor in ``feed_left`` is a real behaviour that the bench misses.
+* The three inverted clocks of the configuration unit's gates (``gen_gain[36]``,
+  ``gen_gain[43]``, ``gen_buffer[7]``) are argued only. The word loads at the falling
+  edge of the cycle of its write, with the value that the rising edge would load,
+  since ``payload_data`` and ``word_data`` are flops of the core clock. A gain word is
+  read only by the active copy at the end of a frame's first row, and slot 7 only by
+  a packet's writes. The blanking after a packet and the writes' completion within 32
+  VIN_CLK keep each load out of its reader's cycle. A proof needs both clock edges
+  or a checked guarantee of no register write at the active load, and neither was
+  made.
+* The sign-off command still counts all 15 as survivors. Its draws are unchanged.
+* The new proofs are unit proofs from a start of zeros, with clock gates as register
+  enables. ``estimator_427`` rests on ``lanes_ready_index`` and on the wiring of
+  ``decoupage_core``, where the lanes are the index's only other reader.
