@@ -143,7 +143,15 @@ the same figures.
   The command proves mutants only under any input with the macros cut out, so it
   still counts them. Of seven other draws, five meet both bars and draws 2 and 3
   miss the bar over all modules ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
-  Their survivors are not all answered.
+  Of their 15 survivors without an earlier answer, eleven are proved the same way,
+  three clock-gate survivors (a configuration gate's clock inverted) are argued
+  only, and one is a behaviour that the locked bench misses: with the condition
+  of `feed_left` inverted (`current_estimator.sv:447`, draw 7) the stored left
+  feed lacks the row's last pixel, which reaches the panel only through the next
+  frame's trunk drop, and the bench's short frames change no output code with
+  it. Two frames of a few hundred bright rows at the largest trunk gain would
+  catch it; that test was worked out from the trunk drop formulas, not run, and
+  the bench is locked ([runs/gating_survivors.rst](runs/gating_survivors.rst)).
 * The proofs' guarantees (lanes idle before a row request, receive FIFO never
   full, read data held between reads, MBIST only in reset and others) are checked
   in the bench runs, not proved for every legal input.
