@@ -11,6 +11,7 @@ module config_unit (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         burst_end,
   input  logic [1:0]   burst_class,
+  input  logic [9:0]   row_index,
   input  logic [9:0]   row_count,
   input  logic         format_error,
   input  logic         length_error,
@@ -439,8 +440,9 @@ module config_unit (
 
   // Load the active copy once the frame's first row is accepted
   // The load waits for the row's end because the previous frame's last row may still be in
-  // correction when a packet after VS writes the shadow copy.
-  assign load_active = burst_end & (burst_class == CLASS_ROW) & (row_count == 10'd1);
+  // correction when a packet after VS writes the shadow copy. It tests the ended row's own number,
+  // because a VS edge right after that row clears the frame's row count with the row's end.
+  assign load_active = burst_end & (burst_class == CLASS_ROW) & (row_index == 10'd0);
 
   clock_gate u_active_gate (
     .clock       (clock),

@@ -46,10 +46,16 @@ module mbist_port #(
 
   assign access = mbist_access & in_range;
 
+  // Lower A_BIST_EN at the clock edge after a reset
+  // The access enables clear at once, so the macro sees an idle edge before A_BIST_EN changes, as
+  // its datasheet asks. The controller's enable is itself cleared by the reset.
+  always_ff @(posedge clock) begin
+    bist_enable <= mbist_enable;
+  end
+
   // Register the bus beside the macro
   always_ff @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
-      bist_enable <= 1'b0;
       bist_memory_enable <= 1'b0;
       bist_write_enable <= 1'b0;
       bist_read_enable <= 1'b0;
@@ -57,7 +63,6 @@ module mbist_port #(
       pattern <= 1'b0;
       compare <= 1'b0;
     end else begin
-      bist_enable <= mbist_enable;
       bist_memory_enable <= access;
       bist_write_enable <= access & mbist_write;
       bist_read_enable <= access & ~mbist_write;

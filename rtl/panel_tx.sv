@@ -61,8 +61,10 @@ module panel_tx (
   end
 
   // Register the output pixel
-  always_ff @(posedge clock or negedge rst_n) begin
-    if (!rst_n) begin
+  // Only RESET_N clears these registers at once. A datapath reset empties the FIFO's read side and ends
+  // the row above, so these registers clear at the next rising edge of VOUT_CLK.
+  always_ff @(posedge clock or negedge por_rst_n) begin
+    if (!por_rst_n) begin
       pixel_d <= '0;
       pixel_de <= 1'b0;
       pixel_ls <= 1'b0;
