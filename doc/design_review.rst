@@ -62,11 +62,11 @@ floorplan and scan targets.
        writer go on pushing, and the released reader saw 15 words, 7 of them stale.
        The send FIFO had the mirror fault and put garbage on VOUT with DE high.
      - High
-     - Either domain's reset asserts at once on both sides of both FIFOs,
-       synchronizers included. Each side is released through its own reset
-       synchronizer, and a writer pushes nothing until it has seen its reader out of
-       reset.
-     - reset_core and reset_pixel reset one domain in mid-row, send a word in the
+     - Both domains' datapath resets come from one datapath_reset_n and assert
+       together. Each FIFO side clears its own pointers, storage and synchronizers
+       and is released by its own reset synchronizer, and write_reader_ready, reset
+       by both, keeps the writer from pushing until the reader is out of reset.
+     - reset_core and reset_pixel reset both domains in mid-row, send a word in the
        first cycle after the release, and check that no stale or repeated pixel
        reaches VOUT and that correction restarts at the next VS. reset_pin does the
        same with RESET_N. The crossings check covers the reset synchronizers.

@@ -70,13 +70,16 @@ Any other length                          Dropped, sets FORMAT_ERROR
 The header code is ``0xD1C0DE``. A burst of exactly 1,024 words is a row whatever
 its first word is. A rising edge of VIN_VS starts a new frame. Its row count starts
 at zero, and the rows of the ended frame become the previous frame's totals for the
-trunk-drop correction. HS is not used.
+trunk-drop correction. A rising edge of VIN_VS may come in any cycle with VIN_DE
+low, the cycle after a burst's last word included. HS is not used.
 
 After any reset of the datapath (see Resets) the chip ignores rows until the first
-rising edge of VIN_VS, without setting a flag. Packets are accepted at once.
+rising edge of VIN_VS, without setting a flag. Packets are accepted at once. Other
+bursts are classified at once.
 
 You must keep these minimum blanking times. Timing that breaks them is outside this
-specification.
+specification, but for a burst less than 32 cycles after a packet, whose outcome
+Configuration packets and Resets give.
 
 =========================================  =============================
 Gap                                        Minimum
@@ -90,6 +93,9 @@ VIN_VS edge to the first burst             1 VIN_CLK cycle
 A frame with fewer than 768 rows is corrected as far as it goes, and the next
 rising edge of VIN_VS starts the next frame. At 80 MHz and 90 Hz a frame has at
 most 888,888 pixel clocks, so both 1,056 x 816 and 1,088 x 800 fit.
+
+VIN_CLK may stop while VIN_DE is low and VOUT is idle, and run again without a
+reset.
 
 Video output
 ------------
@@ -189,14 +195,15 @@ Status flags and IRQ
 
 A status flag is set by its event and stays set until STATUS_CLEAR or RESET_N.
 IRQ is high while any flag is set whose IRQ_ENABLE bit is set. The flags can only
-be seen through IRQ.
+be seen through IRQ. IRQ follows a flag's event, and an IRQ_ENABLE write, within 32
+VIN_CLK cycles after the last word of the burst concerned.
 
 =====  ===============  ======================================================
 Bit    Flag             Set by
 =====  ===============  ======================================================
 0      CRC_ERROR        a packet whose CRC does not match
-1      LENGTH_ERROR     a burst that starts with the header code and is too
-                        short or too long for a packet, and not a row
+1      LENGTH_ERROR     a burst of at most 1,023 words that starts with the
+                        header code and is not a packet
 2      ADDRESS_ERROR    a packet with an unknown target or index
 3      FORMAT_ERROR     a burst that is neither row nor packet, or a 769th row
 4      RX_OVERFLOW      input words dropped because the core side was in reset
@@ -283,8 +290,8 @@ its offset and drop; every other subpixel, a code of 1 included, is corrected as
 above. BLACK_HOLD is a frame register, so it takes effect with CORRECT_EN at the
 first row of a frame. The table values are those present when the
 row's pixels are read (tables) or when the row's correction starts (threshold
-offsets). Writing a table while rows pass is allowed, and each read then sees the
-old or the new value.
+offsets). Writing a table or the threshold offsets while rows pass is allowed, and
+each read then sees the old or the new value.
 
 Resets
 ------
@@ -296,16 +303,17 @@ without any clock, and is released in each clock domain by that domain's clock.
 CORE_RESET and PIXEL_RESET each reset the datapath of both domains: both FIFOs,
 the receiver, the current estimator, the trunk engine, the correction lanes and
 the transmitter go idle, and the frame and bank state is cleared. Registers,
-status flags and tables are kept. Because the FIFOs join the two domains, a reset
+status flags, tables and threshold offsets are kept. Because the FIFOs join the two domains, a reset
 of either domain cannot leave the other one holding words, so the two bits have
-the same effect.
+the same effect. The datapath reset of CORE_RESET or PIXEL_RESET has ended 32
+VIN_CLK cycles after the packet's last word.
 
 During and after any datapath reset:
 
-* while the pixel domain is in reset the receiver accepts nothing and VOUT_DE is
-  low,
-* while the core is in reset the receiver drops words, and RX_OVERFLOW is set once
-  the core is out of reset,
+* while the pixel domain is in reset the receiver accepts nothing, sets no flag,
+  and VOUT_DE is low,
+* while the core is in reset and the pixel domain is not, the receiver drops words,
+  and RX_OVERFLOW is set once the core is out of reset,
 * a row cut by the reset is lost, and a row being sent when the reset comes ends
   early with VOUT_DE low. No stale or repeated pixel is sent,
 * correction restarts at the next rising edge of VIN_VS, with zero trunk drop in
@@ -329,13 +337,15 @@ capture  1          0        Scan capture, CLK_CORE clocks every register
 MBIST
 ~~~~~
 
-Raising SCAN_EN with TEST_MODE low requests MBIST. The request is synchronized to
-CLK_CORE. The controller holds the datapath in reset and runs one March C- pass
+SCAN_EN high with TEST_MODE low requests MBIST, also when it is already high as
+RESET_N ends. The request is synchronized to CLK_CORE. The controller holds the datapath in reset and runs one March C- pass
 (⇕w0, ⇑r0w1, ⇑r1w0, ⇓r0w1, ⇓r1w0, ⇕r0) on all eight SRAMs at once through
 their BIST ports, over addresses 0 to 511. The 256-word tables take part in the
 accesses to addresses 0 to 255. A pass takes fewer than 20,000 CLK_CORE cycles.
 Then BIST_DONE goes high, and BIST_FAIL is high if any SRAM failed. Both hold until
-RESET_N. One pass runs for each RESET_N.
+RESET_N. One pass runs for each RESET_N. A request after a finished pass, with no
+RESET_N between, runs no pass, but holds the datapath and shows the flags until
+SCAN_EN falls.
 
 From the request until SCAN_EN falls, VOUT_D[7:0] shows the fail flag of each SRAM
 (1 is a fault), VOUT_D[23:8] is low, and VOUT_DE, VOUT_LS and VOUT_FS are low.
@@ -353,8 +363,10 @@ Bit  SRAM
 7    threshold offsets
 ===  ========================
 
-When SCAN_EN falls the datapath restarts as after a datapath reset. The tables and
-threshold offsets hold no data after MBIST and must be loaded again.
+When SCAN_EN is low and the pass has ended, the datapath restarts as after a
+datapath reset, and the receiver takes words from 8 VIN_CLK cycles after the later
+of SCAN_EN falling and BIST_DONE rising. The tables and threshold offsets hold no
+data after MBIST and must be loaded again.
 
 Scan
 ~~~~
@@ -391,10 +403,15 @@ MBIST request during video                 The datapath is held in reset, the ro
                                            SCAN_EN falls
 SCAN_EN falls during an MBIST pass         The pass runs to its end. BIST_DONE and
                                            BIST_FAIL are then set as usual
-RESET_N while a packet's writes are        The writes stop. A table or the threshold
-pending, after its last word               offsets that the packet writes hold
-                                           undefined values until the packet is sent
-                                           again, because RESET_N asserts without a
-                                           clock and can cut the write in progress.
+RESET_N while a packet's writes are        The writes stop. A table, or the threshold
+pending, after its last word               offsets, that the packet writes holds
+                                           undefined values until it is loaded again
+                                           in full, because RESET_N asserts without
+                                           a clock and can cut the write in progress.
                                            Registers take their reset values
+An action bit, and a rising edge of        The action acts before or after the edge.
+VIN_VS within 32 VIN_CLK cycles after      BANK_INVALIDATE applies to the frame that
+the packet's last word                     the edge starts or to the next one, and
+                                           CORE_RESET or PIXEL_RESET may lose the
+                                           edge
 =========================================  ==========================================

@@ -172,9 +172,13 @@ bank_invalidate          1       u_trunk                Pulse for BANK_INVALIDAT
 irq                      1       IRQ pad                Registered interrupt
 =======================  ======  =====================  ======================================
 
-The active register copy is loaded from the shadow copy at every ``word_first`` while
-``row_count`` is zero. ``u_config`` also takes ``overflow_toggle`` from the pixel
-domain through its own ``sync_cell``.
+The active register copy is loaded from the shadow copy with the ``burst_end`` of a row
+whose ``row_index`` is zero, the frame's first row. ``row_count`` is not used for the
+load, because a VS marker in the row's last entry clears it in the same cycle.
+``trunk_gain`` is the shadow K_trunk while ``row_count`` is zero and the active one
+after. The lanes copy correct_enable, black_hold and rail_gain when a row starts and
+read the gains through the row, so these change only between rows. ``u_config`` also
+takes ``overflow_toggle`` from the pixel domain through its own ``sync_cell``.
 
 Estimator outputs
 ~~~~~~~~~~~~~~~~~
@@ -209,7 +213,9 @@ parity, which toggles at each ``frame_start``, the previous frame's row count ``
 the frame sums of both feeds. Feeds of row r are stored at word r >> 1 of the current
 bank with the write mask: F_L in [15:0] and F_R in [31:16] for even rows, [47:32] and
 [63:48] for odd rows. The multiplication by K_trunk may run sequentially, because the
-result is needed about 900 core cycles after the row's first word.
+result is needed about 900 core cycles after the row's first word. The lanes take
+trunk_left and trunk_right with row_ready, and a row_ready while they are busy waits
+in a one-row queue.
 
 Send FIFO entry
 ~~~~~~~~~~~~~~~
@@ -261,7 +267,10 @@ SRAM wrappers
 ``sram_256x16`` has the same ports with 8 address bits and 16 data bits. Each wrapper
 ties A_CLK and A_BIST_CLK to its one clock net, because the kit's Liberty times A_DOUT
 from A_CLK alone, and ties A_DLY high. Its ``rst_n`` is ``core_por_rst_n`` and resets
-only the MBIST port.
+only the MBIST port. The port's access enables clear at once, and its A_BIST_EN register
+has no reset and falls at the next clock edge, after the controller's ``mbist_enable``.
+The macro then sees an idle edge on each side of the A_BIST_EN change, as its datasheet
+asks, also when RESET_N cuts a pass.
 
 Number formats
 --------------
@@ -331,12 +340,14 @@ Instance           Clock      Input               Output            Resets
 =================  =========  ==================  ================  ==========================
 u_core_por_reset   CLK_CORE   RESET_N             core_por_rst_n    u_config, u_mbist, MBIST
                                                                     ports of the wrappers
-u_pixel_por_reset  pix_clk    RESET_N             pixel_por_rst_n   MBIST display in u_panel_tx
+u_pixel_por_reset  pix_clk    RESET_N             pixel_por_rst_n   Output registers and MBIST
+                                                                    display of u_panel_tx
 u_core_dp_reset    CLK_CORE   datapath_reset_n    core_dp_rst_n     u_classifier, u_estimator,
                                                                     u_trunk, u_lanes, core
                                                                     sides of both FIFOs
-u_pixel_dp_reset   pix_clk    datapath_reset_n    pixel_dp_rst_n    u_video_rx, u_panel_tx,
-                                                                    pixel sides of both FIFOs
+u_pixel_dp_reset   pix_clk    datapath_reset_n    pixel_dp_rst_n    u_video_rx, row state of
+                                                                    u_panel_tx, pixel sides
+                                                                    of both FIFOs
 =================  =========  ==================  ================  ==========================
 
 ``datapath_reset_n`` is low while RESET_N is low, while ``u_config`` holds
@@ -349,10 +360,17 @@ Both domains must be reset together because the FIFOs join them. A reset of one 
 alone leaves the other side's pointer and synchronizers holding words. With the write pointer at 13
 and the read pointer at 11, a reset of the reader alone would let the released reader
 see 15 words, 7 of them stale, and the send FIFO would put garbage on VOUT with DE
-high. So each side of each FIFO, synchronizers included, is reset asynchronously by
-either domain's reset and released through its own ``reset_sync``, and a writer pushes
-nothing until ``write_reader_ready`` shows that its reader is out of reset. Registers,
-tables and status flags are on the power-on resets and survive a datapath reset.
+high. Both domains' datapath resets come from one ``datapath_reset_n`` and assert
+together. Each FIFO side clears its own pointers, storage and synchronizers and is
+released by its own ``reset_sync``, and ``write_reader_ready``, reset by both, keeps the
+writer from pushing until the reader is out of reset. Registers, tables and status
+flags are on the power-on resets and survive a datapath reset.
+
+The panel output registers of ``u_panel_tx`` are on ``pixel_por_rst_n``, so only RESET_N
+clears them at once. A datapath reset empties the send FIFO's read side and clears the
+row state, and the output registers then load zeros at the next rising edge of
+VOUT_CLK, so every change of VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS but RESET_N's is
+launched by that clock.
 
 Modes
 ~~~~~

@@ -62,10 +62,10 @@ name = ["gen_vout_d*.u_pad/pad", "u_pad_vout_clk/pad", "u_pad_vout_de/pad", "u_p
         "u_pad_bist_done/pad", "u_pad_bist_fail/pad", "u_pad_irq/pad"]
 reason = "output pads drive the board's 10 pF, inside the pad's delay tables but above its Liberty limits"
 
-# The status registers take the core clock about 0.8 ns before the tree's mean, so that BIST_DONE, BIST_FAIL and IRQ reach the board inside their output budget
+# The status registers take the core clock 1.5 ns before the tree's mean, so that BIST_DONE, BIST_FAIL and IRQ reach the board inside their output budget
 [[timing.offset]]
 name = ["u_core.u_mbist.bist_done$_DFF*", "u_core.u_mbist.bist_fail$_DFF*", "u_core.u_config.irq$_DFF*"]
-reason = "the status registers drive slow output pads into the board's 10 pF and are clocked about 1 ns ahead of the other registers for pin timing"
+reason = "the status registers drive slow output pads into the board's 10 pF and are clocked 1.5 ns ahead of the other registers for pin timing"
 
 # The layout stitches four scan chains and puts a lockup latch wherever a chain passes between the core and pixel clock trees
 [[allow]]
