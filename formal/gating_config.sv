@@ -1,7 +1,8 @@
 // Configuration unit clock gates
 
 // Each gated register of the configuration unit must hold the value that an ungated register with the gate's enable
-// would hold. The copies below load on the free-running clock under the enables of release 1.1.
+// would hold. The copies below load on the free-running clock under the enables of release 1.1, with the active copy
+// loaded at the end of the frame's first row by its own row number.
 module gating_config_check (
   input logic         clock,
   input logic         rst_n,
@@ -13,7 +14,7 @@ module gating_config_check (
   input logic         burst_overrun,
   input logic         burst_end,
   input logic [1:0]   burst_class,
-  input logic [9:0]   row_count,
+  input logic [9:0]   row_index,
   input logic         register_strobe,
   input logic [9:0]   payload_index,
   input logic [23:0]  payload_data,
@@ -48,7 +49,7 @@ module gating_config_check (
   initial $display("gating checks: armed in %m");
 
   assign position = word_first ? 5'd0 : word_count;
-  assign load_active = burst_end & (burst_class == 2'd1) & (row_count == 10'd1);
+  assign load_active = burst_end & (burst_class == 2'd1) & (row_index == 10'd0);
 
   // Load the reference copies
   always_ff @(posedge clock or negedge rst_n) begin
@@ -130,7 +131,7 @@ bind config_unit gating_config_check u_gating_config_check (
   .burst_overrun         (burst_overrun),
   .burst_end             (burst_end),
   .burst_class           (burst_class),
-  .row_count             (row_count),
+  .row_index             (row_index),
   .register_strobe       (register_strobe),
   .payload_index         (payload_index),
   .payload_data          (payload_data),

@@ -16,6 +16,12 @@ import prove  # noqa: E402
 BASE = "038542b"
 PREFIX = "r11_"
 
+# Port repairs
+# Commit 757af1e changed the active copy's load, the A_BIST_EN register and the panel output registers, none of them
+# a gate. A file whose only change since release 1.1 is that commit is taken from it on both sides.
+REPAIR = "757af1e"
+REPAIRED = ["rtl/config_unit.sv", "rtl/mbist_port.sv", "rtl/panel_tx.sv"]
+
 # Units
 # Each unit is proved with its clock gates turned into register enables, against release 1.1's copy of its files.
 # Outputs and macro pins are compared in every cycle unless "qualified" gives them a valid condition. The registers of
@@ -120,9 +126,15 @@ def release_copy(files, work):
     """Write release 1.1's files with every module they define renamed, and return the new paths and top prefix"""
     sources = {}
     for path in files:
-        shown = subprocess.run(["git", "show", "%s:%s" % (BASE, path)], capture_output=True, text=True)
+        commit = BASE
+        if path in REPAIRED:
+            changed = subprocess.run(["git", "diff", "--quiet", BASE, REPAIR + "^", "--", path])
+            if changed.returncode != 0:
+                raise RuntimeError("%s changed between %s and the repair %s" % (path, BASE, REPAIR))
+            commit = REPAIR
+        shown = subprocess.run(["git", "show", "%s:%s" % (commit, path)], capture_output=True, text=True)
         if shown.returncode != 0:
-            raise RuntimeError("git show %s:%s failed: %s" % (BASE, path, shown.stderr.strip()))
+            raise RuntimeError("git show %s:%s failed: %s" % (commit, path, shown.stderr.strip()))
         sources[path] = shown.stdout
     modules = sorted({name for text in sources.values() for name in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
     renamed = []
