@@ -119,6 +119,7 @@ module classifier_block #(
     .word_last            (word_last),
     .burst_end            (burst_end),
     .burst_class          (burst_class),
+    .row_index            (row_index),
     .row_count            (row_count),
     .format_error         (format_error),
     .length_error         (length_error),

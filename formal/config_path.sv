@@ -36,6 +36,7 @@ module config_path (
   logic [10:0] word_index;
   logic        burst_end;
   logic [1:0]  burst_class;
+  logic [9:0]  row_index;
   logic [9:0]  row_count;
   logic        format_error;
   logic        length_error;
@@ -54,7 +55,7 @@ module config_path (
     .word_index   (word_index),
     .burst_end    (burst_end),
     .burst_class  (burst_class),
-    .row_index    (),
+    .row_index    (row_index),
     .frame_start  (),
     .row_count    (row_count),
     .frame_active (),
@@ -71,6 +72,7 @@ module config_path (
     .word_last            (word_last),
     .burst_end            (burst_end),
     .burst_class          (burst_class),
+    .row_index            (row_index),
     .row_count            (row_count),
     .format_error         (format_error),
     .length_error         (length_error),

@@ -56,15 +56,15 @@ MUTANTS = {
     "lanes_150_live": ("rtl/correction_lanes.sv", 161,
                        "  assign start_right = pending_valid ? pending_right : trunk_right;\n",
                        "  assign start_right = pending_valid ? pending_right : trunk_right ^ 16'h0010;\n"),
-    "config_235": ("rtl/config_unit.sv", 239,
+    "config_235": ("rtl/config_unit.sv", 240,
                    "  assign issue_free = ~(lut_write_valid & ~lut_write_ready) & ~(offset_write_valid & ~offset_write_ready);\n",
                    "  assign issue_free = ~(lut_write_valid & ~lut_write_ready);\n"),
-    "config_252": ("rtl/config_unit.sv", 263,
+    "config_252": ("rtl/config_unit.sv", 264,
                    "    end\n",
                    "    end else begin\n"
                    "      write_index[9] <= 1'b0;\n"
                    "    end\n"),
-    "config_252_issue": ("rtl/config_unit.sv", 258,
+    "config_252_issue": ("rtl/config_unit.sv", 259,
                          "      write_index <= write_index + 10'd1;\n",
                          "      write_index <= (write_index + 10'd1) & 10'h1FF;\n"),
     # Bad inputs of the proofs' assumption checks, each breaking one assumption
@@ -86,31 +86,31 @@ MUTANTS = {
     "assume_marker": ("rtl/video_rx.sv", 87,
                       "  assign fifo_write_data[24] = held_de & ~capture_de;\n",
                       "  assign fifo_write_data[24] = (held_de & ~capture_de) | vs_rise;\n"),
-    "assume_access": ("rtl/decoupage_core.sv", 337,
+    "assume_access": ("rtl/decoupage_core.sv", 338,
                       "    .rst_n              (core_dp_rst_n),\n",
                       "    .rst_n              (core_por_rst_n),\n"),
-    "assume_march": ("rtl/decoupage_core.sv", 413,
+    "assume_march": ("rtl/decoupage_core.sv", 414,
                      "    .rst_n          (core_por_rst_n),\n",
                      "    .rst_n          (core_por_rst_n & ~(mbist_access & (mbist_address == 9'd100))),\n"),
-    "config_209": [("rtl/config_unit.sv", 211, "      decide_crc_match <= 1'b0;\n", ""),
-                   ("rtl/config_unit.sv", 217, "        decide_crc_match <= crc_match;\n", ""),
-                   ("rtl/config_unit.sv", 222, "  // Decide on the packet\n",
+    "config_209": [("rtl/config_unit.sv", 212, "      decide_crc_match <= 1'b0;\n", ""),
+                   ("rtl/config_unit.sv", 218, "        decide_crc_match <= crc_match;\n", ""),
+                   ("rtl/config_unit.sv", 223, "  // Decide on the packet\n",
                     "  always_ff @(posedge clock)\n"
                     "    if (check_packet)\n"
                     "      decide_crc_match <= crc_match;\n\n"
                     "  // Decide on the packet\n")],
-    "config_245": [("rtl/config_unit.sv", 244, "      write_target <= TARGET_REGISTERS;\n", ""),
-                   ("rtl/config_unit.sv", 251,
+    "config_245": [("rtl/config_unit.sv", 245, "      write_target <= TARGET_REGISTERS;\n", ""),
+                   ("rtl/config_unit.sv", 252,
                     "      write_target <= registers_valid ? TARGET_REGISTERS : (table_valid ? TARGET_TABLE : TARGET_OFFSETS);\n",
                     ""),
-                   ("rtl/config_unit.sv", 266, "  // Issue one payload word\n",
+                   ("rtl/config_unit.sv", 267, "  // Issue one payload word\n",
                     "  always_ff @(posedge clock or negedge rst_n)\n"
                     "    if (!rst_n)\n"
                     "      write_target <= TARGET_REGISTERS;\n"
                     "    else\n"
                     "      write_target <= registers_valid ? TARGET_REGISTERS : (table_valid ? TARGET_TABLE : TARGET_OFFSETS);\n\n"
                     "  // Issue one payload word\n")],
-    "config_302": ("rtl/config_unit.sv", 308,
+    "config_302": ("rtl/config_unit.sv", 309,
                    "        reset_hold <= 2'd3;\n",
                    "        reset_hold <= 2'd2;\n"),
     "classifier_49": ("rtl/stream_classifier.sv", 49,
@@ -162,13 +162,13 @@ MUTANTS = {
                   "    end else if (state == MARCH) begin\n"
                   "      address <= next_start;\n"
                   "    end\n"),
-    "mbist_75": ("rtl/mbist_port.sv", 77,
+    "mbist_75": ("rtl/mbist_port.sv", 82,
                  "      read_issued <= 1'b0;\n",
                  ""),
-    "mbist_50": ("rtl/mbist_port.sv", 63,
+    "mbist_50": ("rtl/mbist_port.sv", 68,
                  "      bist_read_enable <= access & ~mbist_write;\n",
                  "      bist_read_enable <= 1'b1;\n"),
-    "mbist_63": ("rtl/mbist_port.sv", 63,
+    "mbist_63": ("rtl/mbist_port.sv", 68,
                  "      bist_read_enable <= access & ~mbist_write;\n",
                  "      bist_read_enable <= access & 1'b1;\n"),
 }

@@ -15,8 +15,8 @@ import mutate  # noqa: E402
 import prove  # noqa: E402
 import prove_gating  # noqa: E402
 
-# The RTL of release 2.0, which the working tree must hold unchanged
-FROZEN = "f992d75"
+# The RTL of release 2.1, release 2.0 with its three port repairs, which the working tree must hold unchanged
+FROZEN = "757af1e"
 
 # Mutants
 # Each is a survivor of the sign-off command's draw written back as an edit of the line that the draw names, in the
