@@ -366,6 +366,56 @@ def test_double_buffering():
     assert scenario.model.active[TRUNK_GAIN] == 77
 
 
+def send_registers(scenario, values):
+    scenario.send(TARGET_REGISTERS, CONTROL,
+                  [values[CONTROL], 0, 0, values[RAIL_GAIN],
+                   values[TRUNK_GAIN]])
+    for base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE):
+        scenario.send(TARGET_REGISTERS, base,
+                      [values[base + s] for s in range(16)])
+
+
+def one_row_frame(scenario, pixels):
+    # Raise VS in the cycle after the last word of the frame's only row
+    model = scenario.model
+    model.apply(VSync(32))
+    if model.last_row_end is not None:
+        model.apply(Gap(model.last_row_end + VERTICAL_BLANKING - model.now))
+    model.apply(Burst(pixels))
+    model.apply(VSync(32))
+    return model.rows[-1].pixels
+
+
+def test_one_row_frame_ended_by_vs_loads_its_own_copy():
+    scenario = Scenario()
+    first = registers(rail=0x3000, base=2000, slope=-40)
+    second = registers(rail=0x5000, base=3000, slope=25)
+    send_registers(scenario, first)
+    scenario.frame(2)
+    send_registers(scenario, second)
+    pixels = [0x20A0F0] * 1024
+    out = one_row_frame(scenario, pixels)
+    estimate = estimates(pixels, scenario.model.luts)
+    assert out == correct_row(pixels, estimate, second, 0, 0, 0)
+    assert out != correct_row(pixels, estimate, first, 0, 0, 0)
+    assert scenario.model.rows[-1].frame_start
+
+
+def test_one_row_first_frame_after_reset_pin_loads_its_copy():
+    scenario = Scenario()
+    scenario.frame(1)
+    scenario.model.apply(WaitIdle())
+    scenario.model.apply(ResetPin(20))
+    scenario.model.apply(Gap(64))
+    values = registers(rail=0x3000, base=2500, slope=10)
+    send_registers(scenario, values)
+    pixels = [0x20A0F0] * 1024
+    out = one_row_frame(scenario, pixels)
+    assert out == correct_row(pixels, estimates(pixels, scenario.model.luts),
+                              values, 0, 0, 0)
+    assert out != pixels
+
+
 def test_tables_take_effect_at_once():
     scenario = Scenario()
     scenario.frame(1)
