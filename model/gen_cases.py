@@ -14,9 +14,9 @@ from decoupage_model import (  # noqa: E402
     LENGTH_ERROR, MIN_GAP, PACKET_OVERRUN, RAIL_GAIN, ROW_WORDS,
     TARGET_LUT_BLUE, TARGET_LUT_GREEN, TARGET_LUT_RED, TARGET_OFFSETS,
     TARGET_REGISTERS, TRUNK_GAIN, VERTICAL_BLANKING, Burst, DecoupageModel,
-    End, ExpectIrq, Gap, ResetPin, ResetPinCut, StopClock, VSync, WaitIdle,
-    black_hold, correct_row, encode_expected, crc16, encode_stimulus,
-    estimates, gain_word, offset_word, packet)
+    End, ExpectIrq, FRAME_REGISTERS, Gap, ResetPin, ResetPinCut, StopClock,
+    VSync, WaitIdle, black_hold, correct_row, encode_expected, crc16,
+    encode_stimulus, estimates, gain_word, offset_word, packet)
 
 COMMAND = "python3 model/gen_cases.py"
 STIMULUS_LIMIT = 60000
@@ -42,6 +42,7 @@ class Case:
         self.items = []
         self.last_row_end = None
         self.hold_checks = []
+        self.copy_checks = []
         self.gap(SETTLE)
 
     def add(self, item):
@@ -303,6 +304,9 @@ def run_reset_pin():
 
     # Release 1.1: BLACK_HOLD cleared by RESET_N, appended
     black_level_reset_pin(case)
+
+    # Release 2.0: a one-row frame first after RESET_N, appended
+    one_row_first_frame(case)
     return case
 
 
@@ -353,12 +357,19 @@ def run_reset_core():
 
     # Release 1.1: BLACK_HOLD kept through CORE_RESET, appended
     black_level_core_reset(case)
+
+    # Release 2.0: PIXEL_RESET with a row on VOUT, appended
+    reset_in_row(case, ACTION_PIXEL_RESET)
     return case
 
 
 def run_reset_pixel():
     case = run_datapath_reset("reset_pixel", 104, ACTION_PIXEL_RESET, False)
     reset_at_line_start(case)
+
+    # Release 2.0: CORE_RESET with a row on VOUT, appended
+    case.load_registers(make_registers(case.rng))
+    reset_in_row(case, ACTION_CORE_RESET)
     return case
 
 
@@ -451,6 +462,9 @@ def run_packets():
     # Release 1.1: BLACK_LEVEL's packets, its frame timing and the hold beside
     # code 1 and with CORRECT_EN at 0, appended
     black_level_packets(case)
+
+    # Release 2.0: a one-row frame after new registers, appended
+    one_row_frames(case)
     return case
 
 
@@ -867,9 +881,112 @@ def black_level_reset_pin(case):
     hold_row(case, False)
 
 
+# Frame edges, resets in a row and MBIST, release 2.0
+# These parts are appended too. A frame of one row whose VS rises in the cycle
+# after its last word must still load the active copy from its row:
+#   packets    new gains and K_rail in the blanking after a frame of two rows
+#   reset_pin  the first frame after RESET_N
+# A datapath reset by packet while a row is about 200 pixels into VOUT ends
+# that row early (CORE_RESET in reset_pixel, PIXEL_RESET in reset_core). The
+# case of the mbist runs is replayed after the passes, with every table loaded
+# again.
+
+ENTRY_GAP = 200
+COPY_LEAST = 256
+ROW_OFFSET = (16, 16, 16)
+
+
+def check_copy(case, pixels, other):
+    # Compare the row's expectation with the same row under another register
+    # copy, so that a chip that keeps the other copy fails the run
+    model = case.model
+    _, r, voltage_left, voltage_right, _, _ = model.log[-1]
+    alternative = correct_row(pixels, estimates(pixels, model.luts), other,
+                              model.offsets[r] or 0, voltage_left,
+                              voltage_right)
+    differing = sum((a ^ b) >> shift & 0xFF != 0
+                    for a, b in zip(model.rows[-1].pixels, alternative)
+                    for shift in (16, 8, 0))
+    if differing < COPY_LEAST:
+        raise SystemExit("%s: only %d subpixels tell the register copy of a "
+                         "one-row frame" % (case.name, differing))
+    case.copy_checks.append(differing)
+
+
+def one_row_frame(case, other):
+    # Raise VS in the cycle after the last word of the frame's only row
+    case.vsync()
+    case.settle_frame()
+    pixels = random_row(case.rng)
+    case.row(pixels, gap_after=0)
+    check_copy(case, pixels, other)
+    case.vsync()
+
+
+def one_row_frames(case):
+    rng = case.rng
+    case.irq_select(ALL_FLAGS)
+    case.load_offsets([ROW_OFFSET] * 2)
+    case.load_registers(make_registers(rng, rail=(0x3000, 0x3000), trunk=0),
+                        ALL_FLAGS)
+    case.frame([random_row(rng), random_row(rng)])
+    previous = dict(case.model.active)
+
+    # Write new gains and K_rail in the blanking, for a frame of one row
+    following = make_registers(rng, rail=(0x5000, 0x5000), trunk=0)
+    case.load_gains(following)
+    case.set_register(RAIL_GAIN, following[RAIL_GAIN])
+    one_row_frame(case, previous)
+
+    # Correct the frame that its VS started
+    case.settle_frame()
+    case.rows([random_row(rng), random_row(rng)])
+    case.expect_irq(0)
+
+
+def one_row_first_frame(case):
+    rng = case.rng
+    case.add(WaitIdle())
+    case.add(ResetPin(PULSE_CORE_CYCLES))
+    case.gap(SETTLE)
+    case.irq_select(ALL_FLAGS)
+    case.load_offsets([ROW_OFFSET] * 2)
+    case.load_registers(make_registers(rng, rail=(0x3000, 0x3000), trunk=0),
+                        ALL_FLAGS)
+    one_row_frame(case, {index: 0 for index in FRAME_REGISTERS})
+    case.settle_frame()
+    case.rows([random_row(rng), random_row(rng)])
+    case.expect_irq(0)
+
+
+def reset_in_row(case, bits):
+    # Send the reset's packet after a long gap, so that the row is well into
+    # VOUT when the reset acts
+    rng = case.rng
+    case.add(WaitIdle())
+    start_frame(case)
+    case.row(random_row(rng), gap_after=ENTRY_GAP)
+    case.action(bits)
+    case.gap(SETTLE)
+    case.irq_select(ALL_FLAGS)
+    case.frame(mixed_rows(rng, 2))
+    case.expect_irq(0)
+
+
+def run_mbist():
+    case = Case("mbist", 110, "tables, offsets and registers loaded again "
+                "after MBIST, then two corrected frames")
+    rng = case.rng
+    setup(case, 4, irq_enable=ALL_FLAGS)
+    case.frame(mixed_rows(rng, 4))
+    case.frame(mixed_rows(rng, 4))
+    case.expect_irq(0)
+    return case
+
+
 RUNS = [run_workload, run_reset_pin, run_reset_core, run_reset_pixel,
         run_packets, run_overrun, run_extremes, run_fifo_full,
-        run_bank_invalidate]
+        run_bank_invalidate, run_mbist]
 
 
 # File output
@@ -935,6 +1052,11 @@ def main():
         write_hex(os.path.join(arguments.out, name + ".expect.hex"), expected,
                   "run %s: rows expected at VOUT" % name)
         print("  " + summary(case, stimulus, expected), flush=True)
+        if case.copy_checks:
+            print("  %-16s %d one-row frames, %d to %d subpixels each differ "
+                  "under the other register copy"
+                  % ("", len(case.copy_checks), min(case.copy_checks),
+                     max(case.copy_checks)), flush=True)
         if case.hold_checks:
             print("  %-16s %d rows check the black level hold, %d to %d "
                   "subpixels each differ under the other hold"
