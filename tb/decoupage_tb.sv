@@ -31,6 +31,7 @@ module decoupage_tb;
   localparam real VIN_PERIOD_NS = 12.5;
   localparam real VIN_PHASE_NS = 3.1;
   localparam real EDGE_MARGIN_NS = 1.0;
+  localparam real LAUNCH_WINDOW_NS = 0.001;
   localparam int START_RESET_CORE_CYCLES = 16;
   localparam int PULSE_CORE_CYCLES = 20;
   localparam int IDLE_CYCLES = 128;
@@ -607,25 +608,41 @@ module decoupage_tb;
     vout_rise_ns = $realtime;
   end
 
-  // Check the forwarded clock and the launch edge
-  // VOUT_CLK is high and low with VIN_CLK, and VOUT only changes at its rising edge, except when a reset pulls it low.
+  // Check the forwarded clock
+  // VOUT_CLK is high and low with VIN_CLK.
   always @(posedge VIN_CLK) begin
-    logic [26:0] launched;
-    logic [26:0] held;
     if (checking) begin
       #(VIN_PERIOD_NS / 4.0);
       if (VOUT_CLK !== 1'b1)
         report_error($sformatf("VOUT_CLK is %b a quarter period after VIN_CLK rose", VOUT_CLK));
-      launched = {VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS};
       #(VIN_PERIOD_NS / 2.0);
       if (VOUT_CLK !== 1'b0)
         report_error($sformatf("VOUT_CLK is %b a quarter period after VIN_CLK fell", VOUT_CLK));
-      held = {VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS};
-      if (held !== launched && held !== 27'd0)
-        report_error($sformatf("VOUT changed from D %06h DE %b LS %b FS %b to D %06h DE %b LS %b FS %b while VOUT_CLK was low",
-                               launched[26:3], launched[2], launched[1], launched[0], held[26:3], held[2], held[1],
-                               held[0]));
     end
+  end
+
+  // Check the launch edge of every change on VOUT
+  // The models have no delays, so a launched change comes in the time step of the rising VOUT_CLK edge. Only RESET_N
+  // asserts without a clock, so the outputs may fall between edges while it is low and at no other time. Each pad
+  // settles on its own, so a reset is checked bit by bit as a fall rather than as one step to zero.
+  real vout_edge_ns = -1.0;
+  logic [26:0] vout_before = 27'd0;
+
+  always @(posedge VOUT_CLK)
+    vout_edge_ns = $realtime;
+
+  always @(VOUT_D or VOUT_DE or VOUT_LS or VOUT_FS) begin
+    if (checking) begin
+      if (RESET_N !== 1'b1) begin
+        if (({VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS} & ~vout_before) !== 27'd0)
+          report_error($sformatf("VOUT rose to D %06h DE %b LS %b FS %b while RESET_N was low", VOUT_D, VOUT_DE,
+                                 VOUT_LS, VOUT_FS));
+      end else if ($realtime - vout_edge_ns > LAUNCH_WINDOW_NS) begin
+        report_error($sformatf("VOUT changed to D %06h DE %b LS %b FS %b %0.3f ns after the rising VOUT_CLK edge",
+                               VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS, $realtime - vout_edge_ns));
+      end
+    end
+    vout_before = {VOUT_D, VOUT_DE, VOUT_LS, VOUT_FS};
   end
 
   // Check one VOUT_CLK cycle
