@@ -365,7 +365,7 @@ module decoupage_tb;
     wait_output_idle("the end of the stimulus");
 
     // Check that the MBIST results stayed low
-    if (BIST_DONE !== 1'b0 || BIST_FAIL !== 1'b0)
+    if (!is_mbist && (BIST_DONE !== 1'b0 || BIST_FAIL !== 1'b0))
       report_error($sformatf("without an MBIST request BIST_DONE is %b and BIST_FAIL %b", BIST_DONE, BIST_FAIL));
   endtask
 
@@ -704,6 +704,16 @@ module decoupage_tb;
   localparam int MBIST_FLAG_WINDOW = 2;
   localparam int MBIST_DROP_CYCLES = 1000;
 
+  // RESET_N cuts, in core cycles after the request
+  // Each lands in a different March element: 150 in w0 near address 140, 1,264 in up r0w1 near address 370, where
+  // the 256-word tables sit idle, 3,400 in down r0w1 near address 96 and 4,790 in the closing r0 near address 173.
+  localparam int CUT_POINTS = 4;
+  localparam int CUT_CYCLES [CUT_POINTS] = '{150, 1264, 3400, 4790};
+
+  // Pixels of a row already on VOUT when SCAN_EN rises
+  localparam int ENTRY_PIXELS = 200;
+  localparam int RESTART_ROWS = 5;
+
   // Fault cells of the SRAM models
   localparam int STUCK_WORD = 37;
   localparam int VICTIM_WORD = 90;
@@ -711,7 +721,7 @@ module decoupage_tb;
   // MBIST state
   int  fail_operation [8];
   bit  results_held = 1'b0;
-  logic [31:0] restart_words [0:4*ROW_PIXELS-1];
+  logic [31:0] restart_words [0:RESTART_ROWS*ROW_PIXELS-1];
 
   // Give the March operation that first reads a fault, elements 1 to 5 starting at 512, 1536, 2560, 3584 and 4608
   function automatic int march_read(int element, int word);
@@ -772,6 +782,86 @@ module decoupage_tb;
       report_error($sformatf("BIST_FAIL is %b after the third pass", BIST_FAIL));
     drive_blank(MBIST_HOLD_CYCLES);
     check_restart(1);
+
+    // Request a pass while a row is on VOUT
+    results_held = 1'b0;
+    pulse_reset(PULSE_CORE_CYCLES);
+    drive_blank(4);
+    enter_mbist_in_row(cycles);
+    $display("[%0.3f us] pass requested in a row done after %0d core cycles", $realtime / 1000.0, cycles);
+    check_mbist_result("the pass requested in a row");
+    lower_scan_enable();
+
+    // Cut passes with RESET_N at several points of the March, then run a whole pass
+    results_held = 1'b0;
+    pulse_reset(PULSE_CORE_CYCLES);
+    drive_blank(4);
+    foreach (CUT_CYCLES[cut])
+      cut_pass(CUT_CYCLES[cut]);
+    mbist_pass(cycles, 0);
+    $display("[%0.3f us] pass after the cuts done after %0d core cycles", $realtime / 1000.0, cycles);
+    check_mbist_result("the pass after the cuts");
+    lower_scan_enable();
+
+    // Load the tables again and check corrected rows
+    // The fault runs leave this out, because their stuck and coupled cells would change the rows.
+    if (expected_flags == 8'd0)
+      replay_after_mbist();
+  endtask
+
+  // Request a pass and cut it with RESET_N, SCAN_EN falling with it
+  task automatic cut_pass(int cut_cycle);
+    @(negedge CLK_CORE);
+    $display("[%0.3f us] MBIST requested, to be cut after %0d core cycles", $realtime / 1000.0, cut_cycle);
+    SCAN_EN = 1'b1;
+    mbist_view = 1'b1;
+    repeat (cut_cycle) @(posedge CLK_CORE);
+    @(negedge CLK_CORE);
+    if (BIST_DONE !== 1'b0)
+      report_error($sformatf("BIST_DONE is %b %0d core cycles into a pass", BIST_DONE, cut_cycle));
+    SCAN_EN = 1'b0;
+    pulse_reset(PULSE_CORE_CYCLES);
+    mbist_view = 1'b0;
+    if (VIN_CLK)
+      @(negedge VIN_CLK);
+    drive_blank(4);
+    if (BIST_DONE !== 1'b0 || BIST_FAIL !== 1'b0)
+      report_error($sformatf("after RESET_N cut a pass BIST_DONE is %b and BIST_FAIL %b", BIST_DONE, BIST_FAIL));
+  endtask
+
+  // Send a row after VIN_VS and raise SCAN_EN once part of it has left on VOUT
+  task automatic enter_mbist_in_row(output int cycles);
+    int waited;
+    int cut_before;
+    cycles = 0;
+    $display("[%0.3f us] row for the MBIST request", $realtime / 1000.0);
+    drive_blank(64);
+    drive_vsync(8);
+    drive_blank(32);
+    drive_burst(4 * ROW_PIXELS, ROW_PIXELS);
+    waited = 0;
+    while (out_pixels < ENTRY_PIXELS && waited < ROW_TIMEOUT_CYCLES) begin
+      drive_blank(1);
+      waited++;
+    end
+    if (out_pixels < ENTRY_PIXELS) begin
+      report_error($sformatf("the row for the MBIST request is not on VOUT %0d VIN_CLK cycles after it", waited));
+      return;
+    end
+    $display("[%0.3f us] %0d pixels of the row on VOUT", $realtime / 1000.0, out_pixels);
+    cut_before = rows_cut;
+    mbist_pass(cycles, 0);
+    if (rows_cut != cut_before + 1)
+      report_error("the MBIST request did not cut the row on VOUT");
+  endtask
+
+  // Replay the run's own case, which loads the tables, threshold offsets and registers and checks corrected frames
+  task automatic replay_after_mbist();
+    bit loaded;
+    $display("[%0.3f us] tables loaded again after MBIST", $realtime / 1000.0);
+    load_cases(loaded);
+    if (loaded)
+      replay();
   endtask
 
   // Check BIST_FAIL and the fail flags on VOUT_D at the end of a pass
@@ -820,9 +910,10 @@ module decoupage_tb;
         mbist_view = 1'b0;
 
       // Note when each flag rises, and check that it stays
+      // A request in a row sees the row's pixels on VOUT_D until VOUT_DE falls, so only blanking shows a flag.
       if (drop_cycle == 0 || cycles < drop_cycle) begin
         foreach (rise[flag]) begin
-          if (rise[flag] < 0 && VOUT_D[flag] === 1'b1)
+          if (rise[flag] < 0 && VOUT_DE === 1'b0 && VOUT_D[flag] === 1'b1)
             rise[flag] = cycles;
           else if (rise[flag] >= 0 && VOUT_D[flag] !== 1'b1)
             report_error($sformatf("fail flag %0d fell on VOUT_D after rising in core cycle %0d", flag, rise[flag]));
@@ -928,20 +1019,21 @@ module decoupage_tb;
     return 1'b1;
   endfunction
 
-  // Lay out two rows for each restart, the first sent before VIN_VS and the second after it
+  // Lay out two rows for each restart, the first sent before VIN_VS and the second after it, and the row that the
+  // MBIST request cuts, which is optional
   task automatic prepare_restart_rows();
     int position;
-    for (int pixel = 0; pixel < 4 * ROW_PIXELS; pixel++)
+    for (int pixel = 0; pixel < RESTART_ROWS * ROW_PIXELS; pixel++)
       restart_words[pixel] = {8'd0, 24'(pixel * 24'h0B0703 + 24'h3C5A96)};
     position = 0;
-    for (int restart = 0; restart < 2; restart++) begin
-      expect_words[position] = {ROW_REQUIRED, 24'd1};
+    for (int restart = 0; restart < 3; restart++) begin
+      expect_words[position] = {restart < 2 ? ROW_REQUIRED : ROW_OPTIONAL, 24'd1};
       for (int pixel = 0; pixel < ROW_PIXELS; pixel++)
-        expect_words[position + 1 + pixel] = restart_words[(2 * restart + 1) * ROW_PIXELS + pixel];
+        expect_words[position + 1 + pixel] = restart_words[(restart < 2 ? 2 * restart + 1 : 4) * ROW_PIXELS + pixel];
       position += ROW_PIXELS + 1;
     end
     expect_words[position] = {OP_END, 24'd0};
-    for (int word = 0; word < 4 * ROW_PIXELS; word++)
+    for (int word = 0; word < RESTART_ROWS * ROW_PIXELS; word++)
       stim[word] = restart_words[word];
     index_expectations();
   endtask
@@ -971,7 +1063,9 @@ module decoupage_tb;
     string stim_file;
     string expect_file;
     int handle;
+    int errors_before;
     loaded = 1'b0;
+    errors_before = error_count;
     stim_file = {case_dir, "/", test_name, ".stim.hex"};
     expect_file = {case_dir, "/", test_name, ".expect.hex"};
     foreach (stim[word])
@@ -994,7 +1088,7 @@ module decoupage_tb;
     $readmemh(expect_file, expect_words);
     index_expectations();
     $display("[%0.3f us] %s: %0d expected rows", $realtime / 1000.0, test_name, expected_rows);
-    loaded = error_count == 0;
+    loaded = error_count == errors_before;
   endtask
 
   // Watch the run's length
