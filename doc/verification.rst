@@ -160,7 +160,7 @@ workload           32,081   30       Five frames of six random rows at full rate
                                      gain segments and offsets, and packets in the back
                                      porch change the rail and trunk gains of the frame
                                      that follows. IRQ stays low with every flag enabled.
-reset_pin          26,036   21       RESET_N 400 words into a row (the previous row is
+reset_pin          29,211   24       RESET_N 400 words into a row (the previous row is
                                      optional and the cut row is lost), RESET_N with a row
                                      in the first cycle after the release, and RESET_N
                                      with VIN_CLK stopped. After each, IRQ is low, the next
@@ -168,24 +168,26 @@ reset_pin          26,036   21       RESET_N 400 words into a row (the previous 
                                      zero, and the frames after new packets are corrected.
                                      After the first, a frame with only CORRECT_EN set
                                      shows zero gains and the threshold offsets kept
-                                     through RESET_N. Then the black level hold part.
-reset_core         34,040   27       CORE_RESET by packet right after a row. The row before
+                                     through RESET_N. Then the black level hold part and
+                                     the first one-row frame part.
+reset_core         37,141   30       CORE_RESET by packet right after a row. The row before
                                      it is optional, two rows after it are ignored, flags
                                      and registers are kept, the next frame has zero trunk
                                      drop and the two frames after it are corrected in
                                      full. Then a second CORE_RESET with a VS that rises
                                      in the pixel domain's last cycle of reset, a row that
                                      must be ignored, and two frames corrected from zero
-                                     trunk drop. Then the black level hold part.
-reset_pixel        22,682   20       PIXEL_RESET by packet right after the last row of a
+                                     trunk drop. Then the black level hold part and
+                                     PIXEL_RESET with a row on VOUT.
+reset_pixel        25,856   23       PIXEL_RESET by packet right after the last row of a
                                      frame, in a packet that also writes CONTROL before it
                                      and IRQ_ENABLE after it. Otherwise as reset_core.
                                      At the end, RESET_N in the VOUT_CLK cycle that sends
                                      VOUT_LS and VOUT_FS of a frame's first row (the row is
                                      optional, and VOUT must be low at the next rising
                                      edge), then a frame passed unchanged with every
-                                     register zero.
-packets            26,219   20       A row before the first VS (ignored), register packets
+                                     register zero. Then CORE_RESET with a row on VOUT.
+packets            31,514   25       A row before the first VS (ignored), register packets
                                      in the front porch, in the back porch, between rows
                                      and after a short frame, each checked from the row at
                                      which it takes effect, and table and offset writes
@@ -197,7 +199,7 @@ packets            26,219   20       A row before the first VS (ignored), regist
                                      offset index out of range, and 700-word, 5-word and
                                      1,025-word bursts. A last frame shows that no
                                      rejected packet wrote anything. Then the black
-                                     level hold part.
+                                     level hold part and the one-row frame part.
 overrun            8,413    7        A 16-word table packet followed after one cycle with
                                      DE low by another (PACKET_OVERRUN, the first lands
                                      and the second is dropped), and two such packets 32
@@ -234,19 +236,24 @@ bank_invalidate    26,777   25       BANK_INVALIDATE in the front porch (the nex
                                      set again between its rows, so that the whole frame
                                      passes unchanged and the next frame is corrected
                                      with its feeds.
-mbist              none     none     Run by the testbench without case files. Three MBIST
-                                     passes, with RESET_N before the second and third, and
-                                     SCAN_EN lowered 1,000 core cycles into the third.
-                                     BIST_DONE must rise exactly 5,133 core cycles after
-                                     SCAN_EN rises in every pass, BIST_FAIL must stay low
-                                     until then, and both must hold until RESET_N. After
-                                     the first and third passes a row sent before VIN_VS
-                                     must be dropped and one sent after it must leave
-                                     unchanged with VOUT_FS.
+mbist              9,306    8        Sequenced by the testbench. Three MBIST passes, with
+                                     RESET_N before the second and third, and SCAN_EN
+                                     lowered 1,000 core cycles into the third. After the
+                                     first and third passes a row sent before VIN_VS must
+                                     be dropped and one sent after it must leave unchanged
+                                     with VOUT_FS. Then a pass requested while a row is
+                                     200 pixels into VOUT, four passes cut by RESET_N and
+                                     a whole pass after them (see MBIST runs). BIST_DONE
+                                     must rise exactly 5,133 core cycles after SCAN_EN
+                                     rises in every whole pass, BIST_FAIL must stay low
+                                     until then, and both must hold until RESET_N. At the
+                                     end the run without faults replays its case, which
+                                     loads every table, the offsets and the registers
+                                     again and checks two corrected frames.
 =================  =======  =======  =====================================================
 
 The words column counts the stimulus file. The expected files hold 1,025 words for
-each row, and all files together take 3.9 MB.
+each row, and all files together take 4.5 MB.
 
 The bench runs are listed in the bench section of ``design.json``, one entry of
 plusargs each, and ``bench.mk`` runs the same list. Two entries add faults to the
@@ -284,16 +291,52 @@ figures (5,120 March operations and the controller's waits), since the interface
 specification bounds a pass only below 20,000 cycles. A change to the controller's
 sequencing must update them.
 
+MBIST runs
+~~~~~~~~~~
+
+After its third pass each mbist run goes on as follows. The fault runs leave out
+the last step, because their stuck and coupled cells would change the rows.
+
+1. RESET_N, then a row after VIN_VS. Once 200 of its pixels have left on VOUT,
+   SCAN_EN rises. The row is expected as an optional row and must end early with
+   VOUT_DE low, and the pass must be whole. A fail flag is read only while VOUT_DE
+   is low, because the row's pixels are on VOUT_D until then.
+2. RESET_N, then four passes, each cut by RESET_N with SCAN_EN falling in the same
+   instant and CLK_CORE running. After each cut BIST_DONE and BIST_FAIL must be low.
+   The SRAM models stop the run if a macro is accessed in the clock edge before or
+   after A_BIST_EN changes.
+3. A whole pass, with the pass length and fail flags checked as above, and SCAN_EN
+   lowered after it.
+4. The case ``mbist``, which loads every table, the offsets of four rows and the
+   registers by packet, and checks two corrected frames of four rows and IRQ low
+   with every flag enabled.
+
+Each cut lands in a different March element. Its address follows from the March
+operation, which trails the cut cycle by about nine cycles.
+
+=========  =========  ===========  ===============================
+Cut cycle  Element    Address      Macros accessed
+=========  =========  ===========  ===============================
+150        ⇕w0        about 140    all eight
+1,264      ⇑r0w1      about 370    the five 512-word macros
+3,400      ⇓r0w1      about 96     all eight
+4,790      ⇕r0        about 173    all eight
+=========  =========  ===========  ===============================
+
 Output checks
 ~~~~~~~~~~~~~
 
-Besides the pixels of each row, the bench checks VOUT in every VIN_CLK cycle once
-RESET_N has first been released. A quarter period after each rising VIN_CLK edge
-VOUT_CLK must be high, and a quarter period after the falling edge it must be low.
-VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS must keep their values from the first sample to
-the second, unless all of them have fallen to zero, as a reset may do at any time.
-So a forwarded clock of the wrong phase, or data launched on its falling edge, fails
-every run.
+Besides the pixels of each row, the bench checks VOUT once RESET_N has first been
+released. A quarter period after each rising VIN_CLK edge VOUT_CLK must be high,
+and a quarter period after the falling edge it must be low. The models have no
+delays, so every change of VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS must come in the
+time step of a rising VOUT_CLK edge. Only RESET_N asserts without a clock, so while
+it is low these outputs may fall at any time, and must not rise. A forwarded clock
+of the wrong phase, data launched on the falling edge, or a datapath reset or MBIST
+request that clears the outputs on a CLK_CORE edge fails the run. reset_core cuts
+a row on VOUT with CORE_RESET about 30 pixels in and with PIXEL_RESET about 195
+pixels in, reset_pixel the other way round, and the mbist runs cut one with an
+MBIST request 200 pixels in.
 
 For RESET_PIN_AT_LS the model places the reset 32 cycles after the last row's final
 word, which covers the output latency bound of 20 CLK_CORE plus 8 VIN_CLK cycles. It
@@ -336,12 +379,53 @@ reset_pin      26,036          21           RESET_N clears the hold: with only
                                             with the row's positive offset.
 =============  ==============  ===========  ============================================
 
-The generator checks each row that shows the hold against the same row with the
-hold the other way, and stops unless at least 64 subpixels differ. A copy of the
+The words and rows are counted to the end of the part. The generator checks each
+row that shows the hold against the same row with the hold the other way, and
+stops unless at least 64 subpixels differ. A copy of the
 model with the hold ignored, taken at once instead of at the next frame, accepting
 packets around 0x06, cleared by CORE_RESET or kept by RESET_N fails the run that
 tests that rule. Release 1.0's RTL fails packets, reset_core and reset_pin in
 their new parts.
+
+One-row frame and reset parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more rules are tested by parts appended to four runs in the same way. A frame
+whose only row is followed at once by VIN_VS must still load the active copy from
+that row, and a datapath reset must end a row on VOUT at a rising VOUT_CLK edge.
+
+=============  ===========================================================================
+Run            Added part
+=============  ===========================================================================
+packets        Offsets of 0x101010, CORRECT_EN, K_rail 0x3000, K_trunk 0 and random gain
+               segments, then a frame of two rows. New gain segments and K_rail 0x5000
+               are written in its blanking. The next frame has one row, which starts
+               2,144 cycles after the previous row and whose VIN_VS rises in the
+               VIN_CLK cycle after its last word, and that row must be corrected with
+               the new copy. A frame of two rows follows, and IRQ stays low with every
+               flag enabled.
+reset_pin      RESET_N, the same registers, then a frame of one row ended by VIN_VS in
+               the same way, which must be corrected with them rather than pass
+               unchanged. A frame of two rows follows.
+reset_core     PIXEL_RESET by a packet sent 200 cycles after a frame's first row, which
+               is then about 195 pixels into VOUT. The row is optional, and a frame
+               corrected from zero trunk drop follows.
+reset_pixel    CORE_RESET in the same way, after the registers are loaded again.
+=============  ===========================================================================
+
+The generator checks the row of each one-row frame against the same row under the
+copy that a chip which missed the load would use (the previous frame's copy, or
+every register zero after RESET_N), and stops unless at least 256 subpixels differ.
+In packets 589 subpixels differ, in reset_pin 3,062. The model's unit tests check
+both cases as well, and a copy of the model that never loads the active copy fails
+them.
+
+The RTL of commit 3a1b117 fails every one of these parts. In packets 346 of the
+row's 1,024 pixels differ, in reset_pin all 1,024 leave unchanged, in reset_core
+and reset_pixel the outputs fall 0.2 to 11 ns after a rising VOUT_CLK edge, and in
+the mbist runs they fall 3.3 ns after one when SCAN_EN rises in the row. The first
+cut then stops the run in the SRAM model, and with that stop turned into a message
+every macro reports a breach at every cut at which it is accessed.
 
 SRAM models
 -----------
@@ -471,7 +555,7 @@ Clock gating checks
 Release 2.0 has 133 clock gates, listed by unit in "Decoupage-IRC design plan",
 section Clock gates. Each gate's enable is the load condition of its registers,
 so a correct gate changes no output and the twelve bench runs pass unchanged.
-The locked testbench and its cases are those of release 1.1. A gate that closes
+A gate that closes
 too often can still pass a run, because a missed load may not reach VOUT before
 the run ends, so the gates have checks of their own in ``gating.mk``.
 
@@ -518,7 +602,10 @@ For each gate the checkers assert two things.
 
 The configuration unit's checker keeps its own copies of the gated registers,
 loaded on the free clock under release 1.1's enables, and compares them with the
-RTL's after every edge, which covers both rules at once. The FIFO checker also
+RTL's after every edge, which covers both rules at once. Its active copy loads
+when a row ends with the frame's row count at 1, as in release 1.1, so it stops
+packets and reset_pin on an RTL that also loads the copy from a one-row frame whose
+VIN_VS follows its last word at once. The FIFO checker also
 fails when an entry's gate is open without a push to that entry, because an open
 entry loads in every cycle and would overwrite a word that the reader has still
 to take. The FIFO and MBIST checkers print the open fraction of their gates after
@@ -951,6 +1038,11 @@ mutants, they name lines of release 1.0's RTL. The black level hold and the gati
 moved the lines of ``assume_lanes``, ``assume_offset``, ``assume_reset`` and
 ``assume_march``, so ``make assumption-bad`` fails on those four until their
 entries are moved to the gated RTL.
+
+The mbist runs pull RESET_N in the March on purpose, because "Decoupage-IRC
+interface" allows RESET_N at any time. ``march_reset_check`` therefore stops all
+three, so ``make assumption-runs`` and ``make survivor-assumptions`` fail, and the
+proof of ``trunk_engine.sv:147`` (below) rests on an assumption that the runs break.
 
 Limits
 ------
