@@ -52,7 +52,7 @@ gating-armed:
 	@echo "gating-checks: $$(head -1 $(GATING_DIR)/armed.txt) checkers bound from $(words $(GATING_CHECKS)) files: $(notdir $(GATING_CHECKS))"
 
 # Checks in every bench run
-# Both simulators run the locked testbench with the checkers bound in. Every run must pass, arm every checker and log
+# Both simulators run the testbench with the checkers bound in. Every run must pass, arm every checker and log
 # no gating error.
 GATING_BENCH := $(GATING_DIR)/checks
 

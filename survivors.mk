@@ -39,6 +39,7 @@ SURVIVOR_ARMED := 14
 SURVIVOR_BENCH := $(SURVIVOR_DIR)/assumptions
 
 survivor-assumptions:
+	@mkdir -p $(SURVIVOR_DIR)
 	@status=0; \
 	for simulator in verilator simulator; do \
 	  rm -rf $(SURVIVOR_BENCH)/$$simulator/logs; \

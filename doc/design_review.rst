@@ -395,7 +395,7 @@ the make targets named.
        (table write, window write, offset write, frame start and wait, bank
        invalidate) or stays on the free clock. Every SRAM wrapper's MBIST port
        stays on the free clock.
-     - The locked bench's packets, bank_invalidate, reset runs and three mbist
+     - The bench's packets, bank_invalidate, reset runs and three mbist
        runs (with injected faults), on the RTL and in gate simulation.
    * - H4
      - The sign-off command's bench check rejects a bench that binds into the
