@@ -270,7 +270,8 @@ from A_CLK alone, and ties A_DLY high. Its ``rst_n`` is ``core_por_rst_n`` and r
 only the MBIST port. The port's access enables clear at once, and its A_BIST_EN register
 has no reset and falls at the next clock edge, after the controller's ``mbist_enable``.
 The macro then sees an idle edge on each side of the A_BIST_EN change, as its datasheet
-asks, also when RESET_N cuts a pass.
+asks, also when RESET_N cuts a pass. At power-on A_BIST_EN is unknown until the first
+CLK_CORE edge under RESET_N, two edges before the core leaves reset.
 
 Number formats
 --------------

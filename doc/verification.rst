@@ -420,13 +420,6 @@ In packets 589 subpixels differ, in reset_pin 3,062. The model's unit tests chec
 both cases as well, and a copy of the model that never loads the active copy fails
 them.
 
-The RTL of commit 3a1b117 fails every one of these parts. In packets 346 of the
-row's 1,024 pixels differ, in reset_pin all 1,024 leave unchanged, in reset_core
-and reset_pixel the outputs fall 0.2 to 11 ns after a rising VOUT_CLK edge, and in
-the mbist runs they fall 3.3 ns after one when SCAN_EN rises in the row. The first
-cut then stops the run in the SRAM model, and with that stop turned into a message
-every macro reports a breach at every cut at which it is accessed.
-
 SRAM models
 -----------
 
@@ -603,9 +596,7 @@ For each gate the checkers assert two things.
 The configuration unit's checker keeps its own copies of the gated registers,
 loaded on the free clock under release 1.1's enables, and compares them with the
 RTL's after every edge, which covers both rules at once. Its active copy loads
-when a row ends with the frame's row count at 1, as in release 1.1, so it stops
-packets and reset_pin on an RTL that also loads the copy from a one-row frame whose
-VIN_VS follows its last word at once. The FIFO checker also
+when the frame's first row ends, by that row's own number. The FIFO checker also
 fails when an entry's gate is open without a push to that entry, because an open
 entry loads in every cycle and would overwrite a word that the reader has still
 to take. The FIFO and MBIST checkers print the open fraction of their gates after
@@ -636,7 +627,10 @@ Proofs against release 1.1
 038542b, which is release 1.1's RTL with only the configuration unit gated, in the
 order config, mbist, fifo, estimator, trunk and lanes. Run ``python3
 formal/prove_gating.py UNIT`` for one unit. It takes release 1.1's files with
-``git show``, renames their modules, and builds both copies with their memories
+``git show``, except the configuration unit, the MBIST port and the panel
+transmitter, which it takes from commit 757af1e once it has checked that nothing
+else changed in them since 038542b. That commit changed them for release 2.1's
+port repairs, none of which is a gate. It renames their modules, and builds both copies with their memories
 mapped to registers and their SRAM macros cut. ``formal/ungate.py`` turns every
 clock gate into a register enable, which is how the gate acts once its latch holds
 the enable from the clock's low phase. The internal scan enable is tied low in
