@@ -8,13 +8,13 @@ that ``make handoff`` writes. The ports and their behaviour are specified in
 "Decoupage-IRC interface", and the pad order and floorplan in "Decoupage-IRC
 design plan".
 
-This guide is written for release 2.0, which has the function of release 1.1
-and adds clock gating for power. It is built from RTL on the die, pad ring and
-pad order of release 1.2, with new bond pads. Release 2.0 replaces release 1.2 as
-the tape-out database once its release run passes, and until then release 1.2
-stays the database (see Releases). Figures that come from release 2.0's sign-off
-run are in the README's table. Where a figure in this guide comes from a run, it
-names the release or the run.
+This guide is written for release 2.1, which has the function of release 1.1
+and clock gating for power, and is built from RTL on the die, pad ring and pad
+order of release 1.2, with new bond pads. Release 2.1 replaces release 2.0, and
+replaces release 1.2 as the tape-out database once its release run passes. Until
+then release 1.2 stays the database (see Releases). Figures that come from
+release 2.1's sign-off run are in the README's table. Where a figure in this guide
+comes from a run, it names the release or the run.
 
 Outline and pads
 ----------------
@@ -78,7 +78,7 @@ Pads, into the board's load    40.86
 Total                          81.67
 =============================  =============
 
-Release 2.0's sign-off holds the core, SRAMs included, to 34.7 mW at most, 85% of
+The sign-off holds the core, SRAMs included, to 34.7 mW at most, 85% of
 release 1.2's 40.81 mW, and the pads to within 1% of release 1.2's 40.86 mW,
 because the board's load and the output data are unchanged. Its own figures are
 in the README's table.
@@ -92,7 +92,7 @@ nine strips, at the points that ``scripts/feed_points.py`` takes from
 ``joins.tsv``. The other short-edge straps draw their current along the pad
 ring's rails, which the analysis leaves out. Release 1.2, whose joins were the
 same strips, gave 2.5 mV on VDD and 3.6 mV on VSS (run release_1_2), and
-release 2.0's drop is in the README's table.
+release 2.1's drop is in the table below.
 
 The drop along those rails is estimated here. Each pad cell carries the core rails
 on Metal3 (18 um), Metal4 (15.8 um), Metal5 (18 um) and TopMetal1 (18 um), whose
@@ -115,18 +115,18 @@ supply pad. ``make current-density-bad`` gives it a fast corner table in which
 one TopMetal2 segment carries 1 A, which must fail. ``make signoff`` runs these
 targets as own checks. The kit gives its limits for 105 C, so the slow corner
 (125 C) is judged against limits above its own, and it rates no supply pad
-cell. Release 2.0's figures, from the analyses of the layout of commit 4a275de's
+cell. Release 2.1's figures, from the analyses of the layout of commit 6d88cd8's
 content:
 
 ==================  ===========  ==================  =====================
 Corner              Core power   Drop, VDD and VSS   Worst of the limit
 ==================  ===========  ==================  =====================
-typical, 1.20 V     22.66 mW     1.75 and 2.27 mV    0.134
-slow, 1.08 V        18.76 mW     1.60 and 2.08 mV    0.123
-fast, 1.32 V        27.96 mW     1.96 and 2.55 mV    0.148 (VSS)
+typical, 1.20 V     21.79 mW     1.65 and 2.12 mV    0.119
+slow, 1.08 V        18.08 mW     1.52 and 1.95 mV    0.108
+fast, 1.32 V        26.86 mW     1.85 and 2.37 mV    0.132 (VSS)
 ==================  ===========  ==================  =====================
 
-At the fast corner the north VDD join strips carry 2.55 mA at most, 0.009 of
+At the fast corner the north VDD join strips carry 2.46 mA at most, 0.008 of
 their limit. In release 1.2 the typical analysis was scaled by one factor to
 the fast corner, and every segment and via lay at 0.22 of its limit at most
 (run release_1_2).
@@ -144,36 +144,33 @@ and how long it needs it held. For an output, both are how late and how early
 the data may change after the edge. The video, panel and status interfaces are
 timed in the functional mode, and the test pins in the scan mode.
 
-The block below still holds release 1.0's figures. Release 2.0's clock trees
-differ from release 1.0's: the clock gates lengthen the core tree, the SRAM
-clocks lead the registers by 1.0 ns and the status registers by 1.5 ns, and the
-skew bound is 0.15 ns. Its margins are therefore its own, and until the block is
-rewritten, take them from the README's table. Once release 2.0's release run has
-passed, ``make board-timing``, with ``BOARD_TIMING_LABEL`` naming that layout,
-writes them here from that run.
+In release 2.1 the SRAM clocks lead the registers by 1.0 ns and the status
+registers by 1.5 ns, and the clock tree's skew bound is 0.15 ns. ``make
+board-timing``, with ``BOARD_TIMING_LABEL`` naming the layout, writes the block
+below from a sign-off run.
 
 .. board timing start
 
 The figures below were written by ``make board-timing``
-(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on release 2.0
-(commit 4a275de), verdict OPEN, whose GDS has a SHA-256 beginning ``829c67ba9922``.
+(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on release 2.1
+(commit 6d88cd8), verdict OPEN, whose GDS has a SHA-256 beginning ``5fdcf81cd735``.
 Times are in ns. The margin is the chip's figure against the budget, the least over
 the interface's pins.
 
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 Interface             Reference         Check                                               Budget  Slow   Margin  Fast   Margin
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
-Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.17   3.57    10.93  5.33
-                                        Data held after the edge, least                     1.50    -0.93  2.43    -0.37  1.87
-Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.85   0.27    2.83   4.30
-                                        Data changes after the edge, earliest               1.05    4.14   3.09    1.51   0.46
-Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.00   0.52    2.55   3.97
-                                        Data changes after the edge, earliest               0.05    5.16   5.11    1.96   1.91
-Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.73   6.27    0.71   7.29
-Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    27.62  19.62   34.60  26.60
-                                        Data held after the edge, least                     0.00    -0.58  0.58    -0.21  0.21
-Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   13.17  17.63   5.51   25.29
-                                        Data changes after the edge, earliest               0.05    5.16   5.11    1.96   1.91
+Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.17   3.57    10.94  5.34
+                                        Data held after the edge, least                     1.50    -0.96  2.46    -0.36  1.86
+Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.67   0.46    2.84   4.28
+                                        Data changes after the edge, earliest               1.05    4.51   3.46    1.63   0.58
+Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    5.99   0.53    2.55   3.97
+                                        Data changes after the edge, earliest               0.05    5.15   5.10    1.97   1.92
+Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.90   6.10    0.78   7.22
+Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    23.05  15.05   32.44  24.44
+                                        Data held after the edge, least                     0.00    -0.63  0.63    -0.21  0.21
+Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   12.98  17.82   5.55   25.25
+                                        Data changes after the edge, earliest               0.05    5.15   5.10    1.97   1.92
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 
 At the pads, VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS change within the window below
@@ -183,13 +180,13 @@ after the next edge. The clock uncertainty is counted in the window.
 ======  ===============  =============  ===========================
 Corner  Earliest change  Latest change  Stable before the next edge
 ======  ===============  =============  ===========================
-Slow    4.14             6.85           5.65
-Fast    1.51             2.83           9.67
+Slow    4.51             6.67           5.83
+Fast    1.63             2.84           9.66
 ======  ===============  =============  ===========================
 
-The least hold slack at an SRAM pin in this run is 0.268 ns at the slow corner
-(``u_core.u_trunk.u_tot0.u_macro/A_DIN[0]``) and 0.094 ns at the fast corner
-(``u_core.u_estimator.u_lut_r.u_macro/A_BIST_ADDR[7]``).
+The least hold slack at an SRAM pin in this run is 0.245 ns at the slow corner
+(``u_core.u_trunk.u_tot1.u_macro/A_BIST_DIN[31]``) and 0.085 ns at the fast corner
+(``u_core.u_estimator.u_lut_b.u_macro/A_BIST_ADDR[4]``).
 
 .. board timing end
 
@@ -318,7 +315,7 @@ to the typical one: for ``A_DIN``, 0.30 ns in library
 table, at the smallest slews). The kit has no view at -40 C, so the requirement
 there is not known. It is likely to lie somewhat above the -55 C figure that is
 timed. In release 1.0 the least hold slack of the chip lay at an SRAM data input
-(see the last line of the board-level figures). Release 2.0 clocks the SRAMs
+(see the last line of the board-level figures). Release 2.1 clocks the SRAMs
 1.0 ns ahead of the registers, so that the clock rather than delay cells meets
 their hold, but you must still treat the hold margin at the SRAM inputs as
 unproven at -40 C. The data out of the SRAMs is faster in the cold view, so hold
@@ -359,16 +356,15 @@ the lockup latches and the checks are described in "Design for test".
 Hand-off views
 --------------
 
-``make handoff`` writes release 2.0's views into ``build/handoff`` from the
+``make handoff`` writes release 2.1's views into ``build/handoff`` from the
 routed layout, reads them back and writes ``manifest.sha256`` with the SHA-256 of
 every view and of the routed DEF and netlist. The manifest's header names the
-release that you give in ``HANDOFF_LABEL``, so run it as ``make handoff
-HANDOFF_LABEL="release 2.0"``.
+release in ``HANDOFF_LABEL``, which is ``release 2.1`` unless you give another.
 
-Send release 2.0's GDS, ``build/flow/final.gds`` (``decoupage.gds`` among the
+Send release 2.1's GDS, ``build/flow/final.gds`` (``decoupage.gds`` among the
 views), to the foundry once its release run has passed. ``make signoff`` runs the
 kit's extra rule decks on that GDS in a run of its own, which fails on any marker
-and in particular on Slt.c.TM2 or Pad.dR. Release 2.0's slotted joins and bond
+and in particular on Slt.c.TM2 or Pad.dR. The slotted joins and bond
 pads were drawn to clear both (run bond_pads_2_0), and its result is in the
 README's table. Until that run has passed, release 1.2 stays the tape-out
 database. Its GDS passes the kit's main DRC rules and its extra rule decks but
@@ -434,6 +430,30 @@ outputs. The comparison is written to ``readback/comparison.txt``.
 
 Releases
 --------
+
+Release 2.1
+^^^^^^^^^^^
+
+Release 2.1 is release 2.0 with three RTL repairs, laid out anew with the same
+scripts. The die, pads, pad order, bond pads, core box, clocks and modes are
+release 2.0's, so a board laid out for release 2.0 takes release 2.1 unchanged.
+
+=====================  ==========================================================
+Item                   Release 2.1
+=====================  ==========================================================
+Function               A frame whose only row is followed at once by the VIN_VS
+                       edge is corrected with its own frame's registers. A
+                       datapath reset (CORE_RESET, PIXEL_RESET or an MBIST
+                       request) ends a row on VOUT at a rising edge of VOUT_CLK,
+                       and only RESET_N changes the panel outputs between
+                       edges. RESET_N inside an MBIST pass keeps the SRAMs'
+                       rule on A_BIST_EN
+Netlist and models     New, from release 2.1's own layout. Take every view
+                       from ``make handoff``
+Board-level timing     Release 2.1's own margins (see Board-level I/O timing)
+Scan chains            New order, within 5% of each other (see "Design for
+                       test")
+=====================  ==========================================================
 
 Release 2.0
 ^^^^^^^^^^^

@@ -611,8 +611,8 @@ Core height                              601.02          2,938,163 / 4,892.64 = 
                                                          to 159 rows of 3.78 um
 =======================================  ==============  ==========================================
 
-Release 2.0's netlist, with release 1.1's black level hold and the clock gates,
-gives 50.86% in the fixed box at the floorplan (557,104 um² of cells and 103,479
+Release 2.1's netlist, with release 1.1's black level hold and the clock gates,
+gives 50.84% in the fixed box at the floorplan (556,651 um² of cells and 103,479
 um² of scan flops over plain flops, with the macros, over 2,940,574 um²), below
 the plan's 52% because the gated registers lost their enable multiplexers. The
 routed design takes 54% of the core.
