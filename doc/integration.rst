@@ -222,11 +222,11 @@ on one VOUT_CLK edge. Their drivers draw the load current from the pad ring's
 IOVDD and IOVSS rails, which reach the board only through the three supply pairs
 of the flex edge, so the leads of the flex make the rails bounce and slow the
 outputs down. The rising edge of VOUT_CLK, on which the panel samples, comes at
-least 1.51 ns before a data change and 5.65 ns after it, and the bounce moves it
+least 1.63 ns before a data change and 5.83 ns after it, and the bounce moves it
 by 6 ps at most in the direction that costs margin.
 
-The figures below come from run flex_switching_3 (``make flex-switching``) on
-release 2.0's pad table and bond pads, a transistor-level simulation of the whole
+The figures below come from run flex_switching_4 (``make flex-switching``) on
+release 2.1's pad table and bond pads, a transistor-level simulation of the whole
 flex edge with the kit's IO cell netlists. Every output drives 10 pF on the
 board, each bond pad adds 0.088 pF (its Metal2 plate of 70 x 60 um), the IO rails
 between the pads are the pad cells' own metal, and every supply and signal lead
@@ -250,18 +250,18 @@ L (nH)  IOVDD droop, slow  IOVSS rise, slow  IOVDD droop, fast  IOVSS rise, fast
 ======  =================  ================  =================  ================
 
 The delay changes and the margins left, in ns, are the worst of rising and
-falling outputs. Setup is checked at the slow corner against release 2.0's
-0.27 ns margin of the panel outputs (budget 7.12 ns against 6.85 ns under
-Board-level I/O timing), and hold at the fast corner against 0.46 ns.
+falling outputs. Setup is checked at the slow corner against release 2.1's
+0.46 ns margin of the panel outputs (budget 7.12 ns against 6.67 ns under
+Board-level I/O timing), and hold at the fast corner against 0.58 ns.
 
 ======  ===================  ===================  ======================  =================
 L (nH)  Latest output later  Setup margin left    Earliest output later   Hold margin left
         (slow)               (slow)               (fast)                  (fast)
 ======  ===================  ===================  ======================  =================
-0.5     0.05                 0.21                 0.03                    0.49
-1       0.07                 0.19                 0.05                    0.51
-2       0.12                 0.15                 0.10                    0.56
-3       0.15                 0.11                 0.16                    0.62
+0.5     0.05                 0.40                 0.03                    0.61
+1       0.07                 0.38                 0.05                    0.63
+2       0.12                 0.35                 0.10                    0.68
+3       0.16                 0.31                 0.16                    0.74
 ======  ===================  ===================  ======================  =================
 
 The input pads' receivers run from the core supply. Their trip point, from the
@@ -286,8 +286,8 @@ between IOVSS and the core ground.
 
 Against run flex_switching_1, on release 1.0's 70 x 70 um bond pads (0.101 pF)
 and window, the delay changes moved by 2 ps at most and the bounce by 9 mV at
-most, mostly through the smaller bond pad. The margins left follow release 2.0's
-own margins, 0.01 ns more for setup and 0.08 ns less for hold. The decks take
+most, mostly through the smaller bond pad. The margins left followed release
+2.0's own margins, 0.01 ns more for setup and 0.08 ns less for hold. The decks take
 nothing from the bond pad's centre, because the 0.5 to 3 nH of each lead count
 the bond wire with the flex.
 

@@ -386,3 +386,29 @@ Commands::
 
     make -o build/flow/final.gds -o build/flow/final.def handoff THREADS=3
     make flex-switching FLEX_SWITCHING_JOBS=3
+
+Release 2.1
+-----------
+
+Run flex_switching_4 repeated the simulation on release 2.1 with ``make
+flex-switching``, on the workspace layout of commit 16ef4a0's content, after
+``make handoff`` had written release 2.1's pad table and passed its read-back
+(81 pads, 67 LEF pins and 336 port comparisons). The pads, bond pads and pad ring
+are release 2.0's, so only the data change times and the margins in
+``flex/flex_switching.toml`` changed, to release 2.1's board-level figures: the
+latest change 6.67 ns after VOUT_CLK at the slow corner (margin 0.46 ns) and the
+earliest 1.63 ns at the fast one (margin 0.58 ns). A first run on the same layout
+with release 2.0's figures still in the file gave the same bounce and delay
+changes within 1 ps and 1 mV, which shows that the new times move nothing but the
+margins.
+
+=======  ==================  ==================  =================  =================
+L (nH)   Setup left, 2.0     Setup left, 2.1     Hold left, 2.0     Hold left, 2.1
+=======  ==================  ==================  =================  =================
+0.5      0.21                0.40                0.49               0.61
+1        0.19                0.38                0.51               0.63
+2        0.15                0.35                0.56               0.68
+3        0.11                0.31                0.62               0.74
+=======  ==================  ==================  =================  =================
+
+Every margin stays positive up to 3 nH. The failure checks were not repeated.
