@@ -243,10 +243,10 @@ VOUT_D[19], within 25 mV.
 ======  =================  ================  =================  ================
 L (nH)  IOVDD droop, slow  IOVSS rise, slow  IOVDD droop, fast  IOVSS rise, fast
 ======  =================  ================  =================  ================
-0.5     0.05               0.08              0.21               0.53
+0.5     0.05               0.08              0.21               0.52
 1       0.09               0.16              0.36               0.88
-2       0.16               0.32              0.59               1.29
-3       0.22               0.46              0.81               1.51
+2       0.16               0.32              0.59               1.30
+3       0.22               0.45              0.81               1.52
 ======  =================  ================  =================  ================
 
 The delay changes and the margins left, in ns, are the worst of rising and

@@ -398,9 +398,10 @@ are release 2.0's, so only the data change times and the margins in
 ``flex/flex_switching.toml`` changed, to release 2.1's board-level figures: the
 latest change 6.67 ns after VOUT_CLK at the slow corner (margin 0.46 ns) and the
 earliest 1.63 ns at the fast one (margin 0.58 ns). A first run on the same layout
-with release 2.0's figures still in the file gave the same bounce and delay
-changes within 1 ps and 1 mV, which shows that the new times move nothing but the
-margins.
+with release 2.0's figures still in the file gave output delay changes within 1 ps
+and bounce within 6 mV of this run's. The shift of the VOUT_CLK edge moved by up
+to 4 ps and its noise by up to 9 mV, because the data now change at another point
+of the clock's cycle.
 
 =======  ==================  ==================  =================  =================
 L (nH)   Setup left, 2.0     Setup left, 2.1     Hold left, 2.0     Hold left, 2.1
