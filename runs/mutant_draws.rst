@@ -378,3 +378,29 @@ The own draw's three survivors in the gating logic are proved under the chip's
 guarantees in ``runs/gating_survivors.rst``. The survivors of draws 2 to 8 were
 listed but not answered one by one on release 2.0. The testbench and its cases are
 locked for this release, so no new test was added for any of them.
+
+Release 2.1
+-----------
+
+``make mutant-draws`` ran on release 2.1's RTL (commit 757af1e) and testbench, on
+the content of commit df8a89c, four draws at a time with three cores each, in
+939 s beside the release run's extra rule decks::
+
+  mutant-draws: draw own: all 25 of 30, control 16 of 20, misses the bars
+  mutant-draws: draw 2: all 20 of 30, control 17 of 20, misses the bars
+  mutant-draws: draw 3: all 25 of 30, control 18 of 20, misses the bars
+  mutant-draws: draw 4: all 26 of 30, control 15 of 20, meets the bars
+  mutant-draws: draw 5: all 26 of 30, control 16 of 20, meets the bars
+  mutant-draws: draw 6: all 28 of 30, control 17 of 20, meets the bars
+  mutant-draws: draw 7: all 28 of 30, control 18 of 20, meets the bars
+  mutant-draws: draw 8: all 26 of 30, control 15 of 20, meets the bars
+  mutant-draws: 62 survivors written to build/mutant_draws/survivors.csv
+  mutant-draws: FAIL 3 draws miss the bars: own 2 3
+
+Every count is release 2.0's but draw 4's control count, one lower. Each of the
+62 survivors matches an entry of ``formal/survivor_answers.csv`` by file and
+change text, so no survivor is new in kind. The entries' line numbers are release
+2.0's, and in the three repaired files the lines have moved. The survivor lists of
+release 2.0's draws were not kept, so which survivor is draw 4's extra one was not
+found. The left feed survivor of draw 7
+(``current_estimator.sv:447``) still survives, and no test for it was added.
