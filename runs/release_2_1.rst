@@ -142,4 +142,40 @@ moved lines: 25 of 30 over all modules (bar 26) and 16 of 20 in control logic (b
 Release run
 -----------
 
-The release run is recorded in ``runs/runs.csv`` (run release_2_1).
+A fresh clone of commit 6d88cd8, with an empty HOME and an empty build folder,
+ran ``make signoff SIGNOFF_FLAGS=--release`` in 6,842 s. It built the layout to
+the same routed DEF and netlist as release_2_1_record, ran the sign-off command
+under the release bars, the extra rule decks in their own run and every own
+check::
+
+    SIGNOFF FAIL decoupage (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+    figures: ... power_mw=62.65 period_ns=8.474 setup_slack_ns=0.37262 hold_slack_ns=0.084927 ... core_power_mw=21.786
+    extra decks: ran 863 KLayout rules, density; markers in build/signoff/decoupage_extra/drc
+    extra decks: drc pass in 6349 s, 3 items, failed only under pending rows: none; no marker of Slt.c.TM2, Pad.dR
+
+Every check passed but the mutant draw, which fails under the release bars
+because an open item may not stand there. The record check passed against the
+figures of release_2_1_record. The lock check is not applicable outside the
+project's workspace, where ``signoff lock`` passes. All eleven own checks passed,
+each with its bad input where it has one: the floorplan and constraint checks,
+the scan chains (1,782 to 1,783 flops, 22 lockup latches, shift and capture
+simulated), the port clocks, the four-state reset on the RTL and both netlists,
+the supply shapes, the power at the slow and fast corners, the current density
+(worst 0.132 of the limit) and the gating report.
+
+``make handoff`` then wrote release 2.1's views in the same clone and passed their
+read-back::
+
+    pad table: 81 passed, 0 failed
+    lef check: 67 passed, 0 failed
+    handoff compare: 336 passed, 0 failed
+
+``runs/manifest_2_1.sha256`` holds the sums of the views, the routed DEF and the
+netlist, and ``make handoff`` on the workspace layout gave the same 16 sums.
+
+Not run
+-------
+
+Releases 1.0 to 1.2 were not rebuilt (``make releases``), since nothing that they
+build from changed. ``make gating-bad``, ``make assumption-bad`` and
+``make survivor-assumptions-bad`` were not run on release 2.1.

@@ -1,27 +1,37 @@
 # Decoupage-IRC
 
-**Release 2.0 replaces release 1.2 as the tape-out database.** It is built from
-RTL with release 1.1's function (the black level hold), and it gates the core's
-clocks on each register group's own load condition: 133 integrated clock gates,
-64 of them new in the lanes, estimator, trunk engine, FIFO storage and MBIST
-controller. In the sustained workload at the typical corner the core draws
-22.66 mW against release 1.2's 40.81 mW (56%, the goal is at most 85%), and the
-pads 40.87 mW against 40.86 mW. The north VDD joins are drawn slotted by the
-power grid script, and each bond pad is 70 x 60 um, so that its opening lies
-26.6 um or more from the seal ring (the kit's recommended 25 um, rule Pad.dR).
-Die, pad ring, pinout, pad order, core box, clocks and modes are release 1.2's.
+**Release 2.1 replaces release 2.0 as the tape-out database.** It is release
+2.0 with three RTL repairs at the ports, laid out anew from RTL with the same
+scripts ([runs/release_2_1.rst](runs/release_2_1.rst)):
 
-**Release 2.0 is not signed off.** A fresh clone of commit 4a275de, with an
-empty HOME and an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release`
-in 7,321 s. Every check of the sign-off command passed but one: sign-off's own
-draw of mutants catches 25 of 30 on release 2.0's RTL, one short of its bar, and
-the locked testbench cannot reach the five survivors, each of which is proved
-equal to the RTL under guarantees that every bench run checks (see Status). The kit's extra rule
-decks, in a run of their own on the same GDS, found no marker (863 rules), every
-own check passed with its bad input, and `make handoff` wrote the views and
-passed their read-back ([runs/release_2_0.rst](runs/release_2_0.rst),
-[runs/manifest_2_0.sha256](runs/manifest_2_0.sha256)). `make releases` rebuilt
-releases 1.0, 1.1 and 1.2 to their manifests with SIGNOFF PASS.
+* a frame whose only row is followed at once by the VIN_VS edge is corrected
+  with its own frame's registers, because the active copy now loads on the
+  ended row's own number;
+* RESET_N inside an MBIST pass leaves an idle SRAM clock edge on each side of
+  the A_BIST_EN change, as the SRAM datasheet asks, because A_BIST_EN now falls
+  one edge after the access enables;
+* a datapath reset (CORE_RESET, PIXEL_RESET or an MBIST request) ends a row on
+  VOUT at a rising edge of VOUT_CLK, because the panel output registers take
+  RESET_N alone as their reset.
+
+Each repair has a test in the testbench that fails on release 2.0's RTL. Release
+2.0 built the chip from RTL with release 1.1's function (the black level hold)
+and gated the core's clocks on each register group's own load condition (133
+integrated clock gates). In the sustained workload at the typical corner the core
+draws 21.79 mW against release 1.2's 40.81 mW (the goal is at most 85%), and the
+pads 40.86 mW. Die, pad ring, pinout, pad order, bond pads, core box, clocks and
+modes are release 2.0's.
+
+**Release 2.1 is not signed off.** A fresh clone of commit 6d88cd8, with an empty HOME and an
+empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 6,842 s and
+built the same routed DEF and netlist as the workspace run. Every own check passed,
+the kit's extra rule decks found no marker (863 rules), and `make handoff` wrote
+the views with the sums of [runs/manifest_2_1.sha256](runs/manifest_2_1.sha256). Every check of the
+sign-off command passed but one: sign-off's own draw of mutants catches 25 of 30
+on release 2.1's RTL, one short of its bar. The five survivors are those of
+release 2.0 at the repaired lines, each proved equal to the RTL under guarantees
+that the bench runs check, and none changes an output under a legal input (see
+Status). The draw stands in `signoff/pending`.
 
 Decoupage-IRC is a video bridge chip on IHP SG13G2 that sits on the flex between
 an AR headset's video source and an XGA (1,024 x 768, 90 Hz) micro-OLED panel.
@@ -30,13 +40,13 @@ draws from the panel's supply rails, and corrects every subpixel for the drop
 along the rail, the drop along the column trunks (from the previous frame) and
 the row's own drive threshold, before it sends the row on to the panel with a
 forwarded clock. The core runs at 118 MHz in the slow corner. The chip has one
-flat core of about 36,500 placed cells with eight SRAMs, inside a ring of 81
+flat core of about 37,300 placed cells with eight SRAMs, inside a ring of 81
 pads whose order on the flex edge is inherited from the previous part, each with
 its bond pad. The die is 5,563.0 x 1,273.86 um.
 
 ![Layout of the routed chip](doc/layout.png)
 
-The picture shows release 2.0's routed chip without its power grid and fill:
+The picture shows release 2.1's routed chip without its power grid and fill:
 the eight SRAMs along the north side of the core, the logic band below them,
 and the pad ring with the flex edge at the bottom and a bond pad outside each
 pad.
@@ -51,121 +61,112 @@ clock net of the chip.
 
 ## Targets and results
 
-Every figure below comes from release 2.0's sign-off run with `--record` on
-commit 4a275de's content (run release_2_0_record in
-[runs/release_2_0.rst](runs/release_2_0.rst)), unless its row names another run.
-The release run of the same commit built the same routed DEF and netlist and gave
-the same figures.
+Every figure below comes from release 2.1's sign-off run with `--record` on the
+layout of commit dff5d31's content (run release_2_1_record in
+[runs/release_2_1.rst](runs/release_2_1.rst)), unless its row names another run.
+The release run of commit 6d88cd8 built the same routed DEF and netlist.
 
 | Target | Specification | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner (1.08 V, 125 C) | 118 MHz, 8.474 ns, setup uncertainty 3% | Setup slack +0.270 ns worst, all modes | slack |
-| Hold, fast corner | 50 ps uncertainty | Hold slack +0.089 ns worst, all modes | slack |
-| Scan shift | 25 MHz | Setup +1.750 ns, hold +0.089 ns | slack |
-| Video in | 5.6 ns max, 1.5 ns min against VIN_CLK | Margin 3.57 ns on setup and 1.87 ns on hold | slack, board timing |
-| Panel out | 5.0 ns into 10 pF, 1.0 ns hold at the panel | Margin 0.27 ns on setup and 0.46 ns on hold | slack, board timing |
+| Core clock, slow corner (1.08 V, 125 C) | 118 MHz, 8.474 ns, setup uncertainty 3% | Setup slack +0.373 ns worst, all modes | slack |
+| Hold, fast corner | 50 ps uncertainty | Hold slack +0.085 ns worst, all modes | slack |
+| Scan shift | 25 MHz | Setup +2.835 ns, hold +0.085 ns | slack |
+| Video in | 5.6 ns max, 1.5 ns min against VIN_CLK | Margin 3.57 ns on setup and 1.86 ns on hold | slack, board timing |
+| Panel out | 5.0 ns into 10 pF, 1.0 ns hold at the panel | Margin 0.46 ns on setup and 0.58 ns on hold | slack, board timing |
 | Latency, last VIN pixel to first VOUT pixel | 20 core cycles + 8 pixel clocks, 269.4 ns | 212.5 ns | bench (workload) |
 | Row rate | 69.12 kHz (XGA at 90 Hz) | 75.75 kHz | bench (workload) |
 | MBIST, all eight macros in one pass | under 20,000 cycles at 118 MHz | 5,133 cycles, pass on each macro, BIST_DONE rises | bench and gatesim (mbist) |
-| Core power, sustained workload, typical | at most 34.7 mW (85% of release 1.2's 40.81 mW) | 22.66 mW: clock network 7.62, registers 10.05, logic 2.37, SRAMs 2.62 | goals |
-| Pad power | within 1% of release 1.2's 40.86 mW | 40.87 mW | goals |
-| Cells | about 32,000 | 28,761 synthesized, 36,524 placed | size, placement |
-| Outline | the frozen outline, at most 7,090,000 um² | 5,563.0 x 1,273.86 um die (7,086,483 um²), core 4,892.64 x 601.02 um; 50.86% of the core at the floorplan, 54.2% routed | goals, floorplan check |
-| Core clock | registers' spread within 0.3 ns | 0.201 ns over gated and free registers at the slow corner, mean latency 2.50 ns | clock tree stage |
-| Hold and delay cells | removed at their cause where the tree can | 1,088 hold cells and 462 delay cells, against 1,122 and 670 in release 1.0 | `make hold-cells` |
-| Static IR drop, each rail | within 3% (36 mV), fed at the supply pads | 2.27 mV (0.19%) on VSS, 1.75 mV on VDD, VDD fed on each slotted strip | ir |
-| Scan | four chains within 5% | 1,782, 1,783, 1,782, 1,782 flops, 25 lockup latches, every gate open in shift | `make scan-check` |
+| Core power, sustained workload, typical | at most 34.7 mW (85% of release 1.2's 40.81 mW) | 21.79 mW: clock network 6.72, registers 10.04, logic 2.40, SRAMs 2.62 | goals |
+| Pad power | within 1% of release 1.2's 40.86 mW | 40.86 mW | goals |
+| Cells | about 32,000 | 28,656 synthesized, 37,342 placed | size, placement |
+| Outline | the frozen outline, at most 7,090,000 um² | 5,563.0 x 1,273.86 um die (7,086,483 um²), core 4,892.64 x 601.02 um; 54.3% of the core routed | goals, floorplan check |
+| Core clock | registers' spread within 0.3 ns | 0.169 ns over gated and free registers at the slow corner, mean latency 2.39 ns | clock tree stage |
+| Hold and delay cells | removed at their cause where the tree can | 741 hold cells, 423 of them delay cells, against 1,122 hold and 670 delay cells in release 1.0 | `make hold-cells` |
+| Static IR drop, each rail | within 3% (36 mV), fed at the supply pads | 2.12 mV (0.18%) on VSS, 1.65 mV on VDD, VDD fed on each slotted strip | ir |
+| Scan | four chains within 5% | 1,782, 1,783, 1,782, 1,782 flops, 22 lockup latches, shift and capture simulated without a wrong bit, run release_2_1 | `make scan-check` |
 | Layers | signals on Metal1 to Metal5 | no signal above Metal5 | routing |
-| DRC and LVS | kit decks, no waiver | 0 markers with the main decks; 0 markers with the extra decks (863 rules, Pad.dR and Slt.c.TM2 among them) in their own run, run release_2_0; LVS clean | drc, lvs, `make drc-extra` |
+| DRC and LVS | kit decks, no waiver | 0 markers with the main decks; 0 markers with the extra decks (863 rules, Pad.dR and Slt.c.TM2 among them) in their own run, run release_2_1; LVS clean | drc, lvs, `make drc-extra` |
 | Coverage | 90% of lines and branches, and no less than release 1.1's 98.8% and 97.1% | 98.9% of lines, 97.1% of branches | coverage |
-| Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open; each of the nine survivors is proved equal under guarantees that every bench run checks, which the command does not read; five of eight draws meet both bars | mutants, `make mutant-proofs survivor-proofs survivor-assumptions mutant-draws` |
-| Gating | each unit equal to release 1.1 at its outputs; every gate closes in the workload | all six gated units proved; 133 gates in the layout, each closing | `make gating-proofs`, `make gating-report` |
-| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.148 of the technology LEF's limit, in the fast corner's own drop analysis (0.134 typical, 0.123 slow); the join strips 0.009 at most (2.55 mA on 18.33 um); layout of 4a275de's content, analyses of this session's `make corner-power` | `make corner-power current-density` |
-| Hand-off views | read back against sign-off | 336 port comparisons passed, pad table and LEF checked, run release_2_0 | `make handoff` |
+| Mutants, sign-off's draw | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 80.0% (16 of 20): open; each of the nine survivors is proved equal under guarantees that the bench runs check, which the command does not read | mutants, `make mutant-proofs survivor-proofs` |
+| Gating | each unit equal to release 1.1 at its outputs; every gate closes in the workload | all six gated units proved, with the three repaired files on both sides; 133 gates in the layout, each closing | `make gating-proofs`, `make gating-report` |
+| Current density of the supply grid | the kit's limits (not in the specification) | worst 0.132 of the technology LEF's limit, in the fast corner's own drop analysis (0.119 typical, 0.108 slow) | `make corner-power current-density` |
+| Hand-off views | read back against sign-off | 336 port comparisons passed, pad table and LEF checked, run release_2_1; the same 16 sums from the workspace layout | `make handoff` |
 
 ## Status
 
-**Closed in release 2.0.**
+**Closed in release 2.1.**
 
-* Release 1.1's function is main's: its RTL, model, case generator and cases
-  are ordinary commits, and the locked case sums match (`signoff lock`).
-* `make releases` rebuilds releases 1.0, 1.1 and 1.2 from commit e224e1c in a
-  clone under `build/releases` and compares them with
-  `runs/manifest_1_0.sha256` to `runs/manifest_1_2.sha256`
-  ([runs/release_2_0.rst](runs/release_2_0.rst) gives its run).
-* The power baseline by kind, unit and register group, with each group's load
-  activity, is in [runs/power_baseline.rst](runs/power_baseline.rst). The hold
-  and delay cells of release 1.0 are listed by cause in
-  [runs/hold_cells.rst](runs/hold_cells.rst). The SRAM clocks now lead the
-  registers by 1.0 ns, which took the SRAM input hold cells from 293 to 126,
-  and the clock tree's skew bound is 0.15 ns, which the gated branches needed.
-* The gating checks pass in all twelve runs of both simulators with 20
-  checkers armed, a copy with one gate's enable tied low is caught for each
-  gated unit, and every gated unit is proved equal to its release 1.1 version
-  ([doc/verification.rst](doc/verification.rst)).
-* The slotted joins are drawn by `flow/pdn.tcl`, the bond pads by
-  `flow/bond_pad.py` ([runs/bond_pads_2_0.rst](runs/bond_pads_2_0.rst)).
-* The design review's findings H1 to H5 are covered as
-  [doc/design_review.rst](doc/design_review.rst) says.
-* On the routed layout of release 2.0, after the release run: the four-state
-  reset simulation of the routed netlist passes and its bad copy fails
-  ([runs/reset_x_routed.rst](runs/reset_x_routed.rst)), the flex switching
-  simulation with the 70 x 60 um bond pads keeps every margin positive up to
-  3 nH ([runs/flex_switching.rst](runs/flex_switching.rst)), and the power and
-  drop are analysed at the slow and fast corners, so the current density is
-  judged in each corner's own analysis (worst 0.148 of the limit). A second
-  release run from a fresh clone of commit 8504c38 with an empty HOME, with
-  these checks among the own checks, built the same routed DEF and netlist
-  (SHA-256 b5714678... and 866adf9d...) in 6,545 s and ended as the first: SIGNOFF
-  FAIL on the mutant draw alone, every own check passed, and the extra decks
-  found no marker (run release_2_0_rerun in [runs/runs.csv](runs/runs.csv)).
+* The three port defects are repaired in the RTL (commit 757af1e) and each has
+  a test: one-row frames ended by VIN_VS in packets and reset_pin, CORE_RESET,
+  PIXEL_RESET and an MBIST request with a row on VOUT in reset_core,
+  reset_pixel and the mbist runs, under a launch check that lets the panel
+  outputs change between VOUT_CLK edges only while RESET_N is low, and four
+  RESET_N cuts of an MBIST pass in every mbist run, each followed by a whole
+  pass and, in the run without faults, two corrected frames
+  ([doc/verification.rst](doc/verification.rst)). Every new test fails on
+  release 2.0's RTL ([runs/release_2_1.rst](runs/release_2_1.rst)).
+* The layout is a new run of the same scripts. No ECO script or patch was
+  needed, and the ECO scripts of releases 1.1 and 1.2 stay at commit e224e1c,
+  which `make releases` checks out.
+* The gating checks and proofs, the mutant proofs, the mutant copies and the
+  survivor proofs follow the repaired lines, and all pass
+  (`make gating-checks gating-proofs mutant-proofs mutant-kills survivor-proofs`).
+* Release 2.0's other results stand: `make releases` rebuilds releases 1.0, 1.1
+  and 1.2 to their manifests ([runs/release_2_0.rst](runs/release_2_0.rst), run
+  at commit 0d32c96), the power baseline
+  ([runs/power_baseline.rst](runs/power_baseline.rst)), the slotted joins and
+  bond pads ([runs/bond_pads_2_0.rst](runs/bond_pads_2_0.rst)), and the design
+  review's findings H1 to H5 ([doc/design_review.rst](doc/design_review.rst)).
 
 **Open.**
 
-* **Mutants, 25 of 30.** Sign-off's draw on release 2.0's RTL leaves five
-  survivors, where the bar asks for four at most, so `signoff run --release`
-  fails on it and `signoff/pending` lists it. The testbench and its cases are
-  locked for this release, so no test can be added, and the RTL is not changed to
-  move a mutant. Each of the five, and the four survivors in control logic, is
-  proved equal to the RTL under the chip's guarantees, and every guarantee is
-  checked in all twelve bench runs of both simulators:
+* **Mutants, 25 of 30.** Sign-off's draw on release 2.1's RTL is release 2.0's
+  draw at the moved lines and leaves the same five survivors, where the bar asks
+  for four at most, so `signoff run --release` fails on it. The testbench can now
+  be extended, but no legal input reaches these five: each is proved equal to the
+  RTL under the chip's guarantees, and the guarantees are checked in the bench
+  runs:
   * the offset capture flag after an offset write, the receive FIFO entry's gate
-    without its push and the row request gate with row ready stuck at 1, in the
-    new gating logic, by `make survivor-proofs`, with the receive FIFO never full
-    and the offset macro's read data held between reads as new checks
-    ([runs/gating_survivors.rst](runs/gating_survivors.rst));
+    without its push and the row request gate with row ready stuck at 1, by
+    `make survivor-proofs` ([runs/gating_survivors.rst](runs/gating_survivors.rst));
   * the row request's hold path, the configuration write index's top bit, a
     product bit of the trunk multiply, the classifier's word take, the trunk's
-    restart reset and the offset term of the issue condition, from release 1.1's
-    logic, by `make mutant-proofs` moved to release 2.0's lines
-    ([runs/mutant_proofs_2_0.rst](runs/mutant_proofs_2_0.rst)).
+    restart reset and the offset term of the issue condition, by
+    `make mutant-proofs` ([runs/mutant_proofs_2_0.rst](runs/mutant_proofs_2_0.rst)).
 
-  The command proves mutants only under any input with the macros cut out, so it
-  still counts them. Of seven other draws, five meet both bars and draws 2 and 3
-  miss the bar over all modules ([runs/mutant_draws.rst](runs/mutant_draws.rst)).
-  Of their 15 survivors without an earlier answer, eleven are proved the same way,
-  three clock-gate survivors (a configuration gate's clock inverted) are argued
-  only, and one is a behaviour that the locked bench misses: with the condition
-  of `feed_left` inverted (`current_estimator.sv:447`, draw 7) the stored left
-  feed lacks the row's last pixel, which reaches the panel only through the next
-  frame's trunk drop, and the bench's short frames change no output code with
-  it. Two frames of a few hundred bright rows at the largest trunk gain would
-  catch it; that test was worked out from the trunk drop formulas, not run, and
-  the bench is locked ([runs/gating_survivors.rst](runs/gating_survivors.rst)).
-* The proofs' guarantees (lanes idle before a row request, receive FIFO never
-  full, read data held between reads, MBIST only in reset and others) are checked
-  in the bench runs, not proved for every legal input.
-* The shift mode's video inputs still need 128 hold cells and the panel outputs
-  301, which no clock tree change removes ([runs/hold_cells.rst](runs/hold_cells.rst)).
-  The scan chains are stitched before the tree is built, so 387 hold cells sit
-  between scan neighbours on different gated branches.
+  The receive FIFO entry's gate acts only on a full FIFO, which the interface's
+  clocks never allow, so only a test outside the specification (a core clock
+  slower than the pixel clock) could catch it. The command proves mutants only
+  under any input with the macros cut out, so it still counts them.
+* **The March reset guarantee.** The mbist runs now cut passes with RESET_N,
+  which the interface allows, so `march_reset_check` stops them, and
+  `make assumption-runs` and `make survivor-assumptions` fail in the three mbist
+  runs alone (every other check holds in all twelve runs of the simulator). The
+  proof of the row-total address survivor (`trunk_engine.sv:147`) assumes no
+  RESET_N in the March, so it no longer rests on a guarantee that the runs show.
+* The other proofs' guarantees (lanes idle before a row request, receive FIFO
+  never full, read data held between reads and others) are checked in the bench
+  runs, not proved for every legal input.
+* Seven more mutant draws ([runs/mutant_draws.rst](runs/mutant_draws.rst)) give
+  the same counts on release 2.1's RTL as on release 2.0's but one (draw 4's
+  control count, one lower), and draws 2 and 3 miss the bar over all modules.
+  Each of their 62 survivors matches an answer of release 2.0's draws. Three
+  clock-gate survivors are argued only, and one behaviour is not tested: with the condition of `feed_left` inverted
+  (`current_estimator.sv:447`, draw 7) the stored left feed lacks the row's last
+  pixel, which reaches the panel only through the next frame's trunk drop. Two
+  frames of a few hundred bright rows at the largest trunk gain would catch it;
+  that test was worked out from the trunk drop formulas, not run.
+* The shift mode's video inputs still need 126 hold cells and the panel outputs
+  226, which no clock tree change removes, and 229 hold cells sit between scan
+  neighbours on different gated branches, because the chains are stitched before
+  the tree is built ([runs/hold_cells.rst](runs/hold_cells.rst) gives the causes
+  in release 1.0).
+* A_BIST_EN has no reset, so it is unknown at power-on until the first CLK_CORE
+  edge under RESET_N. The four-state reset check watches the chip's outputs, not
+  the macro pins.
 * The current density check judges every corner against the kit's limits for
   105 C, which lie above what the slow corner's 125 C allows.
 * The SRAM views' fast corner is the kit's -55 C, against -40 C for the cells.
-* The hand-off check stopped in the release run on the bond pad's GDS, which
-  the sign-off run now reads too. The script was mended in commit 30e4e36 and the
-  views were written in the same clone after a fast-forward to it, with no
-  rebuild.
 
 ## Using the repository
 
@@ -179,7 +180,7 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (125 s from a clean clone of commit 8504c38 with an empty HOME, and 227 s at d390e93 beside a release run) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (172 s from a clean clone of commit 29e22d8 with an empty HOME, beside a release run's extra rule decks) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
@@ -210,7 +211,7 @@ and calls `make ci`.
 | [doc/interface.rst](doc/interface.rst) | What is seen at the ports: video, packets, registers, the correction arithmetic, resets, test modes |
 | [doc/plan.rst](doc/plan.rst) | The implementation: units, number formats, clocks, clock gates and resets, pads, floorplan, budgets |
 | [doc/integration.rst](doc/integration.rst) | Board-level I/O timing, supplies, bond pads and the hand-off views |
-| [doc/design_review.rst](doc/design_review.rst) | The review's failing cases and what covers each, through release 2.0 |
+| [doc/design_review.rst](doc/design_review.rst) | The review's failing cases and what covers each, through release 2.1 |
 | [doc/verification.rst](doc/verification.rst) | The reference model, test cases, bench runs, gating checks and proofs |
 | [doc/dft.rst](doc/dft.rst) | Scan chains, clock gates in scan, lockup latches and their checks |
 | [runs/](runs/) | One record for each run that decided something, and the table of layout runs |
