@@ -1028,15 +1028,15 @@ Check                              Stops the run when                           
 
 The copies that break an assumption are entries of ``formal/mutate.py``. They are
 bad inputs for the checks, not mutants of the sign-off command's draws. Like the
-mutants, they name lines of release 1.0's RTL. The black level hold and the gating
-moved the lines of ``assume_lanes``, ``assume_offset``, ``assume_reset`` and
-``assume_march``, so ``make assumption-bad`` fails on those four until their
-entries are moved to the gated RTL.
+mutants, they name lines of the RTL, and ``make assumption-bad`` sees every check
+stop its run.
 
 The mbist runs pull RESET_N in the March on purpose, because "Decoupage-IRC
 interface" allows RESET_N at any time. ``march_reset_check`` therefore stops all
 three, so ``make assumption-runs`` and ``make survivor-assumptions`` fail, and the
 proof of ``trunk_engine.sv:147`` (below) rests on an assumption that the runs break.
+For the same reason the bad copy ``assume_march`` no longer shows that the check
+sees a reset that only the copy makes.
 
 Limits
 ------

@@ -173,9 +173,13 @@ read-back::
 ``runs/manifest_2_1.sha256`` holds the sums of the views, the routed DEF and the
 netlist, and ``make handoff`` on the workspace layout gave the same 16 sums.
 
-Not run
--------
+Bad inputs and what was not run
+-------------------------------
 
 Releases 1.0 to 1.2 were not rebuilt (``make releases``), since nothing that they
-build from changed. ``make gating-bad``, ``make assumption-bad`` and
-``make survivor-assumptions-bad`` were not run on release 2.1.
+build from changed. The bad inputs of the bench checks were run on the workspace
+after the release run: ``make gating-bad`` caught a tied-low gate in each of the
+six gated units, ``make assumption-bad`` saw each of the eight checks stop its run
+(``assume_march`` trivially, since the mbist runs now break that check anyway),
+and ``make survivor-assumptions-bad`` saw both new checks catch their bad inputs in
+both simulators.

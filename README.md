@@ -1,7 +1,6 @@
 # Decoupage-IRC
 
-**Release 2.1 replaces release 2.0 as the tape-out database.** It is release
-2.0 with three RTL repairs at the ports, laid out anew from RTL with the same
+**Release 2.1 replaces release 2.0.** It is release 2.0 with three RTL repairs at the ports, laid out anew from RTL with the same
 scripts ([runs/release_2_1.rst](runs/release_2_1.rst)):
 
 * a frame whose only row is followed at once by the VIN_VS edge is corrected
@@ -22,16 +21,17 @@ draws 21.79 mW against release 1.2's 40.81 mW (the goal is at most 85%), and the
 pads 40.86 mW. Die, pad ring, pinout, pad order, bond pads, core box, clocks and
 modes are release 2.0's.
 
-**Release 2.1 is not signed off.** A fresh clone of commit 6d88cd8, with an empty HOME and an
-empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 6,842 s and
-built the same routed DEF and netlist as the workspace run. Every own check passed,
-the kit's extra rule decks found no marker (863 rules), and `make handoff` wrote
-the views with the sums of [runs/manifest_2_1.sha256](runs/manifest_2_1.sha256). Every check of the
+**Release 2.1 is not signed off,** so release 1.2 stays the tape-out database
+until a release run passes. A fresh clone of commit 6d88cd8, with an empty HOME
+and an empty build folder, ran `make signoff SIGNOFF_FLAGS=--release` in 6,842 s
+and built the same routed DEF and netlist as the workspace run. Every check of the
 sign-off command passed but one: sign-off's own draw of mutants catches 25 of 30
-on release 2.1's RTL, one short of its bar. The five survivors are those of
-release 2.0 at the repaired lines, each proved equal to the RTL under guarantees
-that the bench runs check, and none changes an output under a legal input (see
-Status). The draw stands in `signoff/pending`.
+on release 2.1's RTL, one short of its bar. The five survivors are release 2.0's
+at their moved lines, each proved equal to the RTL under guarantees that the bench
+runs check (see Status), and the draw stands in `signoff/pending`. Every own check
+passed, the kit's extra rule decks found no marker (863 rules), and `make handoff`
+wrote the views with the sums of
+[runs/manifest_2_1.sha256](runs/manifest_2_1.sha256).
 
 Decoupage-IRC is a video bridge chip on IHP SG13G2 that sits on the flex between
 an AR headset's video source and an XGA (1,024 x 768, 90 Hz) micro-OLED panel.
@@ -149,10 +149,12 @@ The release run of commit 6d88cd8 built the same routed DEF and netlist.
   runs, not proved for every legal input.
 * Seven more mutant draws ([runs/mutant_draws.rst](runs/mutant_draws.rst)) give
   the same counts on release 2.1's RTL as on release 2.0's but one (draw 4's
-  control count, one lower), and draws 2 and 3 miss the bar over all modules.
+  control count, one lower). The own draw and draws 2 and 3 miss the bar over
+  all modules.
   Each of their 62 survivors matches an answer of release 2.0's draws. Three
-  clock-gate survivors are argued only, and one behaviour is not tested: with the condition of `feed_left` inverted
-  (`current_estimator.sv:447`, draw 7) the stored left feed lacks the row's last
+  clock-gate survivors are argued only, and one behaviour is not tested: with
+  the condition of `feed_left` inverted (`current_estimator.sv:447`, draw 7)
+  the stored left feed lacks the row's last
   pixel, which reaches the panel only through the next frame's trunk drop. Two
   frames of a few hundred bright rows at the largest trunk gain would catch it;
   that test was worked out from the trunk drop formulas, not run.
