@@ -118,7 +118,7 @@ module trunk_engine (
                    | ({37{op_distance_left}} & {11'd0, remaining_left})
                    | ({37{op_distance_right}} & {11'd0, remaining_right});
 
-  // Switch frames after the delay
+  // Switch frames after the delay. Mark a start inside the wait invalid, because the one switch left ends a frame without rows.
   always @(posedge clock or negedge rst_n) begin
     if (!rst_n) begin
       frame_wait <= 5'd0;
@@ -131,7 +131,7 @@ module trunk_engine (
         frame_wait <= frame_wait - 5'd1;
 
       if (frame_start) begin
-        frame_invalid <= invalidate_pending | bank_invalidate;
+        frame_invalid <= invalidate_pending | bank_invalidate | (frame_wait != 5'd0);
         invalidate_pending <= 1'b0;
       end else if (bank_invalidate) begin
         invalidate_pending <= 1'b1;
