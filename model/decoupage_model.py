@@ -327,6 +327,7 @@ class DecoupageModel:
         self.now = 0
         self.frame_number = 0
         self.log = []
+        self.vsync_end = None
         self.power_on()
 
     # Reset handling
@@ -453,6 +454,13 @@ class DecoupageModel:
         self.reset_until = self.now + RESET_WINDOW
 
     def vsync(self, cycles, in_reset=False):
+        # Refuse a VS item right after another, because VIN_VS then stays
+        # high and the chip sees one edge where the model would count two
+        if self.vsync_end == self.now:
+            raise ModelError("VS item with no cycle of VIN_VS low since the "
+                             "last one")
+        self.vsync_end = self.now + cycles
+
         # A VS edge that the stimulus places inside a datapath reset starts no frame
         if in_reset:
             if self.now >= self.reset_until:

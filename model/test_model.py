@@ -514,6 +514,42 @@ def test_zero_trunk_drop_rules():
     assert scenario.voltages()[18][0] > 0
 
 
+@pytest.mark.parametrize("spacing", [2, 3, 10, 14])
+def test_empty_frame_with_close_vs_edges(spacing):
+    scenario = Scenario(flat_luts(0xFFFF))
+    model = scenario.model
+    scenario.send(TARGET_REGISTERS, CONTROL, [1, 0, 0, 0, 0xFFFF])
+    scenario.frame(6)
+    heavy = trunk_voltages(model.frame.feeds_left, 6, 0xFFFF, 2)
+    assert min(heavy) > 0
+
+    # Start an empty frame and the next one a few cycles apart
+    model.apply(VSync(1))
+    model.apply(Gap(spacing - 1))
+    model.apply(VSync(32))
+    model.apply(Gap(model.last_row_end + VERTICAL_BLANKING - model.now))
+    scenario.row()
+    scenario.row()
+    assert scenario.voltages()[6:8] == [(0, 0)] * 2
+
+    # Take the totals of the frame after the empty one
+    left = list(model.frame.feeds_left)
+    right = list(model.frame.feeds_right)
+    scenario.frame(2)
+    assert scenario.voltages()[8:10] == list(zip(
+        trunk_voltages(left, 2, 0xFFFF, 2),
+        trunk_voltages(right, 2, 0xFFFF, 2)))
+    assert scenario.voltages()[8][0] > 0
+
+
+def test_vsync_right_after_vsync_is_refused():
+    scenario = Scenario()
+    scenario.frame(1)
+    scenario.model.apply(VSync(1))
+    with pytest.raises(ModelError):
+        scenario.model.apply(VSync(1))
+
+
 def test_mbist_clears_tables_and_drop():
     scenario = Scenario()
     scenario.frame(2)
