@@ -16,7 +16,8 @@ from decoupage_model import (  # noqa: E402
     TARGET_REGISTERS, TRUNK_GAIN, VERTICAL_BLANKING, Burst, DecoupageModel,
     End, ExpectIrq, FRAME_REGISTERS, Gap, ResetPin, ResetPinCut, StopClock,
     VSync, WaitIdle, black_hold, correct_row, encode_expected, crc16,
-    encode_stimulus, estimates, gain_word, offset_word, packet)
+    encode_stimulus, estimates, gain_word, offset_word, packet,
+    trunk_voltages)
 
 COMMAND = "python3 model/gen_cases.py"
 STIMULUS_LIMIT = 60000
@@ -43,6 +44,7 @@ class Case:
         self.last_row_end = None
         self.hold_checks = []
         self.copy_checks = []
+        self.trunk_checks = []
         self.gap(SETTLE)
 
     def add(self, item):
@@ -159,13 +161,13 @@ def make_luts(rng, scale=(28000, 30000, 12000), gamma=(2.2, 2.0, 2.4)):
 
 
 def make_registers(rng, rail=(800, 2000), trunk=0xFFFF, base=(1200, 3600),
-                   correct=1):
+                   correct=1, slope=(-128, 127)):
     registers = {CONTROL: correct, RAIL_GAIN: rng.randint(*rail),
                  TRUNK_GAIN: trunk}
     for color_base in (GAIN_RED, GAIN_GREEN, GAIN_BLUE):
         for s in range(16):
             registers[color_base + s] = gain_word(rng.randint(*base),
-                                                  rng.randint(-128, 127))
+                                                  rng.randint(*slope))
     return registers
 
 
@@ -627,8 +629,8 @@ def run_fifo_full():
 
 
 def run_bank_invalidate():
-    case = Case("bank_invalidate", 109, "BANK_INVALIDATE, an empty frame "
-                "and CORRECT_EN off")
+    case = Case("bank_invalidate", 109, "BANK_INVALIDATE, empty frames with "
+                "far and close VS edges, and CORRECT_EN off")
     rng = case.rng
     setup(case, 4, irq_enable=ALL_FLAGS)
     case.frame([random_row(rng, 100, 255) for _ in range(4)])
@@ -651,6 +653,9 @@ def run_bank_invalidate():
     case.rows([random_row(rng, 100, 255) for _ in range(2)])
     case.frame([random_row(rng, 100, 255) for _ in range(3)])
     case.expect_irq(0)
+
+    # Empty frames with close VS edges, appended
+    close_empty_frames(case)
     return case
 
 
@@ -984,6 +989,84 @@ def run_mbist():
     return case
 
 
+# Empty frames whose two VS edges are a few cycles apart, appended to
+# bank_invalidate. Every table entry is 0xFFFF, so every pixel has an estimate
+# of 255 and each heavy row adds the largest feeds to the totals. Each frame
+# after an empty one must have zero trunk drop, and is checked against the
+# same rows under the totals of the frame before the empty one.
+
+HEAVY_ROWS = 14
+CHECKED_ROWS = 3
+FOLLOWING_ROWS = 8
+TRUNK_LEAST = 1024
+
+
+def trunk_differences(case, pixels, feeds):
+    # Count the subpixels of the last row that change under the trunk
+    # voltages of other totals, or of none
+    model = case.model
+    _, r, _, _, _, _ = model.log[-1]
+    voltages = [0, 0]
+    if feeds:
+        gain = model.active[TRUNK_GAIN]
+        voltages = [trunk_voltages(side, len(side), gain, r + 1)[r]
+                    for side in feeds]
+    other = correct_row(pixels, estimates(pixels, model.luts), model.active,
+                        model.offsets[r], *voltages)
+    return sum((a ^ b) >> shift & 0xFF != 0
+               for a, b in zip(model.rows[-1].pixels, other)
+               for shift in (16, 8, 0))
+
+
+def checked_frame(case, pixel_rows, feeds, what):
+    # Send the rows and stop unless they tell the trunk drop apart
+    differing = 0
+    for pixels in pixel_rows:
+        case.row(pixels)
+        differing += trunk_differences(case, pixels, feeds)
+    if differing < TRUNK_LEAST:
+        raise SystemExit("%s: only %d subpixels tell %s" % (case.name,
+                                                             differing, what))
+    case.trunk_checks.append((what, differing))
+
+
+def close_empty_frame(case, spacing, pixel_rows):
+    # Raise VS for one cycle and again spacing cycles later, in the vertical
+    # blanking after the last row
+    frame = case.model.frame
+    earlier = (list(frame.feeds_left), list(frame.feeds_right))
+    case.add(VSync(1))
+    case.gap(spacing - 1)
+    case.vsync()
+    case.settle_frame()
+    checked_frame(case, pixel_rows, earlier,
+                  "zero trunk drop after VS edges %d cycles apart from the "
+                  "totals of %d rows" % (spacing, len(earlier[0])))
+
+
+def close_empty_frames(case):
+    rng = case.rng
+    case.load_luts([[0xFFFF] * 256 for _ in range(3)])
+    case.load_offsets(make_offsets(rng, HEAVY_ROWS))
+    registers = make_registers(rng, rail=(0x20, 0x60), base=(1500, 4095),
+                               slope=(0, 0))
+    case.load_registers(registers, ALL_FLAGS)
+
+    # Follow a heavy frame by an empty one with its edges 2 cycles apart
+    case.frame([random_row(rng) for _ in range(HEAVY_ROWS)])
+    close_empty_frame(case, 2, [random_row(rng) for _ in range(CHECKED_ROWS)])
+
+    # Correct the next frame from those rows' totals
+    case.vsync()
+    case.settle_frame()
+    checked_frame(case, [random_row(rng) for _ in range(FOLLOWING_ROWS)], None,
+                  "the totals of %d rows from zero trunk drop" % CHECKED_ROWS)
+
+    # Follow it by an empty frame with its edges 10 cycles apart
+    close_empty_frame(case, 10, [random_row(rng) for _ in range(CHECKED_ROWS)])
+    case.expect_irq(0)
+
+
 RUNS = [run_workload, run_reset_pin, run_reset_core, run_reset_pixel,
         run_packets, run_overrun, run_extremes, run_fifo_full,
         run_bank_invalidate, run_mbist]
@@ -1057,6 +1140,9 @@ def main():
                   "under the other register copy"
                   % ("", len(case.copy_checks), min(case.copy_checks),
                      max(case.copy_checks)), flush=True)
+        for what, differing in case.trunk_checks:
+            print("  %-16s %d subpixels tell %s" % ("", differing, what),
+                  flush=True)
         if case.hold_checks:
             print("  %-16s %d rows check the black level hold, %d to %d "
                   "subpixels each differ under the other hold"
