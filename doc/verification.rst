@@ -127,7 +127,10 @@ Opcode  Item             Argument    Action of the testbench
 ======  ===============  ==========  ==================================================
 
 Every stimulus file starts with a GAP of 64 cycles after the power-on reset, and
-every EXPECT_IRQ follows at least 64 cycles with VIN_DE low.
+every EXPECT_IRQ follows at least 64 cycles with VIN_DE low. Two VSYNC items need
+an item between them that holds VIN_VS low, such as a GAP of one cycle, because
+the testbench would otherwise drive them as one pulse. The model refuses a VSYNC
+that follows another at once.
 
 The expected file is a list of rows in the order in which they leave VOUT. Each
 row is a command word followed by the 1,024 expected values of VOUT_D in [23:0].
@@ -229,13 +232,22 @@ fifo_full          17,518   16       Two frames of eight rows back to back at mi
                                      blanking, with rows whose codes follow the pixel
                                      position, so that a lost or repeated pixel pair
                                      shows.
-bank_invalidate    26,777   25       BANK_INVALIDATE in the front porch (the next frame
+bank_invalidate    56,618   53       BANK_INVALIDATE in the front porch (the next frame
                                      has zero trunk drop and the one after it uses that
                                      frame's feeds), an empty frame (the next frame has
                                      zero drop), and CORRECT_EN cleared for one frame and
                                      set again between its rows, so that the whole frame
                                      passes unchanged and the next frame is corrected
-                                     with its feeds.
+                                     with its feeds. Then, with every table entry and
+                                     K_trunk at 0xFFFF, a frame of 14 rows, an empty
+                                     frame whose two VIN_VS edges are 2 cycles apart, a
+                                     frame of 3 rows with zero drop and a frame of 8 rows
+                                     corrected from the feeds of those 3. Another empty
+                                     frame, with its edges 10 cycles apart, is followed
+                                     by 3 rows with zero drop. The generator stops unless
+                                     each frame after an empty one differs from the same
+                                     rows under the earlier feeds in 1,024 subpixels or
+                                     more.
 mbist              9,306    8        Sequenced by the testbench. Three MBIST passes, with
                                      RESET_N before the second and third, and SCAN_EN
                                      lowered 1,000 core cycles into the third. After the
@@ -253,7 +265,7 @@ mbist              9,306    8        Sequenced by the testbench. Three MBIST pas
 =================  =======  =======  =====================================================
 
 The words column counts the stimulus file. The expected files hold 1,025 words for
-each row, and all files together take 4.5 MB.
+each row, and all files together take 5.0 MB.
 
 The bench runs are listed in the bench section of ``design.json``, one entry of
 plusargs each, and ``bench.mk`` runs the same list. Two entries add faults to the
