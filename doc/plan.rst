@@ -209,13 +209,22 @@ Trunk outputs
 
 ``u_trunk`` drives ``trunk_left`` and ``trunk_right`` (16 bits each, V_L and V_R of the
 row that the current burst would become) and ``trunk_ready``. It keeps the bank
-parity, which toggles at each ``frame_start``, the previous frame's row count ``P`` and
-the frame sums of both feeds. Feeds of row r are stored at word r >> 1 of the current
-bank with the write mask: F_L in [15:0] and F_R in [31:16] for even rows, [47:32] and
-[63:48] for odd rows. The multiplication by K_trunk may run sequentially, because the
-result is needed about 900 core cycles after the row's first word. The lanes take
-trunk_left and trunk_right with row_ready, and a row_ready while they are busy waits
-in a one-row queue.
+parity, the previous frame's row count ``P`` and the frame sums of both feeds. They
+change at the frame switch, 20 core cycles after ``frame_start``, so that the feeds of
+a row that ended with the VS marker are stored first. The switch toggles the parity,
+takes ``P`` and the sums from the ended frame and clears the new frame's own.
+
+A ``frame_start`` inside those 20 cycles restarts the wait, so two frame starts leave
+one switch. The frame between them has no rows, because a row's 1,024 words take at
+least 1,024 core cycles, so that switch loads ``P`` = 0 and zero sums, as after a
+BANK_INVALIDATE. The parity then toggles once for two frames, which is harmless
+because no row reads the previous bank while ``P`` is 0.
+
+Feeds of row r are stored at word r >> 1 of the current bank with the write mask: F_L
+in [15:0] and F_R in [31:16] for even rows, [47:32] and [63:48] for odd rows. The
+multiplication by K_trunk may run sequentially, because the result is needed about
+900 core cycles after the row's first word. The lanes take trunk_left and trunk_right
+with row_ready, and a row_ready while they are busy waits in a one-row queue.
 
 Send FIFO entry
 ~~~~~~~~~~~~~~~

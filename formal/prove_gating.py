@@ -22,6 +22,13 @@ PREFIX = "r11_"
 REPAIR = "757af1e"
 REPAIRED = ["rtl/config_unit.sv", "rtl/mbist_port.sv", "rtl/panel_tx.sv"]
 
+# Commit e830ed0 marks a frame start inside the trunk engine's switch wait invalid, which is no gate either. Release
+# 1.1's copy gets the same edit of that line, which must stand there exactly once.
+LINE_REPAIRS = {
+    "rtl/trunk_engine.sv": ("        frame_invalid <= invalidate_pending | bank_invalidate;\n",
+                            "        frame_invalid <= invalidate_pending | bank_invalidate | (frame_wait != 5'd0);\n"),
+}
+
 # Units
 # Each unit is proved with its clock gates turned into register enables, against release 1.1's copy of its files.
 # Outputs and macro pins are compared in every cycle unless "qualified" gives them a valid condition. The registers of
@@ -135,7 +142,13 @@ def release_copy(files, work):
         shown = subprocess.run(["git", "show", "%s:%s" % (commit, path)], capture_output=True, text=True)
         if shown.returncode != 0:
             raise RuntimeError("git show %s:%s failed: %s" % (commit, path, shown.stderr.strip()))
-        sources[path] = shown.stdout
+        text = shown.stdout
+        if path in LINE_REPAIRS:
+            before, after = LINE_REPAIRS[path]
+            if text.count(before) != 1:
+                raise RuntimeError("%s:%s holds the repaired line %d times" % (commit, path, text.count(before)))
+            text = text.replace(before, after)
+        sources[path] = text
     modules = sorted({name for text in sources.values() for name in re.findall(r"^\s*module\s+(\w+)", text, re.M)})
     renamed = []
     for path, text in sources.items():

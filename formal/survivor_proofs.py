@@ -15,8 +15,9 @@ import mutate  # noqa: E402
 import prove  # noqa: E402
 import prove_gating  # noqa: E402
 
-# The RTL of release 2.1, release 2.0 with its three port repairs, which the working tree must hold unchanged
-FROZEN = "757af1e"
+# The RTL of release 2.2, release 2.0 with its three port repairs and the trunk engine's frame switch repair, which
+# the working tree must hold unchanged
+FROZEN = "e830ed0"
 
 # Mutants
 # Each is a survivor of the sign-off command's draw written back as an edit of the line that the draw names, in the
@@ -573,7 +574,7 @@ def main():
     if arguments.copy:
         return write_copy(*arguments.copy)
 
-    # Refuse a working tree whose RTL is not release 2.0's
+    # Refuse a working tree whose RTL is not the frozen one
     if subprocess.run(["git", "diff", "--quiet", FROZEN, "--", "rtl"]).returncode != 0:
         print("prove: FAIL, rtl/ differs from commit %s" % FROZEN)
         return 1
