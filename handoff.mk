@@ -8,7 +8,7 @@ HANDOFF_SIGNOFF ?= build/signoff/decoupage
 # RESET_N is asynchronous and has no arc in the timing model
 HANDOFF_ASYNCHRONOUS := RESET_N
 HANDOFF_LIMIT_NS := 0.1
-HANDOFF_LABEL ?= release 2.1
+HANDOFF_LABEL ?= release 2.2
 BOND_PAD_LEF := $(BOND_PAD_VIEWS)/$(BOND_PAD).lef
 
 # Views

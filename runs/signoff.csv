@@ -2,20 +2,20 @@ name,figure,value
 decoupage,bench_latency_ns,212.5
 decoupage,bench_line_rate_khz,75.75
 decoupage,bench_mbist_cycles,5133
-decoupage,cell_area_um2,762356
+decoupage,cell_area_um2,755297
 decoupage,core_area_um2,2.94057e+06
-decoupage,core_power_mw,21.7859
+decoupage,core_power_mw,22.2676
 decoupage,die_area_um2,7.08648e+06
-decoupage,excepted_endpoints,14980
+decoupage,excepted_endpoints,15012
 decoupage,exceptions,13
-decoupage,hold_slack_ns,0.084927
+decoupage,hold_slack_ns,0.089411
 decoupage,max_delays_ns,8
 decoupage,period_ns,8.474
-decoupage,power_mw,62.65
-decoupage,setup_slack_ns,0.372617
-decoupage,synth_cells,28656
-decoupage,timed_endpoints,75181
-decoupage,wire_length_um,2.45154e+06
+decoupage,power_mw,63.1361
+decoupage,setup_slack_ns,0.25722
+decoupage,synth_cells,28792
+decoupage,timed_endpoints,75205
+decoupage,wire_length_um,2.43883e+06
 decoupage_1_2,bench_latency_ns,212.5
 decoupage_1_2,bench_line_rate_khz,75.75
 decoupage_1_2,bench_mbist_cycles,5133
