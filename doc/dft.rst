@@ -40,13 +40,13 @@ netlist that it reads::
 
 A full load or unload takes as many shifts as the longest chain has flops, at
 40 ns a shift at 25 MHz. Release 1.0's chains held 1,780 or 1,781 of its 7,123
-flops. Release 2.1's figures come from the scan check of its sign-off run and are
+flops. Release 2.2's figures come from the scan check of its sign-off run and are
 given in the README's table.
 
 Clock gates in scan
 ~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 has 133 clock gates, each the kit's integrated gate
+Release 2.2 has 133 clock gates, each the kit's integrated gate
 ``sg13g2_slgcp_1`` inside ``clock_gate``. The test enable of every gate is the
 internal scan enable, which is high when SCAN_EN and TEST_MODE both are, so the
 gates behave as below.
@@ -267,16 +267,16 @@ The three status registers (BIST_DONE, BIST_FAIL and IRQ) are clocked early on
 purpose, so that their pads meet the output budget, and sign-off lists them as
 registers clocked apart for pin timing. The check judges them against the
 clock tree script's aim rather than the mean, within the same bound. It takes
-the aim from ``STATUS_CLOCK_EARLY``, which is 1.0 ns unless you set it. Release
-2.1's tree script aims 1.5 ns early, because the gated tree is longer, so run
-the check on release 2.1's layout with ``STATUS_CLOCK_EARLY=1.5``.
+the aim from ``STATUS_CLOCK_EARLY``, which is 1.0 ns unless you set it. Since
+release 2.0 the tree script aims 1.5 ns early, because the gated tree is longer,
+so run the check on release 2.2's layout with ``STATUS_CLOCK_EARLY=1.5``.
 
 Results on an early layout
 --------------------------
 
 The figures below were recorded when the check was added, before release 1.0,
 on a layout whose status registers were still judged against the mean like the
-other port registers. They show what the check reports. Release 2.1's result is
+other port registers. They show what the check reports. Release 2.2's result is
 that of the own check of its sign-off run.
 
 =================  =========  ==========  ============  ======

@@ -8,12 +8,12 @@ that ``make handoff`` writes. The ports and their behaviour are specified in
 "Decoupage-IRC interface", and the pad order and floorplan in "Decoupage-IRC
 design plan".
 
-This guide is written for release 2.1, which has the function of release 1.1
+This guide is written for release 2.2, which has the function of release 1.1
 and clock gating for power, and is built from RTL on the die, pad ring and pad
-order of release 1.2, with new bond pads. Release 2.1 replaces release 2.0, and
-replaces release 1.2 as the tape-out database once its release run passes. Until
-then release 1.2 stays the database (see Releases). Figures that come from
-release 2.1's sign-off run are in the README's table. Where a figure in this guide
+order of release 1.2, with new bond pads. Release 2.2 replaces releases 2.0 and
+2.1, and replaces release 1.2 as the tape-out database once its release run
+passes. Until then release 1.2 stays the database (see Releases). Figures that
+come from release 2.2's sign-off run are in the README's table. Where a figure in this guide
 comes from a run, it names the release or the run.
 
 Outline and pads
@@ -144,7 +144,7 @@ and how long it needs it held. For an output, both are how late and how early
 the data may change after the edge. The video, panel and status interfaces are
 timed in the functional mode, and the test pins in the scan mode.
 
-In release 2.1 the SRAM clocks lead the registers by 1.0 ns and the status
+In release 2.2 the SRAM clocks lead the registers by 1.0 ns and the status
 registers by 1.5 ns, and the clock tree's skew bound is 0.15 ns. ``make
 board-timing``, with ``BOARD_TIMING_LABEL`` naming the layout, writes the block
 below from a sign-off run.
@@ -152,25 +152,25 @@ below from a sign-off run.
 .. board timing start
 
 The figures below were written by ``make board-timing``
-(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on release 2.1
-(commit 6d88cd8), verdict OPEN, whose GDS has a SHA-256 beginning ``5fdcf81cd735``.
-Times are in ns. The margin is the chip's figure against the budget, the least over
-the interface's pins.
+(``scripts/board_timing.py``) from the sign-off run ``decoupage`` on release 2.2
+(the layout of commit ad32ee0's content), verdict OPEN, whose GDS has a SHA-256
+beginning ``7674ecfff209``. Times are in ns. The margin is the chip's figure against
+the budget, the least over the interface's pins.
 
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 Interface             Reference         Check                                               Budget  Slow   Margin  Fast   Margin
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
-Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    9.17   3.57    10.94  5.34
-                                        Data held after the edge, least                     1.50    -0.96  2.46    -0.36  1.86
-Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.67   0.46    2.84   4.28
-                                        Data changes after the edge, earliest               1.05    4.51   3.46    1.63   0.58
-Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    5.99   0.53    2.55   3.97
-                                        Data changes after the edge, earliest               0.05    5.15   5.10    1.97   1.92
-Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.90   6.10    0.78   7.22
-Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    23.05  15.05   32.44  24.44
-                                        Data held after the edge, least                     0.00    -0.63  0.63    -0.21  0.21
-Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   12.98  17.82   5.55   25.25
-                                        Data changes after the edge, earliest               0.05    5.15   5.10    1.97   1.92
+Video in              VIN_CLK (func)    Data valid after the edge, latest                   5.60    8.69   3.09    10.75  5.15
+                                        Data held after the edge, least                     1.50    -0.85  2.35    -0.30  1.80
+Panel out             VOUT_CLK (func)   Data changes after the edge, latest                 7.12    6.87   0.26    2.85   4.28
+                                        Data changes after the edge, earliest               1.05    4.27   3.22    1.55   0.50
+Status                CLK_CORE (func)   Data changes after the edge, latest                 6.52    6.14   0.38    2.59   3.93
+                                        Data changes after the edge, earliest               0.05    5.07   5.02    1.94   1.89
+Reset                 the pad (func)    Release at the synchronizers after the pad, latest  8.00    1.94   6.06    0.80   7.20
+Scan and capture in   CLK_CORE (shift)  Data valid after the edge, latest                   8.00    26.87  18.87   34.14  26.14
+                                        Data held after the edge, least                     0.00    -0.68  0.68    -0.22  0.22
+Scan and capture out  CLK_CORE (shift)  Data changes after the edge, latest                 30.80   13.22  17.58   5.57   25.23
+                                        Data changes after the edge, earliest               0.05    5.07   5.02    1.94   1.89
 ====================  ================  ==================================================  ======  =====  ======  =====  ======
 
 At the pads, VOUT_D, VOUT_DE, VOUT_LS and VOUT_FS change within the window below
@@ -180,13 +180,13 @@ after the next edge. The clock uncertainty is counted in the window.
 ======  ===============  =============  ===========================
 Corner  Earliest change  Latest change  Stable before the next edge
 ======  ===============  =============  ===========================
-Slow    4.51             6.67           5.83
-Fast    1.63             2.84           9.66
+Slow    4.27             6.87           5.63
+Fast    1.55             2.85           9.65
 ======  ===============  =============  ===========================
 
-The least hold slack at an SRAM pin in this run is 0.245 ns at the slow corner
-(``u_core.u_trunk.u_tot1.u_macro/A_BIST_DIN[31]``) and 0.085 ns at the fast corner
-(``u_core.u_estimator.u_lut_b.u_macro/A_BIST_ADDR[4]``).
+The least hold slack at an SRAM pin in this run is 0.248 ns at the slow corner
+(``u_core.u_trunk.u_tot1.u_macro/A_BIST_DIN[52]``) and 0.095 ns at the fast corner
+(``u_core.u_estimator.u_lut_r.u_macro/A_BIST_ADDR[2]``).
 
 .. board timing end
 
@@ -222,11 +222,11 @@ on one VOUT_CLK edge. Their drivers draw the load current from the pad ring's
 IOVDD and IOVSS rails, which reach the board only through the three supply pairs
 of the flex edge, so the leads of the flex make the rails bounce and slow the
 outputs down. The rising edge of VOUT_CLK, on which the panel samples, comes at
-least 1.63 ns before a data change and 5.83 ns after it, and the bounce moves it
+least 1.55 ns before a data change and 5.63 ns after it, and the bounce moves it
 by 6 ps at most in the direction that costs margin.
 
-The figures below come from run flex_switching_4 (``make flex-switching``) on
-release 2.1's pad table and bond pads, a transistor-level simulation of the whole
+The figures below come from run flex_switching_5 (``make flex-switching``) on
+release 2.2's pad table and bond pads, a transistor-level simulation of the whole
 flex edge with the kit's IO cell netlists. Every output drives 10 pF on the
 board, each bond pad adds 0.088 pF (its Metal2 plate of 70 x 60 um), the IO rails
 between the pads are the pad cells' own metal, and every supply and signal lead
@@ -238,37 +238,37 @@ delay change is counted against one output changing alone.
 The bounce in V at VIN_VS, the quiet input next to the outputs, is given below.
 Rising outputs pull IOVDD down and falling outputs lift IOVSS. The middle of the
 edge lies within 3 mV of these figures, and the worst point, under VOUT_D[16] to
-VOUT_D[19], within 25 mV.
+VOUT_D[22], within 25 mV.
 
 ======  =================  ================  =================  ================
 L (nH)  IOVDD droop, slow  IOVSS rise, slow  IOVDD droop, fast  IOVSS rise, fast
 ======  =================  ================  =================  ================
-0.5     0.05               0.08              0.21               0.52
-1       0.09               0.16              0.36               0.88
-2       0.16               0.32              0.59               1.30
-3       0.22               0.45              0.81               1.52
+0.5     0.05               0.08              0.21               0.53
+1       0.09               0.16              0.36               0.89
+2       0.16               0.32              0.59               1.29
+3       0.22               0.46              0.81               1.52
 ======  =================  ================  =================  ================
 
 The delay changes and the margins left, in ns, are the worst of rising and
-falling outputs. Setup is checked at the slow corner against release 2.1's
-0.46 ns margin of the panel outputs (budget 7.12 ns against 6.67 ns under
-Board-level I/O timing), and hold at the fast corner against 0.58 ns.
+falling outputs. Setup is checked at the slow corner against release 2.2's
+0.26 ns margin of the panel outputs (budget 7.12 ns against 6.87 ns under
+Board-level I/O timing), and hold at the fast corner against 0.50 ns.
 
 ======  ===================  ===================  ======================  =================
 L (nH)  Latest output later  Setup margin left    Earliest output later   Hold margin left
         (slow)               (slow)               (fast)                  (fast)
 ======  ===================  ===================  ======================  =================
-0.5     0.05                 0.40                 0.03                    0.61
-1       0.07                 0.38                 0.05                    0.63
-2       0.12                 0.35                 0.10                    0.68
-3       0.16                 0.31                 0.16                    0.74
+0.5     0.05                 0.20                 0.03                    0.53
+1       0.08                 0.18                 0.05                    0.55
+2       0.12                 0.14                 0.10                    0.60
+3       0.16                 0.10                 0.16                    0.66
 ======  ===================  ===================  ======================  =================
 
 The input pads' receivers run from the core supply. Their trip point, from the
 kit's netlist, is 0.56 V at the slow corner and 0.61 V at the fast one, since the
 kit's Liberty gives only the pad levels of 0 and 3.3 V. No quiet input glitched in
 the simulation. A pad held low or high by the board moved by 0.10 V at most, and
-its core output by under 1 mV. IOVSS dips at most 0.49 V below ground (fast
+its core output by about 1 mV at most. IOVSS dips at most 0.49 V below ground (fast
 corner, 3 nH), which stays under the trip point even if the core ground followed
 IOVSS. At the panel, VOUT_CLK differs by up to 0.46 V from its waveform with one
 output changing (fast corner, 3 nH), and it crosses half of IOVDD no extra time.
@@ -277,7 +277,7 @@ Three supply pairs therefore suffice for flex leads of up to 3 nH and 0.2 ohm
 each, and you must keep every IOVDD and IOVSS lead of the flex within that,
 because longer leads were not simulated. Each supply lead carries up to 0.24 A at
 the fast corner. The setup margin falls by about 0.04 ns for each nH, and the hold
-margin only grows. The bounce at the fast corner is large (IOVSS rises 0.88 V at
+margin only grows. The bounce at the fast corner is large (IOVSS rises 0.89 V at
 1 nH) partly because the kit's netlists give the ring almost no capacitance of its
 own. A capacitor between IOVDD and IOVSS on the flex beside the die lowers it, but
 the margins above do not need one. The simulation leaves out the mutual inductance
@@ -315,7 +315,7 @@ to the typical one: for ``A_DIN``, 0.30 ns in library
 table, at the smallest slews). The kit has no view at -40 C, so the requirement
 there is not known. It is likely to lie somewhat above the -55 C figure that is
 timed. In release 1.0 the least hold slack of the chip lay at an SRAM data input
-(see the last line of the board-level figures). Release 2.1 clocks the SRAMs
+(see the last line of the board-level figures). Release 2.2 clocks the SRAMs
 1.0 ns ahead of the registers, so that the clock rather than delay cells meets
 their hold, but you must still treat the hold margin at the SRAM inputs as
 unproven at -40 C. The data out of the SRAMs is faster in the cold view, so hold
@@ -356,12 +356,12 @@ the lockup latches and the checks are described in "Design for test".
 Hand-off views
 --------------
 
-``make handoff`` writes release 2.1's views into ``build/handoff`` from the
+``make handoff`` writes release 2.2's views into ``build/handoff`` from the
 routed layout, reads them back and writes ``manifest.sha256`` with the SHA-256 of
 every view and of the routed DEF and netlist. The manifest's header names the
-release in ``HANDOFF_LABEL``, which is ``release 2.1`` unless you give another.
+release in ``HANDOFF_LABEL``, which is ``release 2.2`` unless you give another.
 
-Send release 2.1's GDS, ``build/flow/final.gds`` (``decoupage.gds`` among the
+Send release 2.2's GDS, ``build/flow/final.gds`` (``decoupage.gds`` among the
 views), to the foundry once its release run has passed. ``make signoff`` runs the
 kit's extra rule decks on that GDS in a run of its own, which fails on any marker
 and in particular on Slt.c.TM2 or Pad.dR. The slotted joins and bond
@@ -430,6 +430,27 @@ outputs. The comparison is written to ``readback/comparison.txt``.
 
 Releases
 --------
+
+Release 2.2
+^^^^^^^^^^^
+
+Release 2.2 is release 2.1 with one RTL repair, laid out anew with the same
+scripts. The die, pads, pad order, bond pads, core box, clocks and modes are
+unchanged, so a board laid out for release 2.0 or 2.1 takes release 2.2.
+
+=====================  ==========================================================
+Item                   Release 2.2
+=====================  ==========================================================
+Function               The frame after a frame without rows has zero trunk drop
+                       however close together that frame's two VIN_VS edges
+                       come
+Netlist and models     New, from release 2.2's own layout. Take every view
+                       from ``make handoff``
+Board-level timing     Release 2.2's own margins, 0.26 ns of setup and 0.50 ns of
+                       hold at the panel outputs (see Board-level I/O timing)
+Scan chains            New order, within 5% of each other (see "Design for
+                       test")
+=====================  ==========================================================
 
 Release 2.1
 ^^^^^^^^^^^

@@ -642,7 +642,9 @@ formal/prove_gating.py UNIT`` for one unit. It takes release 1.1's files with
 ``git show``, except the configuration unit, the MBIST port and the panel
 transmitter, which it takes from commit 757af1e once it has checked that nothing
 else changed in them since 038542b. That commit changed them for release 2.1's
-port repairs, none of which is a gate. It renames their modules, and builds both copies with their memories
+port repairs, none of which is a gate. Release 1.1's trunk engine gets release
+2.2's repair of its frame switch, the one line that sets ``frame_invalid``, which
+must stand in that copy exactly once. It renames their modules, and builds both copies with their memories
 mapped to registers and their SRAM macros cut. ``formal/ungate.py`` turns every
 clock gate into a register enable, which is how the gate acts once its latch holds
 the enable from the clock's low phase. The internal scan enable is tied low in

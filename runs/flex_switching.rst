@@ -413,3 +413,29 @@ L (nH)   Setup left, 2.0     Setup left, 2.1     Hold left, 2.0     Hold left, 2
 =======  ==================  ==================  =================  =================
 
 Every margin stays positive up to 3 nH. The failure checks were not repeated.
+
+Release 2.2
+-----------
+
+Run flex_switching_5 repeated the simulation on release 2.2 with ``make
+flex-switching``, on the workspace layout of commit ad32ee0's content, after
+``make handoff`` had written release 2.2's pad table and passed its read-back (81
+pads, 67 LEF pins and 336 port comparisons). The pads, bond pads and pad ring are
+unchanged, so only the data change times and the margins in
+``flex/flex_switching.toml`` changed, to release 2.2's board-level figures: the
+latest change 6.87 ns after VOUT_CLK at the slow corner (margin 0.26 ns) and the
+earliest 1.55 ns at the fast one (margin 0.50 ns). In the integration notes'
+rounded tables the output delay changes moved by 0.01 ns at most and the bounce by
+0.01 V at most, so the margins left follow the board-level margins.
+
+=======  ==================  ==================  =================  =================
+L (nH)   Setup left, 2.1     Setup left, 2.2     Hold left, 2.1     Hold left, 2.2
+=======  ==================  ==================  =================  =================
+0.5      0.40                0.20                0.61               0.53
+1        0.38                0.18                0.63               0.55
+2        0.35                0.14                0.68               0.60
+3        0.31                0.10                0.74               0.66
+=======  ==================  ==================  =================  =================
+
+Every margin stays positive up to 3 nH, with 0.10 ns of setup left at 3 nH. The
+failure checks were not repeated.
