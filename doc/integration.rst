@@ -92,7 +92,7 @@ nine strips, at the points that ``scripts/feed_points.py`` takes from
 ``joins.tsv``. The other short-edge straps draw their current along the pad
 ring's rails, which the analysis leaves out. Release 1.2, whose joins were the
 same strips, gave 2.5 mV on VDD and 3.6 mV on VSS (run release_1_2), and
-release 2.1's drop is in the table below.
+release 2.2's drop is in the table below.
 
 The drop along those rails is estimated here. Each pad cell carries the core rails
 on Metal3 (18 um), Metal4 (15.8 um), Metal5 (18 um) and TopMetal1 (18 um), whose
@@ -105,8 +105,8 @@ on each side (run ir_feed). The short-edge straps lie 2.4 mm from the worst poin
 of the core, so the two drops do not add at one place, and even added they stay
 under 5 mV.
 
-``make current-density`` (in ``supply.mk``) checks the supply grid of release
-2.0's routed layout against the technology LEF's current limits at each corner.
+``make current-density`` (in ``supply.mk``) checks the supply grid of the routed
+layout against the technology LEF's current limits at each corner.
 ``make corner-power`` runs the sign-off command's power and drop analysis at the
 slow and fast corners, beside the sign-off run's own at the typical corner, and
 the check reads the current of every supply segment and via from each of the
@@ -115,18 +115,18 @@ supply pad. ``make current-density-bad`` gives it a fast corner table in which
 one TopMetal2 segment carries 1 A, which must fail. ``make signoff`` runs these
 targets as own checks. The kit gives its limits for 105 C, so the slow corner
 (125 C) is judged against limits above its own, and it rates no supply pad
-cell. Release 2.1's figures, from the analyses of the layout of commit 6d88cd8's
-content:
+cell. Release 2.2's figures, from the analyses of the release run of commit
+ad32ee0 (run release_2_2):
 
 ==================  ===========  ==================  =====================
 Corner              Core power   Drop, VDD and VSS   Worst of the limit
 ==================  ===========  ==================  =====================
-typical, 1.20 V     21.79 mW     1.65 and 2.12 mV    0.119
-slow, 1.08 V        18.08 mW     1.52 and 1.95 mV    0.108
-fast, 1.32 V        26.86 mW     1.85 and 2.37 mV    0.132 (VSS)
+typical, 1.20 V     22.27 mW     1.72 and 2.18 mV    0.120
+slow, 1.08 V        18.45 mW     1.58 and 2.00 mV    0.108
+fast, 1.32 V        27.48 mW     1.92 and 2.45 mV    0.134 (VSS)
 ==================  ===========  ==================  =====================
 
-At the fast corner the north VDD join strips carry 2.46 mA at most, 0.008 of
+At the fast corner the north VDD join strips carry 2.54 mA at most, 0.009 of
 their limit. In release 1.2 the typical analysis was scaled by one factor to
 the fast corner, and every segment and via lay at 0.22 of its limit at most
 (run release_1_2).

@@ -58,3 +58,5 @@ release_2_0_rerun,signoff --release,0.270,,0.089,0,0,757846,28761,clean clone of
 release_2_1_record,signoff --record,0.373,,0.085,0,0,762356,28656,release 2.1 on the workspace layout of dff5d31's content (RTL of 757af1e): SIGNOFF OPEN on the mutant draw alone (25 of 30); core 21.79 mW of 62.65 mW; register spread 0.169 ns; 741 hold cells of which 423 delay cells; 1261 s
 flex_switching_4,flex switching,,,,,,,,release 2.1 pad table and board-level margins (0.46 and 0.58 ns) on the workspace layout of 16ef4a0: every margin positive up to 3 nH; least 0.305 ns setup and 0.607 ns hold
 release_2_1,signoff --release,0.373,,0.085,0,0,762356,28656,clean clone of 6d88cd8 with an empty HOME: same routed DEF and netlist as release_2_1_record (eacc95a4 and 99c0e852); SIGNOFF FAIL on the mutant draw alone (25 of 30); record passed; all 11 own checks passed; extra decks 863 rules and no marker in 6349 s; hand-off read-back 336 passed, 16 sums equal to the workspace; 6842 s
+release_2_2_record,signoff --record,0.257,,0.089,0,0,755297,28792,release 2.2 on the workspace layout of 79c1117's content (RTL of e830ed0): SIGNOFF OPEN on the mutant draw alone (25 of 30); core 22.27 mW of 63.14 mW; register spread 0.146 ns; 1017 hold cells of which 474 delay cells; 1183 s
+flex_switching_5,flex switching,,,,,,,,release 2.2 pad table and board-level margins (0.26 and 0.50 ns) on the workspace layout of ad32ee0: every margin positive up to 3 nH; least 0.101 ns setup and 0.527 ns hold
