@@ -404,3 +404,28 @@ change text, so no survivor is new in kind. The entries' line numbers are releas
 release 2.0's draws were not kept, so which survivor is draw 4's extra one was not
 found. The left feed survivor of draw 7
 (``current_estimator.sv:447``) still survives, and no test for it was added.
+
+Release 2.2
+-----------
+
+``make mutant-draws MUTANT_JOBS=3`` ran on release 2.2's RTL (commit e830ed0) and
+testbench, on the content of commit 41b7d18, three draws at a time with three cores
+each, in 1,155 s beside the release run's extra rule decks::
+
+  mutant-draws: draw own: all 25 of 30, control 16 of 20, misses the bars
+  mutant-draws: draw 2: all 20 of 30, control 17 of 20, misses the bars
+  mutant-draws: draw 3: all 25 of 30, control 18 of 20, misses the bars
+  mutant-draws: draw 4: all 26 of 30, control 15 of 20, meets the bars
+  mutant-draws: draw 5: all 26 of 30, control 16 of 20, meets the bars
+  mutant-draws: draw 6: all 28 of 30, control 17 of 20, meets the bars
+  mutant-draws: draw 7: all 28 of 30, control 18 of 20, meets the bars
+  mutant-draws: draw 8: all 26 of 30, control 15 of 20, meets the bars
+  mutant-draws: 62 survivors written to build/mutant_draws/survivors.csv
+  mutant-draws: FAIL 3 draws miss the bars: own 2 3
+
+Every count is release 2.1's. Each of the 62 survivors matches an entry of
+``formal/survivor_answers.csv`` by file and change text, and none lies on the
+repaired line of the trunk engine. Release 2.1's survivor lists were not kept, so
+whether the new frames of bank_invalidate kill a mutant that survived there, in
+place of another, was not checked. The left feed survivor of draw 7
+(``current_estimator.sv:447``) still survives, and no test for it was added.
