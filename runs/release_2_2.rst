@@ -128,14 +128,15 @@ Release run
 -----------
 
 A fresh clone of commit ad32ee0, with an empty HOME and an empty build folder,
-ran ``make signoff SIGNOFF_FLAGS=--release`` in RELEASE_SECONDS s. It built the
+ran ``make signoff SIGNOFF_FLAGS=--release`` in 6,627 s. It built the
 layout to the same routed DEF and netlist as release_2_2_record (SHA-256
 f0ac92a0... and 8ed70257...), ran the sign-off command under the release bars,
 the extra rule decks in their own run and every own check::
 
     SIGNOFF FAIL decoupage (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
     figures: ... power_mw=63.136 period_ns=8.474 setup_slack_ns=0.25722 hold_slack_ns=0.089411 ... core_power_mw=22.268
-EXTRA_LINES
+    extra decks: ran 863 KLayout rules, density; markers in build/signoff/decoupage_extra/drc
+    extra decks: drc pass in 6170 s, 3 items, failed only under pending rows: none; no marker of Slt.c.TM2, Pad.dR
 
 Every check passed but the mutant draw, which fails under the release bars
 because an open item may not stand there. The record check passed against the
