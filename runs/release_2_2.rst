@@ -33,7 +33,7 @@ previous frame had no rows.
 A ``frame_start`` that comes while the wait is running now sets ``frame_invalid``,
 so the one switch that is left loads a row count of zero and zero totals,
 remainders and distances, as after a BANK_INVALIDATE. Every state that the switch
-loads takes ``frame_invalid`` into account, except the bank parity, which now
+loads takes ``frame_invalid`` into account, except the bank parity, which still
 toggles once for the two frames. That does no harm, because no row reads the
 previous bank while its row count is zero, and the next switch takes the new
 frame's own bank. A frame with rows cannot end inside the wait, because a row's
@@ -58,9 +58,10 @@ empty frame whose edges    1,006 of 1,024 pixels, corrected with the
 are 10 cycles apart        totals of the frame of 8 rows
 =========================  ==========================================  ===============
 
-The same frames fail with the second empty frame's edges 11 and 12 cycles apart and
-pass with 13 or more, in a trial of the bench on release 2.1's RTL that was not
-kept. The case generator stops unless each frame after an empty one differs from
+The tree of commit f5c68c8 with release 2.1's trunk engine fails the run at these
+rows in Verilator. The same frames fail with the second empty frame's edges 11 and
+12 cycles apart and pass with 13 or more, in a trial of the bench on release 2.1's
+RTL that was not kept. The case generator stops unless each frame after an empty one differs from
 the same rows under the earlier totals in at least 1,024 subpixels (6,962 and
 4,780), and the frame of 8 rows from zero drop (4,243). The reference model's unit
 tests cover edges 2, 3, 10 and 14 cycles apart. The other eleven runs are
