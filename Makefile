@@ -16,16 +16,18 @@ include flex_switching.mk
 include supply.mk
 include power.mk
 include hold.mk
+include one_lane.mk
 include releases.mk
 
 SIGNOFF_CONFIG := signoff/decoupage.toml
 CI_CHECKS := lock,design,bench,mutants,coverage
 
-.PHONY: help ci ci-model ci-function ci-gating ci-flow ci-early signoff
+.PHONY: help ci ci-model ci-function ci-gating ci-one-lane ci-flow ci-early signoff
 
 help:
 	@echo "make ci         checks that run on every landing"
 	@echo "make bench      every testbench run in both simulators"
+	@echo "make one-lane   every testbench run with one correction lane, in both simulators"
 	@echo "make place      the layout through global placement"
 	@echo "make signoff    the layout to GDS, the sign-off command, the extra rule decks and the own checks"
 	@echo "make handoff    the hand-off views, read back against sign-off"
@@ -43,6 +45,11 @@ ci-function:
 # Clock gating checks bound into the bench, in both simulators
 ci-gating: gating-checks
 
+# The bench runs with one correction lane, and their bad input
+ci-one-lane:
+	$(MAKE) --no-print-directory one-lane
+	$(MAKE) --no-print-directory one-lane-bad
+
 # Layout through global placement with its own checks
 ci-flow: flow-ci equiv-ci
 
@@ -53,8 +60,8 @@ ci-early: place
 
 # The cases are compared first, since the generator rewrites them; the rest runs three at a time.
 ci: ci-model
-	$(MAKE) --no-print-directory -j 3 ci-function ci-gating ci-flow ci-early
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory -j 3 ci-function ci-gating ci-one-lane ci-flow ci-early
+	@echo "ci: 6 passed, 0 failed"
 
 # Whole chip and sign-off
 # The layout is built and signed off, and the extra rule decks start on its GDS in the background, in a configuration of

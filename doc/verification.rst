@@ -432,6 +432,35 @@ In packets 589 subpixels differ, in reset_pin 3,062. The model's unit tests chec
 both cases as well, and a copy of the model that never loads the active copy fails
 them.
 
+One-lane runs
+-------------
+
+The chip builds the correction lanes with two lanes (``LANES`` = 2 at the
+``correction_lanes`` instance in ``decoupage_core.sv``), and the plan accepts one
+lane if the cell count must shrink. With one lane, ``correction_lanes.sv`` uses its
+one-lane recursion: it takes the odd pixel of each window word in the cycle after
+the even one, steps the rail recursion once a pixel, holds each even corrected
+pixel and sends it with the odd one as a pair into the send FIFO. The sign-off
+command's bench, coverage and mutant draw read only the chip as built, in which
+the parameter switches that code off, and the command's bench may not override a
+parameter. So none of them reaches the one-lane code.
+
+``make one-lane`` runs every bench run of ``design.json`` on a copy of the RTL in
+``build/one_lane/good``, in Verilator and in the simulator. ``scripts/one_lane_copy.py``
+writes the copy and changes one line of it: the lane count of the
+``correction_lanes`` instance becomes 1. It stops unless it finds that count, as
+``.LANES (2)``, on the line after ``correction_lanes #(`` and on no other line. The
+cases and their expected output are those of two lanes, because one lane gives the
+same pixels at half the rate, and the bench checks the latency and row rate limits
+as before. Every run must pass in each simulator.
+
+``make one-lane-bad`` applies each patch that ``ONE_LANE_BAD`` in ``one_lane.mk``
+names to a one-lane copy, builds it in Verilator, and fails unless every run ends in
+BENCH FAIL. ``formal/mutants/one_lane_first_half.patch`` inverts the condition that
+loads the first pixel of a pair (``correction_lanes.sv``, the ``first_half``
+register), so that a pair carries the previous pair's odd pixel in place of its
+even one. The two-lane runs cannot show it. ``make ci`` runs both targets.
+
 SRAM models
 -----------
 
