@@ -61,3 +61,4 @@ release_2_1,signoff --release,0.373,,0.085,0,0,762356,28656,clean clone of 6d88c
 release_2_2_record,signoff --record,0.257,,0.089,0,0,755297,28792,release 2.2 on the workspace layout of 79c1117's content (RTL of e830ed0): SIGNOFF OPEN on the mutant draw alone (25 of 30); core 22.27 mW of 63.14 mW; register spread 0.146 ns; 1017 hold cells of which 474 delay cells; 1183 s
 flex_switching_5,flex switching,,,,,,,,release 2.2 pad table and board-level margins (0.26 and 0.50 ns) on the workspace layout of ad32ee0: every margin positive up to 3 nH; least 0.101 ns setup and 0.527 ns hold
 release_2_2,signoff --release,0.257,,0.089,0,0,755297,28792,clean clone of ad32ee0 with an empty HOME: same routed DEF and netlist as release_2_2_record (f0ac92a0 and 8ed70257); SIGNOFF FAIL on the mutant draw alone (25 of 30); record passed; all 11 own checks passed; extra decks 863 rules and no marker in 6170 s; hand-off read-back 336 passed; 16 sums equal to the workspace; 6627 s
+one_lane_ci,ci,,,,,,,,"fresh clone of d0915c2 with an empty HOME: make ci passed in 135 s; one-lane 12 of 12 runs pass in Verilator and in the simulator; one-lane-bad (correction_lanes.sv:589 inverted, one lane) fails 12 of 12 runs"

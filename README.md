@@ -101,6 +101,14 @@ netlist.
   drop, and a frame between them that must use the totals of the frame before
   it. The run fails on release 2.1's RTL and passes on release 2.2's
   ([runs/release_2_2.rst](runs/release_2_2.rst)).
+* Every bench run now also runs with one correction lane, the build that the
+  plan accepts if the cell count must shrink, in both simulators and in CI
+  (`make one-lane`, 12 of 12 pass in each). Sign-off reads only the two-lane
+  build, where that code is switched off. On a one-lane copy with the first
+  pixel of a pair loaded on the wrong cycles (`correction_lanes.sv` line 589
+  inverted), all 12 runs fail (`make one-lane-bad`). The RTL is unchanged
+  ([runs/one_lane.rst](runs/one_lane.rst), from CI on a fresh clone of commit
+  d0915c2).
 * The layout is a new run of the same scripts. No ECO script or patch was
   needed, and the ECO scripts of releases 1.1 and 1.2 stay at commit e224e1c,
   which `make releases` checks out.
@@ -163,6 +171,11 @@ netlist.
   a 0.1 ns margin, and none to meet sign-off's 0 ns. Release 2.1's layout of the
   same scripts had 229 there and 741 hold cells in all
   ([runs/hold_cells.rst](runs/hold_cells.rst) gives the causes in release 1.0).
+* In a probe of eleven more one-line changes of the one-lane code, ten fail
+  the one-lane runs. One, `row_end` taken on the even slot of the row's last
+  word (`correction_lanes.sv` line 235), passes them all; reading the RTL shows
+  that it changes `row_busy` only in a cycle where nothing that reads it can act,
+  but this is argued, not proved ([runs/one_lane.rst](runs/one_lane.rst)).
 * A_BIST_EN has no reset, so it is unknown at power-on until the first CLK_CORE
   edge under RESET_N. The four-state reset check watches the chip's outputs, not
   the macro pins.
@@ -182,8 +195,9 @@ checkout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (173 s from a clean clone of commit f5c68c8 with an empty HOME, beside a release run's extra rule decks) |
+| `make ci` | The test command: model unit tests and generated cases, the sign-off command's lock, design, bench, mutant and coverage checks, the gating checks, the bench runs with one correction lane and their bad input, the flow through global placement with its own checks, equivalence of the placed netlist and early sign-off, three at a time (135 s from a clean clone of commit d0915c2 with an empty HOME) |
 | `make bench` | Every testbench run in Verilator and in the simulator |
+| `make one-lane`, `make one-lane-bad` | Every testbench run with the core's correction lanes set to one lane, in both simulators, and a one-lane copy with a pair-loading fault that every run must fail |
 | `make place` | Synthesis, floorplan, scan flops and global placement |
 | `make final` | The whole layout to a sealed and filled GDS |
 | `make signoff` | The whole layout, the sign-off run, the extra rule decks beside it and the project's own checks; `SIGNOFF_FLAGS=--release` or `--record` passes those to the sign-off command (about two hours, most of it the extra decks) |
